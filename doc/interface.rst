@@ -1,0 +1,807 @@
+Ports and registers
+===================
+
+``melodica_nr`` takes 12-bit luma pixels on an AXI4-Stream slave port, removes noise from them in
+the wavelet domain and sends the result on an AXI4-Stream master port, one pixel per clk cycle in
+each direction. You set the frame size, the noise level and the weights of the shrinkage network
+through 32-bit AXI4-Lite registers on aclk. The value of every output pixel follows from the input,
+the noise level and the weights by the algorithm in :ref:`spec-algorithm`.
+
+.. _if-ports:
+
+Ports
+-----
+
+An input budget is the delay outside the block after the clock edge. An output budget is the time
+that the receiver outside needs before the next clock edge. Both count from the mean clock arrival at
+the block's registers. In shift and capture every port has a budget of 1.5 ns against the phase that
+clocks it, and the ports listed on aclk are clocked by ``phase0``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 8 16 12 33
+
+   * - Port
+     - Direction
+     - Width
+     - Clock
+     - Side
+     - Budget
+   * - ``clk``
+     - input
+     - 1
+     -
+     - south, centre
+     - period 0.943 ns
+   * - ``aclk``
+     - input
+     - 1
+     -
+     - south, centre
+     - period 1.886 ns, every rising edge on a rising edge of clk
+   * - ``rst_n``
+     - input
+     - 1
+     - clk
+     - south, centre
+     - 471 ps (half the period)
+   * - ``aresetn``
+     - input
+     - 1
+     - aclk
+     - south, centre
+     - 943 ps (half the period)
+   * - ``test_mode``
+     - input
+     - 1
+     - static
+     - south
+     - held constant for a whole test session
+   * - ``scan_en``
+     - input
+     - 1
+     - ``phase0`` to ``phase3``, retimed
+     - south
+     - 1.5 ns, changed only with clk held low (see :ref:`if-test`)
+   * - ``scan_in[N-1:0]``
+     - input
+     - N
+     - phase of the chain
+     - south
+     - 1.5 ns
+   * - ``scan_out[N-1:0]``
+     - output
+     - N
+     - phase of the chain
+     - south
+     - 1.5 ns
+   * - ``s_axis_tdata[11:0]``
+     - input
+     - 12
+     - clk
+     - west
+     - 400 ps
+   * - ``s_axis_tvalid``
+     - input
+     - 1
+     - clk
+     - west
+     - 400 ps
+   * - ``s_axis_tuser``
+     - input
+     - 1
+     - clk
+     - west
+     - 400 ps
+   * - ``s_axis_tlast``
+     - input
+     - 1
+     - clk
+     - west
+     - 400 ps
+   * - ``s_axis_tready``
+     - output
+     - 1
+     - clk
+     - west
+     - 400 ps
+   * - ``m_axis_tdata[11:0]``
+     - output
+     - 12
+     - clk
+     - east
+     - 470 ps
+   * - ``m_axis_tvalid``
+     - output
+     - 1
+     - clk
+     - east
+     - 470 ps
+   * - ``m_axis_tuser``
+     - output
+     - 1
+     - clk
+     - east
+     - 470 ps
+   * - ``m_axis_tlast``
+     - output
+     - 1
+     - clk
+     - east
+     - 470 ps
+   * - ``m_axis_tready``
+     - input
+     - 1
+     - clk
+     - east
+     - 470 ps
+   * - ``s_axil_awaddr[7:0]``
+     - input
+     - 8
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_awvalid``
+     - input
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_awready``
+     - output
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_wdata[31:0]``
+     - input
+     - 32
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_wstrb[3:0]``
+     - input
+     - 4
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_wvalid``
+     - input
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_wready``
+     - output
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_bresp[1:0]``
+     - output
+     - 2
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_bvalid``
+     - output
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_bready``
+     - input
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_araddr[7:0]``
+     - input
+     - 8
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_arvalid``
+     - input
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_arready``
+     - output
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_rdata[31:0]``
+     - output
+     - 32
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_rresp[1:0]``
+     - output
+     - 2
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_rvalid``
+     - output
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+   * - ``s_axil_rready``
+     - input
+     - 1
+     - aclk
+     - south
+     - 1,000 ps
+
+N is ``SCAN_CHAINS`` in ``melodica_pkg``, four times ``PART_SCAN_CHAINS`` plus
+``TOP_SCAN_CHAINS``. The package holds 10 and 6 (N = 46) until the first synthesis fixes the flop
+count. Chain c of ``u_stripeS`` uses bit ``S * PART_SCAN_CHAINS + c`` of ``scan_in`` and
+``scan_out``, and the top's chains follow from bit ``4 * PART_SCAN_CHAINS``.
+
+.. _if-clocks:
+
+Clocks and resets
+-----------------
+
+clk runs at 0.943 ns (1.0604 GHz). aclk is clk divided by two outside the block, and each of its
+rising edges falls on a rising edge of clk, so the two are synchronous and nothing in the block is
+asynchronous. Both clocks must run while either reset is asserted. In shift and capture aclk is not
+used.
+
+Both resets are synchronous and active low. You may assert them in any order, together or alone.
+Neither one clears an SRAM or the test phase counter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 10 18 58
+
+   * - Reset
+     - Domain
+     - Minimum width
+     - Resets
+   * - ``rst_n``
+     - clk
+     - 8 clk cycles
+     - both pixel ports, the row buffers' control, the row scheduler, the four partitions, the weight
+       broadcast, the memory BIST, and the registers of the clk domain (CTRL, STATUS, MBIST_FAIL)
+   * - ``aresetn``
+     - aclk
+     - 2 aclk cycles
+     - the AXI4-Lite port and the registers of the aclk domain (FRAME_SIZE, NOISE, ERROR,
+       WEIGHT_DATA0 to WEIGHT_DATA7)
+
+No port accepts a transfer while the logic behind it is in reset. The clk domain is released in
+stages, and its last stage releases at most 16 clk cycles after ``rst_n`` rises. From the first clk
+edge at which ``rst_n`` is low until that release, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
+and accesses to CTRL, STATUS, MBIST_FAIL and WEIGHT_ADDR are answered with SLVERR. An access to them
+in the 16 cycles after ``rst_n`` rises gets either answer. From then on they answer normally. The
+AXI4-Lite port accepts a transfer from the first aclk cycle after ``aresetn`` rises.
+
+A reset of one domain alone has these effects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
+
+   * - Reset
+     - While it is asserted
+     - After it ends
+   * - ``rst_n`` alone
+     - Every frame in flight is discarded, and a weight write that is waiting for its response ends
+       with SLVERR. The stream ports and the clk-domain registers behave as given above. The other
+       registers answer normally and keep their values.
+     - The clk-domain registers hold their reset values, so ENABLE is 0 and both weight banks are
+       invalid. Frames start again once you have loaded a bank, set APPLY and set ENABLE. Pixels of
+       a frame that the reset cut off arrive with no frame open and are dropped (ERROR bit 4). The
+       output resumes with the first pixel of the next frame, which carries TUSER.
+   * - ``aresetn`` alone
+     - AWREADY, WREADY, ARREADY, BVALID and RVALID are low. The pixel streams go on, and every frame
+       in flight keeps the frame size, noise level and bank that it took at its start.
+     - FRAME_SIZE, NOISE, ERROR and WEIGHT_DATA0 to WEIGHT_DATA7 hold their reset values, so you
+       must write FRAME_SIZE and NOISE again before the next frame start. A weight write that was
+       waiting for its response still completes in the clk domain, and its response is discarded.
+       Until STATUS.WEIGHT_PENDING reads 0, a write to WEIGHT_ADDR is answered with SLVERR. CTRL and
+       STATUS keep their values.
+
+.. _if-streams:
+
+Pixel streams
+-------------
+
+Frames
+~~~~~~
+
+A frame is H rows of W pixels, with 512 <= W <= 3840 and 16 <= H <= 4095, as set in FRAME_SIZE. Its
+first pixel carries TUSER, and the last pixel of each row (pixel W-1) carries TLAST. A frame is open
+at the input from its first pixel until the end of its row H-1.
+
+The block takes one pixel per clk cycle. When the first beats of consecutive rows are at least 4,000
+clk cycles apart and ``m_axis_tready`` is high, ``s_axis_tready`` stays high for every pixel except a
+held frame start. The next frame may begin one row period after the last row of the previous one,
+with no vertical blanking, and it may have a different size, noise level and bank. Rows that come
+closer together are not lost. ``s_axis_tready`` then goes low at the start of a row until an input
+buffer half is free, which paces the rows to about one every 4,000 cycles.
+
+The output carries the frames in the order in which they started, each as H rows of W pixels. The
+first pixel of a frame carries TUSER, and pixel W-1 of each row carries TLAST. Once a row has begun,
+its pixels are offered in consecutive cycles for as long as ``m_axis_tready`` is high.
+
+Latency is counted from the first input beat of a row to the first output beat of the same row, in
+row periods of the input (the time between the first beats of consecutive input rows). It is at most
+20 row periods with ``m_axis_tready`` high. After the input stops, a row period counts as 4,000 clk
+cycles.
+
+.. _if-frame-start:
+
+Frame start
+~~~~~~~~~~~
+
+A pixel with TUSER while no frame is open starts a frame. The block takes it only in a cycle in which
+all of the following hold, and holds ``s_axis_tready`` low at that pixel until then:
+
+- CTRL.ENABLE is 1.
+- The bank that the frame would use is valid, so STATUS.HOLD reads 0.
+- STATUS.MBIST_BUSY reads 0.
+- An input buffer half is free and the clk domain is out of reset.
+
+In the cycle in which the block takes the first pixel, it copies FRAME_SIZE and NOISE and fixes the
+frame's weight bank. That bank is the load bank if APPLY is pending, which then becomes the active
+bank, and the active bank otherwise. If the copied width or height is outside its range, the frame is
+refused. The pixel is then taken and dropped, ERROR bit 3 is set, no frame opens, and the rest of
+that frame's pixels are dropped as pixels outside a frame.
+
+Backpressure
+~~~~~~~~~~~~
+
+While ``m_axis_tready`` is low the output holds its pixel. The block then starts no new row slot
+until the output half that the slot would write has been sent, and the input pauses at row
+boundaries once both input halves are full. No pixel is lost or reordered, and the output pixels are
+the same as without backpressure.
+
+.. _if-malformed:
+
+Malformed input
+~~~~~~~~~~~~~~~
+
+The block repairs a malformed frame as the table shows and reports each repair in ERROR. The output
+of a repaired frame is that of the repaired input.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 52 12
+
+   * - Input
+     - Action
+     - ERROR bit
+   * - TLAST on pixel L-1 of a row, L < W
+     - The row is completed with W - L copies of pixel L-1. ``s_axis_tready`` may be low for up to
+       W - L cycles meanwhile.
+     - 0
+   * - no TLAST on pixel W-1
+     - The row ends at W pixels. Every following pixel up to and including the next one with TLAST
+       is dropped, whatever its TUSER.
+     - 1
+   * - TUSER on a pixel of an open frame
+     - TUSER is ignored and the pixel is used.
+     - 2
+   * - width or height out of range at a frame start
+     - The frame is refused (see :ref:`if-frame-start`).
+     - 3
+   * - pixel without TUSER while no frame is open
+     - The pixel is dropped.
+     - 4
+
+.. _if-registers:
+
+Registers
+---------
+
+The registers are 32 bits wide at byte addresses on a word boundary. Bits 1:0 of an address are
+ignored. The port serves one write and one read at a time. It accepts a write in a cycle in which
+AWVALID and WVALID are both high, raising AWREADY and WREADY together, and it serves reads while a
+write waits for its response. A response is OKAY (0b00) or SLVERR (0b10). A write answered with
+SLVERR changes nothing, and a read answered with SLVERR returns 0. Bytes whose WSTRB bit is 0 are not
+written, and a command bit in such a byte has no effect. Reserved bits and addresses that are not
+listed read 0 and ignore writes, with OKAY. Writes to read-only registers are ignored, with OKAY.
+
+A change in the clk domain is seen in STATUS by a read that is accepted two aclk cycles or more after
+the change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 10 16 12 32
+
+   * - Address
+     - Name
+     - Access
+     - Reset value
+     - Domain
+     - Reset by
+   * - 0x00
+     - ID
+     - RO
+     - 0x4D4E5231
+     - aclk
+     - constant
+   * - 0x04
+     - CTRL
+     - RW
+     - 0x00000000
+     - clk
+     - ``rst_n``
+   * - 0x08
+     - STATUS
+     - RO
+     - 0x00000002
+     - clk
+     - ``rst_n``
+   * - 0x0C
+     - FRAME_SIZE
+     - RW
+     - 0x00000000
+     - aclk
+     - ``aresetn``
+   * - 0x10
+     - NOISE
+     - RW
+     - 0x00000000
+     - aclk
+     - ``aresetn``
+   * - 0x14
+     - ERROR
+     - W1C
+     - 0x00000000
+     - aclk
+     - ``aresetn``
+   * - 0x18
+     - MBIST_FAIL
+     - RO
+     - 0x00000000
+     - clk
+     - ``rst_n``
+   * - 0x20
+     - WEIGHT_ADDR
+     - WO, reads 0
+     - none
+     - clk
+     - ``rst_n``
+   * - 0x40 to 0x5C
+     - WEIGHT_DATA0 to WEIGHT_DATA7
+     - RW
+     - 0x00000000
+     - aclk
+     - ``aresetn``
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 16 8 54
+
+   * - Register
+     - Bits
+     - Field
+     - Reset
+     - Meaning
+   * - CTRL
+     - 0
+     - ENABLE
+     - 0
+     - 1 lets frames start. Clearing it holds the next frame start and does not stop a frame that
+       has started.
+   * - CTRL
+     - 1
+     - APPLY
+     - 0
+     - Write 1 to mark the load bank valid and to make it active at the next frame start. Reads 1
+       while pending. Writing 0 has no effect.
+   * - CTRL
+     - 2
+     - MBIST_START
+     - 0
+     - Write 1 to start the memory BIST. Reads 0.
+   * - STATUS
+     - 0
+     - FRAME_BUSY
+     - 0
+     - 1 from the taking of a frame's first pixel until the last output pixel of every started
+       frame has been taken.
+   * - STATUS
+     - 1
+     - HOLD
+     - 1
+     - 1 while the bank that a frame starting now would use is not valid.
+   * - STATUS
+     - 2
+     - MBIST_BUSY
+     - 0
+     - 1 from the write of MBIST_START until the test ends.
+   * - STATUS
+     - 3
+     - MBIST_DONE
+     - 0
+     - Set when the test ends, cleared by the next MBIST_START.
+   * - STATUS
+     - 4
+     - MBIST_FAIL
+     - 0
+     - Set when the test ends with any macro failed, cleared by the next MBIST_START.
+   * - STATUS
+     - 5
+     - APPLY_PENDING
+     - 0
+     - The value that CTRL.APPLY reads.
+   * - STATUS
+     - 6
+     - ACTIVE_BANK
+     - 0
+     - The bank that a frame starting now uses while no APPLY is pending. The other bank is the
+       load bank.
+   * - STATUS
+     - 7
+     - BANK0_VALID
+     - 0
+     - Bank 0 holds a complete set of weights.
+   * - STATUS
+     - 8
+     - BANK1_VALID
+     - 0
+     - Bank 1 holds a complete set of weights.
+   * - STATUS
+     - 9
+     - WEIGHT_PENDING
+     - 0
+     - A weight word has not yet been stored by all four partitions.
+   * - FRAME_SIZE
+     - 11:0
+     - WIDTH
+     - 0
+     - Frame width W, taken at each frame start. Any value can be written.
+   * - FRAME_SIZE
+     - 27:16
+     - HEIGHT
+     - 0
+     - Frame height H, taken at each frame start. Any value can be written.
+   * - NOISE
+     - 6:0
+     - LEVEL
+     - 0
+     - Noise level, 0 to 127, taken at each frame start.
+   * - ERROR
+     - 0
+     - TLAST_EARLY
+     - 0
+     - A row ended before pixel W-1.
+   * - ERROR
+     - 1
+     - TLAST_LATE
+     - 0
+     - A row had no TLAST on pixel W-1.
+   * - ERROR
+     - 2
+     - TUSER_INSIDE
+     - 0
+     - TUSER came inside an open frame.
+   * - ERROR
+     - 3
+     - FRAME_SIZE
+     - 0
+     - A frame start was refused for its size.
+   * - ERROR
+     - 4
+     - OUTSIDE
+     - 0
+     - A pixel came while no frame was open and was dropped.
+   * - MBIST_FAIL
+     - 3:0
+     - TOP
+     - 0
+     - One bit for each top row buffer that failed: bits 0 and 1 the input pair, bits 2 and 3 the
+       output pair.
+   * - MBIST_FAIL
+     - 7:4
+     - STRIPE
+     - 0
+     - Bit 4 + s is set when any macro of ``u_stripe`` s failed.
+   * - WEIGHT_ADDR
+     - 4:0
+     - WORD
+     -
+     - A write sends WEIGHT_DATA0 to WEIGHT_DATA7 as one 256-bit word to this word of the load bank
+       in all four partitions. Its response is sent once all four have stored it.
+   * - WEIGHT_DATAk
+     - 31:0
+     - DATA
+     - 0
+     - Bits 32k+31 to 32k of the weight word.
+
+.. _if-weights:
+
+Weights
+-------
+
+Each partition holds two banks of 32 weight words of 256 bits, and word 4B + p of a bank (p = 0 to 3)
+belongs to detail subband B (0 LH1, 1 HL1, 2 HH1, 3 LH2, 4 HL2, 5 HH2). Words 24 to 31 can be written
+and are never read. Byte j of a word lies in bits 8j+7 to 8j, which is byte j mod 4 of WEIGHT_DATA
+j/4, and every weight is a signed 8-bit value. W[B][h][i] is input weight i (0 to 9) of hidden
+channel h, and V[B][h] its output weight, as the algorithm defines them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 24 56
+
+   * - Bytes of word 4B + p
+     - Words
+     - Contents
+   * - 0 to 9
+     - p = 0 to 3
+     - W[B][p][0] to W[B][p][9]
+   * - 10 to 19
+     - p = 0 to 3
+     - W[B][p+4][0] to W[B][p+4][9]
+   * - 20 to 29
+     - p = 0 and 1
+     - W[B][p+8][0] to W[B][p+8][9], used when HIDDEN_CHANNELS is 9 or 10
+   * - 20
+     - p = 2 and 3
+     - V[B][p+6], used when HIDDEN_CHANNELS is 9 or 10
+   * - 30
+     - p = 0 to 3
+     - V[B][p]
+   * - 31
+     - p = 0 to 3
+     - V[B][p+4]
+
+Bytes that belong to a channel number of HIDDEN_CHANNELS or more are ignored, and so are the bytes
+that the table does not list. With identity weights (W[B][0][9] = 127 and V[B][0] = 127 in every
+subband, all other weights 0) and a noise level of 127, every gain is 256 and the output equals the
+input exactly.
+
+To load a set of weights, you write its 24 words to the load bank and then set APPLY:
+
+1. Write the word to WEIGHT_DATA0 to WEIGHT_DATA7.
+2. Write its number to WEIGHT_ADDR, and wait for the write response.
+3. Repeat for words 0 to 23.
+4. Write CTRL with APPLY set (and ENABLE set, if it is not).
+
+The next frame start then uses the new bank, ACTIVE_BANK changes, and APPLY reads 0 again. After
+``rst_n`` both banks are invalid and ACTIVE_BANK is 0. After the memory BIST both banks are invalid
+and ACTIVE_BANK keeps its value. In either case the next frame runs once you have loaded and applied
+the load bank, and the other bank stays invalid until you load it and apply it.
+
+A write to WEIGHT_ADDR goes to the bank that is the load bank when the write is accepted, and it
+clears that bank's valid bit. A partition stores the word in a cycle in which its engine reads no
+weight word, and only while no frame in flight in that partition uses that bank. A frame is in flight
+in a partition from its first row slot there until its last output row has left the partition. In a
+partition with no such frame the word is stored within 16,000 clk cycles, because the engine schedule
+leaves idle starts in every four consecutive slots of 4,000 cycles (see :ref:`spec-schedule`). A
+frame therefore never sees a word of a weight write that was accepted after it started.
+
+.. _if-mbist:
+
+Memory BIST
+-----------
+
+Writing 1 to CTRL.MBIST_START starts a March test of all 72 SRAM macros, the four row buffers at the
+top and the seventeen in each partition. MBIST_BUSY rises at once and every frame start is held from
+then on. The test waits until FRAME_BUSY reads 0 and then runs in at most 100,000 clk cycles. When it
+ends, MBIST_BUSY falls, MBIST_DONE rises, STATUS.MBIST_FAIL and the MBIST_FAIL register show the
+result, both weight banks are invalid and APPLY is cleared. The test overwrites every SRAM, so you
+must load and apply a bank before the next frame.
+
+.. _if-concurrent:
+
+Requests that meet
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Requests
+     - Outcome
+   * - An AXI4-Lite read and write accepted in the same aclk cycle, to any addresses, the same one
+       included
+     - Both are served. The read returns the value from before the write.
+   * - A read accepted after the response of a write to the same register
+     - The read returns the register as that write left it.
+   * - An error event in the cycle of a write of 1 to its ERROR bit
+     - The bit stays set.
+   * - A write to FRAME_SIZE or NOISE, or of APPLY, against a frame start
+     - A write whose response was sent two aclk cycles or more before the frame's first pixel is
+       taken applies to that frame. A write accepted after the first pixel was taken applies to the
+       next frame. Between the two the order is free. An APPLY that applies to a frame clears in the
+       cycle in which the frame starts.
+   * - A weight write against engine reads in a partition
+     - The word waits for a cycle without an engine read. The engine never reads the load bank for a
+       frame in flight, so no coefficient sees a mix of old and new weights.
+   * - A weight write to a bank that a frame in flight uses (the previous active bank, right after a
+       swap)
+     - The word waits in each partition until that frame is done there. The frame is processed with
+       the old weights throughout, and the write response follows.
+   * - A weight write while APPLY is pending
+     - SLVERR, and nothing is written.
+   * - A weight write while MBIST_BUSY reads 1
+     - SLVERR, and nothing is written.
+   * - A write to CTRL while WEIGHT_PENDING reads 1 (only possible after ``aresetn`` alone)
+     - The write waits, with no response, until WEIGHT_PENDING reads 0, and then takes effect.
+   * - APPLY set in the same write as MBIST_START, or while MBIST_BUSY reads 1
+     - APPLY has no effect.
+   * - MBIST_START while a frame is in flight
+     - The test waits until FRAME_BUSY reads 0, and no frame starts from the write on.
+   * - MBIST_START while MBIST_BUSY reads 1
+     - No effect. The running test goes on.
+   * - A frame start while ENABLE is 0, HOLD is 1 or MBIST_BUSY is 1
+     - The frame start is held (see :ref:`if-frame-start`).
+   * - ``rst_n`` or ``aresetn`` against any request
+     - As given in :ref:`if-clocks`.
+
+.. _if-test:
+
+Shift and capture
+-----------------
+
+``test_mode`` is 0 in normal operation and in the memory BIST, and 1 for a whole test session of
+shift and capture. In a test session ``scan_en`` is 1 to shift and 0 to capture. The chains contain
+every flop of both levels except those of the clock control (the phase counter, the gate enables and
+the ``scan_en`` retiming), and no chain crosses a phase. Each flop of
+a chain inverts, so a bit leaves a chain of L flops inverted when L is odd. The SRAMs are not
+selected while ``test_mode`` is 1 and keep their contents.
+
+clk runs during a session, and the block derives four phases from it, so every flop of the block
+takes one edge in four. The phase counter is cleared while ``test_mode`` is 0 and counts from the
+first clk rising edge after ``test_mode`` rises. If you number the clk rising edges from that one as
+1, 2, 3 and so on, ``phaseP`` passes edges 4j + P + 1 (j = 0, 1, 2 and so on).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 18 30 30
+
+   * - Scan domain
+     - Phase
+     - Edges
+     - ``scan_in`` and ``scan_out`` bits
+   * - ``u_stripe0`` and the top
+     - ``phase0``
+     - 1, 5, 9 and so on
+     - 0 to PART_SCAN_CHAINS - 1, and the top's from 4 * PART_SCAN_CHAINS
+   * - ``u_stripe1``
+     - ``phase1``
+     - 2, 6, 10 and so on
+     - PART_SCAN_CHAINS to 2 * PART_SCAN_CHAINS - 1
+   * - ``u_stripe2``
+     - ``phase2``
+     - 3, 7, 11 and so on
+     - 2 * PART_SCAN_CHAINS to 3 * PART_SCAN_CHAINS - 1
+   * - ``u_stripe3``
+     - ``phase3``
+     - 4, 8, 12 and so on
+     - 3 * PART_SCAN_CHAINS to 4 * PART_SCAN_CHAINS - 1
+
+A chain takes ``scan_in`` at each edge of its phase. Drive it within 1.5 ns after the previous edge
+of that phase and hold it until the next. ``scan_out`` changes after each edge of its phase and is
+valid from 2.27 ns after that edge (the 3.772 ns phase period less the 1.5 ns budget) until the
+next.
+
+Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
+edges, and the domain's flops use the sampled value at their next edge, one phase period later. The
+top's flops use the value retimed for ``u_stripe0``. Change ``scan_en`` only while clk is held low
+after an edge 4j + 4 (a ``phase3`` edge), and keep clk low for at least 2.3 ns after the change. The
+first four edges after ``test_mode`` rises act on a retimed value from before the session, so the
+state after them is unknown and a session begins with a full chain load.
+
+A single capture goes as follows, with the last shift of a load in edges 4j + 1 to 4j + 4:
+
+1. Hold clk low after edge 4j + 4, set ``scan_en`` to 0, and run edges 4j + 5 to 4j + 8, which still
+   shift.
+2. Hold clk low after edge 4j + 8, set ``scan_en`` to 1, and run clk on.
+3. Each domain captures once: the top and ``u_stripe0`` at edge 4j + 9, ``u_stripe1`` at 4j + 10,
+   ``u_stripe2`` at 4j + 11 and ``u_stripe3`` at 4j + 12. Shifting resumes at edge 4j + 13.
+
+Capture therefore runs in phase order, and a path from one domain into the next gets one clk
+period. Hold ``rst_n`` and ``aresetn`` high while you shift. In a session the partitions' resets come
+straight from the ``rst_n`` pin, so a pattern may drive it in capture. After a session, lower
+``test_mode`` and assert both resets before normal operation, because every flop holds pattern data.
