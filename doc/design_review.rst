@@ -1,0 +1,212 @@
+Design review
+=============
+
+The plan of Melodica-NR was reviewed before any design work by reviewers who had no part in it and
+were given only the requirements and the plan. They worked concrete cases through it and recomputed
+its budgets, and each finding below comes with the case that fails. The plan was then changed as the
+fix column says, and :doc:`specification` is the plan in its fixed form. The table names no people
+or meetings.
+
+Bench runs are named by their plusargs (``+test=NAME``) and are described in :ref:`spec-verification`.
+A check marked planned has no run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 32 26
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The four column stages need six row-buffer macros if they keep 16-bit values (5,952 values
+       against 4,096 words), and the 992 level-2 values of a row wait four input rows with nowhere
+       to be kept.
+     - serious
+     - Values are kept at their true widths and packed. The level-1 inverse re-reads its details
+       from the detail delay and keeps one row of its own, and raw level-2 details come from the
+       level-2 forward state. The storage table in :doc:`partition` closes with sixteen 256x64
+       macros.
+     - The storage table is checked by the schedule model (planned). RTL assertions on each macro's
+       address range and slot run in every bench run (planned).
+   * - 2
+     - The slot of input row 4k+2 is offered up to 2,232 coefficients against 996 engine starts. A
+       queue of copied windows (about 109 kbit) overflows about 205 cycles into that slot.
+     - serious
+     - Level 2 has strict priority, and the level-1 backlog is a set of read pointers into the window
+       rows and the detail delay.
+     - The schedule model proves the backlog bound slot by slot over the four-row pattern and at
+       frame edges (planned). A backlog-bound assertion runs in ``+test=workload``.
+   * - 3
+     - At 4K120 the vertical blanking is about 1,093 cycles. Thirteen blocking flush slots (51.6k
+       cycles) hold row 2 of the next frame off for about twelve rows, and its row 0 leaves after
+       about 28 row times against 20.
+     - serious
+     - The pipeline runs across frames with frame tags. Flush slots run only when no frame starts
+       within one row period after a frame's last row, and they give way to an arriving row.
+     - ``+test=workload`` (back-to-back frames, latency in rows and ``s_axis_tready``) and
+       ``+test=sizes`` (minimum blanking).
+   * - 4
+     - Flush slots would read mirrored rows that the input pair no longer holds (output row 2157
+       needs the mirror of row 2148 when only rows 2158 and 2159 are held), and row -1 cannot be
+       mirrored before row 1 has arrived.
+     - serious
+     - Each column stage extends the top and bottom edges at its own level, and flush slots carry
+       no pixels.
+     - ``+test=sizes`` (heights 16 to 19, odd and even) and ``+test=identity``, each against the
+       reference model.
+   * - 5
+     - The single-port weight macro is read in every cycle of a slot. A partition whose clock is
+       stopped (every partition after reset, stripes 2 and 3 in preview) loses a broadcast write,
+       and a write inside a slot mixes old and new weights within one coefficient.
+     - serious
+     - Weights are double-banked. Each partition holds the pending word with its clock gate forced
+       on and stores it in a cycle without an engine read. The write response follows when all
+       four have stored it, and the banks swap at a frame start.
+     - ``+test=weights`` (a write during preview followed by a full-width frame, and a write in
+       mid-frame), ``+test=switch``, and ``+test=resets`` (a write right after reset).
+   * - 6
+     - The gate's reset force ended with the reset, so a partition spent the first gated edge of a
+       slot in reset and dropped a pixel. A one-cycle ``rst_n`` pulse gave a partition no edge at
+       all. ``csr`` accepted writes to clk-domain targets during ``rst_n``, and ``aresetn`` in
+       mid-frame changed the frame size under the row scheduler.
+     - serious
+     - The force starts at the first reset stage and holds for the reset depth plus two cycles.
+       ``rst_n`` is at least 8 clk cycles wide. Clk-domain targets answer SLVERR during clk reset,
+       and frame size and noise level are copied at each frame start.
+     - ``+test=resets`` (each reset alone in mid-traffic, an access in the first cycle after each
+       reset, and a reset while a partition's clock is stopped).
+   * - 7
+     - At W = 1280 stripe 1 reads columns 944 to 1935, of which 1280 to 1935 are stale (unknown in
+       the first frame), so about 13 output columns near the right edge are wrong. A width under 17
+       gives a negative reflected index.
+     - serious
+     - ``row_splitter`` reflects every column at or beyond W, stripes that start at or beyond W are
+       unused, the merger sends exactly W pixels, and the minimum width is 512.
+     - ``+test=sizes`` (W = 1280, 1920 and 512) and ``+test=identity`` (W = 700), against the
+       reference model.
+   * - 8
+     - In shift the reset-staging flops carry pattern data on a chain and force a partition's gate
+       on in every clk cycle. The phase counter cannot be on a chain. One ``scan_en`` pin that feeds
+       four phases 0.943 ns apart has 0.943 - 1.5 - 0.1 = -0.657 ns of slack.
+     - serious
+     - In ``test_mode`` a gate's enable is the decode of the phase counter alone, partition resets
+       come from the ``rst_n`` pin, and the clock-control flops are not scanned. ``scan_en`` is
+       retimed for each partition in its phase, and :ref:`if-test` gives the tester protocol.
+     - ``+test=shift``, a final-netlist shift simulation through every chain (own script, planned),
+       and sign-off timing of ``scan_en`` in shift and capture at both levels.
+   * - 9
+     - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
+       partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
+     - serious
+     - The enable registers are clocked at the balanced leaf level, and the gating check keeps about
+       520 ps of slack.
+     - Own skew script over every register of both levels (planned), and the gating checks of
+       sign-off timing.
+   * - 10
+     - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
+       cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
+       about 50.7 mW from Liberty alone against 25.5 mW assumed, and a grid sized for 0.8% would
+       measure about 1.6%.
+     - serious
+     - Both grids are sized for Liberty power plus the required figure, and the wrappers stop a
+       macro's clock in every cycle without an access.
+     - Sign-off power and static IR at both levels, on the activity of ``+test=workload`` and of
+       the shift workload.
+   * - 11
+     - Macro columns two high take 84 um of the 127 um height, so the 46.8 um weight macro cannot
+       stand over the engine, and a direct path from the macro through a multiplier takes about
+       1,020 ps against 943.
+     - minor
+     - The weight macro stands in the row nearest the engine, its word is registered at the macro
+       and again at the multiply-accumulates, and the partition may grow to about 135 um.
+     - Placed timing at SS in sign-off, and the floorplan check script in CI.
+   * - 12
+     - Every fakeram input needs 50 ps of hold at every corner, about five buffers an input, which
+       adds about 7,240 cells to each partition (28%).
+     - minor
+     - The macro clock pins are fed early, by a planned amount, from a branch of their own.
+     - The hold buffer count and placed cell count in every run record under ``runs/``.
+   * - 13
+     - The south edge lies entirely under ``u_stripe2``, ``u_stripe3`` and a plain channel, so a
+       south pin cannot be registered next to its pin.
+     - minor
+     - South pins come up the centre channel and are registered where it meets the spine.
+     - Pin sides and port register placement in the floorplan check script.
+   * - 14
+     - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
+       warning.
+     - minor
+     - BIST invalidates both banks, and a frame start is held until a bank is loaded and applied.
+     - ``+test=mbist`` (BIST, then a frame presented before the reload).
+   * - 15
+     - In capture the paths between the top and a partition in the next phase get one clk period
+       with 100 ps of uncertainty, 70 ps less margin than in func.
+     - minor
+     - Port paths in capture are budgeted for that, and the capture order is stated in
+       :ref:`if-test` for pattern generation.
+     - Sign-off timing in capture at both levels, and own flat timing across the hierarchy
+       (planned).
+   * - 16
+     - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
+       so the top's drop may be about twice the 1.3% that the kit notes measured at 1.6 W/mm2 with
+       50 um per rail. The partition's 0.8% share is four times the 0.2% measured there for a
+       block, while finding 10 raises the partition's SRAM current.
+     - minor
+     - The split stays at 1.6% and 0.8% until the first IR runs at both levels. It is then
+       re-balanced if one level has room, with the sum fixed at 2.4% at the workload's power.
+     - Sign-off static IR at both levels on both workloads, with each drop map committed under
+       ``runs/``.
+
+Second review
+-------------
+
+A second review of the fixed plan found five more cases, and the plan was changed as stated.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 17
+     - Because the pipeline runs across frames, the settings and weights of a new frame could reach
+       the rows of the previous frame that are still in the pipeline.
+     - serious
+     - Frame size, noise level and bank travel with each frame's tag up to the merger. A weight
+       write never lands in a bank that a frame in flight uses, and the stripes of the old frame
+       stay clocked until it is done.
+     - ``+test=switch`` (three frames that change width, noise level and weights).
+   * - 18
+     - After memory BIST a frame start was held until both banks were reloaded. Writes go only to
+       the load bank, and the second bank becomes the load bank only after a frame start has made
+       the first one active, so the block deadlocks.
+     - serious
+     - A frame start is released when the bank that it would use is valid. One complete load of the
+       load bank followed by APPLY is enough, and the other bank stays invalid until it is loaded.
+     - ``+test=mbist``.
+   * - 19
+     - A frame start in the middle of a weight load could activate a partly written bank.
+     - minor
+     - Banks swap only at a frame start after APPLY, and a frame start without a pending APPLY keeps
+       the active bank.
+     - ``+test=weights``.
+   * - 20
+     - A reset of one domain while a weight write waits for its response. After ``aresetn`` alone
+       the clk side still holds the word, and its late completion could answer a new write. After
+       ``rst_n`` alone the write would never get a response.
+     - serious
+     - After ``aresetn`` no weight write is accepted until the clk side reports no word pending, and
+       old completions are discarded. ``rst_n`` ends an outstanding weight write with SLVERR.
+     - ``+test=resets``.
+   * - 21
+     - The first ``phase0`` edge after ``test_mode`` rises was not defined, and a phase counter
+       cleared by ``rst_n`` would shift the phases when a pattern drives ``rst_n`` in capture.
+     - serious
+     - The phase counter is cleared while ``test_mode`` is low and never by ``rst_n``, and
+       :ref:`if-test` states which clk edge is the first ``phase0`` edge.
+     - ``+test=shift``. A capture simulation with ``rst_n`` low is planned.
