@@ -5,6 +5,10 @@ import argparse
 import os
 import sys
 
+# limit numerical library threads
+os.environ.setdefault("OPENBLAS_NUM_THREADS", "4")
+os.environ.setdefault("OMP_NUM_THREADS", "4")
+
 import numpy as np
 
 import melodica
@@ -62,7 +66,7 @@ CASES = {
     "resets": (
         [frame(1280, 16, 40, "w0"), frame(1280, 16, 40, "w0", check=0), frame(1280, 16, 40, "w0"),
          frame(1280, 16, 40, "w0"), frame(1280, 16, 40, "w0")],
-        ["frame 1 is sent whole and cut by rst_n, so its beats after the reset arrive with no frame open and are dropped",
+        ["frame 1 is sent whole and cut by rst_n after the last output beat of frame 0; its beats after the reset arrive with no frame open and are dropped",
          "frame 3 has aresetn pulsed while it is in flight and keeps its settings"],
     ),
     "weights": (
@@ -197,7 +201,8 @@ def build_case(case_number, name, frames, remarks, sets, gains):
         if spec["outside"]:
             outside = random.integers(0, melodica.PIXEL_MAX + 1, (spec["outside"],))
             beats.extend(stream.beat(value) for value in outside)
-            defects.append(f"outside {spec['outside']} {frame_number}")
+            defects.append(f"outside {spec['outside']}")
+            remarks = remarks + [f"the {spec['outside']} beats of the outside line are sent with no frame open, right before frame {frame_number}"]
         filler = random.integers(0, melodica.PIXEL_MAX + 1, (64,))
         beats.extend(stream.frame_beats(image, spec["defects"], filler))
         input_beats.extend(beats)
