@@ -1,0 +1,693 @@
+Specification
+=============
+
+Melodica-NR removes noise from the 12-bit luma stream of a camera ISP in the wavelet domain. It sits
+between demosaic and tone mapping and takes one pixel per clock at 1.06 GHz, for rows up to 3840
+pixels wide whose starts are at least 4,000 cycles apart, which carries 4K UHD at 120 frames a
+second. The block is built in ASAP7 as one top level, ``melodica_nr``, that holds four hardened
+copies of one partition, ``stripe_denoiser``. Each partition denoises one vertical stripe of 960
+pixels, with a 16-pixel apron on each side, at one pixel every four cycles.
+
+Design
+------
+
+.. _spec-dataflow:
+
+Data flow
+~~~~~~~~~
+
+A row enters from the west at one pixel per cycle and is written into one half of the input
+ping-pong pair, two ``sram_256x256`` macros of 16 pixels a word (4,096 pixels, enough for 3,840).
+When the row is complete, a row slot starts. During the slot each partition reads its 992 samples
+from that half at one sample every four cycles, and writes the 960 centre pixels of an earlier row
+into the output ping-pong pair. In the next slot the output row leaves east at one pixel per cycle
+while the following row is written. A slot lasts 3,984 cycles, and a new slot starts only when its
+input row is complete and the output half that it will write has been sent.
+
+The pipeline runs across frame boundaries. Each row carries a frame tag and first-row and last-row
+flags, so the forward stages can start frame f+1 while the inverse stages finish frame f. Frame
+size, noise level and weight bank are copied at each frame start and travel with the frame's tag up
+to the merger. The tag has two bits. A frame is at least 16 rows high and the latency is at most 20
+row times, so at most ceil((16 + 20) / 16) = 3 frames are in flight at once.
+
+The sustained rate follows from these numbers. At 4K120 a frame lasts 1.0604 GHz / 120 = 8.837
+million cycles, and 2,160 rows at 4,000 cycles take 8.640 million, which leaves about 197,000 cycles
+of blanking. A partition takes 992 samples at four cycles each, 3,968 cycles, and the slot of 3,984
+cycles leaves 16 cycles of the 4,000-cycle row period for the slot change.
+
+.. _spec-units:
+
+Units
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Top unit
+     - Function
+   * - ``pixel_input``, ``pixel_output``
+     - AXI4-Stream ports, frame and row markers, input repair and width check
+   * - ``row_splitter``, ``row_merger``
+     - the input and output ping-pong pairs of ``sram_256x256``, aprons and edge reflection
+   * - ``row_scheduler``
+     - row slots, flush slots, frame tags
+   * - ``csr``
+     - AXI4-Lite registers on aclk
+   * - ``weight_broadcast``
+     - writes one weight word to all four partitions at once
+   * - ``clock_control``
+     - one clock gate beside each partition's clock pin, the phase counter and decode, the top's
+       own gate, and the aclk test mux
+   * - ``reset_control``
+     - staged synchronous resets to each partition
+   * - ``mbist_controller``
+     - BIST of the four row buffers and sequencing of the partitions' BIST engines
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Partition unit
+     - Function
+   * - ``stripe_input``, ``stripe_output``
+     - partition ports, row slot timing, centre crop
+   * - ``lift_row_forward``, ``lift_column_forward``
+     - level 1 on 992 columns, level 2 on 496
+   * - ``detail_delay``
+     - level-1 details awaiting level 2
+   * - ``window_rows``
+     - int8 copies of neighbouring detail rows for the 3x3 windows
+   * - ``shrink_engine``
+     - the network on ``ceil(11 * HIDDEN_CHANNELS / 4)`` multiply-accumulates, the ReLU, the output
+       gain, and the gain times the coefficient
+   * - ``weight_store``
+     - the ``sram_64x256`` of weights, read in every cycle of a coefficient, written by broadcast
+   * - ``lift_column_inverse``, ``lift_row_inverse``
+     - level 2, then level 1
+   * - ``mbist_engine``
+     - March test of the partition's 17 macros
+
+.. _spec-algorithm:
+
+Algorithm
+---------
+
+The algorithm below is exact to the bit, and the reference model (``model/melodica.py``) computes
+it. Division is floor division and ``>>`` is an arithmetic shift of a signed integer. The transform
+is the usual separable one, rows then columns, with the low band decomposed again at the second
+level (A Low Power Application-Specific Integrated Circuit (ASIC) Implementation of Wavelet
+Transform/Inverse Transform, section 2.2), built from 5/3 lifting steps.
+
+Stripes
+~~~~~~~
+
+Stripe s (0 to 3) is used when 960 s < W. Its sample i (0 to 991) is image column c = 960 s - 16 + i,
+folded into the frame by c -> -c for c < 0 and c -> 2 (W - 1) - c for c >= W, repeated until
+0 <= c < W. One fold is enough for every width except stripe 1 at widths 961 to 968, whose right
+apron folds past column 0. Samples 16 to 975 of stripe s become image columns 960 s to 960 s + 959,
+and the merger sends the first W columns. Each stripe is transformed on its own, with its own mirror
+at its ends, and the output is defined that way.
+
+Lifting
+~~~~~~~
+
+A forward step on x[0] to x[N-1] gives floor(N/2) details and ns = ceil(N/2) smooths::
+
+   d[n] = x[2n+1] - (x[2n] + x[2n+2]) / 2        with x[N] = x[N-2] when N is even
+   s[n] = x[2n] + (d[n-1] + d[n] + 2) / 4        with d[-1] = d[0], and d[ns-1] = d[ns-2] for odd N
+
+The inverse step undoes them in reverse order with the same extensions::
+
+   x[2n]   = s[n] - (d[n-1] + d[n] + 2) / 4
+   x[2n+1] = d[n] + (x[2n] + x[2n+2]) / 2
+
+Level 1 transforms each stripe row (N = 992) into L and H of 496 values, and then every one of the 992
+columns over the frame's rows (N = H). The smooths and details of the L columns are LL1 and LH1, and
+those of the H columns are HL1 and HH1. LL1 and HL1 have ceil(H/2) rows, LH1 and HH1 floor(H/2).
+Level 2 does the same on LL1 (rows of N = 496, columns of N = ceil(H/2)) and gives LL2, LH2, HL2 and
+HH2, 248 wide. The detail subbands are numbered B = 0 LH1, 1 HL1, 2 HH1, 3 LH2, 4 HL2 and 5 HH2.
+LL2 is not changed.
+
+Shrinkage
+~~~~~~~~~
+
+Every detail coefficient c at row m and column n of subband B is multiplied by a gain from a small
+network::
+
+   w[a][b] = q(raw[m+a][n+b])        a, b in -1, 0, 1, rows and columns reflected inside the subband
+   q(v)    = clamp(v >> 3, -128, 127) at level 1, clamp(v >> 4, -128, 127) at level 2
+   x[0..8] = w in row-major order from (-1, -1), x[9] = noise level (0 to 127)
+   acc[h]  = sum over i of W[B][h][i] * x[i]                 h = 0 to HIDDEN_CHANNELS - 1
+   hid[h]  = min(max(acc[h], 0) >> 6, 255)
+   g       = sum over h of V[B][h] * hid[h]
+   gain    = min(max(g, 0) >> 5, 256)
+   shrunk  = (c * gain + 128) >> 8
+
+The window reflects index -1 to 1 and index R to R-2 for R rows, and likewise for the 496 or 248
+columns. It is always built from the raw values, never from shrunk ones. The weights W and V are
+signed 8-bit values, laid out in the weight memory as :ref:`if-weights` shows.
+
+The level-2 inverse (columns, then rows) takes the shrunk LH2, HL2 and HH2 and the raw LL2, and gives
+LL1'. The level-1 inverse (columns, then rows) takes LL1' and the shrunk LH1, HL1 and HH1. Each output
+pixel is the rebuilt value clamped to 0 to 4095.
+
+Widths
+~~~~~~
+
+The widths of the stored values are bounds proved by the width model (``model/widths.py``) over
+every position and edge of 12-bit input, and the random and extreme stripes that it runs stay inside
+them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 28 28
+
+   * - Value
+     - Range
+     - Bits, signed
+   * - input pixel
+     - 0 to 4095
+     - 12 unsigned
+   * - L1 / H1
+     - -1024 to 5119 / -4095 to 4095
+     - 14 / 13
+   * - LL1, LH1, HL1, HH1
+     - -8190 to 8191 at most
+     - 14
+   * - L2, H2, LL2
+     - -7681 to 7681 at most
+     - 14
+   * - LH2, HL2, HH2, raw and shrunk
+     - -12803 to 12803 at most
+     - 15
+   * - window value
+     - -128 to 127
+     - 8
+   * - accumulator
+     - -162,560 to 163,585
+     - 19
+   * - hidden value
+     - 0 to 255
+     - 8 unsigned
+   * - output sum at 8 (10) channels
+     - -261,120 to 259,080 (-326,400 to 323,850)
+     - 19 (20)
+   * - gain
+     - 0 to 256
+     - 9 unsigned
+   * - coefficient times gain plus 128
+     - -3,277,440 to 3,277,696
+     - 23
+
+A shrunk value never exceeds its raw value in magnitude, so it keeps the raw width. The widths of the
+inverse transform's kept rows are given with the storage table in :doc:`partition`.
+
+.. _spec-slots:
+
+Row slots
+---------
+
+A slot is 3,984 cycles of the partition clock. Cycle 0 of a slot carries ``slot_start``. A row slot
+delivers its 992 samples with ``in_valid`` at slot cycles 16 + 4 i (i = 0 to 991), so the last one
+arrives at cycle 3,980. A flush slot delivers none. A stripe that the frame uses gets a row slot for
+each input row. A stripe that the frame does not use gets flush slots while it still holds rows of an
+earlier frame, and no clock after that.
+
+The row scheduler starts a slot when both of these hold:
+
+- The slot's input row is complete, or a flush slot is due.
+- The output half that the slot will write has been sent.
+
+Flush slots empty the pipeline after a frame. They run only when no new frame starts within one row
+period (4,000 cycles) after a frame's last row, and none starts once a row has arrived. They go on
+until the last row of the last frame has been written to the output half. A flush slot that is
+running when a row arrives finishes first, and the row's slot follows it. Because a flush slot lasts
+less than a row period, this delays that slot by less than one row time and no input row waits.
+
+.. _spec-edges:
+
+Edges
+~~~~~
+
+The left and right edges are made by ``row_splitter``, which folds every column at or beyond W (and
+below 0) as the stripe rule says, so every stripe sees a complete row of 992 samples. The top and
+bottom edges are made inside each column stage at its own level, by the extensions of the lifting
+step. A level-1 column stage mirrors over the frame's rows, and a level-2 column stage over the
+ceil(H/2) rows of LL1, each with its own even or odd height. The windows mirror inside each subband
+with its own row count. Flush slots carry no pixels, because the last row of each level is produced
+in the slot after the frame's last input row from the state that the column stage keeps, with the
+mirror rule. Production therefore stays at one level-1 row every two slots and one level-2 row every
+four.
+
+.. _spec-schedule:
+
+Engine schedule
+---------------
+
+Each hidden channel takes ten weights and one output weight, so one coefficient costs 11
+multiply-accumulates a channel, 88 at eight channels. The engine starts one coefficient every four
+cycles and spreads it over those four cycles, which gives ceil(11 * HIDDEN_CHANNELS / 4)
+multiply-accumulates (17 at six channels, 22 at eight, 28 at ten). In each of the four cycles it reads
+one 256-bit weight word, word 4 B + p in cycle p, which holds channels p and p + 4 (the layout is in
+:ref:`if-weights`).
+
+A slot has 3,984 / 4 = 996 engine starts. A level-1 row holds 3 x 496 = 1,488 detail coefficients
+and comes every two input rows, 744 a row on average. A level-2 row holds 3 x 248 = 744 and comes
+every four input rows, 186 a row. That is 930 coefficients a slot against 996 starts, a load of 93%.
+
+The work comes in bursts. Level-1 row m can be shrunk once row m + 1 exists for its window, from slot
+2m + 4, and level-2 row k from slot 4k + 10. Over the four-slot pattern the slots are offered 2,232
+(1,488 + 744), 0, 1,488 and 0 coefficients. Level 2 has strict priority, and the level-1 backlog is a
+set of read pointers into the window rows and the detail delay, never a queue of copied windows. If
+every offered coefficient waited from the start of its slot, the backlog at the slot ends would be
+1,236, 240, 732 and 0, and the fourth slot would have 264 idle starts, so the engine is idle in every
+four consecutive slots. The backlog bound that the schedule actually keeps, at frame edges and for
+odd and even heights too, is proved by the schedule model and given in :doc:`partition`.
+
+.. _spec-latency:
+
+Latency
+~~~~~~~
+
+Row y is written into an input half during the slot before its own. Its output row is written into an
+output half in slot y + D, where D is the schedule depth given in :doc:`partition`, and it is sent east
+in the next slot. The row takes up to one row time to arrive, and slots y to y + D take D + 1 row
+times, so the first output beat comes about D + 2 row times after the first input beat. A flush slot
+that delays a frame's first row slot adds less than one row time. The limit of 20 row times therefore
+holds for D up to 17.
+
+.. _spec-partition-ports:
+
+Partition interface
+-------------------
+
+Each partition has these ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 10 8 52
+
+   * - Port
+     - Direction
+     - Width
+     - Meaning
+   * - ``clk``
+     - input
+     - 1
+     - gated clk in func and mbist, the partition's phase in shift and capture
+   * - ``rst_n``
+     - input
+     - 1
+     - staged reset from ``reset_control``, or the ``rst_n`` pin in ``test_mode``
+   * - ``test_mode``, ``scan_en``
+     - input
+     - 1, 1
+     - test mode and the retimed shift enable
+   * - ``scan_in``, ``scan_out``
+     - input, output
+     - PART_SCAN_CHAINS
+     - the partition's chains
+   * - ``slot_start``
+     - input
+     - 1
+     - cycle 0 of a slot
+   * - ``slot_row``
+     - input
+     - 1
+     - 1 for a row slot of this stripe, 0 for a flush slot
+   * - ``slot_first``, ``slot_last``
+     - input
+     - 1, 1
+     - the slot's row is row 0, or the last row, of its frame
+   * - ``slot_tag``
+     - input
+     - 2
+     - frame tag
+   * - ``slot_bank``, ``slot_noise``
+     - input
+     - 1, 7
+     - the frame's weight bank and noise level, meaningful with ``slot_first``
+   * - ``in_valid``, ``in_data``
+     - input
+     - 1, 12
+     - one sample at slot cycles 16 + 4 i
+   * - ``out_valid``, ``out_data``
+     - output
+     - 1, 12
+     - one centre pixel at most every four cycles, 960 to a row
+   * - ``out_row_start``
+     - output
+     - 1
+     - with the first pixel of each output row
+   * - ``out_frame_first``, ``out_frame_last``, ``out_tag``
+     - output
+     - 1, 1, 2
+     - first and last row of a frame and its tag, valid with ``out_row_start``
+   * - ``wgt_req``, ``wgt_addr``, ``wgt_data``
+     - input
+     - 1, 6, 256
+     - a pending weight word, held by the top until ``wgt_ack``, with ``wgt_addr`` = {bank, word}
+   * - ``wgt_ack``
+     - output
+     - 1
+     - one-cycle pulse when the word is stored
+   * - ``mbist_start``
+     - input
+     - 1
+     - one-cycle pulse that starts the partition's BIST
+   * - ``mbist_done``, ``mbist_fail``
+     - output
+     - 1, 1
+     - levels, held until the next start
+
+The partition's clock gate opens and closes only on a group boundary of four clk cycles, so a
+partition always receives its edges in groups of four and ``slot_start`` and ``in_valid`` always
+arrive in its phase 0. The partition keeps its own 2-bit phase counter, reset by ``rst_n``, and
+asserts that ``slot_start`` arrives with that counter at 0. The engine's start-to-result latency,
+``ENGINE_LATENCY`` (16 partition clock cycles), is exported by ``shrink_engine`` and copied into
+``melodica_pkg``.
+
+.. _spec-weights:
+
+Weight protocol
+---------------
+
+Weights are double-banked, 32 words a bank, so that a broadcast never meets a frame that uses the same
+bank. The registers and the order of requests are given in :ref:`if-weights` and
+:ref:`if-concurrent`. Inside the block a write of WEIGHT_ADDR goes as follows.
+
+1. ``csr`` passes the 256-bit word and {load bank, word} to ``weight_broadcast``, which raises
+   ``wgt_req`` at all four partitions and holds it with the word.
+2. Each partition forces its clock gate on while the request is pending, and stores the word in a
+   cycle in which its engine reads no weight word and no frame in flight in it uses that bank.
+3. The partition pulses ``wgt_ack``. ``weight_broadcast`` drops the request to each partition that
+   has answered, and reports the word done when all four have.
+4. ``csr`` sends the write response.
+
+The bank that a frame uses is fixed at its start and travels with its tag, so a swap at a frame start
+never changes the weights of a frame already in the pipeline. Memory BIST overwrites the weight
+arrays, so it leaves both banks invalid, and a frame start waits until the bank that it would use has
+been loaded and applied.
+
+.. _spec-memories:
+
+Memories
+--------
+
+Every SRAM sits behind a wrapper that adds the BIST port, holds chip select low in ``test_mode``, and
+stops the macro clock in each cycle without an access. The kit's macros have a typical view only, so
+timing through them carries a 10% derate and every power or IR figure that rests on them is an
+estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 20 16 30 16
+
+   * - Wrapper
+     - Macro
+     - Size (um)
+     - In each partition
+     - At the top
+   * - ``sram_256x64``
+     - ``fakeram_256x64``
+     - 16.72 x 42.0
+     - 16: row buffers 4, window rows 3, detail delay 9
+     -
+   * - ``sram_64x256``
+     - ``fakeram7_64x256``
+     - 33.25 x 46.8
+     - 1: weights
+     -
+   * - ``sram_256x256``
+     - ``fakeram7_256x256``
+     - 33.25 x 84.0
+     -
+     - 4: input pair, output pair
+
+That is 17 macros in each partition, 68 in the four partitions and 4 at the top, 72 in all. The
+sixteen 256x64 macros of a partition hold 16 x 16,384 = 262,144 bits. Values are kept at the widths
+above and packed, and each raw detail in the detail delay is overwritten in place by its shrunk
+value. The storage table in :doc:`partition` gives each macro's contents, packing, and read and write
+slots in the four-cycle schedule, and shows that capacity and single-port bandwidth both close.
+
+The fakeram inputs need 50 ps of hold at every corner. To avoid thousands of hold buffers, the macro
+clock pins are fed early, by a planned amount, from a branch of their own.
+
+.. _spec-clocks:
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 22 46
+
+   * - Clock
+     - Period
+     - Setup uncertainty
+     - Use
+   * - ``clk``
+     - 0.943 ns
+     - 30 ps
+     - every register, in func and mbist
+   * - ``aclk``
+     - 1.886 ns
+     - 55 ps
+     - ``csr`` and the AXI4-Lite port
+   * - ``phase0`` to ``phase3``
+     - 3.772 ns
+     - 100 ps
+     - shift and capture, one phase for each partition, ``phase0`` for the top
+
+Hold uncertainty is 8 ps for every clock. The period of 0.943 ns is 1.0604 GHz, so it is never
+slower than 1.06 GHz. aclk is divided from clk outside the block and edge-aligned with it, and paths
+between the two are timed as synchronous.
+
+clk enters at the south centre and runs as a trunk along the spine to four clock gates, one beside
+each partition's clock pin. The budgets below hold at SS.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Budget
+     - Top
+     - Partition
+   * - clk insertion delay
+     - up to 300 ps to the partition clock pin
+     - up to 300 ps inside
+   * - clk skew over every register of both levels
+     - 100 ps
+     -
+
+The two insertion budgets add up to the limit of 600 ps, and the skew of 100 ps is small against the
+943 ps spacing of the shift phases, so the phases keep their order. Each gate stops its partition
+between row slots and while its stripe is unused, which is how idle power stays under 15% of full
+load. The gate's enable is the row slot, a pending weight word, BIST, reset, or the draining of an
+earlier frame. The enable registers are clocked at the balanced leaf level like every other top
+register, so they stay within the 100 ps skew. The gate's clock arrives a partition insertion delay
+earlier than the leaf, so the enable has one period less that delay and the setup uncertainty,
+943 - 300 - 30 = 613 ps, from which the register's clock-to-output and the gate's setup leave about
+520 ps of slack in the gating check.
+
+In 1080p30 preview the row period is at least 1.0604 GHz / (30 x 1080) = 32,700 cycles, so each of
+the two used partitions is clocked for one slot of 3,984 cycles in each row period, about 12% of the
+time, and the two unused partitions are stopped. Standard-cell power in preview is therefore expected
+under the 15% limit, and the idle power script measures it on the preview activity.
+
+Resets
+~~~~~~
+
+``reset_control`` stages ``rst_n`` into a synchronous reset for each partition. The reset forces the
+partition's gate on from the first reset stage until the partition's reset depth plus two cycles
+after release, so that the partition sees edges throughout its reset and enters the first slot out
+of reset. ``rst_n`` must therefore be at least 8 clk cycles wide. In ``test_mode`` the partition
+resets come straight from the ``rst_n`` pin, so that no staging flop on a chain can force a gate or a
+reset while patterns shift. The behaviour of each reset alone is given in :ref:`if-clocks`.
+
+Shift and capture clocking
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In shift and capture the same gates make the four phases, because the tester supply cannot take every
+flop on one edge. In ``test_mode`` a gate's enable is the decode of the 2-bit phase counter on clk
+alone, so ``phase0`` to ``phase3`` rise one clk period apart and each flop sees one edge in four. The
+phase counter is cleared while ``test_mode`` is low and never by ``rst_n``. The counter and the enable
+flops run on the free clock and are not scanned. The top's registers shift on ``phase0`` through a
+gate of their own, and aclk is replaced by ``phase0`` behind a static test mux. ``scan_en`` is retimed
+for each partition by a flop on clk that is enabled in that partition's phase and is not scanned, so
+that the pin needs no timing across phases. The tester protocol, with the edge numbering and the
+capture order, is in :ref:`if-test`.
+
+In capture the paths between the top and a partition in the next phase get one clk period with the
+100 ps shift uncertainty, 70 ps less margin than in func, and the port paths are budgeted for that.
+
+.. _spec-power:
+
+Power and IR drop
+-----------------
+
+Static IR drop may be at most 3% per rail at 1.25 times the power of the sustained 4K stream. The drop
+is linear in current, so that is 3% / 1.25 = 2.4% at the workload's power. The drops of the two levels
+add, so the 2.4% is shared between them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Static IR per rail at the workload's power
+     - Top
+     - Partition
+   * - share of the 2.4%
+     - 1.6%
+     - 0.8%
+
+The same limits hold for a second power run on the shift workload with random scan data. Sign-off
+adds the required SRAM power, 1.5 mW for each 256x64 and 64x256 macro and 4 mW for each 256x256
+macro, to the macro's own Liberty power. The kit's views charge 1.345 pJ on every clock edge, rising
+and falling, which is about 2.9 mW for a macro clocked in every cycle at 1.06 GHz. A partition's 17
+macros would draw about 49 mW from Liberty if each were clocked in every cycle, against 17 x 1.5 =
+25.5 mW of required power, so the wrappers stop a macro's clock in every cycle without an access and
+both grids are sized for the sum. These figures rest on typical-only SRAM views and are estimates.
+The split between the levels is re-balanced after the first IR runs if one level has room, with the
+sum kept at 2.4%.
+
+The supply comes from a bump array at 50 um pitch over the whole block, VDD and VSS alternating, and
+each bump enters sign-off as a source on the M9 straps under its pad. M8 and M9 carry power only.
+
+.. _spec-floorplan:
+
+Floorplan
+---------
+
+Utilization is the area of standard cells, taps and macros over the core area, as OpenROAD reports
+it, and is held at 54% in the partition. The core area is therefore
+
+   A = (cell area + macro area) / 0.54
+
+and at an aspect of 2:1 the core is sqrt(2 A) wide and sqrt(A / 2) tall. The macros of a partition
+cover 16 x 16.72 x 42.0 + 33.25 x 46.8 = 12,792 um2. With the planned 4,500 um2 of cells, A is about
+32,000 um2 and the partition is about 253 x 127 um. It may grow to about 135 um tall while staying
+near 2:1. The first synthesis fixes the cell area, and :doc:`integration` gives the outline that
+follows from it.
+
+The partition's signal ports and its clock pin lie on the long edge that faces the spine, with the
+pixel ports near its middle. Its SRAMs stand in columns two high along the far edge, 2 x 42.0 = 84 um
+of the height, mirrored in pairs so that their pin edges face a shared channel of at least 14 um for
+about 560 nets. Eight columns of 256x64 macros, the weight macro and five channels take
+8 x 16.72 + 33.25 + 5 x 14 = 237 um of the width, plus the edge margins. The detail delay and window
+macros sit in the middle of that row and the row buffers at the ends nearest their lifting stages.
+The weight macro stands in the row nearest the engine. Its word is registered at the macro and again
+at the multiply-accumulates, because a direct path from the macro through a multiplier does not fit
+one period. Logic fills the band along the spine edge. Partition signals route on M2 to M6, and the
+partition's grid ends at M6.
+
+The top is two partitions wide with a 12 um channel between them, 2 x 253 + 12 = 518 um, and about
+350 um tall. ``u_stripe0`` and ``u_stripe1`` stand above the spine, and ``u_stripe2`` and
+``u_stripe3`` below it, mirrored about the x axis. The spine is about 350 - 2 x 127 = 96 um tall and
+holds the top logic and the four 84 um tall ``sram_256x256`` macros, the input pair west of centre and
+the output pair east of centre. Channels between partitions, and between a partition and the die
+edge, are plain and at most 12 um wide. Pixels enter west and leave east. AXI4-Lite, test, clock and
+reset pins are on the south edge, come up the channel between ``u_stripe2`` and ``u_stripe3``, and are
+registered where it meets the spine. Top signals route up to M7, which also crosses the partitions.
+
+.. _spec-scan:
+
+Scan
+----
+
+Every flop of both levels is on a chain except the clock-control flops, and resets are synchronous,
+so the design is fully scanned. No chain crosses a phase. Each partition's chains run from its own
+scan ports straight to top-level pins, and the top's chains hold only top registers. A chain has at
+most 500 flops, and every chain of both levels is within 5% of the same length. With F flops in a
+partition and F_top at the top, the counts are
+
+   PART_SCAN_CHAINS = ceil(F / 500),  TOP_SCAN_CHAINS = ceil(F_top / 500)
+
+and the level whose chains come out longer gets one more chain at a time until the two lengths are
+within 5%. The package holds 10 and 6 until the first synthesis gives F and F_top. ASAP7 scan flops
+have only an inverted output, so the chains invert.
+
+In shift every flop toggles. Each phase clocks one partition (and ``phase0`` the top as well) on its
+own clk edge, so the current of one edge is that of about a quarter of the block, which is why shift
+runs in phases.
+
+.. _spec-modes:
+
+Modes
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 18 30 38
+
+   * - Mode
+     - ``test_mode``, ``scan_en``
+     - Clocks
+     - Function
+   * - ``func``
+     - 0, 0
+     - clk, aclk
+     - pixel streams and registers
+   * - ``mbist``
+     - 0, 0
+     - clk, aclk
+     - memory BIST at clk speed, started and read through ``csr``
+   * - ``shift``
+     - 1, 1
+     - ``phase0`` to ``phase3`` from clk
+     - chains shift, one phase for each scan domain
+   * - ``capture``
+     - 1, 0
+     - ``phase0`` to ``phase3`` from clk
+     - one capture in each domain, in phase order
+
+Each mode has its own constraints at each level, and timing is signed off in every mode, setup at SS
+(0.63 V, 100 C) with OCV and hold at SS and FF. SLVT cells are at most 28% of the cells.
+
+.. _spec-verification:
+
+Verification
+------------
+
+The reference model generates the inputs and expected outputs of every bench case
+(``model/gen_cases.py``, into ``tests/cases/``). The self-checking testbench of the top compares the
+output stream beat for beat with the model and checks the registers as :doc:`interface` gives them.
+The workload run measures the stated throughput and latency and gives the activity for power.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Case
+   * - ``+test=workload``
+     - two 3840 x 16 frames back to back with rows exactly 4,000 cycles apart, input and output pixels
+       per cycle and latency in rows
+   * - ``+test=preview``
+     - two 1920 x 16 frames with vertical blanking, two stripes unused
+   * - ``+test=sizes``
+     - 1280 x 17, 512 x 16, 1920 x 18 and 3840 x 19 with minimum blanking
+   * - ``+test=identity``
+     - 3840 x 18 and 700 x 17 with identity weights, output equal to input
+   * - ``+test=switch``
+     - three frames that change width, noise level and weights
+   * - ``+test=resets``
+     - five frames, one cut by ``rst_n``, one with ``aresetn`` pulsed mid-frame, accesses in the first
+       cycle after each reset
+   * - ``+test=weights``
+     - weight writes in preview, in mid-frame and against a frame in flight
+   * - ``+test=mbist``
+     - memory BIST, one reload and APPLY, then a frame
+   * - ``+test=backpressure``
+     - two frames with ``m_axis_tready`` withdrawn
+   * - ``+test=malformed``
+     - early and late TLAST, TUSER inside a frame, and pixels outside a frame
+   * - ``+test=shift``
+     - a shift session in ``test_mode``, a reset, then a frame
+
+The project's own scripts add a scan shift simulation through every chain of the final netlist, a
+short four-state simulation in which no control output is unknown after reset, flat timing across the
+hierarchy, the skew of every register of both levels, the idle power, and the check of the placed
+design against this floorplan and the scan targets. The findings of the design review and the runs
+that cover them are listed in :doc:`design_review`.
