@@ -790,8 +790,9 @@ Each scan domain takes ``scan_en`` through a retiming flop that samples the pin 
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The
 top's flops use the value retimed for ``u_stripe0``. Change ``scan_en`` only while clk is held low
 after an edge 4j + 4 (a ``phase3`` edge), and keep clk low for at least 2.3 ns after the change. The
-first four edges after ``test_mode`` rises act on a retimed value from before the session, so the
-state after them is unknown and a session begins with a full chain load.
+retimed values are held at 0 while ``test_mode`` is 0, so edges 1 to 4 capture in every domain. Raise
+``scan_en`` together with ``test_mode``, and the first full chain load of the session shifts from edge
+5 on.
 
 A single capture goes as follows, with the last shift of a load in edges 4j + 1 to 4j + 4:
 
