@@ -1,0 +1,282 @@
+Partition data path and storage
+===============================
+
+Each ``stripe_denoiser`` runs a fixed schedule that is timed from its own slot cycle counter. Every
+stage works in passes over the columns of a row, one column pair every 8 cycles at level 1 and every
+16 cycles at level 2, so each pass takes 3,968 cycles whether the slot carries samples or not. A pass
+starts at a fixed slot cycle and may run a few cycles into the next slot. Because 3,968 is less than
+the slot length of 3,984, a pass always ends before the same stage's next pass begins. Flush slots
+run the same passes without input, which is how a frame's last rows at each level are produced.
+
+The stages are, in the order a sample meets them:
+
+- ``lift_row_forward`` (992 samples) and the level-1 instance of ``lift_column_forward``, which keeps
+  the last even and odd row of every one of the 992 columns and produces one level-1 row every two
+  slots.
+- ``lift_row_forward`` (496 samples) on LL1 and the level-2 instance of ``lift_column_forward``,
+  which produces one level-2 row every four slots and feeds its windows straight to the engine.
+- ``detail_delay``, which holds the raw level-1 details until they are shrunk and the shrunk values
+  until the level-1 inverse has read them twice.
+- ``window_rows``, which holds the int8 copy of the last shrunk row of each subband, and the rows
+  kept by both inverse stages.
+- ``shrink_scheduler``, which gives level 2 three of every four engine starts during a level-2 pass
+  and the rest to the level-1 backlog.
+- ``lift_column_inverse`` at level 2 and ``lift_row_inverse`` (496 samples), which rebuild LL1', and
+  ``lift_column_inverse`` at level 1 and ``lift_row_inverse`` (992 samples), which rebuild the
+  stripe row for ``stripe_output``.
+
+Value widths
+------------
+
+The forward widths are the proved bounds of the specification's width table. The kept rows of the
+inverse stages are even rows only, and their bounds follow from one inverse step on the proved
+ranges of its inputs (a shrunk value lies between zero and its raw value).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Value
+     - Bound
+     - Bits, signed
+   * - L1, and LL1, LH1, HL1, HH1
+     - -8,190 to 8,191
+     - 14
+   * - H1
+     - -4,095 to 4,095
+     - 13
+   * - L2, H2, LL2
+     - -7,681 to 7,681
+     - 14
+   * - LH2, HL2, HH2, raw or shrunk
+     - -12,803 to 12,803
+     - 15
+   * - level-2 kept even row, L2' (LL2 less a quarter of two LH2)
+     - -7,528 to 11,624
+     - 15
+   * - level-2 kept even row, H2' (HL2 less a quarter of two HH2)
+     - -14,726 to 14,726
+     - 15
+   * - LL1' (proved bound of the whole inverse)
+     - -32,819 to 36,915
+     - 17
+   * - level-1 kept even row, L' (LL1' less a quarter of two LH1)
+     - -35,891 to 39,987
+     - 17
+   * - level-1 kept even row, H' (HL1 less a quarter of two HH1)
+     - -14,334 to 14,335
+     - 15
+
+.. _partition-storage:
+
+Storage table
+-------------
+
+The sixteen ``sram_256x64`` macros are numbered 0 to 15 in the partition (instances
+``u_store0`` to ``u_store15``). Bit 0 is the least significant bit of a word, and a field written
+a:b occupies bits a down to b. Pair n is a column pair of the row transform at level 1 (0 to 495),
+pair p one at level 2 (0 to 247).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 40 10 18
+
+   * - Macro
+     - Contents
+     - Word layout
+     - Words used
+     - Phases
+   * - 0, 1
+     - level-1 column state, pairs 0 to 255 in macro 0, 256 to 495 in macro 1 at n - 256
+     - 13:0 L even, 26:14 H even, 40:27 L odd, 53:41 H odd; for the parked last row of an odd
+       height, 13:0 LL1 and 27:14 HL1
+     - 256 + 240
+     - read 0, write 2
+   * - 2
+     - level-2 column state, word p
+     - 27:0 even row (13:0 L2, 27:14 H2), 55:28 odd row (41:28 L2, 55:42 H2), 63:56 int8 copy of
+       HH2 at column p
+     - 248
+     - read 0, write 2
+   * - 3
+     - raw level-2 row awaiting its shrink, word p
+     - 13:0 LL2, 28:14 LH2, 43:29 HL2, 58:44 HH2
+     - 248
+     - read 0, write 2
+   * - 4
+     - int8 copies: LH1 words 0 to 61, HL1 62 to 123, HH1 124 to 185 (column 8w + b in byte b);
+       LH2 186 to 216, HL2 217 to 247 (same packing over 248 columns)
+     - eight int8 a word, byte b = 8b+7:8b
+     - 248
+     - level-2 read 0 and write 2, level-1 read 1 and write 3
+   * - 5
+     - level-2 inverse state, word p
+     - 14:0 L2' kept even row, 29:15 H2' kept even row, 44:30 shrunk LH2 of the last step, 59:45
+       shrunk HH2 of the last step
+     - 248
+     - read 0, write 2
+   * - 6
+     - level-1 inverse kept even row, pairs 2w and 2w + 1 in word w
+     - 16:0 L' and 31:17 H' of pair 2w, 48:32 L' and 63:49 H' of pair 2w + 1
+     - 248
+     - read 0, write 2
+   * - 7, 8, 9
+     - LH1 ring, 6 rows and a margin of 24 words
+     - four 14-bit coefficients, column 4k + i in 14i+13:14i
+     - 768
+     - forward 0, shrink read 1, shrink write 2, inverse read 3
+   * - 10, 11, 12
+     - HL1 ring, exactly 6 rows
+     - as LH1
+     - 744
+     - as LH1
+   * - 13, 14, 15
+     - HH1 ring, 6 rows and a margin of 24 words
+     - as LH1
+     - 768
+     - as LH1
+
+A ring row holds 124 words. Ring row r of a ring with A words starts at word 124 r mod A, and word a
+lies in the ring's first macro plus a / 256, at address a mod 256. Each ring counts its own rows
+across frame boundaries, so a frame of odd height, whose HL1 has one row more than LH1 and HH1,
+leaves no hole in any ring.
+
+Capacity closes. The sixteen macros hold 4,096 words, and the table uses 4,048 of them: 992 in
+macros 0 to 3, 744 in macros 4 to 6 and 2,280 in macros 7 to 15. The remaining 48 words are 16 in
+macro 1, 8 in each of macros 2 to 6, and 24 in the HL1 ring's last macro, and nothing is placed there.
+
+Bandwidth closes, because every client of a macro owns one phase of the four-cycle schedule (phase =
+slot cycle mod 4) and needs at most one access in four cycles on it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Client
+     - Accesses
+     - Rate on its phase
+   * - level-1 column forward
+     - read and write of its state word for every pair
+     - one each every 8 cycles
+   * - level-1 column forward, rings
+     - raw row write, and for LH1 and HH1 a read of the row before
+     - one each every 32 cycles, in different four-cycle groups
+   * - level-2 column forward
+     - read and write of macros 2 and 3 for every pair, copy words in macro 4
+     - one each every 16 cycles, a copy word every 128 cycles
+   * - level-1 shrink
+     - two raw ring words and one copy word read, one ring word and one copy word written
+     - at most one each every 48 cycles and subband
+   * - level-2 inverse
+     - read and write of macro 5 for every pair
+     - one each every 16 cycles
+   * - level-1 inverse
+     - read and write of macro 6 every two pairs, and two ring words for each 4 pairs
+     - one every 16 cycles, two every 32 cycles
+
+Contents against the plan
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The plan gave the window rows three level-1 and two level-2 int8 rows. That leaves no room for the
+kept rows of the two inverse stages, so the window group holds one int8 copy row a subband instead.
+The other two window rows are taken on the fly: row m is read raw from the detail delay before its
+shrunk value is written back, and row m + 1 is still raw. The copy of row m replaces the copy of row
+m - 1 one word behind the shrink. The level-2 inverse state (macro 5) and the level-1 kept row (macro
+6) take the two freed macros, and the copy of HH2 fills the free byte of the level-2 column state
+(macro 2), which is read and written at the same pass as the copy is used. The level-1 inverse
+re-reads its details from the delay rather than keeping its own copy. The HL1 ring needs no margin,
+because row m of HL1 is last read by inverse step m, before its place is written again.
+
+Row slot timeline
+-----------------
+
+Slot t counts the slots of a frame from its first row (t = 0 carries ``slot_first``), H is the
+frame's height, level-1 rows are m, level-2 rows are j. ceil(H/2) is the number of LL1 and HL1 rows,
+floor(H/2) the number of LH1 and HH1 rows, and N2 = ceil(H/2) the height of level 2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Slot
+     - Work
+   * - t (row slot)
+     - input row t; even t stores the even row, odd t the odd row of the level-1 column state
+   * - 2m + 2
+     - level-1 row m is produced and written raw to the rings; LL1 row m goes to the level-2 row
+       transform
+   * - 2m + 4
+     - level-1 row m becomes shrinkable (row m + 1 exists); the last row of a subband becomes
+       shrinkable when it is produced
+   * - 4j + 6
+     - level-2 row j is produced into macro 3
+   * - 4j + 10
+     - level-2 row j is shrunk in the same pass in which row j + 1 is produced, then level-2 inverse
+       step j runs and gives LL1' rows 2j - 1 (now) and 2j (kept)
+   * - 4j + 12
+     - the level-2 row inverse runs again on the kept row and gives LL1' row 2j
+   * - 2m + 12
+     - level-1 inverse step m gives output row 2m - 1 and keeps row 2m
+   * - 2m + 13
+     - the level-1 row inverse runs again on the kept row and gives output row 2m
+
+Output row y is therefore produced in slot y + 13 of its frame, one row in every slot from slot 13
+to slot H + 12.
+
+Frame edges
+~~~~~~~~~~~
+
+The top edge needs no work: the column stages apply d[-1] = d[0] when a frame's row 1 (at level 1)
+or LL1 row 1 (at level 2) pairs with row 0, and the windows of row 0 take row 1 in place of row -1.
+
+The bottom edge is handled at each level by a pass over the kept state. At level 1, for even H the
+last row ceil(H/2) - 1 is produced in slot H from the kept even and odd rows with x[H] = x[H - 2].
+For odd H the last row (LL1 and HL1 only) is computed in slot H - 1, together with row (H - 3)/2,
+from the live row, parked in the state word (the even fields are no longer needed), and written out
+in slot H + 1. Level-1 rows are therefore produced in slot 2m + 2 for every m. At level 2 the last
+row g = ceil(N2/2) - 1 is produced in slot 4g + 6 from the kept state in macros 2 and 3, with the
+mirror rule, shrunk in slot 4g + 10 by a pass without production, and for even N2 a final inverse
+step in slot 4g + 14 gives LL1' row N2 - 1 from the kept row and the last shrunk LH2 and HH2.
+
+A frame's last rows at level 2 fall up to 9 slots after its last input row, and the next frame's
+first rows at level 2 use the same words. They meet in the same pass, read before write, exactly when
+the next frame's first slot comes a multiple of four slots after the frame's own first slot. The
+partition therefore requires that a frame of height H be followed by (4 - H mod 4) mod 4 flush slots
+before the next frame's first slot: none for heights that are a multiple of four (720, 1080, 2160),
+and 3, 2 or 1 for H mod 4 = 1, 2 or 3. With that spacing, in every case:
+
+- the last level-2 row of frame f is produced in the slot in which LL1 row 0 of frame f + 1 is
+  stored in macro 2,
+- frame f's last level-2 shrink reads macro 3 in the slot in which frame f + 1's first level-2 row
+  is written there,
+- frame f's last use of macro 5 (its final inverse step or its last rerun) is no later than frame f
+  + 1's first inverse step, and the level-1 kept row in macro 6 passes from one frame to the next in
+  the same way, because the output rows of consecutive frames follow one row a slot.
+
+Without the spacing, the two frames would need a second copy of up to 248 x 59 bits of raw level-2
+values, which sixteen macros cannot hold.
+
+Engine schedule
+---------------
+
+A level-2 pass takes pair p at slot cycle T2 + 16 p and gives level 2 the engine starts at T2 + 16 p
++ 4, + 8 and + 12 (LH2, HL2, HH2 of pair p - 1, once pair p has given the window's right column). The
+start at T2 + 16 p belongs to level 1, as does every start outside a level-2 shrink pass. Level 2
+therefore never waits, and level 1 gets 252 starts in a level-2 shrink slot and 996 in any other.
+
+The level-1 backlog is the read pointer (row, column) of the shrink against the production pointer.
+A level-1 coefficient at column n of row m starts only when row m + 1 (or the mirror row) has been
+produced up to column n + 1 and, at a word boundary, its ring word has been read. Replayed slot by
+slot over back-to-back frames of every height from 16 to 23 and of 2,160 and 4,095 rows, with the
+spacing above, at most three level-1 rows are shrinkable and unfinished at a slot start (3,216
+coefficients), and row m is finished by the end of slot 2m + 6, six slots before inverse step m reads
+it in slot 2m + 12. The partition asserts that the shrink pointer never passes the production pointer
+and that no inverse step starts on a row that is not finished.
+
+Latency
+-------
+
+The schedule depth is D = 13: output row y is written in slot y + 13, and the last pixels of a row
+arrive in the first cycles of the next slot because the pass runs 3,968 cycles from its start
+offset. With the specification's latency rule the first output beat comes about D + 2 = 15 row times
+after the first input beat, within the limit of 20.
