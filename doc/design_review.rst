@@ -150,9 +150,9 @@ A check marked planned has no run yet.
        (planned).
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
-       so the top's drop may be about twice the 1.3% that the kit notes measured at 1.6 W/mm2 with
-       50 um per rail. The partition's 0.8% share is four times the 0.2% measured there for a
-       block, while finding 10 raises the partition's SRAM current.
+       so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
+       (about 1.3% at 1.6 W/mm2). The partition's 0.8% share is about four times the drop of such
+       a grid inside a block (about 0.2%), while finding 10 raises the partition's SRAM current.
      - minor
      - The split stays at 1.6% and 0.8% until the first IR runs at both levels. It is then
        re-balanced if one level has room, with the sum fixed at 2.4% at the workload's power.

@@ -322,10 +322,18 @@ at the input from its first pixel until the end of its row H-1.
 
 The block takes one pixel per clk cycle. When the first beats of consecutive rows are at least 4,000
 clk cycles apart and ``m_axis_tready`` is high, ``s_axis_tready`` stays high for every pixel except a
-held frame start. The next frame may begin one row period after the last row of the previous one,
-with no vertical blanking, and it may have a different size, noise level and bank. Rows that come
-closer together are not lost. ``s_axis_tready`` then goes low at the start of a row until an input
-buffer half is free, which paces the rows to about one every 4,000 cycles.
+held frame start and the case below. A frame whose height is a multiple of four (1,080 or 2,160, for
+example) may be followed by the next frame one row period after its last row, with no vertical
+blanking. After a frame of any other height H, allow (4 - H mod 4) mod 4 row periods of blanking,
+because the next frame's first row slot must come a multiple of four slots after the previous frame's
+(see :ref:`spec-slots`). With less blanking, or when a frame starts while the block is emptying its
+pipeline after a pause of more than one row period, ``s_axis_tready`` goes low at a row start early
+in the new frame for less than four slot lengths (15,936 cycles) in all, and no pixel is lost. The
+next frame may have a different size, noise level and bank.
+
+Rows that come closer together than 4,000 cycles are not lost either. ``s_axis_tready`` then goes low
+at the start of a row until an input buffer half is free, which paces the rows to about one every
+4,000 cycles.
 
 The output carries the frames in the order in which they started, each as H rows of W pixels. The
 first pixel of a frame carries TUSER, and pixel W-1 of each row carries TLAST. Once a row has begun,

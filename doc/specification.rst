@@ -219,11 +219,20 @@ The row scheduler starts a slot when both of these hold:
 - The slot's input row is complete, or a flush slot is due.
 - The output half that the slot will write has been sent.
 
-Flush slots empty the pipeline after a frame. They run only when no new frame starts within one row
-period (4,000 cycles) after a frame's last row, and none starts once a row has arrived. They go on
-until the last row of the last frame has been written to the output half. A flush slot that is
-running when a row arrives finishes first, and the row's slot follows it. Because a flush slot lasts
-less than a row period, this delays that slot by less than one row time and no input row waits.
+Flush slots run for two reasons. First, while a frame is in flight, the next frame's first row slot
+must come a multiple of four slots after that frame's own first row slot, because the two frames
+then share the level-2 state words in the same pass, read before write (see :doc:`partition`). After
+the last row slot of a frame of height H the row scheduler therefore runs (4 - H mod 4) mod 4 flush
+slots at once, none when H is a multiple of four. Second, flush slots empty the pipeline after a
+frame. They start when no new frame has started within one row period (4,000 cycles) after a frame's
+last row, and they go on until the last row of the last frame has been written to the output half.
+When a row arrives, the running flush slot finishes, and at most three more follow to keep the
+multiple of four, before the row's slot.
+
+A frame of height 2,160 or 1,080 needs no spacing, so the 4K and 1080p streams never wait for a flush
+slot. A test frame of 17 rows followed at once by the next frame waits three slots. Rows 0 and 1 of
+the new frame fill the two input halves meanwhile, and row 2 waits for a free half, which is where
+``s_axis_tready`` goes low.
 
 .. _spec-edges:
 
@@ -236,9 +245,9 @@ bottom edges are made inside each column stage at its own level, by the extensio
 step. A level-1 column stage mirrors over the frame's rows, and a level-2 column stage over the
 ceil(H/2) rows of LL1, each with its own even or odd height. The windows mirror inside each subband
 with its own row count. Flush slots carry no pixels, because the last row of each level is produced
-in the slot after the frame's last input row from the state that the column stage keeps, with the
-mirror rule. Production therefore stays at one level-1 row every two slots and one level-2 row every
-four.
+by a pass over the state that the column stage keeps, with the mirror rule, in a later row or flush
+slot. Production therefore stays at one level-1 row every two slots and one level-2 row every four,
+and :doc:`partition` gives the slot of each step at the frame edges.
 
 .. _spec-schedule:
 
@@ -263,7 +272,8 @@ set of read pointers into the window rows and the detail delay, never a queue of
 every offered coefficient waited from the start of its slot, the backlog at the slot ends would be
 1,236, 240, 732 and 0, and the fourth slot would have 264 idle starts, so the engine is idle in every
 four consecutive slots. The backlog bound that the schedule actually keeps, at frame edges and for
-odd and even heights too, is proved by the schedule model and given in :doc:`partition`.
+odd and even heights too, is proved by a slot-by-slot replay of the schedule and given in
+:doc:`partition`.
 
 .. _spec-latency:
 
@@ -271,11 +281,12 @@ Latency
 ~~~~~~~
 
 Row y is written into an input half during the slot before its own. Its output row is written into an
-output half in slot y + D, where D is the schedule depth given in :doc:`partition`, and it is sent east
-in the next slot. The row takes up to one row time to arrive, and slots y to y + D take D + 1 row
-times, so the first output beat comes about D + 2 row times after the first input beat. A flush slot
-that delays a frame's first row slot adds less than one row time. The limit of 20 row times therefore
-holds for D up to 17.
+output half in slot y + D, and it is sent east in the next slot. The row takes up to one row time to
+arrive, and slots y to y + D take D + 1 row times, so the first output beat comes about D + 2 row
+times after the first input beat. The schedule depth D is 13 (see :doc:`partition`), which gives 15
+row times. A new frame's first row slot can wait for the end of a running flush slot and for up to
+three more that keep it on a multiple of four, less than four slots in all, so the worst case is
+under 19 row times against the limit of 20.
 
 .. _spec-partition-ports:
 
