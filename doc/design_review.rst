@@ -28,16 +28,17 @@ A check marked planned has no run yet.
        from the detail delay and keeps one row of its own, and raw level-2 details come from the
        level-2 forward state. The storage table in :doc:`partition` closes with sixteen 256x64
        macros.
-     - The storage table is checked by the schedule model (planned). RTL assertions on each macro's
-       address range and slot run in every bench run (planned).
+     - The storage table is checked by the schedule replay (``model/schedule.py``, planned). RTL
+       assertions on each macro's address range and slot run in every bench run (planned).
    * - 2
      - The slot of input row 4k+2 is offered up to 2,232 coefficients against 996 engine starts. A
        queue of copied windows (about 109 kbit) overflows about 205 cycles into that slot.
      - serious
      - Level 2 has strict priority, and the level-1 backlog is a set of read pointers into the window
        rows and the detail delay.
-     - The schedule model proves the backlog bound slot by slot over the four-row pattern and at
-       frame edges (planned). A backlog-bound assertion runs in ``+test=workload``.
+     - The schedule replay proves the backlog bound slot by slot over the four-row pattern and at
+       frame edges (``model/schedule.py``, planned). The partition's assertion that the shrink
+       pointer never passes the production pointer runs in ``+test=workload``.
    * - 3
      - At 4K120 the vertical blanking is about 1,093 cycles. Thirteen blocking flush slots (51.6k
        cycles) hold row 2 of the next frame off for about twelve rows, and its row 0 leaves after
@@ -210,3 +211,31 @@ A second review of the fixed plan found five more cases, and the plan was change
      - The phase counter is cleared while ``test_mode`` is low and never by ``rst_n``, and
        :ref:`if-test` states which clk edge is the first ``phase0`` edge.
      - ``+test=shift``. A capture simulation with ``rst_n`` low is planned.
+
+Changes after the review
+------------------------
+
+Two changes to the plan were made while the partition's storage table was written. Each one has its
+reason and its covering runs, and both await the same review as the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 36 36 24
+
+   * - #
+     - Change
+     - Reason
+     - Covered by
+   * - 22
+     - The window rows hold one int8 copy row for each subband instead of three level-1 and two
+       level-2 rows. The other window rows are read raw from the detail delay.
+     - The kept rows of both inverse stages need the two macros that this frees, or storage does not
+       close with sixteen 256x64 macros.
+     - Every bench run against the reference model, and the schedule replay (planned).
+   * - 23
+     - While a frame is in flight, the next frame's first row slot comes a multiple of four slots
+       after that frame's first row slot, with up to three flush slots between them.
+     - Two frames then share the level-2 state in the same pass, read before write. Any other
+       spacing needs a second copy of up to 248 x 59 bits of raw level-2 values.
+     - ``+test=sizes`` (heights 17, 16, 18 and 19 at minimum blanking) and the schedule replay
+       (planned).

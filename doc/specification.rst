@@ -267,13 +267,13 @@ every four input rows, 186 a row. That is 930 coefficients a slot against 996 st
 
 The work comes in bursts. Level-1 row m can be shrunk once row m + 1 exists for its window, from slot
 2m + 4, and level-2 row k from slot 4k + 10. Over the four-slot pattern the slots are offered 2,232
-(1,488 + 744), 0, 1,488 and 0 coefficients. Level 2 has strict priority, and the level-1 backlog is a
-set of read pointers into the window rows and the detail delay, never a queue of copied windows. If
-every offered coefficient waited from the start of its slot, the backlog at the slot ends would be
-1,236, 240, 732 and 0, and the fourth slot would have 264 idle starts, so the engine is idle in every
-four consecutive slots. The backlog bound that the schedule actually keeps, at frame edges and for
-odd and even heights too, is proved by a slot-by-slot replay of the schedule and given in
-:doc:`partition`.
+(1,488 + 744), 0, 1,488 and 0 coefficients against 996 starts each. Level 2 has strict priority, and
+the level-1 backlog is a set of read pointers into the window rows and the detail delay, never a
+queue of copied windows. Over four slots 3,984 starts meet 3,720 coefficients, so in steady state
+264 starts in every four slots are idle, and a pending weight word is stored in one of them when the
+engine is otherwise busy. The split of starts between the levels, the backlog bound at frame edges
+and for odd and even heights, and the deadline of each level-1 row are given in :doc:`partition`,
+where a slot-by-slot replay of the schedule proves them.
 
 .. _spec-latency:
 
