@@ -77,7 +77,10 @@ Units
    * - ``detail_delay``
      - level-1 details awaiting level 2
    * - ``window_rows``
-     - int8 copies of neighbouring detail rows for the 3x3 windows
+     - the int8 copy of the last shrunk row of each subband for the 3x3 windows, and the rows kept
+       by both inverse stages
+   * - ``shrink_scheduler``
+     - engine starts for level 2 first and for the level-1 backlog
    * - ``shrink_engine``
      - the network on ``ceil(11 * HIDDEN_CHANNELS / 4)`` multiply-accumulates, the ReLU, the output
        gain, and the gain times the coefficient
@@ -423,7 +426,7 @@ estimate.
    * - ``sram_256x64``
      - ``fakeram_256x64``
      - 16.72 x 42.0
-     - 16: row buffers 4, window rows 3, detail delay 9
+     - 16: column state 4, window group 3, detail delay 9
      -
    * - ``sram_64x256``
      - ``fakeram7_64x256``
