@@ -88,8 +88,7 @@ pair p one at level 2 (0 to 247).
      - Phases
    * - 0, 1
      - level-1 column state, pairs 0 to 255 in macro 0, 256 to 495 in macro 1 at n - 256
-     - 13:0 L even, 26:14 H even, 40:27 L odd, 53:41 H odd; for the parked last row of an odd
-       height, 13:0 LL1 and 27:14 HL1
+     - 13:0 L even, 26:14 H even, 40:27 L odd, 53:41 H odd
      - 256 + 240
      - read 0, write 2
    * - 2
@@ -206,8 +205,8 @@ floor(H/2) the number of LH1 and HH1 rows, and N2 = ceil(H/2) the height of leve
      - level-1 row m is produced and written raw to the rings; LL1 row m goes to the level-2 row
        transform
    * - 2m + 4
-     - level-1 row m becomes shrinkable (row m + 1 exists); the last row of a subband becomes
-       shrinkable when it is produced
+     - level-1 row m becomes shrinkable, because row m + 1 exists; the frame's last level-1 row
+       becomes shrinkable when it is produced
    * - 4j + 6
      - level-2 row j is produced into macro 3
    * - 4j + 10
@@ -229,14 +228,15 @@ Frame edges
 The top edge needs no work: the column stages apply d[-1] = d[0] when a frame's row 1 (at level 1)
 or LL1 row 1 (at level 2) pairs with row 0, and the windows of row 0 take row 1 in place of row -1.
 
-The bottom edge is handled at each level by a pass over the kept state. At level 1, for even H the
-last row ceil(H/2) - 1 is produced in slot H from the kept even and odd rows with x[H] = x[H - 2].
-For odd H the last row (LL1 and HL1 only) is computed in slot H - 1, together with row (H - 3)/2,
-from the live row, parked in the state word (the even fields are no longer needed), and written out
-in slot H + 1. Level-1 rows are therefore produced in slot 2m + 2 for every m. At level 2 the last
-row g = ceil(N2/2) - 1 is produced in slot 4g + 6 from the kept state in macros 2 and 3, with the
-mirror rule, shrunk in slot 4g + 10 by a pass without production, and for even N2 a final inverse
-step in slot 4g + 14 gives LL1' row N2 - 1 from the kept row and the last shrunk LH2 and HH2.
+The bottom edge is handled at each level by a pass over the kept state, in the slot in which the
+next row would have been produced, so production keeps its cadence. At level 1 the last row
+ceil(H/2) - 1 is produced in slot 2 ceil(H/2). For even H that is slot H, from the kept even and odd
+rows with x[H] = x[H - 2]. For odd H it is slot H + 1, and the row has LL1 and HL1 only, from the kept
+even row and the raw LH1 and HH1 of the row before, read from the rings with d[ns - 1] = d[ns - 2].
+Those raw details are still unshrunk, because the row before becomes shrinkable only when this last
+row is produced. At level 2 the last row g = ceil(N2/2) - 1 is produced in the same way in slot 4g +
+6 from macros 2 and 3, shrunk in slot 4g + 10 by a pass without production, and for even N2 a final
+inverse step in slot 4g + 14 gives LL1' row N2 - 1 from the kept row and the last shrunk LH2 and HH2.
 
 A frame's last rows at level 2 fall up to 9 slots after its last input row, and the next frame's
 first rows at level 2 use the same words. They meet in the same pass, read before write, exactly when
