@@ -1,0 +1,93 @@
+// Pixel stream output
+module pixel_output
+  import melodica_pkg::*;
+(
+  input  logic                  clk,
+  input  logic                  reset_n,
+  input  logic                  port_enable,
+
+  // beats from the merger
+  input  logic                  beat_valid,
+  input  logic [PIXEL_BITS-1:0] beat_data,
+  input  logic                  beat_user,
+  input  logic                  beat_last,
+  input  logic                  beat_frame_end,
+  output logic [3:0]            queue_count,
+  output logic                  frame_sent,
+
+  // AXI4-Stream master
+  output logic [PIXEL_BITS-1:0] m_axis_tdata,
+  output logic                  m_axis_tvalid,
+  input  logic                  m_axis_tready,
+  output logic                  m_axis_tuser,
+  output logic                  m_axis_tlast
+);
+
+  localparam int DEPTH = 8;
+
+  logic [PIXEL_BITS+2:0] queue [DEPTH];
+  logic [2:0]            write_pointer;
+  logic [2:0]            read_pointer;
+  logic                  load;
+  logic                  frame_end;
+  logic                  transfer;
+
+  // Queue behind the output register
+  assign load = (queue_count != 4'd0) & (~m_axis_tvalid | m_axis_tready) & port_enable;
+  assign transfer = m_axis_tvalid & m_axis_tready;
+
+  always_ff @(posedge clk) begin
+    if (beat_valid) begin
+      queue[write_pointer] <= {beat_frame_end, beat_user, beat_last, beat_data};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_pointer <= 3'd0;
+      read_pointer <= 3'd0;
+      queue_count <= 4'd0;
+    end else begin
+      if (beat_valid) begin
+        write_pointer <= write_pointer + 3'd1;
+      end
+      if (load) begin
+        read_pointer <= read_pointer + 3'd1;
+      end
+      queue_count <= queue_count + {3'd0, beat_valid} - {3'd0, load};
+    end
+  end
+
+  // Output register next to the pins, low from the first reset edge
+  always_ff @(posedge clk) begin
+    if (!port_enable) begin
+      m_axis_tvalid <= 1'b0;
+    end else if (load) begin
+      m_axis_tvalid <= 1'b1;
+    end else if (transfer) begin
+      m_axis_tvalid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      m_axis_tdata <= queue[read_pointer][PIXEL_BITS-1:0];
+      m_axis_tlast <= queue[read_pointer][PIXEL_BITS];
+      m_axis_tuser <= queue[read_pointer][PIXEL_BITS+1];
+      frame_end <= queue[read_pointer][PIXEL_BITS+2];
+    end
+  end
+
+  // Report the last pixel of a frame once it is taken
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      frame_sent <= 1'b0;
+    end else begin
+      frame_sent <= transfer & frame_end;
+    end
+  end
+
+  // Never push into a full queue
+  assert property (@(posedge clk) disable iff (!reset_n) beat_valid |-> (queue_count != 4'(DEPTH)) || load);
+
+endmodule

@@ -1,0 +1,400 @@
+// Output row buffers and stripe merge
+module row_merger
+  import melodica_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  reset_n,
+  input  logic                                  test_mode,
+
+  // partition outputs
+  input  logic [STRIPES-1:0]                    out_valid,
+  input  logic [STRIPES-1:0][PIXEL_BITS-1:0]    out_data,
+  input  logic [STRIPES-1:0]                    out_row_start,
+  input  logic [STRIPES-1:0]                    out_frame_first,
+  input  logic [STRIPES-1:0]                    out_frame_last,
+  input  logic [STRIPES-1:0][TAG_BITS-1:0]      out_tag,
+  input  logic [STRIPES-1:0]                    stripe_clocked,
+
+  // slot and frame tables
+  input  logic                                  slot_out_half,
+  input  logic [(1<<TAG_BITS)-1:0][11:0]        tag_width,
+  input  logic [(1<<TAG_BITS)-1:0][STRIPES-1:0] tag_stripes,
+  output logic [1:0]                            output_half_free,
+  output logic [STRIPES-1:0]                    stripe_row_finished,
+  output logic [STRIPES-1:0][TAG_BITS-1:0]      stripe_row_tag,
+  output logic [STRIPES-1:0]                    stripe_row_frame_last,
+
+  // beats to the output port
+  input  logic [3:0]                            queue_count,
+  output logic                                  beat_valid,
+  output logic [PIXEL_BITS-1:0]                 beat_data,
+  output logic                                  beat_user,
+  output logic                                  beat_last,
+  output logic                                  beat_frame_end,
+
+  // BIST port of both macros
+  input  logic                                  bist_en,
+  input  logic                                  bist_ce,
+  input  logic                                  bist_we,
+  input  logic [7:0]                            bist_addr,
+  input  logic [255:0]                          bist_wdata,
+  output logic [1:0][255:0]                     buffer_rdata
+);
+
+  localparam logic [3:0] QUEUE_DEPTH = 4'd8;
+  localparam int         STRIPE_WORDS = STRIPE_CENTRE / 16;
+  localparam int         ROW_WORDS = MAX_WIDTH / 16;
+
+  typedef enum logic [1:0] {
+    HALF_FREE,
+    HALF_FILLING,
+    HALF_FULL,
+    HALF_SENDING
+  } half_state_t;
+
+  // stripe writers
+  logic [STRIPES-1:0]                      take;
+  logic [STRIPES-1:0][9:0]                 position;
+  logic [STRIPES-1:0][9:0]                 index;
+  logic [STRIPES-1:0]                      row_half;
+  logic [STRIPES-1:0][TAG_BITS-1:0]        row_tag;
+  logic [STRIPES-1:0]                      row_frame_last;
+  logic [STRIPES-1:0][15:0][PIXEL_BITS-1:0] assembly;
+  logic [STRIPES-1:0]                      word_ready;
+  logic [STRIPES-1:0][7:0]                 word_address;
+  logic [STRIPES-1:0]                      word_half;
+  logic [STRIPES-1:0]                      word_row_end;
+  logic [STRIPES-1:0]                      grant;
+
+  // output halves
+  half_state_t [1:0]                       half_state;
+  logic [1:0][TAG_BITS-1:0]                half_tag;
+  logic [1:0]                              half_frame_first;
+  logic [1:0]                              half_frame_last;
+  logic [1:0][STRIPES-1:0]                 half_done;
+  logic [1:0][STRIPES-1:0]                 half_starts;
+  logic [1:0][STRIPES-1:0]                 half_finishes;
+  logic                                    oldest_half;
+
+  // buffer write
+  logic                                    store_valid;
+  logic                                    store_half;
+  logic [7:0]                              store_address;
+  logic [255:0]                            store_word;
+
+  // send
+  logic                                    sending;
+  logic                                    send_half;
+  logic [11:0]                             send_column;
+  logic [11:0]                             send_last_column;
+  logic                                    send_first;
+  logic                                    send_frame_last;
+  logic                                    issue;
+  logic                                    send_done;
+  logic [1:0]                              in_flight;
+  logic                                    read_valid;
+  logic                                    read_half;
+  logic [7:0]                              read_address;
+  logic [3:0]                              read_lane;
+  logic                                    read_user;
+  logic                                    read_last;
+  logic                                    read_frame_end;
+  logic                                    fetch_valid;
+  logic                                    fetch_half;
+  logic [3:0]                              fetch_lane;
+  logic                                    fetch_user;
+  logic                                    fetch_last;
+  logic                                    fetch_frame_end;
+  logic [255:0]                            fetch_word;
+
+  logic [1:0]                              macro_ce;
+  logic [1:0]                              macro_we;
+  logic [1:0][7:0]                         macro_addr;
+
+  // Count only outputs from edges that the partition took
+  assign take = out_valid & stripe_clocked;
+
+  // Collect each stripe's pixels into words
+  for (genvar stripe = 0; stripe < STRIPES; stripe++) begin : gen_stripe
+    assign index[stripe] = out_row_start[stripe] ? 10'd0 : position[stripe];
+
+    always_ff @(posedge clk) begin
+      if (take[stripe]) begin
+        assembly[stripe][index[stripe][3:0]] <= out_data[stripe];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        position[stripe] <= 10'd0;
+        word_ready[stripe] <= 1'b0;
+      end else begin
+        if (grant[stripe]) begin
+          word_ready[stripe] <= 1'b0;
+        end
+        if (take[stripe]) begin
+          position[stripe] <= index[stripe] + 10'd1;
+          if (index[stripe][3:0] == 4'd15) begin
+            word_ready[stripe] <= 1'b1;
+          end
+        end
+      end
+    end
+
+    // Latch the row's half and frame at its first pixel
+    always_ff @(posedge clk) begin
+      if (take[stripe] && out_row_start[stripe]) begin
+        row_half[stripe] <= slot_out_half;
+        row_tag[stripe] <= out_tag[stripe];
+        row_frame_last[stripe] <= out_frame_last[stripe];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[stripe] && index[stripe][3:0] == 4'd15) begin
+        word_address[stripe] <= 8'(STRIPE_WORDS * stripe) + 8'(index[stripe][9:4]);
+        word_half[stripe] <= out_row_start[stripe] ? slot_out_half : row_half[stripe];
+        word_row_end[stripe] <= index[stripe] == 10'(STRIPE_CENTRE - 1);
+      end
+    end
+
+    // A word must be stored before the stripe's next pixel lands in it
+    assert property (@(posedge clk) disable iff (!reset_n) (take[stripe] && word_ready[stripe]) |-> grant[stripe]);
+    assert property (@(posedge clk) disable iff (!reset_n) (take[stripe] && !out_row_start[stripe]) |-> position[stripe] < 10'(STRIPE_CENTRE));
+  end
+
+  // Store one word a cycle, lowest stripe first
+  always_comb begin
+    grant = '0;
+    for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
+      if (word_ready[stripe]) begin
+        grant = '0;
+        grant[stripe] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      store_valid <= 1'b0;
+    end else begin
+      store_valid <= |grant;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int stripe = 0; stripe < STRIPES; stripe++) begin
+      if (grant[stripe]) begin
+        store_half <= word_half[stripe];
+        store_address <= word_address[stripe];
+        for (int lane = 0; lane < 16; lane++) begin
+          store_word[16*lane +: 16] <= {4'd0, assembly[stripe][lane]};
+        end
+      end
+    end
+  end
+
+  // Report each stripe's finished row
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      stripe_row_finished <= '0;
+    end else begin
+      stripe_row_finished <= grant & word_row_end;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    stripe_row_tag <= row_tag;
+    stripe_row_frame_last <= row_frame_last;
+  end
+
+  // Rows starting and stripes finishing in each half
+  always_comb begin
+    for (int half = 0; half < 2; half++) begin
+      for (int stripe = 0; stripe < STRIPES; stripe++) begin
+        half_starts[half][stripe] = take[stripe] & out_row_start[stripe] & (slot_out_half == half[0]);
+        half_finishes[half][stripe] = grant[stripe] & word_row_end[stripe] & (word_half[stripe] == half[0]);
+      end
+    end
+  end
+
+  // Track the two output halves
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      half_state <= {HALF_FREE, HALF_FREE};
+      half_done <= '0;
+      oldest_half <= 1'b0;
+    end else begin
+      for (int half = 0; half < 2; half++) begin
+        case (half_state[half])
+          HALF_FREE: begin
+            if (half_starts[half] != '0) begin
+              half_state[half] <= HALF_FILLING;
+              half_done[half] <= '0;
+              for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
+                if (half_starts[half][stripe]) begin
+                  half_tag[half] <= out_tag[stripe];
+                  half_frame_first[half] <= out_frame_first[stripe];
+                  half_frame_last[half] <= out_frame_last[stripe];
+                end
+              end
+            end
+          end
+
+          HALF_FILLING: begin
+            half_done[half] <= half_done[half] | half_finishes[half];
+            if ((half_done[half] | half_finishes[half]) == tag_stripes[half_tag[half]]) begin
+              half_state[half] <= HALF_FULL;
+              if (half_state[~half[0]] != HALF_FULL && half_state[~half[0]] != HALF_SENDING) begin
+                oldest_half <= half[0];
+              end
+            end
+          end
+
+          HALF_FULL: begin
+            if (!sending && oldest_half == half[0]) begin
+              half_state[half] <= HALF_SENDING;
+            end
+          end
+
+          default: begin
+            if (send_done) begin
+              half_state[half] <= HALF_FREE;
+              oldest_half <= ~half[0];
+            end
+          end
+        endcase
+      end
+    end
+  end
+
+  // Rows start only in a free half
+  assert property (@(posedge clk) disable iff (!reset_n) (half_starts[0] != '0) |-> half_state[0] == HALF_FREE || half_state[0] == HALF_FILLING);
+  assert property (@(posedge clk) disable iff (!reset_n) (half_starts[1] != '0) |-> half_state[1] == HALF_FREE || half_state[1] == HALF_FILLING);
+
+  for (genvar half = 0; half < 2; half++) begin : gen_free
+    assign output_half_free[half] = half_state[half] == HALF_FREE;
+  end
+
+  // Send the oldest full half, W pixels of its frame
+  assign issue = sending & ((queue_count + {2'd0, in_flight} + 4'd1) <= QUEUE_DEPTH);
+  assign send_done = issue & (send_column == send_last_column);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      sending <= 1'b0;
+      send_column <= 12'd0;
+    end else if (!sending && half_state[oldest_half] == HALF_FULL) begin
+      sending <= 1'b1;
+      send_half <= oldest_half;
+      send_column <= 12'd0;
+      send_last_column <= tag_width[half_tag[oldest_half]] - 12'd1;
+      send_first <= half_frame_first[oldest_half];
+      send_frame_last <= half_frame_last[oldest_half];
+    end else if (issue) begin
+      send_column <= send_column + 12'd1;
+      if (send_done) begin
+        sending <= 1'b0;
+      end
+    end
+  end
+
+  // Read stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      read_valid <= 1'b0;
+    end else begin
+      read_valid <= issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (issue) begin
+      read_half <= send_half;
+      read_address <= send_column[11:4];
+      read_lane <= send_column[3:0];
+      read_user <= send_first & (send_column == 12'd0);
+      read_last <= send_column == send_last_column;
+      read_frame_end <= send_frame_last & (send_column == send_last_column);
+    end
+  end
+
+  // Fetch stage, the word arrives
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      fetch_valid <= 1'b0;
+    end else begin
+      fetch_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    fetch_half <= read_half;
+    fetch_lane <= read_lane;
+    fetch_user <= read_user;
+    fetch_last <= read_last;
+    fetch_frame_end <= read_frame_end;
+  end
+
+  assign fetch_word = buffer_rdata[fetch_half];
+
+  // Pixel stage
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      beat_valid <= 1'b0;
+    end else begin
+      beat_valid <= fetch_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_data <= fetch_word[16*fetch_lane +: PIXEL_BITS];
+    beat_user <= fetch_user;
+    beat_last <= fetch_last;
+    beat_frame_end <= fetch_frame_end;
+  end
+
+  assign in_flight = {1'b0, read_valid} + {1'b0, fetch_valid} + {1'b0, beat_valid};
+
+  // Route write and read to the two halves
+  for (genvar half = 0; half < 2; half++) begin : gen_half
+    assign macro_ce[half] = (store_valid & (store_half == half)) | (read_valid & (read_half == half));
+    assign macro_we[half] = store_valid & (store_half == half);
+    assign macro_addr[half] = (store_valid && store_half == half) ? store_address : read_address;
+  end
+
+  sram_256x256 u_output_buffer0 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .ce(macro_ce[0]),
+    .we(macro_we[0]),
+    .addr(macro_addr[0]),
+    .wdata(store_word),
+    .rdata(buffer_rdata[0]),
+    .bist_en(bist_en),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata)
+  );
+
+  sram_256x256 u_output_buffer1 (
+    .clk(clk),
+    .test_mode(test_mode),
+    .ce(macro_ce[1]),
+    .we(macro_we[1]),
+    .addr(macro_addr[1]),
+    .wdata(store_word),
+    .rdata(buffer_rdata[1]),
+    .bist_en(bist_en),
+    .bist_ce(bist_ce),
+    .bist_we(bist_we),
+    .bist_addr(bist_addr),
+    .bist_wdata(bist_wdata)
+  );
+
+  // Never store into and send from one half in the same cycle
+  assert property (@(posedge clk) disable iff (!reset_n) !(store_valid && read_valid && store_half == read_half));
+  assert property (@(posedge clk) disable iff (!reset_n) store_valid |-> store_address < ROW_WORDS);
+
+endmodule
