@@ -144,6 +144,10 @@ module pixel_input
         error_event[ERROR_TUSER_INSIDE] = head_user;
       end
     end
+
+    // Report repairs of the row length
+    error_event[ERROR_TLAST_EARLY] = store & ~padding & store_last_flag & ~at_row_end;
+    error_event[ERROR_TLAST_LATE] = store & ~padding & ~store_last_flag & at_row_end;
   end
 
   // Row end at pixel W-1
@@ -187,12 +191,6 @@ module pixel_input
         end
       end
     end
-  end
-
-  // Report repairs
-  always_comb begin
-    error_event[ERROR_TLAST_EARLY] = store & ~padding & store_last_flag & ~at_row_end;
-    error_event[ERROR_TLAST_LATE] = store & ~padding & ~store_last_flag & at_row_end;
   end
 
   // Toggle at most every other cycle, so that aclk sees each change
