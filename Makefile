@@ -1,0 +1,126 @@
+# Melodica-NR build
+
+LEVEL ?= stripe_denoiser
+BUILD := build/$(LEVEL)
+export FLOW_HOME ?= /opt/orfs/flow
+export LEVEL
+
+ifeq ($(LEVEL),stripe_denoiser)
+SHORT := stripe
+else
+SHORT := top
+endif
+
+# RTL and bench files as the sign-off configuration names them
+json = $(shell python3 -c 'import json, sys; d = json.load(open("designs/$(1).json")); print(" ".join($(2)))')
+RTL := $(call json,$(LEVEL),d["files"])
+BENCH_FILES := $(wildcard tb/models/*.sv) $(call json,melodica_nr,d["files"] + d["bench"]["files"])
+BENCH_TOP := $(call json,melodica_nr,[d["bench"]["top"]])
+BENCH_RUNS := $(call json,melodica_nr,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
+PERIOD_NS := $(call json,melodica_nr,[str(d["clocks"][0]["period_ns"])])
+
+SCRIPTS := flow/platform.tcl
+SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
+ifeq ($(LEVEL),melodica_nr)
+ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser.lib
+endif
+
+.PHONY: synth floorplan pdn place abstract bench signoff ci check clean FORCE
+
+synth: $(BUILD)/1_synth.v
+floorplan: $(BUILD)/2_floorplan.odb
+pdn: $(BUILD)/3_pdn.odb
+place: $(BUILD)/4_place.odb
+abstract: build/stripe_denoiser/stripe_denoiser.lef
+
+# Renew a stamp only when the content of its inputs changes, so that dates alone redo nothing
+define stamp
+	@mkdir -p $(dir $(1))
+	@sha256sum $(2) > $(1).new
+	@echo "$(3)" >> $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "changed: $(1)"; fi
+endef
+
+$(BUILD)/synth.stamp: FORCE
+	$(call stamp,$@,flow/synth.tcl $(RTL),$(RTL))
+
+$(BUILD)/1_synth.v: $(BUILD)/synth.stamp
+	@echo "synth: $(LEVEL)"
+	FLOW_OUT=$(BUILD) FLOW_RTL="$(RTL)" yosys -c flow/synth.tcl > $(BUILD)/1_synth.log 2>&1 || (tail -20 $(BUILD)/1_synth.log; false)
+	@grep -A3 "Chip area" $(BUILD)/synth_stat.txt
+
+$(BUILD)/floorplan.stamp: FORCE $(BUILD)/1_synth.v $(ABSTRACT)
+	$(call stamp,$@,$(SCRIPTS) flow/floorplan_$(SHORT).tcl $(SDC) $(BUILD)/1_synth.v $(ABSTRACT))
+
+$(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
+	@echo "floorplan: $(LEVEL)"
+	openroad -no_init -exit flow/floorplan_$(SHORT).tcl > $(BUILD)/2_floorplan.log 2>&1 || (tail -20 $(BUILD)/2_floorplan.log; false)
+	@grep "^floorplan:" $(BUILD)/2_floorplan.log
+
+$(BUILD)/pdn.stamp: FORCE $(BUILD)/2_floorplan.odb
+	$(call stamp,$@,$(SCRIPTS) flow/pdn_$(SHORT).tcl $(BUILD)/2_floorplan.odb)
+
+$(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
+	@echo "pdn: $(LEVEL)"
+	openroad -no_init -exit flow/pdn_$(SHORT).tcl > $(BUILD)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/3_pdn.log; false)
+	@grep "PSM-0040" $(BUILD)/3_pdn.log
+
+$(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb
+	$(call stamp,$@,$(SCRIPTS) flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
+
+# Fail on a constraint that matches nothing, which OpenSTA only warns about
+$(BUILD)/4_place.odb: $(BUILD)/place.stamp
+	@echo "place: $(LEVEL)"
+	openroad -no_init -exit flow/place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
+	@! grep -E "STA-0(349|351|354|361|363|366)" $(BUILD)/4_place.log
+	@grep -E "^(worst slack|tns|Design area|place:)" $(BUILD)/4_place.log
+
+$(BUILD)/abstract.stamp: FORCE $(BUILD)/4_place.odb
+	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/4_place.odb)
+
+build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser.lib: FORCE
+	$(MAKE) LEVEL=stripe_denoiser build/stripe_denoiser/abstract.done
+
+build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
+	@echo "abstract: stripe_denoiser"
+	openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract.log 2>&1 || (tail -20 build/stripe_denoiser/abstract.log; false)
+	@touch $@
+
+# Hold the placed design to the floorplan
+check: $(BUILD)/4_place.odb
+	openroad -no_init -exit flow/check_floorplan.tcl
+
+# Build the top bench with Verilator and run each of its runs
+bench: build/bench/V$(BENCH_TOP)
+	@for run in $(BENCH_RUNS); do \
+		echo "bench: $$run"; \
+		build/bench/V$(BENCH_TOP) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > build/bench/$$run.log 2>&1; \
+		tail -1 build/bench/$$run.log; \
+		tail -1 build/bench/$$run.log | grep -q "^BENCH PASS" || exit 1; \
+	done
+
+build/bench/bench.stamp: FORCE
+	$(call stamp,$@,$(BENCH_FILES))
+
+build/bench/V$(BENCH_TOP): build/bench/bench.stamp
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
+		-Mdir build/bench/obj -o ../V$(BENCH_TOP) $(BENCH_FILES) > build/bench/verilator.log 2>&1 || (tail -20 build/bench/verilator.log; false)
+
+# Run sign-off on every level, partition first
+signoff:
+	$(MAKE) LEVEL=stripe_denoiser place
+	$(MAKE) LEVEL=melodica_nr place
+	signoff run signoff/stripe_denoiser.toml
+	signoff run signoff/melodica_nr.toml
+
+# Landing checks
+ci:
+	signoff run signoff/stripe_denoiser.toml --only lock,design,bench
+	signoff run signoff/melodica_nr.toml --only lock,design,bench
+	$(MAKE) LEVEL=stripe_denoiser place check
+	$(MAKE) LEVEL=melodica_nr synth
+	signoff run signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
+	signoff run signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v
+
+clean:
+	rm -rf build/stripe_denoiser build/melodica_nr build/bench

@@ -1,0 +1,106 @@
+{
+  "top": "melodica_nr",
+  "files": [
+    "rtl/melodica_pkg.sv",
+    "rtl/common/clock_gate.sv",
+    "rtl/common/sram_256x64.sv",
+    "rtl/common/sram_64x256.sv",
+    "rtl/stripe/stripe_input.sv",
+    "rtl/stripe/lift_row_forward.sv",
+    "rtl/stripe/lift_column_forward.sv",
+    "rtl/stripe/detail_delay.sv",
+    "rtl/stripe/window_rows.sv",
+    "rtl/stripe/weight_store.sv",
+    "rtl/stripe/shrink_engine.sv",
+    "rtl/stripe/lift_column_inverse.sv",
+    "rtl/stripe/lift_row_inverse.sv",
+    "rtl/stripe/stripe_output.sv",
+    "rtl/stripe/mbist_engine.sv",
+    "rtl/stripe/stripe_denoiser.sv",
+    "rtl/common/clock_mux.sv",
+    "rtl/common/sram_256x256.sv",
+    "rtl/top/pixel_input.sv",
+    "rtl/top/row_splitter.sv",
+    "rtl/top/row_scheduler.sv",
+    "rtl/top/csr.sv",
+    "rtl/top/weight_broadcast.sv",
+    "rtl/top/clock_control.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/mbist_controller.sv",
+    "rtl/top/row_merger.sv",
+    "rtl/top/pixel_output.sv",
+    "rtl/top/melodica_nr.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.943,
+      "target_ns": 0.943
+    },
+    {
+      "port": "aclk",
+      "period_ns": 1.886,
+      "target_ns": 1.886
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "more_resets": [
+    {
+      "port": "aresetn",
+      "active": "low",
+      "sync": true
+    }
+  ],
+  "bench": {
+    "top": "melodica_tb",
+    "files": [
+      "tb/melodica_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload",
+      "+test=preview",
+      "+test=sizes",
+      "+test=identity",
+      "+test=switch",
+      "+test=resets",
+      "+test=weights",
+      "+test=mbist",
+      "+test=backpressure",
+      "+test=malformed",
+      "+test=shift"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/melodica.py",
+  "macros": [
+    "fakeram_256x64",
+    "fakeram7_64x256",
+    "fakeram7_256x256",
+    "stripe_denoiser"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "flow/constraints/melodica_nr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

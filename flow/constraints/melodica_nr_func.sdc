@@ -1,0 +1,19 @@
+# Top constraints, functional mode
+
+# Clocks
+create_clock -name clk -period 943 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# Create aclk as a master clock of its own on its pin, because it is divided outside and
+# edge-aligned with clk; the common time zero times paths between the two as synchronous
+create_clock -name aclk -period 1886 -waveform {0 943} [get_ports aclk]
+set_clock_uncertainty -setup 55 [get_clocks aclk]
+set_clock_uncertainty -hold 8 [get_clocks aclk]
+
+# Hold the block out of test, because func runs with test_mode and scan_en low
+set_case_analysis 0 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+set test_phases 0
+source flow/constraints/melodica_nr_ports.sdc

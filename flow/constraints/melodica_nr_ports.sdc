@@ -1,0 +1,103 @@
+# Top ports
+
+# Derate cells and nets for on-chip variation
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# Derate the SRAMs by 10%, because the kit gives them a typical view only
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram*]
+set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
+
+# Drive every input from a buffer
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+
+# Loads: tone mapping lies farther off than demosaic
+set_load 5 [all_outputs]
+set_load 10 [get_ports m_axis_*]
+
+# Count port budgets from the mean clock arrival at the registers
+source /opt/signoff/sdc.tcl
+
+# Collect each interface's ports
+set pixel_in [get_ports {s_axis_tdata* s_axis_tvalid s_axis_tuser s_axis_tlast}]
+set pixel_out [get_ports {m_axis_tdata* m_axis_tvalid m_axis_tuser m_axis_tlast}]
+set register_inputs [get_ports {s_axil_awaddr* s_axil_awvalid s_axil_wdata* s_axil_wstrb* s_axil_wvalid s_axil_bready s_axil_araddr* s_axil_arvalid s_axil_rready}]
+set register_outputs [get_ports {s_axil_awready s_axil_wready s_axil_bresp* s_axil_bvalid s_axil_arready s_axil_rdata* s_axil_rresp* s_axil_rvalid}]
+
+if {!$test_phases} {
+    set clk_outside [at_mean_arrival clk]
+    set aclk_outside [at_mean_arrival aclk]
+
+    # Pixel input, 400 ps on clk
+    set_input_delay {*}$clk_outside -max 400 $pixel_in
+    set_input_delay {*}$clk_outside -min 0 $pixel_in
+    set_output_delay {*}$clk_outside -max 400 [get_ports s_axis_tready]
+    set_output_delay {*}$clk_outside -min 0 [get_ports s_axis_tready]
+
+    # Pixel output, 470 ps on clk
+    set_output_delay {*}$clk_outside -max 470 $pixel_out
+    set_output_delay {*}$clk_outside -min 0 $pixel_out
+    set_input_delay {*}$clk_outside -max 470 [get_ports m_axis_tready]
+    set_input_delay {*}$clk_outside -min 0 [get_ports m_axis_tready]
+
+    # Registers, 1000 ps on aclk
+    set_input_delay {*}$aclk_outside -max 1000 $register_inputs
+    set_input_delay {*}$aclk_outside -min 0 $register_inputs
+    set_output_delay {*}$aclk_outside -max 1000 $register_outputs
+    set_output_delay {*}$aclk_outside -min 0 $register_outputs
+
+    # Resets, half a period of their clocks
+    set_input_delay {*}$clk_outside -max 472 [get_ports rst_n]
+    set_input_delay {*}$clk_outside -min 0 [get_ports rst_n]
+    set_input_delay {*}$aclk_outside -max 943 [get_ports aresetn]
+    set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
+
+    # Test pins, half a clk period
+    set test_inputs [get_ports {test_mode scan_en scan_in*}]
+    set_input_delay {*}$clk_outside -max 472 $test_inputs
+    set_input_delay {*}$clk_outside -min 0 $test_inputs
+    set_output_delay {*}$clk_outside -max 472 [get_ports scan_out*]
+    set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+} else {
+    set phase_outside {}
+    foreach phase {0 1 2 3} {
+        lappend phase_outside [at_mean_arrival phase$phase]
+    }
+
+    # Scan data of each domain, 1500 ps on its phase; the top's chains follow the partitions'
+    set part_chains [expr {[llength [get_ports scan_in*]] - 6}]
+    set part_chains [expr {$part_chains / 4}]
+    foreach port [get_ports {scan_in* scan_out*}] {
+        regexp {\[([0-9]+)\]} [get_name $port] -> bit
+        set phase [expr {min($bit / $part_chains, 4) % 4}]
+        set outside [lindex $phase_outside $phase]
+        if {[string match scan_in* [get_name $port]]} {
+            set_input_delay {*}$outside -max 1500 $port
+            set_input_delay {*}$outside -min 0 $port
+        } else {
+            set_output_delay {*}$outside -max 1500 $port
+            set_output_delay {*}$outside -min 0 $port
+        }
+    }
+
+    # Functional ports, 1500 ps on phase0, which clocks the top's registers
+    set outside [lindex $phase_outside 0]
+    set other_inputs [concat $pixel_in $register_inputs [get_ports {m_axis_tready aresetn aclk test_mode}]]
+    set other_outputs [concat $pixel_out $register_outputs [get_ports s_axis_tready]]
+    set_input_delay {*}$outside -max 1500 $other_inputs
+    set_input_delay {*}$outside -min 0 $other_inputs
+    set_output_delay {*}$outside -max 1500 $other_outputs
+    set_output_delay {*}$outside -min 0 $other_outputs
+
+    # Reset reaches every domain straight from the pin
+    foreach phase {0 1 2 3} {
+        set outside [lindex $phase_outside $phase]
+        set_input_delay {*}$outside -max 1500 -add_delay [get_ports rst_n]
+        set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_n]
+    }
+
+    # Scan enable changes only while clk is held low after a phase3 edge
+    set outside [lindex $phase_outside 3]
+    set_input_delay {*}$outside -max 1500 [get_ports scan_en]
+    set_input_delay {*}$outside -min 0 [get_ports scan_en]
+}

@@ -1,0 +1,49 @@
+# Global placement with timing repair
+
+source flow/platform.tcl
+read_db $out/3_pdn.odb
+apply_kit_rules
+read_sdc flow/constraints/${level}_func.sdc
+
+# Fail on an endpoint or port that the constraints leave out
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
+    error "place: the constraints leave endpoints, ports or clocks unconstrained"
+}
+
+# Route signals on M2 to M6 in the partition and to M7 at the top
+if {$level eq "stripe_denoiser"} {
+    set top_layer M6
+} else {
+    set top_layer M7
+}
+set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
+set_global_routing_layer_adjustment M2-$top_layer 0.25
+
+# Place with timing-driven repair and routability
+global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout, then setup paths
+repair_design
+repair_timing -setup -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
+
+# Legalise
+detailed_placement
+improve_placement
+check_placement -verbose
+
+# Check that every supply pin reaches the grid
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Report slack at the slow corner, and utilisation
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_design_area
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/4_place_setup.rpt
+report_checks -path_delay min -digits 1 > $out/4_place_hold.rpt
+
+write_db $out/4_place.odb
+write_def $out/4_place.def
