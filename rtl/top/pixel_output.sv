@@ -87,7 +87,12 @@ module pixel_output
     end
   end
 
-  // Never push into a full queue
-  assert property (@(posedge clk) disable iff (!reset_n) beat_valid |-> (queue_count != 4'(DEPTH)) || load);
+  // Check the merger's credit
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!beat_valid || queue_count != 4'(DEPTH) || load)
+        else $error("pixel_output: push into a full queue");
+    end
+  end
 
 endmodule

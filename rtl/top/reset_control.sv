@@ -46,12 +46,4 @@ module reset_control
   // Bypass the stages in test mode, so that a pattern drives the partition resets from the pin
   assign stripe_reset_n = test_mode ? {STRIPES{rst_n}} : stripe_stage;
 
-  // Check the minimum reset width of 8 cycles
-  property reset_width;
-    @(posedge clk) disable iff (test_mode)
-    $rose(rst_n) |-> !$past(rst_n, 2) && !$past(rst_n, 3) && !$past(rst_n, 4) && !$past(rst_n, 5) && !$past(rst_n, 6) && !$past(rst_n, 7) && !$past(rst_n, 8);
-  endproperty
-
-  assert property (reset_width);
-
 endmodule

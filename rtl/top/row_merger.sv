@@ -158,9 +158,15 @@ module row_merger
       end
     end
 
-    // A word must be stored before the stripe's next pixel lands in it
-    assert property (@(posedge clk) disable iff (!reset_n) (take[stripe] && word_ready[stripe]) |-> grant[stripe]);
-    assert property (@(posedge clk) disable iff (!reset_n) (take[stripe] && !out_row_start[stripe]) |-> position[stripe] < 10'(STRIPE_CENTRE));
+    // Store a word before the stripe's next pixel lands in it
+    always_ff @(posedge clk) begin
+      if (reset_n) begin
+        assert (!(take[stripe] && word_ready[stripe]) || grant[stripe])
+          else $error("row_merger: stripe word overrun");
+        assert (!(take[stripe] && !out_row_start[stripe]) || position[stripe] < 10'(STRIPE_CENTRE))
+          else $error("row_merger: output row longer than a stripe");
+      end
+    end
   end
 
   // Store one word a cycle, lowest stripe first
@@ -268,9 +274,15 @@ module row_merger
     end
   end
 
-  // Rows start only in a free half
-  assert property (@(posedge clk) disable iff (!reset_n) (half_starts[0] != '0) |-> half_state[0] == HALF_FREE || half_state[0] == HALF_FILLING);
-  assert property (@(posedge clk) disable iff (!reset_n) (half_starts[1] != '0) |-> half_state[1] == HALF_FREE || half_state[1] == HALF_FILLING);
+  // Start rows only in a half that is not being sent
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (half_starts[0] == '0 || half_state[0] == HALF_FREE || half_state[0] == HALF_FILLING)
+        else $error("row_merger: row started in half 0 while it is sent");
+      assert (half_starts[1] == '0 || half_state[1] == HALF_FREE || half_state[1] == HALF_FILLING)
+        else $error("row_merger: row started in half 1 while it is sent");
+    end
+  end
 
   for (genvar half = 0; half < 2; half++) begin : gen_free
     assign output_half_free[half] = half_state[half] == HALF_FREE;
@@ -393,8 +405,14 @@ module row_merger
     .bist_wdata(bist_wdata)
   );
 
-  // Never store into and send from one half in the same cycle
-  assert property (@(posedge clk) disable iff (!reset_n) !(store_valid && read_valid && store_half == read_half));
-  assert property (@(posedge clk) disable iff (!reset_n) store_valid |-> store_address < ROW_WORDS);
+  // Check half use and row addresses
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(store_valid && read_valid && store_half == read_half))
+        else $error("row_merger: store and send in one half");
+      assert (!store_valid || store_address < 8'(ROW_WORDS))
+        else $error("row_merger: store address beyond the row");
+    end
+  end
 
 endmodule

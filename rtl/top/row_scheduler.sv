@@ -310,8 +310,14 @@ module row_scheduler
   // Clock the stripes for the next group of four edges
   assign slot_clock = ({STRIPES{slot_running & (slot_cycle != LAST_CYCLE)}} & slot_stripes) | ({STRIPES{next_pending}} & next_stripes);
 
-  // Slots begin on beat 0 and each frame tag is free when reused
-  assert property (@(posedge clk) disable iff (!reset_n) (slot_start != '0) |-> beat == 2'd0);
-  assert property (@(posedge clk) disable iff (!reset_n) frame_start |-> !in_flight[next_tag]);
+  // Check slot alignment and tag reuse
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (slot_start == '0 || beat == 2'd0)
+        else $error("row_scheduler: slot start off beat 0");
+      assert (!frame_start || !in_flight[next_tag])
+        else $error("row_scheduler: frame tag reused while in flight");
+    end
+  end
 
 endmodule

@@ -217,11 +217,16 @@ module row_splitter
     .bist_wdata(bist_wdata)
   );
 
-  // Never write and read one half in the same cycle
-  assert property (@(posedge clk) disable iff (!reset_n) !(write_ce && read_ce && write_half == slot_read_half));
-
-  // Keep addresses inside a row and the reflected column inside the frame
-  assert property (@(posedge clk) disable iff (!reset_n) write_ce |-> write_column[11:4] < ROW_WORDS);
-  assert property (@(posedge clk) disable iff (!reset_n) (range2 && slot_row[stripe2]) |-> reflected < slot_width);
+  // Check half use, row addresses and the folded column
+  always_ff @(posedge clk) begin
+    if (reset_n) begin
+      assert (!(write_ce && read_ce && write_half == slot_read_half))
+        else $error("row_splitter: write and read in one half");
+      assert (!write_ce || write_column[11:4] < 8'(ROW_WORDS))
+        else $error("row_splitter: write address beyond the row");
+      assert (!(range2 && slot_row[stripe2]) || reflected < slot_width)
+        else $error("row_splitter: folded column outside the frame");
+    end
+  end
 
 endmodule
