@@ -207,9 +207,9 @@ def check_weights(checks):
     checks.record("eight-channel words give the same output to a ten-channel network", problems)
 
 
-def check_network(checks):
-    random = testimage.SplitMix(12)
-    weights = random_weights(random)
+def check_network(checks, channels):
+    random = testimage.SplitMix(12 + channels)
+    weights = random_weights(random, channels)
     stripe = testimage.test_image(melodica.STRIPE_SAMPLES, 17, 8, 40)
     values = melodica.process_stripe(stripe, weights, 55)
     problems = []
@@ -235,7 +235,7 @@ def check_network(checks):
                 problems.append(f"{band} ({row}, {column}): {values[f'{band}_gain'][row, column]} against {gain}")
         if (np.abs(values[f"{band}_shrunk"]) > np.abs(raw)).any():
             problems.append(f"{band}: a shrunk value exceeds its raw value")
-    checks.record("shrink network against its definition at random coefficients", problems)
+    checks.record(f"shrink network against its definition at random coefficients, {channels} channels", problems)
 
 
 def check_stream(checks):
@@ -338,7 +338,8 @@ def main():
     check_identity_frames(checks)
     check_reflection(checks)
     check_weights(checks)
-    check_network(checks)
+    for channels in (6, 8, 10):
+        check_network(checks, channels)
     check_stream(checks)
     check_detector(checks)
     if not arguments.skip_cases:

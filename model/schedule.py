@@ -30,6 +30,10 @@ LEVEL1_START = FIRST_SAMPLE + SAMPLE_SPACING * 2 + ROW_LIFT_DELAY + COLUMN_LIFT_
 LEVEL2_START = LEVEL1_START + 2 * LEVEL1_STEP + ROW_LIFT_DELAY + COLUMN_LIFT_DELAY
 PASS_CYCLES = LEVEL1_PAIRS * LEVEL1_STEP
 
+# inverse pass starts; None takes the earliest cycle at which every input is ready
+INVERSE2_START = None
+INVERSE1_START = None
+
 # engine and storage delays
 WINDOW_DELAY = 8
 ENGINE_LATENCY = 16
@@ -182,28 +186,32 @@ class Schedule:
         return table[numbers]
 
 
-def derive_inverse_starts(schedule):
-    """Earliest inverse pass starts at which every input is ready."""
+def inverse_starts(schedule, checks, name):
+    """Inverse pass starts, checked against the earliest cycles at which every input is ready."""
     # level-2 inverse reads shrunk pair p at its pass start plus 16 p
     level2 = schedule.level2
     slots = schedule.first_slots(level2[:, 0]) + 4 * level2[:, 2] + 10
     needed = schedule.level2_finish - slots * SLOT_CYCLES - LEVEL2_STEP * level2[:, 3]
-    inverse2 = int(needed.max())
-    inverse2 += -inverse2 % ENGINE_SPACING
+    earliest2 = int(needed.max())
+    earliest2 += -earliest2 % ENGINE_SPACING
+    inverse2 = earliest2 if INVERSE2_START is None else INVERSE2_START
+    checks.expect(inverse2 >= earliest2, f"{name}: level-2 inverse pass at cycle {inverse2} reads unshrunk values, earliest {earliest2}")
 
     # level-1 inverse reads LL1' column i, made at level-2 inverse pair ceil(i / 2)
     columns = np.arange(LEVEL1_PAIRS)
     source_pairs = np.minimum(ceil_half(columns), LEVEL2_PAIRS - 1)
     from_level2 = inverse2 + LEVEL2_STEP * source_pairs + INVERSE2_DELAY - LEVEL1_STEP * columns
-    inverse1 = int(from_level2.max())
+    earliest1 = int(from_level2.max())
 
     # and the shrunk level-1 words of its step
     level1 = schedule.level1
     slots = schedule.first_slots(level1[:, 0]) + 2 * level1[:, 1] + 12
     word_start = 4 * (level1[:, 2] // 4)
     needed = schedule.level1_finish - slots * SLOT_CYCLES - LEVEL1_STEP * word_start
-    inverse1 = max(inverse1, int(needed.max()))
-    inverse1 += -inverse1 % ENGINE_SPACING
+    earliest1 = max(earliest1, int(needed.max()))
+    earliest1 += -earliest1 % ENGINE_SPACING
+    inverse1 = earliest1 if INVERSE1_START is None else INVERSE1_START
+    checks.expect(inverse1 >= earliest1, f"{name}: level-1 inverse pass at cycle {inverse1} reads values not yet made, earliest {earliest1}")
     return inverse2, inverse1
 
 
@@ -468,13 +476,13 @@ def print_slot_table(schedule, per_slot, row_finish, unique_keys, first, last):
         print(f"    {slot:5} {label:>10} {','.join(made1) or '-':>8} {','.join(made2) or '-':>8} {','.join(shrunk2) or '-':>9} {offered:10} {started:10} {idle:5} {rows_open:9} {coefficients_open:10} {','.join(done) or '-':>12}")
 
 
-def run_scenario(name, heights, checks, table=None, extra_flush=None, padded=True):
-    frames = frame_plan(heights, extra_flush, padded)
+def run_scenario(name, heights, checks, table=None, extra_flush=None):
+    frames = frame_plan(heights, extra_flush)
     schedule = Schedule(frames)
     for problem in schedule.problems:
         checks.expect(False, f"{name}: {problem}")
     level2_slack = check_level2(schedule, checks)
-    inverse2, inverse1 = derive_inverse_starts(schedule)
+    inverse2, inverse1 = inverse_starts(schedule, checks, name)
     peak, per_slot, unique_keys, row_finish = backlog_profile(schedule)
 
     # finish every level-1 row by the end of slot 2m + 6
@@ -518,7 +526,20 @@ def run_scenario(name, heights, checks, table=None, extra_flush=None, padded=Tru
 def main():
     parser = argparse.ArgumentParser(description="Replay the partition's row slot schedule")
     parser.add_argument("--tall", action="store_true", help="also replay frames of 4,095 rows")
+    parser.add_argument("--level1-start", type=int, help="slot cycle of level-1 pair 0")
+    parser.add_argument("--level2-start", type=int, help="slot cycle of level-2 pair 0")
+    parser.add_argument("--inverse2-start", type=int, help="slot cycle of level-2 inverse pair 0")
+    parser.add_argument("--inverse1-start", type=int, help="slot cycle of level-1 inverse pair 0")
     arguments = parser.parse_args()
+
+    # take pass starts from the command line
+    global LEVEL1_START, LEVEL2_START, INVERSE2_START, INVERSE1_START
+    if arguments.level1_start is not None:
+        LEVEL1_START = arguments.level1_start
+    if arguments.level2_start is not None:
+        LEVEL2_START = arguments.level2_start
+    INVERSE2_START = arguments.inverse2_start
+    INVERSE1_START = arguments.inverse1_start
     checks = Checks()
 
     print(f"pass timing: level-1 pair n at cycle {LEVEL1_START} + 8 n, level-2 pair p at cycle {LEVEL2_START} + 16 p, "
