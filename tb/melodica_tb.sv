@@ -1,0 +1,1646 @@
+// Melodica-NR top-level testbench
+`timescale 1ns/1ps
+
+module melodica_tb;
+
+  import melodica_pkg::*;
+
+  // register map
+  localparam logic [7:0] REG_ID = 8'h00;
+  localparam logic [7:0] REG_CTRL = 8'h04;
+  localparam logic [7:0] REG_STATUS = 8'h08;
+  localparam logic [7:0] REG_FRAME_SIZE = 8'h0C;
+  localparam logic [7:0] REG_NOISE = 8'h10;
+  localparam logic [7:0] REG_ERROR = 8'h14;
+  localparam logic [7:0] REG_MBIST_FAIL = 8'h18;
+  localparam logic [7:0] REG_WEIGHT_ADDR = 8'h20;
+  localparam logic [7:0] REG_WEIGHT_DATA = 8'h40;
+  localparam logic [31:0] ID_VALUE = 32'h4D4E5231;
+
+  // control bits
+  localparam int CTRL_ENABLE = 0;
+  localparam int CTRL_APPLY = 1;
+  localparam int CTRL_MBIST_START = 2;
+
+  // status bits
+  localparam int STATUS_FRAME_BUSY = 0;
+  localparam int STATUS_HOLD = 1;
+  localparam int STATUS_MBIST_BUSY = 2;
+  localparam int STATUS_MBIST_DONE = 3;
+  localparam int STATUS_MBIST_FAIL = 4;
+  localparam int STATUS_APPLY_PENDING = 5;
+  localparam int STATUS_ACTIVE_BANK = 6;
+  localparam int STATUS_BANK0_VALID = 7;
+  localparam int STATUS_WEIGHT_PENDING = 9;
+
+  // error bits
+  localparam int ERROR_TLAST_EARLY = 0;
+  localparam int ERROR_TLAST_LATE = 1;
+  localparam int ERROR_TUSER_MID = 2;
+  localparam int ERROR_OUTSIDE = 4;
+
+  // responses
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  // bench capacity
+  localparam int MAX_BEATS = 262144;
+  localparam int MAX_FRAMES = 16;
+  localparam int MAX_PACKETS = 2048;
+  localparam int MAX_ROWS = 1024;
+  localparam int MAX_SETS = 8;
+  localparam int SET_LINES = 192;
+  localparam int ROW_PERIOD = 4000;
+  localparam int STALL_LIMIT = 150000;
+
+  // ports
+  logic clk = 1'b0;
+  logic aclk = 1'b0;
+  logic rst_n = 1'b0;
+  logic aresetn = 1'b0;
+  logic test_mode = 1'b0;
+  logic scan_en = 1'b0;
+  logic [SCAN_CHAINS-1:0] scan_in = '0;
+  wire [SCAN_CHAINS-1:0] scan_out;
+  logic [11:0] s_axis_tdata = '0;
+  logic s_axis_tvalid = 1'b0;
+  wire s_axis_tready;
+  logic s_axis_tuser = 1'b0;
+  logic s_axis_tlast = 1'b0;
+  wire [11:0] m_axis_tdata;
+  wire m_axis_tvalid;
+  logic m_axis_tready = 1'b1;
+  wire m_axis_tuser;
+  wire m_axis_tlast;
+  logic [7:0] s_axil_awaddr = '0;
+  logic s_axil_awvalid = 1'b0;
+  wire s_axil_awready;
+  logic [31:0] s_axil_wdata = '0;
+  logic [3:0] s_axil_wstrb = '0;
+  logic s_axil_wvalid = 1'b0;
+  wire s_axil_wready;
+  wire [1:0] s_axil_bresp;
+  wire s_axil_bvalid;
+  logic s_axil_bready = 1'b0;
+  logic [7:0] s_axil_araddr = '0;
+  logic s_axil_arvalid = 1'b0;
+  wire s_axil_arready;
+  wire [31:0] s_axil_rdata;
+  wire [1:0] s_axil_rresp;
+  wire s_axil_rvalid;
+  logic s_axil_rready = 1'b0;
+
+  melodica_nr dut (
+    .clk(clk),
+    .aclk(aclk),
+    .rst_n(rst_n),
+    .aresetn(aresetn),
+    .test_mode(test_mode),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .s_axis_tdata(s_axis_tdata),
+    .s_axis_tvalid(s_axis_tvalid),
+    .s_axis_tready(s_axis_tready),
+    .s_axis_tuser(s_axis_tuser),
+    .s_axis_tlast(s_axis_tlast),
+    .m_axis_tdata(m_axis_tdata),
+    .m_axis_tvalid(m_axis_tvalid),
+    .m_axis_tready(m_axis_tready),
+    .m_axis_tuser(m_axis_tuser),
+    .m_axis_tlast(m_axis_tlast),
+    .s_axil_awaddr(s_axil_awaddr),
+    .s_axil_awvalid(s_axil_awvalid),
+    .s_axil_awready(s_axil_awready),
+    .s_axil_wdata(s_axil_wdata),
+    .s_axil_wstrb(s_axil_wstrb),
+    .s_axil_wvalid(s_axil_wvalid),
+    .s_axil_wready(s_axil_wready),
+    .s_axil_bresp(s_axil_bresp),
+    .s_axil_bvalid(s_axil_bvalid),
+    .s_axil_bready(s_axil_bready),
+    .s_axil_araddr(s_axil_araddr),
+    .s_axil_arvalid(s_axil_arvalid),
+    .s_axil_arready(s_axil_arready),
+    .s_axil_rdata(s_axil_rdata),
+    .s_axil_rresp(s_axil_rresp),
+    .s_axil_rvalid(s_axil_rvalid),
+    .s_axil_rready(s_axil_rready)
+  );
+
+  // run settings
+  string test_name;
+  string case_dir;
+  int row_period = ROW_PERIOD;
+  int frame_gap = 0;
+  logic identity_check = 1'b0;
+  logic random_backpressure = 1'b0;
+  logic workload_checks = 1'b0;
+  logic monitor_enable = 1'b1;
+  int expected_error = 0;
+
+  // clock periods
+  real period_ns;
+  real half_high;
+  real half_low;
+  int period_ps;
+
+  // result state
+  int errors = 0;
+  string first_failure = "";
+  int cycle = 0;
+  int last_progress = 0;
+  int cycle_limit = 2000000;
+
+  // case contents
+  logic [15:0] input_mem [0:MAX_BEATS-1];
+  logic [15:0] output_mem [0:MAX_BEATS-1];
+  logic [31:0] weight_mem [0:MAX_SETS*SET_LINES-1];
+  int input_beats = 0;
+  int output_beats = 0;
+  int frames = 0;
+  int frame_width [0:MAX_FRAMES-1];
+  int frame_height [0:MAX_FRAMES-1];
+  int frame_noise [0:MAX_FRAMES-1];
+  int frame_set [0:MAX_FRAMES-1];
+  int frame_check [0:MAX_FRAMES-1];
+  int frame_first_beat [0:MAX_FRAMES-1];
+  int frame_first_packet [0:MAX_FRAMES-1];
+  int frame_last_packet [0:MAX_FRAMES-1];
+  int frame_row_base [0:MAX_FRAMES-1];
+  int frame_output_start [0:MAX_FRAMES-1];
+  int frame_output_end [0:MAX_FRAMES-1];
+  int packets = 0;
+  int packet_first [0:MAX_PACKETS-1];
+  int packet_last [0:MAX_PACKETS-1];
+  int packet_frame [0:MAX_PACKETS-1];
+  int packet_row [0:MAX_PACKETS-1];
+  int total_rows = 0;
+
+  // input progress
+  logic s_fire = 1'b0;
+  int allow_packets = 0;
+  int drive_packet = 0;
+  int drive_beat = 0;
+  logic in_packet = 1'b0;
+  int next_offer_cycle = 0;
+  int skip_request = 0;
+  int skip_served = 0;
+  int skip_target = 0;
+  int in_beats = 0;
+  int packet_start_cycle = 0;
+  int frame_rows_accepted [0:MAX_FRAMES-1];
+  int frame_start_cycle [0:MAX_FRAMES-1];
+  int in_row_cycle [0:MAX_ROWS-1];
+  real input_rate_min = 1.0e9;
+
+  // output progress
+  logic m_fire = 1'b0;
+  int out_frame = -1;
+  int out_frame_base = 0;
+  int out_frames_since_reset = 0;
+  int out_row = 0;
+  int out_column = 0;
+  int out_in_frame = 0;
+  int out_pointer = 0;
+  int out_beats = 0;
+  int out_row_start_cycle = 0;
+  int mismatches = 0;
+  logic out_hold_pending = 1'b0;
+  logic [13:0] out_hold_beat = '0;
+  real output_rate_min = 1.0e9;
+  int latency_max = 0;
+
+  // reset state
+  int rst_low_edges = 0;
+  int rst_high_edges = 0;
+  int aresetn_low_edges = 0;
+  int aresetn_high_edges = 0;
+
+  // register interface state
+  int writes_accepted = 0;
+  int write_addresses = 0;
+  int write_data = 0;
+  int write_responses = 0;
+  int reads_accepted = 0;
+  int read_responses = 0;
+  logic b_hold_pending = 1'b0;
+  logic [1:0] b_hold_response = '0;
+  logic r_hold_pending = 1'b0;
+  logic [33:0] r_hold_value = '0;
+  int last_b_cycle = 0;
+  logic write_taken_with_response = 1'b0;
+  logic [1:0] taken_response = '0;
+
+  // weight bank model
+  int active_bank = 0;
+  int bank_set [0:1];
+  logic bank_valid [0:1];
+  logic bank_known [0:1];
+  logic apply_pending = 1'b0;
+  logic [31:0] programmed_size = '0;
+  logic size_known = 1'b0;
+  int programmed_noise = 0;
+  logic noise_known = 1'b0;
+  logic check_weight_pending = 1'b0;
+  int apply_cycle = 0;
+
+  // backpressure state
+  logic long_stall = 1'b0;
+  int stall_beats = 0;
+  logic stall_input_left = 1'b0;
+
+  // Record a failed check
+  task automatic fail(input string message);
+    errors = errors + 1;
+    if (errors == 1) begin
+      first_failure = message;
+    end
+    if (errors <= 30) begin
+      $display("CHECK FAILED at cycle %0d: %s", cycle, message);
+    end
+  endtask
+
+  // Print the verdict and stop
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d checks failed, first: %s", errors, first_failure);
+    end
+    $finish;
+  endtask
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.943;
+    end
+    period_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    half_high = (period_ps / 2) / 1000.0;
+    half_low = (period_ps - period_ps / 2) / 1000.0;
+
+    // Toggle aclk at every clk rising edge so both rise together
+    forever begin
+      #(half_low);
+      clk = 1'b1;
+      aclk = ~aclk;
+      #(half_high);
+      clk = 1'b0;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // watchdog
+  always @(posedge clk) begin
+    if (cycle - last_progress > STALL_LIMIT) begin
+      fail($sformatf("watchdog: no stream beat or register response for %0d cycles", STALL_LIMIT));
+      finish_run();
+    end
+    if (cycle > cycle_limit) begin
+      fail($sformatf("watchdog: run exceeded %0d cycles", cycle_limit));
+      finish_run();
+    end
+  end
+
+  // reset edge counts
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      rst_low_edges <= rst_low_edges + 1;
+      rst_high_edges <= 0;
+    end else begin
+      rst_high_edges <= rst_high_edges + 1;
+      rst_low_edges <= 0;
+    end
+  end
+
+  always @(posedge aclk) begin
+    if (!aresetn) begin
+      aresetn_low_edges <= aresetn_low_edges + 1;
+      aresetn_high_edges <= 0;
+    end else begin
+      aresetn_high_edges <= aresetn_high_edges + 1;
+      aresetn_low_edges <= 0;
+    end
+  end
+
+  // Check every bit of an output for X or Z
+  task automatic check_known(input string name, input logic [63:0] value, input int width);
+    for (int bit_index = 0; bit_index < width; bit_index++) begin
+      if ($isunknown(value[bit_index])) begin
+        fail($sformatf("%s[%0d] is unknown after reset", name, bit_index));
+      end
+    end
+  endtask
+
+  // unknown outputs, clk side
+  always @(posedge clk) begin
+    if (monitor_enable && rst_n && rst_high_edges >= 1) begin
+      check_known("s_axis_tready", 64'(s_axis_tready), 1);
+      check_known("m_axis_tdata", 64'(m_axis_tdata), 12);
+      check_known("m_axis_tvalid", 64'(m_axis_tvalid), 1);
+      check_known("m_axis_tuser", 64'(m_axis_tuser), 1);
+      check_known("m_axis_tlast", 64'(m_axis_tlast), 1);
+      check_known("scan_out", 64'(scan_out), SCAN_CHAINS);
+    end
+  end
+
+  // unknown outputs, aclk side
+  always @(posedge aclk) begin
+    if (monitor_enable && aresetn && aresetn_high_edges >= 1) begin
+      check_known("s_axil_awready", 64'(s_axil_awready), 1);
+      check_known("s_axil_wready", 64'(s_axil_wready), 1);
+      check_known("s_axil_bresp", 64'(s_axil_bresp), 2);
+      check_known("s_axil_bvalid", 64'(s_axil_bvalid), 1);
+      check_known("s_axil_arready", 64'(s_axil_arready), 1);
+      check_known("s_axil_rdata", 64'(s_axil_rdata), 32);
+      check_known("s_axil_rresp", 64'(s_axil_rresp), 2);
+      check_known("s_axil_rvalid", 64'(s_axil_rvalid), 1);
+    end
+  end
+
+  // input beats accepted
+  always @(posedge clk) begin
+    int frame_index;
+    int global_row;
+    s_fire = s_axis_tvalid && s_axis_tready;
+    if (s_fire && monitor_enable) begin
+      if (!rst_n && rst_low_edges >= 1) begin
+        fail("s_axis accepted a beat during rst_n");
+      end
+      last_progress = cycle;
+      in_beats = in_beats + 1;
+      frame_index = packet_frame[drive_packet];
+
+      // Note the start of a packet
+      if (drive_beat == packet_first[drive_packet]) begin
+        packet_start_cycle = cycle;
+        if (packet_row[drive_packet] >= 0) begin
+          global_row = frame_row_base[frame_index] + packet_row[drive_packet];
+          in_row_cycle[global_row] = cycle;
+          if (packet_row[drive_packet] == 0) begin
+            frame_start_cycle[frame_index] = cycle;
+          end
+          $display("progress: input frame %0d row %0d at cycle %0d", frame_index, packet_row[drive_packet], cycle);
+          if (workload_checks && global_row > 0) begin
+            if (in_row_cycle[global_row] - in_row_cycle[global_row - 1] != ROW_PERIOD) begin
+              fail($sformatf("input row %0d started %0d cycles after the previous row, expected %0d",
+                             global_row, in_row_cycle[global_row] - in_row_cycle[global_row - 1], ROW_PERIOD));
+            end
+          end
+        end
+      end
+
+      // Note the end of a row
+      if (drive_beat == packet_last[drive_packet] && packet_row[drive_packet] >= 0) begin
+        frame_rows_accepted[frame_index] = frame_rows_accepted[frame_index] + 1;
+        if (real'(packet_last[drive_packet] - packet_first[drive_packet] + 1) / real'(cycle - packet_start_cycle + 1)
+            < input_rate_min) begin
+          input_rate_min = real'(packet_last[drive_packet] - packet_first[drive_packet] + 1)
+                         / real'(cycle - packet_start_cycle + 1);
+        end
+      end
+
+      // Count beats taken while the output is held
+      if (long_stall) begin
+        stall_beats = stall_beats + 1;
+      end
+    end
+  end
+
+  // input driver
+  always @(negedge clk) begin
+    logic frame_first;
+
+    // Jump to a later packet after a reset
+    if (skip_request != skip_served) begin
+      skip_served = skip_request;
+      drive_packet = skip_target;
+      drive_beat = (skip_target < packets) ? packet_first[skip_target] : input_beats;
+      in_packet = 1'b0;
+      next_offer_cycle = 0;
+    end else if (s_fire && in_packet) begin
+      if (drive_beat == packet_last[drive_packet]) begin
+        in_packet = 1'b0;
+        drive_packet = drive_packet + 1;
+        drive_beat = (drive_packet < packets) ? packet_first[drive_packet] : input_beats;
+      end else begin
+        drive_beat = drive_beat + 1;
+      end
+    end
+
+    // Offer the next packet when it is allowed and due
+    if (!in_packet && drive_packet < allow_packets && drive_packet < packets) begin
+      frame_first = drive_packet > 0 && drive_packet == frame_first_packet[packet_frame[drive_packet]];
+      if (cycle >= next_offer_cycle + (frame_first ? frame_gap : 0)) begin
+        in_packet = 1'b1;
+        next_offer_cycle = cycle + row_period;
+      end
+    end
+
+    s_axis_tvalid <= in_packet;
+    if (in_packet) begin
+      s_axis_tdata <= input_mem[drive_beat][11:0];
+      s_axis_tlast <= input_mem[drive_beat][12];
+      s_axis_tuser <= input_mem[drive_beat][13];
+    end
+  end
+
+  // output sink readiness
+  always @(negedge clk) begin
+    if (long_stall || test_mode) begin
+      m_axis_tready <= 1'b0;
+    end else if (random_backpressure) begin
+      m_axis_tready <= ($urandom % 100) >= 35;
+    end else begin
+      m_axis_tready <= 1'b1;
+    end
+  end
+
+  // Compare one output beat with its expectations
+  task automatic take_output_beat();
+    logic [13:0] beat;
+    int global_row;
+    beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    last_progress = cycle;
+    out_beats = out_beats + 1;
+
+    // Start a frame on TUSER
+    if (m_axis_tuser) begin
+      out_frame = out_frame_base + out_frames_since_reset;
+      out_frames_since_reset = out_frames_since_reset + 1;
+      out_row = 0;
+      out_column = 0;
+      out_in_frame = 0;
+      if (out_frame >= frames) begin
+        fail($sformatf("output frame %0d appeared, but only %0d frames were sent", out_frame, frames));
+      end
+    end else if (out_frame < 0) begin
+      fail("output beat without a frame start (TUSER)");
+    end
+    if (out_frame < 0 || out_frame >= frames) begin
+      return;
+    end
+
+    // Measure the row start
+    if (out_column == 0) begin
+      out_row_start_cycle = cycle;
+      global_row = frame_row_base[out_frame] + out_row;
+      if (out_row < frame_height[out_frame] && cycle - in_row_cycle[global_row] > latency_max) begin
+        latency_max = cycle - in_row_cycle[global_row];
+      end
+    end
+
+    // Compare with the expected stream
+    if (frame_check[out_frame] != 0) begin
+      if (out_pointer >= output_beats) begin
+        fail($sformatf("extra output beat in frame %0d row %0d column %0d", out_frame, out_row, out_column));
+      end else if (beat !== output_mem[out_pointer][13:0]) begin
+        mismatches = mismatches + 1;
+        fail($sformatf("output frame %0d row %0d column %0d: got tuser %0d tlast %0d data %0d, expected tuser %0d tlast %0d data %0d",
+                       out_frame, out_row, out_column, beat[13], beat[12], beat[11:0],
+                       output_mem[out_pointer][13], output_mem[out_pointer][12], output_mem[out_pointer][11:0]));
+      end
+      out_pointer = out_pointer + 1;
+      if (out_pointer == frame_output_end[out_frame]) begin
+        $display("progress: output frame %0d complete at cycle %0d", out_frame, cycle);
+      end
+    end
+
+    // Compare with the input under identity weights
+    if (identity_check && beat !== input_mem[frame_first_beat[out_frame] + out_in_frame][13:0]) begin
+      fail($sformatf("identity: output frame %0d row %0d column %0d differs from the input",
+                     out_frame, out_row, out_column));
+    end
+    out_in_frame = out_in_frame + 1;
+    out_column = out_column + 1;
+
+    // Close the row on TLAST
+    if (m_axis_tlast) begin
+      if (real'(out_column) / real'(cycle - out_row_start_cycle + 1) < output_rate_min) begin
+        output_rate_min = real'(out_column) / real'(cycle - out_row_start_cycle + 1);
+      end
+      $display("progress: output frame %0d row %0d at cycle %0d", out_frame, out_row, cycle);
+      out_row = out_row + 1;
+      out_column = 0;
+    end
+  endtask
+
+  // output monitor
+  always @(posedge clk) begin
+    m_fire = m_axis_tvalid && m_axis_tready;
+    if (!monitor_enable) begin
+      out_hold_pending = 1'b0;
+    end else if (!rst_n) begin
+      out_frame = -1;
+      out_frames_since_reset = 0;
+      out_hold_pending = 1'b0;
+      if (rst_low_edges >= 1 && m_axis_tvalid) begin
+        fail("m_axis_tvalid high during rst_n");
+      end
+      if (rst_low_edges >= 1 && s_axis_tready) begin
+        fail("s_axis_tready high during rst_n");
+      end
+    end else begin
+
+      // Hold beats stable while the sink is not ready
+      if (out_hold_pending) begin
+        if (!m_axis_tvalid) begin
+          fail("m_axis_tvalid dropped before the beat was taken");
+        end else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_hold_beat) begin
+          fail("m_axis tdata, tuser or tlast changed while tvalid was high and tready low");
+        end
+      end
+      if (m_fire) begin
+        take_output_beat();
+      end
+      out_hold_pending = m_axis_tvalid && !m_axis_tready;
+      out_hold_beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
+    end
+  end
+
+  // register interface protocol
+  always @(posedge aclk) begin
+    if (!monitor_enable || !aresetn) begin
+      write_addresses = 0;
+      write_data = 0;
+      write_responses = 0;
+      reads_accepted = 0;
+      read_responses = 0;
+      b_hold_pending = 1'b0;
+      r_hold_pending = 1'b0;
+      if (monitor_enable && aresetn_low_edges >= 1) begin
+        if (s_axil_awready || s_axil_wready || s_axil_arready) begin
+          fail("register interface ready during aresetn");
+        end
+        if (s_axil_bvalid || s_axil_rvalid) begin
+          fail("register interface response during aresetn");
+        end
+      end
+    end else begin
+
+      // Hold responses stable until taken
+      if (b_hold_pending && (!s_axil_bvalid || s_axil_bresp !== b_hold_response)) begin
+        fail("write response changed or dropped before bready");
+      end
+      if (r_hold_pending && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_hold_value)) begin
+        fail("read response changed or dropped before rready");
+      end
+
+      // Allow only answers to accepted requests
+      if (s_axil_bvalid && write_responses >= write_addresses) begin
+        fail("write response without an accepted write address");
+      end
+      if (s_axil_bvalid && write_responses >= write_data) begin
+        fail("write response without accepted write data");
+      end
+      if (s_axil_rvalid && read_responses >= reads_accepted) begin
+        fail("read response without an accepted read address");
+      end
+      if (s_axil_bvalid && s_axil_bresp !== OKAY && s_axil_bresp !== SLVERR) begin
+        fail($sformatf("write response code %0d is neither OKAY nor SLVERR", s_axil_bresp));
+      end
+      if (s_axil_rvalid && s_axil_rresp !== OKAY && s_axil_rresp !== SLVERR) begin
+        fail($sformatf("read response code %0d is neither OKAY nor SLVERR", s_axil_rresp));
+      end
+
+      // Count handshakes
+      if (s_axil_awvalid && s_axil_awready) begin
+        write_addresses = write_addresses + 1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        write_data = write_data + 1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_responses = write_responses + 1;
+        last_progress = cycle;
+        last_b_cycle = cycle;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        reads_accepted = reads_accepted + 1;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_responses = read_responses + 1;
+        last_progress = cycle;
+      end
+      b_hold_pending = s_axil_bvalid && !s_axil_bready;
+      b_hold_response = s_axil_bresp;
+      r_hold_pending = s_axil_rvalid && !s_axil_rready;
+      r_hold_value = {s_axil_rresp, s_axil_rdata};
+    end
+  end
+
+  // Wait for the drive point of the next aclk cycle
+  task automatic axil_point();
+    @(negedge clk);
+    while (!aclk) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Present a write without waiting
+  task automatic axil_write_drive(input logic [7:0] address, input logic [31:0] data);
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+  endtask
+
+  // Wait until address and data are taken
+  task automatic axil_write_accept();
+    logic address_done;
+    logic data_done;
+    address_done = 1'b0;
+    data_done = 1'b0;
+    write_taken_with_response = 1'b0;
+    while (!(address_done && data_done)) begin
+      @(posedge aclk);
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        write_taken_with_response = 1'b1;
+        taken_response = s_axil_bresp;
+      end
+      axil_point();
+      if (address_done) begin
+        s_axil_awvalid <= 1'b0;
+      end
+      if (data_done) begin
+        s_axil_wvalid <= 1'b0;
+      end
+    end
+  endtask
+
+  // Wait for the write response
+  task automatic axil_write_response(output logic [1:0] response);
+    if (write_taken_with_response) begin
+      response = taken_response;
+    end else begin
+      @(posedge aclk);
+      while (!(s_axil_bvalid && s_axil_bready)) begin
+        @(posedge aclk);
+      end
+      response = s_axil_bresp;
+      axil_point();
+    end
+    s_axil_bready <= 1'b0;
+  endtask
+
+  task automatic axil_write(input logic [7:0] address, input logic [31:0] data, output logic [1:0] response);
+    axil_point();
+    axil_write_drive(address, data);
+    axil_write_accept();
+    axil_write_response(response);
+  endtask
+
+  // Present a read without waiting
+  task automatic axil_read_drive(input logic [7:0] address);
+    s_axil_araddr <= address;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= 1'b1;
+  endtask
+
+  // Wait for the read to be taken and answered
+  task automatic axil_read_finish(output logic [31:0] data, output logic [1:0] response);
+    logic address_done;
+    logic answered;
+    address_done = 1'b0;
+    answered = 1'b0;
+    while (!answered) begin
+      @(posedge aclk);
+      if (s_axil_arvalid && s_axil_arready) begin
+        address_done = 1'b1;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        answered = 1'b1;
+        data = s_axil_rdata;
+        response = s_axil_rresp;
+      end
+      axil_point();
+      if (address_done) begin
+        s_axil_arvalid <= 1'b0;
+      end
+    end
+    s_axil_rready <= 1'b0;
+  endtask
+
+  task automatic axil_read(input logic [7:0] address, output logic [31:0] data, output logic [1:0] response);
+    axil_point();
+    axil_read_drive(address);
+    axil_read_finish(data, response);
+  endtask
+
+  // Write and expect a response code
+  task automatic reg_write_expect(input logic [7:0] address, input logic [31:0] data, input logic [1:0] expected);
+    logic [1:0] response;
+    axil_write(address, data, response);
+    if (response !== expected) begin
+      fail($sformatf("write of 0x%08h to 0x%02h answered %0d, expected %0d", data, address, response, expected));
+    end
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [31:0] data);
+    reg_write_expect(address, data, OKAY);
+  endtask
+
+  // Read and expect a response code
+  task automatic reg_read_expect(input logic [7:0] address, input logic [1:0] expected, output logic [31:0] data);
+    logic [1:0] response;
+    axil_read(address, data, response);
+    if (response !== expected) begin
+      fail($sformatf("read of 0x%02h answered %0d, expected %0d", address, response, expected));
+    end
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [31:0] data);
+    reg_read_expect(address, OKAY, data);
+  endtask
+
+  // Read and compare a value
+  task automatic reg_check(input logic [7:0] address, input logic [31:0] mask, input logic [31:0] expected,
+                           input string what);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: register 0x%02h reads 0x%08h, expected 0x%08h under mask 0x%08h",
+                     what, address, data, expected, mask));
+    end
+  endtask
+
+  task automatic wait_clocks(input int count);
+    repeat (count) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Wait until a frame has delivered some rows
+  task automatic wait_rows(input int frame_index, input int rows);
+    while (frame_rows_accepted[frame_index] < rows) begin
+      @(negedge clk);
+    end
+  endtask
+
+  // Read the case files
+  task automatic read_case();
+    int file;
+    int width;
+    int height;
+    int noise;
+    int set;
+    int check;
+    int sets;
+    int open;
+    int rows;
+    int frame_index;
+    logic packet_started;
+    string word;
+    int value0;
+    int value1;
+    int value2;
+    int checked;
+    int previous;
+
+    // Read the frame list
+    file = $fopen({case_dir, "/frames.txt"}, "r");
+    if (file == 0) begin
+      fail($sformatf("cannot open %s/frames.txt", case_dir));
+      finish_run();
+    end
+    sets = 0;
+    while ($fscanf(file, "%d %d %d %d %d\n", width, height, noise, set, check) == 5 && frames < MAX_FRAMES) begin
+      frame_width[frames] = width;
+      frame_height[frames] = height;
+      frame_noise[frames] = noise;
+      frame_set[frames] = set;
+      frame_check[frames] = check;
+      frame_row_base[frames] = total_rows;
+      frame_rows_accepted[frames] = 0;
+      total_rows = total_rows + height;
+      if (set + 1 > sets) begin
+        sets = set + 1;
+      end
+      frames = frames + 1;
+    end
+    $fclose(file);
+    if (frames == 0 || sets > MAX_SETS || total_rows > MAX_ROWS) begin
+      fail("frames.txt is empty or beyond the bench capacity");
+      finish_run();
+    end
+
+    // Read beats and weights, marking unused entries
+    for (int index = 0; index < MAX_BEATS; index++) begin
+      input_mem[index] = 16'hFFFF;
+      output_mem[index] = 16'hFFFF;
+    end
+    $readmemh({case_dir, "/input.hex"}, input_mem);
+    $readmemh({case_dir, "/output.hex"}, output_mem);
+    $readmemh({case_dir, "/weights.hex"}, weight_mem, 0, sets * SET_LINES - 1);
+    while (input_beats < MAX_BEATS && input_mem[input_beats] !== 16'hFFFF) begin
+      input_beats = input_beats + 1;
+    end
+    while (output_beats < MAX_BEATS && output_mem[output_beats] !== 16'hFFFF) begin
+      output_beats = output_beats + 1;
+    end
+
+    // Cut the input into packets ending at TLAST or before a frame start
+    open = 0;
+    rows = 0;
+    frame_index = -1;
+    packet_started = 1'b0;
+    for (int index = 0; index < input_beats; index++) begin
+      if (!open && input_mem[index][13]) begin
+        if (packet_started) begin
+          packet_last[packets] = index - 1;
+          packets = packets + 1;
+          packet_started = 1'b0;
+        end
+        frame_index = frame_index + 1;
+        if (frame_index >= frames) begin
+          fail("input.hex holds more frames than frames.txt");
+          finish_run();
+        end
+        open = 1;
+        rows = 0;
+        frame_first_beat[frame_index] = index;
+        frame_first_packet[frame_index] = packets;
+      end
+      if (!packet_started) begin
+        packet_first[packets] = index;
+        packet_frame[packets] = open ? frame_index : frame_index + 1;
+        packet_row[packets] = open ? rows : -1;
+        packet_started = 1'b1;
+      end
+      if (input_mem[index][12] || index == input_beats - 1) begin
+        packet_last[packets] = index;
+        packets = packets + 1;
+        packet_started = 1'b0;
+        if (open && input_mem[index][12]) begin
+          rows = rows + 1;
+          if (rows == frame_height[frame_index]) begin
+            open = 0;
+            frame_last_packet[frame_index] = packets - 1;
+          end
+        end
+      end
+      if (packets >= MAX_PACKETS) begin
+        fail("input.hex holds more packets than the bench can track");
+        finish_run();
+      end
+    end
+    if (frame_index != frames - 1 || open) begin
+      fail($sformatf("input.hex holds %0d complete frames, frames.txt lists %0d", frame_index + 1 - open, frames));
+      finish_run();
+    end
+
+    // Place each checked frame in the expected output
+    checked = 0;
+    previous = -1;
+    for (int index = 0; index < output_beats; index++) begin
+      if (output_mem[index][13]) begin
+        while (checked < frames && frame_check[checked] == 0) begin
+          checked = checked + 1;
+        end
+        if (checked >= frames) begin
+          fail("output.hex holds more frames than frames.txt marks as checked");
+          finish_run();
+        end
+        if (previous >= 0) begin
+          frame_output_end[previous] = index;
+        end
+        frame_output_start[checked] = index;
+        previous = checked;
+        checked = checked + 1;
+      end
+    end
+    if (previous >= 0) begin
+      frame_output_end[previous] = output_beats;
+    end
+    while (checked < frames && frame_check[checked] == 0) begin
+      checked = checked + 1;
+    end
+    if (checked < frames) begin
+      fail($sformatf("output.hex lacks checked frame %0d", checked));
+      finish_run();
+    end
+
+    // Read the deliberate defects
+    file = $fopen({case_dir, "/notes.txt"}, "r");
+    if (file != 0) begin
+      while ($fscanf(file, "%s", word) == 1) begin
+        if (word == "outside") begin
+          void'($fscanf(file, "%d", value0));
+          expected_error = expected_error | (1 << ERROR_OUTSIDE);
+        end else begin
+          void'($fscanf(file, "%d %d %d", value0, value1, value2));
+          if (word == "tlast_early") begin
+            expected_error = expected_error | (1 << ERROR_TLAST_EARLY);
+          end else if (word == "tlast_late") begin
+            expected_error = expected_error | (1 << ERROR_TLAST_LATE);
+          end else if (word == "tuser_mid") begin
+            expected_error = expected_error | (1 << ERROR_TUSER_MID);
+          end else begin
+            fail($sformatf("notes.txt names an unknown defect %s", word));
+          end
+        end
+      end
+      $fclose(file);
+    end
+    $display("case %s: %0d frames, %0d rows, %0d input beats in %0d packets, %0d output beats, %0d weight sets, error bits 0x%02h",
+             case_dir, frames, total_rows, input_beats, packets, output_beats, sets, expected_error);
+  endtask
+
+  // Apply both resets together
+  task automatic reset_all(input int length);
+    axil_point();
+    rst_n <= 1'b0;
+    aresetn <= 1'b0;
+    wait_clocks(length);
+    axil_point();
+    rst_n <= 1'b1;
+    aresetn <= 1'b1;
+  endtask
+
+  // Learn the bank state from STATUS
+  task automatic sync_banks(input logic expect_invalid);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    active_bank = status[STATUS_ACTIVE_BANK];
+    apply_pending = status[STATUS_APPLY_PENDING];
+    for (int bank = 0; bank < 2; bank++) begin
+      if (expect_invalid && status[STATUS_BANK0_VALID + bank]) begin
+        fail($sformatf("bank %0d valid after reset", bank));
+      end
+      if (!status[STATUS_BANK0_VALID + bank]) begin
+        bank_set[bank] = -1;
+      end
+      bank_valid[bank] = status[STATUS_BANK0_VALID + bank];
+      bank_known[bank] = 1'b1;
+    end
+  endtask
+
+  // Compare STATUS with the bank model
+  task automatic check_banks(input string what);
+    logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_ACTIVE_BANK] !== active_bank[0]) begin
+      fail($sformatf("%s: ACTIVE_BANK is %0d, expected %0d", what, status[STATUS_ACTIVE_BANK], active_bank));
+    end
+    if (status[STATUS_APPLY_PENDING] !== apply_pending) begin
+      fail($sformatf("%s: APPLY_PENDING is %0d, expected %0d", what, status[STATUS_APPLY_PENDING], apply_pending));
+    end
+    for (int bank = 0; bank < 2; bank++) begin
+      if (bank_known[bank] && status[STATUS_BANK0_VALID + bank] !== bank_valid[bank]) begin
+        fail($sformatf("%s: BANK%0d_VALID is %0d, expected %0d", what, bank, status[STATUS_BANK0_VALID + bank],
+                       bank_valid[bank]));
+      end
+    end
+  endtask
+
+  // Write one 256-bit weight word to the load bank
+  task automatic load_weight_word(input int set, input int word);
+    logic [31:0] status;
+    for (int part = 0; part < 8; part++) begin
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[set * SET_LINES + word * 8 + part]);
+    end
+    reg_write(REG_WEIGHT_ADDR, 32'(word));
+    if (check_weight_pending) begin
+      reg_read(REG_STATUS, status);
+      if (status[STATUS_WEIGHT_PENDING]) begin
+        fail($sformatf("WEIGHT_PENDING still set after the response to weight word %0d", word));
+      end
+    end
+  endtask
+
+  task automatic load_weight_words(input int set, input int first, input int last);
+    for (int word = first; word <= last; word++) begin
+      load_weight_word(set, word);
+    end
+  endtask
+
+  // Mark the load bank for the next frame start
+  task automatic apply_load_bank();
+    logic start_waiting;
+    start_waiting = in_packet && drive_beat == frame_first_beat[packet_frame[drive_packet]];
+    apply_cycle = cycle;
+    reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_APPLY));
+    apply_pending = 1'b1;
+    bank_valid[1 - active_bank] = 1'b1;
+
+    // Skip the readback when a held frame start may take the bank at once
+    if (!start_waiting) begin
+      reg_check(REG_CTRL, 1 << CTRL_APPLY, 1 << CTRL_APPLY, "CTRL.APPLY after APPLY");
+      check_banks("after APPLY");
+    end
+  endtask
+
+  // Give the next frame its weight set
+  task automatic prepare_weights(input int set, input logic force_load);
+    int load_bank;
+    if (!force_load && !apply_pending && bank_valid[active_bank] && bank_set[active_bank] == set) begin
+      return;
+    end
+    load_bank = 1 - active_bank;
+    if (force_load || !(bank_valid[load_bank] && bank_set[load_bank] == set)) begin
+      $display("progress: loading weight set %0d into bank %0d at cycle %0d", set, load_bank, cycle);
+      load_weight_words(set, 0, 23);
+      bank_set[load_bank] = set;
+    end
+    apply_load_bank();
+  endtask
+
+  // Program size and noise of a frame
+  task automatic configure_settings(input int frame_index);
+    logic [31:0] size;
+    size = (32'(frame_height[frame_index]) << 16) | 32'(frame_width[frame_index]);
+    if (!size_known || size != programmed_size) begin
+      reg_write(REG_FRAME_SIZE, size);
+      programmed_size = size;
+      size_known = 1'b1;
+      reg_check(REG_FRAME_SIZE, 32'h0FFF_0FFF, size, "FRAME_SIZE readback");
+    end
+    if (!noise_known || frame_noise[frame_index] != programmed_noise) begin
+      reg_write(REG_NOISE, 32'(frame_noise[frame_index]));
+      programmed_noise = frame_noise[frame_index];
+      noise_known = 1'b1;
+      reg_check(REG_NOISE, 32'h7F, 32'(programmed_noise), "NOISE readback");
+    end
+  endtask
+
+  task automatic configure_frame(input int frame_index);
+    configure_settings(frame_index);
+    prepare_weights(frame_set[frame_index], 1'b0);
+  endtask
+
+  // Update the model once a frame has started
+  task automatic note_frame_start(input int frame_index);
+    wait_rows(frame_index, 2);
+    if (apply_pending) begin
+      active_bank = 1 - active_bank;
+      apply_pending = 1'b0;
+      if (frame_start_cycle[frame_index] <= apply_cycle) begin
+        fail($sformatf("frame %0d started before its weights were applied", frame_index));
+      end
+    end
+    check_banks($sformatf("after the start of frame %0d", frame_index));
+    reg_check(REG_STATUS, (1 << STATUS_FRAME_BUSY) | (1 << STATUS_HOLD), 1 << STATUS_FRAME_BUSY,
+              $sformatf("STATUS during frame %0d", frame_index));
+    reg_check(REG_CTRL, 1 << CTRL_APPLY, 0, "CTRL.APPLY after the frame start");
+  endtask
+
+  // Let the driver send up to the end of a frame
+  task automatic allow_frame(input int frame_index);
+    allow_packets = frame_last_packet[frame_index] + 1;
+  endtask
+
+  // Send a range of frames, programming each during its predecessor
+  task automatic run_frames(input int first, input int last);
+    for (int frame_index = first; frame_index <= last; frame_index++) begin
+      if (frame_index > first) begin
+        note_frame_start(frame_index - 1);
+      end
+      configure_frame(frame_index);
+      allow_frame(frame_index);
+    end
+    note_frame_start(last);
+  endtask
+
+  // Bring the block up after a reset of both domains
+  task automatic start_up();
+    reset_all(16);
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_write(REG_CTRL, 1 << CTRL_ENABLE);
+    sync_banks(1'b1);
+    reg_check(REG_STATUS, (1 << STATUS_FRAME_BUSY) | (1 << STATUS_MBIST_BUSY), 0, "STATUS after reset");
+    reg_check(REG_ERROR, 32'h1F, 0, "ERROR after reset");
+  endtask
+
+  // Drain the output and make the final checks
+  task automatic finish_stream();
+    logic [31:0] status;
+    int polls;
+
+    // Wait for every expected beat, then for silence
+    while (drive_packet < packets || in_packet) begin
+      @(negedge clk);
+    end
+    while (out_pointer < output_beats) begin
+      @(negedge clk);
+    end
+    $display("progress: all %0d expected output beats received at cycle %0d", output_beats, cycle);
+    wait_clocks(2 * ROW_PERIOD);
+
+    // Wait for the pipeline to go idle
+    polls = 0;
+    reg_read(REG_STATUS, status);
+    while (status[STATUS_FRAME_BUSY] && polls < 40) begin
+      wait_clocks(ROW_PERIOD / 4);
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+    end
+    if (status[STATUS_FRAME_BUSY]) begin
+      fail("STATUS.FRAME_BUSY still set after the last output row");
+    end
+
+    // Check the error flags and clear them
+    reg_check(REG_ERROR, 32'h1F, 32'(expected_error), "ERROR at the end of the run");
+    if (expected_error != 0) begin
+      reg_write(REG_ERROR, 32'(expected_error));
+      reg_check(REG_ERROR, 32'h1F, 0, "ERROR after write-one-to-clear");
+    end
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID at the end of the run");
+    if (out_beats == 0) begin
+      fail("no output beat was seen");
+    end
+    $display("result: %0d input beats, %0d output beats, %0d mismatches", in_beats, out_beats, mismatches);
+  endtask
+
+  // Report the sustained stream figures
+  task automatic report_workload();
+    $display("FIGURE input_pixels_per_cycle %0.4f", input_rate_min);
+    $display("FIGURE output_pixels_per_cycle %0.4f", output_rate_min);
+    $display("FIGURE latency_rows %0.3f", real'(latency_max) / real'(ROW_PERIOD));
+    if (input_rate_min < 1.0) begin
+      fail($sformatf("input rate %0.4f pixels a cycle is below 1.0", input_rate_min));
+    end
+    if (output_rate_min < 1.0) begin
+      fail($sformatf("output rate %0.4f pixels a cycle is below 1.0", output_rate_min));
+    end
+    if (real'(latency_max) / real'(ROW_PERIOD) > 20.0) begin
+      fail($sformatf("latency %0.3f rows exceeds 20", real'(latency_max) / real'(ROW_PERIOD)));
+    end
+  endtask
+
+  // run: sustained 4K stream
+  task automatic run_workload();
+    workload_checks = 1'b1;
+    start_up();
+    run_frames(0, frames - 1);
+    finish_stream();
+    report_workload();
+  endtask
+
+  // run: plain sequence of frames
+  task automatic run_plain();
+    start_up();
+    run_frames(0, frames - 1);
+    finish_stream();
+  endtask
+
+  // run: settings and weights change per frame
+  task automatic run_switch();
+    logic [31:0] size;
+    logic [31:0] data;
+    logic [1:0] write_response;
+    logic [1:0] read_response;
+    logic address_done;
+    logic data_done;
+    logic read_done;
+    logic response_done;
+    logic read_answered;
+    start_up();
+    configure_frame(0);
+    allow_frame(0);
+    note_frame_start(0);
+
+    // Write and read FRAME_SIZE in the same cycle
+    size = (32'(frame_height[1]) << 16) | 32'(frame_width[1]);
+    axil_point();
+    axil_write_drive(REG_FRAME_SIZE, size);
+    axil_read_drive(REG_FRAME_SIZE);
+    address_done = 1'b0;
+    data_done = 1'b0;
+    read_done = 1'b0;
+    response_done = 1'b0;
+    read_answered = 1'b0;
+    while (!(response_done && read_answered)) begin
+      @(posedge aclk);
+      if (s_axil_awvalid && s_axil_awready) begin
+        address_done = 1'b1;
+      end
+      if (s_axil_wvalid && s_axil_wready) begin
+        data_done = 1'b1;
+      end
+      if (s_axil_arvalid && s_axil_arready) begin
+        read_done = 1'b1;
+      end
+      if (s_axil_bvalid && s_axil_bready) begin
+        response_done = 1'b1;
+        write_response = s_axil_bresp;
+      end
+      if (s_axil_rvalid && s_axil_rready) begin
+        read_answered = 1'b1;
+        read_response = s_axil_rresp;
+        data = s_axil_rdata;
+      end
+      axil_point();
+      if (address_done) begin
+        s_axil_awvalid <= 1'b0;
+      end
+      if (data_done) begin
+        s_axil_wvalid <= 1'b0;
+      end
+      if (read_done) begin
+        s_axil_arvalid <= 1'b0;
+      end
+      if (response_done) begin
+        s_axil_bready <= 1'b0;
+      end
+      if (read_answered) begin
+        s_axil_rready <= 1'b0;
+      end
+    end
+    if (write_response !== OKAY || read_response !== OKAY) begin
+      fail("simultaneous FRAME_SIZE write and read were not both answered OKAY");
+    end
+    if ((data & 32'h0FFF_0FFF) !== (programmed_size & 32'h0FFF_0FFF)) begin
+      fail($sformatf("simultaneous read returned 0x%08h, expected the old value 0x%08h", data, programmed_size));
+    end
+    programmed_size = size;
+    reg_check(REG_FRAME_SIZE, 32'h0FFF_0FFF, size, "FRAME_SIZE after the simultaneous write");
+
+    // Continue with per-frame settings
+    configure_frame(1);
+    allow_frame(1);
+    for (int frame_index = 2; frame_index < frames; frame_index++) begin
+      note_frame_start(frame_index - 1);
+      configure_frame(frame_index);
+      allow_frame(frame_index);
+    end
+    note_frame_start(frames - 1);
+    finish_stream();
+  endtask
+
+  // run: weight loading rules
+  task automatic run_weights();
+    int load_bank;
+    check_weight_pending = 1'b1;
+
+    // Load weights as the first accesses after reset
+    reset_all(16);
+    $display("progress: loading weight set %0d right after reset", frame_set[0]);
+    active_bank = 0;
+    bank_known[0] = 1'b0;
+    bank_known[1] = 1'b0;
+    load_weight_words(frame_set[0], 0, 23);
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    sync_banks(1'b1);
+    bank_set[1 - active_bank] = frame_set[0];
+    configure_settings(0);
+    apply_load_bank();
+    allow_frame(0);
+
+    // Load the next set during a preview frame
+    note_frame_start(0);
+    configure_settings(1);
+    prepare_weights(frame_set[1], 1'b1);
+    allow_frame(1);
+    note_frame_start(1);
+
+    // Start a frame in the middle of a load without APPLY
+    configure_settings(2);
+    allow_frame(2);
+    wait_rows(1, frame_height[1] - 1);
+    load_bank = 1 - active_bank;
+    $display("progress: loading weight set %0d into bank %0d without APPLY at cycle %0d", frame_set[0], load_bank, cycle);
+    load_weight_words(frame_set[0], 0, 11);
+    wait_rows(2, 1);
+    load_weight_words(frame_set[0], 12, 23);
+    bank_set[load_bank] = frame_set[0];
+    bank_known[load_bank] = 1'b0;
+    note_frame_start(2);
+    finish_stream();
+  endtask
+
+  // run: memory BIST, then a held frame until reload
+  task automatic run_mbist();
+    logic [31:0] status;
+    logic seen_busy;
+    int polls;
+    start_up();
+    configure_settings(0);
+    prepare_weights(frame_set[0], 1'b0);
+
+    // Run the BIST
+    $display("progress: MBIST started at cycle %0d", cycle);
+    reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_MBIST_START));
+    seen_busy = 1'b0;
+    polls = 0;
+    reg_read(REG_STATUS, status);
+    while (!status[STATUS_MBIST_DONE] && polls < 20000) begin
+      seen_busy = seen_busy | status[STATUS_MBIST_BUSY];
+      wait_clocks(200);
+      reg_read(REG_STATUS, status);
+      polls = polls + 1;
+    end
+    $display("progress: MBIST done at cycle %0d", cycle);
+    if (!status[STATUS_MBIST_DONE]) begin
+      fail("MBIST_DONE never set");
+    end
+    if (!seen_busy && polls > 0) begin
+      fail("MBIST_BUSY never seen while MBIST ran");
+    end
+    if (status[STATUS_MBIST_FAIL] || status[STATUS_MBIST_BUSY]) begin
+      fail($sformatf("STATUS after MBIST is 0x%08h: MBIST_FAIL or MBIST_BUSY set", status));
+    end
+    reg_check(REG_MBIST_FAIL, 32'hFF, 0, "MBIST_FAIL register");
+    reg_check(REG_CTRL, 1 << CTRL_MBIST_START, 0, "CTRL.MBIST_START self clearing");
+
+    // Expect both banks invalid and the frame held
+    sync_banks(1'b1);
+    allow_frame(0);
+    wait_clocks(5 * ROW_PERIOD);
+    if (in_beats != 0) begin
+      fail($sformatf("%0d input beats taken after MBIST without a weight reload", in_beats));
+    end
+    reg_check(REG_STATUS, 1 << STATUS_HOLD, 1 << STATUS_HOLD, "STATUS.HOLD with a frame waiting after MBIST");
+
+    // Reload and let the frame run
+    prepare_weights(frame_set[0], 1'b0);
+    note_frame_start(0);
+    finish_stream();
+  endtask
+
+  // run: random and long output backpressure
+  task automatic run_backpressure();
+    random_backpressure = 1'b1;
+    row_period = 0;
+    start_up();
+    run_frames(0, frames - 1);
+
+    // Hold the output for ten row periods once it flows
+    while (out_beats < 3 * frame_width[0]) begin
+      @(negedge clk);
+    end
+    stall_input_left = drive_packet < packets;
+    long_stall = 1'b1;
+    wait_clocks(5 * ROW_PERIOD);
+    stall_beats = 0;
+    wait_clocks(5 * ROW_PERIOD);
+    long_stall = 1'b0;
+    if (!stall_input_left) begin
+      fail("the long output stall began after the last input row; the input back-pressure check did not run");
+    end else if (stall_beats != 0) begin
+      fail($sformatf("%0d input beats taken in the second half of a long output stall", stall_beats));
+    end
+    finish_stream();
+  endtask
+
+  // run: each reset alone in mid-traffic
+  task automatic run_resets();
+    logic [31:0] data;
+    logic [1:0] response;
+    int polls;
+    int pending_frame;
+    start_up();
+    configure_frame(0);
+    allow_frame(0);
+    note_frame_start(0);
+    configure_frame(1);
+    allow_frame(1);
+    note_frame_start(1);
+
+    // Wait for frame 0 to leave and frame 1 to be mid-row
+    while (out_pointer < frame_output_end[0]) begin
+      @(negedge clk);
+    end
+    while (!(in_packet && packet_frame[drive_packet] == 1 && drive_beat - packet_first[drive_packet] >= 64)) begin
+      @(negedge clk);
+    end
+
+    // Assert rst_n right after a weight write is taken
+    $display("progress: rst_n asserted in frame 1 row %0d at cycle %0d", frame_rows_accepted[1], cycle);
+    for (int part = 0; part < 8; part++) begin
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[0] * SET_LINES + part]);
+    end
+    axil_point();
+    axil_write_drive(REG_WEIGHT_ADDR, 0);
+    axil_write_accept();
+    rst_n <= 1'b0;
+    axil_write_response(response);
+    if (response !== SLVERR) begin
+      fail($sformatf("weight write outstanding at rst_n answered %0d, expected SLVERR", response));
+    end
+
+    // Check the answers during rst_n
+    out_frame_base = 2;
+    reg_read_expect(REG_CTRL, SLVERR, data);
+    reg_read_expect(REG_STATUS, SLVERR, data);
+    reg_read_expect(REG_MBIST_FAIL, SLVERR, data);
+    reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during rst_n");
+    reg_check(REG_FRAME_SIZE, 32'h0FFF_0FFF, programmed_size, "FRAME_SIZE during rst_n");
+    reg_check(REG_NOISE, 32'h7F, 32'(programmed_noise), "NOISE during rst_n");
+    reg_check(REG_ERROR, 32'h1F, 0, "ERROR during rst_n");
+    reg_write(REG_WEIGHT_DATA, 0);
+    skip_target = frame_first_packet[2];
+    skip_request = skip_request + 1;
+    wait_clocks(16);
+
+    // Read STATUS in the first cycle after rst_n ends
+    axil_point();
+    rst_n <= 1'b1;
+    axil_read_drive(REG_STATUS);
+    axil_read_finish(data, response);
+    polls = 0;
+    while (response !== OKAY && polls < 200) begin
+      axil_read(REG_STATUS, data, response);
+      polls = polls + 1;
+    end
+    if (response !== OKAY) begin
+      fail("STATUS still answers SLVERR 200 reads after rst_n ended");
+    end
+    $display("progress: rst_n released at cycle %0d, STATUS answered OKAY after %0d retries", cycle, polls);
+    reg_check(REG_CTRL, 1 << CTRL_ENABLE, 1 << CTRL_ENABLE, "CTRL.ENABLE kept over rst_n");
+    sync_banks(1'b1);
+
+    // Offer frame 2 at once, so it waits for its weights
+    allow_frame(2);
+    configure_frame(2);
+    note_frame_start(2);
+    configure_settings(3);
+    prepare_weights(frame_set[3], 1'b1);
+    allow_frame(3);
+    note_frame_start(3);
+
+    // Leave a weight write waiting on the bank that frame 2 still uses
+    wait_rows(3, 4);
+    pending_frame = out_pointer < frame_output_end[2];
+    if (!pending_frame) begin
+      fail("frame 2 left before frame 3 row 4; the pending weight write test did not run");
+    end
+    for (int part = 0; part < 8; part++) begin
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[2] * SET_LINES + part]);
+    end
+    axil_point();
+    axil_write_drive(REG_WEIGHT_ADDR, 0);
+    axil_write_accept();
+    wait_clocks(200);
+    if (s_axil_bvalid && out_pointer < frame_output_end[2]) begin
+      fail("weight write to a bank in use was answered while frame 2 was in flight");
+    end
+
+    // Pulse aresetn with the write outstanding
+    $display("progress: aresetn asserted in frame 3 row %0d at cycle %0d", frame_rows_accepted[3], cycle);
+    axil_point();
+    aresetn <= 1'b0;
+    s_axil_bready <= 1'b0;
+    wait_clocks(16);
+    axil_point();
+    aresetn <= 1'b1;
+    axil_write_drive(REG_CTRL, 1 << CTRL_ENABLE);
+    axil_write_accept();
+    axil_write_response(response);
+    if (response !== OKAY) begin
+      fail($sformatf("CTRL write in the first cycle after aresetn answered %0d", response));
+    end
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after aresetn");
+    size_known = 1'b0;
+    noise_known = 1'b0;
+
+    // Expect weight writes refused until the waiting word is committed
+    for (int part = 0; part < 8; part++) begin
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[2] * SET_LINES + part]);
+    end
+    if (out_pointer < frame_output_end[2]) begin
+      reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
+    end else begin
+      fail("frame 2 left before the write after aresetn; the SLVERR rule was not tested");
+    end
+    while (out_pointer < frame_output_end[2]) begin
+      @(negedge clk);
+    end
+    polls = 0;
+    response = SLVERR;
+    while (response !== OKAY && polls < 20) begin
+      wait_clocks(ROW_PERIOD / 4);
+      axil_write(REG_WEIGHT_ADDR, 0, response);
+      polls = polls + 1;
+    end
+    if (response !== OKAY) begin
+      fail("weight writes still refused long after the waiting word could commit");
+    end
+    sync_banks(1'b0);
+
+    // Finish with frame 4
+    configure_frame(4);
+    allow_frame(4);
+    note_frame_start(4);
+    finish_stream();
+  endtask
+
+  // run: scan shift session, then a functional frame
+  task automatic run_shift();
+    start_up();
+
+    // Shift random data with capture gaps
+    $display("progress: shift session started at cycle %0d", cycle);
+    axil_point();
+    monitor_enable = 1'b0;
+    test_mode <= 1'b1;
+    wait_clocks(8);
+    for (int burst = 0; burst < 3; burst++) begin
+      scan_en <= 1'b1;
+      for (int shift = 0; shift < 4 * 520; shift++) begin
+        @(negedge clk);
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+          scan_in[chain] <= 1'($urandom);
+        end
+      end
+      @(negedge clk);
+      scan_en <= 1'b0;
+      wait_clocks(8);
+    end
+    scan_in <= '0;
+    wait_clocks(8);
+    test_mode <= 1'b0;
+    wait_clocks(8);
+    $display("progress: shift session ended at cycle %0d", cycle);
+    last_progress = cycle;
+
+    // Reset and run a frame
+    axil_point();
+    rst_n <= 1'b0;
+    aresetn <= 1'b0;
+    wait_clocks(16);
+    monitor_enable = 1'b1;
+    axil_point();
+    rst_n <= 1'b1;
+    aresetn <= 1'b1;
+    size_known = 1'b0;
+    noise_known = 1'b0;
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the shift session");
+    reg_write(REG_CTRL, 1 << CTRL_ENABLE);
+    sync_banks(1'b1);
+    run_frames(0, frames - 1);
+    finish_stream();
+  endtask
+
+  // main sequence
+  initial begin
+    bank_set[0] = -1;
+    bank_set[1] = -1;
+    bank_valid[0] = 1'b0;
+    bank_valid[1] = 1'b0;
+    bank_known[0] = 1'b0;
+    bank_known[1] = 1'b0;
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("case_dir=%s", case_dir)) begin
+      case_dir = {"tests/cases/", test_name};
+    end
+    $display("run %s from %s", test_name, case_dir);
+    read_case();
+    cycle_limit = ROW_PERIOD * (total_rows + 80) + 300000;
+
+    // Pace the input for each run
+    if (test_name == "sizes") begin
+      row_period = 0;
+    end
+    if (test_name == "preview") begin
+      frame_gap = 5 * ROW_PERIOD;
+      cycle_limit = cycle_limit + frames * frame_gap;
+    end
+    if (test_name == "identity") begin
+      identity_check = 1'b1;
+    end
+    if (test_name == "mbist") begin
+      cycle_limit = cycle_limit + 4000000;
+    end
+    if (test_name == "backpressure") begin
+      cycle_limit = cycle_limit + 2 * ROW_PERIOD * total_rows;
+    end
+
+    if (test_name == "workload") begin
+      run_workload();
+    end else if (test_name == "preview" || test_name == "sizes" || test_name == "identity"
+                 || test_name == "malformed") begin
+      run_plain();
+    end else if (test_name == "switch") begin
+      run_switch();
+    end else if (test_name == "resets") begin
+      run_resets();
+    end else if (test_name == "weights") begin
+      run_weights();
+    end else if (test_name == "mbist") begin
+      run_mbist();
+    end else if (test_name == "backpressure") begin
+      run_backpressure();
+    end else if (test_name == "shift") begin
+      run_shift();
+    end else begin
+      fail($sformatf("unknown test %s", test_name));
+    end
+    finish_run();
+  end
+
+endmodule
