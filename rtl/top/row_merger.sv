@@ -59,7 +59,12 @@ module row_merger
   logic [STRIPES-1:0]                      row_half;
   logic [STRIPES-1:0][TAG_BITS-1:0]        row_tag;
   logic [STRIPES-1:0]                      row_frame_last;
-  logic [STRIPES-1:0][15:0][PIXEL_BITS-1:0] assembly;
+  logic [STRIPES-1:0][16*PIXEL_BITS-1:0]   assembly;
+  logic [1:0]                              grant_index;
+  logic                                    grant_any;
+  logic [16*PIXEL_BITS-1:0]                selected_pixels;
+  logic [255:0]                            selected_word;
+  logic [1:0]                              becomes_full;
   logic [STRIPES-1:0]                      word_ready;
   logic [STRIPES-1:0][7:0]                 word_address;
   logic [STRIPES-1:0]                      word_half;
@@ -120,7 +125,7 @@ module row_merger
 
     always_ff @(posedge clk) begin
       if (take[stripe]) begin
-        assembly[stripe][index[stripe][3:0]] <= out_data[stripe];
+        assembly[stripe][PIXEL_BITS*index[stripe][3:0] +: PIXEL_BITS] <= out_data[stripe];
       end
     end
 
@@ -171,13 +176,20 @@ module row_merger
 
   // Store one word a cycle, lowest stripe first
   always_comb begin
-    grant = '0;
+    grant_index = 2'd0;
     for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
       if (word_ready[stripe]) begin
-        grant = '0;
-        grant[stripe] = 1'b1;
+        grant_index = 2'(stripe);
       end
     end
+  end
+
+  assign grant_any = |word_ready;
+  assign grant = grant_any ? (STRIPES'(1) << grant_index) : '0;
+  assign selected_pixels = assembly[grant_index];
+
+  for (genvar lane = 0; lane < 16; lane++) begin : gen_lane
+    assign selected_word[16*lane +: 16] = {4'd0, selected_pixels[PIXEL_BITS*lane +: PIXEL_BITS]};
   end
 
   always_ff @(posedge clk) begin
@@ -189,14 +201,10 @@ module row_merger
   end
 
   always_ff @(posedge clk) begin
-    for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      if (grant[stripe]) begin
-        store_half <= word_half[stripe];
-        store_address <= word_address[stripe];
-        for (int lane = 0; lane < 16; lane++) begin
-          store_word[16*lane +: 16] <= {4'd0, assembly[stripe][lane]};
-        end
-      end
+    if (grant_any) begin
+      store_half <= word_half[grant_index];
+      store_address <= word_address[grant_index];
+      store_word <= selected_word;
     end
   end
 
@@ -215,50 +223,37 @@ module row_merger
   end
 
   // Rows starting and stripes finishing in each half
-  always_comb begin
-    for (int half = 0; half < 2; half++) begin
-      for (int stripe = 0; stripe < STRIPES; stripe++) begin
-        half_starts[half][stripe] = take[stripe] & out_row_start[stripe] & (slot_out_half == half[0]);
-        half_finishes[half][stripe] = grant[stripe] & word_row_end[stripe] & (word_half[stripe] == half[0]);
-      end
+  for (genvar half = 0; half < 2; half++) begin : gen_track
+    for (genvar stripe = 0; stripe < STRIPES; stripe++) begin : gen_event
+      assign half_starts[half][stripe] = take[stripe] & out_row_start[stripe] & (slot_out_half == half);
+      assign half_finishes[half][stripe] = grant[stripe] & word_row_end[stripe] & (word_half[stripe] == half);
     end
-  end
 
-  // Track the two output halves
-  always_ff @(posedge clk) begin
-    if (!reset_n) begin
-      half_state <= {HALF_FREE, HALF_FREE};
-      half_done <= '0;
-      oldest_half <= 1'b0;
-    end else begin
-      for (int half = 0; half < 2; half++) begin
+    assign becomes_full[half] = (half_state[half] == HALF_FILLING) & ((half_done[half] | half_finishes[half]) == tag_stripes[half_tag[half]]);
+
+    // Track the half from its first row start until it has been sent
+    always_ff @(posedge clk) begin
+      if (!reset_n) begin
+        half_state[half] <= HALF_FREE;
+        half_done[half] <= '0;
+      end else begin
         case (half_state[half])
           HALF_FREE: begin
             if (half_starts[half] != '0) begin
               half_state[half] <= HALF_FILLING;
               half_done[half] <= '0;
-              for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
-                if (half_starts[half][stripe]) begin
-                  half_tag[half] <= out_tag[stripe];
-                  half_frame_first[half] <= out_frame_first[stripe];
-                  half_frame_last[half] <= out_frame_last[stripe];
-                end
-              end
             end
           end
 
           HALF_FILLING: begin
             half_done[half] <= half_done[half] | half_finishes[half];
-            if ((half_done[half] | half_finishes[half]) == tag_stripes[half_tag[half]]) begin
+            if (becomes_full[half]) begin
               half_state[half] <= HALF_FULL;
-              if (half_state[~half[0]] != HALF_FULL && half_state[~half[0]] != HALF_SENDING) begin
-                oldest_half <= half[0];
-              end
             end
           end
 
           HALF_FULL: begin
-            if (!sending && oldest_half == half[0]) begin
+            if (!sending && oldest_half == half) begin
               half_state[half] <= HALF_SENDING;
             end
           end
@@ -266,11 +261,36 @@ module row_merger
           default: begin
             if (send_done) begin
               half_state[half] <= HALF_FREE;
-              oldest_half <= ~half[0];
             end
           end
         endcase
       end
+    end
+
+    // Take the frame fields from the lowest stripe that starts the row
+    always_ff @(posedge clk) begin
+      if (half_state[half] == HALF_FREE) begin
+        for (int stripe = STRIPES - 1; stripe >= 0; stripe--) begin
+          if (half_starts[half][stripe]) begin
+            half_tag[half] <= out_tag[stripe];
+            half_frame_first[half] <= out_frame_first[stripe];
+            half_frame_last[half] <= out_frame_last[stripe];
+          end
+        end
+      end
+    end
+  end
+
+  // Send the halves in the order in which they filled
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      oldest_half <= 1'b0;
+    end else if (send_done) begin
+      oldest_half <= ~send_half;
+    end else if (becomes_full[0] && half_state[1] != HALF_FULL && half_state[1] != HALF_SENDING) begin
+      oldest_half <= 1'b0;
+    end else if (becomes_full[1] && half_state[0] != HALF_FULL && half_state[0] != HALF_SENDING) begin
+      oldest_half <= 1'b1;
     end
   end
 

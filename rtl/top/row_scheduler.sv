@@ -61,7 +61,7 @@ module row_scheduler
   logic [TAGS-1:0]              bank_table;
   logic [TAGS-1:0]              in_flight;
   logic [TAGS-1:0]              started;
-  logic [STRIPES-1:0][TAGS-1:0] live;
+  logic [STRIPES*TAGS-1:0]      live;
   logic [STRIPES-1:0]           held;
   logic [STRIPES-1:0]           start_stripes;
   logic [TAG_BITS-1:0]          next_tag;
@@ -108,9 +108,9 @@ module row_scheduler
   // Stripes still holding rows of a started frame
   always_comb begin
     for (int stripe = 0; stripe < STRIPES; stripe++) begin
-      held[stripe] = |(live[stripe] & started);
+      held[stripe] = |(live[stripe*TAGS +: TAGS] & started);
       for (int bank = 0; bank < 2; bank++) begin
-        bank_busy[2*stripe + bank] = |(live[stripe] & ~(bank_table ^ {TAGS{bank[0]}}));
+        bank_busy[2*stripe + bank] = |(live[stripe*TAGS +: TAGS] & ~(bank_table ^ {TAGS{bank[0]}}));
       end
     end
   end
@@ -143,7 +143,7 @@ module row_scheduler
       // Clear a stripe once the frame's last row has left it
       for (int stripe = 0; stripe < STRIPES; stripe++) begin
         if (stripe_row_finished[stripe] && stripe_row_frame_last[stripe]) begin
-          live[stripe][stripe_row_tag[stripe]] <= 1'b0;
+          live[stripe*TAGS + int'(stripe_row_tag[stripe])] <= 1'b0;
         end
       end
 
@@ -153,7 +153,7 @@ module row_scheduler
         latest_tag <= next_tag;
         next_tag <= next_tag + 1'b1;
         for (int stripe = 0; stripe < STRIPES; stripe++) begin
-          live[stripe][next_tag] <= start_stripes[stripe];
+          live[stripe*TAGS + int'(next_tag)] <= start_stripes[stripe];
         end
       end
 
