@@ -22,7 +22,7 @@ PERIOD_NS := $(call json,melodica_nr,[str(d["clocks"][0]["period_ns"])])
 SCRIPTS := flow/platform.tcl
 SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
 ifeq ($(LEVEL),melodica_nr)
-ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser.lib
+ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 endif
 
 .PHONY: synth floorplan pdn place abstract bench signoff ci check clean FORCE
@@ -71,19 +71,21 @@ $(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb
 # Fail on a constraint that matches nothing, which OpenSTA only warns about
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	@echo "place: $(LEVEL)"
-	openroad -no_init -exit flow/place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
 	@! grep -E "STA-0(349|351|354|361|363|366)" $(BUILD)/4_place.log
 	@grep -E "^(worst slack|tns|Design area|place:)" $(BUILD)/4_place.log
 
 $(BUILD)/abstract.stamp: FORCE $(BUILD)/4_place.odb
 	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/4_place.odb)
 
-build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser.lib: FORCE
+build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib: FORCE
 	$(MAKE) LEVEL=stripe_denoiser build/stripe_denoiser/abstract.done
 
 build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 	@echo "abstract: stripe_denoiser"
-	openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract.log 2>&1 || (tail -20 build/stripe_denoiser/abstract.log; false)
+	@for corner in SS TT FF; do \
+		CORNER=$$corner openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract_$$corner.log 2>&1 || (tail -20 build/stripe_denoiser/abstract_$$corner.log; exit 1); \
+	done
 	@touch $@
 
 # Hold the placed design to the floorplan
@@ -110,17 +112,17 @@ build/bench/V$(BENCH_TOP): build/bench/bench.stamp
 signoff:
 	$(MAKE) LEVEL=stripe_denoiser place
 	$(MAKE) LEVEL=melodica_nr place
-	signoff run signoff/stripe_denoiser.toml
-	signoff run signoff/melodica_nr.toml
+	signoff run -j 4 signoff/stripe_denoiser.toml
+	signoff run -j 4 signoff/melodica_nr.toml
 
 # Landing checks
 ci:
-	signoff run signoff/stripe_denoiser.toml --only lock,design,bench
-	signoff run signoff/melodica_nr.toml --only lock,design,bench
+	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench
+	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench
 	$(MAKE) LEVEL=stripe_denoiser place check
 	$(MAKE) LEVEL=melodica_nr synth
-	signoff run signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
-	signoff run signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v
+	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
+	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v
 
 clean:
 	rm -rf build/stripe_denoiser build/melodica_nr build/bench

@@ -6,6 +6,7 @@
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_64x256.sv",
     "rtl/stripe/stripe_input.sv",
+    "rtl/stripe/stripe_schedule.sv",
     "rtl/stripe/lift_row_forward.sv",
     "rtl/stripe/lift_column_forward.sv",
     "rtl/stripe/detail_delay.sv",

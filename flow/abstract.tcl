@@ -6,6 +6,9 @@ apply_kit_rules
 read_sdc flow/constraints/stripe_denoiser_func.sdc
 estimate_parasitics -placement
 
-# Write the abstract and the slow timing model
-write_abstract_lef -bloat_occupied_layers $out/stripe_denoiser.lef
-write_timing_model -library_name stripe_denoiser -cell_name stripe_denoiser $out/stripe_denoiser.lib
+# Write the abstract once, and a timing model in a session for each corner
+set role [dict get {SS slow TT typical FF fast} $corner]
+if {$corner eq "SS"} {
+    write_abstract_lef -bloat_occupied_layers $out/stripe_denoiser.lef
+}
+write_timing_model -library_name stripe_denoiser_$role -cell_name stripe_denoiser $out/stripe_denoiser_$role.lib

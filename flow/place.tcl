@@ -45,5 +45,9 @@ report_design_area
 report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $out/4_place_setup.rpt
 report_checks -path_delay min -digits 1 > $out/4_place_hold.rpt
 
+# Save a layout picture without the supply grid
+save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+    -display_option {Misc/Instances/Names false} $out/4_place.png
+
 write_db $out/4_place.odb
 write_def $out/4_place.def

@@ -21,13 +21,25 @@ foreach macro $macros {
     read_lef $kit/lef/$macro.lef
 }
 
-# Slow corner, unpacked by synthesis
-foreach lib [lsort [glob $lib_dir/asap7sc7p5t_*_\[LR\]VT_SS_*.lib]] {
-    read_liberty $lib
+# Cells at one corner, slow unless named; OpenSTA reads the Liberty unpacked
+set corner SS
+if {[info exists ::env(CORNER)]} {
+    set corner $::env(CORNER)
 }
-foreach lib [lsort [glob $kit/lib/NLDM/asap7sc7p5t_SEQ_\[LR\]VT_SS_*.lib]] {
-    read_liberty $lib
+file mkdir $lib_dir
+foreach name [lsort [glob $kit/lib/NLDM/asap7sc7p5t_*_\[LR\]VT_${corner}_nldm_2*.lib*]] {
+    set plain $name
+    if {[file extension $name] eq ".gz"} {
+        set plain $lib_dir/[file rootname [file tail $name]]
+        if {![file exists $plain]} {
+            exec zcat $name > $plain.[pid]
+            file rename -force $plain.[pid] $plain
+        }
+    }
+    read_liberty $plain
 }
+
+# SRAMs have a typical view only, which serves every corner
 foreach macro $macros {
     read_liberty $kit/lib/NLDM/$macro.lib
 }
@@ -35,7 +47,8 @@ foreach macro $macros {
 # Read the hardened partition at the top
 if {$level eq "melodica_nr"} {
     read_lef build/stripe_denoiser/stripe_denoiser.lef
-    read_liberty build/stripe_denoiser/stripe_denoiser.lib
+    set role [dict get {SS slow TT typical FF fast} $corner]
+    read_liberty build/stripe_denoiser/stripe_denoiser_$role.lib
 }
 
 # Apply the kit's wire parasitics and cell bars once a design is loaded

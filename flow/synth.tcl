@@ -48,6 +48,9 @@ if {$level ne "stripe_denoiser"} {
 read_slang {*}$slang_args {*}$rtl_files
 hierarchy -check -top $level
 
+# Drop assertions, which are for simulation
+chformal -remove
+
 # Elaborate and optimise without mapping
 synth -top $level -flatten -noabc
 opt_clean -purge
@@ -95,6 +98,37 @@ foreach lib [concat $libs [lmap macro $macros {string cat $kit/lib/NLDM/$macro.l
 }
 tee -q -o $out/synth_stat.txt stat {*}$stat_libs
 write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v
+
+# Count cells as sign-off does, buffers and ties aside
+set handle [open $out/synth_stat.txt]
+set counts {}
+foreach line [split [read $handle] \n] {
+    if {[regexp {^\s+([0-9]+)\s+\S+\s+([A-Za-z]\S*)$} $line -> count type]} {
+        dict incr counts $type $count
+    }
+}
+close $handle
+set total 0
+set buffers 0
+set ties 0
+set flops 0
+set slvt 0
+dict for {type count} $counts {
+    incr total $count
+    if {[string match BUF* $type] || [string match HB* $type]} {
+        incr buffers $count
+    }
+    if {[string match TIE* $type]} {
+        incr ties $count
+    }
+    if {[string match DFF* $type]} {
+        incr flops $count
+    }
+    if {[string match *_SL $type]} {
+        incr slvt $count
+    }
+}
+puts "synth: $level cells $total, buffers $buffers, ties $ties, logic_cells [expr {$total - $buffers - $ties}], flops $flops, SLVT $slvt"
 
 # Drop parameter values from the partition instances, because OpenROAD reads none and the partition is hardened at its defaults
 if {$level ne "stripe_denoiser"} {

@@ -32,7 +32,7 @@ foreach stripe {0 1 2 3} {
 set top_gate {}
 foreach cell [get_cells -filter "ref_name =~ ICG*" u_clock_control*] {
     set output [get_pins -of_objects $cell -filter "direction == output"]
-    if {[get_name $output] ni [lmap pin $phase_pins {get_name $pin}]} {
+    if {[get_full_name $output] ni [lmap pin $phase_pins {get_full_name $pin}]} {
         if {[string match *u_gate_top* [get_name $cell]]} {
             lappend top_gate $output
         }
