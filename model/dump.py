@@ -19,8 +19,8 @@ import weights as weight_memory
 BITS = {
     "input": 12, "L1": 14, "H1": 13, "LL1": 14, "LH1": 14, "HL1": 14, "HH1": 14,
     "L2": 14, "H2": 14, "LL2": 14, "LH2": 15, "HL2": 15, "HH2": 15,
-    "L2_inverse": 15, "H2_inverse": 16, "LL1_inverse": 17, "L1_inverse": 17, "H1_inverse": 15,
-    "rebuilt": 17, "output": 12, "centre": 12,
+    "L2_inverse": 15, "H2_inverse": 15, "LL1_inverse": 16, "L1_inverse": 16, "H1_inverse": 15,
+    "rebuilt": 16, "output": 12, "centre": 12,
 }
 NETWORK_BITS = {"accumulator": 19, "hidden": 8, "sum": 20, "gain": 9}
 

@@ -152,12 +152,18 @@ def _rebuild(bands):
                              "L1_inverse": low1, "H1_inverse": high1, "rebuilt": rebuilt})
 
 
-def _pursue(target, coefficients, kept_always, height, names, position, name, random):
+def _pursue(target, coefficients, kept_always, height, names, position, name, random, first_pattern):
     """Alternate between the best image for fixed keep flags and the best flags for a fixed image."""
     results = []
     for start in range(PURSUIT_STARTS):
-        keep = np.ones(len(target), dtype=bool) if start == 0 else random.integers(0, 2, (len(target),)).astype(bool)
-        keep |= kept_always
+        if start == 0:
+            pattern = first_pattern
+        elif start == 1:
+            pattern = np.where(target @ coefficients > 0, melodica.PIXEL_MAX, 0)
+        else:
+            keep = random.integers(0, 2, (len(target),)).astype(bool) | kept_always
+            pattern = np.where((target * keep) @ coefficients > 0, melodica.PIXEL_MAX, 0)
+        keep = kept_always | (target * (coefficients @ pattern) > 0)
         for _ in range(30):
             pattern = np.where((target * keep) @ coefficients > 0, melodica.PIXEL_MAX, 0)
             new_keep = kept_always | (target * (coefficients @ pattern) > 0)
@@ -176,6 +182,35 @@ def _pursue(target, coefficients, kept_always, height, names, position, name, ra
             offset += size
         results.append(int(_rebuild(bands)[name][position]))
     return results
+
+
+def relaxed_bounds(targets, pixel_forms, kept_always):
+    """Inverse bounds over the pixels, with each shrunk term between zero and its raw term relaxed by a chord."""
+    linear = pixel_forms[:, :-2]
+    top = melodica.PIXEL_MAX
+    low = np.minimum(linear, 0).sum(axis=1) * top + pixel_forms[:, -2]
+    high = np.maximum(linear, 0).sum(axis=1) * top + pixel_forms[:, -1]
+    weights = targets[:, :-2]
+
+    # range of each term of the target and of its rounding error
+    term_low = np.where(weights > 0, weights * low, weights * high)
+    term_high = np.where(weights > 0, weights * high, weights * low)
+    error_low = np.where(weights > 0, weights * pixel_forms[:, -2], weights * pixel_forms[:, -1])
+    error_high = np.where(weights > 0, weights * pixel_forms[:, -1], weights * pixel_forms[:, -2])
+    straddles = (term_low < 0) & (term_high > 0) & ~kept_always
+    span = np.where(straddles, term_high - term_low, 1.0)
+
+    # bound max(0, u) above and min(0, u) below by chords, keep raw terms whole
+    upper_slope = np.where(kept_always | (term_low >= 0), 1.0, np.where(term_high <= 0, 0.0, term_high / span))
+    lower_slope = np.where(kept_always | (term_high <= 0), 1.0, np.where(term_low >= 0, 0.0, -term_low / span))
+    upper_constant = (upper_slope * error_high).sum(axis=1) - np.where(straddles, upper_slope * term_low, 0).sum(axis=1)
+    lower_constant = (lower_slope * error_low).sum(axis=1) - np.where(straddles, lower_slope * term_high, 0).sum(axis=1)
+    upper_linear = (upper_slope * weights) @ linear
+    lower_linear = (lower_slope * weights) @ linear
+    upper = np.maximum(upper_linear, 0).sum(axis=1) * top + upper_constant + targets[:, -1]
+    lower = np.minimum(lower_linear, 0).sum(axis=1) * top + lower_constant + targets[:, -2]
+    patterns = (np.where(upper_linear > 0, top, 0), np.where(lower_linear < 0, top, 0))
+    return np.ceil(lower - 1e-6).astype(np.int64), np.floor(upper + 1e-6).astype(np.int64), patterns
 
 
 def inverse_bounds(bounds, forward, reached):
@@ -202,20 +237,28 @@ def inverse_bounds(bounds, forward, reached):
         high = np.concatenate(high)
         forms = _inverse_forms(bands)
 
-        # linear forms of every subband value over the pixels
-        coefficients = np.concatenate([pixel_forms[name][..., :-2].reshape(-1, total_pixels) for name in names])
+        # forms of every subband value over the pixels
+        stacked = np.concatenate([pixel_forms[name].reshape(-1, total_pixels + 2) for name in names])
+        coefficients = stacked[:, :-2]
         kept_always = np.zeros(total, dtype=bool)
         kept_always[:int(np.prod(shapes["LL2"]))] = True
 
         for name in INVERSE:
-            lower, upper = form_bounds(forms[name], low, high)
+            # take the tighter of the interval and the relaxed bound at each position
+            interval_lower, interval_upper = form_bounds(forms[name], low, high)
+            shape = interval_lower.shape
+            relaxed_lower, relaxed_upper, patterns = relaxed_bounds(forms[name].reshape(-1, total + 2), stacked, kept_always)
+            lower = np.maximum(interval_lower, relaxed_lower.reshape(shape))
+            upper = np.minimum(interval_upper, relaxed_upper.reshape(shape))
             bounds[name].include(lower)
             bounds[name].include(upper)
 
-            # chase the extreme positions with sign-selective keep flags
-            for extreme, sign in ((np.unravel_index(upper.argmax(), upper.shape), 1), (np.unravel_index(lower.argmin(), lower.shape), -1)):
+            # chase the extreme positions with sign-selective keep flags, from the relaxation's pattern
+            for bound, sign, pattern in ((upper, 1, patterns[0]), (-lower, -1, patterns[1])):
+                flat = int(bound.argmax())
+                extreme = np.unravel_index(flat, shape)
                 target = sign * forms[name][extreme][:-2]
-                reached[name].include(_pursue(target, coefficients, kept_always, height, names, extreme, name, random))
+                reached[name].include(_pursue(target, coefficients, kept_always, height, names, extreme, name, random, pattern[flat]))
 
 
 def random_weights(random):
@@ -301,11 +344,12 @@ def main():
     lines = []
     lines.append("Bit widths of the stored values, two's complement, u for unsigned (generated by python3 model/widths.py)")
     lines.append("")
-    lines.append("proven: interval bound of the lifting steps over 12-bit inputs, every position and edge, heights 16 to 23")
+    lines.append("proven: affine bound of the lifting steps with their rounding intervals, over 12-bit inputs, every position and edge, heights 16 to 23")
     lines.append("reached: value of a tap-sign pattern (0 or 4095) at the extreme position; equal to proven where exact")
     lines.append("reached, inverse: a 0/4095 image with each detail either kept or zeroed by the sign of its effect, found by alternating search")
     lines.append("seen: uniform, two-level and striped random stripes, random and identity gains")
-    lines.append("inverse values assume every shrunk detail anywhere between zero and its raw extreme")
+    lines.append("proven, inverse: every shrunk detail anywhere between zero and its raw value; the tighter of an interval bound over")
+    lines.append("  the subband ranges and a bound over the pixels with each shrunk term relaxed by the chord of max(0, u) or min(0, u)")
     lines.append("")
     header = f"{'value':18} {'proven min':>11} {'proven max':>11} {'bits':>5} {'reached min':>12} {'reached max':>12} {'seen min':>9} {'seen max':>9} {'seen bits':>10}"
     lines.append(header)
