@@ -43,6 +43,10 @@ module lift_column_inverse #(
   output logic [63:0]                        state_wdata,
   input  logic [63:0]                        state_rdata,
 
+  // pair whose inputs are taken in this cycle
+  output logic                               input_valid,
+  output logic [PAIR_ADDRESS_BITS-1:0]       input_pair,
+
   // rebuilt row, five cycles after the read
   output logic                               out_valid,
   output logic                               out_first,
@@ -151,6 +155,9 @@ module lift_column_inverse #(
       held_word <= state_rdata[WORD_BITS-1:0];
     end
   end
+
+  assign input_valid = held_valid;
+  assign input_pair = held_pair;
 
   // select the pair's entry
   logic [ENTRY_BITS-1:0] entry;
@@ -291,14 +298,14 @@ module lift_column_inverse #(
   logic                         write_due;
   logic [WORD_ADDRESS_BITS-1:0] write_word;
 
+  if (STORE_DETAIL) begin : g_entry_detail
+    assign new_entry = {even_detail_high[DETAIL_HIGH_BITS-1:0], even_detail_low[DETAIL_LOW_BITS-1:0],
+                        even_high[KEPT_HIGH_BITS-1:0], even_low[KEPT_LOW_BITS-1:0]};
+  end else begin : g_entry_kept
+    assign new_entry = {even_high[KEPT_HIGH_BITS-1:0], even_low[KEPT_LOW_BITS-1:0]};
+  end
+
   always_comb begin
-    new_entry = '0;
-    new_entry[LOW_KEPT +: KEPT_LOW_BITS] = even_low[KEPT_LOW_BITS-1:0];
-    new_entry[HIGH_KEPT +: KEPT_HIGH_BITS] = even_high[KEPT_HIGH_BITS-1:0];
-    if (STORE_DETAIL) begin
-      new_entry[LOW_DETAIL +: DETAIL_LOW_BITS] = even_detail_low[DETAIL_LOW_BITS-1:0];
-      new_entry[HIGH_DETAIL +: DETAIL_HIGH_BITS] = even_detail_high[DETAIL_HIGH_BITS-1:0];
-    end
     next_collected = collected;
     next_collected[even_select * ENTRY_BITS +: ENTRY_BITS] = new_entry;
   end

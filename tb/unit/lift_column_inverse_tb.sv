@@ -86,6 +86,8 @@ module lift_column_inverse_tb #(
     .state_address(state_address),
     .state_wdata(state_wdata),
     .state_rdata(state_rdata),
+    .input_valid(),
+    .input_pair(),
     .out_valid(out_valid),
     .out_first(out_first),
     .out_index(out_index),
