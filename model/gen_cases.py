@@ -187,7 +187,7 @@ def write_lines(path, lines):
         handle.write("\n".join(lines) + "\n")
 
 
-def build_case(case_number, name, frames, remarks, sets, gains):
+def build_case(case_number, frames, remarks, sets, gains):
     input_beats = []
     output_beats = []
     defects = []
@@ -283,7 +283,7 @@ def main():
             continue
         frames, remarks = CASES[name]
         print(f"case {name}: {len(frames)} frames")
-        files = build_case(case_number, name, frames, remarks, sets, gains)
+        files = build_case(case_number, frames, remarks, sets, gains)
         folder = os.path.join(arguments.out, name)
         os.makedirs(folder, exist_ok=True)
         size = 0
