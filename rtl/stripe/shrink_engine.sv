@@ -132,7 +132,9 @@ module shrink_engine
   logic signed [11:0] product_low [GROUPS][INPUTS];
   logic signed [11:0] product_high [GROUPS][INPUTS];
   reduced_t channel_terms [GROUPS];
-  logic [19:6] channel_sum [GROUPS];
+  logic [19:10] channel_upper [GROUPS][2];
+  logic [9:6] channel_lower [GROUPS];
+  logic channel_carry [GROUPS];
   logic [3:0] hidden_phase;
   logic [7:0] hidden_value [GROUPS];
 
@@ -141,9 +143,8 @@ module shrink_engine
   logic [11:0] output_low [GROUPS];
   logic signed [11:0] output_high [GROUPS];
   logic [1:0][19:0] total_terms;
-  logic [19:0] total;
+  logic [19:5] total;
 
-  logic [8:0] gain;
   logic signed [15:0] gain_coef;
   reduced_t scaled_terms;
   sum_t rounded;
@@ -281,27 +282,34 @@ module shrink_engine
       channel_terms[group] <= compress(terms, 2 * INPUTS, 3);
     end
 
-    // Add the channel terms
+    // Add the lower ten bits of the channel terms
     always_ff @(posedge clk) begin
       sum_t terms [MAX_TERMS];
       reduced_t pair;
-      sum_t accumulator;
+      sum_t lower;
       for (int index = 0; index < MAX_TERMS; index++) begin
         terms[index] = index < 3 ? channel_terms[group][index] : '0;
       end
       pair = compress(terms, 3, 2);
-      accumulator = prefix_add(pair[0], pair[1]);
-      channel_sum[group] <= accumulator[19:6];
+      lower = prefix_add(SUM_BITS'(pair[0][9:0]), SUM_BITS'(pair[1][9:0]));
+      channel_lower[group] <= lower[9:6];
+      channel_carry[group] <= lower[10];
+      channel_upper[group][0] <= pair[0][19:10];
+      channel_upper[group][1] <= pair[1][19:10];
     end
 
-    // Rectify and saturate the hidden value
+    // Add the upper bits, then rectify and saturate the hidden value
     always_ff @(posedge clk) begin
-      if ((hidden_phase & channel_mask(group)) == 4'b0000 || channel_sum[group][19]) begin
+      sum_t upper;
+      logic [19:6] accumulator;
+      upper = prefix_add(SUM_BITS'({channel_upper[group][0], 1'b1}), SUM_BITS'({channel_upper[group][1], channel_carry[group]}));
+      accumulator = {upper[10:1], channel_lower[group]};
+      if ((hidden_phase & channel_mask(group)) == 4'b0000 || accumulator[19]) begin
         hidden_value[group] <= 8'd0;
-      end else if (|channel_sum[group][18:14]) begin
+      end else if (|accumulator[18:14]) begin
         hidden_value[group] <= 8'd255;
       end else begin
-        hidden_value[group] <= channel_sum[group][13:6];
+        hidden_value[group] <= accumulator[13:6];
       end
     end
 
@@ -358,23 +366,25 @@ module shrink_engine
     total_terms[1] <= 20'(pair[1]);
   end
 
-  // Rectify, scale and saturate the gain
-  assign total = 20'(prefix_add(SUM_BITS'(total_terms[0]), SUM_BITS'(total_terms[1])));
-
+  // Add the accumulated terms
   always_ff @(posedge clk) begin
-    if (total[19]) begin
-      gain <= 9'd0;
-    end else if (|total[18:13]) begin
-      gain <= 9'd256;
-    end else begin
-      gain <= {1'b0, total[12:5]};
-    end
+    sum_t sum;
+    sum = prefix_add(SUM_BITS'(total_terms[0]), SUM_BITS'(total_terms[1]));
+    total <= sum[19:5];
     gain_coef <= slot_coef[read_slot];
   end
 
-  // Reduce the gain rows and the rounding constant to two terms
+  // Rectify, scale and saturate the gain, then reduce its rows and the rounding constant to two terms
   always_ff @(posedge clk) begin
     sum_t terms [MAX_TERMS];
+    logic [8:0] gain;
+    if (total[19]) begin
+      gain = 9'd0;
+    end else if (|total[18:13]) begin
+      gain = 9'd256;
+    end else begin
+      gain = {1'b0, total[12:5]};
+    end
     for (int index = 0; index < MAX_TERMS; index++) begin
       terms[index] = '0;
     end
