@@ -11,6 +11,7 @@ os.environ.setdefault("OMP_NUM_THREADS", "4")
 
 import numpy as np
 
+import gen_cases
 import melodica
 import stream
 import testimage
@@ -44,7 +45,7 @@ def mismatches(label, expected, actual, limit=3):
     positions = np.argwhere(expected != actual)
     lines = []
     for position in positions[:limit]:
-        index = tuple(position)
+        index = tuple(int(value) for value in position)
         lines.append(f"{label} at {index}: {actual[index]} against {expected[index]}")
     if len(positions) > limit:
         lines.append(f"{label}: {len(positions)} values differ")
@@ -294,6 +295,21 @@ def check_cases(checks, root):
     names = sorted(os.listdir(root))
     for name in names:
         checks.record(f"case {name} output rebuilt from its input", verify_case(os.path.join(root, name)))
+
+    # regenerate every case and compare it with its files
+    sets = gen_cases.weight_sets()
+    gains = {index: {band: [] for band in melodica.SUBBANDS} for index in range(len(gen_cases.SET_NAMES))}
+    for case_number, name in enumerate(gen_cases.CASES):
+        frames, remarks = gen_cases.CASES[name]
+        files = gen_cases.build_case(case_number, frames, remarks, sets, gains)
+        problems = []
+        for file_name, lines in files.items():
+            path = os.path.join(root, name, file_name)
+            if not os.path.exists(path):
+                problems.append(f"{path} is missing")
+            elif read_lines(path) != [line for line in lines if line.strip()]:
+                problems.append(f"{path} differs from the generator")
+        checks.record(f"case {name} files equal the generator's", problems)
 
     # corrupt one output beat of a case and require the detector to fire
     folder = os.path.join(root, names[0])
