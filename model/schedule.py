@@ -446,9 +446,27 @@ def output_timing(inverse1, checks):
     return worst_send, spill
 
 
-def print_slot_table(schedule, per_slot, row_finish, unique_keys, first, last):
+def need_slack(schedule, inverse2, inverse1):
+    """Cycles from each coefficient's shrunk value to its first read by an inverse step, least a slot."""
+    slack = {}
+    level2 = schedule.level2
+    slots = schedule.first_slots(level2[:, 0]) + 4 * level2[:, 2] + 10
+    reads = slots * SLOT_CYCLES + inverse2 + LEVEL2_STEP * level2[:, 3]
+    level1 = schedule.level1
+    level1_slots = schedule.first_slots(level1[:, 0]) + 2 * level1[:, 1] + 12
+    level1_reads = level1_slots * SLOT_CYCLES + inverse1 + LEVEL1_STEP * 4 * (level1[:, 2] // 4)
+    for level, read_slots, margins in ((2, slots, reads - schedule.level2_finish), (1, level1_slots, level1_reads - schedule.level1_finish)):
+        order = np.argsort(read_slots, kind="stable")
+        unique_slots, first_index = np.unique(read_slots[order], return_index=True)
+        minima = np.minimum.reduceat(margins[order], first_index)
+        for slot, margin in zip(unique_slots, minima):
+            slack[(level, int(slot))] = int(margin)
+    return slack
+
+
+def print_slot_table(schedule, per_slot, row_finish, unique_keys, slack, first, last):
     frames = schedule.frames
-    print(f"    {'slot':>5} {'frame:row':>10} {'L1 made':>8} {'L2 made':>8} {'L2 shrunk':>9} {'L1 offered':>10} {'L1 started':>10} {'idle':>5} {'open rows':>9} {'open coeff':>10} {'L1 rows done':>12}")
+    print(f"    {'slot':>5} {'frame:row':>10} {'L1 made':>8} {'L2 made':>8} {'L2 shrunk':>9} {'L1 offered':>10} {'L1 started':>10} {'idle':>5} {'open rows':>9} {'open coeff':>10} {'L1 rows done':>12} {'L2 read slack':>13} {'L1 read slack':>13}")
     ready_slot = schedule.level1[:, 4] // SLOT_CYCLES
     start_slot = schedule.level1_start // SLOT_CYCLES
     reserved_per_slot = schedule.reserved[:schedule.end_slot * STARTS_PER_SLOT].reshape(-1, STARTS_PER_SLOT).sum(axis=1)
@@ -473,7 +491,9 @@ def print_slot_table(schedule, per_slot, row_finish, unique_keys, first, last):
         idle = STARTS_PER_SLOT - started - int(reserved_per_slot[slot])
         done = [f"{key // 4096}:{key % 4096}" for key, finished in zip(unique_keys, done_slot) if finished == slot]
         rows_open, coefficients_open = per_slot[slot]
-        print(f"    {slot:5} {label:>10} {','.join(made1) or '-':>8} {','.join(made2) or '-':>8} {','.join(shrunk2) or '-':>9} {offered:10} {started:10} {idle:5} {rows_open:9} {coefficients_open:10} {','.join(done) or '-':>12}")
+        level2_slack = slack.get((2, slot), "-")
+        level1_slack = slack.get((1, slot), "-")
+        print(f"    {slot:5} {label:>10} {','.join(made1) or '-':>8} {','.join(made2) or '-':>8} {','.join(shrunk2) or '-':>9} {offered:10} {started:10} {idle:5} {rows_open:9} {coefficients_open:10} {','.join(done) or '-':>12} {level2_slack:>13} {level1_slack:>13}")
 
 
 def run_scenario(name, heights, checks, table=None, extra_flush=None):
@@ -519,7 +539,7 @@ def run_scenario(name, heights, checks, table=None, extra_flush=None):
           f"level-2 window slack {level2_slack} cycles, inverse passes from cycle {inverse2} and {inverse1}, "
           f"ring slack in words {ring_slack}")
     if table:
-        print_slot_table(schedule, per_slot, row_finish, unique_keys, *table)
+        print_slot_table(schedule, per_slot, row_finish, unique_keys, need_slack(schedule, inverse2, inverse1), *table)
     return result
 
 
