@@ -36,6 +36,7 @@ module shrink_engine
   localparam int MAX_TERMS = 20;
 
   typedef logic [SUM_BITS-1:0] sum_t;
+  typedef logic [MAX_TERMS-1:0][SUM_BITS-1:0] terms_t;
   typedef logic [3:0][SUM_BITS-1:0] reduced_t;
 
   // Add two numbers through a parallel prefix carry network
@@ -60,9 +61,9 @@ module shrink_engine
   endfunction
 
   // Reduce count terms to target terms with rows of 3:2 compressors
-  function automatic reduced_t compress(input sum_t terms [MAX_TERMS], input int count, input int target);
-    sum_t level [MAX_TERMS];
-    sum_t next [MAX_TERMS];
+  function automatic reduced_t compress(input terms_t terms, input int count, input int target);
+    terms_t level;
+    terms_t next;
     reduced_t reduced;
     int made;
     int groups;
@@ -70,9 +71,7 @@ module shrink_engine
     while (count > target) begin
       made = 0;
       groups = 0;
-      for (int index = 0; index < MAX_TERMS; index++) begin
-        next[index] = '0;
-      end
+      next = '0;
       for (int index = 0; index + 2 < count && made + count - index > target; index += 3) begin
         next[made] = level[index] ^ level[index + 1] ^ level[index + 2];
         next[made + 1] = ((level[index] & level[index + 1]) | (level[index] & level[index + 2]) | (level[index + 1] & level[index + 2])) << 1;
@@ -241,16 +240,14 @@ module shrink_engine
       always_ff @(posedge clk) begin
         logic [7:0] weight;
         sum_t input_value;
-        sum_t low_rows [MAX_TERMS];
-        sum_t high_rows [MAX_TERMS];
+        terms_t low_rows;
+        terms_t high_rows;
         reduced_t low_pair;
         reduced_t high_pair;
         weight = hidden_weight[group][index];
         input_value = SUM_BITS'(inputs[index]);
-        for (int row = 0; row < MAX_TERMS; row++) begin
-          low_rows[row] = '0;
-          high_rows[row] = '0;
-        end
+        low_rows = '0;
+        high_rows = '0;
         for (int row = 0; row < 4; row++) begin
           low_rows[row] = weight[row] ? input_value << row : '0;
         end
@@ -271,10 +268,8 @@ module shrink_engine
 
     // Reduce the products of the channel to three terms
     always_ff @(posedge clk) begin
-      sum_t terms [MAX_TERMS];
-      for (int index = 0; index < MAX_TERMS; index++) begin
-        terms[index] = '0;
-      end
+      terms_t terms;
+      terms = '0;
       for (int index = 0; index < INPUTS; index++) begin
         terms[2 * index] = SUM_BITS'(product_low[group][index]);
         terms[2 * index + 1] = SUM_BITS'(product_high[group][index]) << 4;
@@ -284,11 +279,12 @@ module shrink_engine
 
     // Add the lower ten bits of the channel terms
     always_ff @(posedge clk) begin
-      sum_t terms [MAX_TERMS];
+      terms_t terms;
       reduced_t pair;
       sum_t lower;
-      for (int index = 0; index < MAX_TERMS; index++) begin
-        terms[index] = index < 3 ? channel_terms[group][index] : '0;
+      terms = '0;
+      for (int index = 0; index < 3; index++) begin
+        terms[index] = channel_terms[group][index];
       end
       pair = compress(terms, 3, 2);
       lower = prefix_add(SUM_BITS'(pair[0][9:0]), SUM_BITS'(pair[1][9:0]));
@@ -350,11 +346,9 @@ module shrink_engine
 
   // Accumulate the output products of the four phases in carry-save form
   always_ff @(posedge clk) begin
-    sum_t terms [MAX_TERMS];
+    terms_t terms;
     reduced_t pair;
-    for (int index = 0; index < MAX_TERMS; index++) begin
-      terms[index] = '0;
-    end
+    terms = '0;
     for (int group = 0; group < GROUPS; group++) begin
       terms[2 * group] = SUM_BITS'(output_low[group]);
       terms[2 * group + 1] = SUM_BITS'(output_high[group]) << 4;
@@ -376,7 +370,7 @@ module shrink_engine
 
   // Rectify, scale and saturate the gain, then reduce its rows and the rounding constant to two terms
   always_ff @(posedge clk) begin
-    sum_t terms [MAX_TERMS];
+    terms_t terms;
     logic [8:0] gain;
     if (total[19]) begin
       gain = 9'd0;
@@ -385,9 +379,7 @@ module shrink_engine
     end else begin
       gain = {1'b0, total[12:5]};
     end
-    for (int index = 0; index < MAX_TERMS; index++) begin
-      terms[index] = '0;
-    end
+    terms = '0;
     for (int position = 0; position < 9; position++) begin
       terms[position] = gain[position] ? SUM_BITS'(gain_coef) << position : '0;
     end
