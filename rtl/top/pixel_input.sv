@@ -108,7 +108,7 @@ module pixel_input
   assign count_next = count + {1'b0, accept} - {1'b0, pop};
 
   // Legal frame size
-  assign size_legal = (setting_width >= 12'(MIN_WIDTH)) & (setting_width <= 12'(MAX_WIDTH)) & (setting_height >= 12'(MIN_HEIGHT)) & (setting_height <= 12'(MAX_HEIGHT));
+  assign size_legal = (setting_width >= 12'(MIN_WIDTH)) & (setting_width <= 12'(MAX_WIDTH)) & (setting_height >= 12'(MIN_HEIGHT));
 
   // Decide what to do with the head beat
   always_comb begin
