@@ -119,7 +119,7 @@ signoff:
 ci:
 	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench
 	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench
-	$(MAKE) LEVEL=stripe_denoiser place check
+	$(MAKE) LEVEL=stripe_denoiser place check abstract
 	$(MAKE) LEVEL=melodica_nr synth
 	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
 	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v

@@ -5,31 +5,32 @@
     "rtl/common/clock_gate.sv",
     "rtl/common/sram_256x64.sv",
     "rtl/common/sram_64x256.sv",
-    "rtl/stripe/stripe_input.sv",
-    "rtl/stripe/stripe_schedule.sv",
-    "rtl/stripe/lift_row_forward.sv",
-    "rtl/stripe/lift_column_forward.sv",
     "rtl/stripe/detail_delay.sv",
-    "rtl/stripe/window_rows.sv",
-    "rtl/stripe/weight_store.sv",
-    "rtl/stripe/shrink_engine.sv",
+    "rtl/stripe/lift_column_forward.sv",
     "rtl/stripe/lift_column_inverse.sv",
+    "rtl/stripe/lift_row_forward.sv",
     "rtl/stripe/lift_row_inverse.sv",
-    "rtl/stripe/stripe_output.sv",
     "rtl/stripe/mbist_engine.sv",
+    "rtl/stripe/shrink_engine.sv",
+    "rtl/stripe/shrink_scheduler.sv",
+    "rtl/stripe/stripe_input.sv",
+    "rtl/stripe/stripe_output.sv",
+    "rtl/stripe/stripe_schedule.sv",
+    "rtl/stripe/weight_store.sv",
+    "rtl/stripe/window_rows.sv",
     "rtl/stripe/stripe_denoiser.sv",
     "rtl/common/clock_mux.sv",
     "rtl/common/sram_256x256.sv",
-    "rtl/top/pixel_input.sv",
-    "rtl/top/row_splitter.sv",
-    "rtl/top/row_scheduler.sv",
-    "rtl/top/csr.sv",
-    "rtl/top/weight_broadcast.sv",
     "rtl/top/clock_control.sv",
-    "rtl/top/reset_control.sv",
+    "rtl/top/csr.sv",
     "rtl/top/mbist_controller.sv",
-    "rtl/top/row_merger.sv",
+    "rtl/top/pixel_input.sv",
     "rtl/top/pixel_output.sv",
+    "rtl/top/reset_control.sv",
+    "rtl/top/row_merger.sv",
+    "rtl/top/row_scheduler.sv",
+    "rtl/top/row_splitter.sv",
+    "rtl/top/weight_broadcast.sv",
     "rtl/top/melodica_nr.sv"
   ],
   "inc": [],

@@ -50,11 +50,18 @@ set die_width [expr {floor((2 * $partition_width + 12.0) / $site_width + 1e-6) *
 set channel [expr {$die_width - 2 * $partition_width}]
 set spine_height [expr {ceil(($buffer_height + 2 * $spine_margin) / $row_height - 1e-6) * $row_height}]
 set die_height [expr {2 * $partition_height + $spine_height}]
+
+# Keep the core four rows inside the die, because rails on the die edge lose their vias
+set core_margin 1.08
+set core_width $die_width
+set core_height $die_height
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 puts "floorplan: die [format %.3f $die_width] x [format %.3f $die_height] um, partition [format %.3f $partition_width] x [format %.3f $partition_height] um"
 
 initialize_floorplan -site asap7sc7p5t \
     -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0 0 $die_width $die_height]
+    -core_area [list $core_margin $core_margin [expr {$core_margin + $core_width}] [expr {$core_margin + $core_height}]]
 source $kit/openRoad/make_tracks.tcl
 
 # Round a position down to a grid
@@ -63,13 +70,14 @@ proc snap {value pitch} {
 }
 
 # Place u_stripe0 and u_stripe1 above the spine, and u_stripe2 and u_stripe3 below it mirrored about x
-set spine_bottom $partition_height
-set spine_top [expr {$partition_height + $spine_height}]
-set right_x [expr {$partition_width + $channel}]
-place_macro -macro_name [lindex $stripes 0] -location [list 0 $spine_top] -orientation R0
+set spine_bottom [expr {$core_margin + $partition_height}]
+set spine_top [expr {$spine_bottom + $spine_height}]
+set left_x $core_margin
+set right_x [expr {$core_margin + $partition_width + $channel}]
+place_macro -macro_name [lindex $stripes 0] -location [list $left_x $spine_top] -orientation R0
 place_macro -macro_name [lindex $stripes 1] -location [list $right_x $spine_top] -orientation R0
-place_macro -macro_name [lindex $stripes 2] -location [list 0 0] -orientation MX
-place_macro -macro_name [lindex $stripes 3] -location [list $right_x 0] -orientation MX
+place_macro -macro_name [lindex $stripes 2] -location [list $left_x $core_margin] -orientation MX
+place_macro -macro_name [lindex $stripes 3] -location [list $right_x $core_margin] -orientation MX
 
 # Place each row buffer pair in the spine, mirrored so that its pins face a shared channel
 set middle [expr {$die_width / 2.0}]
@@ -143,7 +151,7 @@ foreach port [get_ports *] {
         lappend south_ports $name
     }
 }
-set channel_range [format %.3f [expr {$partition_width + 0.5}]]-[format %.3f [expr {$partition_width + $channel - 0.5}]]
+set channel_range [format %.3f [expr {$core_margin + $partition_width + 0.5}]]-[format %.3f [expr {$core_margin + $partition_width + $channel - 0.5}]]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_range
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096 -exclude top:*
 

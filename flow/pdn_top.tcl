@@ -15,10 +15,12 @@ set bump_pitch 50.0
 set bump_offset 25.0
 set strap_width 1.6
 set strap_gap 4.8
-set m9_offset [expr {$bump_offset - ($strap_gap + $strap_width) / 2.0 - $strap_width / 2.0}]
+set block [ord::get_db_block]
+set core_left [expr {[[$block getCoreArea] xMin] / double([$block getDefUnits])}]
+set m9_offset [expr {$bump_offset - $core_left - ($strap_gap + $strap_width) / 2.0 - $strap_width / 2.0}]
 
-# Rails and spine straps as in the partition, then M7 to M9 over the whole die
-define_pdn_grid -name core -voltage_domains CORE
+# Rails and spine straps as in the partition, then M7 to M9 over the whole die; the M9 straps are the pins under the bumps
+define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3

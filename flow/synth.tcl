@@ -103,7 +103,7 @@ write_verilog -noexpr -noattr -nohex -nodec $out/1_synth.v
 set handle [open $out/synth_stat.txt]
 set counts {}
 foreach line [split [read $handle] \n] {
-    if {[regexp {^\s+([0-9]+)\s+\S+\s+([A-Za-z]\S*)$} $line -> count type]} {
+    if {[regexp {^\s+([0-9]+)\s+\S+\s+(\S+_ASAP7_75t_\S+|fakeram\S*|stripe_denoiser)$} $line -> count type]} {
         dict incr counts $type $count
     }
 }
