@@ -291,8 +291,10 @@ module lift_column_forward #(
   logic compute;
   logic write_state;
 
+  // Write the word back in every pass when the caller keeps extra bits in it, so that they can change
+  // in a pass that stores no row.
   assign compute = mode_produce || mode_final_even || mode_final_odd;
-  assign write_state = mode_store_even || mode_store_odd;
+  assign write_state = mode_store_even || mode_store_odd || EXTRA_BITS > 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

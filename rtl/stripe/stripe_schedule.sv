@@ -90,14 +90,14 @@ module stripe_schedule
 
   typedef logic [ROW_BITS-1:0] row_t;
 
-  // slot cycle
+  // slot cycle, 0 in the cycle of slot_begin
   logic [SLOT_COUNT_BITS-1:0] slot_cycle;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       slot_cycle <= '1;
     end else if (slot_begin) begin
-      slot_cycle <= '0;
+      slot_cycle <= SLOT_COUNT_BITS'(1);
     end else if (slot_cycle != '1) begin
       slot_cycle <= slot_cycle + 1'b1;
     end
