@@ -259,7 +259,9 @@ module lift_column_inverse #(
     even_kept_high <= total_kept_high;
   end
 
-  // stage 4: odd row before the new even row, or the kept row again
+  // stage 4: odd row before the new even row, or the kept row again; a frame's first step may share its
+  // pass with the frame before's mirrored last row, which it emits while it keeps its own even row
+
   logic emit;
   work_t odd_sum_low;
   work_t odd_sum_high;
@@ -352,8 +354,8 @@ module lift_column_inverse #(
         else $error("lift_column_inverse: state read and write in one cycle");
       assert (!(state_ce && state_address > WORD_ADDRESS_BITS'(PAIRS / PAIRS_PER_WORD - 1)))
         else $error("lift_column_inverse: state address %0d out of range", state_address);
-      assert (!(pass_start && (pass_step + pass_phantom + pass_rerun != 2'd1)))
-        else $error("lift_column_inverse: a pass needs exactly one of step, phantom and rerun");
+      assert (!(pass_start && (pass_step + pass_phantom + pass_rerun != 2'd1) && !(pass_step && pass_first && pass_phantom && !pass_rerun)))
+        else $error("lift_column_inverse: a pass needs one of step, phantom and rerun, or a first step with a phantom");
     end
   end
 

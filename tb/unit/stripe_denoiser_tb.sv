@@ -1,4 +1,4 @@
-// Partition testbench on one frame
+// Partition testbench on back-to-back frames
 module stripe_denoiser_tb;
 
   import melodica_pkg::*;
@@ -7,6 +7,7 @@ module stripe_denoiser_tb;
   timeprecision 1ps;
 
   localparam int MAX_ROWS = 32;
+  localparam int FRAMES = 2;
   localparam int SAMPLES = STRIPE_SAMPLES;
   localparam int CENTRE = STRIPE_CENTRE;
   localparam int WEIGHT_LINES = 192;
@@ -74,21 +75,34 @@ module stripe_denoiser_tb;
   );
 
   // model values
-  logic [11:0] stripe [MAX_ROWS * SAMPLES];
-  logic [11:0] centre [MAX_ROWS * CENTRE];
+  logic [11:0] stripe0 [MAX_ROWS * SAMPLES];
+  logic [11:0] stripe1 [MAX_ROWS * SAMPLES];
+  logic [11:0] centre0 [MAX_ROWS * CENTRE];
+  logic [11:0] centre1 [MAX_ROWS * CENTRE];
+
+  function automatic int sample(input int frame, input int index);
+    return frame == 0 ? int'(stripe0[index]) : int'(stripe1[index]);
+  endfunction
+
+  function automatic int pixel(input int frame, input int index);
+    return frame == 0 ? int'(centre0[index]) : int'(centre1[index]);
+  endfunction
   logic [31:0] weights [3 * WEIGHT_LINES];
 
   // check every output pixel against the model
-  int rows;
-  int noise;
+  int frames;
+  int rows [FRAMES];
+  int noise [FRAMES];
+  int weight_set [FRAMES];
   int corrupt = 0;
+  int out_frame = 0;
   int out_row = -1;
   int out_column = 0;
   int errors = 0;
   int checked = 0;
   longint cycle = 0;
-  longint first_in_cycle [MAX_ROWS];
-  longint first_out_cycle [MAX_ROWS];
+  longint first_in_cycle [FRAMES];
+  longint first_out_cycle [FRAMES];
 
   always @(posedge clk) begin
     int want;
@@ -96,21 +110,30 @@ module stripe_denoiser_tb;
     if (out_valid) begin
       if (out_row_start) begin
         out_row = out_row + 1;
+        if (out_row == rows[out_frame]) begin
+          out_frame = out_frame + 1;
+          out_row = 0;
+        end
         out_column = 0;
-        first_out_cycle[out_row] = cycle;
-        if (out_frame_first != (out_row == 0) || out_frame_last != (out_row == rows - 1) || out_tag != 2'd1) begin
+        if (out_row == 0) begin
+          first_out_cycle[out_frame] = cycle;
+        end
+        if (out_frame_first != (out_row == 0) || out_frame_last != (out_row == rows[out_frame] - 1)
+            || out_tag != 2'(out_frame + 1)) begin
           errors = errors + 1;
-          $display("ERROR row %0d: frame flags first %0b last %0b tag %0d", out_row, out_frame_first, out_frame_last, out_tag);
+          $display("ERROR frame %0d row %0d: frame flags first %0b last %0b tag %0d", out_frame, out_row,
+                   out_frame_first, out_frame_last, out_tag);
         end
       end
-      want = int'(centre[out_row * CENTRE + out_column]);
-      if (corrupt != 0 && out_row == 2 && out_column == 100) begin
+      want = pixel(out_frame, out_row * CENTRE + out_column);
+      if (corrupt != 0 && out_frame == frames - 1 && out_row == 2 && out_column == 100) begin
         want = want ^ 1;
       end
-      if (out_row < 0 || out_row >= rows || out_column >= CENTRE || int'(out_data) != want) begin
+      if (out_frame >= frames || out_row < 0 || out_column >= CENTRE || int'(out_data) != want) begin
         errors = errors + 1;
         if (errors <= 10) begin
-          $display("ERROR row %0d column %0d: got %0d, expected %0d", out_row, out_column, out_data, want);
+          $display("ERROR frame %0d row %0d column %0d: got %0d, expected %0d", out_frame, out_row, out_column,
+                   out_data, want);
         end
       end
       checked = checked + 1;
@@ -118,14 +141,14 @@ module stripe_denoiser_tb;
     end
   end
 
-  // Load the 24 words of one weight set into bank 0.
-  task automatic load_weights();
+  // Load the 24 words of one weight set into one bank.
+  task automatic load_weights(input int bank, input int set);
     for (int word = 0; word < 24; word++) begin
       @(negedge clk);
       wgt_req = 1'b1;
-      wgt_addr = 6'(word);
+      wgt_addr = {1'(bank), 5'(word)};
       for (int part = 0; part < 8; part++) begin
-        wgt_data[32 * part +: 32] = weights[8 * word + part];
+        wgt_data[32 * part +: 32] = weights[WEIGHT_LINES * set + 8 * word + part];
       end
       do begin
         @(posedge clk);
@@ -136,79 +159,112 @@ module stripe_denoiser_tb;
   endtask
 
   // Run one slot of 3,984 cycles; a row slot sends its samples at slot cycles 16 + 4 i.
-  task automatic run_slot(input int row, input bit first, input bit last);
+  task automatic run_slot(input int frame, input int row);
     slot_start = 1'b1;
     slot_row = row >= 0;
-    slot_first = first;
-    slot_last = last;
-    slot_tag = 2'd1;
-    slot_bank = 1'b0;
-    slot_noise = 7'(noise);
+    slot_first = row == 0;
+    slot_last = row == rows[frame] - 1;
+    slot_tag = 2'(frame + 1);
+    slot_bank = 1'(frame);
+    slot_noise = 7'(noise[frame]);
     @(negedge clk);
     slot_start = 1'b0;
     repeat (15) @(negedge clk);
-    if (row >= 0) begin
-      first_in_cycle[row] = cycle;
+    if (row == 0) begin
+      first_in_cycle[frame] = cycle;
     end
     for (int i = 0; i < SAMPLES; i++) begin
       in_valid = row >= 0;
-      in_data = row >= 0 ? stripe[row * SAMPLES + i] : '0;
+      in_data = row >= 0 ? 12'(sample(frame, row * SAMPLES + i)) : '0;
       @(negedge clk);
       in_valid = 1'b0;
       repeat (3) @(negedge clk);
     end
-    repeat (SLOT_CYCLES - 16 - 4 * SAMPLES) @(negedge clk);
   endtask
 
   initial begin
     string folder;
     string weight_file;
-    int slots;
-    if (!$value$plusargs("dump=%s", folder)) begin
-      folder = "build/stripe/dump/sizes1";
-    end
+    int total;
+    int slot;
+    frames = 1;
+    void'($value$plusargs("frames=%d", frames));
+    void'($value$plusargs("corrupt=%d", corrupt));
     if (!$value$plusargs("weights=%s", weight_file)) begin
       weight_file = "tests/cases/sizes/weights.hex";
     end
-    rows = 16;
-    noise = 40;
-    void'($value$plusargs("rows=%d", rows));
-    void'($value$plusargs("noise=%d", noise));
-    void'($value$plusargs("corrupt=%d", corrupt));
-    $readmemh({folder, "/stripe0_input.hex"}, stripe);
-    $readmemh({folder, "/stripe0_centre.hex"}, centre);
     $readmemh(weight_file, weights);
-    $display("one frame of %0d rows from %s, noise %0d", rows, folder, noise);
+    total = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      rows[frame] = 16;
+      noise[frame] = 40;
+      weight_set[frame] = 0;
+      folder = "build/stripe/dump/sizes1";
+      case (frame)
+        0: begin
+          void'($value$plusargs("dump0=%s", folder));
+          void'($value$plusargs("rows0=%d", rows[frame]));
+          void'($value$plusargs("noise0=%d", noise[frame]));
+          void'($value$plusargs("set0=%d", weight_set[frame]));
+        end
+        default: begin
+          void'($value$plusargs("dump1=%s", folder));
+          void'($value$plusargs("rows1=%d", rows[frame]));
+          void'($value$plusargs("noise1=%d", noise[frame]));
+          void'($value$plusargs("set1=%d", weight_set[frame]));
+        end
+      endcase
+      if (frame == 0) begin
+        $readmemh({folder, "/stripe0_input.hex"}, stripe0);
+        $readmemh({folder, "/stripe0_centre.hex"}, centre0);
+      end else begin
+        $readmemh({folder, "/stripe0_input.hex"}, stripe1);
+        $readmemh({folder, "/stripe0_centre.hex"}, centre1);
+      end
+      $display("frame %0d: %0d rows from %s, noise %0d, weight set %0d in bank %0d", frame, rows[frame], folder,
+               noise[frame], weight_set[frame], frame);
+      total = total + rows[frame] * CENTRE;
+    end
 
     // Release reset on a four-cycle group boundary, so slot_start lands in local phase 0.
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
-    load_weights();
+    for (int frame = 0; frame < frames; frame++) begin
+      load_weights(frame, weight_set[frame]);
+    end
     $display("  weights loaded");
     while (cycle % 4 != 0) begin
       @(negedge clk);
     end
 
-    // Send the rows, then flush slots until the last output row has left.
-    slots = rows + 14;
-    for (int t = 0; t < slots; t++) begin
-      run_slot(t < rows ? t : -1, t == 0, t == rows - 1);
-      if (t % 4 == 3) begin
-        $display("  slot %0d done, %0d pixels checked, %0d errors", t, checked, errors);
+    // Send each frame's rows, then the flush slots that put the next frame start four slots apart,
+    // and after the last frame flush slots until its last output row has left.
+    slot = 0;
+    for (int frame = 0; frame < frames; frame++) begin
+      for (int row = 0; row < rows[frame] + ((4 - rows[frame] % 4) % 4); row++) begin
+        run_slot(frame, row < rows[frame] ? row : -1);
+        slot = slot + 1;
+        if (slot % 4 == 0) begin
+          $display("  slot %0d done, %0d pixels checked, %0d errors", slot, checked, errors);
+        end
       end
+    end
+    for (int flush = 0; flush < 14; flush++) begin
+      run_slot(frames - 1, -1);
     end
     repeat (200) @(negedge clk);
 
-    if (checked != rows * CENTRE) begin
-      $display("ERROR %0d pixels out, expected %0d", checked, rows * CENTRE);
+    if (checked != total) begin
+      $display("ERROR %0d pixels out, expected %0d", checked, total);
       errors = errors + 1;
     end
-    if (out_row >= 0) begin
-      $display("  row 0 latency %0d cycles (%0d slots and %0d cycles)", first_out_cycle[0] - first_in_cycle[0],
-               (first_out_cycle[0] - first_in_cycle[0]) / SLOT_CYCLES, (first_out_cycle[0] - first_in_cycle[0]) % SLOT_CYCLES);
+    for (int frame = 0; frame < frames; frame++) begin
+      $display("  frame %0d row 0 latency %0d cycles (%0d slots and %0d cycles)", frame,
+               first_out_cycle[frame] - first_in_cycle[frame], (first_out_cycle[frame] - first_in_cycle[frame]) / SLOT_CYCLES,
+               (first_out_cycle[frame] - first_in_cycle[frame]) % SLOT_CYCLES);
     end
     if (errors == 0) begin
-      $display("PASS stripe_denoiser: %0d pixels equal the model", checked);
+      $display("PASS stripe_denoiser: %0d pixels of %0d frames equal the model", checked, frames);
     end else begin
       $display("FAIL stripe_denoiser: %0d errors in %0d pixels", errors, checked);
     end
@@ -217,7 +273,7 @@ module stripe_denoiser_tb;
 
   // watchdog
   initial begin
-    #1ms;
+    #2ms;
     $display("FAIL stripe_denoiser: watchdog");
     $finish;
   end
