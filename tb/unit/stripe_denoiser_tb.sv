@@ -95,6 +95,7 @@ module stripe_denoiser_tb;
   int noise [FRAMES];
   int weight_set [FRAMES];
   int corrupt = 0;
+  int mbist = 0;
   int out_frame = 0;
   int out_row = -1;
   int out_column = 0;
@@ -190,6 +191,7 @@ module stripe_denoiser_tb;
     frames = 1;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("corrupt=%d", corrupt));
+    void'($value$plusargs("mbist=%d", mbist));
     if (!$value$plusargs("weights=%s", weight_file)) begin
       weight_file = "tests/cases/sizes/weights.hex";
     end
@@ -229,6 +231,22 @@ module stripe_denoiser_tb;
     // Release reset on a four-cycle group boundary, so slot_start lands in local phase 0.
     repeat (8) @(negedge clk);
     rst_n = 1'b1;
+
+    // Test all seventeen macros first, since the March test overwrites the weights.
+    if (mbist != 0) begin
+      @(negedge clk);
+      mbist_start = 1'b1;
+      @(negedge clk);
+      mbist_start = 1'b0;
+      do begin
+        @(negedge clk);
+      end while (!mbist_done);
+      if (mbist_fail) begin
+        errors = errors + 1;
+        $display("ERROR memory BIST reports a failure");
+      end
+      $display("  memory BIST done after %0d cycles, fail %0b", cycle, mbist_fail);
+    end
     for (int frame = 0; frame < frames; frame++) begin
       load_weights(frame, weight_set[frame]);
     end
