@@ -256,27 +256,97 @@ and 3, 2 or 1 for H mod 4 = 1, 2 or 3. With that spacing, in every case:
 Without the spacing, the two frames would need a second copy of up to 248 x 59 bits of raw level-2
 values, which sixteen macros cannot hold.
 
+Pass timing
+-----------
+
+Every cycle below counts from the cycle after ``slot_start`` (cycle 0), in which ``stripe_input``
+presents the registered slot fields, and the phase of the four-cycle schedule is that count mod 4. Pair n is a level-1 column pair (0 to 495), pair p a level-2 pair (0 to 247), word k a ring word
+(0 to 123) and word w a copy word (0 to 30 at level 2). A pass that runs past cycle 3,983 goes on in
+the first cycles of the next slot, and never meets the same stage's next pass.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 40 26
+
+   * - Stage
+     - Access or event
+     - Cycle
+   * - ``lift_row_forward`` (992)
+     - sample i in, pair n out
+     - 16 + 4 i, 29 + 8 n
+   * - level-1 column forward
+     - macro 0 or 1 read, write of pair n
+     - 32 + 8 n, 38 + 8 n
+   * -
+     - LH1 and HH1 ring read of the row before, word k
+     - 32 + 32 k
+   * -
+     - ring write of the produced row, word k
+     - 68 + 32 k
+   * - level-2 column forward
+     - macros 2 and 3 read, write of pair p
+     - 64 + 16 p, 70 + 16 p
+   * -
+     - macro 4 read of LH2 and HL2 copy word w
+     - 64 + 128 w, 68 + 128 w
+   * -
+     - macro 4 write of LH2 and HL2 copy word w
+     - 194 + 128 w, 198 + 128 w
+   * - level-2 shrink
+     - engine start of LH2, HL2, HH2 at column c (c < 247)
+     - 88 + 16 c, 92 + 16 c, 96 + 16 c
+   * -
+     - the same at column 247
+     - 4,036, 4,040, 4,044
+   * - level-2 column inverse
+     - macro 5 read, write of pair p
+     - 112 + 16 p, 118 + 16 p
+   * - level-1 column inverse
+     - LH1, HL1 and HH1 ring read of row m, of row m - 1 (LH1, HH1), word k
+     - 119 + 32 k, 123 + 32 k
+   * -
+     - macro 6 read of pairs 2w and 2w + 1, write
+     - 128 + 16 w, 142 + 16 w
+   * - ``stripe_output``
+     - first pixel of a row at the port
+     - 205
+   * -
+     - last pixel of a row at the port, in the next slot
+     - 60
+   * - level-1 shrink
+     - ring reads, ring write-back, macro 4 copy read, copy write
+     - any cycle in phase 1, 2, 1 and 3
+
+The level-1 shrink is the only client whose accesses move with the backlog. It owns phase 1 and phase
+2 of the rings, where no other client reads or writes, and phases 1 and 3 of macro 4.
+
 Engine schedule
 ---------------
 
-A level-2 pass takes pair p at slot cycle T2 + 16 p and gives level 2 the engine starts at T2 + 16 p
-+ 4, + 8 and + 12 (LH2, HL2, HH2 of pair p - 1, once pair p has given the window's right column). The
-start at T2 + 16 p belongs to level 1, as does every start outside a level-2 shrink pass. Level 2
-therefore never waits, and level 1 gets 252 starts in a level-2 shrink slot and 996 in any other.
+During a level-2 shrink pass, level 2 takes the engine starts listed above, 744 of the 996 starts of
+the slot, from cycle 88 to cycle 4,044. Level 1 takes the other 252 (cycles 64 to 84, and 68 + 16 p
+for p = 2 to 247), and every start of a slot without a level-2 shrink. Level 2 therefore never waits,
+and its results return at fixed cycles (start + 16) to the level-2 inverse, which reads them 2 cycles
+after its pair read. A column whose subband is absent (LH2 and HH2 in the last level-2 row of an odd
+N2) leaves its starts unused.
 
-The level-1 backlog is the read pointer (row, column) of the shrink against the production pointer.
-A level-1 coefficient at column n of row m starts only when row m + 1 (or the mirror row) has been
-produced up to column n + 1 and, at a word boundary, its ring word has been read. Replayed slot by
-slot over back-to-back frames of every height from 16 to 23 and of 2,160 and 4,095 rows, with the
-spacing above, at most three level-1 rows are shrinkable and unfinished at a slot start (3,216
-coefficients), and row m is finished by the end of slot 2m + 6, six slots before inverse step m reads
-it in slot 2m + 12. The partition asserts that the shrink pointer never passes the production pointer
-and that no inverse step starts on a row that is not finished.
+The level-1 backlog is the queue of released rows and the read pointers (row, column, subband) of
+the row being shrunk. A row is released at the start of the slot that produces the row after it, or
+that produces it when it is the frame's last row, and the ring bases of both rows travel with it. The
+shrink fetches ring word k of a row only once the production pass has written it (the ring's write
+pointer and count of written words tell), and it keeps two words of each row and subband ahead of
+the window, so fetches rarely hold a start back. Replayed slot by slot over back-to-back frames of
+every height from 16 to 23 and of 2,160 and 4,095 rows, with the spacing above, at most three level-1
+rows are shrinkable and unfinished at a slot start (3,216 coefficients), and row m is finished by the
+end of slot 2m + 6, six slots before inverse step m reads it in slot 2m + 12. The partition asserts
+that no more than three rows wait, and that no inverse step starts on a row that is not finished.
 
 Latency
 -------
 
-The schedule depth is D = 13: output row y is written in slot y + 13, and the last pixels of a row
-arrive in the first cycles of the next slot because the pass runs 3,968 cycles from its start
-offset. With the specification's latency rule the first output beat comes about D + 2 = 15 row times
-after the first input beat, within the limit of 20.
+The schedule depth is D = 13: output row y is written in slot y + 13. At the partition's ports the
+first pixel of output row y leaves 13 slots and about 190 cycles after the first sample of input row y
+(cycle 205 of slot y + 13), and the last pixel in cycle 60 of slot y + 14. The clock must therefore
+run for 64 cycles after the slot of a frame's last output row, or the next slot must start, before
+that row is complete. With the specification's latency rule the first output beat comes about D + 2 =
+15 row times after the first input beat, within the limit of 20.
