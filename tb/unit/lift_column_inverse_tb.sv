@@ -131,6 +131,31 @@ module lift_column_inverse_tb #(
   logic [19:0] file_out_low [MAX_ROWS * PAIRS];
   logic [19:0] file_out_high [MAX_ROWS * PAIRS];
 
+  // width of a dumped value, from the dump's index
+  function automatic int dump_bits(input string folder, input string name);
+    int handle;
+    int rows;
+    int columns;
+    int items;
+    int bits;
+    string file;
+    handle = $fopen({folder, "/index.txt"}, "r");
+    if (handle == 0) begin
+      $display("ERROR no index in %s", folder);
+      return 0;
+    end
+    void'($fgets(file, handle));
+    while ($fscanf(handle, "%s %d %d %d %d", file, rows, columns, items, bits) == 5) begin
+      if (file == name) begin
+        $fclose(handle);
+        return bits;
+      end
+    end
+    $fclose(handle);
+    $display("ERROR %s not in the index of %s", name, folder);
+    return 0;
+  endfunction
+
   function automatic int extend(logic [19:0] value, int bits);
     int result;
     result = int'(value) & ((1 << bits) - 1);
@@ -148,7 +173,7 @@ module lift_column_inverse_tb #(
 
   always_comb begin
     input_pair = int'(u_dut.held_pair);
-    smooth_low = SMOOTH_LOW_BITS'(extend(file_smooth_low[smooth_row * PAIRS + input_pair], SMOOTH_LOW_BITS));
+    smooth_low = SMOOTH_LOW_BITS'(extend(file_smooth_low[smooth_row * PAIRS + input_pair], smooth_low_file_bits));
     smooth_high = SMOOTH_HIGH_BITS'(extend(file_smooth_high[smooth_row * PAIRS + input_pair], SMOOTH_HIGH_BITS));
     detail_low = DETAIL_LOW_BITS'(extend(file_detail_low[input_row * PAIRS + input_pair], DETAIL_LOW_BITS));
     detail_high = DETAIL_HIGH_BITS'(extend(file_detail_high[input_row * PAIRS + input_pair], DETAIL_HIGH_BITS));
@@ -157,6 +182,9 @@ module lift_column_inverse_tb #(
   end
 
   // check the rebuilt rows
+  int out_low_file_bits = OUT_LOW_BITS;
+  int out_high_file_bits = OUT_HIGH_BITS;
+  int smooth_low_file_bits = SMOOTH_LOW_BITS;
   int expected_row = -1;
   int errors = 0;
   int checked = 0;
@@ -168,8 +196,8 @@ module lift_column_inverse_tb #(
     int index;
     if (out_valid) begin
       index = expected_row * PAIRS + int'(out_index);
-      want_low = extend(file_out_low[index], OUT_LOW_BITS);
-      want_high = extend(file_out_high[index], OUT_HIGH_BITS);
+      want_low = extend(file_out_low[index], out_low_file_bits);
+      want_high = extend(file_out_high[index], out_high_file_bits);
       if (corrupt != 0 && expected_row == 3 && out_index == 5) begin
         want_low = want_low - 1;
       end
@@ -230,6 +258,9 @@ module lift_column_inverse_tb #(
       $readmemh({folder, "/stripe0_L2_inverse.hex"}, file_out_low);
       $readmemh({folder, "/stripe0_H2_inverse.hex"}, file_out_high);
     end
+    out_low_file_bits = dump_bits(folder, LEVEL == 1 ? "stripe0_L1_inverse.hex" : "stripe0_L2_inverse.hex");
+    out_high_file_bits = dump_bits(folder, LEVEL == 1 ? "stripe0_H1_inverse.hex" : "stripe0_H2_inverse.hex");
+    smooth_low_file_bits = dump_bits(folder, LEVEL == 1 ? "stripe0_LL1_inverse.hex" : "stripe0_LL2.hex");
     smooths = (rows + 1) / 2;
     details = rows / 2;
     $display("level %0d, %0d rebuilt rows from %s", LEVEL, rows, folder);
