@@ -92,6 +92,33 @@ module shrink_engine
     return reduced;
   endfunction
 
+  // Multiply by the low weight nibble as unsigned and the high one as signed
+  function automatic logic [1:0][11:0] nibble_products(input sum_t value, input logic [7:0] weight);
+    terms_t low_rows;
+    terms_t high_rows;
+    reduced_t low_pair;
+    reduced_t high_pair;
+    logic [1:0][11:0] products;
+    low_rows = '0;
+    high_rows = '0;
+    for (int row = 0; row < 4; row++) begin
+      low_rows[row] = weight[row] ? value << row : '0;
+    end
+    for (int row = 0; row < 3; row++) begin
+      high_rows[row] = weight[4 + row] ? value << row : '0;
+    end
+
+    // Subtract the row of the signed top bit as its complement plus one
+    high_rows[3] = weight[7] ? ~(value << 3) : '0;
+    high_rows[4] = SUM_BITS'(weight[7]);
+
+    low_pair = compress(low_rows, 4, 2);
+    high_pair = compress(high_rows, 5, 2);
+    products[0] = 12'(prefix_add(low_pair[0], low_pair[1]));
+    products[1] = 12'(prefix_add(high_pair[0], high_pair[1]));
+    return products;
+  endfunction
+
   // Return the byte of word p that holds the output weight of lane g
   function automatic int output_weight_byte(input int group);
     if (group == 0) begin
@@ -146,6 +173,8 @@ module shrink_engine
 
   logic signed [15:0] gain_coef;
   reduced_t scaled_terms;
+  logic gain_zero;
+  logic gain_full;
   sum_t rounded;
 
   // Track each coefficient through the pipeline
@@ -238,31 +267,10 @@ module shrink_engine
     // Multiply by each weight nibble
     for (genvar index = 0; index < INPUTS; index++) begin : g_lane
       always_ff @(posedge clk) begin
-        logic [7:0] weight;
-        sum_t input_value;
-        terms_t low_rows;
-        terms_t high_rows;
-        reduced_t low_pair;
-        reduced_t high_pair;
-        weight = hidden_weight[group][index];
-        input_value = SUM_BITS'(inputs[index]);
-        low_rows = '0;
-        high_rows = '0;
-        for (int row = 0; row < 4; row++) begin
-          low_rows[row] = weight[row] ? input_value << row : '0;
-        end
-        for (int row = 0; row < 3; row++) begin
-          high_rows[row] = weight[4 + row] ? input_value << row : '0;
-        end
-
-        // Subtract the row of the signed top bit as its complement plus one
-        high_rows[3] = weight[7] ? ~(input_value << 3) : '0;
-        high_rows[4] = SUM_BITS'(weight[7]);
-
-        low_pair = compress(low_rows, 4, 2);
-        high_pair = compress(high_rows, 5, 2);
-        product_low[group][index] <= 12'(prefix_add(low_pair[0], low_pair[1]));
-        product_high[group][index] <= 12'(prefix_add(high_pair[0], high_pair[1]));
+        logic [1:0][11:0] products;
+        products = nibble_products(SUM_BITS'(inputs[index]), hidden_weight[group][index]);
+        product_low[group][index] <= products[0];
+        product_high[group][index] <= products[1];
       end
     end
 
@@ -320,8 +328,10 @@ module shrink_engine
 
     // Multiply the hidden value by the output weight
     always_ff @(posedge clk) begin
-      output_low[group] <= output_hidden[group] * output_weight[group][4][3:0];
-      output_high[group] <= $signed({1'b0, output_hidden[group]}) * $signed(output_weight[group][4][7:4]);
+      logic [1:0][11:0] products;
+      products = nibble_products(SUM_BITS'(output_hidden[group]), output_weight[group][4]);
+      output_low[group] <= products[0];
+      output_high[group] <= products[1];
     end
 
   end
@@ -368,26 +378,20 @@ module shrink_engine
     gain_coef <= slot_coef[read_slot];
   end
 
-  // Rectify, scale and saturate the gain, then reduce its rows and the rounding constant to two terms
+  // Scale by the unsaturated gain bits and add the rounding constant
   always_ff @(posedge clk) begin
     terms_t terms;
-    logic [8:0] gain;
-    if (total[19]) begin
-      gain = 9'd0;
-    end else if (|total[18:13]) begin
-      gain = 9'd256;
-    end else begin
-      gain = {1'b0, total[12:5]};
-    end
     terms = '0;
-    for (int position = 0; position < 9; position++) begin
-      terms[position] = gain[position] ? SUM_BITS'(gain_coef) << position : '0;
+    for (int position = 0; position < 8; position++) begin
+      terms[position] = total[5 + position] ? SUM_BITS'(gain_coef) << position : '0;
     end
-    terms[9] = SUM_BITS'(128);
-    scaled_terms <= compress(terms, 10, 2);
+    terms[8] = SUM_BITS'(128);
+    scaled_terms <= compress(terms, 9, 2);
+    gain_zero <= total[19];
+    gain_full <= !total[19] && |total[18:13];
   end
 
-  // Add and shift
+  // Rectify and saturate at the output, because a gain of 0 gives 0 and a gain of 256 gives the coefficient
   assign rounded = prefix_add(scaled_terms[0], scaled_terms[1]);
 
   always_ff @(posedge clk) begin
@@ -400,7 +404,13 @@ module shrink_engine
 
   always_ff @(posedge clk) begin
     if (stage_valid[ENGINE_LATENCY - 1]) begin
-      result_coef <= rounded[23:8];
+      if (gain_zero) begin
+        result_coef <= 16'sd0;
+      end else if (gain_full) begin
+        result_coef <= slot_coef[read_slot];
+      end else begin
+        result_coef <= rounded[23:8];
+      end
       result_tag <= slot_tag[read_slot];
     end
   end
