@@ -76,9 +76,9 @@ module detail_delay (
 
   // ---------------------------------------------------------------- forward client
 
-  // collect four coefficients of each ring and write the word six cycles after the fourth, in phase 0
+  // Collect four coefficients of each ring and write the word six cycles after the fourth, in phase 0;
+  // the next word's first coefficient arrives two cycles after that write.
   logic [2:0][55:0] collect;
-  logic [2:0][55:0] forward_wdata;
   logic             write_pending;
   logic             write_detail;
   logic [2:0]       write_delay;
@@ -111,9 +111,6 @@ module detail_delay (
 
   always_ff @(posedge clk) begin
     if (forward_valid && forward_index[1:0] == 2'd3) begin
-      forward_wdata[0] <= {forward_lh, collect[0][41:0]};
-      forward_wdata[1] <= {forward_hl, collect[1][41:0]};
-      forward_wdata[2] <= {forward_hh, collect[2][41:0]};
       write_detail <= forward_detail_valid;
       write_word <= forward_index[8:2];
     end
@@ -205,8 +202,8 @@ module detail_delay (
     end
   end
 
-  // Count cycles from the prefetch: word k of row m is read at 32 k, of row m - 1 at 32 k + 4, both in
-  // phase 3, and pair n of the inverse takes its inputs at 11 + 8 n.
+  // Count cycles from the prefetch: word k of row m - 1 is read at 32 k + 4 and of row m at 32 k + 8, both
+  // in phase 3, just after pair 4k - 1 has taken its last inputs, and pair n takes its inputs at 11 + 8 n.
   localparam int PAIR_INPUT_CYCLE = 11;
 
   logic        fetch_active;
@@ -232,7 +229,7 @@ module detail_delay (
     end
   end
 
-  assign fetch_current = fetch_active && mode_step && fetch_cycle[4:0] == 5'd0 && fetch_word < 7'(ROW_WORDS);
+  assign fetch_current = fetch_active && mode_step && fetch_cycle[4:0] == 5'd8 && fetch_word < 7'(ROW_WORDS);
   assign fetch_previous = fetch_active && !(mode_first && !mode_phantom) && fetch_cycle[4:0] == 5'd4
                        && fetch_word < 7'(ROW_WORDS);
 
@@ -263,13 +260,13 @@ module detail_delay (
 
   assign previous_detail = ring_back(current_detail, DETAIL_WORDS);
 
-  // next and current words of rows m and m - 1
-  logic [2:0][55:0] next_current;
-  logic [1:0][55:0] next_previous;
+  // words of rows m and m - 1 for the current group of four pairs
   logic [2:0][55:0] held_current;
   logic [1:0][55:0] held_previous;
   logic             current_due;
   logic             previous_row_due;
+  logic [11:0]      input_cycle;
+  logic [1:0]       inverse_select;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -281,19 +278,8 @@ module detail_delay (
     end
   end
 
-  // Hand the words over one cycle before the group's first pair takes its inputs.
-  logic [11:0] input_cycle;
-  logic [1:0]  inverse_select;
-
   assign input_cycle = fetch_cycle - 12'(PAIR_INPUT_CYCLE);
   assign inverse_select = input_cycle[4:3];
-
-  always_ff @(posedge clk) begin
-    if (fetch_active && fetch_cycle[4:0] == 5'(PAIR_INPUT_CYCLE - 1)) begin
-      held_current <= next_current;
-      held_previous <= next_previous;
-    end
-  end
 
   assign inverse_lh = held_current[0][14 * inverse_select +: 14];
   assign inverse_hl = held_current[1][14 * inverse_select +: 14];
@@ -324,7 +310,7 @@ module detail_delay (
             ring_ce[ring] = 1'b1;
             ring_we[ring] = 1'b1;
             ring_address[ring] = ring_add(ring == 1 ? pointer_smooth : pointer_detail, 10'(write_word), ring_words(ring));
-            ring_wdata[ring] = forward_wdata[ring];
+            ring_wdata[ring] = collect[ring];
           end else if (previous_read && ring != 1) begin
             ring_ce[ring] = 1'b1;
             ring_address[ring] = previous_address;
@@ -389,11 +375,11 @@ module detail_delay (
       previous_hh_word <= ring_rdata[2];
     end
     if (current_due) begin
-      next_current <= ring_rdata;
+      held_current <= ring_rdata;
     end
     if (previous_row_due) begin
-      next_previous[0] <= ring_rdata[0];
-      next_previous[1] <= ring_rdata[2];
+      held_previous[0] <= ring_rdata[0];
+      held_previous[1] <= ring_rdata[2];
     end
   end
 

@@ -687,7 +687,7 @@ module shrink_scheduler
 
   // word buffers, two deep: middle and bottom ring words of the three subbands, and copy words
   logic [2:0][55:0] middle_buffer [2];
-  logic [2:0][55:0] bottom_buffer [2];
+  logic [2:0][31:0] bottom_buffer [2];
   logic [2:0][63:0] copy_buffer [2];
   logic             word_in;
   logic             word_out;
@@ -746,7 +746,11 @@ module shrink_scheduler
       middle_buffer[word_slot] <= ring_rdata;
     end
     if (bottom_due) begin
-      bottom_buffer[word_slot] <= ring_rdata;
+      for (int band = 0; band < 3; band++) begin
+        for (int column = 0; column < 4; column++) begin
+          bottom_buffer[word_slot][band][8 * column +: 8] <= quantize(15'(signed'(ring_rdata[band][14 * column +: 14])), 3);
+        end
+      end
     end
     for (int band = 0; band < 3; band++) begin
       if (copy_due[band]) begin
@@ -776,7 +780,7 @@ module shrink_scheduler
   logic             feed_mirror;
   column_t          feed [3];
   logic [13:0]      middle_value [3];
-  logic [13:0]      bottom_value [3];
+  logic [7:0]       bottom_value [3];
   logic [7:0]       copy_value [3];
   logic             bottom1 [3];
 
@@ -789,11 +793,11 @@ module shrink_scheduler
     bottom1[2] = group1.bottom_detail;
     for (int band = 0; band < 3; band++) begin
       middle_value[band] = middle_buffer[feed_read_slot][band][14 * feed_column[1:0] +: 14];
-      bottom_value[band] = bottom_buffer[feed_read_slot][band][14 * feed_column[1:0] +: 14];
+      bottom_value[band] = bottom_buffer[feed_read_slot][band][8 * feed_column[1:0] +: 8];
       copy_value[band] = copy_buffer[feed_copy_slot][band][8 * feed_column[2:0] +: 8];
       feed[band].middle = quantize(15'(signed'(middle_value[band])), 3);
-      feed[band].bottom = bottom1[band] ? quantize(15'(signed'(bottom_value[band])), 3) : copy_value[band];
-      feed[band].top = group1.first ? quantize(15'(signed'(bottom_value[band])), 3) : copy_value[band];
+      feed[band].bottom = bottom1[band] ? bottom_value[band] : copy_value[band];
+      feed[band].top = group1.first ? bottom_value[band] : copy_value[band];
       feed[band].raw = 15'(signed'(middle_value[band]));
     end
   end
@@ -998,7 +1002,6 @@ module shrink_scheduler
 
   // level-1 results: collect four shrunk values of a ring word, then write it in phase 2
   logic [2:0][55:0] shrunk_word;
-  logic [2:0][55:0] write_data;
   logic [2:0][9:0]  write_address;
   logic [2:0]       write_due;
   logic [2:0]       write_last;
@@ -1033,14 +1036,14 @@ module shrink_scheduler
   always_ff @(posedge clk) begin
     if (result_valid && !result_tag[15] && result_tag[11:10] == 2'd3) begin
       write_address[result_band] <= result_tag[9:0];
-      write_data[result_band] <= shrunk_word[result_band];
-      write_data[result_band][55:42] <= result_coef[13:0];
     end
   end
 
+  // Results come in phase 0, so a word is written two cycles after its last value, before the next
+  // value of that subband can arrive.
   assign ring_write = phase == 2'd2 ? write_due : '0;
   assign ring_write_address = write_address;
-  assign ring_wdata = write_data;
+  assign ring_wdata = shrunk_word;
 
   // The group's last start carries the flag, and its result is the last of the group to return.
   assign group_done = (ring_write & write_last) != '0;
