@@ -1,28 +1,28 @@
 // Single-port SRAM 64x256 with BIST port
 module sram_64x256 (
-  input  logic        clk,
-  input  logic        test_mode,
+  input  logic         clk,
+  input  logic         test_mode,
 
   // functional port
-  input  logic        ce,
-  input  logic        we,
-  input  logic [5:0]  addr,
+  input  logic         ce,
+  input  logic         we,
+  input  logic [5:0]   addr,
   input  logic [255:0] wdata,
   output logic [255:0] rdata,
 
   // BIST port
-  input  logic        bist_en,
-  input  logic        bist_ce,
-  input  logic        bist_we,
-  input  logic [5:0]  bist_addr,
+  input  logic         bist_en,
+  input  logic         bist_ce,
+  input  logic         bist_we,
+  input  logic [5:0]   bist_addr,
   input  logic [255:0] bist_wdata
 );
 
-  logic        macro_ce;
-  logic        macro_we;
-  logic [5:0]  macro_addr;
+  logic         macro_ce;
+  logic         macro_we;
+  logic [5:0]   macro_addr;
   logic [255:0] macro_wdata;
-  logic        macro_clk;
+  logic         macro_clk;
 
   // Select the BIST port, else hold chip select low in test mode
   assign macro_ce = bist_en ? bist_ce : ce & ~test_mode;

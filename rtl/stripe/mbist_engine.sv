@@ -28,7 +28,7 @@ module mbist_engine #(
   input  logic [255:0]                     weight_rdata
 );
 
-  localparam int LAST_ELEMENT = 5;
+  localparam logic [2:0] LAST_ELEMENT = 3'd5;
 
   logic       running;
   logic       checkerboard;

@@ -1,7 +1,5 @@
 // Shrinkage network engine
-module shrink_engine
-  import melodica_pkg::*;
-#(
+module shrink_engine #(
   parameter int HIDDEN_CHANNELS = melodica_pkg::HIDDEN_CHANNELS,
   parameter int TAG_WIDTH = 16
 ) (
