@@ -239,11 +239,13 @@ row is produced. At level 2 the last row g = ceil(N2/2) - 1 is produced in the s
 inverse step in slot 4g + 14 gives LL1' row N2 - 1 from the kept row and the last shrunk LH2 and HH2.
 
 A frame's last rows at level 2 fall up to 9 slots after its last input row, and the next frame's
-first rows at level 2 use the same words. They meet in the same pass, read before write, exactly when
-the next frame's first slot comes a multiple of four slots after the frame's own first slot. The
-partition therefore requires that a frame of height H be followed by (4 - H mod 4) mod 4 flush slots
+first rows at level 2 use the same words. They meet in the same pass, read before write, when the
+next frame's first slot comes the smallest multiple of four slots after the frame's own first slot,
+and later starts only move the next frame's first use of each word further out. The partition
+therefore requires that a frame of height H be followed by at least (4 - H mod 4) mod 4 flush slots
 before the next frame's first slot: none for heights that are a multiple of four (720, 1080, 2160),
-and 3, 2 or 1 for H mod 4 = 1, 2 or 3. With that spacing, in every case:
+and 3, 2 or 1 for H mod 4 = 1, 2 or 3. More flush slots may come, as when no frame follows within a
+row period. With the smallest spacing, in every case:
 
 - the last level-2 row of frame f is produced in the slot in which LL1 row 0 of frame f + 1 is
   stored in macro 2,

@@ -96,6 +96,7 @@ module stripe_denoiser_tb;
   int weight_set [FRAMES];
   int corrupt = 0;
   int mbist = 0;
+  int gap = 0;
   int out_frame = 0;
   int out_row = -1;
   int out_column = 0;
@@ -192,6 +193,7 @@ module stripe_denoiser_tb;
     void'($value$plusargs("frames=%d", frames));
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("mbist=%d", mbist));
+    void'($value$plusargs("gap=%d", gap));
     if (!$value$plusargs("weights=%s", weight_file)) begin
       weight_file = "tests/cases/sizes/weights.hex";
     end
@@ -255,11 +257,11 @@ module stripe_denoiser_tb;
       @(negedge clk);
     end
 
-    // Send each frame's rows, then the flush slots that put the next frame start four slots apart,
+    // Send each frame's rows, then the flush slots that the frame spacing asks for and any extra ones,
     // and after the last frame flush slots until its last output row has left.
     slot = 0;
     for (int frame = 0; frame < frames; frame++) begin
-      for (int row = 0; row < rows[frame] + ((4 - rows[frame] % 4) % 4); row++) begin
+      for (int row = 0; row < rows[frame] + ((4 - rows[frame] % 4) % 4) + gap; row++) begin
         run_slot(frame, row < rows[frame] ? row : -1);
         slot = slot + 1;
         if (slot % 4 == 0) begin
