@@ -28,43 +28,54 @@ The stages are, in the order a sample meets them:
 Value widths
 ------------
 
-The forward widths are the proved bounds of the specification's width table. The kept rows of the
-inverse stages are even rows only, and their bounds follow from one inverse step on the proved
-ranges of its inputs (a shrunk value lies between zero and its raw value).
+The widths are the bounds proved by the width model over every position and edge of 12-bit input,
+with every shrunk detail anywhere between zero and its raw value. The kept rows of the inverse stages
+are even rows only. The partition keeps one bit more than proved for LL1' and the level-1 kept rows,
+from an earlier, looser bound; the words still close and the spare bit costs no storage.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 40 30 15 15
 
    * - Value
-     - Bound
-     - Bits, signed
+     - Proved bound
+     - Bits
+     - Kept bits
    * - L1, and LL1, LH1, HL1, HH1
      - -8,190 to 8,191
+     - 14
      - 14
    * - H1
      - -4,095 to 4,095
      - 13
+     - 13
    * - L2, H2, LL2
      - -7,681 to 7,681
+     - 14
      - 14
    * - LH2, HL2, HH2, raw or shrunk
      - -12,803 to 12,803
      - 15
-   * - level-2 kept even row, L2' (LL2 less a quarter of two LH2)
-     - -7,528 to 11,624
      - 15
-   * - level-2 kept even row, H2' (HL2 less a quarter of two HH2)
-     - -14,726 to 14,726
+   * - level-2 kept even row, L2'
+     - -4,513 to 8,610
      - 15
-   * - LL1' (proved bound of the whole inverse)
-     - -32,819 to 36,915
+     - 15
+   * - level-2 kept even row, H2'
+     - -11,207 to 11,208
+     - 15
+     - 15
+   * - LL1'
+     - -16,166 to 20,262
+     - 16
      - 17
-   * - level-1 kept even row, L' (LL1' less a quarter of two LH1)
-     - -35,891 to 39,987
+   * - level-1 kept even row, L'
+     - -17,451 to 21,546
+     - 16
      - 17
-   * - level-1 kept even row, H' (HL1 less a quarter of two HH1)
-     - -14,334 to 14,335
+   * - level-1 kept even row, H'
+     - -7,167 to 7,168
+     - 14
      - 15
 
 .. _partition-storage:
