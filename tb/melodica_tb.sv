@@ -144,6 +144,7 @@ module melodica_tb;
   real half_high;
   real half_low;
   int period_ps;
+  logic clock_stretch = 1'b0;
 
   // result state
   int errors = 0;
@@ -184,13 +185,11 @@ module melodica_tb;
   int drive_beat = 0;
   logic in_packet = 1'b0;
   int next_offer_cycle = 0;
-  int skip_request = 0;
-  int skip_served = 0;
-  int skip_target = 0;
   int in_beats = 0;
   int packet_start_cycle = 0;
   int frame_rows_accepted [0:MAX_FRAMES-1];
   int frame_start_cycle [0:MAX_FRAMES-1];
+  int frame_wait_cycles [0:MAX_FRAMES-1];
   int in_row_cycle [0:MAX_ROWS-1];
   real input_rate_min = 1.0e9;
 
@@ -230,6 +229,7 @@ module melodica_tb;
   logic [33:0] r_hold_value = '0;
   int last_b_cycle = 0;
   logic write_taken_with_response = 1'b0;
+  logic [3:0] write_strobe = 4'hF;
   logic [1:0] taken_response = '0;
 
   // weight bank model
@@ -283,6 +283,10 @@ module melodica_tb;
     // Toggle aclk at every clk rising edge so both rise together
     forever begin
       #(half_low);
+      if (clock_stretch) begin
+        #(2.4);
+        clock_stretch = 1'b0;
+      end
       clk = 1'b1;
       aclk = ~aclk;
       #(half_high);
@@ -409,20 +413,23 @@ module melodica_tb;
         stall_beats = stall_beats + 1;
       end
     end
+
+    // Count cycles in which a pixel inside a frame waits
+    if (s_axis_tvalid && !s_axis_tready && rst_n && rst_high_edges > 16 && monitor_enable
+        && packet_row[drive_packet] >= 0 && drive_beat != frame_first_beat[packet_frame[drive_packet]]) begin
+      frame_wait_cycles[packet_frame[drive_packet]] = frame_wait_cycles[packet_frame[drive_packet]] + 1;
+    end
   end
 
   // input driver
   always @(negedge clk) begin
     logic frame_first;
 
-    // Jump to a later packet after a reset
-    if (skip_request != skip_served) begin
-      skip_served = skip_request;
-      drive_packet = skip_target;
-      drive_beat = (skip_target < packets) ? packet_first[skip_target] : input_beats;
-      in_packet = 1'b0;
-      next_offer_cycle = 0;
-    end else if (s_fire && in_packet) begin
+    // Step to the next beat once taken, pacing rows from their first taken beat
+    if (s_fire && in_packet) begin
+      if (drive_beat == packet_first[drive_packet]) begin
+        next_offer_cycle = cycle - 1 + row_period;
+      end
       if (drive_beat == packet_last[drive_packet]) begin
         in_packet = 1'b0;
         drive_packet = drive_packet + 1;
@@ -437,7 +444,6 @@ module melodica_tb;
       frame_first = drive_packet > 0 && drive_packet == frame_first_packet[packet_frame[drive_packet]];
       if (cycle >= next_offer_cycle + (frame_first ? frame_gap : 0)) begin
         in_packet = 1'b1;
-        next_offer_cycle = cycle + row_period;
       end
     end
 
@@ -534,9 +540,11 @@ module melodica_tb;
     m_fire = m_axis_tvalid && m_axis_tready;
     if (!monitor_enable) begin
       out_hold_pending = 1'b0;
+      out_column = 0;
     end else if (!rst_n) begin
       out_frame = -1;
       out_frames_since_reset = 0;
+      out_column = 0;
       out_hold_pending = 1'b0;
       if (rst_low_edges >= 1 && m_axis_tvalid) begin
         fail("m_axis_tvalid high during rst_n");
@@ -553,6 +561,10 @@ module melodica_tb;
         end else if ({m_axis_tuser, m_axis_tlast, m_axis_tdata} !== out_hold_beat) begin
           fail("m_axis tdata, tuser or tlast changed while tvalid was high and tready low");
         end
+      end
+      if (out_column > 0 && !m_axis_tvalid) begin
+        fail($sformatf("output row %0d of frame %0d paused at column %0d with m_axis_tready high",
+                       out_row, out_frame, out_column));
       end
       if (m_fire) begin
         take_output_beat();
@@ -607,6 +619,14 @@ module melodica_tb;
         fail($sformatf("read response code %0d is neither OKAY nor SLVERR", s_axil_rresp));
       end
 
+      // Take address and data of a write together
+      if ((s_axil_awvalid && s_axil_awready) != (s_axil_wvalid && s_axil_wready)) begin
+        fail("AWREADY and WREADY did not take a write in the same cycle");
+      end
+      if (s_axil_rvalid && s_axil_rresp === SLVERR && s_axil_rdata !== 32'h0) begin
+        fail("read answered with SLVERR returns nonzero data");
+      end
+
       // Count handshakes
       if (s_axil_awvalid && s_axil_awready) begin
         write_addresses = write_addresses + 1;
@@ -646,9 +666,8 @@ module melodica_tb;
     s_axil_awaddr <= address;
     s_axil_awvalid <= 1'b1;
     s_axil_wdata <= data;
-    s_axil_wstrb <= 4'hF;
+    s_axil_wstrb <= write_strobe;
     s_axil_wvalid <= 1'b1;
-    s_axil_bready <= 1'b1;
   endtask
 
   // Wait until address and data are taken
@@ -685,6 +704,7 @@ module melodica_tb;
     if (write_taken_with_response) begin
       response = taken_response;
     end else begin
+      s_axil_bready <= 1'b1;
       @(posedge aclk);
       while (!(s_axil_bvalid && s_axil_bready)) begin
         @(posedge aclk);
@@ -803,6 +823,7 @@ module melodica_tb;
     int frame_index;
     logic packet_started;
     string word;
+    string line;
     int value0;
     int value1;
     int value2;
@@ -824,6 +845,7 @@ module melodica_tb;
       frame_check[frames] = check;
       frame_row_base[frames] = total_rows;
       frame_rows_accepted[frames] = 0;
+      frame_wait_cycles[frames] = 0;
       total_rows = total_rows + height;
       if (set + 1 > sets) begin
         sets = set + 1;
@@ -935,12 +957,15 @@ module melodica_tb;
     // Read the deliberate defects
     file = $fopen({case_dir, "/notes.txt"}, "r");
     if (file != 0) begin
-      while ($fscanf(file, "%s", word) == 1) begin
+      while ($fgets(line, file) != 0) begin
+        word = "";
+        void'($sscanf(line, "%s %d %d %d", word, value0, value1, value2));
+        if (word == "" || word.substr(0, 0) == "#") begin
+          continue;
+        end
         if (word == "outside") begin
-          void'($fscanf(file, "%d", value0));
           expected_error = expected_error | (1 << ERROR_OUTSIDE);
         end else begin
-          void'($fscanf(file, "%d %d %d", value0, value1, value2));
           if (word == "tlast_early") begin
             expected_error = expected_error | (1 << ERROR_TLAST_EARLY);
           end else if (word == "tlast_late") begin
@@ -973,6 +998,9 @@ module melodica_tb;
   task automatic sync_banks(input logic expect_invalid);
     logic [31:0] status;
     reg_read(REG_STATUS, status);
+    if (expect_invalid && status[STATUS_APPLY_PENDING]) begin
+      fail("APPLY_PENDING set after reset or MBIST");
+    end
     active_bank = status[STATUS_ACTIVE_BANK];
     apply_pending = status[STATUS_APPLY_PENDING];
     for (int bank = 0; bank < 2; bank++) begin
@@ -1012,6 +1040,7 @@ module melodica_tb;
       reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[set * SET_LINES + word * 8 + part]);
     end
     reg_write(REG_WEIGHT_ADDR, 32'(word));
+    bank_valid[1 - active_bank] = 1'b0;
     if (check_weight_pending) begin
       reg_read(REG_STATUS, status);
       if (status[STATUS_WEIGHT_PENDING]) begin
@@ -1117,10 +1146,12 @@ module melodica_tb;
   task automatic start_up();
     reset_all(16);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS reset value");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 0, "CTRL reset value");
+    reg_check(REG_FRAME_SIZE, 32'hFFFF_FFFF, 0, "FRAME_SIZE reset value");
+    reg_check(REG_ERROR, 32'hFFFF_FFFF, 0, "ERROR reset value");
     reg_write(REG_CTRL, 1 << CTRL_ENABLE);
     sync_banks(1'b1);
-    reg_check(REG_STATUS, (1 << STATUS_FRAME_BUSY) | (1 << STATUS_MBIST_BUSY), 0, "STATUS after reset");
-    reg_check(REG_ERROR, 32'h1F, 0, "ERROR after reset");
   endtask
 
   // Drain the output and make the final checks
@@ -1160,6 +1191,16 @@ module melodica_tb;
     if (out_beats == 0) begin
       fail("no output beat was seen");
     end
+
+    // Bound the input pauses inside frames sent at the row period
+    if (row_period == ROW_PERIOD && !random_backpressure && expected_error == 0) begin
+      for (int frame_index = 0; frame_index < frames; frame_index++) begin
+        if (frame_wait_cycles[frame_index] >= 15936) begin
+          fail($sformatf("s_axis_tready was low for %0d cycles inside frame %0d, the limit is 15,936",
+                         frame_wait_cycles[frame_index], frame_index));
+        end
+      end
+    end
     $display("result: %0d input beats, %0d output beats, %0d mismatches", in_beats, out_beats, mismatches);
   endtask
 
@@ -1195,6 +1236,30 @@ module melodica_tb;
     finish_stream();
   endtask
 
+  // Check reserved addresses, read-only registers and write strobes
+  task automatic check_register_rules();
+    reg_write(REG_ID, 32'h0);
+    reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write to it");
+    reg_check(8'h1C, 32'hFFFF_FFFF, 0, "unlisted address 0x1C");
+    reg_write(8'h1C, 32'hFFFF_FFFF);
+    reg_check(8'h1C, 32'hFFFF_FFFF, 0, "unlisted address 0x1C after a write");
+    reg_check(REG_WEIGHT_ADDR, 32'hFFFF_FFFF, 0, "WEIGHT_ADDR reads 0");
+    reg_write(REG_NOISE, 32'hFFFF_FF80 | 32'(programmed_noise));
+    reg_check(REG_NOISE, 32'hFFFF_FFFF, 32'(programmed_noise), "NOISE reserved bits");
+
+    // Write with strobes cleared
+    write_strobe = 4'h0;
+    reg_write(REG_NOISE, 32'h55);
+    reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_APPLY));
+    write_strobe = 4'h3;
+    reg_write(REG_FRAME_SIZE, 32'h0FFF_0ABC);
+    write_strobe = 4'hF;
+    reg_check(REG_NOISE, 32'hFFFF_FFFF, 32'(programmed_noise), "NOISE after a write without strobes");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL after an APPLY without strobes");
+    reg_check(REG_FRAME_SIZE, 32'hFFFF_FFFF, {programmed_size[31:16], 16'h0ABC}, "FRAME_SIZE after a low-half write");
+    reg_write(REG_FRAME_SIZE, programmed_size);
+  endtask
+
   // run: settings and weights change per frame
   task automatic run_switch();
     logic [31:0] size;
@@ -1210,12 +1275,14 @@ module melodica_tb;
     configure_frame(0);
     allow_frame(0);
     note_frame_start(0);
+    check_register_rules();
 
     // Write and read FRAME_SIZE in the same cycle
     size = (32'(frame_height[1]) << 16) | 32'(frame_width[1]);
     axil_point();
     axil_write_drive(REG_FRAME_SIZE, size);
     axil_read_drive(REG_FRAME_SIZE);
+    s_axil_bready <= 1'b1;
     address_done = 1'b0;
     data_done = 1'b0;
     read_done = 1'b0;
@@ -1302,6 +1369,10 @@ module melodica_tb;
     note_frame_start(0);
     configure_settings(1);
     prepare_weights(frame_set[1], 1'b1);
+
+    // Refuse a weight write while APPLY is pending
+    reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
+    check_banks("after a weight write refused with APPLY pending");
     allow_frame(1);
     note_frame_start(1);
 
@@ -1323,39 +1394,39 @@ module melodica_tb;
   // run: memory BIST, then a held frame until reload
   task automatic run_mbist();
     logic [31:0] status;
-    logic seen_busy;
-    int polls;
+    int start_cycle;
+    int bank_before;
     start_up();
     configure_settings(0);
     prepare_weights(frame_set[0], 1'b0);
 
     // Run the BIST
     $display("progress: MBIST started at cycle %0d", cycle);
+    bank_before = active_bank;
     reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_MBIST_START));
-    seen_busy = 1'b0;
-    polls = 0;
+    start_cycle = cycle;
+    reg_check(REG_STATUS, 1 << STATUS_MBIST_BUSY, 1 << STATUS_MBIST_BUSY, "STATUS.MBIST_BUSY after MBIST_START");
+    reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
     reg_read(REG_STATUS, status);
-    while (!status[STATUS_MBIST_DONE] && polls < 20000) begin
-      seen_busy = seen_busy | status[STATUS_MBIST_BUSY];
-      wait_clocks(200);
+    while (!status[STATUS_MBIST_DONE] && cycle - start_cycle < 110000) begin
+      wait_clocks(500);
       reg_read(REG_STATUS, status);
-      polls = polls + 1;
     end
-    $display("progress: MBIST done at cycle %0d", cycle);
+    $display("progress: MBIST done at cycle %0d, %0d cycles after the start", cycle, cycle - start_cycle);
     if (!status[STATUS_MBIST_DONE]) begin
-      fail("MBIST_DONE never set");
-    end
-    if (!seen_busy && polls > 0) begin
-      fail("MBIST_BUSY never seen while MBIST ran");
+      fail("MBIST_DONE not set within 100,000 cycles of the start");
     end
     if (status[STATUS_MBIST_FAIL] || status[STATUS_MBIST_BUSY]) begin
       fail($sformatf("STATUS after MBIST is 0x%08h: MBIST_FAIL or MBIST_BUSY set", status));
     end
-    reg_check(REG_MBIST_FAIL, 32'hFF, 0, "MBIST_FAIL register");
-    reg_check(REG_CTRL, 1 << CTRL_MBIST_START, 0, "CTRL.MBIST_START self clearing");
+    reg_check(REG_MBIST_FAIL, 32'hFFFF_FFFF, 0, "MBIST_FAIL register");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL after MBIST");
 
     // Expect both banks invalid and the frame held
     sync_banks(1'b1);
+    if (active_bank != bank_before) begin
+      fail("ACTIVE_BANK changed by MBIST");
+    end
     allow_frame(0);
     wait_clocks(5 * ROW_PERIOD);
     if (in_beats != 0) begin
@@ -1397,9 +1468,10 @@ module melodica_tb;
   // run: each reset alone in mid-traffic
   task automatic run_resets();
     logic [31:0] data;
+    logic [31:0] status;
     logic [1:0] response;
     int polls;
-    int pending_frame;
+    int release_cycle;
     start_up();
     configure_frame(0);
     allow_frame(0);
@@ -1436,36 +1508,49 @@ module melodica_tb;
     reg_read_expect(REG_STATUS, SLVERR, data);
     reg_read_expect(REG_MBIST_FAIL, SLVERR, data);
     reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
+    reg_write_expect(REG_CTRL, 1 << CTRL_ENABLE, SLVERR);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID during rst_n");
-    reg_check(REG_FRAME_SIZE, 32'h0FFF_0FFF, programmed_size, "FRAME_SIZE during rst_n");
-    reg_check(REG_NOISE, 32'h7F, 32'(programmed_noise), "NOISE during rst_n");
-    reg_check(REG_ERROR, 32'h1F, 0, "ERROR during rst_n");
-    reg_write(REG_WEIGHT_DATA, 0);
-    skip_target = frame_first_packet[2];
-    skip_request = skip_request + 1;
+    reg_check(REG_FRAME_SIZE, 32'hFFFF_FFFF, programmed_size, "FRAME_SIZE during rst_n");
+    reg_check(REG_NOISE, 32'hFFFF_FFFF, 32'(programmed_noise), "NOISE during rst_n");
+    reg_check(REG_ERROR, 32'hFFFF_FFFF, 0, "ERROR during rst_n");
+    reg_write(REG_WEIGHT_DATA, weight_mem[frame_set[0] * SET_LINES]);
+    reg_check(REG_WEIGHT_DATA, 32'hFFFF_FFFF, weight_mem[frame_set[0] * SET_LINES], "WEIGHT_DATA0 during rst_n");
     wait_clocks(16);
 
-    // Read STATUS in the first cycle after rst_n ends
+    // Read STATUS in the first cycle after rst_n ends, then until the release is over
     axil_point();
     rst_n <= 1'b1;
+    release_cycle = cycle;
     axil_read_drive(REG_STATUS);
     axil_read_finish(data, response);
     polls = 0;
-    while (response !== OKAY && polls < 200) begin
+    while (cycle - release_cycle <= 18 && polls < 20) begin
       axil_read(REG_STATUS, data, response);
       polls = polls + 1;
     end
-    if (response !== OKAY) begin
-      fail("STATUS still answers SLVERR 200 reads after rst_n ended");
+    reg_read(REG_STATUS, status);
+    if (status[9:0] !== 10'h2) begin
+      fail($sformatf("STATUS after rst_n reads 0x%08h, expected the reset value 0x00000002", status));
     end
-    $display("progress: rst_n released at cycle %0d, STATUS answered OKAY after %0d retries", cycle, polls);
-    reg_check(REG_CTRL, 1 << CTRL_ENABLE, 1 << CTRL_ENABLE, "CTRL.ENABLE kept over rst_n");
+    $display("progress: rst_n released at cycle %0d", release_cycle);
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 0, "CTRL after rst_n");
     sync_banks(1'b1);
+
+    // Expect the rest of frame 1 dropped as pixels outside a frame
+    while (drive_packet < frame_first_packet[2]) begin
+      @(negedge clk);
+    end
+    wait_clocks(16);
+    reg_check(REG_ERROR, 32'hFFFF_FFFF, 1 << ERROR_OUTSIDE, "ERROR after the cut frame");
+    reg_write(REG_ERROR, 1 << ERROR_OUTSIDE);
+    reg_check(REG_ERROR, 32'hFFFF_FFFF, 0, "ERROR after write-one-to-clear");
 
     // Offer frame 2 at once, so it waits for its weights
     allow_frame(2);
     configure_frame(2);
     note_frame_start(2);
+
+    // Load the other bank too, so frame 3 leaves frame 2's bank to the load
     configure_settings(3);
     prepare_weights(frame_set[3], 1'b1);
     allow_frame(3);
@@ -1473,9 +1558,8 @@ module melodica_tb;
 
     // Leave a weight write waiting on the bank that frame 2 still uses
     wait_rows(3, 4);
-    pending_frame = out_pointer < frame_output_end[2];
-    if (!pending_frame) begin
-      fail("frame 2 left before frame 3 row 4; the pending weight write test did not run");
+    if (out_pointer >= frame_output_end[2]) begin
+      fail("frame 2 left before frame 3 row 4; the waiting weight write test did not run");
     end
     for (int part = 0; part < 8; part++) begin
       reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[2] * SET_LINES + part]);
@@ -1483,51 +1567,57 @@ module melodica_tb;
     axil_point();
     axil_write_drive(REG_WEIGHT_ADDR, 0);
     axil_write_accept();
+    bank_valid[1 - active_bank] = 1'b0;
     wait_clocks(200);
     if (s_axil_bvalid && out_pointer < frame_output_end[2]) begin
       fail("weight write to a bank in use was answered while frame 2 was in flight");
     end
 
+    // Read while the write waits
+    reg_check(REG_STATUS, 1 << STATUS_WEIGHT_PENDING, 1 << STATUS_WEIGHT_PENDING,
+              "STATUS.WEIGHT_PENDING while a weight write waits");
+
     // Pulse aresetn with the write outstanding
     $display("progress: aresetn asserted in frame 3 row %0d at cycle %0d", frame_rows_accepted[3], cycle);
     axil_point();
     aresetn <= 1'b0;
-    s_axil_bready <= 1'b0;
     wait_clocks(16);
+
+    // Write FRAME_SIZE in the first cycle after aresetn ends
     axil_point();
     aresetn <= 1'b1;
-    axil_write_drive(REG_CTRL, 1 << CTRL_ENABLE);
+    axil_write_drive(REG_FRAME_SIZE, programmed_size);
     axil_write_accept();
     axil_write_response(response);
     if (response !== OKAY) begin
-      fail($sformatf("CTRL write in the first cycle after aresetn answered %0d", response));
+      fail($sformatf("FRAME_SIZE write in the first cycle after aresetn answered %0d", response));
     end
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after aresetn");
-    size_known = 1'b0;
+    reg_check(REG_NOISE, 32'hFFFF_FFFF, 0, "NOISE after aresetn");
+    reg_check(REG_WEIGHT_DATA, 32'hFFFF_FFFF, 0, "WEIGHT_DATA0 after aresetn");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL kept over aresetn");
     noise_known = 1'b0;
 
-    // Expect weight writes refused until the waiting word is committed
+    // Expect weight writes refused until the waiting word is stored
     for (int part = 0; part < 8; part++) begin
       reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[2] * SET_LINES + part]);
     end
-    if (out_pointer < frame_output_end[2]) begin
-      reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_WEIGHT_PENDING]) begin
+      fail("WEIGHT_PENDING cleared by aresetn or before frame 2 left; the SLVERR rule was not tested");
     end else begin
-      fail("frame 2 left before the write after aresetn; the SLVERR rule was not tested");
-    end
-    while (out_pointer < frame_output_end[2]) begin
-      @(negedge clk);
+      reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
     end
     polls = 0;
-    response = SLVERR;
-    while (response !== OKAY && polls < 20) begin
-      wait_clocks(ROW_PERIOD / 4);
-      axil_write(REG_WEIGHT_ADDR, 0, response);
+    while (status[STATUS_WEIGHT_PENDING] && polls < 400) begin
+      wait_clocks(ROW_PERIOD / 8);
+      reg_read(REG_STATUS, status);
       polls = polls + 1;
     end
-    if (response !== OKAY) begin
-      fail("weight writes still refused long after the waiting word could commit");
+    if (status[STATUS_WEIGHT_PENDING]) begin
+      fail("WEIGHT_PENDING never cleared after aresetn");
     end
+    reg_write(REG_WEIGHT_ADDR, 0);
     sync_banks(1'b0);
 
     // Finish with frame 4
@@ -1537,47 +1627,71 @@ module melodica_tb;
     finish_stream();
   endtask
 
+  // Change scan_en now, at a falling edge after a phase3 edge, and hold clk low
+  task automatic set_scan_enable(input logic value);
+    clock_stretch = 1'b1;
+    scan_en <= value;
+  endtask
+
+  // Run clk for phase periods, driving each domain's scan_in after its own edges
+  task automatic shift_phases(input int periods);
+    for (int edge_index = 0; edge_index < 4 * periods; edge_index++) begin
+      @(negedge clk);
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        if (chain / PART_SCAN_CHAINS == edge_index % 4 || (chain >= 4 * PART_SCAN_CHAINS && edge_index % 4 == 0)) begin
+          scan_in[chain] <= 1'($urandom);
+        end
+      end
+    end
+  endtask
+
   // run: scan shift session, then a functional frame
   task automatic run_shift();
     start_up();
 
-    // Shift random data with capture gaps
+    // Enter the session with scan_en raised together with test_mode
     $display("progress: shift session started at cycle %0d", cycle);
-    axil_point();
     monitor_enable = 1'b0;
+    @(negedge clk);
+    clock_stretch = 1'b1;
     test_mode <= 1'b1;
-    wait_clocks(8);
-    for (int burst = 0; burst < 3; burst++) begin
-      scan_en <= 1'b1;
-      for (int shift = 0; shift < 4 * 520; shift++) begin
-        @(negedge clk);
-        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-          scan_in[chain] <= 1'($urandom);
-        end
-      end
-      @(negedge clk);
-      scan_en <= 1'b0;
-      wait_clocks(8);
+    scan_en <= 1'b1;
+
+    // Load the chains three times with one capture between loads
+    shift_phases(1);
+    for (int load = 0; load < 3; load++) begin
+      shift_phases(520);
+      set_scan_enable(1'b0);
+      shift_phases(1);
+      set_scan_enable(1'b1);
+      $display("progress: chain load %0d shifted and captured at cycle %0d", load, cycle);
     end
-    scan_in <= '0;
-    wait_clocks(8);
+    shift_phases(520);
+
+    // Leave the session
+    clock_stretch = 1'b1;
     test_mode <= 1'b0;
+    scan_en <= 1'b0;
+    scan_in <= '0;
     wait_clocks(8);
     $display("progress: shift session ended at cycle %0d", cycle);
     last_progress = cycle;
 
-    // Reset and run a frame
+    // Reset both domains and run a frame
     axil_point();
     rst_n <= 1'b0;
     aresetn <= 1'b0;
-    wait_clocks(16);
+    wait_clocks(4);
     monitor_enable = 1'b1;
+    wait_clocks(12);
     axil_point();
     rst_n <= 1'b1;
     aresetn <= 1'b1;
     size_known = 1'b0;
     noise_known = 1'b0;
+    wait_clocks(20);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after the shift session");
+    reg_check(REG_STATUS, 32'hFFFF_FFFF, 32'h2, "STATUS after the shift session and reset");
     reg_write(REG_CTRL, 1 << CTRL_ENABLE);
     sync_banks(1'b1);
     run_frames(0, frames - 1);
