@@ -106,6 +106,7 @@ module stripe_schedule
   // frame contexts: the frame taking rows, and the frame before it while it drains
   logic                active [2];
   row_t                slot [2];
+  logic                height_seen [2];
   logic                height_known [2];
   row_t                height [2];
   logic [TAG_BITS-1:0] tag [2];
@@ -137,7 +138,7 @@ module stripe_schedule
       newest <= 1'b0;
     end else if (slot_ready) begin
       for (int index = 0; index < 2; index++) begin
-        if (active[index] && height_known[index] && slot[index] == height[index] + row_t'(12)) begin
+        if (active[index] && height_known[index] && slot[index] == ends[index].output_last) begin
           active[index] <= 1'b0;
         end
       end
@@ -155,15 +156,75 @@ module stripe_schedule
       end
       if (new_frame) begin
         slot[!newest] <= '0;
-        height_known[!newest] <= 1'b0;
+        height_seen[!newest] <= 1'b0;
         tag[!newest] <= row_tag;
         bank[!newest] <= row_bank;
         noise[!newest] <= row_noise;
       end
     end
     if (slot_ready && row_active && row_frame_last) begin
-      height_known[new_frame ? !newest : newest] <= 1'b1;
+      height_seen[new_frame ? !newest : newest] <= 1'b1;
       height[new_frame ? !newest : newest] <= (new_frame ? row_t'(0) : slot[newest] + 1'b1) + 1'b1;
+    end
+  end
+
+  // Derive the slots of a frame's last events from its height over a few cycles after its last row;
+  // they are first needed in the next slot.
+  typedef struct packed {
+    logic rows_odd;
+    logic smooths_odd;
+    logic last_detail2;
+    row_t smooths1;
+    row_t final1;
+    row_t final2;
+    row_t shrink_last2;
+    row_t phantom2;
+    row_t rerun_last2;
+    row_t step_end1;
+    row_t final_odd1;
+    row_t output_last;
+  } ends_t;
+
+  ends_t ends [2];
+  row_t  groups2 [2];
+  row_t  details2 [2];
+  logic [2:0] settle [2];
+
+  always_ff @(posedge clk) begin
+    for (int index = 0; index < 2; index++) begin
+      if (new_frame && index == int'(!newest)) begin
+        settle[index] <= '0;
+        height_known[index] <= 1'b0;
+      end else if (height_seen[index] && !height_known[index]) begin
+        settle[index] <= settle[index] + 1'b1;
+        case (settle[index])
+          3'd0: begin
+            ends[index].rows_odd <= height[index][0];
+            ends[index].smooths1 <= (height[index] + 1'b1) >> 1;
+            ends[index].output_last <= height[index] + row_t'(12);
+          end
+          3'd1: begin
+            ends[index].smooths_odd <= ends[index].smooths1[0];
+            ends[index].final1 <= ends[index].smooths1 << 1;
+            groups2[index] <= (ends[index].smooths1 + 1'b1) >> 1;
+            details2[index] <= ends[index].smooths1 >> 1;
+          end
+          3'd2: begin
+            ends[index].last_detail2 <= groups2[index] - 1'b1 < details2[index];
+            ends[index].final2 <= (groups2[index] << 2) + row_t'(2);
+            ends[index].step_end1 <= ends[index].final1 + row_t'(12);
+            ends[index].final_odd1 <= ends[index].final1 + row_t'(10);
+          end
+          3'd3: begin
+            ends[index].shrink_last2 <= ends[index].final2 + row_t'(4);
+            ends[index].rerun_last2 <= ends[index].final2 + row_t'(6);
+            ends[index].phantom2 <= ends[index].final2 + row_t'(8);
+          end
+          default: begin
+            height_known[index] <= 1'b1;
+          end
+        endcase
+      end
     end
   end
 
@@ -217,33 +278,27 @@ module stripe_schedule
     logic output_frame_last;
   } command_t;
 
-  function automatic command_t frame_command(input row_t t, input logic row_now, input logic known, input row_t rows);
+  function automatic command_t frame_command(input row_t t, input logic row_now, input logic known, input ends_t last);
     command_t command;
-    row_t     smooths1;
-    row_t     details1;
-    row_t     smooths2;
-    row_t     details2;
-    row_t     groups2;
-    row_t     last_group;
-    row_t     level1_row;
     logic     level1_made;
     logic     level1_detail;
-    row_t     level2_group;
-    row_t     shrink_group;
-    row_t     step2;
-    row_t     step1;
+    logic     level1_odd;
+    logic     level1_zero;
+    logic     level1_one;
+    logic     level1_two;
+    logic     level2_first_group;
+    logic     level2_second_group;
     command = '0;
-    smooths1 = (rows + 1'b1) >> 1;
-    details1 = rows >> 1;
-    smooths2 = (smooths1 + 1'b1) >> 1;
-    details2 = smooths1 >> 1;
-    groups2 = smooths2;
-    last_group = groups2 - 1'b1;
 
     // level 1: store the input row, produce row t/2 - 1 on even rows, and the last row from the kept state
     level1_made = 1'b0;
     level1_detail = 1'b0;
-    level1_row = '0;
+    level1_odd = 1'b0;
+    level1_zero = 1'b0;
+    level1_one = 1'b0;
+    level1_two = 1'b0;
+    level2_first_group = 1'b0;
+    level2_second_group = 1'b0;
     if (row_now) begin
       if (t[0]) begin
         command.forward1_store_odd = 1'b1;
@@ -254,38 +309,42 @@ module stripe_schedule
           command.forward1_first = t == row_t'(2);
           level1_made = 1'b1;
           level1_detail = 1'b1;
-          level1_row = (t >> 1) - 1'b1;
+          level1_odd = t[1:0] == 2'd0;
+          level1_zero = t == row_t'(2);
+          level1_one = t == row_t'(4);
+          level1_two = t == row_t'(6);
+          level2_first_group = t == row_t'(6);
+          level2_second_group = t == row_t'(10);
         end
       end
     end
-    if (known && t == smooths1 << 1) begin
-      command.forward1_final_even = !rows[0];
-      command.forward1_final_odd = rows[0];
+    if (known && t == last.final1) begin
+      command.forward1_final_even = !last.rows_odd;
+      command.forward1_final_odd = last.rows_odd;
       level1_made = 1'b1;
-      level1_detail = !rows[0];
-      level1_row = smooths1 - 1'b1;
+      level1_detail = !last.rows_odd;
+      level1_odd = !last.smooths_odd;
       command.release_last = 1'b1;
-      command.release_last_detail = !rows[0];
+      command.release_last_detail = !last.rows_odd;
     end
-    if (level1_made && level1_row != '0) begin
+    if (level1_made && !level1_zero) begin
       command.release_before = 1'b1;
-      command.release_before_first = level1_row == row_t'(1);
+      command.release_before_first = level1_one;
       command.release_before_bottom_detail = level1_detail;
     end
 
     // level 2 on the LL1 row just produced, and the last level-2 row from the kept state
     if (level1_made) begin
-      if (level1_row[0]) begin
+      if (level1_odd) begin
         command.forward2_store_odd = 1'b1;
       end else begin
         command.forward2_store_even = 1'b1;
-        if (level1_row != '0) begin
+        if (!level1_zero) begin
           command.forward2_produce = 1'b1;
-          command.forward2_first = level1_row == row_t'(2);
-          level2_group = (level1_row >> 1) - 1'b1;
-          if (level2_group != '0) begin
+          command.forward2_first = level1_two;
+          if (!level2_first_group) begin
             command.shrink2 = 1'b1;
-            command.shrink2_first = level2_group == row_t'(1);
+            command.shrink2_first = level2_second_group;
             command.shrink2_detail = 1'b1;
             command.shrink2_bottom_smooth = 1'b1;
             command.shrink2_bottom_detail = 1'b1;
@@ -293,59 +352,53 @@ module stripe_schedule
         end
       end
     end
-    if (known && t == (last_group << 2) + row_t'(6)) begin
-      command.forward2_final_even = !smooths1[0];
-      command.forward2_final_odd = smooths1[0];
+    if (known && t == last.final2) begin
+      command.forward2_final_even = !last.smooths_odd;
+      command.forward2_final_odd = last.smooths_odd;
       command.shrink2 = 1'b1;
-      command.shrink2_first = last_group == row_t'(1);
       command.shrink2_detail = 1'b1;
       command.shrink2_bottom_smooth = 1'b1;
-      command.shrink2_bottom_detail = !smooths1[0];
+      command.shrink2_bottom_detail = !last.smooths_odd;
     end
-    if (known && t == (last_group << 2) + row_t'(10)) begin
+    if (known && t == last.shrink_last2) begin
       command.shrink2 = 1'b1;
-      command.shrink2_detail = last_group < details2;
+      command.shrink2_detail = last.last_detail2;
     end
 
     // level-2 inverse: step j in slot 4j + 10, rerun in 4j + 12, the mirrored last odd row for even N2
     if (t >= row_t'(10) && t[1:0] == 2'd2) begin
-      step2 = (t - row_t'(10)) >> 2;
-      if (!known || step2 <= last_group) begin
+      if (!known || t <= last.shrink_last2) begin
         command.inverse2_step = 1'b1;
-        command.inverse2_first = step2 == '0;
-        command.inverse2_final_odd = known && smooths1[0] && step2 == last_group;
+        command.inverse2_first = t == row_t'(10);
+        command.inverse2_final_odd = known && last.smooths_odd && t == last.shrink_last2;
       end
-      if (known && !smooths1[0] && step2 == groups2) begin
+      if (known && !last.smooths_odd && t == last.phantom2) begin
         command.inverse2_phantom = 1'b1;
       end
     end
-    if (t >= row_t'(12) && t[1:0] == 2'd0) begin
-      step2 = (t - row_t'(12)) >> 2;
-      if (!known || step2 <= last_group) begin
-        command.inverse2_rerun = 1'b1;
-      end
+    if (t >= row_t'(12) && t[1:0] == 2'd0 && (!known || t <= last.rerun_last2)) begin
+      command.inverse2_rerun = 1'b1;
     end
 
     // level-1 inverse: step m in slot 2m + 12, rerun in 2m + 13, output row t - 13
     if (t >= row_t'(12)) begin
-      step1 = (t - row_t'(12)) >> 1;
       if (!t[0]) begin
-        if (!known || step1 < smooths1) begin
+        if (!known || t < last.step_end1) begin
           command.inverse1_step = 1'b1;
-          command.inverse1_first = step1 == '0;
-          command.inverse1_final_odd = known && rows[0] && step1 == smooths1 - 1'b1;
+          command.inverse1_first = t == row_t'(12);
+          command.inverse1_final_odd = known && last.rows_odd && t == last.final_odd1;
         end
-        if (known && !rows[0] && step1 == smooths1) begin
+        if (known && !last.rows_odd && t == last.step_end1) begin
           command.inverse1_phantom = 1'b1;
         end
-      end else if (!known || step1 < smooths1) begin
+      end else if (!known || t < last.step_end1) begin
         command.inverse1_rerun = 1'b1;
       end
     end
-    if (t >= row_t'(13) && (!known || t <= rows + row_t'(12))) begin
+    if (t >= row_t'(13) && (!known || t <= last.output_last)) begin
       command.output_row = 1'b1;
       command.output_frame_first = t == row_t'(13);
-      command.output_frame_last = known && t == rows + row_t'(12);
+      command.output_frame_last = known && t == last.output_last;
     end
     return command;
   endfunction
@@ -358,7 +411,7 @@ module stripe_schedule
   always_comb begin
     for (int index = 0; index < 2; index++) begin
       row_now[index] = row_active && index == int'(newest);
-      command[index] = active[index] ? frame_command(slot[index], row_now[index], height_known[index], height[index]) : '0;
+      command[index] = active[index] ? frame_command(slot[index], row_now[index], height_known[index], ends[index]) : '0;
     end
     merged = command[0] | command[1];
   end
@@ -504,7 +557,7 @@ module stripe_schedule
 
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(new_frame && active[!newest] && !(height_known[!newest] && slot[!newest] == height[!newest] + row_t'(12))))
+      assert (!(new_frame && active[!newest] && !(height_known[!newest] && slot[!newest] == ends[!newest].output_last)))
         else $error("stripe_schedule: a third frame started while two are in flight");
       assert (!(plan && (command[0].forward1_produce || command[0].forward1_store_even || command[0].forward1_store_odd)
                      && (command[1].forward1_produce || command[1].forward1_store_even || command[1].forward1_store_odd)))
