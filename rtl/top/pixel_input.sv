@@ -66,6 +66,13 @@ module pixel_input
   logic [11:0]           row;
   logic [11:0]           last_column;
   logic [11:0]           last_row;
+  logic [11:0]           row_width;
+  logic [11:0]           remaining;
+  logic                  row_half_next;
+  logic                  row_start_next;
+  logic                  row_full_next;
+  logic                  entry_half;
+  logic                  entry_blocked;
   logic                  row_half;
   logic                  size_legal;
 
@@ -166,6 +173,7 @@ module pixel_input
       if (frame_start) begin
         frame_open <= 1'b1;
         last_column <= setting_width - 12'd1;
+        row_width <= setting_width;
         last_row <= setting_height - 12'd1;
         row <= 12'd0;
       end
@@ -176,9 +184,11 @@ module pixel_input
 
       if (store) begin
         column <= column + 12'd1;
+        remaining <= (frame_start ? setting_width : remaining) - 12'd1;
         pad_data <= store_data;
         if (at_row_end) begin
           column <= 12'd0;
+          remaining <= row_width;
           padding <= 1'b0;
           row_half <= ~row_half;
           row <= row + 12'd1;
@@ -239,9 +249,16 @@ module pixel_input
     end
   end
 
-  // Register ready, low in reset and while a frame start waits at the head
+  // Find the half that the next beat taken would enter, at a row start or once the queued beats end the row
+  assign row_half_next = (store & at_row_end) ? ~row_half : row_half;
+  assign row_start_next = ((store & at_row_end) | (~store & (column == 12'd0))) & (count_next == 2'd0) & ~frame_start;
+  assign row_full_next = frame_open & ~(store & at_row_end) & (remaining == 12'({1'b0, count_next} + {2'd0, store}));
+  assign entry_half = row_start_next ? row_half_next : ~row_half_next;
+  assign entry_blocked = (row_start_next | row_full_next) & ~skipping & ~half_free[entry_half];
+
+  // Register ready, low in reset, at a row start without a free half and while a frame start waits
   always_ff @(posedge clk) begin
-    s_axis_tready <= port_enable & (count_next != 2'd2) & ~(next_head_valid & next_head_user & ~frame_open & ~frame_start & ~skipping & ~start_allowed);
+    s_axis_tready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(next_head_valid & next_head_user & ~frame_open & ~frame_start & ~skipping & ~start_allowed);
   end
 
 endmodule
