@@ -70,6 +70,10 @@ module detail_delay (
     return base >= 10'(ROW_WORDS) ? base - 10'(ROW_WORDS) : base + words - 10'(ROW_WORDS);
   endfunction
 
+  function automatic logic [9:0] ring_next(input logic [9:0] address, input logic [9:0] words);
+    return address == words - 1'b1 ? '0 : address + 1'b1;
+  endfunction
+
   function automatic logic [9:0] ring_words(input int ring);
     return ring == 1 ? SMOOTH_WORDS : DETAIL_WORDS;
   endfunction
@@ -109,10 +113,15 @@ module detail_delay (
     end
   end
 
+  logic [9:0] write_smooth_address;
+  logic [9:0] write_detail_address;
+
   always_ff @(posedge clk) begin
     if (forward_valid && forward_index[1:0] == 2'd3) begin
       write_detail <= forward_detail_valid;
       write_word <= forward_index[8:2];
+      write_smooth_address <= ring_add(pointer_smooth, 10'(forward_index[8:2]), SMOOTH_WORDS);
+      write_detail_address <= ring_add(pointer_detail, 10'(forward_index[8:2]), DETAIL_WORDS);
     end
   end
 
@@ -179,9 +188,16 @@ module detail_delay (
   assign previous_lh = previous_lh_word[14 * previous_select[2] +: 14];
   assign previous_hh = previous_hh_word[14 * previous_select[2] +: 14];
 
+  // Step through the row before word by word from its base, taken at the pass start.
   logic [9:0] previous_address;
 
-  assign previous_address = ring_add(ring_back(pointer_detail, DETAIL_WORDS), 10'(forward_pair[8:2]), DETAIL_WORDS);
+  always_ff @(posedge clk) begin
+    if (forward_start) begin
+      previous_address <= ring_back(pointer_detail, DETAIL_WORDS);
+    end else if (previous_read) begin
+      previous_address <= ring_next(previous_address, DETAIL_WORDS);
+    end
+  end
 
   // ---------------------------------------------------------------- inverse client
 
@@ -260,6 +276,36 @@ module detail_delay (
 
   assign previous_detail = ring_back(current_detail, DETAIL_WORDS);
 
+  // Step through rows m and m - 1 word by word from their bases, one cycle after the prefetch.
+  logic       prefetch_next;
+  logic [9:0] current_smooth_address;
+  logic [9:0] current_detail_address;
+  logic [9:0] previous_detail_address;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      prefetch_next <= 1'b0;
+    end else begin
+      prefetch_next <= inverse_prefetch;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prefetch_next) begin
+      current_smooth_address <= current_smooth;
+      current_detail_address <= current_detail;
+      previous_detail_address <= previous_detail;
+    end else begin
+      if (fetch_current) begin
+        current_smooth_address <= ring_next(current_smooth_address, SMOOTH_WORDS);
+        current_detail_address <= ring_next(current_detail_address, DETAIL_WORDS);
+      end
+      if (fetch_previous) begin
+        previous_detail_address <= ring_next(previous_detail_address, DETAIL_WORDS);
+      end
+    end
+  end
+
   // words of rows m and m - 1 for the current group of four pairs
   logic [2:0][55:0] held_current;
   logic [1:0][55:0] held_previous;
@@ -309,7 +355,7 @@ module detail_delay (
           if (forward_write_now && (ring == 1 || write_detail)) begin
             ring_ce[ring] = 1'b1;
             ring_we[ring] = 1'b1;
-            ring_address[ring] = ring_add(ring == 1 ? pointer_smooth : pointer_detail, 10'(write_word), ring_words(ring));
+            ring_address[ring] = ring == 1 ? write_smooth_address : write_detail_address;
             ring_wdata[ring] = collect[ring];
           end else if (previous_read && ring != 1) begin
             ring_ce[ring] = 1'b1;
@@ -329,10 +375,10 @@ module detail_delay (
         default: begin
           if (fetch_current) begin
             ring_ce[ring] = 1'b1;
-            ring_address[ring] = ring_add(ring == 1 ? current_smooth : current_detail, 10'(fetch_word), ring_words(ring));
+            ring_address[ring] = ring == 1 ? current_smooth_address : current_detail_address;
           end else if (fetch_previous && ring != 1) begin
             ring_ce[ring] = 1'b1;
-            ring_address[ring] = ring_add(previous_detail, 10'(fetch_word), DETAIL_WORDS);
+            ring_address[ring] = previous_detail_address;
           end
         end
       endcase

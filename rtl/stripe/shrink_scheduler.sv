@@ -559,8 +559,12 @@ module shrink_scheduler
   logic [9:0] bottom_detail_base;
 
   assign pop = !busy1 && queue_count != '0;
-  assign bottom_smooth_base = ring_ahead(group1.base_smooth, RING_SMOOTH_WORDS);
-  assign bottom_detail_base = ring_ahead(group1.base_detail, RING_DETAIL_WORDS);
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      bottom_smooth_base <= ring_ahead(queue[queue_read].base_smooth, RING_SMOOTH_WORDS);
+      bottom_detail_base <= ring_ahead(queue[queue_read].base_detail, RING_DETAIL_WORDS);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (pop) begin
@@ -597,14 +601,28 @@ module shrink_scheduler
   logic [9:0] bottom_smooth_address;
   logic [9:0] bottom_detail_address;
 
-  function automatic logic [9:0] ring_word(input logic [9:0] base, input logic [6:0] word, input int words);
-    return base + 10'(word) >= 10'(words) ? base + 10'(word) - 10'(words) : base + 10'(word);
+  function automatic logic [9:0] ring_next(input logic [9:0] address, input int words);
+    return address == 10'(words - 1) ? '0 : address + 1'b1;
   endfunction
 
-  assign middle_smooth_address = ring_word(group1.base_smooth, fetch_word, RING_SMOOTH_WORDS);
-  assign middle_detail_address = ring_word(group1.base_detail, fetch_word, RING_DETAIL_WORDS);
-  assign bottom_smooth_address = ring_word(bottom_smooth_base, fetch_word, RING_SMOOTH_WORDS);
-  assign bottom_detail_address = ring_word(bottom_detail_base, fetch_word, RING_DETAIL_WORDS);
+  // Step the ring addresses with the fetched word, from the bases of the group.
+  logic word_step;
+
+  assign word_step = fetch_state == FETCH_WAIT && fetch_word != 7'(WORDS1 - 1);
+
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      middle_smooth_address <= queue[queue_read].base_smooth;
+      middle_detail_address <= queue[queue_read].base_detail;
+      bottom_smooth_address <= ring_ahead(queue[queue_read].base_smooth, RING_SMOOTH_WORDS);
+      bottom_detail_address <= ring_ahead(queue[queue_read].base_detail, RING_DETAIL_WORDS);
+    end else if (word_step) begin
+      middle_smooth_address <= ring_next(middle_smooth_address, RING_SMOOTH_WORDS);
+      middle_detail_address <= ring_next(middle_detail_address, RING_DETAIL_WORDS);
+      bottom_smooth_address <= ring_next(bottom_smooth_address, RING_SMOOTH_WORDS);
+      bottom_detail_address <= ring_next(bottom_detail_address, RING_DETAIL_WORDS);
+    end
+  end
 
   // A ring word may be read once the production pass has written it.
   function automatic logic written(input logic [9:0] base, input logic [9:0] pointer, input logic [6:0] count,
@@ -964,15 +982,24 @@ module shrink_scheduler
   logic [71:0]        window1_packed;
   logic signed [14:0] coef1;
   logic [9:0]         write_address1;
+  logic [9:0]         centre_smooth_address;
+  logic [9:0]         centre_detail_address;
 
   always_comb begin
     window1_packed = pack_window(centre1 == '0 ? window1_right[band1] : window1_left[band1],
                                  window1_centre[band1], window1_right[band1]);
     coef1 = window1_centre[band1].raw;
-    if (band1 == 2'd1) begin
-      write_address1 = ring_word(group1.base_smooth, centre1[8:2], RING_SMOOTH_WORDS);
-    end else begin
-      write_address1 = ring_word(group1.base_detail, centre1[8:2], RING_DETAIL_WORDS);
+    write_address1 = band1 == 2'd1 ? centre_smooth_address : centre_detail_address;
+  end
+
+  // ring word of the centre, stepped when the centre leaves a word
+  always_ff @(posedge clk) begin
+    if (pop) begin
+      centre_smooth_address <= queue[queue_read].base_smooth;
+      centre_detail_address <= queue[queue_read].base_detail;
+    end else if (start1 && last_band && centre1[1:0] == 2'd3) begin
+      centre_smooth_address <= ring_next(centre_smooth_address, RING_SMOOTH_WORDS);
+      centre_detail_address <= ring_next(centre_detail_address, RING_DETAIL_WORDS);
     end
   end
 
