@@ -56,8 +56,6 @@ module pixel_input
   logic                  head_user;
   logic                  head_last;
   logic                  head_valid;
-  logic                  next_head_valid;
-  logic                  next_head_user;
 
   logic                  padding;
   logic                  skipping;
@@ -73,6 +71,7 @@ module pixel_input
   logic                  row_full_next;
   logic                  entry_half;
   logic                  entry_blocked;
+  logic                  closed_next;
   logic                  row_half;
   logic                  size_legal;
 
@@ -237,18 +236,6 @@ module pixel_input
     end
   end
 
-  // Predict the head of the next cycle
-  always_comb begin
-    next_head_valid = count_next != 2'd0;
-    if (pop && count == 2'd2) begin
-      next_head_user = entry[~read_pointer][PIXEL_BITS+1];
-    end else if (!pop && count != 2'd0) begin
-      next_head_user = head_user;
-    end else begin
-      next_head_user = s_axis_tuser;
-    end
-  end
-
   // Find the half that the next beat taken would enter, at a row start or once the queued beats end the row
   assign row_half_next = (store & at_row_end) ? ~row_half : row_half;
   assign row_start_next = ((store & at_row_end) | (~store & (column == 12'd0))) & (count_next == 2'd0) & ~frame_start;
@@ -256,9 +243,12 @@ module pixel_input
   assign entry_half = row_start_next ? row_half_next : ~row_half_next;
   assign entry_blocked = (row_start_next | row_full_next) & ~skipping & ~half_free[entry_half];
 
+  // Take no beat between frames while a frame may not start, so that a held first pixel is not taken
+  assign closed_next = ~frame_start & (~frame_open | (store & at_row_end & (row == last_row))) & ~skipping;
+
   // Register ready, low in reset, at a row start without a free half and while a frame start waits
   always_ff @(posedge clk) begin
-    s_axis_tready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(next_head_valid & next_head_user & ~frame_open & ~frame_start & ~skipping & ~start_allowed);
+    s_axis_tready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(closed_next & ~start_allowed);
   end
 
 endmodule
