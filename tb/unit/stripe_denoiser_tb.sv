@@ -97,6 +97,7 @@ module stripe_denoiser_tb;
   int corrupt = 0;
   int mbist = 0;
   int gap = 0;
+  int late_weights = 0;
   int out_frame = 0;
   int out_row = -1;
   int out_column = 0;
@@ -194,6 +195,7 @@ module stripe_denoiser_tb;
     void'($value$plusargs("corrupt=%d", corrupt));
     void'($value$plusargs("mbist=%d", mbist));
     void'($value$plusargs("gap=%d", gap));
+    void'($value$plusargs("late_weights=%d", late_weights));
     if (!$value$plusargs("weights=%s", weight_file)) begin
       weight_file = "tests/cases/sizes/weights.hex";
     end
@@ -249,10 +251,22 @@ module stripe_denoiser_tb;
       end
       $display("  memory BIST done after %0d cycles, fail %0b", cycle, mbist_fail);
     end
+    // Load the second frame's bank while the first frame runs, when asked, so that commits wait for idle engine cycles.
     for (int frame = 0; frame < frames; frame++) begin
-      load_weights(frame, weight_set[frame]);
+      if (frame == 0 || late_weights == 0) begin
+        load_weights(frame, weight_set[frame]);
+      end
     end
     $display("  weights loaded");
+    if (late_weights != 0 && frames > 1) begin
+      fork
+        begin
+          repeat (10 * SLOT_CYCLES) @(negedge clk);
+          load_weights(1, weight_set[1]);
+          $display("  bank 1 loaded during frame 0 at cycle %0d", cycle);
+        end
+      join_none
+    end
     while (cycle % 4 != 0) begin
       @(negedge clk);
     end

@@ -26,8 +26,20 @@ build() {
         || { echo "FAIL $name does not build, see $out/$name.build.log"; exit 1; }
 }
 
-# run one bench and keep its verdict
+# run one bench and keep its verdict; a run with a deliberately wrong expectation must fail
 failures=0
+run_wrong() {
+    local name=$1
+    shift
+    local verdict
+    verdict=$("$out/$name/sim" "$@" 2>&1 | grep -E "^(PASS|FAIL)|Error" | head -1)
+    echo "$name $* (wrong expectation): $verdict"
+    case "$verdict" in
+        FAIL*) ;;
+        *) failures=$((failures + 1)) ;;
+    esac
+}
+
 run() {
     local name=$1
     shift
@@ -65,8 +77,15 @@ run column_inverse2 +rows=10 +dump=build/stripe/dump/sizes3
 run partition +mbist=1 +rows0=16 +dump0=build/stripe/dump/sizes1
 run partition +frames=2 +dump0=build/stripe/dump/sizes0 +rows0=17 +dump1=build/stripe/dump/sizes1 +rows1=16
 run partition +frames=2 +dump0=build/stripe/dump/sizes3 +rows0=19 +dump1=build/stripe/dump/sizes2 +rows1=18
-run partition +frames=2 +dump0=build/stripe/dump/switch0 +noise0=40 +set0=0 +dump1=build/stripe/dump/switch1 \
-    +noise1=90 +set1=1 +weights=tests/cases/switch/weights.hex
+run partition +frames=2 +gap=1 +dump0=build/stripe/dump/sizes2 +rows0=18 +dump1=build/stripe/dump/sizes0 +rows1=17
+run partition +frames=2 +late_weights=1 +dump0=build/stripe/dump/switch0 +noise0=40 +set0=0 \
+    +dump1=build/stripe/dump/switch1 +noise1=90 +set1=1 +weights=tests/cases/switch/weights.hex
+
+run_wrong column_forward1 +rows=16 +dump=build/stripe/dump/sizes1 +corrupt=1
+run_wrong column_forward2 +rows=9 +dump=build/stripe/dump/sizes0 +corrupt=1
+run_wrong column_inverse1 +rows=17 +dump=build/stripe/dump/sizes0 +corrupt=1
+run_wrong column_inverse2 +rows=10 +dump=build/stripe/dump/sizes3 +corrupt=1
+run_wrong partition +rows0=16 +dump0=build/stripe/dump/sizes1 +corrupt=1
 
 echo "$failures failed"
 exit $((failures != 0))
