@@ -104,9 +104,12 @@ bench: build/bench/V$(BENCH_TOP)
 build/bench/bench.stamp: FORCE
 	$(call stamp,$@,$(BENCH_FILES))
 
+# Take the kit cells that the RTL instantiates from the kit's models
+BENCH_CELLS := $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)
+
 build/bench/V$(BENCH_TOP): build/bench/bench.stamp
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
-		-Mdir build/bench/obj -o ../V$(BENCH_TOP) $(BENCH_FILES) > build/bench/verilator.log 2>&1 || (tail -20 build/bench/verilator.log; false)
+		-Mdir build/bench/obj -o ../V$(BENCH_TOP) $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_FILES) > build/bench/verilator.log 2>&1 || (tail -20 build/bench/verilator.log; false)
 
 # Run sign-off on every level, partition first
 signoff:

@@ -79,13 +79,21 @@ judge [expr {$outside == 0 && $overlaps == 0}] "[llength $macros] macros, $outsi
 
 # Check keep-outs: no cell within 2 um of a macro
 set keepout [expr {round(1.9 * $dbu)}]
+set macro_boxes {}
+foreach macro $macros {
+    set box [$macro getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $keepout}] [expr {[$box yMin] - $keepout}] [expr {[$box xMax] + $keepout}] [expr {[$box yMax] + $keepout}]]
+}
 set intruders 0
 foreach inst $cells {
     set box [$inst getBBox]
-    foreach macro $macros {
-        set macro_box [$macro getBBox]
-        if {[$box xMin] < [$macro_box xMax] + $keepout && [$macro_box xMin] - $keepout < [$box xMax] &&
-            [$box yMin] < [$macro_box yMax] + $keepout && [$macro_box yMin] - $keepout < [$box yMax]} {
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach macro_box $macro_boxes {
+        lassign $macro_box mx0 my0 mx1 my1
+        if {$x0 < $mx1 && $mx0 < $x1 && $y0 < $my1 && $my0 < $y1} {
             incr intruders
         }
     }

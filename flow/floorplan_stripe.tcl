@@ -52,25 +52,24 @@ if {[llength $weight] != 1 || [llength $delay] != 9 || [llength $window] != 3 ||
     error "floorplan: expected 1 weight, 9 detail delay, 3 window and 4 row buffer macros"
 }
 
-# Size the core for 54% utilisation at about 2:1
-set utilisation 0.54
+# Fix the core at 2:1 from the first synthesis, which gave 5,801 um2 of cells and 12,792 um2 of
+# macros: (5,801 + 12,792) / 0.54 = 34,431 um2, so 262.44 x 131.22 um on the site and row grid
+set core_width 262.44
+set core_height 131.22
 set small_width 16.72
 set small_height 42.0
 set weight_width 33.25
 set weight_height 46.8
 set channel_min 14.0
 set edge_margin 2.16
-set core_area [expr {($cell_area + $macro_area) / $utilisation}]
-set core_width [expr {sqrt(2.0 * $core_area)}]
 set macro_row [expr {8 * $small_width + $weight_width + 5 * $channel_min + 2 * $edge_margin}]
 if {$core_width < $macro_row} {
-    set core_width $macro_row
+    error "floorplan: the core is narrower than the macro row of [format %.2f $macro_row] um"
 }
-set core_height [expr {$core_area / $core_width}]
+set utilisation [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+puts "floorplan: cells and macros fill [format %.1f $utilisation]% of the core"
 
-# Snap the outline to sites and rows
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+# Leave four rows between core and die for the pins
 set core_margin 1.08
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]

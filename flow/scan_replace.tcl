@@ -14,7 +14,7 @@ proc net_driver {net} {
 }
 
 # Trace a clock net back to its root: a port or a clock wrapper cell
-# Buffers, inverters and the gates that synthesis inferred are passed through, because they only
+# Buffers and the gates that synthesis inferred are passed through, because they only
 # delay or gate the clock that feeds them.
 proc clock_root {net} {
     global clock_roots
@@ -35,7 +35,7 @@ proc clock_root {net} {
             set root [join [lrange [split $name .] 0 end-1] .]
         } elseif {[string match ICG* $master]} {
             set root [clock_root [[$inst findITerm CLK] getNet]]
-        } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
+        } elseif {[regexp {^(BUF|HB)} $master]} {
             set root [clock_root [[$inst findITerm A] getNet]]
         } else {
             error "scan_replace: clock of [$net getName] comes from $master $name"

@@ -79,8 +79,9 @@ set core [$block getCoreArea]
 set core_middle [expr {([$core yMin] + [$core yMax]) / 2}]
 
 # Cut the flops into strips of equal count, one strip a chain
-# Within a strip the chain runs row by row, turning at the end of each row, and starts at the
-# row nearest its scan_in pin.
+# Within a strip the chain runs band by band, turning at the end of each band, and starts at the
+# band nearest its scan_in pin. A band height of sqrt(2 * width * height / flops) balances the
+# runs across the strip against the steps within a band.
 set chain_order {}
 set start 0
 for {set index 0} {$index < $chain_count} {incr index} {
@@ -88,12 +89,18 @@ for {set index 0} {$index < $chain_count} {incr index} {
     set strip [lrange $placed $start [expr {$end - 1}]]
     set start $end
     lassign [lindex $pins $index] bit pin_x pin_y
+    set x_values [lsort -integer [lmap item $strip {lindex $item 1}]]
+    set y_values [lsort -integer [lmap item $strip {lindex $item 2}]]
+    set width [expr {[lindex $x_values end] - [lindex $x_values 0]}]
+    set height [expr {[lindex $y_values end] - [lindex $y_values 0]}]
+    set band [expr {max($row_pitch, round(sqrt(2.0 * $width * $height / [llength $strip])))}]
     set keyed {}
     foreach item $strip {
         lassign $item inst x y
-        set row [expr {$y / $row_pitch}]
         if {$pin_y > $core_middle} {
-            set row [expr {-$row}]
+            set row [expr {([lindex $y_values end] - $y) / $band}]
+        } else {
+            set row [expr {($y - [lindex $y_values 0]) / $band}]
         }
         if {$row % 2} {
             set x [expr {-$x}]
