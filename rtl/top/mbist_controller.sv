@@ -141,15 +141,16 @@ module mbist_controller
           end else if (stripe_done == '1 && top_finished && !check_issue && !check_read) begin
             mbist_fail_bits <= {stripe_fail, top_fail};
             mbist_failed <= (stripe_fail != '0) | (top_fail != 4'd0);
+            mbist_finish <= 1'b1;
             test_state <= TEST_END;
           end
         end
 
+        // Clear the banks at the edge at which busy falls, so that no frame start sees old banks
         default: begin
           mbist_clock <= '0;
           mbist_busy <= 1'b0;
           mbist_done <= 1'b1;
-          mbist_finish <= 1'b1;
           test_state <= TEST_IDLE;
         end
       endcase
