@@ -324,14 +324,17 @@ module detail_delay (
     end
   end
 
-  assign input_cycle = fetch_cycle - 12'(PAIR_INPUT_CYCLE);
+  // Select the pair's coefficients one cycle ahead, so that the inverse takes them from registers.
+  assign input_cycle = fetch_cycle - 12'(PAIR_INPUT_CYCLE - 1);
   assign inverse_select = input_cycle[4:3];
 
-  assign inverse_lh = held_current[0][14 * inverse_select +: 14];
-  assign inverse_hl = held_current[1][14 * inverse_select +: 14];
-  assign inverse_hh = held_current[2][14 * inverse_select +: 14];
-  assign inverse_previous_lh = held_previous[0][14 * inverse_select +: 14];
-  assign inverse_previous_hh = held_previous[1][14 * inverse_select +: 14];
+  always_ff @(posedge clk) begin
+    inverse_lh <= held_current[0][14 * inverse_select +: 14];
+    inverse_hl <= held_current[1][14 * inverse_select +: 14];
+    inverse_hh <= held_current[2][14 * inverse_select +: 14];
+    inverse_previous_lh <= held_previous[0][14 * inverse_select +: 14];
+    inverse_previous_hh <= held_previous[1][14 * inverse_select +: 14];
+  end
 
   // ---------------------------------------------------------------- macros
 

@@ -268,9 +268,12 @@ module lift_column_inverse #(
 
   assign emit = mode_rerun || mode_phantom || (mode_step && !mode_first);
 
+  // Fold the floor into one sum, d + floor((a + b)/2) = floor((2d + a + b)/2), to keep one adder in the stage.
   // The last odd row of an even height mirrors x[N] := x[N-2], so it is the kept row plus its detail.
-  assign odd_sum_low = mode_phantom ? even_kept_low : (even_kept_low + even_low) >>> 1;
-  assign odd_sum_high = mode_phantom ? even_kept_high : (even_kept_high + even_high) >>> 1;
+  assign odd_sum_low = mode_phantom ? even_previous_low + even_kept_low
+                                    : ((even_previous_low <<< 1) + even_kept_low + even_low) >>> 1;
+  assign odd_sum_high = mode_phantom ? even_previous_high + even_kept_high
+                                     : ((even_previous_high <<< 1) + even_kept_high + even_high) >>> 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -288,8 +291,8 @@ module lift_column_inverse #(
       out_low <= OUT_LOW_BITS'(even_kept_low);
       out_high <= OUT_HIGH_BITS'(even_kept_high);
     end else begin
-      out_low <= OUT_LOW_BITS'(even_previous_low + odd_sum_low);
-      out_high <= OUT_HIGH_BITS'(even_previous_high + odd_sum_high);
+      out_low <= OUT_LOW_BITS'(odd_sum_low);
+      out_high <= OUT_HIGH_BITS'(odd_sum_high);
     end
   end
 

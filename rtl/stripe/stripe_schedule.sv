@@ -103,6 +103,27 @@ module stripe_schedule
     end
   end
 
+  // slots of a frame's last events, derived from its height
+  typedef struct packed {
+    logic rows_odd;
+    logic smooths_odd;
+    logic last_detail2;
+    row_t smooths1;
+    row_t final1;
+    row_t final2;
+    row_t shrink_last2;
+    row_t phantom2;
+    row_t rerun_last2;
+    row_t step_end1;
+    row_t final_odd1;
+    row_t output_last;
+  } ends_t;
+
+  ends_t ends [2];
+  row_t  groups2 [2];
+  row_t  details2 [2];
+  logic [2:0] settle [2];
+
   // frame contexts: the frame taking rows, and the frame before it while it drains
   logic                active [2];
   row_t                slot [2];
@@ -170,25 +191,6 @@ module stripe_schedule
 
   // Derive the slots of a frame's last events from its height over a few cycles after its last row;
   // they are first needed in the next slot.
-  typedef struct packed {
-    logic rows_odd;
-    logic smooths_odd;
-    logic last_detail2;
-    row_t smooths1;
-    row_t final1;
-    row_t final2;
-    row_t shrink_last2;
-    row_t phantom2;
-    row_t rerun_last2;
-    row_t step_end1;
-    row_t final_odd1;
-    row_t output_last;
-  } ends_t;
-
-  ends_t ends [2];
-  row_t  groups2 [2];
-  row_t  details2 [2];
-  logic [2:0] settle [2];
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < 2; index++) begin
