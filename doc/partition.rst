@@ -315,8 +315,8 @@ the first cycles of the next slot, and never meets the same stage's next pass.
      - macro 5 read, write of pair p
      - 112 + 16 p, 118 + 16 p
    * - level-1 column inverse
-     - LH1, HL1 and HH1 ring read of row m, of row m - 1 (LH1, HH1), word k
-     - 119 + 32 k, 123 + 32 k
+     - LH1 and HH1 ring read of row m - 1, then LH1, HL1 and HH1 of row m, word k
+     - 123 + 32 k, 127 + 32 k
    * -
      - macro 6 read of pairs 2w and 2w + 1, write
      - 128 + 16 w, 142 + 16 w
