@@ -6,7 +6,7 @@ module stripe_denoiser_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int MAX_ROWS = 32;
+  localparam int MAX_ROWS = 64;
   localparam int FRAMES = 2;
   localparam int SAMPLES = STRIPE_SAMPLES;
   localparam int CENTRE = STRIPE_CENTRE;
