@@ -78,7 +78,7 @@ module detail_delay (
     return ring == 1 ? SMOOTH_WORDS : DETAIL_WORDS;
   endfunction
 
-  // ---------------------------------------------------------------- forward client
+  // forward client
 
   // Collect four coefficients of each ring and write the word six cycles after the fourth, in phase 0;
   // the next word's first coefficient arrives two cycles after that write.
@@ -157,7 +157,6 @@ module detail_delay (
   logic       needs_previous;
   logic       previous_read;
   logic       previous_due;
-  logic [2:0] previous_column;
   logic [1:0] previous_select [3];
   logic [55:0] previous_lh_word;
   logic [55:0] previous_hh_word;
@@ -199,21 +198,19 @@ module detail_delay (
     end
   end
 
-  // ---------------------------------------------------------------- inverse client
+  // inverse client
 
   // row bases of the next step
   logic [9:0] inverse_smooth;
   logic [9:0] inverse_detail;
   logic       mode_step;
   logic       mode_first;
-  logic       mode_final_odd;
   logic       mode_phantom;
 
   always_ff @(posedge clk) begin
     if (inverse_prefetch) begin
       mode_step <= inverse_step;
       mode_first <= inverse_first;
-      mode_final_odd <= inverse_final_odd;
       mode_phantom <= inverse_phantom;
     end
   end
@@ -336,7 +333,7 @@ module detail_delay (
     inverse_previous_hh <= held_previous[1][14 * inverse_select +: 14];
   end
 
-  // ---------------------------------------------------------------- macros
+  // macros
 
   logic [2:0]       ring_ce;
   logic [2:0]       ring_we;

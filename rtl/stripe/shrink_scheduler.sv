@@ -79,10 +79,7 @@ module shrink_scheduler
   output logic [15:0]         start_tag,
   input  logic                result_valid,
   input  logic signed [15:0]  result_coef,
-  input  logic [15:0]         result_tag,
-
-  // level-1 backlog in groups, for the bound check
-  output logic [2:0]          backlog
+  input  logic [15:0]         result_tag
 );
 
   // sizes
@@ -123,7 +120,7 @@ module shrink_scheduler
             right.top, centre.top, left.top};
   endfunction
 
-  // ---------------------------------------------------------------- level 2
+  // level 2
 
   // pass timing: pair p starts 16 p + 1 cycles after pass2_start, with one more virtual pair
   logic       active2;
@@ -247,13 +244,13 @@ module shrink_scheduler
   end
 
   // new row, six cycles after the pair's read
-  logic [7:0] new2_lh_q;
-  logic [7:0] new2_hl_q;
-  logic [7:0] new2_hh_q;
+  logic [7:0] new2_lh_int8;
+  logic [7:0] new2_hl_int8;
+  logic [7:0] new2_hh_int8;
 
-  assign new2_lh_q = quantize(new2_low_detail, 4);
-  assign new2_hl_q = quantize(new2_high_smooth, 4);
-  assign new2_hh_q = quantize(new2_high_detail, 4);
+  assign new2_lh_int8 = quantize(new2_low_detail, 4);
+  assign new2_hl_int8 = quantize(new2_high_smooth, 4);
+  assign new2_hh_int8 = quantize(new2_high_detail, 4);
 
   // push column p of every subband into the level-2 windows, then the mirrored column after the last
   column_t window2_left [3];
@@ -274,9 +271,9 @@ module shrink_scheduler
     copy2_byte[0] = copy2_low_word[8 * pair2[2:0] +: 8];
     copy2_byte[1] = copy2_high_word[8 * pair2[2:0] +: 8];
     copy2_byte[2] = copy2_hh_read;
-    new2_byte[0] = new2_lh_q;
-    new2_byte[1] = new2_hl_q;
-    new2_byte[2] = new2_hh_q;
+    new2_byte[0] = new2_lh_int8;
+    new2_byte[1] = new2_hl_int8;
+    new2_byte[2] = new2_hh_int8;
     raw2_value[0] = column2_lh;
     raw2_value[1] = column2_hl;
     raw2_value[2] = column2_hh;
@@ -452,7 +449,7 @@ module shrink_scheduler
     end
   end
 
-  // ---------------------------------------------------------------- level 1
+  // level 1
 
   // released groups waiting for the shrink
   typedef struct packed {
@@ -550,8 +547,6 @@ module shrink_scheduler
     end
   end
 
-  assign backlog = queue_count;
-
   // current group
   logic       busy1;
   group_t     group1;
@@ -587,8 +582,6 @@ module shrink_scheduler
   logic [6:0] fetch_word;
   logic [1:0] words_held;
   logic [1:0] copies_held;
-  logic       word_taken;
-  logic       copy_taken;
   logic       middle_ready;
   logic       bottom_ready;
   logic       fetch_bottom;
@@ -714,7 +707,6 @@ module shrink_scheduler
   logic             middle_due;
   logic             bottom_due;
   logic [2:0]       copy_due;
-  logic             last_read_due;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -825,7 +817,6 @@ module shrink_scheduler
   column_t window1_centre [3];
   column_t window1_right [3];
   logic    feed_take;
-  logic    columns_in;
   logic [8:0] centre1;
   logic [1:0] band1;
   logic       centre_ready;
@@ -1003,7 +994,7 @@ module shrink_scheduler
     end
   end
 
-  // ---------------------------------------------------------------- engine port
+  // engine port
 
   // Tag: level 2 in bit 15, subband in 14:13, last column of a group in 12, column in word in 11:10, ring word in 9:0.
   // The engine registers its inputs, so the start leaves here without a register.
@@ -1075,7 +1066,7 @@ module shrink_scheduler
   // The group's last start carries the flag, and its result is the last of the group to return.
   assign group_done = (ring_write & write_last) != '0;
 
-  // ---------------------------------------------------------------- copy macro port
+  // copy macro port
 
   always_comb begin
     copy_ce = 1'b0;

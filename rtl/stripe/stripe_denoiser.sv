@@ -45,7 +45,7 @@ module stripe_denoiser
   // Chains are inserted after synthesis.
   assign scan_out = '0;
 
-  // ---------------------------------------------------------------- slot and input
+  // slot and input
 
   logic                  slot_begin;
   logic                  row_active;
@@ -56,9 +56,7 @@ module stripe_denoiser
   logic [6:0]            row_noise;
   logic                  pixel_valid;
   logic [PIXEL_BITS-1:0] pixel_data;
-  logic [9:0]            pixel_index;
   logic                  pixel_first;
-  logic                  pixel_last;
   logic [1:0]            phase;
 
   stripe_input u_input (
@@ -82,13 +80,13 @@ module stripe_denoiser
     .row_noise(row_noise),
     .pixel_valid(pixel_valid),
     .pixel_data(pixel_data),
-    .pixel_index(pixel_index),
+    .pixel_index(),
     .pixel_first(pixel_first),
-    .pixel_last(pixel_last),
+    .pixel_last(),
     .phase(phase)
   );
 
-  // ---------------------------------------------------------------- schedule
+  // schedule
 
   logic                forward1_start;
   logic                forward1_produce;
@@ -97,7 +95,6 @@ module stripe_denoiser
   logic                forward1_store_even;
   logic                forward1_store_odd;
   logic                forward1_first;
-  logic                forward1_detail;
   logic                release_begin;
   logic                release_before;
   logic                release_before_first;
@@ -133,13 +130,11 @@ module stripe_denoiser
   logic                inverse1_final_odd;
   logic                inverse1_phantom;
   logic                inverse1_rerun;
-  logic                output_row;
   logic                output_frame_first;
   logic                output_frame_last;
   logic [TAG_BITS-1:0] output_tag;
   logic                group_done;
   logic [1:0]          bank_in_use;
-  logic                frames_busy;
 
   stripe_schedule u_schedule (
     .clk(clk),
@@ -158,7 +153,6 @@ module stripe_denoiser
     .forward1_store_even(forward1_store_even),
     .forward1_store_odd(forward1_store_odd),
     .forward1_first(forward1_first),
-    .forward1_detail(forward1_detail),
     .release_begin(release_begin),
     .release_before(release_before),
     .release_before_first(release_before_first),
@@ -194,16 +188,14 @@ module stripe_denoiser
     .inverse1_final_odd(inverse1_final_odd),
     .inverse1_phantom(inverse1_phantom),
     .inverse1_rerun(inverse1_rerun),
-    .output_row(output_row),
     .output_frame_first(output_frame_first),
     .output_frame_last(output_frame_last),
     .output_tag(output_tag),
     .group_done(group_done),
-    .bank_in_use(bank_in_use),
-    .frames_busy(frames_busy)
+    .bank_in_use(bank_in_use)
   );
 
-  // ---------------------------------------------------------------- BIST
+  // BIST
 
   logic                  bist_en;
   logic                  bist_ce;
@@ -238,14 +230,11 @@ module stripe_denoiser
     .weight_rdata(weight_bist_rdata)
   );
 
-  // ---------------------------------------------------------------- level-1 forward
+  // level-1 forward
 
   logic               row1_valid;
   logic signed [13:0] row1_smooth;
   logic signed [12:0] row1_detail;
-  logic [8:0]         row1_index;
-  logic               row1_first;
-  logic               row1_last;
   logic signed [13:0] held1_smooth;
   logic signed [12:0] held1_detail;
 
@@ -262,9 +251,9 @@ module stripe_denoiser
     .out_valid(row1_valid),
     .out_smooth(row1_smooth),
     .out_detail(row1_detail),
-    .out_index(row1_index),
-    .out_first(row1_first),
-    .out_last(row1_last)
+    .out_index(),
+    .out_first(),
+    .out_last()
   );
 
   // Hold each pair until the column pass takes it.
@@ -356,7 +345,7 @@ module stripe_denoiser
 
   assign state1_rdata = state1_macro_rdata[state1_high];
 
-  // ---------------------------------------------------------------- detail delay
+  // detail delay
 
   logic [9:0]         pointer_smooth;
   logic [9:0]         pointer_detail;
@@ -425,14 +414,11 @@ module stripe_denoiser
     .bist_rdata(delay_bist_rdata)
   );
 
-  // ---------------------------------------------------------------- level-2 forward
+  // level-2 forward
 
   logic               row2_valid;
   logic signed [14:0] row2_smooth;
   logic signed [14:0] row2_detail;
-  logic [7:0]         row2_index;
-  logic               row2_first;
-  logic               row2_last;
   logic signed [13:0] held2_smooth;
   logic signed [13:0] held2_detail;
 
@@ -449,9 +435,9 @@ module stripe_denoiser
     .out_valid(row2_valid),
     .out_smooth(row2_smooth),
     .out_detail(row2_detail),
-    .out_index(row2_index),
-    .out_first(row2_first),
-    .out_last(row2_last)
+    .out_index(),
+    .out_first(),
+    .out_last()
   );
 
   // L2 and H2 fit 14 bits, as the width bounds prove.
@@ -470,7 +456,6 @@ module stripe_denoiser
   logic [7:0]         copy2_hh_read;
   logic [7:0]         copy2_hh_write;
   logic               column2_valid;
-  logic               column2_detail_valid;
   logic [7:0]         column2_index;
   logic signed [13:0] column2_ll;
   logic signed [14:0] column2_lh;
@@ -512,7 +497,7 @@ module stripe_denoiser
     .extra_read(copy2_hh_read),
     .extra_write(copy2_hh_write),
     .out_valid(column2_valid),
-    .out_detail_valid(column2_detail_valid),
+    .out_detail_valid(),
     .out_index(column2_index),
     .out_low_smooth(column2_ll),
     .out_low_detail(column2_lh),
@@ -575,7 +560,7 @@ module stripe_denoiser
     end
   end
 
-  // ---------------------------------------------------------------- shrink
+  // shrink
 
   logic               copy_ce;
   logic               copy_we;
@@ -596,7 +581,6 @@ module stripe_denoiser
   logic signed [14:0] inverse2_lh;
   logic signed [14:0] inverse2_hl;
   logic signed [14:0] inverse2_hh;
-  logic [2:0]         backlog;
 
   shrink_scheduler u_shrink (
     .clk(clk),
@@ -656,14 +640,12 @@ module stripe_denoiser
     .start_tag(engine_tag),
     .result_valid(result_valid),
     .result_coef(result_coef),
-    .result_tag(result_tag),
-    .backlog(backlog)
+    .result_tag(result_tag)
   );
 
   logic         weight_read;
   logic [5:0]   weight_address;
   logic [255:0] weight_word;
-  logic         commit_pending;
 
   shrink_engine #(
     .HIDDEN_CHANNELS(HIDDEN_CHANNELS),
@@ -698,7 +680,7 @@ module stripe_denoiser
     .wgt_data(wgt_data),
     .wgt_ack(wgt_ack),
     .bank_in_use(bank_in_use),
-    .commit_pending(commit_pending),
+    .commit_pending(),
     .bist_en(bist_en),
     .bist_ce(weight_bist_ce),
     .bist_we(weight_bist_we),
@@ -707,7 +689,7 @@ module stripe_denoiser
     .bist_rdata(weight_bist_rdata)
   );
 
-  // ---------------------------------------------------------------- level-2 inverse
+  // level-2 inverse
 
   logic               inverse2_ce;
   logic               inverse2_we;
@@ -716,7 +698,6 @@ module stripe_denoiser
   logic [63:0]        inverse2_rdata;
   logic               rebuilt2_valid;
   logic               rebuilt2_first;
-  logic [7:0]         rebuilt2_index;
   logic signed [14:0] rebuilt2_low;
   logic signed [15:0] rebuilt2_high;
   logic               level1_ce;
@@ -763,7 +744,7 @@ module stripe_denoiser
     .input_pair(),
     .out_valid(rebuilt2_valid),
     .out_first(rebuilt2_first),
-    .out_index(rebuilt2_index),
+    .out_index(),
     .out_low(rebuilt2_low),
     .out_high(rebuilt2_high)
   );
@@ -800,8 +781,6 @@ module stripe_denoiser
   logic               ll1_valid;
   logic signed [16:0] ll1_data;
   logic [8:0]         ll1_index;
-  logic               ll1_first;
-  logic               ll1_last;
   logic signed [16:0] ll1_even;
   logic signed [16:0] ll1_odd;
 
@@ -819,8 +798,8 @@ module stripe_denoiser
     .out_valid(ll1_valid),
     .out_data(ll1_data),
     .out_index(ll1_index),
-    .out_first(ll1_first),
-    .out_last(ll1_last)
+    .out_first(),
+    .out_last()
   );
 
   // Keep the last even and odd sample, because the level-1 inverse takes them in a different rhythm.
@@ -833,13 +812,11 @@ module stripe_denoiser
     end
   end
 
-  // ---------------------------------------------------------------- level-1 inverse and output
+  // level-1 inverse and output
 
-  logic               inverse1_input_valid;
   logic [8:0]         inverse1_input_pair;
   logic               rebuilt1_valid;
   logic               rebuilt1_first;
-  logic [8:0]         rebuilt1_index;
   logic signed [16:0] rebuilt1_low;
   logic signed [14:0] rebuilt1_high;
 
@@ -876,11 +853,11 @@ module stripe_denoiser
     .state_address(level1_address),
     .state_wdata(level1_wdata),
     .state_rdata(level1_rdata),
-    .input_valid(inverse1_input_valid),
+    .input_valid(),
     .input_pair(inverse1_input_pair),
     .out_valid(rebuilt1_valid),
     .out_first(rebuilt1_first),
-    .out_index(rebuilt1_index),
+    .out_index(),
     .out_low(rebuilt1_low),
     .out_high(rebuilt1_high)
   );
@@ -889,7 +866,6 @@ module stripe_denoiser
   logic signed [17:0] sample_data;
   logic [9:0]         sample_index;
   logic               sample_first;
-  logic               sample_last;
 
   lift_row_inverse #(
     .SAMPLES(STRIPE_SAMPLES),
@@ -906,7 +882,7 @@ module stripe_denoiser
     .out_data(sample_data),
     .out_index(sample_index),
     .out_first(sample_first),
-    .out_last(sample_last)
+    .out_last()
   );
 
   stripe_output #(

@@ -22,7 +22,6 @@ module stripe_schedule
   output logic                forward1_store_even,
   output logic                forward1_store_odd,
   output logic                forward1_first,
-  output logic                forward1_detail,
 
   // level-1 groups that become shrinkable in this slot: the one before the produced row, and the last one
   output logic                release_begin,
@@ -66,7 +65,6 @@ module stripe_schedule
   output logic                inverse1_final_odd,
   output logic                inverse1_phantom,
   output logic                inverse1_rerun,
-  output logic                output_row,
   output logic                output_frame_first,
   output logic                output_frame_last,
   output logic [TAG_BITS-1:0] output_tag,
@@ -75,8 +73,7 @@ module stripe_schedule
   input  logic                group_done,
 
   // banks of the frames in flight
-  output logic [1:0]          bank_in_use,
-  output logic                frames_busy
+  output logic [1:0]          bank_in_use
 );
 
   // pass start cycles in the slot
@@ -446,7 +443,6 @@ module stripe_schedule
       forward1_store_even <= merged.forward1_store_even;
       forward1_store_odd <= merged.forward1_store_odd;
       forward1_first <= merged.forward1_first;
-      forward1_detail <= merged.forward1_produce || merged.forward1_final_even;
       release_before <= merged.release_before;
       release_before_first <= merged.release_before_first;
       release_before_bottom_detail <= merged.release_before_bottom_detail;
@@ -477,7 +473,6 @@ module stripe_schedule
       inverse1_final_odd <= merged.inverse1_final_odd;
       inverse1_phantom <= merged.inverse1_phantom;
       inverse1_rerun <= merged.inverse1_rerun;
-      output_row <= merged.output_row;
       output_frame_first <= merged.output_frame_first;
       output_frame_last <= merged.output_frame_last;
       output_tag <= tag[output_owner];
@@ -542,8 +537,6 @@ module stripe_schedule
       end
     end
   end
-
-  assign frames_busy = active[0] || active[1];
 
   // check frame overlap and level-1 shrink progress
   logic [31:0] step_group;
