@@ -31,90 +31,70 @@ module shrink_engine #(
   localparam int GROUPS = (HIDDEN_CHANNELS + 3) / 4;
   localparam int SLOTS = 4;
   localparam int SUM_BITS = 25;
-  localparam int MAX_TERMS = 20;
+  localparam int CHANNEL_TERMS = 2 * INPUTS;
+  localparam int CHANNEL_ROWS = tree_rows(CHANNEL_TERMS, 3);
+  localparam int OUTPUT_TERMS = 2 * GROUPS + 2;
+  localparam int OUTPUT_ROWS = tree_rows(OUTPUT_TERMS, 2);
+  localparam int SCALE_TERMS = 9;
+  localparam int SCALE_ROWS = tree_rows(SCALE_TERMS, 2);
 
   typedef logic [SUM_BITS-1:0] sum_t;
-  typedef logic [MAX_TERMS-1:0][SUM_BITS-1:0] terms_t;
-  typedef logic [3:0][SUM_BITS-1:0] reduced_t;
 
-  // Add two numbers through a parallel prefix carry network
-  function automatic sum_t prefix_add(input sum_t first, input sum_t second);
-    sum_t carry_generate;
-    sum_t carry_propagate;
-    sum_t next_generate;
-    sum_t next_propagate;
-    carry_generate = first & second;
-    carry_propagate = first ^ second;
-    for (int distance = 1; distance < SUM_BITS; distance = 2 * distance) begin
-      next_generate = carry_generate;
-      next_propagate = carry_propagate;
-      for (int position = distance; position < SUM_BITS; position++) begin
-        next_generate[position] = carry_generate[position] | (carry_propagate[position] & carry_generate[position - distance]);
-        next_propagate[position] = carry_propagate[position] & carry_propagate[position - distance];
-      end
-      carry_generate = next_generate;
-      carry_propagate = next_propagate;
-    end
-    return (first ^ second) ^ {carry_generate[SUM_BITS-2:0], 1'b0};
+  // Count the 3:2 compressors of one row that reduce count terms toward target
+  function automatic int row_adders(input int count, input int target);
+    return count / 3 < count - target ? count / 3 : count - target;
   endfunction
 
-  // Reduce count terms to target terms with rows of 3:2 compressors
-  function automatic reduced_t compress(input terms_t terms, input int count, input int target);
-    terms_t level;
-    terms_t next;
-    reduced_t reduced;
-    int made;
-    int groups;
-    level = terms;
-    while (count > target) begin
-      made = 0;
-      groups = 0;
-      next = '0;
-      for (int index = 0; index + 2 < count && made + count - index > target; index += 3) begin
-        next[made] = level[index] ^ level[index + 1] ^ level[index + 2];
-        next[made + 1] = ((level[index] & level[index + 1]) | (level[index] & level[index + 2]) | (level[index + 1] & level[index + 2])) << 1;
-        made += 2;
-        groups++;
-      end
-      for (int index = 3 * groups; index < count; index++) begin
-        next[made] = level[index];
-        made++;
-      end
-      level = next;
-      count = made;
+  // Count the terms left after a number of compressor rows
+  function automatic int terms_after(input int count, input int target, input int rows);
+    int left;
+    left = count;
+    for (int row = 0; row < rows; row++) begin
+      left = left - row_adders(left, target);
     end
-    reduced = '0;
-    for (int index = 0; index < count; index++) begin
-      reduced[index] = level[index];
-    end
-    return reduced;
+    return left;
   endfunction
 
-  // Multiply by the low weight nibble as unsigned and the high one as signed
-  function automatic logic [1:0][11:0] nibble_products(input sum_t value, input logic [7:0] weight);
-    terms_t low_rows;
-    terms_t high_rows;
-    reduced_t low_pair;
-    reduced_t high_pair;
-    logic [1:0][11:0] products;
-    low_rows = '0;
-    high_rows = '0;
-    for (int row = 0; row < 4; row++) begin
-      low_rows[row] = weight[row] ? value << row : '0;
+  // Count the compressor rows that reduce count terms to target
+  function automatic int tree_rows(input int count, input int target);
+    int rows;
+    rows = 0;
+    while (terms_after(count, target, rows) > target) begin
+      rows++;
     end
-    for (int row = 0; row < 3; row++) begin
-      high_rows[row] = weight[4 + row] ? value << row : '0;
-    end
+    return rows;
+  endfunction
 
-    // Subtract the row of the signed top bit as its complement plus one
-    high_rows[3] = weight[7] ? ~(value << 3) : '0;
-    high_rows[4] = SUM_BITS'(weight[7]);
+  function automatic sum_t sum_bits(input sum_t first, input sum_t second, input sum_t third);
+    return first ^ second ^ third;
+  endfunction
 
-    low_pair = compress(low_rows, 4, 2);
-    high_pair = compress(high_rows, 5, 2);
-    products[0] = 12'(prefix_add(low_pair[0], low_pair[1]));
-    products[1] = 12'(prefix_add(high_pair[0], high_pair[1]));
-    return products;
+  function automatic sum_t carry_bits(input sum_t first, input sum_t second, input sum_t third);
+    return ((first & second) | (first & third) | (second & third)) << 1;
+  endfunction
+
+  // Multiply by one weight nibble, unsigned or with a signed top bit
+  function automatic logic [11:0] nibble_product(input sum_t value, input logic [3:0] nibble, input logic top_signed);
+    sum_t row0;
+    sum_t row1;
+    sum_t row2;
+    sum_t row3;
+    sum_t first_sum;
+    sum_t first_carry;
+    sum_t second_sum;
+    sum_t second_carry;
+    row0 = nibble[0] ? value : '0;
+    row1 = nibble[1] ? value << 1 : '0;
+    row2 = nibble[2] ? value << 2 : '0;
+
+    // Subtract a signed top row as its complement plus one
+    row3 = nibble[3] ? (top_signed ? ~(value << 3) : value << 3) : '0;
+
+    first_sum = sum_bits(row0, row1, row2);
+    first_carry = carry_bits(row0, row1, row2);
+    second_sum = sum_bits(first_sum, first_carry, row3);
+    second_carry = carry_bits(first_sum, first_carry, row3) | SUM_BITS'(top_signed & nibble[3]);
+    return 12'(second_sum + second_carry);
   endfunction
 
   // Return the byte of word p that holds the output weight of lane g
@@ -155,7 +135,7 @@ module shrink_engine #(
   logic [7:0] hidden_weight [GROUPS][INPUTS];
   logic signed [11:0] product_low [GROUPS][INPUTS];
   logic signed [11:0] product_high [GROUPS][INPUTS];
-  reduced_t channel_terms [GROUPS];
+  sum_t channel_terms [GROUPS][3];
   logic [19:10] channel_upper [GROUPS][2];
   logic [9:6] channel_lower [GROUPS];
   logic channel_carry [GROUPS];
@@ -166,11 +146,11 @@ module shrink_engine #(
   logic [7:0] output_hidden [GROUPS];
   logic [11:0] output_low [GROUPS];
   logic signed [11:0] output_high [GROUPS];
-  logic [1:0][19:0] total_terms;
+  logic [19:0] total_terms [2];
   logic [19:5] total;
 
   logic signed [15:0] gain_coef;
-  reduced_t scaled_terms;
+  sum_t scaled_terms [2];
   logic gain_zero;
   logic gain_full;
   sum_t rounded;
@@ -265,47 +245,57 @@ module shrink_engine #(
     // Multiply by each weight nibble
     for (genvar index = 0; index < INPUTS; index++) begin : g_lane
       always_ff @(posedge clk) begin
-        logic [1:0][11:0] products;
-        products = nibble_products(SUM_BITS'(inputs[index]), hidden_weight[group][index]);
-        product_low[group][index] <= products[0];
-        product_high[group][index] <= products[1];
+        product_low[group][index] <= nibble_product(SUM_BITS'(inputs[index]), hidden_weight[group][index][3:0], 1'b0);
+        product_high[group][index] <= nibble_product(SUM_BITS'(inputs[index]), hidden_weight[group][index][7:4], 1'b1);
       end
     end
 
     // Reduce the products of the channel to three terms
-    always_ff @(posedge clk) begin
-      terms_t terms;
-      terms = '0;
-      for (int index = 0; index < INPUTS; index++) begin
-        terms[2 * index] = SUM_BITS'(product_low[group][index]);
-        terms[2 * index + 1] = SUM_BITS'(product_high[group][index]) << 4;
+    sum_t channel_level [CHANNEL_ROWS + 1][CHANNEL_TERMS];
+
+    for (genvar index = 0; index < INPUTS; index++) begin : g_term
+      assign channel_level[0][2 * index] = SUM_BITS'(product_low[group][index]);
+      assign channel_level[0][2 * index + 1] = SUM_BITS'(product_high[group][index]) << 4;
+    end
+
+    for (genvar row = 0; row < CHANNEL_ROWS; row++) begin : g_row
+      localparam int COUNT = terms_after(CHANNEL_TERMS, 3, row);
+      localparam int ADDERS = row_adders(COUNT, 3);
+
+      for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+        assign channel_level[row + 1][2 * adder] = sum_bits(channel_level[row][3 * adder], channel_level[row][3 * adder + 1], channel_level[row][3 * adder + 2]);
+        assign channel_level[row + 1][2 * adder + 1] = carry_bits(channel_level[row][3 * adder], channel_level[row][3 * adder + 1], channel_level[row][3 * adder + 2]);
       end
-      channel_terms[group] <= compress(terms, 2 * INPUTS, 3);
+
+      for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
+        assign channel_level[row + 1][index - ADDERS] = channel_level[row][index];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      for (int index = 0; index < 3; index++) begin
+        channel_terms[group][index] <= channel_level[CHANNEL_ROWS][index];
+      end
     end
 
     // Add the lower ten bits of the channel terms
     always_ff @(posedge clk) begin
-      terms_t terms;
-      reduced_t pair;
-      sum_t lower;
-      terms = '0;
-      for (int index = 0; index < 3; index++) begin
-        terms[index] = channel_terms[group][index];
-      end
-      pair = compress(terms, 3, 2);
-      lower = prefix_add(SUM_BITS'(pair[0][9:0]), SUM_BITS'(pair[1][9:0]));
+      sum_t first;
+      sum_t second;
+      logic [10:0] lower;
+      first = sum_bits(channel_terms[group][0], channel_terms[group][1], channel_terms[group][2]);
+      second = carry_bits(channel_terms[group][0], channel_terms[group][1], channel_terms[group][2]);
+      lower = {1'b0, first[9:0]} + {1'b0, second[9:0]};
       channel_lower[group] <= lower[9:6];
       channel_carry[group] <= lower[10];
-      channel_upper[group][0] <= pair[0][19:10];
-      channel_upper[group][1] <= pair[1][19:10];
+      channel_upper[group][0] <= first[19:10];
+      channel_upper[group][1] <= second[19:10];
     end
 
     // Add the upper bits, then rectify and saturate the hidden value
     always_ff @(posedge clk) begin
-      sum_t upper;
       logic [19:6] accumulator;
-      upper = prefix_add(SUM_BITS'({channel_upper[group][0], 1'b1}), SUM_BITS'({channel_upper[group][1], channel_carry[group]}));
-      accumulator = {upper[10:1], channel_lower[group]};
+      accumulator = {channel_upper[group][0] + channel_upper[group][1] + 10'(channel_carry[group]), channel_lower[group]};
       if ((hidden_phase & channel_mask(group)) == 4'b0000 || accumulator[19]) begin
         hidden_value[group] <= 8'd0;
       end else if (|accumulator[18:14]) begin
@@ -326,10 +316,8 @@ module shrink_engine #(
 
     // Multiply the hidden value by the output weight
     always_ff @(posedge clk) begin
-      logic [1:0][11:0] products;
-      products = nibble_products(SUM_BITS'(output_hidden[group]), output_weight[group][4]);
-      output_low[group] <= products[0];
-      output_high[group] <= products[1];
+      output_low[group] <= nibble_product(SUM_BITS'(output_hidden[group]), output_weight[group][4][3:0], 1'b0);
+      output_high[group] <= nibble_product(SUM_BITS'(output_hidden[group]), output_weight[group][4][7:4], 1'b1);
     end
 
   end
@@ -353,44 +341,75 @@ module shrink_engine #(
   end
 
   // Accumulate the output products of the four phases in carry-save form
-  always_ff @(posedge clk) begin
-    terms_t terms;
-    reduced_t pair;
-    terms = '0;
-    for (int group = 0; group < GROUPS; group++) begin
-      terms[2 * group] = SUM_BITS'(output_low[group]);
-      terms[2 * group + 1] = SUM_BITS'(output_high[group]) << 4;
+  sum_t output_level [OUTPUT_ROWS + 1][OUTPUT_TERMS];
+
+  for (genvar group = 0; group < GROUPS; group++) begin : g_output_term
+    assign output_level[0][2 * group] = SUM_BITS'(output_low[group]);
+    assign output_level[0][2 * group + 1] = SUM_BITS'(output_high[group]) << 4;
+  end
+
+  assign output_level[0][2 * GROUPS] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[0]);
+  assign output_level[0][2 * GROUPS + 1] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[1]);
+
+  for (genvar row = 0; row < OUTPUT_ROWS; row++) begin : g_output_row
+    localparam int COUNT = terms_after(OUTPUT_TERMS, 2, row);
+    localparam int ADDERS = row_adders(COUNT, 2);
+
+    for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+      assign output_level[row + 1][2 * adder] = sum_bits(output_level[row][3 * adder], output_level[row][3 * adder + 1], output_level[row][3 * adder + 2]);
+      assign output_level[row + 1][2 * adder + 1] = carry_bits(output_level[row][3 * adder], output_level[row][3 * adder + 1], output_level[row][3 * adder + 2]);
     end
-    terms[2 * GROUPS] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[0]);
-    terms[2 * GROUPS + 1] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[1]);
-    pair = compress(terms, 2 * GROUPS + 2, 2);
-    total_terms[0] <= 20'(pair[0]);
-    total_terms[1] <= 20'(pair[1]);
+
+    for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
+      assign output_level[row + 1][index - ADDERS] = output_level[row][index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    total_terms[0] <= 20'(output_level[OUTPUT_ROWS][0]);
+    total_terms[1] <= 20'(output_level[OUTPUT_ROWS][1]);
   end
 
   // Add the accumulated terms
   always_ff @(posedge clk) begin
-    sum_t sum;
-    sum = prefix_add(SUM_BITS'(total_terms[0]), SUM_BITS'(total_terms[1]));
+    logic [19:0] sum;
+    sum = total_terms[0] + total_terms[1];
     total <= sum[19:5];
     gain_coef <= slot_coef[read_slot];
   end
 
   // Scale by the unsaturated gain bits and add the rounding constant
-  always_ff @(posedge clk) begin
-    terms_t terms;
-    terms = '0;
-    for (int position = 0; position < 8; position++) begin
-      terms[position] = total[5 + position] ? SUM_BITS'(gain_coef) << position : '0;
+  sum_t scale_level [SCALE_ROWS + 1][SCALE_TERMS];
+
+  for (genvar position = 0; position < 8; position++) begin : g_scale_term
+    assign scale_level[0][position] = total[5 + position] ? SUM_BITS'(gain_coef) << position : '0;
+  end
+
+  assign scale_level[0][8] = SUM_BITS'(128);
+
+  for (genvar row = 0; row < SCALE_ROWS; row++) begin : g_scale_row
+    localparam int COUNT = terms_after(SCALE_TERMS, 2, row);
+    localparam int ADDERS = row_adders(COUNT, 2);
+
+    for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+      assign scale_level[row + 1][2 * adder] = sum_bits(scale_level[row][3 * adder], scale_level[row][3 * adder + 1], scale_level[row][3 * adder + 2]);
+      assign scale_level[row + 1][2 * adder + 1] = carry_bits(scale_level[row][3 * adder], scale_level[row][3 * adder + 1], scale_level[row][3 * adder + 2]);
     end
-    terms[8] = SUM_BITS'(128);
-    scaled_terms <= compress(terms, 9, 2);
+
+    for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
+      assign scale_level[row + 1][index - ADDERS] = scale_level[row][index];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    scaled_terms[0] <= scale_level[SCALE_ROWS][0];
+    scaled_terms[1] <= scale_level[SCALE_ROWS][1];
     gain_zero <= total[19];
     gain_full <= !total[19] && |total[18:13];
   end
 
   // Rectify and saturate at the output, because a gain of 0 gives 0 and a gain of 256 gives the coefficient
-  assign rounded = prefix_add(scaled_terms[0], scaled_terms[1]);
+  assign rounded = scaled_terms[0] + scaled_terms[1];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
