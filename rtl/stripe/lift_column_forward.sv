@@ -218,16 +218,28 @@ module lift_column_forward #(
     end
   end
 
-  // stage 3: detail
+  // stage 3: detail, and the neighbour details with d[-1] := d[0] on row 0 and d[ns-1] := d[ns-2] for odd
+  // heights, chosen here so that stage 4 holds one adder
   logic                    detail_valid;
   logic [ADDRESS_BITS-1:0] detail_pair;
   work_t                   detail_low;
   work_t                   detail_high;
   work_t                   detail_even_low;
   work_t                   detail_even_high;
-  work_t                   detail_previous_low;
-  work_t                   detail_previous_high;
+  work_t                   detail_left_low;
+  work_t                   detail_left_high;
+  work_t                   detail_right_low;
+  work_t                   detail_right_high;
   logic [STATE_BITS-1:0]   detail_next_state;
+  work_t                   new_detail_low;
+  work_t                   new_detail_high;
+  work_t                   previous_detail_low;
+  work_t                   previous_detail_high;
+
+  assign new_detail_low = sum_odd_low - (sum_low >>> 1);
+  assign new_detail_high = sum_odd_high - (sum_high >>> 1);
+  assign previous_detail_low = WORK_BITS'(previous_low);
+  assign previous_detail_high = WORK_BITS'(previous_high);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -239,16 +251,18 @@ module lift_column_forward #(
 
   always_ff @(posedge clk) begin
     detail_pair <= sum_pair;
-    detail_low <= sum_odd_low - (sum_low >>> 1);
-    detail_high <= sum_odd_high - (sum_high >>> 1);
+    detail_low <= new_detail_low;
+    detail_high <= new_detail_high;
     detail_even_low <= sum_even_low;
     detail_even_high <= sum_even_high;
-    detail_previous_low <= WORK_BITS'(previous_low);
-    detail_previous_high <= WORK_BITS'(previous_high);
+    detail_left_low <= mode_first ? new_detail_low : previous_detail_low;
+    detail_left_high <= mode_first ? new_detail_high : previous_detail_high;
+    detail_right_low <= mode_final_odd ? previous_detail_low : new_detail_low;
+    detail_right_high <= mode_final_odd ? previous_detail_high : new_detail_high;
     detail_next_state <= sum_next_state;
   end
 
-  // stage 4: neighbour details, with d[-1] := d[0] on row 0 and d[ns-1] := d[ns-2] for odd heights
+  // stage 4: neighbour sum
   logic                    total_valid;
   logic [ADDRESS_BITS-1:0] total_pair;
   work_t                   total_low;
@@ -258,15 +272,6 @@ module lift_column_forward #(
   work_t                   total_even_low;
   work_t                   total_even_high;
   logic [STATE_BITS-1:0]   total_next_state;
-  work_t                   right_low;
-  work_t                   right_high;
-  work_t                   left_low;
-  work_t                   left_high;
-
-  assign right_low = mode_final_odd ? detail_previous_low : detail_low;
-  assign right_high = mode_final_odd ? detail_previous_high : detail_high;
-  assign left_low = mode_first ? detail_low : detail_previous_low;
-  assign left_high = mode_first ? detail_high : detail_previous_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -278,8 +283,8 @@ module lift_column_forward #(
 
   always_ff @(posedge clk) begin
     total_pair <= detail_pair;
-    total_low <= left_low + right_low + WORK_BITS'(2);
-    total_high <= left_high + right_high + WORK_BITS'(2);
+    total_low <= detail_left_low + detail_right_low + WORK_BITS'(2);
+    total_high <= detail_left_high + detail_right_high + WORK_BITS'(2);
     total_detail_low <= detail_low;
     total_detail_high <= detail_high;
     total_even_low <= detail_even_low;

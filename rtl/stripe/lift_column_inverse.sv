@@ -233,10 +233,12 @@ module lift_column_inverse #(
   work_t                        even_high;
   work_t                        even_detail_low;
   work_t                        even_detail_high;
-  work_t                        even_previous_low;
-  work_t                        even_previous_high;
   work_t                        even_kept_low;
   work_t                        even_kept_high;
+  work_t                        even_partial_low;
+  work_t                        even_partial_high;
+  work_t                        even_mirror_low;
+  work_t                        even_mirror_high;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -253,10 +255,12 @@ module lift_column_inverse #(
     even_high <= total_smooth_high - (total_high >>> 2);
     even_detail_low <= total_detail_low;
     even_detail_high <= total_detail_high;
-    even_previous_low <= total_previous_low;
-    even_previous_high <= total_previous_high;
     even_kept_low <= total_kept_low;
     even_kept_high <= total_kept_high;
+    even_partial_low <= (total_previous_low <<< 1) + total_kept_low;
+    even_partial_high <= (total_previous_high <<< 1) + total_kept_high;
+    even_mirror_low <= total_previous_low + total_kept_low;
+    even_mirror_high <= total_previous_high + total_kept_high;
   end
 
   // stage 4: odd row before the new even row, or the kept row again; a frame's first step may share its
@@ -268,12 +272,11 @@ module lift_column_inverse #(
 
   assign emit = mode_rerun || mode_phantom || (mode_step && !mode_first);
 
-  // Fold the floor into one sum, d + floor((a + b)/2) = floor((2d + a + b)/2), to keep one adder in the stage.
+  // Fold the floor into one sum, d + floor((a + b)/2) = floor((2d + a + b)/2), with 2d + a from the stage
+  // before, to keep one adder in the stage.
   // The last odd row of an even height mirrors x[N] := x[N-2], so it is the kept row plus its detail.
-  assign odd_sum_low = mode_phantom ? even_previous_low + even_kept_low
-                                    : ((even_previous_low <<< 1) + even_kept_low + even_low) >>> 1;
-  assign odd_sum_high = mode_phantom ? even_previous_high + even_kept_high
-                                     : ((even_previous_high <<< 1) + even_kept_high + even_high) >>> 1;
+  assign odd_sum_low = mode_phantom ? even_mirror_low : (even_partial_low + even_low) >>> 1;
+  assign odd_sum_high = mode_phantom ? even_mirror_high : (even_partial_high + even_high) >>> 1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
