@@ -220,7 +220,8 @@ def main():
 
     # Run, echoing the bench's lines
     print("shift: simulating %d clk edges" % edges, flush=True)
-    process = subprocess.Popen(["vvp", "-n", simulation, "+vectors=" + work, "+edges=%d" % edges],
+    # Ask for line buffering, since vvp writes its lines into the pipe in blocks
+    process = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", simulation, "+vectors=" + work, "+edges=%d" % edges],
                                stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
     summary = None
     with open(os.path.join(work, "simulation.log"), "w") as log:
