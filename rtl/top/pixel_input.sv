@@ -72,6 +72,8 @@ module pixel_input
   logic                  entry_half;
   logic                  entry_blocked;
   logic                  closed_next;
+  logic                  ready;
+  logic                  start_blocked;
   logic                  row_half;
   logic                  size_legal;
 
@@ -243,12 +245,18 @@ module pixel_input
   assign entry_half = row_start_next ? row_half_next : ~row_half_next;
   assign entry_blocked = (row_start_next | row_full_next) & ~skipping & ~half_free[entry_half];
 
-  // Take no beat between frames while a frame may not start, so that a held first pixel is not taken
+  // Note that no frame will be open and a frame may not start
   assign closed_next = ~frame_start & (~frame_open | (store & at_row_end & (row == last_row))) & ~skipping;
 
-  // Register ready, low in reset, at a row start without a free half and while a frame start waits
+  // Register ready, low in reset and at a row start without a free half
   always_ff @(posedge clk) begin
-    s_axis_tready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(closed_next & ~start_allowed);
+    ready <= port_enable & (count_next != 2'd2) & ~entry_blocked;
+    start_blocked <= closed_next & ~start_allowed;
   end
+
+  // Refuse a held first pixel in its own cycle while taking and dropping other pixels outside a
+  // frame. This one gate from s_axis_tuser to s_axis_tready is the port's only path that is not
+  // registered, because a registered ready can't tell a first pixel from the others before it comes.
+  assign s_axis_tready = ready & ~(s_axis_tuser & start_blocked);
 
 endmodule
