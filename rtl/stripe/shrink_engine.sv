@@ -65,6 +65,7 @@ module shrink_engine #(
     return rows;
   endfunction
 
+  // Compress three terms into sum and carry
   function automatic sum_t sum_bits(input sum_t first, input sum_t second, input sum_t third);
     return first ^ second ^ third;
   endfunction
@@ -97,7 +98,7 @@ module shrink_engine #(
     return 12'(second_sum + second_carry);
   endfunction
 
-  // Return the byte of word p that holds the output weight of lane g
+  // Locate the output weight byte of each output lane
   function automatic int output_weight_byte(input int group);
     if (group == 0) begin
       return 30;
@@ -108,7 +109,7 @@ module shrink_engine #(
     return 20;
   endfunction
 
-  // Mark the phases in which hidden lane g carries a present channel
+  // Mark the phases in which a hidden lane group carries a present channel
   function automatic logic [3:0] channel_mask(input int group);
     logic [3:0] mask;
     for (int phase = 0; phase < 4; phase++) begin
