@@ -98,6 +98,8 @@ module stripe_denoiser_tb;
   int mbist = 0;
   int gap = 0;
   int late_weights = 0;
+  int cut = 0;
+  bit ignore_output = 1'b0;
   int out_frame = 0;
   int out_row = -1;
   int out_column = 0;
@@ -110,7 +112,7 @@ module stripe_denoiser_tb;
   always @(posedge clk) begin
     int want;
     cycle = cycle + 1;
-    if (out_valid) begin
+    if (out_valid && !ignore_output) begin
       if (out_row_start) begin
         out_row = out_row + 1;
         if (out_row == rows[out_frame]) begin
@@ -196,6 +198,7 @@ module stripe_denoiser_tb;
     void'($value$plusargs("mbist=%d", mbist));
     void'($value$plusargs("gap=%d", gap));
     void'($value$plusargs("late_weights=%d", late_weights));
+    void'($value$plusargs("cut=%d", cut));
     if (!$value$plusargs("weights=%s", weight_file)) begin
       weight_file = "tests/cases/sizes/weights.hex";
     end
@@ -273,14 +276,30 @@ module stripe_denoiser_tb;
 
     // Send each frame's rows, then the flush slots that the frame spacing asks for and any extra ones,
     // and after the last frame flush slots until its last output row has left.
+    // When asked, cut the first frame by a reset in mid-traffic and start the second frame in the first
+    // slot after the reset, checking only the second frame.
     slot = 0;
     for (int frame = 0; frame < frames; frame++) begin
       for (int row = 0; row < rows[frame] + ((4 - rows[frame] % 4) % 4) + gap; row++) begin
+        if (cut != 0 && frame == 0 && row == cut) begin
+          break;
+        end
+        ignore_output = cut != 0 && frame == 0;
         run_slot(frame, row < rows[frame] ? row : -1);
         slot = slot + 1;
         if (slot % 4 == 0) begin
           $display("  slot %0d done, %0d pixels checked, %0d errors", slot, checked, errors);
         end
+      end
+      if (cut != 0 && frame == 0) begin
+        rst_n = 1'b0;
+        repeat (8) @(negedge clk);
+        rst_n = 1'b1;
+        out_frame = 1;
+        out_row = -1;
+        ignore_output = 1'b0;
+        total = total - rows[0] * CENTRE;
+        $display("  reset after %0d slots of frame 0", cut);
       end
     end
     for (int flush = 0; flush < 14; flush++) begin

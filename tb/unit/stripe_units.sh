@@ -78,6 +78,7 @@ run partition +mbist=1 +rows0=16 +dump0=build/stripe/dump/sizes1
 run partition +frames=2 +dump0=build/stripe/dump/sizes0 +rows0=17 +dump1=build/stripe/dump/sizes1 +rows1=16
 run partition +frames=2 +dump0=build/stripe/dump/sizes3 +rows0=19 +dump1=build/stripe/dump/sizes2 +rows1=18
 run partition +frames=2 +gap=1 +dump0=build/stripe/dump/sizes2 +rows0=18 +dump1=build/stripe/dump/sizes0 +rows1=17
+run partition +frames=2 +cut=15 +dump0=build/stripe/dump/sizes0 +rows0=17 +dump1=build/stripe/dump/sizes1 +rows1=16
 run partition +frames=2 +late_weights=1 +dump0=build/stripe/dump/switch0 +noise0=40 +set0=0 \
     +dump1=build/stripe/dump/switch1 +noise1=90 +set1=1 +weights=tests/cases/switch/weights.hex
 
