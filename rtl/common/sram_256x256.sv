@@ -24,8 +24,9 @@ module sram_256x256 (
   logic [255:0] macro_wdata;
   logic         macro_clk;
 
-  // Select the BIST port, else hold chip select low in test mode
-  assign macro_ce = bist_en ? bist_ce : ce & ~test_mode;
+  // Select the BIST port; hold chip select low in test mode, BIST included,
+  // so that scan data on the BIST registers never clocks a macro in shift
+  assign macro_ce = ~test_mode & (bist_en ? bist_ce : ce);
   assign macro_we = bist_en ? bist_we : we;
   assign macro_addr = bist_en ? bist_addr : addr;
   assign macro_wdata = bist_en ? bist_wdata : wdata;

@@ -139,9 +139,11 @@ module sram_wrapper_tb;
     bist_we = 1'b0;
     ce = 1'b0;
     we = 1'b0;
-    check("bist narrow", {192'b0, narrow_rdata}, {192'b0, narrow_expected[address]});
-    check("bist wide", wide_rdata, wide_expected[address]);
-    if (write) begin
+    if (!test_mode) begin
+      check("bist narrow", {192'b0, narrow_rdata}, {192'b0, narrow_expected[address]});
+      check("bist wide", wide_rdata, wide_expected[address]);
+    end
+    if (write && !test_mode) begin
       narrow_expected[address] = data[63:0];
       weight_expected[address[5:0]] = data;
       wide_expected[address] = data;
@@ -196,11 +198,22 @@ module sram_wrapper_tb;
     for (int step = 0; step < 100; step++) begin
       bist_access(1'($urandom_range(1)), 8'($urandom_range(255)), random_word());
     end
+
+    $display("sram_wrapper_tb: test mode blocks BIST accesses too");
     test_mode = 1'b1;
+    edges_before = gated_edges;
     for (int step = 0; step < 20; step++) begin
       bist_access(1'b1, 8'($urandom_range(255)), random_word());
     end
+    checks++;
+    if (gated_edges != edges_before) begin
+      errors++;
+      $display("BENCH FAIL macro clock ran for BIST in test mode");
+    end
     test_mode = 1'b0;
+    for (int step = 0; step < 20; step++) begin
+      bist_access(1'b0, 8'($urandom_range(255)), '0);
+    end
 
     $display("sram_wrapper_tb: macro clock stops without access");
     repeat (10) @(negedge clk);
