@@ -25,7 +25,7 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 endif
 
-.PHONY: synth floorplan pdn place abstract bench signoff ci check clean FORCE
+.PHONY: synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -118,10 +118,15 @@ signoff:
 	signoff run -j 4 signoff/stripe_denoiser.toml
 	signoff run -j 4 signoff/melodica_nr.toml
 
-# Landing checks
+# Landing checks: the benches beside the flow, two jobs at a time
 ci:
+	$(MAKE) -j 2 ci-bench ci-flow
+
+ci-bench:
 	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench
 	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench
+
+ci-flow:
 	$(MAKE) LEVEL=stripe_denoiser place check abstract
 	$(MAKE) LEVEL=melodica_nr synth
 	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb

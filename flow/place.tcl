@@ -19,8 +19,8 @@ if {$level eq "stripe_denoiser"} {
 set_routing_layers -signal M2-$top_layer -clock M4-$top_layer
 set_global_routing_layer_adjustment M2-$top_layer 0.25
 
-# Place with timing-driven repair and routability
-global_placement -timing_driven -routability_driven -density 0.60 -pad_left 1 -pad_right 1
+# Place with timing-driven repair; routability-driven placement doubled the run for the same slack
+global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup paths
