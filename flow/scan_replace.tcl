@@ -87,7 +87,7 @@ foreach inst [$block getInsts] {
     # Pass the test enable to the gates that synthesis inferred, so their registers shift
     if {[string match ICG* $master] && ![string match *.u_cell [$inst getName]]} {
         set root [clock_root [[$inst findITerm CLK] getNet]]
-        if {[dict get $domains $root] eq "free"} {
+        if {![dict exists $domains $root] || [dict get $domains $root] eq "free"} {
             continue
         }
         set se [$inst findITerm SE]
