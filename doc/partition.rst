@@ -289,7 +289,7 @@ the first cycles of the next slot, and never meets the same stage's next pass.
      - 16 + 4 i, 29 + 8 n
    * - level-1 column forward
      - macro 0 or 1 read, write of pair n
-     - 32 + 8 n, 38 + 8 n
+     - 32 + 8 n, 34 + 8 n
    * -
      - LH1 and HH1 ring read of the row before, word k
      - 32 + 32 k
@@ -297,8 +297,8 @@ the first cycles of the next slot, and never meets the same stage's next pass.
      - ring write of the produced row, word k
      - 68 + 32 k
    * - level-2 column forward
-     - macros 2 and 3 read, write of pair p
-     - 64 + 16 p, 70 + 16 p
+     - macros 2 and 3 read of pair p, macro 2 write, macro 3 write
+     - 64 + 16 p, 66 + 16 p, 70 + 16 p
    * -
      - macro 4 read of LH2 and HL2 copy word w
      - 64 + 128 w, 68 + 128 w

@@ -32,14 +32,14 @@ module lift_column_forward #(
   input  logic signed [LOW_DETAIL_BITS-1:0]  previous_low,
   input  logic signed [HIGH_DETAIL_BITS-1:0] previous_high,
 
-  // state memory, read in the pair's first cycle and written six cycles later
+  // state memory, read in the pair's first cycle and written two cycles later
   output logic                               state_ce,
   output logic                               state_we,
   output logic [ADDRESS_BITS-1:0]            state_address,
   output logic [63:0]                        state_wdata,
   input  logic [63:0]                        state_rdata,
 
-  // extra state bits owned by the caller: read two cycles after the state read, written five
+  // extra state bits owned by the caller, read and written two cycles after the state read
   output logic [EXTRA_WIDTH-1:0]             extra_read,
   input  logic [EXTRA_WIDTH-1:0]             extra_write,
 
@@ -185,7 +185,6 @@ module lift_column_forward #(
   work_t                   sum_odd_high;
   work_t                   sum_even_low;
   work_t                   sum_even_high;
-  logic [STATE_BITS-1:0]   sum_next_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,18 +204,30 @@ module lift_column_forward #(
     sum_even_high <= even_high;
   end
 
-  // Build the next state word from the live row, keeping the other row of the word.
-  always_ff @(posedge clk) begin
-    sum_next_state <= state_word;
+  // Write the next state word as soon as the old one is in, keeping the other row of the word, and in every
+  // pass when the caller keeps extra bits in it, so that they can change in a pass that stores no row.
+  logic                  write_state;
+  logic [STATE_BITS-1:0] next_state;
+
+  assign write_state = mode_store_even || mode_store_odd || EXTRA_BITS > 0;
+
+  always_comb begin
+    next_state = state_word;
     if (mode_store_even) begin
-      sum_next_state[LOW_EVEN +: LOW_BITS] <= state_live_low[LOW_BITS-1:0];
-      sum_next_state[HIGH_EVEN +: HIGH_BITS] <= state_live_high[HIGH_BITS-1:0];
+      next_state[LOW_EVEN +: LOW_BITS] = state_live_low[LOW_BITS-1:0];
+      next_state[HIGH_EVEN +: HIGH_BITS] = state_live_high[HIGH_BITS-1:0];
     end
     if (mode_store_odd) begin
-      sum_next_state[LOW_ODD +: LOW_BITS] <= state_live_low[LOW_BITS-1:0];
-      sum_next_state[HIGH_ODD +: HIGH_BITS] <= state_live_high[HIGH_BITS-1:0];
+      next_state[LOW_ODD +: LOW_BITS] = state_live_low[LOW_BITS-1:0];
+      next_state[HIGH_ODD +: HIGH_BITS] = state_live_high[HIGH_BITS-1:0];
+    end
+    state_wdata = 64'(next_state);
+    if (EXTRA_BITS > 0) begin
+      state_wdata[63 -: EXTRA_WIDTH] = extra_write;
     end
   end
+
+  assign state_we = state_valid && write_state;
 
   // stage 3: detail, and the neighbour details with d[-1] := d[0] on row 0 and d[ns-1] := d[ns-2] for odd
   // heights, chosen here so that stage 4 holds one adder
@@ -230,7 +241,6 @@ module lift_column_forward #(
   work_t                   detail_left_high;
   work_t                   detail_right_low;
   work_t                   detail_right_high;
-  logic [STATE_BITS-1:0]   detail_next_state;
   work_t                   new_detail_low;
   work_t                   new_detail_high;
   work_t                   previous_detail_low;
@@ -259,7 +269,6 @@ module lift_column_forward #(
     detail_left_high <= mode_first ? new_detail_high : previous_detail_high;
     detail_right_low <= mode_final_odd ? previous_detail_low : new_detail_low;
     detail_right_high <= mode_final_odd ? previous_detail_high : new_detail_high;
-    detail_next_state <= sum_next_state;
   end
 
   // stage 4: neighbour sum
@@ -271,7 +280,6 @@ module lift_column_forward #(
   work_t                   total_detail_high;
   work_t                   total_even_low;
   work_t                   total_even_high;
-  logic [STATE_BITS-1:0]   total_next_state;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -289,27 +297,20 @@ module lift_column_forward #(
     total_detail_high <= detail_high;
     total_even_low <= detail_even_low;
     total_even_high <= detail_even_high;
-    total_next_state <= detail_next_state;
   end
 
-  // stage 5: smooth, output and state write
+  // stage 5: smooth and output
   logic compute;
-  logic write_state;
 
-  // Write the word back in every pass when the caller keeps extra bits in it, so that they can change
-  // in a pass that stores no row.
   assign compute = mode_produce || mode_final_even || mode_final_odd;
-  assign write_state = mode_store_even || mode_store_odd || EXTRA_BITS > 0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       out_valid <= 1'b0;
       out_detail_valid <= 1'b0;
-      state_we <= 1'b0;
     end else begin
       out_valid <= total_valid && compute;
       out_detail_valid <= total_valid && compute && !mode_final_odd;
-      state_we <= total_valid && write_state;
     end
   end
 
@@ -321,20 +322,9 @@ module lift_column_forward #(
     out_high_detail <= HIGH_DETAIL_BITS'(total_detail_high);
   end
 
-  // state word with the caller's extra bits on top
-  logic [ADDRESS_BITS-1:0] write_pair;
-
-  always_ff @(posedge clk) begin
-    write_pair <= total_pair;
-    state_wdata <= 64'(total_next_state);
-    if (EXTRA_BITS > 0) begin
-      state_wdata[63 -: EXTRA_WIDTH] <= extra_write;
-    end
-  end
-
-  // macro port: read in the pair's first cycle, write six cycles later
+  // macro port: read in the pair's first cycle, write two cycles later
   assign state_ce = read_valid || state_we;
-  assign state_address = state_we ? write_pair : read_pair;
+  assign state_address = state_we ? state_pair : read_pair;
 
   // check pass spacing and port use
   always_ff @(posedge clk) begin

@@ -154,7 +154,7 @@ module lift_column_forward_tb #(
   int extra_pass = 0;
 
   always_comb begin
-    extra_write = EXTRA_WIDTH'(u_dut.total_pair + extra_pass);
+    extra_write = EXTRA_WIDTH'(u_dut.state_pair + extra_pass);
   end
 
   // track pair timing from the device's own counters
