@@ -21,6 +21,8 @@ The stages are, in the order a sample meets them:
   kept by both inverse stages.
 - ``shrink_scheduler``, which gives level 2 three of every four engine starts during a level-2 pass
   and the rest to the level-1 backlog.
+- ``stripe_schedule``, which keeps the frames in flight (at most two), counts each frame's slots, and
+  starts every pass with its mode.
 - ``lift_column_inverse`` at level 2 and ``lift_row_inverse`` (496 samples), which rebuild LL1', and
   ``lift_column_inverse`` at level 1 and ``lift_row_inverse`` (992 samples), which rebuild the
   stripe row for ``stripe_output``.
@@ -83,10 +85,26 @@ from an earlier, looser bound; the words still close and the spare bit costs no 
 Storage table
 -------------
 
-The sixteen ``sram_256x64`` macros are numbered 0 to 15 in the partition (instances
-``u_store0`` to ``u_store15``). Bit 0 is the least significant bit of a word, and a field written
-a:b occupies bits a down to b. Pair n is a column pair of the row transform at level 1 (0 to 495),
-pair p one at level 2 (0 to 247).
+The sixteen ``sram_256x64`` macros are numbered 0 to 15 in the partition, which is also their order
+on the BIST read-data bus. Bit 0 is the least significant bit of a word, and a field written a:b
+occupies bits a down to b. Pair n is a column pair of the row transform at level 1 (0 to 495), pair p
+one at level 2 (0 to 247).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Macro
+     - Wrapper instance in ``stripe_denoiser``
+   * - 0, 1
+     - ``g_state1[0].u_store``, ``g_state1[1].u_store``
+   * - 2, 3
+     - ``u_store2``, ``u_store3``
+   * - 4, 5, 6
+     - ``u_window_rows.u_copy``, ``u_window_rows.u_level2``, ``u_window_rows.u_level1``
+   * - 7 to 15
+     - ``u_detail_delay.g_ring[r].g_macro[k].u_store`` for macro 7 + 3 r + k (ring r: 0 LH1, 1 HL1,
+       2 HH1)
 
 .. list-table::
    :header-rows: 1
