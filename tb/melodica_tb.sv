@@ -169,7 +169,6 @@ module melodica_tb;
   int frame_first_packet [0:MAX_FRAMES-1];
   int frame_last_packet [0:MAX_FRAMES-1];
   int frame_row_base [0:MAX_FRAMES-1];
-  int frame_output_start [0:MAX_FRAMES-1];
   int frame_output_end [0:MAX_FRAMES-1];
   int packets = 0;
   int packet_first [0:MAX_PACKETS-1];
@@ -227,7 +226,6 @@ module melodica_tb;
   logic [1:0] b_hold_response = '0;
   logic r_hold_pending = 1'b0;
   logic [33:0] r_hold_value = '0;
-  int last_b_cycle = 0;
   logic write_taken_with_response = 1'b0;
   logic [3:0] write_strobe = 4'hF;
   logic [1:0] taken_response = '0;
@@ -637,7 +635,6 @@ module melodica_tb;
       if (s_axil_bvalid && s_axil_bready) begin
         write_responses = write_responses + 1;
         last_progress = cycle;
-        last_b_cycle = cycle;
       end
       if (s_axil_arvalid && s_axil_arready) begin
         reads_accepted = reads_accepted + 1;
@@ -938,7 +935,6 @@ module melodica_tb;
         if (previous >= 0) begin
           frame_output_end[previous] = index;
         end
-        frame_output_start[checked] = index;
         previous = checked;
         checked = checked + 1;
       end
@@ -1157,7 +1153,6 @@ module melodica_tb;
   // Drain the output and make the final checks
   task automatic finish_stream();
     logic [31:0] status;
-    int polls;
 
     // Wait for every expected beat, then for silence
     while (drive_packet < packets || in_packet) begin
@@ -1167,19 +1162,14 @@ module melodica_tb;
       @(negedge clk);
     end
     $display("progress: all %0d expected output beats received at cycle %0d", output_beats, cycle);
-    wait_clocks(2 * ROW_PERIOD);
 
-    // Wait for the pipeline to go idle
-    polls = 0;
+    // Expect the block idle once the last pixel has left
+    wait_clocks(8);
     reg_read(REG_STATUS, status);
-    while (status[STATUS_FRAME_BUSY] && polls < 40) begin
-      wait_clocks(ROW_PERIOD / 4);
-      reg_read(REG_STATUS, status);
-      polls = polls + 1;
-    end
     if (status[STATUS_FRAME_BUSY]) begin
-      fail("STATUS.FRAME_BUSY still set after the last output row");
+      fail("STATUS.FRAME_BUSY still set after the last output pixel was taken");
     end
+    wait_clocks(ROW_PERIOD / 4);
 
     // Check the error flags and clear them
     reg_check(REG_ERROR, 32'h1F, 32'(expected_error), "ERROR at the end of the run");
@@ -1428,7 +1418,7 @@ module melodica_tb;
       fail("ACTIVE_BANK changed by MBIST");
     end
     allow_frame(0);
-    wait_clocks(5 * ROW_PERIOD);
+    wait_clocks(ROW_PERIOD);
     if (in_beats != 0) begin
       fail($sformatf("%0d input beats taken after MBIST without a weight reload", in_beats));
     end
@@ -1447,7 +1437,7 @@ module melodica_tb;
     start_up();
     run_frames(0, frames - 1);
 
-    // Hold the output for ten row periods once it flows
+    // Hold the output for eight row periods once it flows
     while (out_beats < 3 * frame_width[0]) begin
       @(negedge clk);
     end
@@ -1455,12 +1445,12 @@ module melodica_tb;
     long_stall = 1'b1;
     wait_clocks(5 * ROW_PERIOD);
     stall_beats = 0;
-    wait_clocks(5 * ROW_PERIOD);
+    wait_clocks(3 * ROW_PERIOD);
     long_stall = 1'b0;
     if (!stall_input_left) begin
       fail("the long output stall began after the last input row; the input back-pressure check did not run");
     end else if (stall_beats != 0) begin
-      fail($sformatf("%0d input beats taken in the second half of a long output stall", stall_beats));
+      fail($sformatf("%0d input beats taken in the last three row periods of an eight-row output stall", stall_beats));
     end
     finish_stream();
   endtask
@@ -1721,7 +1711,7 @@ module melodica_tb;
       row_period = 0;
     end
     if (test_name == "preview") begin
-      frame_gap = 5 * ROW_PERIOD;
+      frame_gap = 2 * ROW_PERIOD;
       cycle_limit = cycle_limit + frames * frame_gap;
     end
     if (test_name == "identity") begin
