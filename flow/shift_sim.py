@@ -176,19 +176,18 @@ def main():
             return 4 * (shift + 1) + phases[bit] + 1
 
     # Draw a random pattern for each chain and derive what leaves its scan_out
+    # scan_in holds the pattern bit only in the clk cycle of the chain's own edge and random data in
+    # the others, so that a chain shifting on another edge fails.
     generator = random.Random(arguments.seed)
-    stimulus = [[0] * width for _ in range(edges)]
+    stimulus = [[generator.randint(0, 1) for _ in range(width)] for _ in range(edges)]
     expected = [[0] * width for _ in range(edges)]
     compared = [[0] * width for _ in range(edges)]
     for bit, order in chains.items():
         length = len(order)
         pattern = [generator.randint(0, 1) for _ in range(shifts)]
-        edge = 1
         for shift in range(shifts):
             own = shift_edge(bit, shift)
-            while edge <= own:
-                stimulus[edge - 1][bit] = pattern[shift]
-                edge += 1
+            stimulus[own - 1][bit] = pattern[shift]
             if shift >= length - 1:
                 expected[own - 1][bit] = pattern[shift - length + 1] ^ (length % 2)
                 compared[own - 1][bit] = 1
