@@ -143,26 +143,31 @@ proc output_net {inst} {
     return $net
 }
 
-# Drive a scan_out port from a net in place of the tie that the RTL left on it
-proc drive_port {bterm net} {
-    set old [$bterm getNet]
-    set driver ""
-    foreach iterm [$old getITerms] {
+# Find the instance that drives a net
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
-            set driver [$iterm getInst]
+            return [$iterm getInst]
         }
     }
-    if {$driver eq ""} {
-        error "scan_stitch: [$bterm getName] has no driver"
-    }
+    error "scan_stitch: [$net getName] has no driver"
+}
+
+# Drive a scan_out port from a net in place of the tie that the RTL left on it
+# Synthesis drives the port from a tie, directly or through a buffer.
+proc drive_port {bterm net} {
+    set old [$bterm getNet]
+    set driver [net_driver $old]
     set master [[$driver getMaster] getName]
     if {[string match BUF* $master]} {
         set input [$driver findITerm A]
-        set tie [[$input getNet] getName]
+        set source [net_driver [$input getNet]]
+        if {![string match TIE* [[$source getMaster] getName]]} {
+            error "scan_stitch: [$bterm getName] is buffered from [$source getName], not from a tie"
+        }
         $input disconnect
         $input connect $net
     } elseif {[string match TIE* $master]} {
-        set tie [$old getName]
         $bterm disconnect
         $bterm connect $net
         if {[llength [$old getITerms]] == 1} {
@@ -197,6 +202,7 @@ foreach bit [lsort -integer [dict keys $chain_order]] {
     if {$tail != $last} {
         set moved [lindex $order $tail]
         set order [linsert [lreplace $order $tail $tail] end $moved]
+        puts "scan_stitch: chain $bit ends on [$moved getName], since the flops after it feed only flops"
     }
 
     set previous [[$block findBTerm scan_in\[$bit\]] getNet]
