@@ -5,6 +5,10 @@ read_db $out/3_pdn.odb
 apply_kit_rules
 read_sdc flow/constraints/${level}_func.sdc
 
+# Free test_mode and scan_en in the flow, because OpenSTA passes no edge through a clock gate whose
+# enable the case analysis holds at 1; sign-off times each mode with its own case analysis
+unset_case_analysis [get_ports {test_mode scan_en}]
+
 # Fail on an endpoint or port that the constraints leave out
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
     error "place: the constraints leave endpoints, ports or clocks unconstrained"
