@@ -4,6 +4,10 @@ source flow/platform.tcl
 read_db $out/4_place.odb
 apply_kit_rules
 read_sdc flow/constraints/stripe_denoiser_func.sdc
+
+# Drive the ports ideally, because the model counts a clock driver into every arc, and before the
+# tree that driver sees every clock pin of the partition
+set_drive 0 [all_inputs]
 estimate_parasitics -placement
 
 # Write the abstract once, and a timing model in a session for each corner
