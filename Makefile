@@ -126,11 +126,14 @@ ci-bench:
 	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench
 	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench
 
+# Run the flow's stages one after another, since each reads the one before
 ci-flow:
-	$(MAKE) LEVEL=stripe_denoiser place check abstract
-	$(MAKE) LEVEL=melodica_nr synth
+	$(MAKE) -j 1 LEVEL=stripe_denoiser place
+	$(MAKE) -j 1 LEVEL=stripe_denoiser abstract
+	$(MAKE) -j 1 LEVEL=melodica_nr synth
 	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
 	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v
+	$(MAKE) -j 1 LEVEL=stripe_denoiser check
 
 clean:
 	rm -rf build/stripe_denoiser build/melodica_nr build/bench
