@@ -194,10 +194,11 @@ module lift_column_forward #(
     end
   end
 
+  // Choose after the adder, because the pass mode reaches every bit of both sums late
   always_ff @(posedge clk) begin
     sum_pair <= state_pair;
-    sum_low <= even_low + (mode_final_even ? even_low : state_live_low);
-    sum_high <= even_high + (mode_final_even ? even_high : state_live_high);
+    sum_low <= mode_final_even ? even_low <<< 1 : even_low + state_live_low;
+    sum_high <= mode_final_even ? even_high <<< 1 : even_high + state_live_high;
     sum_odd_low <= odd_low;
     sum_odd_high <= odd_high;
     sum_even_low <= even_low;

@@ -692,9 +692,10 @@ module shrink_scheduler
     end
   end
 
+  // Choose the row by the fetch state rather than by the read, which comes late from the readiness compares
   assign ring_read = read_middle || read_bottom;
-  assign ring_read_smooth = read_middle ? middle_smooth_address : bottom_smooth_address;
-  assign ring_read_detail = read_middle ? middle_detail_address : bottom_detail_address;
+  assign ring_read_smooth = fetch_state == FETCH_BOTTOM ? bottom_smooth_address : middle_smooth_address;
+  assign ring_read_detail = fetch_state == FETCH_BOTTOM ? bottom_detail_address : middle_detail_address;
 
   // word buffers, two deep: middle and bottom ring words of the three subbands, and copy words
   logic [2:0][55:0] middle_buffer [2];
