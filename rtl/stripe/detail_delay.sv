@@ -46,12 +46,12 @@ module detail_delay (
   output logic signed [13:0]    inverse_previous_lh,
   output logic signed [13:0]    inverse_previous_hh,
 
-  // BIST port of the nine macros
-  input  logic                  bist_en,
-  input  logic                  bist_ce,
-  input  logic                  bist_we,
-  input  logic [7:0]            bist_addr,
-  input  logic [63:0]           bist_wdata,
+  // BIST port of each of the nine macros
+  input  logic [8:0]            bist_en,
+  input  logic [8:0]            bist_ce,
+  input  logic [8:0]            bist_we,
+  input  logic [8:0][7:0]       bist_addr,
+  input  logic [8:0][63:0]      bist_wdata,
   output logic [8:0][63:0]      bist_rdata
 );
 
@@ -395,11 +395,11 @@ module detail_delay (
         .addr(ring_address[ring][7:0]),
         .wdata(64'(ring_wdata[ring])),
         .rdata(macro_rdata[3 * ring + part]),
-        .bist_en(bist_en),
-        .bist_ce(bist_ce),
-        .bist_we(bist_we),
-        .bist_addr(bist_addr),
-        .bist_wdata(bist_wdata)
+        .bist_en(bist_en[3 * ring + part]),
+        .bist_ce(bist_ce[3 * ring + part]),
+        .bist_we(bist_we[3 * ring + part]),
+        .bist_addr(bist_addr[3 * ring + part]),
+        .bist_wdata(bist_wdata[3 * ring + part])
       );
     end
 

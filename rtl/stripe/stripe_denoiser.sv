@@ -197,24 +197,38 @@ module stripe_denoiser
 
   // BIST
 
-  logic                  bist_en;
-  logic                  bist_ce;
-  logic                  bist_we;
-  logic [7:0]            bist_addr;
-  logic [63:0]           bist_wdata;
+  logic [15:0]           bist_en;
+  logic [15:0]           bist_ce;
+  logic [15:0]           bist_we;
+  logic [15:0][7:0]      bist_addr;
+  logic [15:0][63:0]     bist_wdata;
   logic [15:0][63:0]     bist_rdata;
+  logic                  weight_bist_en;
   logic                  weight_bist_ce;
   logic                  weight_bist_we;
   logic [5:0]            weight_bist_addr;
   logic [255:0]          weight_bist_wdata;
   logic [255:0]          weight_bist_rdata;
 
+  // Register the start at the port, because it reaches every copy of the BIST controls
+  logic                  bist_start;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      bist_start <= 1'b0;
+    end else begin
+      bist_start <= mbist_start;
+    end
+  end
+
+  // Give each macro its own copy of the BIST controls
   mbist_engine #(
-    .DATA_MACROS(16)
+    .DATA_MACROS(16),
+    .DATA_COPIES(16)
   ) u_mbist (
     .clk(clk),
     .rst_n(rst_n),
-    .mbist_start(mbist_start),
+    .mbist_start(bist_start),
     .mbist_done(mbist_done),
     .mbist_fail(mbist_fail),
     .bist_en(bist_en),
@@ -223,6 +237,7 @@ module stripe_denoiser
     .data_addr(bist_addr),
     .data_wdata(bist_wdata),
     .data_rdata(bist_rdata),
+    .weight_en(weight_bist_en),
     .weight_ce(weight_bist_ce),
     .weight_we(weight_bist_we),
     .weight_addr(weight_bist_addr),
@@ -331,11 +346,11 @@ module stripe_denoiser
       .addr(state1_address[7:0]),
       .wdata(state1_wdata),
       .rdata(state1_macro_rdata[part]),
-      .bist_en(bist_en),
-      .bist_ce(bist_ce),
-      .bist_we(bist_we),
-      .bist_addr(bist_addr),
-      .bist_wdata(bist_wdata)
+      .bist_en(bist_en[part]),
+      .bist_ce(bist_ce[part]),
+      .bist_we(bist_we[part]),
+      .bist_addr(bist_addr[part]),
+      .bist_wdata(bist_wdata[part])
     );
   end
 
@@ -406,11 +421,11 @@ module stripe_denoiser
     .inverse_hh(inverse1_hh),
     .inverse_previous_lh(inverse1_previous_lh),
     .inverse_previous_hh(inverse1_previous_hh),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
+    .bist_en(bist_en[15:7]),
+    .bist_ce(bist_ce[15:7]),
+    .bist_we(bist_we[15:7]),
+    .bist_addr(bist_addr[15:7]),
+    .bist_wdata(bist_wdata[15:7]),
     .bist_rdata(delay_bist_rdata)
   );
 
@@ -513,11 +528,11 @@ module stripe_denoiser
     .addr(state2_address),
     .wdata(state2_wdata),
     .rdata(state2_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_en(bist_en[2]),
+    .bist_ce(bist_ce[2]),
+    .bist_we(bist_we[2]),
+    .bist_addr(bist_addr[2]),
+    .bist_wdata(bist_wdata[2])
   );
 
   // raw level-2 row: read with the state word, and replaced by the produced row six cycles later
@@ -539,11 +554,11 @@ module stripe_denoiser
     .addr(raw2_address),
     .wdata(raw2_wdata),
     .rdata(raw2_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_en(bist_en[3]),
+    .bist_ce(bist_ce[3]),
+    .bist_we(bist_we[3]),
+    .bist_addr(bist_addr[3]),
+    .bist_wdata(bist_wdata[3])
   );
 
   always_ff @(posedge clk) begin
@@ -681,7 +696,7 @@ module stripe_denoiser
     .wgt_ack(wgt_ack),
     .bank_in_use(bank_in_use),
     .commit_pending(),
-    .bist_en(bist_en),
+    .bist_en(weight_bist_en),
     .bist_ce(weight_bist_ce),
     .bist_we(weight_bist_we),
     .bist_addr(weight_bist_addr),
@@ -769,11 +784,11 @@ module stripe_denoiser
     .level1_address(level1_address),
     .level1_wdata(level1_wdata),
     .level1_rdata(level1_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata),
+    .bist_en(bist_en[6:4]),
+    .bist_ce(bist_ce[6:4]),
+    .bist_we(bist_we[6:4]),
+    .bist_addr(bist_addr[6:4]),
+    .bist_wdata(bist_wdata[6:4]),
     .bist_rdata(window_bist_rdata)
   );
 

@@ -26,12 +26,12 @@ module window_rows (
   input  logic [63:0]      level1_wdata,
   output logic [63:0]      level1_rdata,
 
-  // BIST port of the three macros
-  input  logic             bist_en,
-  input  logic             bist_ce,
-  input  logic             bist_we,
-  input  logic [7:0]       bist_addr,
-  input  logic [63:0]      bist_wdata,
+  // BIST port of each of the three macros
+  input  logic [2:0]       bist_en,
+  input  logic [2:0]       bist_ce,
+  input  logic [2:0]       bist_we,
+  input  logic [2:0][7:0]  bist_addr,
+  input  logic [2:0][63:0] bist_wdata,
   output logic [2:0][63:0] bist_rdata
 );
 
@@ -43,11 +43,11 @@ module window_rows (
     .addr(copy_address),
     .wdata(copy_wdata),
     .rdata(copy_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_en(bist_en[0]),
+    .bist_ce(bist_ce[0]),
+    .bist_we(bist_we[0]),
+    .bist_addr(bist_addr[0]),
+    .bist_wdata(bist_wdata[0])
   );
 
   sram_256x64 u_level2 (
@@ -58,11 +58,11 @@ module window_rows (
     .addr(level2_address),
     .wdata(level2_wdata),
     .rdata(level2_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_en(bist_en[1]),
+    .bist_ce(bist_ce[1]),
+    .bist_we(bist_we[1]),
+    .bist_addr(bist_addr[1]),
+    .bist_wdata(bist_wdata[1])
   );
 
   sram_256x64 u_level1 (
@@ -73,11 +73,11 @@ module window_rows (
     .addr(level1_address),
     .wdata(level1_wdata),
     .rdata(level1_rdata),
-    .bist_en(bist_en),
-    .bist_ce(bist_ce),
-    .bist_we(bist_we),
-    .bist_addr(bist_addr),
-    .bist_wdata(bist_wdata)
+    .bist_en(bist_en[2]),
+    .bist_ce(bist_ce[2]),
+    .bist_we(bist_we[2]),
+    .bist_addr(bist_addr[2]),
+    .bist_wdata(bist_wdata[2])
   );
 
   assign bist_rdata = {level1_rdata, level2_rdata, copy_rdata};
