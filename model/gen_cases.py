@@ -60,18 +60,19 @@ CASES = {
         ["identity weights: every output frame equals its input frame"],
     ),
     "switch": (
-        [frame(3840, 16, 40, "w0"), frame(1920, 16, 90, "w1"), frame(3840, 16, 60, "w0")],
+        [frame(1920, 16, 40, "w0"), frame(960, 16, 90, "w1"), frame(3840, 16, 60, "w0")],
         ["frame size, noise level and weight set change from frame to frame"],
     ),
     "resets": (
-        [frame(1280, 16, 40, "w0"), frame(1280, 16, 40, "w0", check=0), frame(1280, 16, 40, "w0"),
-         frame(1280, 16, 40, "w0"), frame(1280, 16, 40, "w0")],
+        [frame(960, 16, 40, "w0"), frame(960, 16, 40, "w0", check=0), frame(1280, 16, 40, "w0"),
+         frame(960, 16, 40, "w0"), frame(960, 16, 40, "w0")],
         ["frame 1 is sent whole and cut by rst_n after the last output beat of frame 0; its beats after the reset arrive with no frame open and are dropped",
+         "frames 0, 1, 3 and 4 use stripe 0 alone, so stripe 1 is idle with its clock stopped when rst_n asserts, and frame 2 is the first to use it",
          "frame 3 has aresetn pulsed while it is in flight and keeps its settings"],
     ),
     "weights": (
-        [frame(1920, 16, 40, "w0"), frame(3840, 16, 40, "w1"), frame(3840, 16, 40, "w1")],
-        ["weight set 1 is loaded while frame 0 is in flight"],
+        [frame(960, 16, 40, "w0"), frame(3840, 16, 40, "w1"), frame(1920, 16, 40, "w1")],
+        ["weight set 1 is loaded while frame 0 is in flight and uses stripe 0 alone, so stripes 1 to 3 are idle"],
     ),
     "mbist": (
         [frame(1280, 16, 40, "w1")],
