@@ -1437,20 +1437,20 @@ module melodica_tb;
     start_up();
     run_frames(0, frames - 1);
 
-    // Hold the output for eight row periods once it flows
+    // Hold the output for six row periods once it flows
     while (out_beats < 3 * frame_width[0]) begin
       @(negedge clk);
     end
     stall_input_left = drive_packet < packets;
     long_stall = 1'b1;
-    wait_clocks(5 * ROW_PERIOD);
+    wait_clocks(3 * ROW_PERIOD);
     stall_beats = 0;
     wait_clocks(3 * ROW_PERIOD);
     long_stall = 1'b0;
     if (!stall_input_left) begin
       fail("the long output stall began after the last input row; the input back-pressure check did not run");
     end else if (stall_beats != 0) begin
-      fail($sformatf("%0d input beats taken in the last three row periods of an eight-row output stall", stall_beats));
+      fail($sformatf("%0d input beats taken in the last three row periods of a six-row output stall", stall_beats));
     end
     finish_stream();
   endtask
