@@ -785,7 +785,7 @@ module shrink_scheduler
 
   // column feeder: column x of the three subbands from the head words
   logic [8:0]       feed_column;
-  logic             feed_read_slot;
+  logic [2:0]       feed_read_slot;
   logic             feed_copy_slot;
   logic             feed_ready;
   logic             feed_mirror;
@@ -803,8 +803,8 @@ module shrink_scheduler
     bottom1[1] = group1.bottom_smooth;
     bottom1[2] = group1.bottom_detail;
     for (int band = 0; band < 3; band++) begin
-      middle_value[band] = middle_buffer[feed_read_slot][band][14 * feed_column[1:0] +: 14];
-      bottom_value[band] = bottom_buffer[feed_read_slot][band][8 * feed_column[1:0] +: 8];
+      middle_value[band] = middle_buffer[feed_read_slot[band]][band][14 * feed_column[1:0] +: 14];
+      bottom_value[band] = bottom_buffer[feed_read_slot[band]][band][8 * feed_column[1:0] +: 8];
       copy_value[band] = copy_buffer[feed_copy_slot][band][8 * feed_column[2:0] +: 8];
       feed[band].middle = quantize(15'(signed'(middle_value[band])), 3);
       feed[band].bottom = bottom1[band] ? bottom_value[band] : copy_value[band];
@@ -836,17 +836,22 @@ module shrink_scheduler
   assign word_out = feed_take && !feed_mirror && feed_column[1:0] == 2'd3;
   assign copy_out = feed_take && !feed_mirror && !group1.first && feed_column[2:0] == 3'd7;
 
+  // Keep one copy of the head slot for each subband, because a single one selects every bit of
+  // both word buffers and reached them late; keep stops synthesis from merging the copies.
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n || pop) begin
-      feed_read_slot <= 1'b0;
+      feed_read_slot <= '0;
+    end else if (word_out) begin
+      feed_read_slot <= ~feed_read_slot;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || pop) begin
       feed_copy_slot <= 1'b0;
-    end else begin
-      if (word_out) begin
-        feed_read_slot <= !feed_read_slot;
-      end
-      if (copy_out) begin
-        feed_copy_slot <= !feed_copy_slot;
-      end
+    end else if (copy_out) begin
+      feed_copy_slot <= !feed_copy_slot;
     end
   end
 
