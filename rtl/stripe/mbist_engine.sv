@@ -106,6 +106,8 @@ module mbist_engine #(
     end
   end
 
+  // Keep the state apart from the copies, which share its next value
+  (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -137,25 +139,26 @@ module mbist_engine #(
 
   // Register the controls of each copy from the next state, so that they keep the cycle of the
   // state and each copy is placed beside its own macros. Keep stops synthesis from merging the
-  // copies back into one register that fans out to every macro pin.
+  // copies back into one register that fans out to every macro pin. Only the selects are reset,
+  // because the wrappers use the other controls only while BIST selects them.
   for (genvar copy = 0; copy < DATA_COPIES; copy++) begin : g_copy
     (* keep *)
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         bist_en[copy] <= 1'b0;
         data_ce[copy] <= 1'b0;
-        data_we[copy] <= 1'b1;
-        data_addr[copy] <= 8'd0;
-        data_even[copy] <= 1'b0;
-        data_odd[copy] <= 1'b0;
       end else begin
         bist_en[copy] <= running_next;
         data_ce[copy] <= running_next;
-        data_we[copy] <= writing_next;
-        data_addr[copy] <= address_next;
-        data_even[copy] <= even_next;
-        data_odd[copy] <= odd_next;
       end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk) begin
+      data_we[copy] <= writing_next;
+      data_addr[copy] <= address_next;
+      data_even[copy] <= even_next;
+      data_odd[copy] <= odd_next;
     end
 
     assign data_wdata[copy] = {32{data_odd[copy], data_even[copy]}};
@@ -173,18 +176,18 @@ module mbist_engine #(
     if (!rst_n) begin
       weight_en <= 1'b0;
       weight_ce <= 1'b0;
-      weight_we <= 1'b1;
-      weight_addr <= 6'd0;
-      weight_even <= 1'b0;
-      weight_odd <= 1'b0;
     end else begin
       weight_en <= running_next;
       weight_ce <= running_next && address_next[7:6] == 2'b00;
-      weight_we <= writing_next;
-      weight_addr <= address_next[5:0];
-      weight_even <= even_next;
-      weight_odd <= odd_next;
     end
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    weight_we <= writing_next;
+    weight_addr <= address_next[5:0];
+    weight_even <= even_next;
+    weight_odd <= odd_next;
   end
 
   assign weight_wdata = {128{weight_odd, weight_even}};
