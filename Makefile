@@ -25,7 +25,15 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 endif
 
-.PHONY: synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
+# Shift random data through every chain of the placed netlist; the top takes the partition's too
+shift: $(BUILD)/4_place.odb
+	python3 flow/shift_sim.py $(LEVEL)
+
+# Hold the package's chain counts to the flop counts of both levels
+scan_plan:
+	python3 flow/scan_plan.py
+
+.PHONY: shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -50,7 +58,7 @@ $(BUILD)/1_synth.v: $(BUILD)/synth.stamp
 	@grep -A3 "Chip area" $(BUILD)/synth_stat.txt
 
 $(BUILD)/floorplan.stamp: FORCE $(BUILD)/1_synth.v $(ABSTRACT)
-	$(call stamp,$@,$(SCRIPTS) flow/floorplan_$(SHORT).tcl $(SDC) $(BUILD)/1_synth.v $(ABSTRACT))
+	$(call stamp,$@,$(SCRIPTS) flow/scan_replace.tcl flow/floorplan_$(SHORT).tcl $(SDC) $(BUILD)/1_synth.v $(ABSTRACT))
 
 $(BUILD)/2_floorplan.odb: $(BUILD)/floorplan.stamp
 	@echo "floorplan: $(LEVEL)"
@@ -66,7 +74,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	@grep "PSM-0040" $(BUILD)/3_pdn.log
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb
-	$(call stamp,$@,$(SCRIPTS) flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
 
 # Fail on a constraint that matches nothing, which OpenSTA only warns about
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp

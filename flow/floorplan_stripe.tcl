@@ -5,6 +5,9 @@ source flow/platform.tcl
 read_verilog $out/1_synth.v
 link_design $level
 apply_kit_rules
+
+# Swap the flops for scan flops before the area is summed
+source flow/scan_replace.tcl
 read_sdc flow/constraints/stripe_denoiser_func.sdc
 
 set block [ord::get_db_block]
@@ -52,10 +55,11 @@ if {[llength $weight] != 1 || [llength $delay] != 9 || [llength $window] != 3 ||
     error "floorplan: expected 1 weight, 9 detail delay, 3 window and 4 row buffer macros"
 }
 
-# Fix the core at 2:1 from the first synthesis, which gave 5,801 um2 of cells and 12,792 um2 of
-# macros: (5,801 + 12,792) / 0.54 = 34,431 um2, so 262.44 x 131.22 um on the site and row grid
-set core_width 262.44
-set core_height 131.22
+# Fix the core at 2:1 from the first synthesis with its flops swapped for scan flops, which gave
+# 6,498 um2 of cells and 12,792 um2 of macros: (6,498 + 12,792) / 0.54 = 35,722 um2, so
+# 267.30 x 133.65 um on the site and row grid
+set core_width 267.30
+set core_height 133.65
 set small_width 16.72
 set small_height 42.0
 set weight_width 33.25

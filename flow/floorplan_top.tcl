@@ -5,6 +5,9 @@ source flow/platform.tcl
 read_verilog $out/1_synth.v
 link_design $level
 apply_kit_rules
+
+# Swap the flops for scan flops before the area is summed
+source flow/scan_replace.tcl
 read_sdc flow/constraints/melodica_nr_func.sdc
 
 set block [ord::get_db_block]
@@ -151,7 +154,10 @@ foreach port [get_ports *] {
         lappend south_ports $name
     }
 }
-set channel_range [format %.3f [expr {$core_margin + $partition_width + 0.5}]]-[format %.3f [expr {$core_margin + $partition_width + $channel - 0.5}]]
+# The 86 scan chains bring about 280 south pins, more than the 12 um channel holds at the pin pitch,
+# so the pin region reaches 24 um under each lower partition and those pins run over it on M7
+set south_reach 24.0
+set channel_range [format %.3f [expr {$core_margin + $partition_width - $south_reach}]]-[format %.3f [expr {$core_margin + $partition_width + $channel + $south_reach}]]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_range
 place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096 -exclude top:*
 

@@ -9,9 +9,10 @@ read_sdc flow/constraints/${level}_func.sdc
 # enable the case analysis holds at 1; sign-off times each mode with its own case analysis
 unset_case_analysis [get_ports {test_mode scan_en}]
 
-# Fail on an endpoint or port that the constraints leave out
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
-    error "place: the constraints leave endpoints, ports or clocks unconstrained"
+# Hold the top's register clock mux on aclk, which the freed test_mode would leave open to phase 0
+set register_clock_select [get_pins -quiet u_clock_control.u_register_clock_mux.u_select_inverter/A]
+if {[llength $register_clock_select] > 0} {
+    set_case_analysis 0 $register_clock_select
 }
 
 # Route signals on M2 to M6 in the partition and to M7 at the top
@@ -25,6 +26,14 @@ set_global_routing_layer_adjustment M2-$top_layer 0.25
 
 # Place with timing-driven repair; routability-driven placement doubled the run for the same slack
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Stitch the chains by location, ahead of repair so that it buffers them
+source flow/scan_stitch.tcl
+
+# Fail on an endpoint or port that the constraints leave out, once the chains reach their ports
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
+    error "place: the constraints leave endpoints, ports or clocks unconstrained"
+}
 estimate_parasitics -placement
 
 # Repair slew, capacitance and fanout, then setup paths
@@ -55,3 +64,4 @@ save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {
 
 write_db $out/4_place.odb
 write_def $out/4_place.def
+write_verilog $out/4_place.v

@@ -28,7 +28,7 @@ package melodica_pkg;
   localparam int WEIGHT_WORDS_USED = 24;
 
   // scan chains, fixed after the first synthesis
-  localparam int PART_SCAN_CHAINS = 10;
+  localparam int PART_SCAN_CHAINS = 20;
   localparam int TOP_SCAN_CHAINS = 6;
   localparam int SCAN_CHAINS = STRIPES * PART_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
