@@ -105,8 +105,9 @@ bench: build/bench/V$(BENCH_TOP)
 	@for run in $(BENCH_RUNS); do \
 		echo "bench: $$run"; \
 		build/bench/V$(BENCH_TOP) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > build/bench/$$run.log 2>&1; \
-		tail -1 build/bench/$$run.log; \
-		tail -1 build/bench/$$run.log | grep -q "^BENCH PASS" || exit 1; \
+		grep -E "^BENCH (PASS|FAIL)" build/bench/$$run.log | tail -1; \
+		grep -q "^BENCH PASS" build/bench/$$run.log || exit 1; \
+		! grep -qE "^BENCH FAIL|%Error|Assertion failed" build/bench/$$run.log || exit 1; \
 	done
 
 build/bench/bench.stamp: FORCE
@@ -131,16 +132,16 @@ ci:
 	$(MAKE) -j 2 ci-bench ci-flow
 
 ci-bench:
-	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench
-	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench
+	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench --out build/signoff/stripe_denoiser.ci
+	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench --out build/signoff/melodica_nr.ci
 
 # Run the flow's stages one after another, since each reads the one before
 ci-flow:
 	$(MAKE) -j 1 LEVEL=stripe_denoiser place
 	$(MAKE) -j 1 LEVEL=stripe_denoiser abstract
 	$(MAKE) -j 1 LEVEL=melodica_nr synth
-	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb
-	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v
+	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb --out build/signoff/stripe_denoiser.early
+	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v --out build/signoff/melodica_nr.early
 	$(MAKE) -j 1 LEVEL=stripe_denoiser check
 
 clean:
