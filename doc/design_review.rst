@@ -8,7 +8,9 @@ fix column says, and :doc:`specification` is the plan in its fixed form. The tab
 or meetings.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in :ref:`spec-verification`.
-A check marked planned has no run yet.
+All eleven pass on the RTL. The schedule replay (``model/schedule.py``) passes with its own pass
+offsets and with those of the RTL. A check marked planned has no run yet, because the clock tree,
+routing and sign-off timing, power and IR of both levels are not yet built or run.
 
 .. list-table::
    :header-rows: 1
@@ -28,8 +30,9 @@ A check marked planned has no run yet.
        from the detail delay and keeps one row of its own, and raw level-2 details come from the
        level-2 forward state. The storage table in :doc:`partition` closes with sixteen 256x64
        macros.
-     - The storage table is checked by the schedule replay (``model/schedule.py``, planned). RTL
-       assertions on each macro's address range and slot run in every bench run (planned).
+     - The schedule replay checks every ring access against the ring writer and the hand-over of
+       each state macro between frames. The assertions on each macro's address range and access
+       phase in ``rtl/stripe/`` hold in every bench run.
    * - 2
      - The slot of input row 4k+2 is offered up to 2,232 coefficients against 996 engine starts. A
        queue of copied windows (about 109 kbit) overflows about 205 cycles into that slot.
@@ -37,8 +40,9 @@ A check marked planned has no run yet.
      - Level 2 has strict priority, and the level-1 backlog is a set of read pointers into the window
        rows and the detail delay.
      - The schedule replay proves the backlog bound slot by slot over the four-row pattern and at
-       frame edges (``model/schedule.py``, planned). The partition's assertion that the shrink
-       pointer never passes the production pointer runs in ``+test=workload``.
+       frame edges. The assertions that at most three level-1 rows wait (``shrink_scheduler``) and
+       that no inverse step starts on a row that is not shrunk (``stripe_schedule``) hold in every
+       bench run, ``+test=workload`` included.
    * - 3
      - At 4K120 the vertical blanking is about 1,093 cycles. Thirteen blocking flush slots (51.6k
        cycles) hold row 2 of the next frame off for about twelve rows, and its row 0 leaves after
@@ -46,8 +50,9 @@ A check marked planned has no run yet.
      - serious
      - The pipeline runs across frames with frame tags. Flush slots run only when no frame starts
        within one row period after a frame's last row, and they give way to an arriving row.
-     - ``+test=workload`` (back-to-back frames, latency in rows and ``s_axis_tready``) and
-       ``+test=sizes`` (minimum blanking).
+     - ``+test=workload`` (back-to-back frames, 14.98 row times measured, input and output at one
+       pixel a cycle) and ``+test=sizes`` (minimum blanking). Both bound the input pauses inside a
+       frame.
    * - 4
      - Flush slots would read mirrored rows that the input pair no longer holds (output row 2157
        needs the mirror of row 2148 when only rows 2158 and 2159 are held), and row -1 cannot be
@@ -65,8 +70,9 @@ A check marked planned has no run yet.
      - Weights are double-banked. Each partition holds the pending word with its clock gate forced
        on and stores it in a cycle without an engine read. The write response follows when all
        four have stored it, and the banks swap at a frame start.
-     - ``+test=weights`` (a write during preview followed by a full-width frame, and a write in
-       mid-frame), ``+test=switch``, and ``+test=resets`` (a write right after reset).
+     - ``+test=weights`` (a load as the first accesses after reset, a load during a frame that
+       leaves stripes 1 to 3 stopped followed by a full-width frame, and a load in mid-frame) and
+       ``+test=switch``.
    * - 6
      - The gate's reset force ended with the reset, so a partition spent the first gated edge of a
        slot in reset and dropped a pixel. A one-cycle ``rst_n`` pulse gave a partition no edge at
@@ -77,7 +83,7 @@ A check marked planned has no run yet.
        ``rst_n`` is at least 8 clk cycles wide. Clk-domain targets answer SLVERR during clk reset,
        and frame size and noise level are copied at each frame start.
      - ``+test=resets`` (each reset alone in mid-traffic, an access in the first cycle after each
-       reset, and a reset while a partition's clock is stopped).
+       reset, and ``rst_n`` during a 960-pixel frame, which leaves stripes 1 to 3 stopped).
    * - 7
      - At W = 1280 stripe 1 reads columns 944 to 1935, of which 1280 to 1935 are stale (unknown in
        the first frame), so about 13 output columns near the right edge are wrong. A width under 17
@@ -95,16 +101,18 @@ A check marked planned has no run yet.
      - In ``test_mode`` a gate's enable is the decode of the phase counter alone, partition resets
        come from the ``rst_n`` pin, and the clock-control flops are not scanned. ``scan_en`` is
        retimed for each partition in its phase, and :ref:`if-test` gives the tester protocol.
-     - ``+test=shift``, a final-netlist shift simulation through every chain (own script, planned),
-       and sign-off timing of ``scan_en`` in shift and capture at both levels.
+     - ``+test=shift``, and the shift simulation through every chain (``flow/shift_sim.py`` with
+       ``tb/shift/``), which passed on the placed netlists for the partition's 20 chains and for
+       all 86 chains of the top. The same simulation on the final netlists, and sign-off timing of
+       ``scan_en`` in shift and capture at both levels, are planned.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
      - serious
      - The enable registers are clocked at the balanced leaf level, and the gating check keeps about
        520 ps of slack.
-     - Own skew script over every register of both levels (planned), and the gating checks of
-       sign-off timing.
+     - Own skew script over every register of both levels, and the gating checks of sign-off
+       timing, both planned.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -114,7 +122,7 @@ A check marked planned has no run yet.
      - Both grids are sized for Liberty power plus the required figure, and the wrappers stop a
        macro's clock in every cycle without an access.
      - Sign-off power and static IR at both levels, on the activity of ``+test=workload`` and of
-       the shift workload.
+       the shift workload (planned).
    * - 11
      - Macro columns two high take 84 um of the 127 um height, so the 46.8 um weight macro cannot
        stand over the engine, and a direct path from the macro through a multiplier takes about
@@ -122,19 +130,23 @@ A check marked planned has no run yet.
      - minor
      - The weight macro stands in the row nearest the engine, its word is registered at the macro
        and again at the multiply-accumulates, and the partition may grow to about 135 um.
-     - Placed timing at SS in sign-off, and the floorplan check script in CI.
+     - Placed timing at SS, which the placement stage reports, and the floorplan check
+       (``flow/check_floorplan.tcl``), which CI runs on the partition's placement. Sign-off timing
+       at SS is planned.
    * - 12
      - Every fakeram input needs 50 ps of hold at every corner, about five buffers an input, which
        adds about 7,240 cells to each partition (28%).
      - minor
      - The macro clock pins are fed early, by a planned amount, from a branch of their own.
-     - The hold buffer count and placed cell count in every run record under ``runs/``.
+     - The hold buffer count after the clock tree and the placed cell count, in the run records
+       (planned, because the tree is not yet built).
    * - 13
      - The south edge lies entirely under ``u_stripe2``, ``u_stripe3`` and a plain channel, so a
        south pin cannot be registered next to its pin.
      - minor
      - South pins come up the centre channel and are registered where it meets the spine.
-     - Pin sides and port register placement in the floorplan check script.
+     - Pin sides in the floorplan check, which CI runs on the partition. The top's check and a
+       check of the port register placement are planned.
    * - 14
      - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
        warning.
@@ -147,8 +159,8 @@ A check marked planned has no run yet.
      - minor
      - Port paths in capture are budgeted for that, and the capture order is stated in
        :ref:`if-test` for pattern generation.
-     - Sign-off timing in capture at both levels, and own flat timing across the hierarchy
-       (planned).
+     - Sign-off timing in capture at both levels, and own flat timing across the hierarchy, both
+       planned.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
@@ -157,8 +169,8 @@ A check marked planned has no run yet.
      - minor
      - The split stays at 1.6% and 0.8% until the first IR runs at both levels. It is then
        re-balanced if one level has room, with the sum fixed at 2.4% at the workload's power.
-     - Sign-off static IR at both levels on both workloads, with each drop map committed under
-       ``runs/``.
+     - Sign-off static IR at both levels on both workloads, with each drop map kept in the run
+       records (planned).
 
 Second review
 -------------
@@ -215,8 +227,9 @@ A second review of the fixed plan found five more cases, and the plan was change
 Changes after the review
 ------------------------
 
-Two changes to the plan were made while the partition's storage table was written. Each one has its
-reason and its covering runs, and both await the same review as the plan.
+Two changes to the plan were made while the partition's storage table was written, and a third
+when the scan chains fixed the top's pin count. Each one has its reason and its covering runs, and
+all three await the same review as the plan.
 
 .. list-table::
    :header-rows: 1
@@ -231,11 +244,18 @@ reason and its covering runs, and both await the same review as the plan.
        level-2 rows. The other window rows are read raw from the detail delay.
      - The kept rows of both inverse stages need the two macros that this frees, or storage does not
        close with sixteen 256x64 macros.
-     - Every bench run against the reference model, and the schedule replay (planned).
+     - Every bench run against the reference model, and the schedule replay.
    * - 23
      - While a frame is in flight, the next frame's first row slot comes a multiple of four slots
        after that frame's first row slot, with up to three flush slots between them.
      - Two frames then share the level-2 state in the same pass, read before write. Any other
        spacing needs a second copy of up to 248 x 59 bits of raw level-2 values.
-     - ``+test=sizes`` (heights 17, 16, 18 and 19 at minimum blanking) and the schedule replay
-       (planned).
+     - ``+test=sizes`` (heights 17, 16, 18 and 19 at minimum blanking) and the schedule replay,
+       which also shows that frames without the spacing break the hand-over.
+   * - 24
+     - The south pins lie in a region that takes the 12 um channel between ``u_stripe2`` and
+       ``u_stripe3`` and 24 um under each of them. The pins under a partition cross it on M7.
+     - The 86 scan chains bring about 280 south pins, more than the channel holds at the pin
+       pitch.
+     - Pin placement in the top's floorplan stage. The top's floorplan check, which still expects
+       every south pin inside the channel, is planned.
