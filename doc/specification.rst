@@ -28,7 +28,10 @@ The pipeline runs across frame boundaries. Each row carries a frame tag and firs
 flags, so the forward stages can start frame f+1 while the inverse stages finish frame f. Frame
 size, noise level and weight bank are copied at each frame start and travel with the frame's tag up
 to the merger. The tag has two bits. A frame is at least 16 rows high and the latency is at most 20
-row times, so at most ceil((16 + 20) / 16) = 3 frames are in flight at once.
+row times, so at most ceil((16 + 20) / 16) = 3 frames are in flight at once at the row period. A
+frame is in flight from its start until its last output pixel has been taken, and a frame start
+waits while the tag that it would take is still in flight. A partition holds at most two frames at
+once.
 
 The sustained rate follows from these numbers. At 4K120 a frame lasts 1.0604 GHz / 120 = 8.837
 million cycles, and 2,160 rows at 4,000 cycles take 8.640 million, which leaves about 197,000 cycles
@@ -227,8 +230,9 @@ must come a multiple of four slots after that frame's own first row slot, becaus
 then share the level-2 state words in the same pass, read before write (see :doc:`partition`). After
 the last row slot of a frame of height H the row scheduler therefore runs (4 - H mod 4) mod 4 flush
 slots at once, none when H is a multiple of four. Second, flush slots empty the pipeline after a
-frame. They start when no new frame has started within one row period (4,000 cycles) after a frame's
-last row, and they go on until the last row of the last frame has been written to the output half.
+frame. They start when no new frame has started within 4,000 clk cycles after the last pixel of a
+frame's last row was written into its input half, and they go on until no stripe holds a row of a
+started frame.
 When a row arrives, the running flush slot finishes, and at most three more follow to keep the
 multiple of four, before the row's slot.
 
@@ -290,6 +294,23 @@ times after the first input beat. The schedule depth D is 13 (see :doc:`partitio
 row times. A new frame's first row slot can wait for the end of a running flush slot and for up to
 three more that keep it on a multiple of four, less than four slots in all, so the worst case is
 under 19 row times against the limit of 20.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Latency, first input beat to first output beat
+     - Derived
+     - Measured
+   * - inside a frame at the row period (``+test=workload``)
+     - about 15 row times
+     - 14.98 row times
+   * - worst case over frame spacing (schedule replay)
+     - under 19 row times
+     - 18.90 row times
+
+The bench figure is ``bench_latency_rows`` of the top's sign-off configuration, which holds it to
+20.
 
 .. _spec-partition-ports:
 
@@ -365,15 +386,15 @@ Each partition has these ports.
    * - ``wgt_ack``
      - output
      - 1
-     - one-cycle pulse when the word is stored
+     - one-cycle pulse in the cycle after the word is written
    * - ``mbist_start``
      - input
      - 1
-     - one-cycle pulse that starts the partition's BIST
+     - one-cycle pulse that starts the partition's BIST, registered at the port
    * - ``mbist_done``, ``mbist_fail``
      - output
      - 1, 1
-     - levels, held until the next start
+     - levels, cleared at the second clock edge after the start pulse and held until the next one
 
 The partition's clock gate opens and closes only on a group boundary of four clk cycles, so a
 partition always receives its edges in groups of four and ``slot_start`` and ``in_valid`` always
@@ -381,6 +402,48 @@ arrive in its phase 0. The partition keeps its own 2-bit phase counter, reset by
 asserts that ``slot_start`` arrives with that counter at 0. The engine's start-to-result latency,
 ``ENGINE_LATENCY`` (16 partition clock cycles), is exported by ``shrink_engine`` and copied into
 ``melodica_pkg``.
+
+The slot fields and the sample are registered at the partition's ports, and so are ``wgt_req`` and
+``mbist_start``. Because ``mbist_start`` reaches the registered copy of the BIST controls beside
+every macro, the port register costs the BIST one cycle, and ``mbist_done`` and ``mbist_fail``
+clear one cycle later than the pulse's own edge. The top ignores them for four cycles after the
+pulse. The top counts ``wgt_ack`` and ``out_valid`` only in cycles in which the partition took a
+clock edge.
+
+.. _spec-port-budgets:
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The partition is signed off on its own, so each of its ports carries a budget for the part of the
+path that lies outside it, counted from the mean clock arrival at its registers. In func and mbist a
+path between a top register and a partition register has one clk period of 943 ps. The top's share
+is 300 ps, for its register, the route across the channel and the partition's pin, so every port has
+a budget of 300 ps outside, and the partition keeps 943 - 300 = 643 ps less its own uncertainty.
+
+In shift and capture the partition is clocked by its phase, with a period of 3,772 ps. A path between
+the partition and the top or a partition in a neighbouring phase gets one clk period, because the two
+edges are 943 ps apart. The budget counts from the partition's own edge, so the other ports get
+3,772 - 943 + 300 = 3,129 ps, and the partition again keeps 643 ps. The scan ports run straight to
+top-level pins, where the tester has 1.5 ns, and the route across the top takes 300 ps, so
+``scan_in`` and ``scan_out`` get 1,500 + 300 = 1,800 ps in shift and capture.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Partition ports
+     - func and mbist
+     - shift and capture
+   * - ``scan_in``, ``scan_out``
+     - 300 ps
+     - 1,800 ps
+   * - every other port
+     - 300 ps
+     - 3,129 ps
+
+Every budget has a minimum of 0 for hold, and the ports are driven by a ``BUFx2_ASAP7_75t_R`` and
+loaded with 5 fF, as the top drives and loads them.
 
 .. _spec-weights:
 
@@ -391,10 +454,12 @@ Weights are double-banked, 32 words a bank, so that a broadcast never meets a fr
 bank. The registers and the order of requests are given in :ref:`if-weights` and
 :ref:`if-concurrent`. Inside the block a write of WEIGHT_ADDR goes as follows.
 
-1. ``csr`` passes the 256-bit word and {load bank, word} to ``weight_broadcast``, which raises
-   ``wgt_req`` at all four partitions and holds it with the word.
-2. Each partition forces its clock gate on while the request is pending, and stores the word in a
-   cycle in which its engine reads no weight word and no frame in flight in it uses that bank.
+1. ``csr`` passes the 256-bit word and {load bank, word} to ``weight_broadcast``, which holds the
+   word and raises ``wgt_req`` at each partition as soon as no frame in flight there uses that bank.
+   A frame is in flight in a partition from its start until its last output row has left that
+   partition.
+2. The request forces the partition's clock gate on, and the partition stores the word in a cycle
+   in which its engine reads no weight word and no frame in flight in it uses that bank.
 3. The partition pulses ``wgt_ack``. ``weight_broadcast`` drops the request to each partition that
    has answered, and reports the word done when all four have.
 4. ``csr`` sends the write response.
@@ -409,8 +474,11 @@ been loaded and applied.
 Memories
 --------
 
-Every SRAM sits behind a wrapper that adds the BIST port, holds chip select low in ``test_mode``, and
-stops the macro clock in each cycle without an access. The kit's macros have a typical view only, so
+Every SRAM sits behind a wrapper that adds the BIST port, holds chip select low in ``test_mode`` (BIST
+included, so that scan data in the BIST registers never clocks a macro), and stops the macro clock
+in each cycle without an access. Each macro of a partition gets its own registered copy of the BIST
+controls, placed beside it, because one register that fanned out to every macro pin did not meet
+the period. The kit's macros have a typical view only, so
 timing through them carries a 10% derate and every power or IR figure that rests on them is an
 estimate.
 
@@ -479,7 +547,8 @@ slower than 1.06 GHz. aclk is divided from clk outside the block and edge-aligne
 between the two are timed as synchronous.
 
 clk enters at the south centre and runs as a trunk along the spine to four clock gates, one beside
-each partition's clock pin. The budgets below hold at SS.
+each partition's clock pin. The clock tree is not yet built, so the figures below are budgets at SS,
+not results.
 
 .. list-table::
    :header-rows: 1
@@ -497,7 +566,7 @@ each partition's clock pin. The budgets below hold at SS.
 
 The two insertion budgets add up to the limit of 600 ps, and the skew of 100 ps is small against the
 943 ps spacing of the shift phases, so the phases keep their order. Each gate stops its partition
-between row slots and while its stripe is unused, which is how idle power stays under 15% of full
+between row slots and while its stripe is unused, so that idle power stays under 15% of full
 load. The gate's enable is the row slot, a pending weight word, BIST, reset, or the draining of an
 earlier frame. The enable registers are clocked at the balanced leaf level like every other top
 register, so they stay within the 100 ps skew. The gate's clock arrives a partition insertion delay
@@ -508,17 +577,19 @@ earlier than the leaf, so the enable has one period less that delay and the setu
 In 1080p30 preview the row period is at least 1.0604 GHz / (30 x 1080) = 32,700 cycles, so each of
 the two used partitions is clocked for one slot of 3,984 cycles in each row period, about 12% of the
 time, and the two unused partitions are stopped. Standard-cell power in preview is therefore expected
-under the 15% limit, and the idle power script measures it on the preview activity.
+under the 15% limit. The idle power check on the preview activity is planned.
 
 Resets
 ~~~~~~
 
-``reset_control`` stages ``rst_n`` into a synchronous reset for each partition. The reset forces the
-partition's gate on from the first reset stage until the partition's reset depth plus two cycles
-after release, so that the partition sees edges throughout its reset and enters the first slot out
-of reset. ``rst_n`` must therefore be at least 8 clk cycles wide. In ``test_mode`` the partition
-resets come straight from the ``rst_n`` pin, so that no staging flop on a chain can force a gate or a
-reset while patterns shift. The behaviour of each reset alone is given in :ref:`if-clocks`.
+``reset_control`` passes ``rst_n`` through three stages on clk, and the third stage resets the top's
+clk domain and, through a copy for each partition, the partitions. The reset forces every partition
+gate on from the first stage until two cycles after the third stage releases, and the gate then
+closes only at the next boundary of four cycles, so that the partition sees edges throughout its
+reset and enters its first slot out of reset. ``rst_n`` must be at least 8 clk cycles wide. In
+``test_mode`` the partition resets come straight from the ``rst_n`` pin, so that no staging flop on
+a chain can force a gate or a reset while patterns shift. The behaviour of each reset alone is
+given in :ref:`if-clocks`.
 
 Shift and capture clocking
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -580,47 +651,107 @@ it, and is held at 54% in the partition. The core area is therefore
    A = (cell area + macro area) / 0.54
 
 and at an aspect of 2:1 the core is sqrt(2 A) wide and sqrt(A / 2) tall. The macros of a partition
-cover 16 x 16.72 x 42.0 + 33.25 x 46.8 = 12,792 um2. With the planned 4,500 um2 of cells, A is about
-32,000 um2 and the partition is about 253 x 127 um. It may grow to about 135 um tall while staying
-near 2:1. The first synthesis fixes the cell area, and :doc:`integration` gives the outline that
-follows from it.
+cover 16 x 16.72 x 42.0 + 33.25 x 46.8 = 12,792 um2. The plan assumed 4,500 um2 of cells, which gave
+about 253 x 127 um. The first synthesis, with every flop replaced by its scan flop, gave 6,498 um2
+of cells, so A = (6,498 + 12,792) / 0.54 = 35,722 um2, and the core is 267.30 x 133.65 um on the
+site and row grid. Four rows of 0.27 um between core and die carry the pins, so the die is
+269.46 x 135.81 um. The last floorplan measured 6,427 um2 of cells, 53.8% of the core with the
+macros.
 
-The partition's signal ports and its clock pin lie on the long edge that faces the spine, with the
-pixel ports near its middle. Its SRAMs stand in columns two high along the far edge, 2 x 42.0 = 84 um
-of the height, mirrored in pairs so that their pin edges face a shared channel of at least 14 um for
-about 560 nets. Eight columns of 256x64 macros, the weight macro and five channels take
-8 x 16.72 + 33.25 + 5 x 14 = 237 um of the width, plus the edge margins. The detail delay and window
-macros sit in the middle of that row and the row buffers at the ends nearest their lifting stages.
-The weight macro stands in the row nearest the engine. Its word is registered at the macro and again
-at the multiply-accumulates, because a direct path from the macro through a multiplier does not fit
-one period. Logic fills the band along the spine edge. Partition signals route on M2 to M6, and the
-partition's grid ends at M6.
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
 
-The top is two partitions wide with a 12 um channel between them, 2 x 253 + 12 = 518 um, and about
-350 um tall. ``u_stripe0`` and ``u_stripe1`` stand above the spine, and ``u_stripe2`` and
-``u_stripe3`` below it, mirrored about the x axis. The spine is about 350 - 2 x 127 = 96 um tall and
-holds the top logic and the four 84 um tall ``sram_256x256`` macros, the input pair west of centre and
-the output pair east of centre. Channels between partitions, and between a partition and the die
-edge, are plain and at most 12 um wide. Pixels enter west and leave east. AXI4-Lite, test, clock and
-reset pins are on the south edge, come up the channel between ``u_stripe2`` and ``u_stripe3``, and are
-registered where it meets the spine. Top signals route up to M7, which also crosses the partitions.
+   * - Size
+     - Estimate
+     - Design
+   * - partition cells
+     - 26,000
+     - about 40,900 placed, 9,108 of them flops
+   * - top cells, without the partitions
+     - 15,000
+     - about 14,200 synthesized
+   * - partition die
+     - about 253 x 127 um
+     - 269.46 x 135.81 um
+   * - top die
+     - about 518 x 350 um
+     - 553.07 x 369.90 um
+
+The partition's signal ports and its clock pin lie on the long edge that faces the spine, on M5,
+with the pixel ports and the clock within 20 um of its middle. Its SRAMs stand in columns two
+high along the far edge, 2 x 42.0 = 84 um of the 133.65 um height, mirrored in pairs so that their
+pin edges face a shared channel. Eight columns of 256x64 macros and the weight macro leave
+267.30 - 8 x 16.72 - 33.25 - 2 x 2.16 = 95.97 um for five channels, which gives 19.17 um a channel
+on the site grid, more than the 14 um that about 560 nets need. From west to east the row holds the
+column state macros, four detail delay macros, two window macros, the weight macro, the third
+window macro with a detail delay macro, four more detail delay macros and the last column state
+macros, so the column state stands at the ends nearest its lifting stages. The weight macro's top
+is level with the near row of 256x64 macros, so it reaches closest to the engine. Its word is
+registered at the macro and again at the multiply-accumulates, because a direct path from the
+macro through a multiplier does not fit one period. A 2 um keep-out surrounds every macro, and logic
+fills the band along the spine edge. Partition signals route on M2 to M6, and the partition's grid
+ends at M6.
+
+The top is two partitions wide with a channel between them. 2 x 269.46 + 12 = 550.92 um, rounded
+down to the site grid, gives a core 550.91 um wide and a channel of 11.99 um. The spine holds the
+four 84 um tall ``sram_256x256`` macros with 6 um above and below, 96.12 um on the row grid, so the
+core is 2 x 135.81 + 96.12 = 367.74 um tall, and with the same four rows of margin the die is
+553.07 x 369.90 um. ``u_stripe0`` and ``u_stripe1`` stand above the spine, and ``u_stripe2`` and
+``u_stripe3`` below it, mirrored about the x axis. The input pair of row buffers stands west of
+centre and the output pair east of centre, each pair mirrored so that its pins face a 14 um
+channel, and each partition's clock gate stands in the spine beside the partition's clock pin.
+Channels between partitions, and between a partition and the die edge, are plain and at most 12 um
+wide.
+
+Pixels enter west and leave east, in the spine. AXI4-Lite, test, clock and reset pins lie on the
+south edge. The 86 scan chains bring about 280 south pins, more than the 12 um channel between
+``u_stripe2`` and ``u_stripe3`` holds at the pin pitch, so their region takes the channel and 24 um
+under each of those partitions, and the pins under a partition cross it on M7. Their routes come up
+the channel to the spine, where their registers are meant to stand. Placement does not yet hold the
+port registers there. Top signals route up to M7, which also crosses the partitions.
 
 .. _spec-scan:
 
 Scan
 ----
 
-Every flop of both levels is on a chain except the clock-control flops, and resets are synchronous,
-so the design is fully scanned. No chain crosses a phase. Each partition's chains run from its own
-scan ports straight to top-level pins, and the top's chains hold only top registers. A chain has at
-most 500 flops, and every chain of both levels is within 5% of the same length. With F flops in a
-partition and F_top at the top, the counts are
+Every flop of both levels is on a chain except the ten clock-control flops at the top (the 2-bit
+phase counter, the four gate enables and the four ``scan_en`` retiming flops), which make the phases
+and sample ``scan_en`` while the chains shift. Resets are synchronous, so the design is fully
+scanned. In the floorplan stage of each level, scan replacement (``flow/scan_replace.tcl``) swaps
+each of the other flops for the scan flop of the same drive and threshold voltage and connects the clock
+gates that synthesis inferred to the scan enable on their SE pin, so that their registers shift. In
+the placement stage, stitching (``flow/scan_stitch.tcl``) orders each chain by location. No chain
+crosses a phase. Each partition's chains run from its own scan ports straight to top-level pins,
+and the top's chains hold only top registers. A chain has at most 500 flops, and every chain of both
+levels is within 5% of the same length.
 
-   PART_SCAN_CHAINS = ceil(F / 500),  TOP_SCAN_CHAINS = ceil(F_top / 500)
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 30 26
 
-and the level whose chains come out longer gets one more chain at a time until the two lengths are
-within 5%. The package holds 10 and 6 until the first synthesis gives F and F_top. ASAP7 scan flops
-have only an inverted output, so the chains invert.
+   * - Level
+     - Scan flops
+     - Chains
+     - Flops a chain
+   * - ``stripe_denoiser``
+     - 9,108
+     - ``PART_SCAN_CHAINS`` = 20
+     - 455 to 456
+   * - ``melodica_nr``, own
+     - 2,756
+     - ``TOP_SCAN_CHAINS`` = 6
+     - 459 to 460
+
+The flop counts are those of the last placement of each level. ``SCAN_CHAINS`` = 4 x 20 + 6 = 86,
+and the longest chain is 5 flops, 1.1%, longer than the shortest. The counts start at
+ceil(F / 500) for F scan flops at each level, and the level whose chains come out longer gets one
+more chain at a time until the two lengths are within 5%. They were fixed when the partition had
+9,352 scan flops, for which 19 chains of 493 would have been 7% longer than the top's 459. With the
+9,108 flops of the last placement, 19 chains of 479 to 480 would also meet both targets, so the
+chain count check (``make scan_plan``) now reports one partition chain more than it derives. ASAP7
+scan flops have only an inverted output, so the chains invert.
 
 In shift every flop toggles. Each phase clocks one partition (and ``phase0`` the top as well) on its
 own clk edge, so the current of one edge is that of about a quarter of the block, which is why shift
@@ -667,7 +798,8 @@ Verification
 The reference model generates the inputs and expected outputs of every bench case
 (``model/gen_cases.py``, into ``tests/cases/``). The self-checking testbench of the top compares the
 output stream beat for beat with the model and checks the registers as :doc:`interface` gives them.
-The workload run measures the stated throughput and latency and gives the activity for power.
+The workload run measures the stated throughput and latency and gives the activity for power. All
+eleven runs pass on the RTL.
 
 .. list-table::
    :header-rows: 1
@@ -687,21 +819,44 @@ The workload run measures the stated throughput and latency and gives the activi
    * - ``+test=switch``
      - three frames that change width, noise level and weights
    * - ``+test=resets``
-     - five frames, one cut by ``rst_n``, one with ``aresetn`` pulsed mid-frame, accesses in the first
-       cycle after each reset
+     - five frames of 960 and 1280 pixels, one cut by ``rst_n`` with a weight write outstanding, one
+       with ``aresetn`` pulsed mid-frame while a weight write waits for a bank in use, accesses in
+       the first cycle after each reset
    * - ``+test=weights``
-     - weight writes in preview, in mid-frame and against a frame in flight
+     - a weight load right after reset, a load during a 960-pixel frame, a write refused while APPLY
+       is pending, and a load in mid-frame without APPLY
    * - ``+test=mbist``
-     - memory BIST, one reload and APPLY, then a frame
+     - memory BIST, a frame held until a reload and APPLY, then the frame
    * - ``+test=backpressure``
-     - two frames with ``m_axis_tready`` withdrawn
+     - two frames with random ``m_axis_tready`` and a stall of six row periods
    * - ``+test=malformed``
      - early and late TLAST, TUSER inside a frame, and pixels outside a frame
    * - ``+test=shift``
      - a shift session in ``test_mode``, a reset, then a frame
 
-The project's own scripts add a scan shift simulation through every chain of the final netlist, a
-short four-state simulation in which no control output is unknown after reset, flat timing across the
-hierarchy, the skew of every register of both levels, the idle power, and the check of the placed
-design against this floorplan and the scan targets. The findings of the design review and the runs
-that cover them are listed in :doc:`design_review`.
+The project's own scripts add the checks below. The findings of the design review and the runs that
+cover them are listed in :doc:`design_review`.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - Check
+     - State
+   * - schedule replay (``model/schedule.py``)
+     - passes, with its own pass offsets and with the RTL's
+   * - shift simulation through every chain (``make shift``)
+     - passes on the placed netlists, 20 chains of the partition and all 86 of the top; the final
+       netlists are not yet built
+   * - chain counts against the package (``make scan_plan``)
+     - reports 19 partition chains against the package's 20 (see :ref:`spec-scan`)
+   * - placed design against this floorplan and the scan targets (``make check``)
+     - runs in CI on the partition
+   * - four-state simulation in which no control output is unknown after reset
+     - planned
+   * - flat timing across the hierarchy, and the skew of every register of both levels
+     - planned, after the clock tree
+   * - idle power on the preview activity
+     - planned
+   * - capture simulation with ``rst_n`` low, and memory BIST on the final netlist
+     - planned
