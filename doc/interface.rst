@@ -15,7 +15,9 @@ Ports
 An input budget is the delay outside the block after the clock edge. An output budget is the time
 that the receiver outside needs before the next clock edge. Both count from the mean clock arrival at
 the block's registers. In shift and capture every port has a budget of 1.5 ns against the phase that
-clocks it, and the ports listed on aclk are clocked by ``phase0``.
+clocks it, and the ports listed on aclk are clocked by ``phase0``. Every output comes straight from
+a register except ``s_axis_tready``, which one gate takes low from ``s_axis_tuser`` at a held frame
+start (see :ref:`if-frame-start`).
 
 .. list-table::
    :header-rows: 1
@@ -44,13 +46,13 @@ clocks it, and the ports listed on aclk are clocked by ``phase0``.
      - 1
      - clk
      - south, centre
-     - 471 ps (half the period)
+     - half the period
    * - ``aresetn``
      - input
      - 1
      - aclk
      - south, centre
-     - 943 ps (half the period)
+     - half the period
    * - ``test_mode``
      - input
      - 1
@@ -238,10 +240,9 @@ clocks it, and the ports listed on aclk are clocked by ``phase0``.
      - south
      - 1,000 ps
 
-N is ``SCAN_CHAINS`` in ``melodica_pkg``, four times ``PART_SCAN_CHAINS`` plus
-``TOP_SCAN_CHAINS``. The package holds 10 and 6 (N = 46) until the first synthesis fixes the flop
-count. Chain c of ``u_stripeS`` uses bit ``S * PART_SCAN_CHAINS + c`` of ``scan_in`` and
-``scan_out``, and the top's chains follow from bit ``4 * PART_SCAN_CHAINS``.
+N is ``SCAN_CHAINS`` in ``melodica_pkg``, four times ``PART_SCAN_CHAINS`` (20) plus
+``TOP_SCAN_CHAINS`` (6), so N = 86. Chain c of ``u_stripeS`` uses bit 20 S + c of ``scan_in`` and
+``scan_out``, and the top's six chains use bits 80 to 85.
 
 .. _if-clocks:
 
@@ -275,12 +276,21 @@ Neither one clears an SRAM or the test phase counter.
      - the AXI4-Lite port and the registers of the aclk domain (FRAME_SIZE, NOISE, ERROR,
        WEIGHT_DATA0 to WEIGHT_DATA7)
 
-No port accepts a transfer while the logic behind it is in reset. The clk domain is released in
-stages, and its last stage releases at most 16 clk cycles after ``rst_n`` rises. From the first clk
-edge at which ``rst_n`` is low until that release, ``s_axis_tready`` and ``m_axis_tvalid`` are low,
-and accesses to CTRL, STATUS, MBIST_FAIL and WEIGHT_ADDR are answered with SLVERR. An access to them
-in the 16 cycles after ``rst_n`` rises gets either answer. From then on they answer normally. The
-AXI4-Lite port accepts a transfer from the first aclk cycle after ``aresetn`` rises.
+No port accepts a transfer while the logic behind it is in reset. The clk domain takes ``rst_n``
+through three stages. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first clk edge that
+samples ``rst_n`` low until the fourth clk edge that samples it high again, at which they can rise.
+``m_axis_tvalid`` falls at that first edge even when its pixel has not been taken.
+
+An access to CTRL, STATUS, MBIST_FAIL or WEIGHT_ADDR is answered with SLVERR when it is accepted at
+an aclk edge from one clk period before the first clk edge that samples ``rst_n`` low up to the
+first clk edge that samples it high again, both included. A write to CTRL or WEIGHT_ADDR that is
+still waiting for its response at any time in that span also ends with SLVERR. An access accepted at
+a later aclk edge is answered normally.
+
+While ``aresetn`` is low, AWREADY, WREADY, ARREADY, BVALID and RVALID are low. You may offer a
+request from the first aclk cycle after ``aresetn`` rises. ARREADY rises at the first aclk edge that
+samples ``aresetn`` high, and AWREADY and WREADY rise at the first such edge at which AWVALID and
+WVALID are both high.
 
 A reset of one domain alone has these effects.
 
@@ -305,8 +315,8 @@ A reset of one domain alone has these effects.
      - FRAME_SIZE, NOISE, ERROR and WEIGHT_DATA0 to WEIGHT_DATA7 hold their reset values, so you
        must write FRAME_SIZE and NOISE again before the next frame start. A weight write that was
        waiting for its response still completes in the clk domain, and its response is discarded.
-       Until STATUS.WEIGHT_PENDING reads 0, a write to WEIGHT_ADDR is answered with SLVERR. CTRL and
-       STATUS keep their values.
+       Until STATUS.WEIGHT_PENDING reads 0, a write to WEIGHT_ADDR is answered with SLVERR, and a
+       write to CTRL waits for its response. CTRL and STATUS keep their values.
 
 .. _if-streams:
 
@@ -326,14 +336,28 @@ held frame start and the case below. A frame whose height is a multiple of four 
 example) may be followed by the next frame one row period after its last row, with no vertical
 blanking. After a frame of any other height H, allow (4 - H mod 4) mod 4 row periods of blanking,
 because the next frame's first row slot must come a multiple of four slots after the previous frame's
-(see :ref:`spec-slots`). With less blanking, or when a frame starts while the block is emptying its
-pipeline after a pause of more than one row period, ``s_axis_tready`` goes low at a row start early
-in the new frame for less than four slot lengths (15,936 cycles) in all, and no pixel is lost. The
-next frame may have a different size, noise level and bank.
+(see :ref:`spec-slots`). The block starts to empty its pipeline when no frame has started within
+4,000 clk cycles after the last pixel of a frame has left the input register. With less blanking than above, or when a
+frame starts after the block has begun to empty its pipeline, ``s_axis_tready`` goes low at a row
+start early in the new frame for less than four slot lengths (15,936 cycles) in all, and no pixel is
+lost. The next frame may have a different size, noise level and bank.
 
 Rows that come closer together than 4,000 cycles are not lost either. ``s_axis_tready`` then goes low
 at the start of a row until an input buffer half is free, which paces the rows to about one every
 4,000 cycles.
+
+Every beat enters a two-beat input register beside the pins. ``s_axis_tready`` is low in exactly
+these cases:
+
+- The clk domain is in reset (see :ref:`if-clocks`).
+- The input register is full, which happens while a short row is completed with copies of its last
+  pixel and while a first pixel that has been taken waits for its frame start.
+- The next beat would begin a row, or the beats in the input register complete the current one, and
+  the input half that the next row enters is not free. This holds whether or not a frame is open,
+  and not while the beats after a missing TLAST are dropped.
+- The beat carries TUSER, no frame will be open in the next cycle and no beats after a missing TLAST
+  are being dropped, and a frame start was not allowed in the previous clk cycle (see
+  :ref:`if-frame-start`).
 
 The output carries the frames in the order in which they started, each as H rows of W pixels. The
 first pixel of a frame carries TUSER, and pixel W-1 of each row carries TLAST. Once a row has begun,
@@ -349,19 +373,33 @@ cycles.
 Frame start
 ~~~~~~~~~~~
 
-A pixel with TUSER while no frame is open starts a frame. The block takes it only in a cycle in which
-all of the following hold, and holds ``s_axis_tready`` low at that pixel until then:
+A pixel with TUSER while no frame is open starts a frame. A frame start is allowed in a clk cycle in
+which all of the following hold:
 
 - CTRL.ENABLE is 1.
 - The bank that the frame would use is valid, so STATUS.HOLD reads 0.
 - STATUS.MBIST_BUSY reads 0.
-- An input buffer half is free and the clk domain is out of reset.
+- Fewer than four frames are in flight, because the frame tag has two bits. A frame is in flight from
+  its start until one clk cycle after its last output pixel has been taken.
+- The clk domain is out of reset.
 
-In the cycle in which the block takes the first pixel, it copies FRAME_SIZE and NOISE and fixes the
-frame's weight bank. That bank is the load bank if APPLY is pending, which then becomes the active
-bank, and the active bank otherwise. If the copied width or height is outside its range, the frame is
-refused. The pixel is then taken and dropped, ERROR bit 3 is set, no frame opens, and the rest of
-that frame's pixels are dropped as pixels outside a frame.
+The frame starts in the first cycle, from the cycle after its first pixel is taken, in which that
+pixel heads the input register, a start is allowed and the input half that its first row enters is
+free. When the start is allowed as the pixel is taken, that is the next cycle. A pixel with TUSER
+while no frame is open is refused (``s_axis_tready`` low) when a start was not allowed in the
+previous cycle, and this gate
+from ``s_axis_tuser`` to ``s_axis_tready`` is the port's only path that is not registered, so
+``s_axis_tready`` can follow ``s_axis_tuser`` in a cycle in which ``s_axis_tvalid`` is low. Because
+the gate looks at the previous cycle, a first pixel can still be taken in the cycle in which a start
+stops being allowed. It then waits in the input register, and one more beat can be taken behind it.
+While a start is held, pixels without TUSER are taken and dropped as pixels outside a frame.
+
+In the cycle in which the frame starts, the block copies FRAME_SIZE and NOISE and fixes the frame's
+weight bank. That bank is the load bank if APPLY is pending, which then becomes the active bank, and
+the active bank otherwise. A frame whose copied width is outside 512 to 3840 or whose copied height
+is under 16 is refused instead. Its first pixel is then taken and dropped, ERROR bit 3 is set, no
+frame opens, and the rest of that frame's pixels are dropped as pixels outside a frame, which sets
+ERROR bit 4.
 
 Backpressure
 ~~~~~~~~~~~~
@@ -410,15 +448,19 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses on a word boundary. Bits 1:0 of an address are
-ignored. The port serves one write and one read at a time. It accepts a write in a cycle in which
-AWVALID and WVALID are both high, raising AWREADY and WREADY together, and it serves reads while a
-write waits for its response. A response is OKAY (0b00) or SLVERR (0b10). A write answered with
+ignored. The port serves one write and one read at a time. One aclk cycle after it sees AWVALID and
+WVALID both high, it raises AWREADY and WREADY together for one cycle, and it accepts no further
+write until the response has been taken. ARREADY is high while no read is in progress, so reads are
+served while a write waits for its response. A response is OKAY (0b00) or SLVERR (0b10). A write answered with
 SLVERR changes nothing, and a read answered with SLVERR returns 0. Bytes whose WSTRB bit is 0 are not
 written, and a command bit in such a byte has no effect. Reserved bits and addresses that are not
 listed read 0 and ignore writes, with OKAY. Writes to read-only registers are ignored, with OKAY.
 
-A change in the clk domain is seen in STATUS by a read that is accepted two aclk cycles or more after
-the change.
+A read returns the register as it stands at the aclk edge after the one that accepts the read, and
+RVALID rises at that edge. A change in the clk domain is therefore seen by every read accepted at or
+after the clk edge of the change. A write to an aclk register takes effect at the aclk edge after
+the one that accepts it, and BVALID rises one aclk cycle later. A write to CTRL or WEIGHT_ADDR takes
+effect in the clk domain before its response.
 
 .. list-table::
    :header-rows: 1
@@ -499,13 +541,14 @@ the change.
      - ENABLE
      - 0
      - 1 lets frames start. Clearing it holds the next frame start and does not stop a frame that
-       has started.
+       has started. Every CTRL write whose WSTRB bit 0 is 1 writes this bit, the writes that set
+       APPLY or MBIST_START included.
    * - CTRL
      - 1
      - APPLY
      - 0
-     - Write 1 to mark the load bank valid and to make it active at the next frame start. Reads 1
-       while pending. Writing 0 has no effect.
+     - Write 1 to mark the load bank valid, whether or not all its words were written, and to make
+       it active at the next frame start. Reads 1 while pending. Writing 0 has no effect.
    * - CTRL
      - 2
      - MBIST_START
@@ -515,8 +558,8 @@ the change.
      - 0
      - FRAME_BUSY
      - 0
-     - 1 from the taking of a frame's first pixel until the last output pixel of every started
-       frame has been taken.
+     - 1 from a frame's start until one clk cycle after the last output pixel of every started
+       frame has been taken. A refused frame does not set it.
    * - STATUS
      - 1
      - HOLD
@@ -526,7 +569,7 @@ the change.
      - 2
      - MBIST_BUSY
      - 0
-     - 1 from the write of MBIST_START until the test ends.
+     - 1 from the write of MBIST_START, before its response, until the test ends.
    * - STATUS
      - 3
      - MBIST_DONE
@@ -552,17 +595,19 @@ the change.
      - 7
      - BANK0_VALID
      - 0
-     - Bank 0 holds a complete set of weights.
+     - Set by an APPLY that marks bank 0 valid. Cleared by a weight write to bank 0, at the end
+       of the memory BIST and by ``rst_n``.
    * - STATUS
      - 8
      - BANK1_VALID
      - 0
-     - Bank 1 holds a complete set of weights.
+     - The same for bank 1.
    * - STATUS
      - 9
      - WEIGHT_PENDING
      - 0
-     - A weight word has not yet been stored by all four partitions.
+     - A write to WEIGHT_ADDR has been accepted and its word is not yet stored by all four
+       partitions, or the clk domain has not yet finished answering it.
    * - FRAME_SIZE
      - 11:0
      - WIDTH
@@ -613,7 +658,8 @@ the change.
      - 7:4
      - STRIPE
      - 0
-     - Bit 4 + s is set when any macro of ``u_stripe`` s failed.
+     - Bit 4 + s is set when any macro of ``u_stripe`` s failed. Both fields are written when the
+       test ends and keep the previous result until then.
    * - WEIGHT_ADDR
      - 4:0
      - WORD
@@ -673,7 +719,7 @@ To load a set of weights, you write its 24 words to the load bank and then set A
 1. Write the word to WEIGHT_DATA0 to WEIGHT_DATA7.
 2. Write its number to WEIGHT_ADDR, and wait for the write response.
 3. Repeat for words 0 to 23.
-4. Write CTRL with APPLY set (and ENABLE set, if it is not).
+4. Write CTRL with APPLY and ENABLE set, because every CTRL write also writes ENABLE.
 
 The next frame start then uses the new bank, ACTIVE_BANK changes, and APPLY reads 0 again. After
 ``rst_n`` both banks are invalid and ACTIVE_BANK is 0. After the memory BIST both banks are invalid
@@ -683,7 +729,8 @@ the load bank, and the other bank stays invalid until you load it and apply it.
 A write to WEIGHT_ADDR goes to the bank that is the load bank when the write is accepted, and it
 clears that bank's valid bit. A partition stores the word in a cycle in which its engine reads no
 weight word, and only while no frame in flight in that partition uses that bank. A frame is in flight
-in a partition from its first row slot there until its last output row has left the partition. In a
+in a partition from its start until its last output row has left that partition, and a frame that
+does not use a stripe is never in flight in that stripe's partition. In a
 partition with no such frame the word is stored within 16,000 clk cycles, because the engine schedule
 leaves idle starts in every four consecutive slots of 4,000 cycles (see :ref:`spec-schedule`). A
 frame therefore never sees a word of a weight write that was accepted after it started.
@@ -693,9 +740,12 @@ frame therefore never sees a word of a weight write that was accepted after it s
 Memory BIST
 -----------
 
-Writing 1 to CTRL.MBIST_START starts a March test of all 72 SRAM macros, the four row buffers at the
-top and the seventeen in each partition. MBIST_BUSY rises at once and every frame start is held from
-then on. The test waits until FRAME_BUSY reads 0 and then runs in at most 100,000 clk cycles. When it
+Writing 1 to CTRL.MBIST_START starts a March C- test of all 72 SRAM macros, the four row buffers at
+the top with a solid background and the seventeen in each partition with a solid and then a
+checkerboard background. MBIST_BUSY rises before the write response, and every frame start is held
+from then on. The test waits until FRAME_BUSY reads 0 and no row or flush slot is running or due,
+and then runs in at most 100,000 clk cycles (the mbist bench run reads MBIST_DONE 5,616 clk cycles
+after the write). A write to WEIGHT_ADDR while MBIST_BUSY reads 1 is answered with SLVERR. When it
 ends, MBIST_BUSY falls, MBIST_DONE rises, STATUS.MBIST_FAIL and the MBIST_FAIL register show the
 result, both weight banks are invalid and APPLY is cleared. The test overwrites every SRAM, so you
 must load and apply a bank before the next frame.
@@ -714,15 +764,17 @@ Requests that meet
    * - An AXI4-Lite read and write accepted in the same aclk cycle, to any addresses, the same one
        included
      - Both are served. The read returns the value from before the write.
-   * - A read accepted after the response of a write to the same register
+   * - A read accepted after the response of a write to the same register, or a read of an aclk
+       register accepted in any aclk cycle after the one that accepted a write to it
      - The read returns the register as that write left it.
    * - An error event in the cycle of a write of 1 to its ERROR bit
      - The bit stays set.
-   * - A write to FRAME_SIZE or NOISE, or of APPLY, against a frame start
-     - A write whose response was sent two aclk cycles or more before the frame's first pixel is
-       taken applies to that frame. A write accepted after the first pixel was taken applies to the
-       next frame. Between the two the order is free. An APPLY that applies to a frame clears in the
-       cycle in which the frame starts.
+   * - A write to FRAME_SIZE, NOISE or CTRL against a frame start
+     - A write whose response was sent before the frame's first pixel is taken applies to that
+       frame. A write accepted after the frame has started applies to the next frame. Between the
+       two the order is free, and a frame start that waits (see :ref:`if-frame-start`) takes the
+       registers as they are when it happens. An APPLY that applies to a frame clears in the cycle
+       in which the frame starts.
    * - A weight write against engine reads in a partition
      - The word waits for a cycle without an engine read. The engine never reads the load bank for a
        frame in flight, so no coefficient sees a mix of old and new weights.
@@ -742,7 +794,7 @@ Requests that meet
      - The test waits until FRAME_BUSY reads 0, and no frame starts from the write on.
    * - MBIST_START while MBIST_BUSY reads 1
      - No effect. The running test goes on.
-   * - A frame start while ENABLE is 0, HOLD is 1 or MBIST_BUSY is 1
+   * - A frame start while ENABLE is 0, HOLD is 1, MBIST_BUSY is 1 or four frames are in flight
      - The frame start is held (see :ref:`if-frame-start`).
    * - ``rst_n`` or ``aresetn`` against any request
      - As given in :ref:`if-clocks`.
@@ -754,10 +806,13 @@ Shift and capture
 
 ``test_mode`` is 0 in normal operation and in the memory BIST, and 1 for a whole test session of
 shift and capture. In a test session ``scan_en`` is 1 to shift and 0 to capture. The chains contain
-every flop of both levels except those of the clock control (the phase counter, the gate enables and
-the ``scan_en`` retiming), and no chain crosses a phase. Each flop of
-a chain inverts, so a bit leaves a chain of L flops inverted when L is odd. The SRAMs are not
-selected while ``test_mode`` is 1 and keep their contents.
+every flop of both levels except the ten of the clock control (the phase counter, the gate enables
+and the ``scan_en`` retiming), and no chain crosses a phase. Each partition has 20 chains of 455 or
+456 flops and the top 6 chains of 459 or 460, and the order of every chain is written by the
+placement stage with the netlist. Each flop of a chain inverts, so a bit leaves a chain of L flops
+inverted when L is odd. The clock gates that synthesis inferred pass every edge while the retimed
+``scan_en`` is 1. The SRAMs are not selected while ``test_mode`` is 1, BIST included, and keep
+their contents.
 
 clk runs during a session, and the block derives four phases from it, so every flop of the block
 takes one edge in four. The phase counter is cleared while ``test_mode`` is 0 and counts from the
@@ -775,19 +830,19 @@ first clk rising edge after ``test_mode`` rises. If you number the clk rising ed
    * - ``u_stripe0`` and the top
      - ``phase0``
      - 1, 5, 9 and so on
-     - 0 to PART_SCAN_CHAINS - 1, and the top's from 4 * PART_SCAN_CHAINS
+     - 0 to 19, and the top's 80 to 85
    * - ``u_stripe1``
      - ``phase1``
      - 2, 6, 10 and so on
-     - PART_SCAN_CHAINS to 2 * PART_SCAN_CHAINS - 1
+     - 20 to 39
    * - ``u_stripe2``
      - ``phase2``
      - 3, 7, 11 and so on
-     - 2 * PART_SCAN_CHAINS to 3 * PART_SCAN_CHAINS - 1
+     - 40 to 59
    * - ``u_stripe3``
      - ``phase3``
      - 4, 8, 12 and so on
-     - 3 * PART_SCAN_CHAINS to 4 * PART_SCAN_CHAINS - 1
+     - 60 to 79
 
 A chain takes ``scan_in`` at each edge of its phase. Drive it within 1.5 ns after the previous edge
 of that phase and hold it until the next. ``scan_out`` changes after each edge of its phase and is
