@@ -252,30 +252,35 @@ module shrink_engine #(
     end
 
     // Reduce the products of the channel to three terms
-    sum_t channel_level [CHANNEL_ROWS + 1][CHANNEL_TERMS];
-
-    for (genvar index = 0; index < INPUTS; index++) begin : g_term
-      assign channel_level[0][2 * index] = SUM_BITS'(product_low[group][index]);
-      assign channel_level[0][2 * index + 1] = SUM_BITS'(product_high[group][index]) << 4;
-    end
-
-    for (genvar row = 0; row < CHANNEL_ROWS; row++) begin : g_row
+    for (genvar row = 0; row <= CHANNEL_ROWS; row++) begin : g_channel_level
       localparam int COUNT = terms_after(CHANNEL_TERMS, 3, row);
-      localparam int ADDERS = row_adders(COUNT, 3);
 
-      for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
-        assign channel_level[row + 1][2 * adder] = sum_bits(channel_level[row][3 * adder], channel_level[row][3 * adder + 1], channel_level[row][3 * adder + 2]);
-        assign channel_level[row + 1][2 * adder + 1] = carry_bits(channel_level[row][3 * adder], channel_level[row][3 * adder + 1], channel_level[row][3 * adder + 2]);
-      end
+      // Keep each adder row in its own array, because Verilator takes one array over all rows for circular logic and evaluates it until it settles
+      sum_t terms [COUNT];
 
-      for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
-        assign channel_level[row + 1][index - ADDERS] = channel_level[row][index];
+      if (row == 0) begin : g_product
+        for (genvar index = 0; index < INPUTS; index++) begin : g_term
+          assign terms[2 * index] = SUM_BITS'(product_low[group][index]);
+          assign terms[2 * index + 1] = SUM_BITS'(product_high[group][index]) << 4;
+        end
+      end else begin : g_compress
+        localparam int ABOVE = terms_after(CHANNEL_TERMS, 3, row - 1);
+        localparam int ADDERS = row_adders(ABOVE, 3);
+
+        for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+          assign terms[2 * adder] = sum_bits(g_channel_level[row - 1].terms[3 * adder], g_channel_level[row - 1].terms[3 * adder + 1], g_channel_level[row - 1].terms[3 * adder + 2]);
+          assign terms[2 * adder + 1] = carry_bits(g_channel_level[row - 1].terms[3 * adder], g_channel_level[row - 1].terms[3 * adder + 1], g_channel_level[row - 1].terms[3 * adder + 2]);
+        end
+
+        for (genvar index = 3 * ADDERS; index < ABOVE; index++) begin : g_pass
+          assign terms[index - ADDERS] = g_channel_level[row - 1].terms[index];
+        end
       end
     end
 
     always_ff @(posedge clk) begin
       for (int index = 0; index < 3; index++) begin
-        channel_terms[group][index] <= channel_level[CHANNEL_ROWS][index];
+        channel_terms[group][index] <= g_channel_level[CHANNEL_ROWS].terms[index];
       end
     end
 
@@ -342,33 +347,36 @@ module shrink_engine #(
   end
 
   // Accumulate the output products of the four phases in carry-save form
-  sum_t output_level [OUTPUT_ROWS + 1][OUTPUT_TERMS];
-
-  for (genvar group = 0; group < GROUPS; group++) begin : g_output_term
-    assign output_level[0][2 * group] = SUM_BITS'(output_low[group]);
-    assign output_level[0][2 * group + 1] = SUM_BITS'(output_high[group]) << 4;
-  end
-
-  assign output_level[0][2 * GROUPS] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[0]);
-  assign output_level[0][2 * GROUPS + 1] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[1]);
-
-  for (genvar row = 0; row < OUTPUT_ROWS; row++) begin : g_output_row
+  for (genvar row = 0; row <= OUTPUT_ROWS; row++) begin : g_output_level
     localparam int COUNT = terms_after(OUTPUT_TERMS, 2, row);
-    localparam int ADDERS = row_adders(COUNT, 2);
+    sum_t terms [COUNT];
 
-    for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
-      assign output_level[row + 1][2 * adder] = sum_bits(output_level[row][3 * adder], output_level[row][3 * adder + 1], output_level[row][3 * adder + 2]);
-      assign output_level[row + 1][2 * adder + 1] = carry_bits(output_level[row][3 * adder], output_level[row][3 * adder + 1], output_level[row][3 * adder + 2]);
-    end
+    if (row == 0) begin : g_product
+      for (genvar group = 0; group < GROUPS; group++) begin : g_term
+        assign terms[2 * group] = SUM_BITS'(output_low[group]);
+        assign terms[2 * group + 1] = SUM_BITS'(output_high[group]) << 4;
+      end
 
-    for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
-      assign output_level[row + 1][index - ADDERS] = output_level[row][index];
+      assign terms[2 * GROUPS] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[0]);
+      assign terms[2 * GROUPS + 1] = stage_valid[9] ? '0 : SUM_BITS'(total_terms[1]);
+    end else begin : g_compress
+      localparam int ABOVE = terms_after(OUTPUT_TERMS, 2, row - 1);
+      localparam int ADDERS = row_adders(ABOVE, 2);
+
+      for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+        assign terms[2 * adder] = sum_bits(g_output_level[row - 1].terms[3 * adder], g_output_level[row - 1].terms[3 * adder + 1], g_output_level[row - 1].terms[3 * adder + 2]);
+        assign terms[2 * adder + 1] = carry_bits(g_output_level[row - 1].terms[3 * adder], g_output_level[row - 1].terms[3 * adder + 1], g_output_level[row - 1].terms[3 * adder + 2]);
+      end
+
+      for (genvar index = 3 * ADDERS; index < ABOVE; index++) begin : g_pass
+        assign terms[index - ADDERS] = g_output_level[row - 1].terms[index];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    total_terms[0] <= 20'(output_level[OUTPUT_ROWS][0]);
-    total_terms[1] <= 20'(output_level[OUTPUT_ROWS][1]);
+    total_terms[0] <= 20'(g_output_level[OUTPUT_ROWS].terms[0]);
+    total_terms[1] <= 20'(g_output_level[OUTPUT_ROWS].terms[1]);
   end
 
   // Add the accumulated terms
@@ -380,31 +388,34 @@ module shrink_engine #(
   end
 
   // Scale by the unsaturated gain bits and add the rounding constant
-  sum_t scale_level [SCALE_ROWS + 1][SCALE_TERMS];
-
-  for (genvar position = 0; position < 8; position++) begin : g_scale_term
-    assign scale_level[0][position] = total[5 + position] ? SUM_BITS'(gain_coef) << position : '0;
-  end
-
-  assign scale_level[0][8] = SUM_BITS'(128);
-
-  for (genvar row = 0; row < SCALE_ROWS; row++) begin : g_scale_row
+  for (genvar row = 0; row <= SCALE_ROWS; row++) begin : g_scale_level
     localparam int COUNT = terms_after(SCALE_TERMS, 2, row);
-    localparam int ADDERS = row_adders(COUNT, 2);
+    sum_t terms [COUNT];
 
-    for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
-      assign scale_level[row + 1][2 * adder] = sum_bits(scale_level[row][3 * adder], scale_level[row][3 * adder + 1], scale_level[row][3 * adder + 2]);
-      assign scale_level[row + 1][2 * adder + 1] = carry_bits(scale_level[row][3 * adder], scale_level[row][3 * adder + 1], scale_level[row][3 * adder + 2]);
-    end
+    if (row == 0) begin : g_product
+      for (genvar position = 0; position < 8; position++) begin : g_term
+        assign terms[position] = total[5 + position] ? SUM_BITS'(gain_coef) << position : '0;
+      end
 
-    for (genvar index = 3 * ADDERS; index < COUNT; index++) begin : g_pass
-      assign scale_level[row + 1][index - ADDERS] = scale_level[row][index];
+      assign terms[8] = SUM_BITS'(128);
+    end else begin : g_compress
+      localparam int ABOVE = terms_after(SCALE_TERMS, 2, row - 1);
+      localparam int ADDERS = row_adders(ABOVE, 2);
+
+      for (genvar adder = 0; adder < ADDERS; adder++) begin : g_adder
+        assign terms[2 * adder] = sum_bits(g_scale_level[row - 1].terms[3 * adder], g_scale_level[row - 1].terms[3 * adder + 1], g_scale_level[row - 1].terms[3 * adder + 2]);
+        assign terms[2 * adder + 1] = carry_bits(g_scale_level[row - 1].terms[3 * adder], g_scale_level[row - 1].terms[3 * adder + 1], g_scale_level[row - 1].terms[3 * adder + 2]);
+      end
+
+      for (genvar index = 3 * ADDERS; index < ABOVE; index++) begin : g_pass
+        assign terms[index - ADDERS] = g_scale_level[row - 1].terms[index];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    scaled_terms[0] <= scale_level[SCALE_ROWS][0];
-    scaled_terms[1] <= scale_level[SCALE_ROWS][1];
+    scaled_terms[0] <= g_scale_level[SCALE_ROWS].terms[0];
+    scaled_terms[1] <= g_scale_level[SCALE_ROWS].terms[1];
     gain_zero <= total[19];
     gain_full <= !total[19] && |total[18:13];
   end
