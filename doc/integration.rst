@@ -9,8 +9,11 @@ are given in :doc:`interface`, and its design in :doc:`specification`.
 Views
 -----
 
-``make views`` builds every hand-off view of both levels from a clean checkout and writes it under
-``build/views/``. Views are built, never committed.
+Every view is built from a clean checkout into ``build/`` and never committed. The Makefile builds
+each level to placement (``make LEVEL=stripe_denoiser place``, then ``make LEVEL=melodica_nr
+place``), and the partition's placement gives the abstract that the top reads. The clock tree,
+routing and the final views are not yet built, so only the views in the first rows below exist
+today.
 
 .. list-table::
    :header-rows: 1
@@ -18,34 +21,30 @@ Views
 
    * - View
      - File
-     - Note
-   * - layout
-     - ``build/views/melodica_nr.gds``
-     - the top with the four partitions and every macro merged in
-   * - abstract
-     - ``build/views/melodica_nr.lef``
-     - pins and obstructions for placement, power pins on M9
-   * - timing model
-     - ``build/views/melodica_nr_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - one Liberty file for each corner
-   * - netlist
-     - ``build/views/melodica_nr.v``
-     - the final netlist with scan, partitions as instances
-   * - parasitics
-     - ``build/views/melodica_nr.spef``
-     - the kit has one set of RC rules, so one SPEF serves every corner
+     - State
    * - constraints
-     - ``flow/constraints/melodica_nr_MODE.sdc``
+     - ``flow/constraints/melodica_nr_MODE.sdc``, ``flow/constraints/stripe_denoiser_MODE.sdc``
      - one for each mode (func, mbist, shift, capture), committed with the flow
-   * - partition views
-     - ``build/views/stripe_denoiser.*`` and ``flow/constraints/stripe_denoiser_MODE.sdc``
-     - the same set for the partition, for flat timing and for debug
+   * - partition abstract
+     - ``build/stripe_denoiser/stripe_denoiser.lef``
+     - pins and obstructions, from the placed partition (``make abstract``)
+   * - partition timing model
+     - ``build/stripe_denoiser/stripe_denoiser_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - one Liberty file for each corner, from the placed partition without a clock tree
+   * - placed netlist and DEF
+     - ``build/LEVEL/4_place.v``, ``build/LEVEL/4_place.def``
+     - with the scan chains stitched, partitions as instances at the top
+   * - layout, final netlist, parasitics
+     - GDS, netlist and SPEF of both levels
+     - planned, after the clock tree and routing
+   * - top abstract and timing model
+     - LEF and Liberty of ``melodica_nr``
+     - planned
 
 The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V
-and 0 C. Setup is signed off at SS with OCV, and hold at SS and FF, in every mode.
-
-The IR drop maps, the sign-off reports, and the final-netlist MBIST and shift simulations are kept as
-run records under ``runs/``, with the table of runs.
+and 0 C. Setup is to be signed off at SS with OCV, and hold at SS and FF, in every mode. The kit has
+one set of RC rules, so one SPEF will serve every corner. The IR drop maps, the sign-off reports and
+the final-netlist MBIST and shift simulations will be kept as run records with the table of runs.
 
 Clocks and resets
 -----------------
@@ -72,13 +71,18 @@ Nothing in the block is asynchronous, and it has no reset synchronizer, so both 
 your reset logic already synchronous to their clocks. You may assert either one alone. What that does
 is given in :ref:`if-clocks`.
 
-The block's clock insertion delay is at most 600 ps at SS from the ``clk`` pin, 300 ps in the top
-and 300 ps in a partition. Its port budgets (400 ps on the pixel input, 470 ps on the pixel output,
-1,000 ps on AXI4-Lite, 1.5 ns on every port in shift and capture) count from the mean clock arrival
-at its registers, so your side must meet them against the same arrival.
+The block's clock insertion delay is budgeted at 600 ps at SS from the ``clk`` pin, 300 ps in the
+top and 300 ps in a partition. The tree is not yet built, so the delay is not yet measured. The port
+budgets (400 ps on the pixel input, 470 ps on the pixel output, 1,000 ps on AXI4-Lite, 1.5 ns on
+every port in shift and capture) count from the mean clock arrival at the block's registers, so your
+side must meet them against the same arrival. ``s_axis_tready`` depends on ``s_axis_tuser`` in the
+same cycle (see :ref:`if-frame-start`), so your source must drive TUSER within its 400 ps and take
+TREADY with 400 ps left before the next edge, like every other pixel input port.
 
 Pins and placement
 ------------------
+
+The die is 553.07 x 369.90 um (:ref:`spec-floorplan` derives it).
 
 .. list-table::
    :header-rows: 1
@@ -87,16 +91,17 @@ Pins and placement
    * - Side
      - Ports
    * - west
-     - pixel input, ``s_axis_*``, near the spine
+     - pixel input, ``s_axis_*``, in the spine
    * - east
-     - pixel output, ``m_axis_*``, near the spine
+     - pixel output, ``m_axis_*``, in the spine
    * - south, centre
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, AXI4-Lite ``s_axil_*``, ``test_mode``, ``scan_en``,
        ``scan_in``, ``scan_out``
 
-Place the block with demosaic to its west and tone mapping to its east. The south pins come up the
-channel between ``u_stripe2`` and ``u_stripe3``, so keep the area south of the block's centre free
-for their routes. Signals inside the block route up to M7. M8 and M9 carry only power.
+Place the block with demosaic to its west and tone mapping to its east. The south pins, about 280 of
+them, lie in a region that takes the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 24 um
+under each of them, so keep the area south of the block's centre free for their routes. Signals
+inside the block route up to M7. M8 and M9 carry only power.
 
 Power
 -----
@@ -106,8 +111,8 @@ area, with VDD and VSS bumps alternating, and its grid is designed for bumps on 
 bump on the M9 straps under its pad. Align the block to your bump array so that the bumps fall on
 those straps. The static IR limit is 3% per rail at 1.25 times the power of the sustained 4K stream,
 shared as 1.6% in the top and 0.8% in each partition at the workload's power, and the same limit
-holds on the shift workload with random scan data. Sign-off measures the power on the activity of
-the workload run, and the run records give the figures.
+holds on the shift workload with random scan data. Sign-off is to measure the power on the activity
+of the workload run. Power and IR have not yet been run, because they need the routed levels.
 
 Test
 ----
@@ -116,7 +121,9 @@ Connect ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` to your test co
 pins. The block needs clk running during a session and derives the four shift phases from it, one
 for each partition, so that no edge clocks every flop. :ref:`if-test` gives the tester protocol: the
 first ``phase0`` edge after ``test_mode`` rises, the changes of ``scan_en`` with clk held low, and
-the capture order. The chains invert, and their lengths come with the scan netlist.
+the capture order. There are 86 chains: 20 in each partition of 455 or 456 flops and 6 at the top
+of 459 or 460. The chains invert, and the placement stage writes the order of each chain beside the
+netlist.
 
 Memory BIST runs in normal mode at clk speed. You start it and read its result through the
 registers, as :ref:`if-mbist` gives it, so it needs no test pins.
@@ -129,28 +136,46 @@ corner, and every power and IR figure that includes them is an estimate. The req
 (1.5 mW for each 256x64 and 64x256 macro, 4 mW for each 256x256 macro) is added to their Liberty
 power in every power and IR run.
 
-Until the first synthesis the outline and the chain count are planned values, derived in
-:ref:`spec-floorplan` and :ref:`spec-scan`.
+The outline, cell counts and chain count were planned before the first synthesis and are now
+fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 
 .. list-table::
    :header-rows: 1
-   :widths: 50 50
+   :widths: 40 30 30
 
    * - Figure
-     - Planned value
-   * - partition outline
-     - about 253 x 127 um, up to 135 um tall
-   * - top outline
+     - Planned
+     - Design
+   * - partition die
+     - about 253 x 127 um
+     - 269.46 x 135.81 um
+   * - top die
      - about 518 x 350 um
+     - 553.07 x 369.90 um
+   * - partition cells
+     - 26,000
+     - about 40,900 placed
+   * - top cells, without the partitions
+     - 15,000
+     - about 14,200 synthesized
    * - scan chains N
-     - 46 (ten in each partition, six at the top)
+     - 46
+     - 86
 
 Open points
 -----------
 
-- The outline and chain count are fixed by the first synthesis.
-- The schedule depth D, and with it the measured latency, comes from the partition schedule.
+- The clock tree, routing and sign-off of both levels are not yet built or run, and neither are the
+  layout, final netlist, parasitics and top views that depend on them.
+- The partition's cells are about 40,900 against the estimate of 26,000, so the block holds about
+  178,000 cells against the 119,000 planned.
+- The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
+  against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.
+- The top's floorplan check still expects every south pin inside the channel, while the floorplan
+  places some under the lower partitions.
 - The IR split between the levels is re-balanced after the first IR runs at both levels.
-- A capture simulation with ``rst_n`` driven low is planned.
-- The block is signed off when one run gives a pass at every level. Until then every miss is listed
-  with its figure in ``signoff/pending``, and the README states the status.
+- The capture simulation with ``rst_n`` driven low, the final-netlist shift and MBIST simulations,
+  the four-state simulation, flat timing, the skew check and the idle power check are planned.
+- The block is signed off when one run gives a pass at every level. Sign-off has so far run its
+  lock, design and bench checks at both levels and its early checks on the placed partition and the
+  top's netlist, and every check that ran passed.
