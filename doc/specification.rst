@@ -232,9 +232,8 @@ the last row slot of a frame of height H the row scheduler therefore runs (4 - H
 slots at once, none when H is a multiple of four. Second, flush slots empty the pipeline after a
 frame. They start when no new frame has started within 4,000 clk cycles after the last pixel of a
 frame's last row was written into its input half, and they go on until no stripe holds a row of a
-started frame.
-When a row arrives, the running flush slot finishes, and at most three more follow to keep the
-multiple of four, before the row's slot.
+started frame. When a row arrives, the running flush slot finishes, and at most three more follow to
+keep the multiple of four, before the row's slot.
 
 A frame of height 2,160 or 1,080 needs no spacing, so the 4K and 1080p streams never wait for a flush
 slot. A test frame of 17 rows followed at once by the next frame waits three slots. Rows 0 and 1 of
@@ -400,8 +399,7 @@ The partition's clock gate opens and closes only on a group boundary of four clk
 partition always receives its edges in groups of four and ``slot_start`` and ``in_valid`` always
 arrive in its phase 0. The partition keeps its own 2-bit phase counter, reset by ``rst_n``, and
 asserts that ``slot_start`` arrives with that counter at 0. The engine's start-to-result latency,
-``ENGINE_LATENCY`` (16 partition clock cycles), is exported by ``shrink_engine`` and copied into
-``melodica_pkg``.
+``ENGINE_LATENCY`` (16 partition clock cycles), is a localparam of ``shrink_engine``.
 
 The slot fields and the sample are registered at the partition's ports, and so are ``wgt_req`` and
 ``mbist_start``. Because ``mbist_start`` reaches the registered copy of the BIST controls beside
@@ -478,9 +476,8 @@ Every SRAM sits behind a wrapper that adds the BIST port, holds chip select low 
 included, so that scan data in the BIST registers never clocks a macro), and stops the macro clock
 in each cycle without an access. Each macro of a partition gets its own registered copy of the BIST
 controls, placed beside it, because one register that fanned out to every macro pin did not meet
-the period. The kit's macros have a typical view only, so
-timing through them carries a 10% derate and every power or IR figure that rests on them is an
-estimate.
+the period. The kit's macros have a typical view only, so timing through them carries a 10% derate
+and every power or IR figure that rests on them is an estimate.
 
 .. list-table::
    :header-rows: 1
@@ -513,8 +510,8 @@ above and packed, and each raw detail in the detail delay is overwritten in plac
 value. The storage table in :doc:`partition` gives each macro's contents, packing, and read and write
 slots in the four-cycle schedule, and shows that capacity and single-port bandwidth both close.
 
-The fakeram inputs need 50 ps of hold at every corner. To avoid thousands of hold buffers, the macro
-clock pins are fed early, by a planned amount, from a branch of their own.
+The fakeram inputs need 50 ps of hold at every corner. To avoid thousands of hold buffers, the clock
+tree is to feed the macro clock pins early, by a planned amount, from a branch of their own.
 
 .. _spec-clocks:
 
@@ -633,12 +630,15 @@ macro, to the macro's own Liberty power. The kit's views charge 1.345 pJ on ever
 and falling, which is about 2.9 mW for a macro clocked in every cycle at 1.06 GHz. A partition's 17
 macros would draw about 49 mW from Liberty if each were clocked in every cycle, against 17 x 1.5 =
 25.5 mW of required power, so the wrappers stop a macro's clock in every cycle without an access and
-both grids are sized for the sum. These figures rest on typical-only SRAM views and are estimates.
-The split between the levels is re-balanced after the first IR runs if one level has room, with the
-sum kept at 2.4%.
+both grids are meant to carry the sum. These figures rest on typical-only SRAM views and are
+estimates. No power or IR run has been made yet, because both need the routed levels. The split
+between the levels is re-balanced after the first IR runs if one level has room, with the sum kept
+at 2.4%.
 
 The supply comes from a bump array at 50 um pitch over the whole block, VDD and VSS alternating, and
-each bump enters sign-off as a source on the M9 straps under its pad. M8 and M9 carry power only.
+each bump enters sign-off as a source on the M9 straps under its pad. The partition's grid has
+rails on M1 and M2 and straps on M5 and M6, and its M6 straps are the supply pins that the top's
+grid joins from M7. The top's grid adds straps on M7, M8 and M9. M8 and M9 carry power only.
 
 .. _spec-floorplan:
 
