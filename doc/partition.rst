@@ -367,10 +367,11 @@ that produces it when it is the frame's last row, and the ring bases of both row
 shrink fetches ring word k of a row only once the production pass has written it (the ring's write
 pointer and count of written words tell), and it keeps two words of each row and subband ahead of
 the window, so fetches rarely hold a start back. Replayed slot by slot over back-to-back frames of
-every height from 16 to 23 and of 2,160 and 4,095 rows, with the spacing above, at most three level-1
-rows are shrinkable and unfinished at a slot start (3,216 coefficients), and row m is finished by the
-end of slot 2m + 6, six slots before inverse step m reads it in slot 2m + 12. The partition asserts
-that no more than three rows wait, and that no inverse step starts on a row that is not finished.
+every height from 16 to 23 and of 2,160, 2,161 and 4,095 rows, with the spacing above and the pass
+cycles of the table above, at most three level-1 rows are shrinkable and unfinished at a slot start
+(3,236 coefficients), and row m is finished by the end of slot 2m + 6, six slots before inverse step
+m reads it in slot 2m + 12. The partition asserts that no more than three rows wait, and that no
+inverse step starts on a row that is not finished.
 
 Latency
 -------
@@ -380,4 +381,5 @@ first pixel of output row y leaves 13 slots and about 190 cycles after the first
 (cycle 205 of slot y + 13), and the last pixel in cycle 60 of slot y + 14. The clock must therefore
 run for 64 cycles after the slot of a frame's last output row, or the next slot must start, before
 that row is complete. With the specification's latency rule the first output beat comes about D + 2 =
-15 row times after the first input beat, within the limit of 20.
+15 row times after the first input beat, within the limit of 20, and the workload run of the top's
+testbench measures 14.98 row times.
