@@ -385,19 +385,19 @@ which all of the following hold:
 
 The frame starts in the first cycle, from the cycle after its first pixel is taken, in which that
 pixel heads the input register, a start is allowed and the input half that its first row enters is
-free. When the start is allowed as the pixel is taken, that is the next cycle. A pixel with TUSER
+free. Normally that is the cycle right after the one in which the pixel is taken. A pixel with TUSER
 while no frame is open is refused (``s_axis_tready`` low) when a start was not allowed in the
-previous cycle, and this gate
-from ``s_axis_tuser`` to ``s_axis_tready`` is the port's only path that is not registered, so
-``s_axis_tready`` can follow ``s_axis_tuser`` in a cycle in which ``s_axis_tvalid`` is low. Because
-the gate looks at the previous cycle, a first pixel can still be taken in the cycle in which a start
-stops being allowed. It then waits in the input register, and one more beat can be taken behind it.
-While a start is held, pixels without TUSER are taken and dropped as pixels outside a frame.
+previous cycle. This gate from ``s_axis_tuser`` to ``s_axis_tready`` is the port's only path that is
+not registered, so ``s_axis_tready`` can follow ``s_axis_tuser`` in a cycle in which
+``s_axis_tvalid`` is low. Because the gate looks at the previous cycle, a first pixel can still be
+taken in the cycle in which a start stops being allowed. It then waits in the input register, and
+one more beat can be taken behind it. While a start is held, pixels without TUSER are taken and
+dropped as pixels outside a frame.
 
 In the cycle in which the frame starts, the block copies FRAME_SIZE and NOISE and fixes the frame's
 weight bank. That bank is the load bank if APPLY is pending, which then becomes the active bank, and
 the active bank otherwise. A frame whose copied width is outside 512 to 3840 or whose copied height
-is under 16 is refused instead. Its first pixel is then taken and dropped, ERROR bit 3 is set, no
+is under 16 is refused instead. Its first pixel is then dropped, ERROR bit 3 is set, no
 frame opens, and the rest of that frame's pixels are dropped as pixels outside a frame, which sets
 ERROR bit 4.
 
