@@ -154,7 +154,7 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
      - 553.07 x 369.90 um
    * - partition cells
      - 26,000
-     - about 40,900 placed
+     - about 41,000 placed
    * - top cells, without the partitions
      - 15,000
      - about 14,200 synthesized
@@ -167,7 +167,7 @@ Open points
 
 - The clock tree, routing and sign-off of both levels are not yet built or run, and neither are the
   layout, final netlist, parasitics and top views that depend on them.
-- The partition's cells are about 40,900 against the estimate of 26,000, so the block holds about
+- The partition's cells are about 41,000 against the estimate of 26,000, so the block holds about
   178,000 cells against the 119,000 planned.
 - The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
   against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.

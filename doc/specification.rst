@@ -667,7 +667,7 @@ macros.
      - Design
    * - partition cells
      - 26,000
-     - about 40,900 placed, 9,108 of them flops
+     - about 41,000 placed, 9,108 of them flops
    * - top cells, without the partitions
      - 15,000
      - about 14,200 synthesized
@@ -787,8 +787,9 @@ Modes
      - ``phase0`` to ``phase3`` from clk
      - one capture in each domain, in phase order
 
-Each mode has its own constraints at each level, and timing is signed off in every mode, setup at SS
-(0.63 V, 100 C) with OCV and hold at SS and FF. SLVT cells are at most 28% of the cells.
+Each mode has its own constraints at each level, and timing is to be signed off in every mode, setup
+at SS (0.63 V, 100 C) with OCV and hold at SS and FF. SLVT cells may be at most 28% of the cells.
+Synthesis reads only the LVT and RVT libraries, so neither level has an SLVT cell so far.
 
 .. _spec-verification:
 
