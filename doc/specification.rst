@@ -789,7 +789,7 @@ Modes
 
 Each mode has its own constraints at each level, and timing is to be signed off in every mode, setup
 at SS (0.63 V, 100 C) with OCV and hold at SS and FF. SLVT cells may be at most 28% of the cells.
-Synthesis reads only the LVT and RVT libraries, so neither level has an SLVT cell so far.
+Synthesis and placement read only the LVT and RVT libraries, so neither level has an SLVT cell.
 
 .. _spec-verification:
 
