@@ -50,9 +50,9 @@ routing and sign-off timing, power and IR of both levels are not yet built or ru
      - serious
      - The pipeline runs across frames with frame tags. Flush slots run only when no frame starts
        within one row period after a frame's last row, and they give way to an arriving row.
-     - ``+test=workload`` (back-to-back frames, 14.98 row times measured, input and output at one
-       pixel a cycle) and ``+test=sizes`` (minimum blanking). Both bound the input pauses inside a
-       frame.
+     - ``+test=workload`` (back-to-back frames at the row period, 14.98 row times measured, input
+       and output at one pixel a cycle, input pauses inside each frame under 15,936 cycles) and
+       ``+test=sizes`` (rows and frames sent as fast as the block takes them).
    * - 4
      - Flush slots would read mirrored rows that the input pair no longer holds (output row 2157
        needs the mirror of row 2148 when only rows 2158 and 2159 are held), and row -1 cannot be
