@@ -790,8 +790,9 @@ Requests that meet
      - The write waits, with no response, until WEIGHT_PENDING reads 0, and then takes effect.
    * - APPLY set in the same write as MBIST_START, or while MBIST_BUSY reads 1
      - APPLY has no effect.
-   * - MBIST_START while a frame is in flight
-     - The test waits until FRAME_BUSY reads 0, and no frame starts from the write on.
+   * - MBIST_START while a frame is in flight or starting
+     - The test waits until FRAME_BUSY reads 0 and no slot is running or due. A frame start that
+       falls before the write's response may still happen, and no frame starts after it.
    * - MBIST_START while MBIST_BUSY reads 1
      - No effect. The running test goes on.
    * - A frame start while ENABLE is 0, HOLD is 1, MBIST_BUSY is 1 or four frames are in flight
