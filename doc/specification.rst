@@ -82,6 +82,8 @@ Units
    * - ``window_rows``
      - the int8 copy of the last shrunk row of each subband for the 3x3 windows, and the rows kept
        by both inverse stages
+   * - ``stripe_schedule``
+     - the frames in flight in the partition, their slot counts, and the start of every pass
    * - ``shrink_scheduler``
      - engine starts for level 2 first and for the level-1 backlog
    * - ``shrink_engine``
