@@ -688,8 +688,9 @@ pin edges face a shared channel. Eight columns of 256x64 macros and the weight m
 on the site grid, more than the 14 um that about 560 nets need. From west to east the row holds the
 column state macros, four detail delay macros, two window macros, the weight macro, the third
 window macro with a detail delay macro, four more detail delay macros and the last column state
-macros, so the column state stands at the ends nearest its lifting stages. The weight macro's top
-is level with the near row of 256x64 macros, so it reaches closest to the engine. Its word is
+macros. The level-1 column state therefore stands at the west end, and the level-2 column state and
+raw row at the east end. The weight macro's top is level with that of the near row of 256x64
+macros, so it reaches 4.8 um further toward the logic band, nearest the engine. Its word is
 registered at the macro and again at the multiply-accumulates, because a direct path from the
 macro through a multiplier does not fit one period. A 2 um keep-out surrounds every macro, and logic
 fills the band along the spine edge. Partition signals route on M2 to M6, and the partition's grid
@@ -722,9 +723,10 @@ Every flop of both levels is on a chain except the ten clock-control flops at th
 phase counter, the four gate enables and the four ``scan_en`` retiming flops), which make the phases
 and sample ``scan_en`` while the chains shift. Resets are synchronous, so the design is fully
 scanned. In the floorplan stage of each level, scan replacement (``flow/scan_replace.tcl``) swaps
-each of the other flops for the scan flop of the same drive and threshold voltage and connects the clock
-gates that synthesis inferred to the scan enable on their SE pin, so that their registers shift. In
-the placement stage, stitching (``flow/scan_stitch.tcl``) orders each chain by location. No chain
+each of the other flops for the scan flop of the same drive and threshold voltage, and it connects
+the clock gates that synthesis inferred to the scan enable on their SE pin, so that their registers
+shift. In the placement stage, stitching (``flow/scan_stitch.tcl``) orders each chain by location.
+No chain
 crosses a phase. Each partition's chains run from its own scan ports straight to top-level pins,
 and the top's chains hold only top registers. A chain has at most 500 flops, and every chain of both
 levels is within 5% of the same length.
