@@ -337,10 +337,11 @@ example) may be followed by the next frame one row period after its last row, wi
 blanking. After a frame of any other height H, allow (4 - H mod 4) mod 4 row periods of blanking,
 because the next frame's first row slot must come a multiple of four slots after the previous frame's
 (see :ref:`spec-slots`). The block starts to empty its pipeline when no frame has started within
-4,000 clk cycles after the last pixel of a frame has left the input register. With less blanking than above, or when a
-frame starts after the block has begun to empty its pipeline, ``s_axis_tready`` goes low at a row
-start early in the new frame for less than four slot lengths (15,936 cycles) in all, and no pixel is
-lost. The next frame may have a different size, noise level and bank.
+4,000 clk cycles after the last pixel of a frame has left the input register. With less blanking
+than above, or when a frame starts after the block has begun to empty its pipeline,
+``s_axis_tready`` goes low at a row start early in the new frame for less than four slot lengths
+(15,936 cycles) in all, and no pixel is lost. The next frame may have a different size, noise level
+and bank.
 
 Rows that come closer together than 4,000 cycles are not lost either. ``s_axis_tready`` then goes low
 at the start of a row until an input buffer half is free, which paces the rows to about one every
