@@ -449,13 +449,14 @@ Registers
 ---------
 
 The registers are 32 bits wide at byte addresses on a word boundary. Bits 1:0 of an address are
-ignored. The port serves one write and one read at a time. One aclk cycle after it sees AWVALID and
-WVALID both high, it raises AWREADY and WREADY together for one cycle, and it accepts no further
-write until the response has been taken. ARREADY is high while no read is in progress, so reads are
-served while a write waits for its response. A response is OKAY (0b00) or SLVERR (0b10). A write answered with
-SLVERR changes nothing, and a read answered with SLVERR returns 0. Bytes whose WSTRB bit is 0 are not
-written, and a command bit in such a byte has no effect. Reserved bits and addresses that are not
-listed read 0 and ignore writes, with OKAY. Writes to read-only registers are ignored, with OKAY.
+ignored. The port serves one write and one read at a time. At the aclk edge that samples AWVALID and
+WVALID both high, it raises AWREADY and WREADY together for one cycle, so it takes the write at the
+next edge, and it accepts no further write until the response has been taken. ARREADY is high while
+no read is in progress, so reads are served while a write waits for its response. A response is
+OKAY (0b00) or SLVERR (0b10). A write answered with SLVERR changes nothing, and a read answered with
+SLVERR returns 0. Bytes whose WSTRB bit is 0 are not written, and a command bit in such a byte has
+no effect. Reserved bits and addresses that are not listed read 0 and ignore writes, with OKAY.
+Writes to read-only registers are ignored, with OKAY.
 
 A read returns the register as it stands at the aclk edge after the one that accepts the read, and
 RVALID rises at that edge. A change in the clk domain is therefore seen by every read accepted at or
