@@ -9,8 +9,8 @@ or meetings.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in :ref:`spec-verification`.
 All eleven pass on the RTL. The schedule replay (``model/schedule.py``) passes with its own pass
-offsets and with those of the RTL. A check marked planned has no run yet, because the clock tree,
-routing and sign-off timing, power and IR of both levels are not yet built or run.
+offsets and with those of the RTL. A check marked planned has no run yet. The clock tree and routing
+of both levels are not yet built, so sign-off timing, power and IR have not yet run.
 
 .. list-table::
    :header-rows: 1
@@ -257,5 +257,4 @@ all three await the same review as the plan.
        ``u_stripe3`` and 24 um under each of them. The pins under a partition cross it on M7.
      - The 86 scan chains bring about 280 south pins, more than the channel holds at the pin
        pitch.
-     - Pin placement in the top's floorplan stage. The top's floorplan check, which still expects
-       every south pin inside the channel, is planned.
+     - Planned. The top's floorplan check still expects every south pin inside the channel.
