@@ -342,7 +342,7 @@ Each partition has these ports.
      - test mode and the retimed shift enable
    * - ``scan_in``, ``scan_out``
      - input, output
-     - PART_SCAN_CHAINS
+     - PART_SCAN_CHAINS (20)
      - the partition's chains
    * - ``slot_start``
      - input
@@ -657,8 +657,8 @@ cover 16 x 16.72 x 42.0 + 33.25 x 46.8 = 12,792 um2. The plan assumed 4,500 um2 
 about 253 x 127 um. The first synthesis, with every flop replaced by its scan flop, gave 6,498 um2
 of cells, so A = (6,498 + 12,792) / 0.54 = 35,722 um2, and the core is 267.30 x 133.65 um on the
 site and row grid. Four rows of 0.27 um between core and die carry the pins, so the die is
-269.46 x 135.81 um. The last floorplan measured 6,427 um2 of cells, 53.8% of the core with the
-macros.
+269.46 x 135.81 um. Later floorplans measure about 6,400 um2 of cells, which with the macros fill
+just under 54% of the core.
 
 .. list-table::
    :header-rows: 1
