@@ -5,9 +5,12 @@ read_db $out/3_pdn.odb
 apply_kit_rules
 read_sdc flow/constraints/${level}_func.sdc
 
-# Free test_mode and scan_en in the flow, because OpenSTA passes no edge through a clock gate whose
-# enable the case analysis holds at 1; sign-off times each mode with its own case analysis
-unset_case_analysis [get_ports {test_mode scan_en}]
+# Free test_mode at the top, because OpenSTA passes no edge through a clock gate whose enable the
+# case analysis holds at 1, and the top's own gate is enabled by test_mode low; sign-off times each
+# mode with its own case analysis. scan_en stays held, since it is static outside test.
+if {$level eq "melodica_nr"} {
+    unset_case_analysis [get_ports test_mode]
+}
 
 # Hold the top's register clock mux on aclk, which the freed test_mode would leave open to phase 0
 set register_clock_select [get_pins -quiet u_clock_control.u_register_clock_mux.u_select_inverter/A]

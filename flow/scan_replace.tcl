@@ -45,6 +45,43 @@ proc clock_root {net} {
     return $root
 }
 
+# Remove the inferred gates whose enable synthesis left tied high. Such a gate passes every edge,
+# but OpenSTA times no edge through it, so its registers would be unclocked and their scan inputs
+# unconstrained.
+set removed_gates 0
+foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_cell [$inst getName]]} {
+        continue
+    }
+    set enable_net [[$inst findITerm ENA] getNet]
+    set enable_driver [net_driver $enable_net]
+    if {$enable_driver eq "" || ![string match TIEHI* [[[$enable_driver getInst] getMaster] getName]]} {
+        continue
+    }
+    set clock_net [[$inst findITerm CLK] getNet]
+    set gated_net [[$inst findITerm GCLK] getNet]
+    set loads {}
+    foreach iterm [$gated_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+            lappend loads $iterm
+        }
+    }
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $clock_net
+    }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $gated_net
+
+    # Drop the tie once it drives nothing
+    if {[llength [$enable_net getITerms]] == 1} {
+        odb::dbInst_destroy [$enable_driver getInst]
+        odb::dbNet_destroy $enable_net
+    }
+    incr removed_gates
+}
+puts "scan_replace: inferred gates with a constant enable removed $removed_gates"
+
 # Scan domains of each level: clock root -> domain
 # At the top, the flops on the free clk are the clock control's phase counter, gate enables and
 # scan_en retiming. They stay off the chains, because they make the phases and sample scan_en

@@ -15,5 +15,10 @@ set_clock_uncertainty -hold 8 [get_clocks aclk]
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold the retimed scan enables at 0: clock_control clears each retiming flop in every cycle with
+# test_mode low, so outside test they are 0 from the first edge on, and they drive every SE pin of
+# the top's scan flops and gates, which would otherwise be timed as a functional path
+set_case_analysis 0 [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
+
 set test_phases 0
 source flow/constraints/melodica_nr_ports.sdc
