@@ -90,11 +90,15 @@ module detail_delay (
   logic             forward_write_now;
   logic             last_word;
 
+  // Decode the lane instead of writing a part-select at a variable base, because Yosys reads such a
+  // target as a shift by a negative amount, which a simulation of its Verilog output gets wrong.
   always_ff @(posedge clk) begin
-    if (forward_valid) begin
-      collect[0][14 * forward_index[1:0] +: 14] <= forward_lh;
-      collect[1][14 * forward_index[1:0] +: 14] <= forward_hl;
-      collect[2][14 * forward_index[1:0] +: 14] <= forward_hh;
+    for (int lane = 0; lane < 4; lane++) begin
+      if (forward_valid && forward_index[1:0] == 2'(lane)) begin
+        collect[0][14 * lane +: 14] <= forward_lh;
+        collect[1][14 * lane +: 14] <= forward_hl;
+        collect[2][14 * lane +: 14] <= forward_hh;
+      end
     end
   end
 

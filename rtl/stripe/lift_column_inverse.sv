@@ -313,9 +313,15 @@ module lift_column_inverse #(
     assign new_entry = {even_high[KEPT_HIGH_BITS-1:0], even_low[KEPT_LOW_BITS-1:0]};
   end
 
+  // Decode the entry instead of writing a part-select at a variable base, because Yosys reads such a
+  // target as a shift by a negative amount, which a simulation of its Verilog output gets wrong.
   always_comb begin
     next_collected = collected;
-    next_collected[even_select * ENTRY_BITS +: ENTRY_BITS] = new_entry;
+    for (int lane = 0; lane < PAIRS_PER_WORD; lane++) begin
+      if (even_select == SELECT_BITS'(lane)) begin
+        next_collected[lane * ENTRY_BITS +: ENTRY_BITS] = new_entry;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin

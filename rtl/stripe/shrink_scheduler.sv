@@ -200,6 +200,8 @@ module shrink_scheduler
   logic [63:0] copy2_high_word;
   logic [63:0] collect2_low;
   logic [63:0] collect2_high;
+  logic [7:0]  quantized2_low;
+  logic [7:0]  quantized2_high;
   logic [63:0] pending2_high;
   logic        copy2_read_low;
   logic        copy2_read_high;
@@ -227,6 +229,12 @@ module shrink_scheduler
     end
   end
 
+  // Quantize the level-2 details
+  assign quantized2_low = quantize(column2_lh, 4);
+  assign quantized2_high = quantize(column2_hl, 4);
+
+  // Decode the lane instead of writing a part-select at a variable base, because Yosys reads such a
+  // target as a shift by a negative amount, which a simulation of its Verilog output gets wrong.
   always_ff @(posedge clk) begin
     if (copy2_low_due) begin
       copy2_low_word <= copy_rdata;
@@ -234,9 +242,11 @@ module shrink_scheduler
     if (copy2_high_due) begin
       copy2_high_word <= copy_rdata;
     end
-    if (real_pair2 && timer2 == 4'd3) begin
-      collect2_low[8 * pair2[2:0] +: 8] <= quantize(column2_lh, 4);
-      collect2_high[8 * pair2[2:0] +: 8] <= quantize(column2_hl, 4);
+    for (int lane = 0; lane < 8; lane++) begin
+      if (real_pair2 && timer2 == 4'd3 && pair2[2:0] == 3'(lane)) begin
+        collect2_low[8 * lane +: 8] <= quantized2_low;
+        collect2_high[8 * lane +: 8] <= quantized2_high;
+      end
     end
     if (copy2_write_low) begin
       pending2_high <= collect2_high;
@@ -867,9 +877,11 @@ module shrink_scheduler
   assign present1 = {group1.detail, 1'b1, group1.detail};
 
   always_ff @(posedge clk) begin
-    if (feed_take && !feed_mirror) begin
-      for (int band = 0; band < 3; band++) begin
-        collect1[band][8 * feed_column[2:0] +: 8] <= feed[band].middle;
+    for (int lane = 0; lane < 8; lane++) begin
+      if (feed_take && !feed_mirror && feed_column[2:0] == 3'(lane)) begin
+        for (int band = 0; band < 3; band++) begin
+          collect1[band][8 * lane +: 8] <= feed[band].middle;
+        end
       end
     end
   end
@@ -1034,8 +1046,12 @@ module shrink_scheduler
   assign result_band = result_tag[14:13];
 
   always_ff @(posedge clk) begin
-    if (result_valid && !result_tag[15]) begin
-      shrunk_word[result_band][14 * result_tag[11:10] +: 14] <= result_coef[13:0];
+    for (int band = 0; band < 3; band++) begin
+      for (int lane = 0; lane < 4; lane++) begin
+        if (result_valid && !result_tag[15] && result_band == 2'(band) && result_tag[11:10] == 2'(lane)) begin
+          shrunk_word[band][14 * lane +: 14] <= result_coef[13:0];
+        end
+      end
     end
   end
 

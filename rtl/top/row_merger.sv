@@ -123,9 +123,13 @@ module row_merger
   for (genvar stripe = 0; stripe < STRIPES; stripe++) begin : gen_stripe
     assign index[stripe] = out_row_start[stripe] ? 10'd0 : position[stripe];
 
+    // Decode the lane instead of writing a part-select at a variable base, because Yosys reads such a
+    // target as a shift by a negative amount, which a simulation of its Verilog output gets wrong.
     always_ff @(posedge clk) begin
-      if (take[stripe]) begin
-        assembly[stripe][PIXEL_BITS*index[stripe][3:0] +: PIXEL_BITS] <= out_data[stripe];
+      for (int lane = 0; lane < 16; lane++) begin
+        if (take[stripe] && index[stripe][3:0] == 4'(lane)) begin
+          assembly[stripe][PIXEL_BITS*lane +: PIXEL_BITS] <= out_data[stripe];
+        end
       end
     end
 
