@@ -16,8 +16,7 @@ An input budget is the delay outside the block after the clock edge. An output b
 that the receiver outside needs before the next clock edge. Both count from the mean clock arrival at
 the block's registers. In shift and capture every port has a budget of 1.5 ns against the phase that
 clocks it, and the ports listed on aclk are clocked by ``phase0``. Every output comes straight from
-a register except ``s_axis_tready``, which one gate takes low from ``s_axis_tuser`` at a held frame
-start (see :ref:`if-frame-start`).
+a register.
 
 .. list-table::
    :header-rows: 1
@@ -386,14 +385,14 @@ which all of the following hold:
 
 The frame starts in the first cycle, from the cycle after its first pixel is taken, in which that
 pixel heads the input register, a start is allowed and the input half that its first row enters is
-free. Normally that is the cycle right after the one in which the pixel is taken. A pixel with TUSER
-while no frame is open is refused (``s_axis_tready`` low) when a start was not allowed in the
-previous cycle. This gate from ``s_axis_tuser`` to ``s_axis_tready`` is the port's only path that is
-not registered, so ``s_axis_tready`` can follow ``s_axis_tuser`` in a cycle in which
-``s_axis_tvalid`` is low. Because the gate looks at the previous cycle, a first pixel can still be
-taken in the cycle in which a start stops being allowed. It then waits in the input register, and
-one more beat can be taken behind it. While a start is held, pixels without TUSER are taken and
-dropped as pixels outside a frame.
+free. Normally that is the cycle right after the one in which the pixel is taken. While no frame is open
+and a start was not allowed in the previous cycle, ``s_axis_tready`` is low for every beat, with or
+without TUSER, because the ready is registered and can't tell a first pixel from the others before
+it comes. Pixels without TUSER that arrive while no frame is open are therefore dropped as pixels
+outside a frame only while a start is allowed, and otherwise wait with ``s_axis_tready`` low.
+Because the ready looks at the previous cycle, a first pixel can still be taken in the cycle in
+which a start stops being allowed. It then waits in the input register, and one more beat can be
+taken behind it.
 
 In the cycle in which the frame starts, the block copies FRAME_SIZE and NOISE and fixes the frame's
 weight bank. That bank is the load bank if APPLY is pending, which then becomes the active bank, and

@@ -12,8 +12,9 @@ if {$level eq "melodica_nr"} {
     unset_case_analysis [get_ports test_mode]
 }
 
-# Hold the top's register clock mux on aclk, which the freed test_mode would leave open to phase 0
-set register_clock_select [get_pins -quiet u_clock_control.u_register_clock_mux.u_select_inverter/A]
+# Hold the top's register clock mux on aclk, which the freed test_mode would leave open to phase 0;
+# the select reaches the mux cell directly and through its inverter, so both pins are held
+set register_clock_select [get_pins -quiet {u_clock_control.u_register_clock_mux.u_select_inverter/A u_clock_control.u_register_clock_mux.u_mux/B2}]
 if {[llength $register_clock_select] > 0} {
     set_case_analysis 0 $register_clock_select
 }

@@ -1526,7 +1526,14 @@ module melodica_tb;
     reg_check(REG_CTRL, 32'hFFFF_FFFF, 0, "CTRL after rst_n");
     sync_banks(1'b1);
 
-    // Expect the rest of frame 1 dropped as pixels outside a frame
+    // Expect the rest of frame 1 held while no frame may start
+    wait_clocks(2 * ROW_PERIOD);
+    if (drive_packet >= frame_first_packet[2]) begin
+      fail("the rest of the cut frame was taken while no frame could start");
+    end
+
+    // Program frame 2 and reload its weights, so that the rest of frame 1 is dropped
+    configure_frame(2);
     while (drive_packet < frame_first_packet[2]) begin
       @(negedge clk);
     end
@@ -1534,10 +1541,7 @@ module melodica_tb;
     reg_check(REG_ERROR, 32'hFFFF_FFFF, 1 << ERROR_OUTSIDE, "ERROR after the cut frame");
     reg_write(REG_ERROR, 1 << ERROR_OUTSIDE);
     reg_check(REG_ERROR, 32'hFFFF_FFFF, 0, "ERROR after write-one-to-clear");
-
-    // Offer frame 2 at once, so it waits for its weights
     allow_frame(2);
-    configure_frame(2);
     note_frame_start(2);
 
     // Load the other bank too, so frame 3 leaves frame 2's bank to the load

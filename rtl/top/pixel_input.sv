@@ -73,7 +73,6 @@ module pixel_input
   logic                  entry_blocked;
   logic                  closed_next;
   logic                  ready;
-  logic                  start_blocked;
   logic                  row_half;
   logic                  size_legal;
 
@@ -248,15 +247,13 @@ module pixel_input
   // Note that no frame will be open and a frame may not start
   assign closed_next = ~frame_start & (~frame_open | (store & at_row_end & (row == last_row))) & ~skipping;
 
-  // Register ready, low in reset and at a row start without a free half
+  // Register ready, low in reset, at a row start without a free half, and while no frame is open
+  // and a frame may not start. Beats outside a frame then wait with the held first pixel, because a
+  // registered ready can't tell a first pixel from the others before it comes.
   always_ff @(posedge clk) begin
-    ready <= port_enable & (count_next != 2'd2) & ~entry_blocked;
-    start_blocked <= closed_next & ~start_allowed;
+    ready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(closed_next & ~start_allowed);
   end
 
-  // Refuse a held first pixel in its own cycle while taking and dropping other pixels outside a
-  // frame. This one gate from s_axis_tuser to s_axis_tready is the port's only path that is not
-  // registered, because a registered ready can't tell a first pixel from the others before it comes.
-  assign s_axis_tready = ready & ~(s_axis_tuser & start_blocked);
+  assign s_axis_tready = ready;
 
 endmodule
