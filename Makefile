@@ -33,7 +33,7 @@ shift: $(BUILD)/4_place.odb
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: picture shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -96,6 +96,11 @@ build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 	done
 	@touch $@
 
+# Draw the placed level and a small copy for the README and run records
+picture: $(BUILD)/4_place.odb
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
+	magick $(BUILD)/4_place_picture.png -resize 640x runs/$(LEVEL)_place.png
+
 # Hold the placed design to the floorplan
 check: $(BUILD)/4_place.odb
 	openroad -no_init -exit flow/check_floorplan.tcl
@@ -133,7 +138,7 @@ ci:
 
 ci-bench:
 	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench --out build/signoff/stripe_denoiser.ci
-	signoff run -j 4 signoff/melodica_nr.toml --only lock,design,bench --out build/signoff/melodica_nr.ci
+	signoff run -j 6 signoff/melodica_nr.toml --only lock,design,bench,mutants --out build/signoff/melodica_nr.ci
 
 # Run the flow's stages one after another, since each reads the one before
 ci-flow:

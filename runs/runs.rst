@@ -1,0 +1,154 @@
+Runs
+====
+
+Every flow run that decided something, in order. Timing is at the SS corner with 5% derates and
+the clock uncertainty, with ideal clocks (no clock tree yet). Overflow and DRC counts come from
+global and detailed routing, which no run has reached yet. Area is the placed design area as
+OpenROAD reports it, with its utilisation of the core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2), utilisation
+     - Record
+   * - stripe-place-1
+     - stripe_denoiser
+     - global placement, no scan
+     - -310.4
+     - -26,138.6
+     - -11.9
+     - not run
+     - not run
+     - 18,570, 54%
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-2
+     - stripe_denoiser
+     - global placement, no scan
+     - -140.6
+     - -9,533.3
+     - -12.0
+     - not run
+     - not run
+     - 18,569, 54%
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-3
+     - stripe_denoiser
+     - global placement, no scan
+     - -78.4
+     - -3,560.5
+     - -12.0
+     - not run
+     - not run
+     - 18,713, 54%
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-4
+     - stripe_denoiser
+     - global placement, no scan
+     - -27.5
+     - -464
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-5
+     - stripe_denoiser
+     - global placement, no scan
+     - -17.1
+     - -32.6
+     - -11.8
+     - not run
+     - not run
+     - 18,712, 54%
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-6
+     - stripe_denoiser
+     - global placement, no scan
+     - -41.8
+     - -678
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-7
+     - stripe_denoiser
+     - global placement, no scan
+     - -48.7
+     - -955
+     - not kept
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-8
+     - stripe_denoiser
+     - global placement, no scan
+     - -9.2
+     - -66.7
+     - -11.9
+     - not run
+     - not run
+     - 18,725, 54%
+     - :doc:`stripe-place-bist-fanout`
+   * - stripe-place-9
+     - stripe_denoiser
+     - stopped at the constraint check after stitching
+     - none
+     - none
+     - none
+     - not run
+     - not run
+     - none
+     - :doc:`stripe-place-scan-enable`
+   * - stripe-place-10
+     - stripe_denoiser
+     - global placement, scan
+     - -519.8
+     - -1,537,511.5
+     - -6.8
+     - not run
+     - not run
+     - 19,582, 55%
+     - :doc:`stripe-place-scan-enable`
+   * - stripe-place-11
+     - stripe_denoiser
+     - global placement, scan
+     - -31.9
+     - -205.8
+     - -6.2
+     - not run
+     - not run
+     - 19,383, 54%
+     - :doc:`stripe-place-scan-enable`
+   * - top-place-1
+     - melodica_nr
+     - global placement, no scan
+     - -5,902.6
+     - -5,995,435.5
+     - -5,269.3
+     - not run
+     - not run
+     - 154,698, 79%
+     - :doc:`top-place-first`
+   * - top-place-2
+     - melodica_nr
+     - global placement, scan
+     - -6,292.7
+     - -6,799,992.5
+     - -5,527.6
+     - not run
+     - not run
+     - 160,180, 79%
+     - :doc:`top-place-first`
+
+Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. The top's
+utilisation counts the four partitions as macros.

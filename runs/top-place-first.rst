@@ -1,0 +1,66 @@
+Top placement on the partition's placed views
+=============================================
+
+``melodica_nr`` was placed twice on views of the placed partition (``make LEVEL=stripe_denoiser
+abstract``). Both runs report a worst slack of several nanoseconds, and neither figure describes the
+top:
+
+.. code-block:: text
+
+   Startpoint: test_mode (input port clocked by clk)
+   Endpoint: u_stripe0 (rising edge-triggered flip-flop clocked by clk)
+                        913.0 ^ u_stripe0/clk (stripe_denoiser)
+                     -5703.6 -4790.6   macro clock tree delay
+                            -6292.7   slack (VIOLATED)
+
+The partition's timing model is written before its clock tree exists, so its clock pin sees 2.4 pF
+of unbuffered clock net and a clock path of 5.7 to 10.1 ns. Every path into or out of a partition
+inherits it. The model has to come from a partition with a clock tree, which is the next stage of
+the flow.
+
+To judge the top's own logic, the placed database of top-place-2 was timed again in a separate
+session with the paths into and out of the partitions, and those from the static ``test_mode`` pin,
+left out. That left one real fault:
+
+.. code-block:: text
+
+   Startpoint: s_axis_tuser (input port clocked by clk)
+   Endpoint: s_axis_tready (output port clocked by clk)
+                             -328.4   slack (VIOLATED)
+
+``pixel_input`` lowered ``s_axis_tready`` in the same cycle as a held first pixel through one gate
+from ``s_axis_tuser``. With 400 ps outside on each pin, that path has 113 ps for the input buffer,
+the gate and the output buffer, and the pins' distance alone exceeds it. The gate was removed:
+``s_axis_tready`` is now registered, and while no frame is open and a frame may not start every beat
+waits, not only a first pixel. The interface specification states the new rule. The same session
+showed the placement's clock mux held on both clocks: the case analysis on ``test_mode``'s copy at
+the mux inverter left the mux cell's direct select free, so the top's AXI4-Lite registers were timed
+on clk against aclk budgets (-428.1 ps on ``s_axil_awready``). Both select pins are now held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What was timed
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+   * - top-place-1
+     - all paths, model without ideal port drive
+     - -5,902.6
+     - -5,995,435.5
+     - -5,269.3
+   * - top-place-2
+     - all paths
+     - -6,292.7
+     - -6,799,992.5
+     - -5,527.6
+   * - top-place-2, retimed
+     - paths of the top alone, without ``test_mode``
+     - -328.4
+     - -3,659.9
+     - +40.1
+
+top-place-2 used 2,757 scan flops in 6 chains of up to 460 flops and 10 non-scan clock-control
+flops, a die of 553.07 x 369.90 um, and 79% utilisation with the partitions counted as macros. The
+top has not been placed again since the two fixes.
