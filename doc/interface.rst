@@ -453,8 +453,10 @@ WVALID both high, it raises AWREADY and WREADY together for one cycle, so it tak
 next edge, and it accepts no further write until the response has been taken. ARREADY is high while
 no read is in progress, so reads are served while a write waits for its response. A response is
 OKAY (0b00) or SLVERR (0b10). A write answered with SLVERR changes nothing, and a read answered with
-SLVERR returns 0. Bytes whose WSTRB bit is 0 are not written, and a command bit in such a byte has
-no effect. Reserved bits and addresses that are not listed read 0 and ignore writes, with OKAY.
+SLVERR returns 0. While BVALID is low, BRESP keeps the code of the last write response, and while
+RVALID is low, RRESP and RDATA keep those of the last read response. From aresetn until the first
+response they are OKAY and 0. Bytes whose WSTRB bit is 0 are not written, and a command bit in such
+a byte has no effect. Reserved bits and addresses that are not listed read 0 and ignore writes, with OKAY.
 Writes to read-only registers are ignored, with OKAY.
 
 A read returns the register as it stands at the aclk edge after the one that accepts the read, and
@@ -849,7 +851,7 @@ first clk rising edge after ``test_mode`` rises. If you number the clk rising ed
 A chain takes ``scan_in`` at each edge of its phase. Drive it within 1.5 ns after the previous edge
 of that phase and hold it until the next. ``scan_out`` changes after each edge of its phase and is
 valid from 2.27 ns after that edge (the 3.772 ns phase period less the 1.5 ns budget) until the
-next.
+next. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The

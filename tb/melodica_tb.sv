@@ -226,6 +226,9 @@ module melodica_tb;
   logic [1:0] b_hold_response = '0;
   logic r_hold_pending = 1'b0;
   logic [33:0] r_hold_value = '0;
+  logic idle_response_known = 1'b0;
+  logic [1:0] idle_b_response = '0;
+  logic [33:0] idle_r_value = '0;
   logic write_taken_with_response = 1'b0;
   logic [3:0] write_strobe = 4'hF;
   logic [1:0] taken_response = '0;
@@ -361,6 +364,29 @@ module melodica_tb;
       check_known("s_axil_rdata", 64'(s_axil_rdata), 32);
       check_known("s_axil_rresp", 64'(s_axil_rresp), 2);
       check_known("s_axil_rvalid", 64'(s_axil_rvalid), 1);
+    end
+  end
+
+  // session outputs on phase0
+  int session_edges = 0;
+  logic [56:0] session_outputs = '0;
+
+  always @(posedge clk) begin
+    logic [56:0] outputs;
+    outputs = {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata,
+               s_axil_rresp, s_axil_rvalid, s_axis_tready, m_axis_tvalid, m_axis_tdata, m_axis_tuser,
+               m_axis_tlast};
+    if (test_mode) begin
+      session_edges = session_edges + 1;
+
+      // Expect a change only after a phase0 edge, numbered 4j + 1 in the session
+      if (session_edges > 1 && outputs !== session_outputs && (session_edges - 1) % 4 != 1) begin
+        fail($sformatf("an output other than scan_out changed after session edge %0d, which is not a phase0 edge",
+                       session_edges - 1));
+      end
+      session_outputs = outputs;
+    end else begin
+      session_edges = 0;
     end
   end
 
@@ -582,7 +608,13 @@ module melodica_tb;
       read_responses = 0;
       b_hold_pending = 1'b0;
       r_hold_pending = 1'b0;
+      if (!monitor_enable) begin
+        idle_response_known = 1'b0;
+      end
       if (monitor_enable && aresetn_low_edges >= 1) begin
+        idle_response_known = 1'b1;
+        idle_b_response = OKAY;
+        idle_r_value = '0;
         if (s_axil_awready || s_axil_wready || s_axil_arready) begin
           fail("register interface ready during aresetn");
         end
@@ -598,6 +630,21 @@ module melodica_tb;
       end
       if (r_hold_pending && (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== r_hold_value)) begin
         fail("read response changed or dropped before rready");
+      end
+
+      // Hold the response outputs from the last response, or from aresetn, while valid is low
+      if (idle_response_known && !s_axil_bvalid && s_axil_bresp !== idle_b_response) begin
+        fail($sformatf("s_axil_bresp is %0d while s_axil_bvalid is low, expected %0d from the last response",
+                       s_axil_bresp, idle_b_response));
+      end
+      if (idle_response_known && !s_axil_rvalid && {s_axil_rresp, s_axil_rdata} !== idle_r_value) begin
+        fail("s_axil_rresp or s_axil_rdata changed while s_axil_rvalid was low");
+      end
+      if (s_axil_bvalid) begin
+        idle_b_response = s_axil_bresp;
+      end
+      if (s_axil_rvalid) begin
+        idle_r_value = {s_axil_rresp, s_axil_rdata};
       end
 
       // Allow only answers to accepted requests
@@ -1651,6 +1698,11 @@ module melodica_tb;
     test_mode <= 1'b1;
     scan_en <= 1'b1;
 
+    // Keep reads offered through the session, so the register port has outputs that change
+    s_axil_araddr <= REG_ID;
+    s_axil_arvalid <= 1'b1;
+    s_axil_rready <= 1'b1;
+
     // Load the chains three times with one capture between loads
     shift_phases(1);
     for (int load = 0; load < 3; load++) begin
@@ -1667,6 +1719,8 @@ module melodica_tb;
     test_mode <= 1'b0;
     scan_en <= 1'b0;
     scan_in <= '0;
+    s_axil_arvalid <= 1'b0;
+    s_axil_rready <= 1'b0;
     wait_clocks(8);
     $display("progress: shift session ended at cycle %0d", cycle);
     last_progress = cycle;
