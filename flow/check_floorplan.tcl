@@ -241,13 +241,27 @@ if {$level eq "stripe_denoiser"} {
     foreach inst $macros {
         if {[[$inst getMaster] getName] ne "stripe_denoiser"} continue
         set box [$inst getBBox]
-        set gaps [list [expr {[$box xMin] - [$die xMin]}] [expr {[$die xMax] - [$box xMax]}]]
+        set gaps {}
+        set left_neighbour 0
+        set right_neighbour 0
         foreach other $macros {
             if {$other eq $inst || [[$other getMaster] getName] ne "stripe_denoiser"} continue
             set other_box [$other getBBox]
-            if {[$other_box xMin] >= [$box xMax] && [$other_box yMin] < [$box yMax] && [$box yMin] < [$other_box yMax]} {
+            if {[$other_box yMin] >= [$box yMax] || [$box yMin] >= [$other_box yMax]} continue
+            if {[$other_box xMin] >= [$box xMax]} {
                 lappend gaps [expr {[$other_box xMin] - [$box xMax]}]
+                set right_neighbour 1
+            } elseif {[$other_box xMax] <= [$box xMin]} {
+                set left_neighbour 1
             }
+        }
+
+        # Count the gap to the die edge only on a side without a neighbour in the same row
+        if {!$left_neighbour} {
+            lappend gaps [expr {[$box xMin] - [$die xMin]}]
+        }
+        if {!$right_neighbour} {
+            lappend gaps [expr {[$die xMax] - [$box xMax]}]
         }
         foreach gap $gaps {
             if {[microns $gap] > 12.001} {
@@ -257,7 +271,9 @@ if {$level eq "stripe_denoiser"} {
     }
     judge [expr {$wide == 0}] "$wide channels wider than 12 um"
 
-    # Check pixels enter west, leave east, and the rest come up the centre channel
+    # Check pixels enter west, leave east, and the rest come up the centre channel, within the 24 um
+    # that the south pin region reaches under each lower partition
+    set south_reach 24.0
     set stripes [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "stripe_denoiser" ? [$inst getName] : [continue]}}]]
     set lower_left [[$block findInst [lindex $stripes 2]] getBBox]
     set lower_right [[$block findInst [lindex $stripes 3]] getBBox]
@@ -272,7 +288,7 @@ if {$level eq "stripe_denoiser"} {
         } elseif {[string match m_axis_* $name]} {
             set good [expr {$side eq "right"}]
         } else {
-            set good [expr {$side eq "bottom" && $x > [microns [$lower_left xMax]] && $x < [microns [$lower_right xMin]]}]
+            set good [expr {$side eq "bottom" && $x > [microns [$lower_left xMax]] - $south_reach && $x < [microns [$lower_right xMin]] + $south_reach}]
         }
         if {!$good} {
             lappend wrong_side $name

@@ -129,6 +129,16 @@ OpenROAD reports it, with its utilisation of the core.
      - not run
      - 19,383, 54%
      - :doc:`stripe-place-scan-enable`
+   * - stripe-place-12
+     - stripe_denoiser
+     - global placement, scan
+     - -20.1
+     - -169.6
+     - -6.8
+     - not run
+     - not run
+     - 19,275, 54%
+     - :doc:`stripe-place-scan-enable`
    * - top-place-1
      - melodica_nr
      - global placement, no scan
@@ -149,6 +159,18 @@ OpenROAD reports it, with its utilisation of the core.
      - not run
      - 160,180, 79%
      - :doc:`top-place-first`
+   * - top-place-3
+     - melodica_nr
+     - global placement, scan
+     - -5,877.6
+     - -6,241,400.0
+     - -5,251.7
+     - not run
+     - not run
+     - 159,981, 79%
+     - :doc:`top-place-first`
 
-Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. The top's
+Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
+is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
+``make ci``, with equal results. The top's
 utilisation counts the four partitions as macros.

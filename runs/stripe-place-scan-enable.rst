@@ -62,3 +62,8 @@ stripe-place-11 is within the placement aim of about 5% of the period (-47 ps). 
 from the shrink scheduler's column counter through a decode with a fan-out of 29 into the window
 word registers. The run has 40,548 placed cells besides taps and macros (2,292 of them buffers) and
 9,108 scan flops in 20 chains of 455 and 456. Hold is shown with ideal clocks and is not yet judged.
+
+stripe-place-12 placed the partition again after two RTL changes that followed (lane writes through
+constant part-selects, and the registered ``s_axis_tready`` at the top): -20.1 ps WNS, -169.6 ps TNS,
+39,391 placed cells besides taps and macros (2,216 buffers), 54%. Its worst path runs from the shrink
+scheduler's word fetch register into the window registers.

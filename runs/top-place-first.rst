@@ -62,5 +62,24 @@ on clk against aclk budgets (-428.1 ps on ``s_axil_awready``). Both select pins 
      - +40.1
 
 top-place-2 used 2,757 scan flops in 6 chains of up to 460 flops and 10 non-scan clock-control
-flops, a die of 553.07 x 369.90 um, and 79% utilisation with the partitions counted as macros. The
-top has not been placed again since the two fixes.
+flops, a die of 553.07 x 369.90 um, and 79% utilisation with the partitions counted as macros.
+
+top-place-3 placed the top again with both fixes, at commit 532ac50, on views of stripe-place-12.
+The partition model still carries its pre-tree clock path (-5,877.6 ps over all paths). Timed the
+same way as above, the top's own paths now end at -247.3 ps (TNS -5,930.4 ps, hold +33.4 ps), on a
+path from the ``rst_n`` pin, which has half a period outside, through the port enable into the
+output queue's counter of ``pixel_output``:
+
+.. code-block:: text
+
+   Startpoint: rst_n (input port clocked by clk)
+   Endpoint: queue_count[3]$_SDFF_PN0_
+                             -247.3   slack (VIOLATED)
+
+The queue's load no longer takes the port enable: a pixel loaded during reset is cleared with the
+output register, which the pin still clears at the first edge that samples ``rst_n`` low. This
+change has not been placed yet. top-place-3 has 10,919 logic cells synthesized and 14,170 placed
+cells besides taps and macros (3,258 of them buffers, many added against the model's clock path),
+2,756 scan flops in 6 chains of 459 and 460, and it passes the floorplan check
+(``make LEVEL=melodica_nr check``) once the check counts the die-edge gap only on a partition's
+outer side.

@@ -32,8 +32,9 @@ module pixel_output
   logic                  frame_end;
   logic                  transfer;
 
-  // Queue behind the output register
-  assign load = (queue_count != 4'd0) & (~m_axis_tvalid | m_axis_tready) & port_enable;
+  // Queue behind the output register; a pixel loaded in reset is cleared with the register, so the
+  // load leaves out the port enable, which comes straight from the rst_n pin
+  assign load = (queue_count != 4'd0) & (~m_axis_tvalid | m_axis_tready);
   assign transfer = m_axis_tvalid & m_axis_tready;
 
   always_ff @(posedge clk) begin
