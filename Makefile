@@ -33,7 +33,7 @@ shift: $(BUILD)/4_place.odb
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: picture shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: top_paths picture shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -100,6 +100,11 @@ build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 picture: $(BUILD)/4_place.odb
 	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/picture.tcl > $(BUILD)/picture.log 2>&1 || (tail -20 $(BUILD)/picture.log; false)
 	magick $(BUILD)/4_place_picture.png -resize 640x runs/$(LEVEL)_place.png
+
+# Time the top's own paths, without the partitions' pre-tree models
+top_paths: build/melodica_nr/4_place.odb
+	LEVEL=melodica_nr openroad -no_init -exit flow/top_paths.tcl > build/melodica_nr/top_paths.log 2>&1 || (tail -20 build/melodica_nr/top_paths.log; false)
+	@grep -A3 "^top_paths:" build/melodica_nr/top_paths.log
 
 # Hold the placed design to the floorplan
 check: $(BUILD)/4_place.odb

@@ -171,11 +171,14 @@ Open points
   178,000 cells against the 119,000 planned.
 - The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
   against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.
-- The top's floorplan check still expects every south pin inside the channel, while the floorplan
-  places some under the lower partitions.
+- The south pins reach 24 um under each lower partition, because 86 scan chains bring about 280
+  south pins. The floorplan check holds them to that reach.
+- The top's timing model of the partition is written before the partition's clock tree, so paths
+  into and out of a partition are not judged at the top yet.
 - The IR split between the levels is re-balanced after the first IR runs at both levels.
 - The capture simulation with ``rst_n`` driven low, the final-netlist shift and MBIST simulations,
   the four-state simulation, flat timing, the skew check and the idle power check are planned.
 - The block is signed off when one run gives a pass at every level. Sign-off has so far run its
-  lock, design and bench checks at both levels and its early checks on the placed partition and the
-  top's netlist, and every check that ran passed.
+  lock, design and bench checks at both levels, its mutants check at the top and its early checks on
+  the placed partition and the top's netlist. Every check that ran passed except mutants, which
+  catch 24 of 30 mutants against 26 needed. The open items are listed in ``signoff/pending``.

@@ -169,6 +169,16 @@ OpenROAD reports it, with its utilisation of the core.
      - not run
      - 159,981, 79%
      - :doc:`top-place-first`
+   * - top-place-4
+     - melodica_nr
+     - global placement, scan
+     - -5,882.0
+     - -6,240,800.0
+     - -5,245.9
+     - not run
+     - not run
+     - 159,961, 79%
+     - :doc:`top-place-first`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through

@@ -19,7 +19,7 @@ inherits it. The model has to come from a partition with a clock tree, which is 
 the flow.
 
 To judge the top's own logic, the placed database of top-place-2 was timed again in a separate
-session with the paths into and out of the partitions, and those from the static ``test_mode`` pin,
+session (the session that ``flow/top_paths.tcl`` now keeps) with the paths into and out of the partitions, and those from the static ``test_mode`` pin,
 left out. That left one real fault:
 
 .. code-block:: text
@@ -77,9 +77,27 @@ output queue's counter of ``pixel_output``:
                              -247.3   slack (VIOLATED)
 
 The queue's load no longer takes the port enable: a pixel loaded during reset is cleared with the
-output register, which the pin still clears at the first edge that samples ``rst_n`` low. This
-change has not been placed yet. top-place-3 has 10,919 logic cells synthesized and 14,170 placed
-cells besides taps and macros (3,258 of them buffers, many added against the model's clock path),
-2,756 scan flops in 6 chains of 459 and 460, and it passes the floorplan check
-(``make LEVEL=melodica_nr check``) once the check counts the die-edge gap only on a partition's
-outer side.
+output register, which the pin still clears at the first edge that samples ``rst_n`` low.
+
+top-place-3 has 10,919 logic cells synthesized and 14,170 placed cells besides taps and macros (3,258
+of them buffers, many added against the model's clock path), 2,756 scan flops in 6 chains of 459 and
+460, and it passes the floorplan check (``make LEVEL=melodica_nr check``) once the check counts the
+die-edge gap only on a partition's outer side.
+
+top-place-4 placed the top with that change, at commit 1d01d42, and ``make LEVEL=melodica_nr
+top_paths`` (``flow/top_paths.tcl``) now makes the separate timing of the top's own paths. They end at
+-207.7 ps (TNS -4,376.3 ps, hold +40.0 ps), on the pixel input:
+
+.. code-block:: text
+
+   Startpoint: s_axis_tvalid (input port clocked by clk)
+   Endpoint: s_axis_tready$_DFF_P_ (rising edge-triggered flip-flop clocked by clk)
+    400.0  400.0 v input external delay
+   1097.1 v s_axis_tready$_DFF_P_/D (SDFHx1_ASAP7_75t_L)
+
+The registered ``s_axis_tready`` is computed from the beat taken in the same cycle (the input
+register's next fill count), so ``s_axis_tvalid`` runs through about eleven gates after its 400 ps
+outside. The fix is a ready that depends only on the input register's present fill, with one more
+entry in that register so that a beat taken while ready falls still has room. It is not made yet.
+top-place-4 has 10,931 logic cells synthesized and 14,130 placed cells besides taps and macros
+(3,206 buffers).

@@ -10,7 +10,7 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Placed top level melodica_nr with its four partitions and the row buffers in the spine, run top-place-3](runs/melodica_nr_place.png)
+![Placed top level melodica_nr with its four partitions and the row buffers in the spine, run top-place-4](runs/melodica_nr_place.png)
 
 The design is **not signed off**. Both levels are synthesized at full size and placed on their
 designed floorplans; clock trees, routing, GDS and the full sign-off run are the next stage. The
@@ -21,8 +21,8 @@ and the [integration notes](doc/integration.rst) are in `doc/`. The runs are rec
 
 ## Targets and results
 
-Figures come from commit 532ac50 (the CI run of `make ci` and the placements stripe-place-12 and
-top-place-3 in [runs/](runs/runs.rst)). Placement timing is at the SS corner (0.63 V, 100 C) with 5%
+Figures come from commit 532ac50 (the CI run of `make ci` and the placement stripe-place-12) and
+commit 1d01d42 (the placement top-place-4), as the [run table](runs/runs.rst) records. Placement timing is at the SS corner (0.63 V, 100 C) with 5%
 derates and uncertainty, ideal clocks, scan flops swapped in and stitched.
 
 | Target | Required | Measured | Run | State |
@@ -31,13 +31,13 @@ derates and uncertainty, ideal clocks, scan flops swapped in and stitched.
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
 | Partition setup at placement | within about 5% of 0.943 ns | WNS -20.1 ps, TNS -169.6 ps | stripe-place-12 | met at placement |
-| Top setup at placement | within about 5% of 0.943 ns | -247.3 ps on the top's own paths; the partition's pre-tree model gives -5,877.6 ps on paths into it | top-place-3 | open |
+| Top setup at placement | within about 5% of 0.943 ns | -207.7 ps on the top's own paths (`s_axis_tvalid` to the ready register); the partition's pre-tree model gives -5,882.0 ps on paths into it | top-place-4 | open |
 | Setup and hold, every mode, SS and FF, extracted | slack at least 0 | not run | | open |
 | Partition cells | about 26,000 (estimate) | 37,193 logic cells synthesized, 39,391 placed | stripe-place-12 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 10,919 logic cells synthesized, 14,170 placed | top-place-3 | |
+| Top cells | about 15,000 (estimate) | 10,931 logic cells synthesized, 14,130 placed | top-place-4 | |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 54% | stripe-place-12 | met |
-| Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | stripe-place-12, top-place-3 | met |
+| Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | stripe-place-12, top-place-4 | met |
 | SLVT share | at most 28% of cells | 0% | synthesis | met |
 | clk insertion and skew | 600 ps, 100 ps | not run (no clock tree) | | open |
 | Static IR, both workloads | 3% at 1.25 x power | not run | | open |
@@ -74,6 +74,7 @@ is the project's sign-off tool.
 | `make LEVEL=... check` | the floorplan and scan check of a placed level |
 | `make LEVEL=... shift` | the scan shift simulation through every chain of a placed level |
 | `make LEVEL=... picture` | the layout picture in `runs/` |
+| `make LEVEL=melodica_nr top_paths` | the top's own paths, without the partitions' pre-tree timing models |
 | `make signoff` | rebuilds both levels and runs `signoff` on each (fails until routing exists) |
 | `python3 model/check_model.py` | the reference model's self checks |
 | `python3 model/schedule.py` | the slot-by-slot schedule replay of the partition |
