@@ -81,5 +81,6 @@ is the project's sign-off tool.
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
-changes. `build/` is scratch. `make ci` took about 20 minutes on 15 cores at commit 532ac50, most of
-it in the mutants check (1,071 s) and the partition's placement.
+changes. `build/` is scratch. `make ci` took about 19 minutes on 15 cores at commit 1d01d42 (from a
+fresh clone, with an empty HOME), most of it in the mutants check (982 s) and the partition's
+placement.
