@@ -1,0 +1,73 @@
+# Flat timing of both levels
+
+source flow/flat_design.tcl
+
+set mode func
+if {[info exists ::env(MODE)]} {
+    set mode $::env(MODE)
+}
+if {$mode ni {func shift capture mbist}} {
+    error "flat_timing: MODE is func, shift, capture or mbist, not $mode"
+}
+set name ${mode}_$corner
+puts "flat_timing: mode $mode, corner $corner"
+
+# Read the top's constraints with the tree built, so that clocks propagate through both levels
+set ::clock_tree_built $tree_built
+if {!$tree_built} {
+    puts "flat_timing: no clock tree yet, so clocks stay ideal"
+}
+read_sdc flow/constraints/melodica_nr_$mode.sdc
+
+# Refuse a constraint on a module pin, which a sign-off that reads the levels flat never sees
+write_sdc -no_timestamp $timing_dir/flat_$name.sdc
+set file [open $timing_dir/flat_$name.sdc]
+set written [read $file]
+close $file
+set module_pins {}
+foreach {match names} [regexp -all -inline {get_pins \{([^\}]*)\}} $written] {
+    foreach pin [get_pins $names] {
+        if {[get_property $pin is_hierarchical]} {
+            lappend module_pins [get_full_name $pin]
+        }
+    }
+}
+if {[llength $module_pins] > 0} {
+    error "flat_timing: the constraints name module pins: [lsort -unique $module_pins]"
+}
+
+# Fail on an endpoint, input or clock that the constraints leave out
+if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
+    error "flat_timing: the constraints leave endpoints, inputs or clocks unconstrained in $mode"
+}
+
+# Collect worst and total slack for setup and hold
+set figures {}
+foreach side {max min} {
+    lappend figures [sta::time_sta_ui [sta::worst_slack_cmd $side]]
+    lappend figures [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+}
+lassign $figures setup_worst setup_total hold_worst hold_total
+puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps" \
+    $mode $corner $setup_worst $setup_total $hold_worst $hold_total]
+
+# Write the worst paths of each group
+set report $timing_dir/flat_$name.rpt
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+puts "flat_timing: worst paths in $report"
+
+# Judge the slack, and never pass on estimated wires
+set failed 0
+if {$setup_worst < 0 || $hold_worst < 0} {
+    puts "flat_timing: FAIL, negative slack in $mode at $corner"
+    set failed 1
+}
+if {$estimate} {
+    puts "flat_timing: DEVELOPMENT RUN, not a result"
+    exit 3
+}
+if {$failed} {
+    exit 1
+}
+puts "flat_timing: PASS $mode $corner"
