@@ -179,11 +179,11 @@ if {$mode eq "shift"} {
 foreach failure $failures {
     puts "clock_report: FAIL $failure"
 }
-if {$estimate} {
-    puts "clock_report: DEVELOPMENT RUN, not a result"
-    exit 3
-}
 if {[llength $failures] > 0} {
     exit 1
+}
+if {$estimate} {
+    puts "clock_report: DEVELOPMENT RUN, limits met on estimated wires, not a result"
+    exit 3
 }
 puts "clock_report: PASS $mode"

@@ -13,11 +13,26 @@ set lib_dir $timing_dir/lib
 file mkdir $lib_dir $timing_dir/log
 set partitions {u_stripe0 u_stripe1 u_stripe2 u_stripe3}
 
-# Name the final views of both levels, as the sign-off run writes them
+# Name the final views of both levels, as the sign-off run writes them or as the flow does
+set final_views signoff
+if {[info exists ::env(FINAL_VIEWS)]} {
+    set final_views $::env(FINAL_VIEWS)
+}
 set views [dict create]
 foreach level {melodica_nr stripe_denoiser} {
-    dict set views $level netlist build/signoff/$level/layout/final.v
-    dict set views $level spef build/signoff/$level/parasitics/$corner.spef
+    switch $final_views {
+        signoff {
+            dict set views $level netlist build/signoff/$level/layout/final.v
+            dict set views $level spef build/signoff/$level/parasitics/$corner.spef
+        }
+        flow {
+            dict set views $level netlist build/$level/6_final.v
+            dict set views $level spef build/$level/6_final_$corner.spef
+        }
+        default {
+            error "flat_design: FINAL_VIEWS is signoff or flow, not $final_views"
+        }
+    }
 }
 foreach {variable level key} {TOP_NETLIST melodica_nr netlist TOP_SPEF melodica_nr spef \
         PARTITION_NETLIST stripe_denoiser netlist PARTITION_SPEF stripe_denoiser spef} {
@@ -27,20 +42,23 @@ foreach {variable level key} {TOP_NETLIST melodica_nr netlist TOP_SPEF melodica_
 }
 
 # Estimate a placed level's wires in an OpenROAD session of its own, since it holds one database
-proc estimate_wires {level} {
+proc estimate_wires {level database} {
     global timing_dir
-    set database build/$level/5_cts.odb
-    if {![file exists $database]} {
-        set database build/$level/4_place.odb
-    }
     set netlist $timing_dir/estimate/$level.v
     set spef $timing_dir/estimate/$level.spef
+    set source $timing_dir/estimate/$level.source
     if {[file exists $spef] && [file mtime $spef] > [file mtime $database]} {
-        puts "flat_design: $level estimate from $database is current"
-        return [list $netlist $spef]
+        set file [open $source]
+        set previous [string trim [read $file]]
+        close $file
+        if {$previous eq $database} {
+            puts "flat_design: $level estimate from $database is current"
+            return [list $netlist $spef]
+        }
     }
     puts "flat_design: estimating the wires of $level from $database"
     file mkdir $timing_dir/estimate
+    file delete $spef
     set commands [join [list \
         "source flow/platform.tcl" \
         "set_thread_count 3" \
@@ -49,6 +67,9 @@ proc estimate_wires {level} {
         "write_verilog $netlist" \
         "estimate_parasitics -placement -spef_file $spef"] "\n"]
     exec env LEVEL=$level openroad -no_init -no_splash -exit << $commands > $timing_dir/log/estimate_$level.log 2>@1
+    set file [open $source w]
+    puts $file $database
+    close $file
     return [list $netlist $spef]
 }
 
@@ -58,22 +79,30 @@ set tree_built 1
 if {[info exists ::env(WIRE_ESTIMATE)] && $::env(WIRE_ESTIMATE) eq "1"} {
     set estimate 1
     puts "flat_design: DEVELOPMENT RUN with wires estimated from placement; no figure here signs anything off"
-    foreach level {melodica_nr stripe_denoiser} {
-        lassign [estimate_wires $level] netlist spef
-        dict set views $level netlist $netlist
-        dict set views $level spef $spef
-        if {![file exists build/$level/5_cts.odb]} {
+    foreach {level variable} {melodica_nr TOP_ODB stripe_denoiser PARTITION_ODB} {
+        set database build/$level/5_cts.odb
+        if {![file exists $database]} {
+            set database build/$level/4_place.odb
             set tree_built 0
         }
+        if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+            set database $::env($variable)
+        }
+        lassign [estimate_wires $level $database] netlist spef
+        dict set views $level netlist $netlist
+        dict set views $level spef $spef
     }
 }
 
-# Refuse a missing view before the long reads
+# Refuse a missing view before the long reads, and an estimate outside a development run
 foreach level {melodica_nr stripe_denoiser} {
     foreach key {netlist spef} {
         set path [dict get $views $level $key]
         if {![file readable $path]} {
             error "flat_design: no $key for $level at $path"
+        }
+        if {!$estimate && [string match $timing_dir/estimate/* $path]} {
+            error "flat_design: $path is a placement estimate, read only with WIRE_ESTIMATE=1"
         }
         puts "flat_design: $level $key $path"
     }
@@ -133,3 +162,24 @@ read_spef [dict get $views melodica_nr spef]
 foreach instance $partitions {
     read_spef -path $instance [dict get $views stripe_denoiser spef]
 }
+
+# Fail on a driver with loads that no SPEF annotates, since a read only warns about names it can't place
+with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+set bare {}
+foreach line [split $annotation "\n"] {
+    if {[regexp {^Found} $line] || [string trim $line] eq ""} {
+        continue
+    }
+    set name [string trim $line]
+    set driver [get_ports -quiet $name]
+    if {[llength $driver] == 0} {
+        set driver [get_pins -quiet $name]
+    }
+    if {[llength $driver] == 0 || [llength [get_fanout -from $driver -pin_levels 1 -flat]] > 1} {
+        lappend bare $name
+    }
+}
+if {[llength $bare] > 0} {
+    error "flat_design: [llength $bare] drivers with loads have no parasitics, such as [lrange $bare 0 4]"
+}
+puts "flat_design: every driver with loads has parasitics"

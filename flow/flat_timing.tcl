@@ -10,6 +10,10 @@ if {$mode ni {func shift capture mbist}} {
     error "flat_timing: MODE is func, shift, capture or mbist, not $mode"
 }
 set name ${mode}_$corner
+if {$estimate} {
+    set name ${name}_estimate
+}
+file delete $timing_dir/flat_$name.unconstrained
 puts "flat_timing: mode $mode, corner $corner"
 
 # Read the top's constraints with the tree built, so that clocks propagate through both levels
@@ -36,9 +40,44 @@ if {[llength $module_pins] > 0} {
     error "flat_timing: the constraints name module pins: [lsort -unique $module_pins]"
 }
 
-# Fail on an endpoint, input or clock that the constraints leave out
-if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
-    error "flat_timing: the constraints leave endpoints, inputs or clocks unconstrained in $mode"
+# Fail on an input, register or generated clock that the constraints leave out
+if {![check_setup -verbose -no_clock -no_input_delay -generated_clocks]} {
+    error "flat_timing: the constraints leave inputs or clocks unconstrained in $mode"
+}
+
+# List the endpoints that no path reaches
+set unconstrained {}
+foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
+    lappend unconstrained {*}[lrange $finding 1 end]
+}
+set file [open $timing_dir/flat_$name.unconstrained w]
+puts $file [join $unconstrained "\n"]
+close $file
+
+# Fail on each of them in func and mbist; in shift and capture the SRAM clocks are stopped, so the
+# registers that take their read data have no path there, and only those that func leaves
+# unconstrained too fail
+set failed_endpoints $unconstrained
+if {$mode in {shift capture}} {
+    set func_list $timing_dir/flat_[regsub ^$mode $name func].unconstrained
+    foreach {key path} [concat {*}[dict values $views]] {
+        if {![file exists $func_list] || [file mtime $func_list] < [file mtime $path]} {
+            error "flat_timing: time func at $corner on these views first, since $mode leaves some endpoints to it"
+        }
+    }
+    set file [open $func_list]
+    set func_endpoints [split [string trim [read $file]] "\n"]
+    close $file
+    set failed_endpoints {}
+    foreach endpoint $unconstrained {
+        if {$endpoint in $func_endpoints} {
+            lappend failed_endpoints $endpoint
+        }
+    }
+    puts "flat_timing: [llength $unconstrained] endpoints have no path in $mode, [expr {[llength $unconstrained] - [llength $failed_endpoints]}] of them timed in func"
+}
+if {[llength $failed_endpoints] > 0} {
+    error "flat_timing: [llength $failed_endpoints] endpoints unconstrained in $mode, such as [lrange $failed_endpoints 0 4]"
 }
 
 # Collect worst and total slack for setup and hold
@@ -53,21 +92,17 @@ puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps
 
 # Write the worst paths of each group
 set report $timing_dir/flat_$name.rpt
-report_checks -path_delay max -group_path_count 10 -format full_clock_expanded -digits 1 > $report
-report_checks -path_delay min -group_path_count 10 -format full_clock_expanded -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 >> $report
 puts "flat_timing: worst paths in $report"
 
 # Judge the slack, and never pass on estimated wires
-set failed 0
 if {$setup_worst < 0 || $hold_worst < 0} {
     puts "flat_timing: FAIL, negative slack in $mode at $corner"
-    set failed 1
+    exit 1
 }
 if {$estimate} {
-    puts "flat_timing: DEVELOPMENT RUN, not a result"
+    puts "flat_timing: DEVELOPMENT RUN, slack met on estimated wires, not a result"
     exit 3
-}
-if {$failed} {
-    exit 1
 }
 puts "flat_timing: PASS $mode $corner"
