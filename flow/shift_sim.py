@@ -6,13 +6,14 @@ import glob
 import os
 import random
 import re
-import subprocess
 import sys
 
-KIT_MODELS = "platforms/asap7/verilog/stdcell"
-CLOCK_TO_OUTPUT_NS = 0.05
+from netlist_sim import compile_netlists, run_simulation
+
 PARTITIONS = 4
 SHIFT_MARGIN = 8
+BUFFERS = r"(BUF|HB|CKBUF)"
+INVERTERS = r"(INV|CKINV)"
 
 
 def read_chains(path):
@@ -32,8 +33,24 @@ def read_chains(path):
     return ordered
 
 
+def read_pins(text):
+    """Map each pin of an instance to its net, one entry a bit for a concatenated bus."""
+    pins = {}
+    for pin, net in re.findall(r"\.(\w+)\((\{[^{}]*\}|[^()]*)\)", text):
+        net = net.strip()
+        if net.startswith("{"):
+            bits = [bit.strip() for bit in net[1:-1].split(",")]
+            for index, bit in enumerate(bits):
+                pins["%s[%d]" % (pin, len(bits) - 1 - index)] = bit
+        else:
+            pins[pin] = net
+    return pins
+
+
 def read_netlist(path):
     """Return the module's scan port width and its cells as (master, name, {pin: net})."""
+    if not os.path.exists(path):
+        sys.exit("shift: %s does not exist" % path)
     with open(path) as handle:
         text = handle.read()
     width = re.search(r"^\s*input\s+\[(\d+):0\]\s+scan_in\s*;", text, re.M)
@@ -49,34 +66,47 @@ def read_netlist(path):
             continue
         match = re.match(r"(\w+)\s+(\\\S+|\w+)\s*\((.*)\)$", statement, re.S)
         if match and match.group(1) not in ("module", "input", "output", "wire"):
-            pins = {pin: net.strip() for pin, net in re.findall(r"\.(\w+)\(([^()]*)\)", match.group(3))}
+            pins = read_pins(match.group(3))
             cells.append((match.group(1), match.group(2).lstrip("\\"), pins))
     return int(width.group(1)) + 1, cells, assigns, text
 
 
-def trace_chains(chains, cells, assigns):
-    """Follow each chain through the netlist from scan_in to scan_out, passing buffers."""
-    flops = {name: pins for master, name, pins in cells if master.startswith("SDFH")}
+def connections(cells, assigns):
+    """Map each net to the nets that buffers, inverters and assigns drive from it, with their inversion."""
     forward = {}
     for master, name, pins in cells:
-        if re.match(r"(BUF|HB)", master) and "A" in pins and "Y" in pins:
-            forward.setdefault(pins["A"], []).append(pins["Y"])
+        if "A" in pins and "Y" in pins:
+            if re.match(BUFFERS, master):
+                forward.setdefault(pins["A"], []).append((pins["Y"], 0))
+            elif re.match(INVERTERS, master):
+                forward.setdefault(pins["A"], []).append((pins["Y"], 1))
     for source, target in assigns:
-        forward.setdefault(source, []).append(target)
+        forward.setdefault(source, []).append((target, 0))
+    return forward
 
-    def reach(net):
-        seen = {net}
-        pending = [net]
-        while pending:
-            for target in forward.get(pending.pop(), []):
-                if target not in seen:
-                    seen.add(target)
-                    pending.append(target)
-        return seen
 
+def reach(forward, net):
+    """Return every net that a net drives through buffers and inverters, with its inversion."""
+    seen = {net: 0}
+    pending = [net]
+    while pending:
+        source = pending.pop()
+        for target, inversion in forward.get(source, []):
+            if target not in seen:
+                seen[target] = seen[source] ^ inversion
+                pending.append(target)
+    return seen
+
+
+def trace_chains(chains, cells, assigns, head="scan_in[%d]", tail="scan_out[%d]"):
+    """Follow each chain from its input to its output, and return the faults and each chain's added inversions."""
+    flops = {name: pins for master, name, pins in cells if master.startswith("SDFH")}
+    forward = connections(cells, assigns)
     faults = 0
+    inversions = {}
     for bit, order in sorted(chains.items()):
-        nets = reach("scan_in[%d]" % bit)
+        nets = reach(forward, head % bit)
+        inversion = 0
         for position, instance in enumerate(order):
             pins = flops.get(instance.replace("\\", ""))
             if pins is None:
@@ -87,37 +117,43 @@ def trace_chains(chains, cells, assigns):
                 print("shift: chain %d position %d: SI of %s is not driven by the previous stage" % (bit, position, instance))
                 faults += 1
                 break
-            nets = reach(pins.get("QN"))
+            inversion ^= nets[pins["SI"]]
+            nets = reach(forward, pins.get("QN"))
         else:
-            if "scan_out[%d]" % bit not in nets:
-                print("shift: chain %d: its last stage does not drive scan_out[%d]" % (bit, bit))
+            if tail % bit not in nets:
+                print("shift: chain %d: its last stage does not drive %s" % (bit, tail % bit))
                 faults += 1
-    return faults
+            else:
+                inversions[bit] = inversion ^ nets[tail % bit]
+    return faults, inversions
 
 
-def write_cells(netlist_texts, path):
-    """Gather the kit models, adding copies for the Vt flavours that the netlists use.
-
-    The models have no delay without their timing checks, so a flop behind a longer clock path
-    would take the new value of the stage before it. Each flop output gets a small delay instead.
-    """
-    flavours = set()
-    for text in netlist_texts:
-        flavours.update(re.findall(r"_ASAP7_75t_(L|SL)\b", text))
-    sources = sorted(glob.glob(os.path.join(os.environ["FLOW_HOME"], KIT_MODELS, "asap7sc7p5t_*.v")))
-    sources.append(os.path.join(os.environ["FLOW_HOME"], KIT_MODELS, "empty.v"))
-    with open(path, "w") as output:
-        for source in sources:
-            with open(source) as handle:
-                text = handle.read()
-            text = re.sub(r"\bbuf \((QN?), (int_fwire_IQN?)\);", r"buf #(%g) (\1, \2);" % CLOCK_TO_OUTPUT_NS, text)
-            output.write(text + "\n")
-            modules = re.findall(r"^module\s+\w+_ASAP7_75t_R\b.*?^endmodule", text, re.M | re.S)
-            for flavour in sorted(flavours):
-                output.write("`celldefine\n")
-                for module in modules:
-                    output.write(re.sub(r"_ASAP7_75t_R\b", "_ASAP7_75t_" + flavour, module, count=1) + "\n")
-                output.write("`endcelldefine\n")
+def trace_partition_ports(cells, assigns, part_width):
+    """Follow the top's scan pins to each partition's scan ports and back, with their inversions."""
+    forward = connections(cells, assigns)
+    stripes = {name: pins for master, name, pins in cells if master == "stripe_denoiser"}
+    faults = 0
+    inversions = {}
+    for stripe in range(PARTITIONS):
+        pins = stripes.get("u_stripe%d" % stripe)
+        if pins is None:
+            print("shift: the top has no u_stripe%d" % stripe)
+            faults += 1
+            continue
+        for chain in range(part_width):
+            bit = stripe * part_width + chain
+            nets = reach(forward, "scan_in[%d]" % bit)
+            into = pins.get("scan_in[%d]" % chain)
+            outof = reach(forward, pins.get("scan_out[%d]" % chain))
+            if into not in nets:
+                print("shift: scan_in[%d] does not reach scan_in[%d] of u_stripe%d" % (bit, chain, stripe))
+                faults += 1
+            elif "scan_out[%d]" % bit not in outof:
+                print("shift: scan_out[%d] of u_stripe%d does not reach scan_out[%d]" % (chain, stripe, bit))
+                faults += 1
+            else:
+                inversions[bit] = nets[into] ^ outof["scan_out[%d]" % bit]
+    return faults, inversions
 
 
 def main():
@@ -125,16 +161,16 @@ def main():
     parser.add_argument("level", choices=["stripe_denoiser", "melodica_nr"])
     parser.add_argument("--netlist")
     parser.add_argument("--chains")
-    parser.add_argument("--partition-netlist", default="build/stripe_denoiser/4_place.v")
+    parser.add_argument("--partition-netlist", default="build/stripe_denoiser/6_final.v")
     parser.add_argument("--partition-chains", default="build/stripe_denoiser/scan_chains.txt")
     parser.add_argument("--package", default="rtl/melodica_pkg.sv")
     parser.add_argument("--work")
     parser.add_argument("--seed", type=int, default=1)
     arguments = parser.parse_args()
     build = os.path.join("build", arguments.level)
-    netlist = arguments.netlist or os.path.join(build, "4_place.v")
+    netlist = arguments.netlist or os.path.join(build, "6_final.v")
     chain_file = arguments.chains or os.path.join(build, "scan_chains.txt")
-    work = arguments.work or os.path.join(build, "shift")
+    work = arguments.work or os.path.join("build", "dft", "shift", arguments.level)
     os.makedirs(work, exist_ok=True)
 
     # Read the chains and trace them through the netlists
@@ -143,21 +179,29 @@ def main():
     netlists = [netlist]
     texts = [text]
     phases = {bit: 0 for bit in chains}
-    faults = trace_chains(chains, cells, assigns)
+    faults, inversions = trace_chains(chains, cells, assigns)
     if arguments.level == "melodica_nr":
         part_width, part_cells, part_assigns, part_text = read_netlist(arguments.partition_netlist)
         part_chains = read_chains(arguments.partition_chains)
-        faults += trace_chains(part_chains, part_cells, part_assigns)
+        part_faults, part_inversions = trace_chains(part_chains, part_cells, part_assigns)
+        port_faults, port_inversions = trace_partition_ports(cells, assigns, part_width)
+        faults += part_faults + port_faults
         netlists.append(arguments.partition_netlist)
         texts.append(part_text)
         for stripe in range(PARTITIONS):
             for bit, order in part_chains.items():
-                chains[stripe * part_width + bit] = order
-                phases[stripe * part_width + bit] = stripe
+                top_bit = stripe * part_width + bit
+                chains[top_bit] = order
+                phases[top_bit] = stripe
+                if bit in part_inversions and top_bit in port_inversions:
+                    inversions[top_bit] = part_inversions[bit] ^ port_inversions[top_bit]
     if sorted(chains) != list(range(width)):
         sys.exit("shift: the chain files give bits %s, the netlist has %d scan ports" % (sorted(chains), width))
     print("shift: %s, %d chains of %d to %d flops, %d faults in the netlist trace"
           % (arguments.level, width, min(map(len, chains.values())), max(map(len, chains.values())), faults))
+    added = sorted(bit for bit, inversion in inversions.items() if inversion)
+    if added:
+        print("shift: chains %s pass an odd number of inserted inverters" % added)
 
     # Number the clk edges from the first after test_mode rises
     # The partition's clk is its shift clock. At the top, phase P passes edges 4j + P + 1, and the
@@ -189,7 +233,7 @@ def main():
             own = shift_edge(bit, shift)
             stimulus[own - 1][bit] = pattern[shift]
             if shift >= length - 1:
-                expected[own - 1][bit] = pattern[shift - length + 1] ^ (length % 2)
+                expected[own - 1][bit] = pattern[shift - length + 1] ^ (length % 2) ^ inversions.get(bit, 0)
                 compared[own - 1][bit] = 1
 
     # Write the vectors, most significant chain first
@@ -201,38 +245,19 @@ def main():
                 handle.write("%0*x\n" % (digits, value))
 
     # Compile the netlists with the kit's cell models and the project's SRAM models
-    cell_models = os.path.join(work, "cells.v")
-    write_cells(texts, cell_models)
     bench = "%s_shift_tb" % arguments.level
-    simulation = os.path.join(work, "simulation")
-    command = ["iverilog", "-g2012", "-o", simulation, "-s", bench, arguments.package,
-               "tb/shift/shift_checker.sv", "tb/shift/%s.sv" % bench] + netlists + \
-        sorted(glob.glob("tb/models/*.sv")) + [cell_models]
-    print("shift: compiling %s" % " ".join(netlists), flush=True)
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    compile_log = os.path.join(work, "compile.log")
-    with open(compile_log, "w") as handle:
-        handle.write(result.stdout)
-    if result.returncode != 0:
-        print("\n".join(result.stdout.splitlines()[-20:]))
-        sys.exit("shift: compilation failed, see %s" % compile_log)
+    sources = [arguments.package, "tb/shift/shift_checker.sv", "tb/shift/%s.sv" % bench]
+    simulation = compile_netlists("shift", work, bench, sources, netlists, texts, sorted(glob.glob("tb/models/*.sv")))
 
     # Run, echoing the bench's lines
     print("shift: simulating %d clk edges" % edges, flush=True)
-    # Ask for line buffering, since vvp writes its lines into the pipe in blocks
-    process = subprocess.Popen(["stdbuf", "-oL", "vvp", "-n", simulation, "+vectors=" + work, "+edges=%d" % edges],
-                               stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    lines, code = run_simulation("shift", work, simulation, ["+vectors=" + work, "+edges=%d" % edges])
     summary = None
-    with open(os.path.join(work, "simulation.log"), "w") as log:
-        for line in process.stdout:
-            log.write(line)
-            if line.startswith("shift:"):
-                print(line, end="", flush=True)
-            match = re.match(r"shift: (\d+) passed, (\d+) failed", line)
-            if match:
-                summary = (int(match.group(1)), int(match.group(2)))
-    process.wait()
-    if summary is None or summary[1] > 0 or summary[0] != width or faults > 0 or process.returncode != 0:
+    for line in lines:
+        match = re.match(r"shift: (\d+) passed, (\d+) failed", line)
+        if match:
+            summary = (int(match.group(1)), int(match.group(2)))
+    if summary is None or summary[1] > 0 or summary[0] != width or faults > 0 or code != 0:
         print("shift: FAIL")
         return 1
     print("shift: PASS")
