@@ -22,7 +22,8 @@ set skew_limit 100
 set trunk_share 300
 set partition_share 300
 
-# Take arrivals midway between early and late, so that the derates for variation don't count as skew
+# Take arrivals midway between early and late, so that the derates for variation don't count as
+# skew; a pin that no clock reaches reads as infinite
 proc arrival {pin} {
     set early [get_property $pin arrival_min_rise]
     set late [get_property $pin arrival_max_rise]
@@ -157,7 +158,8 @@ if {$mode eq "shift"} {
         lappend phases [list $earliest $mean $latest]
     }
 
-    # Compare each phase with the next, the last with the first one period on
+    # Compare each phase with the next, the last with the first one period on; the gap from the
+    # latest edge of one to the earliest of the next must keep a clk period less the skew limit
     foreach index {0 1 2 3} {
         set next [expr {($index + 1) % 4}]
         set shift [expr {$next == 0 ? $phase_period : 0.0}]
