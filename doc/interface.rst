@@ -346,8 +346,11 @@ Rows that come closer together than 4,000 cycles are not lost either. ``s_axis_t
 at the start of a row until an input buffer half is free, which paces the rows to about one every
 4,000 cycles.
 
-Every beat enters a two-beat input register beside the pins. ``s_axis_tready`` is low in exactly
-these cases:
+Every beat enters a two-beat input register beside the pins. ``s_axis_tready`` is registered and
+does not look at ``s_axis_tvalid`` in the same cycle: each case below that depends on the register's
+fill counts the beat offered in the previous cycle both as taken, if ``s_axis_tready`` was high, and
+as not taken, and ``s_axis_tready`` is low if either count meets the case. While no beat is offered it
+may therefore drop for a cycle now and then. It is low in exactly these cases:
 
 - The clk domain is in reset (see :ref:`if-clocks`).
 - The input register is full, which happens while a short row is completed with copies of its last

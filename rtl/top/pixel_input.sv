@@ -67,10 +67,14 @@ module pixel_input
   logic [11:0]           row_width;
   logic [11:0]           remaining;
   logic                  row_half_next;
-  logic                  row_start_next;
-  logic                  row_full_next;
-  logic                  entry_half;
-  logic                  entry_blocked;
+  logic [1:0]            count_kept;
+  logic [1:0]            count_taken;
+  logic [1:0]            count_case [2];
+  logic                  row_start_case [2];
+  logic                  row_full_case [2];
+  logic                  entry_half_case [2];
+  logic                  blocked_case [2];
+  logic                  queue_full;
   logic                  closed_next;
   logic                  ready;
   logic                  row_half;
@@ -237,12 +241,23 @@ module pixel_input
     end
   end
 
+  // Count the queue after this cycle with and without the beat offered now, so that the registered
+  // ready never waits on s_axis_tvalid; the beat counts as taken only while ready is high
+  assign count_kept = count - {1'b0, pop};
+  assign count_taken = count_kept + 2'd1;
+  assign count_case[0] = count_kept;
+  assign count_case[1] = count_taken;
+  assign queue_full = (count_kept == 2'd2) | (ready & (count_taken == 2'd2));
+
   // Find the half that the next beat taken would enter, at a row start or once the queued beats end the row
   assign row_half_next = (store & at_row_end) ? ~row_half : row_half;
-  assign row_start_next = ((store & at_row_end) | (~store & (column == 12'd0))) & (count_next == 2'd0) & ~frame_start;
-  assign row_full_next = frame_open & ~(store & at_row_end) & (remaining == 12'({1'b0, count_next} + {2'd0, store}));
-  assign entry_half = row_start_next ? row_half_next : ~row_half_next;
-  assign entry_blocked = (row_start_next | row_full_next) & ~skipping & ~half_free[entry_half];
+
+  for (genvar taken = 0; taken < 2; taken++) begin : g_case
+    assign row_start_case[taken] = ((store & at_row_end) | (~store & (column == 12'd0))) & (count_case[taken] == 2'd0) & ~frame_start;
+    assign row_full_case[taken] = frame_open & ~(store & at_row_end) & (remaining == 12'({1'b0, count_case[taken]} + {2'd0, store}));
+    assign entry_half_case[taken] = row_start_case[taken] ? row_half_next : ~row_half_next;
+    assign blocked_case[taken] = (row_start_case[taken] | row_full_case[taken]) & ~skipping & ~half_free[entry_half_case[taken]];
+  end
 
   // Note that no frame will be open and a frame may not start
   assign closed_next = ~frame_start & (~frame_open | (store & at_row_end & (row == last_row))) & ~skipping;
@@ -251,7 +266,7 @@ module pixel_input
   // and a frame may not start. Beats outside a frame then wait with the held first pixel, because a
   // registered ready can't tell a first pixel from the others before it comes.
   always_ff @(posedge clk) begin
-    ready <= port_enable & (count_next != 2'd2) & ~entry_blocked & ~(closed_next & ~start_allowed);
+    ready <= port_enable & ~queue_full & ~blocked_case[0] & ~(ready & blocked_case[1]) & ~(closed_next & ~start_allowed);
   end
 
   assign s_axis_tready = ready;
