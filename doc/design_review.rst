@@ -60,8 +60,8 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - serious
      - Each column stage extends the top and bottom edges at its own level, and flush slots carry
        no pixels.
-     - ``+test=sizes`` (heights 16 to 19, odd and even) and ``+test=identity``, each against the
-       reference model.
+     - ``+test=sizes`` (heights 17, 18 and 19), the other runs (height 16) and ``+test=identity``,
+       each against the reference model.
    * - 5
      - The single-port weight macro is read in every cycle of a slot. A partition whose clock is
        stopped (every partition after reset, stripes 2 and 3 in preview) loses a broadcast write,
@@ -82,7 +82,8 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - The force starts at the first reset stage and holds for the reset depth plus two cycles.
        ``rst_n`` is at least 8 clk cycles wide. Clk-domain targets answer SLVERR during clk reset,
        and frame size and noise level are copied at each frame start.
-     - ``+test=resets`` (each reset alone in mid-traffic, an access in the first cycle after each
+     - ``+test=resets`` (each reset alone in mid-traffic, ``rst_n`` while an output pixel waits for
+       ``m_axis_tready`` and an input row is half taken, an access in the first cycle after each
        reset, and ``rst_n`` during a 960-pixel frame, which leaves stripes 1 to 3 stopped).
    * - 7
      - At W = 1280 stripe 1 reads columns 944 to 1935, of which 1280 to 1935 are stale (unknown in
@@ -91,7 +92,8 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - serious
      - ``row_splitter`` reflects every column at or beyond W, stripes that start at or beyond W are
        unused, the merger sends exactly W pixels, and the minimum width is 512.
-     - ``+test=sizes`` (W = 1280, 1920 and 512) and ``+test=identity`` (W = 700), against the
+     - ``+test=sizes`` (W = 512, 1920, and 964, at which the right apron of stripe 1 folds past
+       column 0), ``+test=backpressure`` (W = 1280) and ``+test=identity`` (W = 700), against the
        reference model.
    * - 8
      - In shift the reset-staging flops carry pattern data on a chain and force a partition's gate
@@ -222,7 +224,13 @@ A second review of the fixed plan found five more cases, and the plan was change
      - serious
      - The phase counter is cleared while ``test_mode`` is low and never by ``rst_n``, and
        :ref:`if-test` states which clk edge is the first ``phase0`` edge.
-     - ``+test=shift``. A capture simulation with ``rst_n`` low is planned.
+     - ``+test=shift``, whose second capture holds ``rst_n`` low over its four capture edges. The
+       phase0 edge of that capture puts the top's clk domain into reset: ``s_axis_tready`` falls
+       right after it, STATUS reads answer SLVERR while the reset stages run and then return the
+       reset value, and every output still changes only after a phase0 edge, so the phases keep
+       their numbering. The partitions take the reset at their own capture edges too, which the
+       RTL's ports cannot show because the chains are inserted later. The same capture on the
+       netlists, through the chains, is planned.
 
 Changes after the review
 ------------------------
@@ -250,7 +258,8 @@ all three await the same review as the plan.
        after that frame's first row slot, with up to three flush slots between them.
      - Two frames then share the level-2 state in the same pass, read before write. Any other
        spacing needs a second copy of up to 248 x 59 bits of raw level-2 values.
-     - ``+test=sizes`` (heights 17, 16, 18 and 19 at minimum blanking) and the schedule replay,
+     - ``+test=sizes`` (heights 17, 18 and 19 at minimum blanking), ``+test=workload`` (two frames
+       of 16 rows back to back) and the schedule replay,
        which also shows that frames without the spacing break the hand-over.
    * - 24
      - The south pins lie in a region that takes the 12 um channel between ``u_stripe2`` and

@@ -52,8 +52,9 @@ CASES = {
         ["vertical blanking between the frames"],
     ),
     "sizes": (
-        [frame(1280, 17, 40, "w0"), frame(512, 16, 40, "w0"), frame(1920, 18, 40, "w0"), frame(3840, 19, 40, "w0")],
-        ["minimum blanking between the frames"],
+        [frame(512, 17, 40, "w0"), frame(1920, 18, 40, "w0"), frame(964, 19, 40, "w0")],
+        ["minimum blanking between the frames",
+         "at width 964 the right apron of stripe 1 folds past column 0 and back"],
     ),
     "identity": (
         [frame(3840, 18, 127, "wI"), frame(700, 17, 127, "wI")],
@@ -64,14 +65,14 @@ CASES = {
         ["frame size, noise level and weight set change from frame to frame"],
     ),
     "resets": (
-        [frame(960, 16, 40, "w0"), frame(960, 16, 40, "w0", check=0), frame(1280, 16, 40, "w0"),
+        [frame(960, 16, 40, "w0", check=0), frame(960, 16, 40, "w0", check=0), frame(1280, 16, 40, "w0"),
          frame(960, 16, 40, "w0"), frame(960, 16, 40, "w0")],
-        ["frame 1 is sent whole and cut by rst_n after the last output beat of frame 0; its beats after the reset arrive with no frame open and are dropped",
+        ["frames 0 and 1 are cut by rst_n while an output pixel of frame 0 waits for m_axis_tready and frame 1 is mid-row at the input; the beats of frame 1 after the reset arrive with no frame open and are dropped",
          "frames 0, 1, 3 and 4 use stripe 0 alone, so stripe 1 is idle with its clock stopped when rst_n asserts, and frame 2 is the first to use it",
          "frame 3 has aresetn pulsed while it is in flight and keeps its settings"],
     ),
     "weights": (
-        [frame(960, 16, 40, "w0"), frame(3840, 16, 40, "w1"), frame(1920, 16, 40, "w1")],
+        [frame(960, 16, 40, "w0"), frame(3840, 16, 40, "w1"), frame(960, 16, 40, "w1")],
         ["weight set 1 is loaded while frame 0 is in flight and uses stripe 0 alone, so stripes 1 to 3 are idle"],
     ),
     "mbist": (
@@ -83,12 +84,12 @@ CASES = {
         ["m_axis_tready is withdrawn at random"],
     ),
     "malformed": (
-        [frame(1280, 16, 40, "w0", outside=5,
-               defects=[("tlast_early", 3, 1000), ("tlast_late", 5, 7), ("tuser_mid", 8, 100)])],
+        [frame(960, 16, 40, "w0", outside=5,
+               defects=[("tlast_early", 3, 700), ("tlast_late", 5, 7), ("tuser_mid", 8, 100)])],
         ["the defects below are in input.hex as sent; output.hex holds the repaired frame's output"],
     ),
     "shift": (
-        [frame(1280, 16, 40, "w0")],
+        [frame(960, 16, 40, "w0")],
         ["sent after a shift session and a reset"],
     ),
 }

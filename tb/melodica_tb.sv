@@ -371,6 +371,16 @@ module melodica_tb;
   int session_edges = 0;
   logic [56:0] session_outputs = '0;
 
+  // capture under rst_n in the session
+  logic session_checks = 1'b0;
+  logic [31:0] session_status = '0;
+  int capture_reset_edge = 0;
+  logic session_ready = 1'b0;
+  int session_ready_changes = 0;
+  int session_old_answers = 0;
+  int session_error_answers = 0;
+  int session_reset_answers = 0;
+
   always @(posedge clk) begin
     logic [56:0] outputs;
     outputs = {s_axil_awready, s_axil_wready, s_axil_bresp, s_axil_bvalid, s_axil_arready, s_axil_rdata,
@@ -384,7 +394,46 @@ module melodica_tb;
         fail($sformatf("an output other than scan_out changed after session edge %0d, which is not a phase0 edge",
                        session_edges - 1));
       end
+      if (session_edges > 1 && s_axis_tready !== session_ready) begin
+        session_ready_changes = session_ready_changes + 1;
+      end
       session_outputs = outputs;
+      session_ready = s_axis_tready;
+
+      // Note the phase0 edge that samples rst_n low in a capture
+      if (session_checks && capture_reset_edge == 0 && !rst_n && session_edges % 4 == 1) begin
+        capture_reset_edge = session_edges;
+        $display("progress: session edge %0d, a phase0 edge, samples rst_n low", session_edges);
+      end
+
+      // Expect s_axis_tready high up to that edge and low after it
+      if (session_checks && session_edges > 1) begin
+        if (capture_reset_edge == 0 || session_edges <= capture_reset_edge) begin
+          if (s_axis_tready !== 1'b1) begin
+            fail($sformatf("s_axis_tready low after session edge %0d, before any phase0 edge sampled rst_n low",
+                           session_edges - 1));
+          end
+        end else if (s_axis_tready !== 1'b0) begin
+          fail($sformatf("s_axis_tready high after session edge %0d, although phase0 edge %0d sampled rst_n low",
+                         session_edges - 1, capture_reset_edge));
+        end
+      end
+
+      // Expect STATUS answers in order: the old value, SLVERR while the clk domain is in reset, the reset value
+      if (session_checks && session_edges > 1 && s_axil_rvalid && s_axil_rready) begin
+        if ({s_axil_rresp, s_axil_rdata} === {OKAY, session_status}
+            && session_error_answers == 0 && session_reset_answers == 0) begin
+          session_old_answers = session_old_answers + 1;
+        end else if (capture_reset_edge != 0 && {s_axil_rresp, s_axil_rdata} === {SLVERR, 32'h0}
+                     && session_reset_answers == 0) begin
+          session_error_answers = session_error_answers + 1;
+        end else if (capture_reset_edge != 0 && {s_axil_rresp, s_axil_rdata} === {OKAY, 32'h2}) begin
+          session_reset_answers = session_reset_answers + 1;
+        end else begin
+          fail($sformatf("STATUS read in the session answered %0d with 0x%08h after session edge %0d",
+                         s_axil_rresp, s_axil_rdata, session_edges - 1));
+        end
+      end
     end else begin
       session_edges = 0;
     end
@@ -1275,6 +1324,7 @@ module melodica_tb;
 
   // Check reserved addresses, read-only registers and write strobes
   task automatic check_register_rules();
+    logic [1:0] response;
     reg_write(REG_ID, 32'h0);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID after a write to it");
     reg_check(8'h1C, 32'hFFFF_FFFF, 0, "unlisted address 0x1C");
@@ -1294,7 +1344,42 @@ module melodica_tb;
     reg_check(REG_NOISE, 32'hFFFF_FFFF, 32'(programmed_noise), "NOISE after a write without strobes");
     reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL after an APPLY without strobes");
     reg_check(REG_FRAME_SIZE, 32'hFFFF_FFFF, {programmed_size[31:16], 16'h0ABC}, "FRAME_SIZE after a low-half write");
+    write_strobe = 4'hC;
+    reg_write(REG_FRAME_SIZE, 32'h0ABC_0FFF);
+    write_strobe = 4'hF;
+    reg_check(REG_FRAME_SIZE, 32'hFFFF_FFFF, 32'h0ABC_0ABC, "FRAME_SIZE after a high-half write");
     reg_write(REG_FRAME_SIZE, programmed_size);
+
+    // Write every weight data register, one byte lane pattern at a time, and read each back
+    for (int part = 0; part < 8; part++) begin
+      write_strobe = 4'hF;
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), 32'h0101_0101 * 32'(part + 1));
+      write_strobe = 4'(4'h5 << (part % 2));
+      reg_write(REG_WEIGHT_DATA + 8'(4 * part), 32'hF0F0_F0F0);
+    end
+    write_strobe = 4'hF;
+    for (int part = 0; part < 8; part++) begin
+      reg_check(REG_WEIGHT_DATA + 8'(4 * part), 32'hFFFF_FFFF,
+                (part % 2 == 0) ? (32'h0101_0101 * 32'(part + 1)) & 32'hFF00_FF00 | 32'h00F0_00F0
+                                : (32'h0101_0101 * 32'(part + 1)) & 32'h00FF_00FF | 32'hF000_F000,
+                $sformatf("WEIGHT_DATA%0d after a byte-lane write", part));
+    end
+
+    // Leave the write response waiting for bready, which must hold it
+    axil_point();
+    axil_write_drive(REG_NOISE, 32'(programmed_noise));
+    axil_write_accept();
+    repeat (6) begin
+      @(posedge aclk);
+    end
+    if (!s_axil_bvalid || s_axil_bresp !== OKAY) begin
+      fail("write response to NOISE not held while s_axil_bready was low");
+    end
+    axil_point();
+    axil_write_response(response);
+    if (response !== OKAY) begin
+      fail($sformatf("held write response to NOISE is %0d", response));
+    end
   endtask
 
   // run: settings and weights change per frame
@@ -1517,16 +1602,24 @@ module melodica_tb;
     allow_frame(1);
     note_frame_start(1);
 
-    // Wait for frame 0 to leave and frame 1 to be mid-row
-    while (out_pointer < frame_output_end[0]) begin
+    // Hold an output pixel of frame 0 mid-row, then wait for frame 1 to be mid-row at the input
+    while (!(out_frame == 0 && out_row >= 2 && out_column >= 100)) begin
       @(negedge clk);
     end
-    while (!(in_packet && packet_frame[drive_packet] == 1 && drive_beat - packet_first[drive_packet] >= 64)) begin
+    long_stall = 1'b1;
+    polls = 0;
+    while (!(in_packet && packet_frame[drive_packet] == 1 && drive_beat - packet_first[drive_packet] >= 64)
+           && polls < 2 * ROW_PERIOD) begin
       @(negedge clk);
+      polls = polls + 1;
+    end
+    if (polls >= 2 * ROW_PERIOD || !m_axis_tvalid) begin
+      fail("frame 1 was not mid-row at the input while an output pixel of frame 0 waited; the reset was not applied mid-traffic");
     end
 
     // Assert rst_n right after a weight write is taken
-    $display("progress: rst_n asserted in frame 1 row %0d at cycle %0d", frame_rows_accepted[1], cycle);
+    $display("progress: rst_n asserted in frame 1 row %0d, frame 0 output row %0d, at cycle %0d", frame_rows_accepted[1],
+             out_row, cycle);
     for (int part = 0; part < 8; part++) begin
       reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[frame_set[0] * SET_LINES + part]);
     end
@@ -1535,6 +1628,7 @@ module melodica_tb;
     axil_write_accept();
     rst_n <= 1'b0;
     axil_write_response(response);
+    long_stall = 1'b0;
     if (response !== SLVERR) begin
       fail($sformatf("weight write outstanding at rst_n answered %0d, expected SLVERR", response));
     end
@@ -1579,11 +1673,13 @@ module melodica_tb;
       fail("the rest of the cut frame was taken while no frame could start");
     end
 
-    // Program frame 2 and reload its weights, so that the rest of frame 1 is dropped
+    // Program frame 2 and reload its weights, so that the rest of frame 1 is dropped, sent as fast as it is taken
+    row_period = 0;
     configure_frame(2);
     while (drive_packet < frame_first_packet[2]) begin
       @(negedge clk);
     end
+    row_period = ROW_PERIOD;
     wait_clocks(16);
     reg_check(REG_ERROR, 32'hFFFF_FFFF, 1 << ERROR_OUTSIDE, "ERROR after the cut frame");
     reg_write(REG_ERROR, 1 << ERROR_OUTSIDE);
@@ -1649,8 +1745,17 @@ module melodica_tb;
     end else begin
       reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
     end
+
+    // Write CTRL while the word waits, and expect its response only once WEIGHT_PENDING reads 0
+    axil_point();
+    axil_write_drive(REG_CTRL, 32'h0);
+    axil_write_accept();
+    reg_read(REG_STATUS, status);
     polls = 0;
     while (status[STATUS_WEIGHT_PENDING] && polls < 400) begin
+      if (s_axil_bvalid) begin
+        fail("CTRL write answered while STATUS.WEIGHT_PENDING reads 1 after aresetn");
+      end
       wait_clocks(ROW_PERIOD / 8);
       reg_read(REG_STATUS, status);
       polls = polls + 1;
@@ -1658,6 +1763,12 @@ module melodica_tb;
     if (status[STATUS_WEIGHT_PENDING]) begin
       fail("WEIGHT_PENDING never cleared after aresetn");
     end
+    axil_write_response(response);
+    if (response !== OKAY) begin
+      fail($sformatf("CTRL write that waited for WEIGHT_PENDING answered %0d", response));
+    end
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 0, "CTRL after the write that waited for WEIGHT_PENDING");
+    reg_write(REG_CTRL, 1 << CTRL_ENABLE);
     reg_write(REG_WEIGHT_ADDR, 0);
     sync_banks(1'b0);
 
@@ -1686,33 +1797,73 @@ module melodica_tb;
     end
   endtask
 
-  // run: scan shift session, then a functional frame
+  // Change rst_n now, at a falling edge, and hold clk low
+  task automatic set_capture_reset(input logic value);
+    clock_stretch = 1'b1;
+    rst_n <= value;
+  endtask
+
+  // run: scan shift session with one capture under rst_n, then a functional frame
   task automatic run_shift();
     start_up();
+
+    // Allow a frame start, so that s_axis_tready is high when the session begins
+    reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_APPLY));
+    reg_read(REG_STATUS, session_status);
+    wait_clocks(8);
+    if (s_axis_tready !== 1'b1 || session_status[STATUS_HOLD]) begin
+      fail($sformatf("s_axis_tready is %0d and STATUS 0x%08h before the session, with a frame start allowed",
+                     s_axis_tready, session_status));
+    end
 
     // Enter the session with scan_en raised together with test_mode
     $display("progress: shift session started at cycle %0d", cycle);
     monitor_enable = 1'b0;
+    session_checks = 1'b1;
     @(negedge clk);
     clock_stretch = 1'b1;
     test_mode <= 1'b1;
     scan_en <= 1'b1;
 
-    // Keep reads offered through the session, so the register port has outputs that change
-    s_axil_araddr <= REG_ID;
+    // Keep STATUS reads offered through the session, so the register port has outputs that change
+    s_axil_araddr <= REG_STATUS;
     s_axil_arvalid <= 1'b1;
     s_axil_rready <= 1'b1;
 
-    // Load the chains three times with one capture between loads
+    // Load the chains three times with one capture between loads, the second capture under rst_n
     shift_phases(1);
     for (int load = 0; load < 3; load++) begin
       shift_phases(520);
       set_scan_enable(1'b0);
       shift_phases(1);
       set_scan_enable(1'b1);
+      if (load == 1) begin
+        set_capture_reset(1'b0);
+        shift_phases(1);
+        set_capture_reset(1'b1);
+        $display("progress: capture under rst_n at cycle %0d", cycle);
+      end
       $display("progress: chain load %0d shifted and captured at cycle %0d", load, cycle);
     end
     shift_phases(520);
+
+    // Expect the capture under rst_n to have reset the clk domain in phase
+    if (capture_reset_edge == 0) begin
+      fail("no phase0 edge sampled rst_n low in the capture");
+    end else if ((capture_reset_edge - 1) % 4 != 0) begin
+      fail($sformatf("rst_n was sampled low at session edge %0d, which is not a phase0 edge", capture_reset_edge));
+    end
+    if (session_ready_changes != 1) begin
+      fail($sformatf("s_axis_tready changed %0d times in the session, expected once at the capture under rst_n",
+                     session_ready_changes));
+    end
+    if (session_old_answers == 0 || session_error_answers == 0 || session_reset_answers == 0) begin
+      fail($sformatf("STATUS answered %0d times with its old value, %0d times SLVERR and %0d times its reset value; expected each at least once",
+                     session_old_answers, session_error_answers, session_reset_answers));
+    end
+    $display("progress: session STATUS answers: %0d old, %0d SLVERR, %0d reset value",
+             session_old_answers, session_error_answers, session_reset_answers);
+    session_checks = 1'b0;
 
     // Leave the session
     clock_stretch = 1'b1;
