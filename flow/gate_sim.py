@@ -49,8 +49,6 @@ def write_macro_models(work, fault_bit):
             sys.exit("gate: %s does not have the form that the access record expects" % source)
         width = int(depth.group(1)) + 1
         words = int(depth.group(2))
-        if fault_bit >= width:
-            sys.exit("gate: fault bit %d is outside the %d-bit word of %s" % (fault_bit, width, source))
         text = text.replace(read, "      rd_out <= memory[addr_in] & ~stuck;\n")
         declarations = """
   // access record and fault of this run
@@ -61,17 +59,20 @@ def write_macro_models(work, fault_bit):
   string path;
 """ % {"top": width - 1, "last": words - 1}
         text = text.replace(depth.group(0), depth.group(0) + "\n" + declarations)
-        record = """
+        # Take the fault only in a model whose word holds the bit
+        take = "    if ($value$plusargs(\"fault=%%s\", fault)) begin\n"
+        take += "      if (path.len() > fault.len() && path.substr(path.len() - fault.len() - 1, path.len() - 1) == {\".\", fault}) begin\n"
+        take += "        stuck[%(bit)d] = 1'b1;\n"
+        take += "        $display(\"gate: %%s reads bit %(bit)d as 0\", path);\n"
+        take += "      end\n"
+        take += "    end\n"
+        if fault_bit >= width:
+            take = ""
+        record = ("""
   // Take the fault if it names this instance
   initial begin
     path = $sformatf("%%m");
-    if ($value$plusargs("fault=%%s", fault)) begin
-      if (path.len() > fault.len() && path.substr(path.len() - fault.len() - 1, path.len() - 1) == {".", fault}) begin
-        stuck[%(bit)d] = 1'b1;
-        $display("gate: %%s reads bit %(bit)d as 0", path);
-      end
-    end
-  end
+""" + take + """  end
 
   // Mark the words written and read
   always @(posedge clk) begin
@@ -87,7 +88,7 @@ def write_macro_models(work, fault_bit):
     $display("macro: %%s %(words)d words, %%0d written, %%0d read", path, $countones(written), $countones(read));
   end
 
-endmodule""" % {"bit": fault_bit, "words": words}
+endmodule""") % {"bit": fault_bit, "words": words}
         text = text.replace("\nendmodule", record)
         path = os.path.join(folder, os.path.basename(source))
         with open(path, "w") as handle:
@@ -113,11 +114,40 @@ def check_macros(lines):
     return faults
 
 
+def name_chain_ends(lines, chain_file, partition_chain_file):
+    """Name the last flop of each chain whose scan_out was unknown, where the chain files exist."""
+    ends = {}
+    for level, path in (("u_stripe", partition_chain_file), ("top", chain_file)):
+        if not os.path.exists(path):
+            continue
+        with open(path) as handle:
+            for line in handle:
+                bit, position, instance = line.split()
+                if int(position) >= ends.get((level, int(bit)), (-1, ""))[0]:
+                    ends[(level, int(bit))] = (int(position), instance.replace("\\", ""))
+    part_width = len([key for key in ends if key[0] == "u_stripe"])
+    for line in lines:
+        match = re.match(r"gate: scan_out\[(\d+)\] unknown", line)
+        if not match or part_width == 0:
+            continue
+        bit = int(match.group(1))
+        if bit < 4 * part_width:
+            level, chain = "u_stripe%d" % (bit // part_width), bit % part_width
+            end = ends.get(("u_stripe", chain))
+        else:
+            level, chain = "top", bit
+            end = ends.get(("top", bit))
+        if end is not None:
+            print("gate: scan_out[%d] comes from %s chain %d, which ends on %s" % (bit, level, chain, end[1]))
+
+
 def main():
     parser = argparse.ArgumentParser(description="Simulate the top netlist with the partition netlist")
     parser.add_argument("run", choices=["mbist", "unknown"])
     parser.add_argument("--netlist", default="build/melodica_nr/6_final.v")
     parser.add_argument("--partition-netlist", default="build/stripe_denoiser/6_final.v")
+    parser.add_argument("--chains", default="build/melodica_nr/scan_chains.txt")
+    parser.add_argument("--partition-chains", default="build/stripe_denoiser/scan_chains.txt")
     parser.add_argument("--package", default="rtl/melodica_pkg.sv")
     parser.add_argument("--fault", help="macro instance below the top whose read data bit sticks at 0")
     parser.add_argument("--fault-bit", type=int, default=0)
@@ -155,12 +185,14 @@ def main():
     if code != 0 or not lines or "gate: PASS" not in lines:
         faults += 1
     if arguments.fault is not None:
-        hits = [line for line in lines if re.match(r"gate: .* reads bit \d+ as 0", line)]
+        hits = [line for line in lines if re.match(r"gate: \S+ reads bit \d+ as 0", line)]
         if len(hits) != 1:
-            print("gate: the fault names %d macro instances, not one" % len(hits))
+            print("gate: the fault took effect in %d macro instances, not one" % len(hits))
             faults += 1
     if arguments.run == "mbist":
         faults += check_macros(lines)
+    if arguments.run == "unknown":
+        name_chain_ends(lines, arguments.chains, arguments.partition_chains)
     if faults > 0:
         print("gate: %s FAIL" % arguments.run)
         return 1
