@@ -176,6 +176,8 @@ module melodica_nr_gate_tb;
         check_known(4, m_axis_tuser, 1);
         check_known(5, m_axis_tlast, 1);
       end
+
+      // Check the register port, whose responses are defined from aresetn on
       check_known(6, s_axil_awready, 1);
       check_known(7, s_axil_wready, 1);
       check_known(8, s_axil_bresp, 2);
@@ -184,6 +186,8 @@ module melodica_nr_gate_tb;
       check_known(11, s_axil_rdata, 32);
       check_known(12, s_axil_rresp, 2);
       check_known(13, s_axil_rvalid, 1);
+
+      // Note which chains gave an unknown scan_out
       for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
         if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
           unknown_chains[chain] = 1'b1;
