@@ -21,6 +21,7 @@ module melodica_nr_gate_tb;
 
   // run limits in clk cycles
   localparam int RESET_CYCLES = 16;
+  localparam int WATCH_START = 4;
   localparam int MBIST_LIMIT = 110000;
   localparam int POLL_CYCLES = 500;
   localparam int WATCHDOG_CYCLES = 130000;
@@ -293,11 +294,13 @@ module melodica_nr_gate_tb;
     end
   endtask
 
-  // Hold both resets, then release them
-  task automatic reset_all();
+  // Hold both resets, watching the outputs from two aclk edges in if asked, then release them
+  task automatic reset_all(input logic watch);
     rst_n <= 1'b0;
     aresetn <= 1'b0;
-    wait_clocks(RESET_CYCLES);
+    wait_clocks(WATCH_START);
+    watching <= watch;
+    wait_clocks(RESET_CYCLES - WATCH_START);
     axil_point();
     rst_n <= 1'b1;
     aresetn <= 1'b1;
@@ -312,8 +315,7 @@ module melodica_nr_gate_tb;
     if (!$value$plusargs("cycles=%d", cycles)) begin
       cycles = 200;
     end
-    reset_all();
-    watching <= 1'b1;
+    reset_all(1'b1);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_write(REG_NOISE, 32'h0000_0055, response);
     if (response !== OKAY) begin
@@ -324,8 +326,8 @@ module melodica_nr_gate_tb;
     while (watched_cycles < cycles) begin
       @(negedge clk);
     end
-    $display("gate: outputs checked in %0d clk cycles after reset, the stream payload in %0d", watched_cycles,
-             payload_cycles);
+    $display("gate: outputs checked in %0d clk cycles from the fifth cycle of reset, the stream payload in %0d",
+             watched_cycles, payload_cycles);
   endtask
 
   // run: memory BIST through the registers
@@ -337,7 +339,7 @@ module melodica_nr_gate_tb;
     if (!$value$plusargs("expect_fail=%h", expected_fail)) begin
       expected_fail = '0;
     end
-    reset_all();
+    reset_all(1'b0);
     reg_check(REG_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
     reg_check(REG_STATUS, 1 << STATUS_MBIST_DONE, 0, "STATUS before the BIST");
 
