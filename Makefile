@@ -23,7 +23,9 @@ SCRIPTS := flow/platform.tcl
 SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
 ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
+ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 endif
+PYTHON_EXE ?= python3
 
 # Shift random data through every chain of the placed netlist; the top takes the partition's too
 shift: $(BUILD)/4_place.odb
@@ -33,12 +35,17 @@ shift: $(BUILD)/4_place.odb
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: top_paths picture shift scan_plan synth floorplan pdn place abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
 pdn: $(BUILD)/3_pdn.odb
 place: $(BUILD)/4_place.odb
+cts: $(BUILD)/5_cts.odb
+grt: $(BUILD)/5_1_grt.odb
+route: $(BUILD)/5_2_route.odb
+finish: $(BUILD)/6_final.odb
+gds: $(BUILD)/6_final.gds
 abstract: build/stripe_denoiser/stripe_denoiser.lef
 
 # Renew a stamp only when the content of its inputs changes, so that dates alone redo nothing
@@ -83,8 +90,48 @@ $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	@! grep -E "STA-0(349|351|354|361|363|366)" $(BUILD)/4_place.log
 	@grep -E "^(worst slack|tns|Design area|place:)" $(BUILD)/4_place.log
 
-$(BUILD)/abstract.stamp: FORCE $(BUILD)/4_place.odb
-	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/4_place.odb)
+# Clock tree, routing and finishing repair and report at the slow and fast corners
+$(BUILD)/cts.stamp: FORCE $(BUILD)/4_place.odb
+	$(call stamp,$@,$(SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/flow_constraints.tcl flow/report.tcl $(SDC) $(BUILD)/4_place.odb)
+
+$(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
+	@echo "cts: $(LEVEL)"
+	CORNERS="SS FF" openroad -no_init -exit flow/cts.tcl > $(BUILD)/5_cts.log 2>&1 || (tail -20 $(BUILD)/5_cts.log; false)
+	@grep -E "^(clock_gates: [0-9]|cts:|corner|tns)" $(BUILD)/5_cts.log
+
+$(BUILD)/grt.stamp: FORCE $(BUILD)/5_cts.odb
+	$(call stamp,$@,$(SCRIPTS) flow/grt.tcl flow/flow_constraints.tcl flow/report.tcl $(SDC) $(BUILD)/5_cts.odb)
+
+$(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
+	@echo "grt: $(LEVEL)"
+	CORNERS="SS FF" openroad -no_init -exit flow/grt.tcl > $(BUILD)/5_grt.log 2>&1 || (tail -20 $(BUILD)/5_grt.log; false)
+	@grep -E "^(grt:|corner|tns)|GRT-0096" $(BUILD)/5_grt.log
+
+$(BUILD)/route.stamp: FORCE $(BUILD)/5_1_grt.odb
+	$(call stamp,$@,$(SCRIPTS) flow/route.tcl $(BUILD)/5_1_grt.odb)
+
+$(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
+	@echo "route: $(LEVEL)"
+	openroad -no_init -exit flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; false)
+	@grep -E "DRT-0199|ANT-0002|Number of violations" $(BUILD)/5_route.log | tail -3
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/5_2_route.odb
+	$(call stamp,$@,$(SCRIPTS) flow/finish.tcl flow/flow_constraints.tcl flow/report.tcl flow/clock_gates.tcl $(SDC) $(BUILD)/5_2_route.odb)
+
+$(BUILD)/6_final.odb: $(BUILD)/finish.stamp
+	@echo "finish: $(LEVEL)"
+	CORNERS="SS FF" QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/finish.tcl > $(BUILD)/6_final.log 2>&1 || (tail -20 $(BUILD)/6_final.log; false)
+	@grep -E "^(finish:|corner|tns|Design area)" $(BUILD)/6_final.log
+
+$(BUILD)/gds.stamp: FORCE $(BUILD)/6_final.odb
+	$(call stamp,$@,flow/gds.py $(BUILD)/6_final.def $(ABSTRACT_GDS))
+
+$(BUILD)/6_final.gds: $(BUILD)/gds.stamp
+	@echo "gds: $(LEVEL)"
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def > $(BUILD)/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/6_final_gds.log; false)
+
+$(BUILD)/abstract.stamp: FORCE $(BUILD)/6_final.odb
+	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/6_final.odb)
 
 build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib: FORCE
 	$(MAKE) LEVEL=stripe_denoiser build/stripe_denoiser/abstract.done
@@ -95,6 +142,11 @@ build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 		CORNER=$$corner openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract_$$corner.log 2>&1 || (tail -20 build/stripe_denoiser/abstract_$$corner.log; exit 1); \
 	done
 	@touch $@
+
+# Write the top's bump sources into its sign-off configuration from its power grid
+bump_sources: build/melodica_nr/3_pdn.odb
+	LEVEL=melodica_nr openroad -no_init -exit flow/bump_sources.tcl > build/melodica_nr/bump_sources.log 2>&1 || (tail -20 build/melodica_nr/bump_sources.log; false)
+	@grep "^bump_sources:" build/melodica_nr/bump_sources.log
 
 # Draw the placed level and a small copy for the README and run records
 picture: $(BUILD)/4_place.odb
@@ -148,7 +200,6 @@ ci-bench:
 # Run the flow's stages one after another, since each reads the one before
 ci-flow:
 	$(MAKE) -j 1 LEVEL=stripe_denoiser place
-	$(MAKE) -j 1 LEVEL=stripe_denoiser abstract
 	$(MAKE) -j 1 LEVEL=melodica_nr synth
 	signoff run -j 4 signoff/stripe_denoiser.toml --early build/stripe_denoiser/4_place.odb --out build/signoff/stripe_denoiser.early
 	signoff run -j 4 signoff/melodica_nr.toml --early build/melodica_nr/1_synth.v --out build/signoff/melodica_nr.early

@@ -546,8 +546,19 @@ slower than 1.06 GHz. aclk is divided from clk outside the block and edge-aligne
 between the two are timed as synchronous.
 
 clk enters at the south centre and runs as a trunk along the spine to four clock gates, one beside
-each partition's clock pin. The clock tree is not yet built, so the figures below are budgets at SS,
-not results.
+each partition's clock pin. The figures below are budgets at SS; the run records give what the
+trees reach.
+
+Inside the partition, clk drives one tree of BUFx12 and BUFx8 buffers (``flow/cts.tcl``) with no
+gated branches. Synthesis infers clock gates only at the top: in the partition they put about half of
+the registers 100 to 175 ps behind the others after the tree, which neither the tree builder's own
+balancing (which added 200 ps to every register) nor moving the gates up the tree brought under
+the skew limit, so the partition's enables stay as multiplexers, at 9,075 more cells and 4.7% more
+area. Each SRAM keeps the clock gate of its wrapper, which stops the macro's clock in cycles without
+an access. That gate stands beside the macro's clock pin, and ``flow/clock_gates.tcl`` feeds it
+through a buffer beside the register tree's buffer whose arrival brings the macro's clock about 50
+ps ahead of the registers' mean, so that the macro's 50 ps of hold is met without hold buffers on its
+inputs.
 
 .. list-table::
    :header-rows: 1

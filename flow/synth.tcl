@@ -55,8 +55,12 @@ chformal -remove
 synth -top $level -flatten -noabc
 opt_clean -purge
 
-# Gate enabled registers; the test enable is tied low until scan insertion
-clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+# Gate enabled registers at the top; the test enable is tied low until scan insertion. The
+# partition keeps its enables as muxes: gates inferred there put half of its registers 100 to 170 ps
+# behind the others after the tree, against a skew limit of 100 ps and 300 ps of insertion.
+if {$level ne "stripe_denoiser"} {
+    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
+}
 
 # Name each flop after the signal it drives
 splitnets

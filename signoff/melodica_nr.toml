@@ -41,67 +41,74 @@ lef = "build/stripe_denoiser/stripe_denoiser.lef"
 gds = "build/stripe_denoiser/6_final.gds"
 lib = { slow = "build/stripe_denoiser/stripe_denoiser_slow.lib", typical = "build/stripe_denoiser/stripe_denoiser_typical.lib", fast = "build/stripe_denoiser/stripe_denoiser_fast.lib" }
 
-# Bumps at 50 um pitch, VDD and VSS alternating; each feeds the strap of its rail under its 16 um pad,
-# VDD 3.2 um west of the bump centre and VSS 3.2 um east, at three points along the pad
+# Bumps at 50 um pitch, VDD and VSS alternating; each feeds the strap of its rail under its 16 um pad
+# at three points along the pad
 [power]
+# Bump sources begin: written by flow/bump_sources.tcl from the top's power grid
 sources.VDD = [
-    ["M9", 21.8, 19.0], ["M9", 21.8, 25.0], ["M9", 21.8, 31.0], ["M9", 21.8, 119.0],
-    ["M9", 21.8, 125.0], ["M9", 21.8, 131.0], ["M9", 21.8, 219.0], ["M9", 21.8, 225.0],
-    ["M9", 21.8, 231.0], ["M9", 21.8, 319.0], ["M9", 21.8, 325.0], ["M9", 21.8, 331.0],
-    ["M9", 71.8, 69.0], ["M9", 71.8, 75.0], ["M9", 71.8, 81.0], ["M9", 71.8, 169.0],
-    ["M9", 71.8, 175.0], ["M9", 71.8, 181.0], ["M9", 71.8, 269.0], ["M9", 71.8, 275.0],
-    ["M9", 71.8, 281.0], ["M9", 121.8, 19.0], ["M9", 121.8, 25.0], ["M9", 121.8, 31.0],
-    ["M9", 121.8, 119.0], ["M9", 121.8, 125.0], ["M9", 121.8, 131.0], ["M9", 121.8, 219.0],
-    ["M9", 121.8, 225.0], ["M9", 121.8, 231.0], ["M9", 121.8, 319.0], ["M9", 121.8, 325.0],
-    ["M9", 121.8, 331.0], ["M9", 171.8, 69.0], ["M9", 171.8, 75.0], ["M9", 171.8, 81.0],
-    ["M9", 171.8, 169.0], ["M9", 171.8, 175.0], ["M9", 171.8, 181.0], ["M9", 171.8, 269.0],
-    ["M9", 171.8, 275.0], ["M9", 171.8, 281.0], ["M9", 221.8, 19.0], ["M9", 221.8, 25.0],
-    ["M9", 221.8, 31.0], ["M9", 221.8, 119.0], ["M9", 221.8, 125.0], ["M9", 221.8, 131.0],
-    ["M9", 221.8, 219.0], ["M9", 221.8, 225.0], ["M9", 221.8, 231.0], ["M9", 221.8, 319.0],
-    ["M9", 221.8, 325.0], ["M9", 221.8, 331.0], ["M9", 271.8, 69.0], ["M9", 271.8, 75.0],
-    ["M9", 271.8, 81.0], ["M9", 271.8, 169.0], ["M9", 271.8, 175.0], ["M9", 271.8, 181.0],
-    ["M9", 271.8, 269.0], ["M9", 271.8, 275.0], ["M9", 271.8, 281.0], ["M9", 321.8, 19.0],
-    ["M9", 321.8, 25.0], ["M9", 321.8, 31.0], ["M9", 321.8, 119.0], ["M9", 321.8, 125.0],
-    ["M9", 321.8, 131.0], ["M9", 321.8, 219.0], ["M9", 321.8, 225.0], ["M9", 321.8, 231.0],
-    ["M9", 321.8, 319.0], ["M9", 321.8, 325.0], ["M9", 321.8, 331.0], ["M9", 371.8, 69.0],
-    ["M9", 371.8, 75.0], ["M9", 371.8, 81.0], ["M9", 371.8, 169.0], ["M9", 371.8, 175.0],
-    ["M9", 371.8, 181.0], ["M9", 371.8, 269.0], ["M9", 371.8, 275.0], ["M9", 371.8, 281.0],
-    ["M9", 421.8, 19.0], ["M9", 421.8, 25.0], ["M9", 421.8, 31.0], ["M9", 421.8, 119.0],
-    ["M9", 421.8, 125.0], ["M9", 421.8, 131.0], ["M9", 421.8, 219.0], ["M9", 421.8, 225.0],
-    ["M9", 421.8, 231.0], ["M9", 421.8, 319.0], ["M9", 421.8, 325.0], ["M9", 421.8, 331.0],
-    ["M9", 471.8, 69.0], ["M9", 471.8, 75.0], ["M9", 471.8, 81.0], ["M9", 471.8, 169.0],
-    ["M9", 471.8, 175.0], ["M9", 471.8, 181.0], ["M9", 471.8, 269.0], ["M9", 471.8, 275.0],
-    ["M9", 471.8, 281.0],
+    ["M9", 27.4, 19.0], ["M9", 27.4, 25.0], ["M9", 27.4, 31.0], ["M9", 27.4, 119.0],
+    ["M9", 27.4, 125.0], ["M9", 27.4, 131.0], ["M9", 27.4, 219.0], ["M9", 27.4, 225.0],
+    ["M9", 27.4, 231.0], ["M9", 27.4, 319.0], ["M9", 27.4, 325.0], ["M9", 27.4, 331.0],
+    ["M9", 77.4, 69.0], ["M9", 77.4, 75.0], ["M9", 77.4, 81.0], ["M9", 77.4, 169.0],
+    ["M9", 77.4, 175.0], ["M9", 77.4, 181.0], ["M9", 77.4, 269.0], ["M9", 77.4, 275.0],
+    ["M9", 77.4, 281.0], ["M9", 127.4, 19.0], ["M9", 127.4, 25.0], ["M9", 127.4, 31.0],
+    ["M9", 127.4, 119.0], ["M9", 127.4, 125.0], ["M9", 127.4, 131.0], ["M9", 127.4, 219.0],
+    ["M9", 127.4, 225.0], ["M9", 127.4, 231.0], ["M9", 127.4, 319.0], ["M9", 127.4, 325.0],
+    ["M9", 127.4, 331.0], ["M9", 177.4, 69.0], ["M9", 177.4, 75.0], ["M9", 177.4, 81.0],
+    ["M9", 177.4, 169.0], ["M9", 177.4, 175.0], ["M9", 177.4, 181.0], ["M9", 177.4, 269.0],
+    ["M9", 177.4, 275.0], ["M9", 177.4, 281.0], ["M9", 227.4, 19.0], ["M9", 227.4, 25.0],
+    ["M9", 227.4, 31.0], ["M9", 227.4, 119.0], ["M9", 227.4, 125.0], ["M9", 227.4, 131.0],
+    ["M9", 227.4, 219.0], ["M9", 227.4, 225.0], ["M9", 227.4, 231.0], ["M9", 227.4, 319.0],
+    ["M9", 227.4, 325.0], ["M9", 227.4, 331.0], ["M9", 277.4, 69.0], ["M9", 277.4, 75.0],
+    ["M9", 277.4, 81.0], ["M9", 277.4, 169.0], ["M9", 277.4, 175.0], ["M9", 277.4, 181.0],
+    ["M9", 277.4, 269.0], ["M9", 277.4, 275.0], ["M9", 277.4, 281.0], ["M9", 327.4, 19.0],
+    ["M9", 327.4, 25.0], ["M9", 327.4, 31.0], ["M9", 327.4, 119.0], ["M9", 327.4, 125.0],
+    ["M9", 327.4, 131.0], ["M9", 327.4, 219.0], ["M9", 327.4, 225.0], ["M9", 327.4, 231.0],
+    ["M9", 327.4, 319.0], ["M9", 327.4, 325.0], ["M9", 327.4, 331.0], ["M9", 377.4, 69.0],
+    ["M9", 377.4, 75.0], ["M9", 377.4, 81.0], ["M9", 377.4, 169.0], ["M9", 377.4, 175.0],
+    ["M9", 377.4, 181.0], ["M9", 377.4, 269.0], ["M9", 377.4, 275.0], ["M9", 377.4, 281.0],
+    ["M9", 427.4, 19.0], ["M9", 427.4, 25.0], ["M9", 427.4, 31.0], ["M9", 427.4, 119.0],
+    ["M9", 427.4, 125.0], ["M9", 427.4, 131.0], ["M9", 427.4, 219.0], ["M9", 427.4, 225.0],
+    ["M9", 427.4, 231.0], ["M9", 427.4, 319.0], ["M9", 427.4, 325.0], ["M9", 427.4, 331.0],
+    ["M9", 477.4, 69.0], ["M9", 477.4, 75.0], ["M9", 477.4, 81.0], ["M9", 477.4, 169.0],
+    ["M9", 477.4, 175.0], ["M9", 477.4, 181.0], ["M9", 477.4, 269.0], ["M9", 477.4, 275.0],
+    ["M9", 477.4, 281.0], ["M9", 527.4, 19.0], ["M9", 527.4, 25.0], ["M9", 527.4, 31.0],
+    ["M9", 527.4, 119.0], ["M9", 527.4, 125.0], ["M9", 527.4, 131.0], ["M9", 527.4, 219.0],
+    ["M9", 527.4, 225.0], ["M9", 527.4, 231.0], ["M9", 527.4, 319.0], ["M9", 527.4, 325.0],
+    ["M9", 527.4, 331.0],
 ]
 sources.VSS = [
-    ["M9", 28.2, 69.0], ["M9", 28.2, 75.0], ["M9", 28.2, 81.0], ["M9", 28.2, 169.0],
-    ["M9", 28.2, 175.0], ["M9", 28.2, 181.0], ["M9", 28.2, 269.0], ["M9", 28.2, 275.0],
-    ["M9", 28.2, 281.0], ["M9", 78.2, 19.0], ["M9", 78.2, 25.0], ["M9", 78.2, 31.0],
-    ["M9", 78.2, 119.0], ["M9", 78.2, 125.0], ["M9", 78.2, 131.0], ["M9", 78.2, 219.0],
-    ["M9", 78.2, 225.0], ["M9", 78.2, 231.0], ["M9", 78.2, 319.0], ["M9", 78.2, 325.0],
-    ["M9", 78.2, 331.0], ["M9", 128.2, 69.0], ["M9", 128.2, 75.0], ["M9", 128.2, 81.0],
-    ["M9", 128.2, 169.0], ["M9", 128.2, 175.0], ["M9", 128.2, 181.0], ["M9", 128.2, 269.0],
-    ["M9", 128.2, 275.0], ["M9", 128.2, 281.0], ["M9", 178.2, 19.0], ["M9", 178.2, 25.0],
-    ["M9", 178.2, 31.0], ["M9", 178.2, 119.0], ["M9", 178.2, 125.0], ["M9", 178.2, 131.0],
-    ["M9", 178.2, 219.0], ["M9", 178.2, 225.0], ["M9", 178.2, 231.0], ["M9", 178.2, 319.0],
-    ["M9", 178.2, 325.0], ["M9", 178.2, 331.0], ["M9", 228.2, 69.0], ["M9", 228.2, 75.0],
-    ["M9", 228.2, 81.0], ["M9", 228.2, 169.0], ["M9", 228.2, 175.0], ["M9", 228.2, 181.0],
-    ["M9", 228.2, 269.0], ["M9", 228.2, 275.0], ["M9", 228.2, 281.0], ["M9", 278.2, 19.0],
-    ["M9", 278.2, 25.0], ["M9", 278.2, 31.0], ["M9", 278.2, 119.0], ["M9", 278.2, 125.0],
-    ["M9", 278.2, 131.0], ["M9", 278.2, 219.0], ["M9", 278.2, 225.0], ["M9", 278.2, 231.0],
-    ["M9", 278.2, 319.0], ["M9", 278.2, 325.0], ["M9", 278.2, 331.0], ["M9", 328.2, 69.0],
-    ["M9", 328.2, 75.0], ["M9", 328.2, 81.0], ["M9", 328.2, 169.0], ["M9", 328.2, 175.0],
-    ["M9", 328.2, 181.0], ["M9", 328.2, 269.0], ["M9", 328.2, 275.0], ["M9", 328.2, 281.0],
-    ["M9", 378.2, 19.0], ["M9", 378.2, 25.0], ["M9", 378.2, 31.0], ["M9", 378.2, 119.0],
-    ["M9", 378.2, 125.0], ["M9", 378.2, 131.0], ["M9", 378.2, 219.0], ["M9", 378.2, 225.0],
-    ["M9", 378.2, 231.0], ["M9", 378.2, 319.0], ["M9", 378.2, 325.0], ["M9", 378.2, 331.0],
-    ["M9", 428.2, 69.0], ["M9", 428.2, 75.0], ["M9", 428.2, 81.0], ["M9", 428.2, 169.0],
-    ["M9", 428.2, 175.0], ["M9", 428.2, 181.0], ["M9", 428.2, 269.0], ["M9", 428.2, 275.0],
-    ["M9", 428.2, 281.0], ["M9", 478.2, 19.0], ["M9", 478.2, 25.0], ["M9", 478.2, 31.0],
-    ["M9", 478.2, 119.0], ["M9", 478.2, 125.0], ["M9", 478.2, 131.0], ["M9", 478.2, 219.0],
-    ["M9", 478.2, 225.0], ["M9", 478.2, 231.0], ["M9", 478.2, 319.0], ["M9", 478.2, 325.0],
-    ["M9", 478.2, 331.0],
+    ["M9", 21.0, 69.0], ["M9", 21.0, 75.0], ["M9", 21.0, 81.0], ["M9", 21.0, 169.0],
+    ["M9", 21.0, 175.0], ["M9", 21.0, 181.0], ["M9", 21.0, 269.0], ["M9", 21.0, 275.0],
+    ["M9", 21.0, 281.0], ["M9", 71.0, 19.0], ["M9", 71.0, 25.0], ["M9", 71.0, 31.0],
+    ["M9", 71.0, 119.0], ["M9", 71.0, 125.0], ["M9", 71.0, 131.0], ["M9", 71.0, 219.0],
+    ["M9", 71.0, 225.0], ["M9", 71.0, 231.0], ["M9", 71.0, 319.0], ["M9", 71.0, 325.0],
+    ["M9", 71.0, 331.0], ["M9", 121.0, 69.0], ["M9", 121.0, 75.0], ["M9", 121.0, 81.0],
+    ["M9", 121.0, 169.0], ["M9", 121.0, 175.0], ["M9", 121.0, 181.0], ["M9", 121.0, 269.0],
+    ["M9", 121.0, 275.0], ["M9", 121.0, 281.0], ["M9", 171.0, 19.0], ["M9", 171.0, 25.0],
+    ["M9", 171.0, 31.0], ["M9", 171.0, 119.0], ["M9", 171.0, 125.0], ["M9", 171.0, 131.0],
+    ["M9", 171.0, 219.0], ["M9", 171.0, 225.0], ["M9", 171.0, 231.0], ["M9", 171.0, 319.0],
+    ["M9", 171.0, 325.0], ["M9", 171.0, 331.0], ["M9", 221.0, 69.0], ["M9", 221.0, 75.0],
+    ["M9", 221.0, 81.0], ["M9", 221.0, 169.0], ["M9", 221.0, 175.0], ["M9", 221.0, 181.0],
+    ["M9", 221.0, 269.0], ["M9", 221.0, 275.0], ["M9", 221.0, 281.0], ["M9", 271.0, 19.0],
+    ["M9", 271.0, 25.0], ["M9", 271.0, 31.0], ["M9", 271.0, 119.0], ["M9", 271.0, 125.0],
+    ["M9", 271.0, 131.0], ["M9", 271.0, 219.0], ["M9", 271.0, 225.0], ["M9", 271.0, 231.0],
+    ["M9", 271.0, 319.0], ["M9", 271.0, 325.0], ["M9", 271.0, 331.0], ["M9", 321.0, 69.0],
+    ["M9", 321.0, 75.0], ["M9", 321.0, 81.0], ["M9", 321.0, 169.0], ["M9", 321.0, 175.0],
+    ["M9", 321.0, 181.0], ["M9", 321.0, 269.0], ["M9", 321.0, 275.0], ["M9", 321.0, 281.0],
+    ["M9", 371.0, 19.0], ["M9", 371.0, 25.0], ["M9", 371.0, 31.0], ["M9", 371.0, 119.0],
+    ["M9", 371.0, 125.0], ["M9", 371.0, 131.0], ["M9", 371.0, 219.0], ["M9", 371.0, 225.0],
+    ["M9", 371.0, 231.0], ["M9", 371.0, 319.0], ["M9", 371.0, 325.0], ["M9", 371.0, 331.0],
+    ["M9", 421.0, 69.0], ["M9", 421.0, 75.0], ["M9", 421.0, 81.0], ["M9", 421.0, 169.0],
+    ["M9", 421.0, 175.0], ["M9", 421.0, 181.0], ["M9", 421.0, 269.0], ["M9", 421.0, 275.0],
+    ["M9", 421.0, 281.0], ["M9", 471.0, 19.0], ["M9", 471.0, 25.0], ["M9", 471.0, 31.0],
+    ["M9", 471.0, 119.0], ["M9", 471.0, 125.0], ["M9", 471.0, 131.0], ["M9", 471.0, 219.0],
+    ["M9", 471.0, 225.0], ["M9", 471.0, 231.0], ["M9", 471.0, 319.0], ["M9", 471.0, 325.0],
+    ["M9", 471.0, 331.0], ["M9", 521.0, 69.0], ["M9", 521.0, 75.0], ["M9", 521.0, 81.0],
+    ["M9", 521.0, 169.0], ["M9", 521.0, 175.0], ["M9", 521.0, 181.0], ["M9", 521.0, 269.0],
+    ["M9", 521.0, 275.0], ["M9", 521.0, 281.0],
 ]
+# Bump sources end
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0, "ICG*/SE" = 0 }

@@ -1,0 +1,223 @@
+# Macro clock gate placement in the tree
+
+# The tree builder hangs the gates in front of macros on a tree of its own, which clocked the SRAMs
+# 54 to 128 ps after the registers. Each such gate is moved to the buffer of the register tree
+# whose arrival brings its macro's clock the planned lead ahead of the registers' mean: 50 ps for
+# an SRAM, for its 50 ps of hold, and at the top a partition's own insertion.
+
+set block [ord::get_db_block]
+
+# Find the instance that drives a net
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return ""
+}
+
+proc is_gate {inst} {
+    return [string match ICG* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [regexp {^(BUF|HB)} [[$inst getMaster] getName]]
+}
+
+proc arrival {pin} {
+    set value [get_property [get_pins $pin] arrival_max_rise]
+    if {$value eq ""} {
+        error "clock_gates: no clock arrival at $pin"
+    }
+    return $value
+}
+
+proc pin_name {iterm} {
+    return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Sort clock pins into registers on clock clk and macros behind a gate of their own
+proc sort_sinks {} {
+    global block registers macro_pin macro_lead
+    set registers {}
+    array unset macro_pin
+    foreach inst [$block getInsts] {
+        set name [[$inst getMaster] getName]
+        if {[dict exists $macro_lead $name]} {
+            set pin [$inst findITerm clk]
+            set gate [driver_of [$pin getNet]]
+            if {$gate ne "" && [is_gate $gate]} {
+                set macro_pin($gate) [pin_name $pin]
+            }
+            continue
+        }
+        if {![regexp {^(SDF|DFF)} $name]} {
+            continue
+        }
+        set pin [pin_name [$inst findITerm CLK]]
+        if {[get_full_name [get_property [get_pins $pin] clocks]] eq "clk"} {
+            lappend registers $pin
+        }
+    }
+}
+
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [arrival $pin]}]
+    }
+    return [expr {$sum / [llength $pins]}]
+}
+
+# Collect the register tree's buffers, with their output arrival and place
+proc tree_taps {} {
+    global block macro_pin
+    set taps {}
+    foreach inst [$block getInsts] {
+        if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        set net [$output getNet]
+        set feeds_registers 0
+        foreach iterm [$net getITerms] {
+            set load [$iterm getInst]
+            if {$load ne $inst && ![info exists macro_pin($load)] && ![string match clkload* [$load getName]]} {
+                set feeds_registers 1
+            }
+        }
+        if {!$feeds_registers} {
+            continue
+        }
+        lassign [$output getAvgXY] found x y
+        lappend taps [list $net [arrival [pin_name $output]] $x $y]
+    }
+    if {[llength $taps] == 0} {
+        error "clock_gates: the register tree has no buffers to hang gates on"
+    }
+    return $taps
+}
+
+# Choose the tap whose arrival plus the wire to the gate comes nearest the wanted arrival
+proc nearest_tap {taps wanted x y} {
+    global wire_ps_per_um
+    set best ""
+    set best_score 1e9
+    foreach tap $taps {
+        lassign $tap net time tap_x tap_y
+        set distance [expr {(abs($x - $tap_x) + abs($y - $tap_y)) / 1000.0}]
+        set score [expr {abs($time + $wire_ps_per_um * $distance - $wanted) + 0.05 * $distance}]
+        if {$score < $best_score} {
+            set best_score $score
+            set best $net
+        }
+    }
+    return $best
+}
+
+# Feed each macro gate from the tap that gives its macro the planned lead, through a buffer beside
+# the tap, so that the wire to the gate loads the buffer and not the tree; a gate hung on the tap
+# directly slowed the registers under it by up to 40 ps
+proc balance_gates {} {
+    global block registers macro_pin buffer_ps
+    sort_sinks
+    set target [mean_arrival $registers]
+    set taps [tree_taps]
+    set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    set moved 0
+    foreach gate [array names macro_pin] {
+        set clock [arrival [$gate getName]/CLK]
+        set branch [expr {[arrival $macro_pin($gate)] - $clock}]
+        set lead [macro_lead_of $gate]
+
+        # Leave a gate whose macro leads by the planned amount within 15 ps
+        if {abs($target - [arrival $macro_pin($gate)] - $lead) <= 15.0} {
+            continue
+        }
+        set pin [$gate findITerm CLK]
+        lassign [$pin getAvgXY] found x y
+        set net [nearest_tap $taps [expr {$target - $lead - $branch - $buffer_ps}] $x $y]
+        incr moved
+        set buffer [odb::dbInst_create $block $master macro_clock_buffer_$moved]
+        set output [odb::dbNet_create $block macro_clock_$moved]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $pin disconnect
+        $pin connect $output
+        lassign [[[driver_of $net] findITerm Y] getAvgXY] found tap_x tap_y
+        $buffer setLocation $tap_x $tap_y
+        $buffer setPlacementStatus PLACED
+    }
+    return $moved
+}
+
+# Find the planned lead of the macro behind a gate
+proc macro_lead_of {gate} {
+    global block macro_pin macro_lead
+    lassign [split $macro_pin($gate) /] macro
+    return [dict get $macro_lead [[[$block findInst $macro] getMaster] getName]]
+}
+
+# Remove the buffers that the moves left without loads, with the tree builder's dummy loads
+proc remove_idle_buffers {} {
+    global block
+    set removed 0
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$block getInsts] {
+            if {![is_buffer $inst] || ![string match clkbuf* [$inst getName]]} {
+                continue
+            }
+            set net [[$inst findITerm Y] getNet]
+            set dummies {}
+            set loads 0
+            if {$net ne "NULL"} {
+                foreach iterm [$net getITerms] {
+                    set load [$iterm getInst]
+                    if {$load eq $inst} {
+                        continue
+                    }
+                    if {[string match clkload* [$load getName]]} {
+                        lappend dummies $load
+                    } else {
+                        incr loads
+                    }
+                }
+            }
+            if {$loads > 0} {
+                continue
+            }
+            foreach dummy $dummies {
+                odb::dbInst_destroy $dummy
+            }
+            odb::dbInst_destroy $inst
+            if {$net ne "NULL"} {
+                odb::dbNet_destroy $net
+            }
+            incr removed
+            set found 1
+        }
+    }
+    return $removed
+}
+
+# Print the spread of the registers' arrivals and each macro's lead
+proc report_gates {} {
+    global registers macro_pin
+    sort_sinks
+    set times {}
+    foreach pin $registers {
+        lappend times [arrival $pin]
+    }
+    set times [lsort -real $times]
+    set target [mean_arrival $registers]
+    puts [format "clock_gates: %d registers from %.1f to %.1f ps, mean %.1f ps" \
+        [llength $times] [lindex $times 0] [lindex $times end] $target]
+    foreach gate [lsort [array names macro_pin]] {
+        puts [format "clock_gates: %s leads by %.1f ps, planned %.1f" $macro_pin($gate) \
+            [expr {$target - [arrival $macro_pin($gate)]}] [macro_lead_of $gate]]
+    }
+}

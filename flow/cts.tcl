@@ -1,0 +1,84 @@
+# Clock tree and repair at the slow and fast corners
+
+source flow/platform.tcl
+read_db $out/4_place.odb
+apply_kit_rules
+source flow/flow_constraints.tcl
+
+# Estimate clock wires on M5, where the tree runs, not at the platform's 51 ohm/um
+set_wire_rc -clock -layer M5
+
+# Put a strong gate beside each SRAM's clock pin, whose 25 fF the wrapper's ICGx1 drove from where
+# placement left it
+set block [ord::get_db_block]
+set sram_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+foreach inst [$block getInsts] {
+    if {![string match fakeram* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set pin [$inst findITerm clk]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    $gate swapMaster $sram_gate
+    lassign [$pin getAvgXY] found x y
+    $gate setLocation [expr {$x - 2000}] $y
+}
+detailed_placement
+
+# In the partition, build the tree without the builder's latency balancing, which delayed every
+# register by 200 ps to meet its estimate of the SRAM gates' branches; those gates are placed in the
+# tree below instead. At the top the balancing evens the inferred gates' branches, and each
+# partition's clock leads the top's registers by the partition's own insertion.
+source flow/clock_gates.tcl
+if {$level eq "stripe_denoiser"} {
+    set balancing -no_insertion_delay
+    set macro_lead {fakeram_256x64 50 fakeram7_64x256 50}
+} else {
+    set balancing {}
+    set insertion_file build/stripe_denoiser/6_final_insertion.txt
+    set partition_lead [string trim [read [open $insertion_file]]]
+    set macro_lead [list fakeram7_256x256 50 stripe_denoiser $partition_lead]
+}
+
+# Build the tree on M5 estimates with BUFx12 near the root
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 {*}$balancing
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Feed each macro gate where its macro leads the registers by the planned amount
+set wire_ps_per_um 0.15
+set buffer_ps 35
+report_gates
+puts "clock_gates: [balance_gates] macro gates fed from the register tree"
+puts "clock_gates: removed [remove_idle_buffers] idle tree buffers"
+detailed_placement
+estimate_parasitics -placement
+report_gates
+repair_clock_nets
+detailed_placement
+
+# Count port budgets from the built tree's arrival at the registers
+set ::clock_tree_built 1
+source flow/flow_constraints.tcl
+estimate_parasitics -placement
+report_gates
+report_clock_latency -digits 1
+
+# Repair slew and capacitance, then setup, then hold at both corners
+set cells_before [llength [$block getInsts]]
+repair_design
+repair_timing -setup -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 10 -max_buffer_percent 30
+detailed_placement
+check_placement -verbose
+puts "cts: [expr {[llength [$block getInsts]] - $cells_before}] cells added by repair"
+
+# Report slack at each corner
+estimate_parasitics -placement
+source flow/report.tcl
+report_corners $corners
+report_design_area
+report_checks -path_delay max -format full_clock_expanded -digits 1 > $out/5_cts_setup.rpt
+report_checks -path_delay min -format full_clock_expanded -digits 1 > $out/5_cts_hold.rpt
+
+write_db $out/5_cts.odb

@@ -1,0 +1,15 @@
+# Functional constraints for the stages after placement
+
+read_sdc flow/constraints/${level}_func.sdc
+
+# Free test_mode at the top, because OpenSTA passes no edge through a clock gate whose enable the
+# case analysis holds at 1; sign-off times each mode with its own case analysis
+if {$level eq "melodica_nr"} {
+    unset_case_analysis [get_ports test_mode]
+}
+
+# Hold the top's register clock mux on aclk, through its inverter and the mux cell
+set register_clock_select [get_pins -quiet {u_clock_control.u_register_clock_mux.u_select_inverter/A u_clock_control.u_register_clock_mux.u_mux/B2}]
+if {[llength $register_clock_select] > 0} {
+    set_case_analysis 0 $register_clock_select
+}
