@@ -115,7 +115,7 @@ def check_macros(lines):
 
 
 def name_chain_ends(lines, chain_file, partition_chain_file):
-    """Name the last flop of each chain whose scan_out was unknown, where the chain files exist."""
+    """Name the last flop of each chain whose scan_out is unknown at the end, where the chain files exist."""
     ends = {}
     for level, path in (("u_stripe", partition_chain_file), ("top", chain_file)):
         if not os.path.exists(path):
@@ -127,7 +127,7 @@ def name_chain_ends(lines, chain_file, partition_chain_file):
                     ends[(level, int(bit))] = (int(position), instance.replace("\\", ""))
     part_width = len([key for key in ends if key[0] == "u_stripe"])
     for line in lines:
-        match = re.match(r"gate: scan_out\[(\d+)\] unknown", line)
+        match = re.match(r"gate: scan_out\[(\d+)\] unknown at the end", line)
         if not match or part_width == 0:
             continue
         bit = int(match.group(1))

@@ -188,11 +188,9 @@ module melodica_nr_gate_tb;
       check_known(12, s_axil_rresp, 2);
       check_known(13, s_axil_rvalid, 1);
 
-      // Note which chains gave an unknown scan_out
+      // Note which chains give an unknown scan_out in the latest cycle
       for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
-        if (scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1) begin
-          unknown_chains[chain] = 1'b1;
-        end
+        unknown_chains[chain] = scan_out[chain] !== 1'b0 && scan_out[chain] !== 1'b1;
       end
     end
   end
@@ -206,7 +204,7 @@ module melodica_nr_gate_tb;
     end
     for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
       if (unknown_chains[chain]) begin
-        $display("gate: scan_out[%0d] unknown", chain);
+        $display("gate: scan_out[%0d] unknown at the end", chain);
       end
     end
   endtask
