@@ -84,9 +84,11 @@ CASES = {
         ["m_axis_tready is withdrawn at random"],
     ),
     "malformed": (
-        [frame(960, 16, 40, "w0", outside=5,
+        [frame(600, 2, 40, "w0", check=0),
+         frame(960, 16, 40, "w0", outside=5,
                defects=[("tlast_early", 3, 700), ("tlast_late", 5, 7), ("tuser_mid", 8, 100)])],
-        ["the defects below are in input.hex as sent; output.hex holds the repaired frame's output"],
+        ["the defects below are in input.hex as sent; output.hex holds the repaired frame's output",
+         "frame 0 is two rows high, so its start is refused and all its beats are dropped"],
     ),
     "shift": (
         [frame(960, 16, 40, "w0")],
@@ -178,6 +180,10 @@ def weight_sets():
     return sets
 
 
+def size_legal(width, height):
+    return melodica.MIN_WIDTH <= width <= melodica.MAX_WIDTH and melodica.MIN_HEIGHT <= height <= melodica.MAX_HEIGHT
+
+
 def frame_image(case_number, frame_number, spec):
     seed = 1000 * (case_number + 1) + frame_number
     sigma = min(spec["noise"], 64)
@@ -210,6 +216,12 @@ def build_case(case_number, frames, remarks, sets, gains):
         input_beats.extend(beats)
         for kind, row, value in spec["defects"]:
             defects.append(f"{kind} {frame_number} {row} {value}")
+
+        # refuse a frame of illegal size, which leaves no output
+        if not size_legal(spec["width"], spec["height"]):
+            assert not spec["check"] and not spec["defects"]
+            defects.append(f"refused {frame_number}")
+            continue
 
         # repair the frame alone as the input port does
         repair = stream.InputRepair([sizes[frame_number]]).feed_all(beats)

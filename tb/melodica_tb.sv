@@ -37,6 +37,7 @@ module melodica_tb;
   localparam int ERROR_TLAST_EARLY = 0;
   localparam int ERROR_TLAST_LATE = 1;
   localparam int ERROR_TUSER_MID = 2;
+  localparam int ERROR_FRAME_SIZE = 3;
   localparam int ERROR_OUTSIDE = 4;
 
   // responses
@@ -165,6 +166,7 @@ module melodica_tb;
   int frame_noise [0:MAX_FRAMES-1];
   int frame_set [0:MAX_FRAMES-1];
   int frame_check [0:MAX_FRAMES-1];
+  logic frame_refused [0:MAX_FRAMES-1];
   int frame_first_beat [0:MAX_FRAMES-1];
   int frame_first_packet [0:MAX_FRAMES-1];
   int frame_last_packet [0:MAX_FRAMES-1];
@@ -551,6 +553,12 @@ module melodica_tb;
     if (m_axis_tuser) begin
       out_frame = out_frame_base + out_frames_since_reset;
       out_frames_since_reset = out_frames_since_reset + 1;
+
+      // Skip refused frames, which send nothing
+      while (out_frame < frames && frame_refused[out_frame]) begin
+        out_frame_base = out_frame_base + 1;
+        out_frame = out_frame + 1;
+      end
       out_row = 0;
       out_column = 0;
       out_in_frame = 0;
@@ -939,6 +947,7 @@ module melodica_tb;
       frame_row_base[frames] = total_rows;
       frame_rows_accepted[frames] = 0;
       frame_wait_cycles[frames] = 0;
+      frame_refused[frames] = 1'b0;
       total_rows = total_rows + height;
       if (set + 1 > sets) begin
         sets = set + 1;
@@ -1057,6 +1066,9 @@ module melodica_tb;
         end
         if (word == "outside") begin
           expected_error = expected_error | (1 << ERROR_OUTSIDE);
+        end else if (word == "refused" && value0 >= 0 && value0 < frames) begin
+          expected_error = expected_error | (1 << ERROR_FRAME_SIZE) | (1 << ERROR_OUTSIDE);
+          frame_refused[value0] = 1'b1;
         end else begin
           if (word == "tlast_early") begin
             expected_error = expected_error | (1 << ERROR_TLAST_EARLY);
@@ -1203,6 +1215,23 @@ module melodica_tb;
 
   // Update the model once a frame has started
   task automatic note_frame_start(input int frame_index);
+
+    // Expect a refused frame to leave its error bit and nothing else
+    if (frame_refused[frame_index]) begin
+      while (drive_packet <= frame_last_packet[frame_index]) begin
+        @(negedge clk);
+      end
+      wait_clocks(16);
+      $display("progress: refused frame %0d dropped by cycle %0d", frame_index, cycle);
+      check_banks($sformatf("after refused frame %0d", frame_index));
+      reg_check(REG_ERROR, 1 << ERROR_FRAME_SIZE, 1 << ERROR_FRAME_SIZE, "ERROR.FRAME_SIZE after a refused frame");
+
+      // No frame is in flight before the first, so FRAME_BUSY must still read 0
+      if (frame_index == 0) begin
+        reg_check(REG_STATUS, 1 << STATUS_FRAME_BUSY, 0, "STATUS.FRAME_BUSY after a refused frame");
+      end
+      return;
+    end
     wait_rows(frame_index, 2);
     if (apply_pending) begin
       active_bank = 1 - active_bank;
