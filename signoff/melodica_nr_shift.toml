@@ -45,13 +45,13 @@ lib = { slow = "build/stripe_denoiser/stripe_denoiser_slow.lib", typical = "buil
 
 # Bumps at 50 um pitch, VDD and VSS alternating; each feeds the strap of its rail under its 16 um pad,
 # VDD 3.2 um west of the bump centre and VSS 3.2 um east, at three points along the pad.
-# Power and IR drop are those of the shift session in the shift run, from entering test mode to
-# leaving it.
+# Power and IR drop are those of the shift session in the shift run, which enters test mode at about
+# 110 ns and leaves it at about 7,990 ns.
 [power]
 workload = "test=shift"
 mode = "shift"
-from_ns = 100
-to_ns = 7900
+from_ns = 200
+to_ns = 7800
 sources.VDD = [
     ["M9", 21.8, 19.0], ["M9", 21.8, 25.0], ["M9", 21.8, 31.0], ["M9", 21.8, 119.0],
     ["M9", 21.8, 125.0], ["M9", 21.8, 131.0], ["M9", 21.8, 219.0], ["M9", 21.8, 225.0],
