@@ -1,0 +1,112 @@
+Mutants check: second runs
+==========================
+
+The first runs of the mutants check left six of the 30 general mutants alive, and the bar needs 26
+caught. The draw is fixed by the text of each expression, and the check drew the same 50 mutants
+again at commit 162ff6c, with the same six general survivors:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1694 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Each survivor was then run through all eleven bench runs of that commit in the mutated design that
+the check builds, with every output port folded into a hash at every clk edge. Where a run's hash left that
+of the unmutated design, the ports were printed cycle by cycle around the first difference. The
+table gives what each survivor changes at the ports and why no check of the bench can fail it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 34 36
+
+   * - Mutant
+     - Seen at the ports
+     - Reason
+   * - 3: ``lift_row_forward``, ``!last_pending`` stuck at 0 (level 2 of ``u_stripe2``)
+     - nothing, in all eleven runs
+     - Only the smooth of a level-2 row's first pair takes d[-1] from the row before. That value
+       spreads to level-2 columns 0 and 1 through the windows and to stripe samples 0 to 7 through
+       both inverses, all inside the 16-sample apron that the crop drops.
+   * - 8: ``weight_store``, ``request_done`` (``u_stripe2``)
+     - the write response to every WEIGHT_ADDR write one aclk cycle later, in every run
+     - The inverted value is that of the clear after a request, merged by Yosys with the hold, not
+       the reset value that the first record assumed. ``request_done`` then stands at 1 while no
+       request is held, so stripe 2 stores each word one cycle later and stores it a second time
+       two cycles after that. The request keeps the gate open through the second store, which
+       writes the same word to the same address. The interface gives no latency for the write
+       response.
+   * - 13: ``lift_row_inverse``, ``out_first`` stuck at 1 (level 1 of ``u_stripe1``)
+     - nothing, in all eleven runs
+     - The output stage then takes the row's frame flags and tag at every sample instead of the
+       first. They are set at the slot start and hold for the whole row.
+   * - 15: ``detail_delay``, bit 4 of the ring size in the subtraction of ``write_smooth_address``
+     - nothing, in all eleven runs
+     - The smooth ring holds exactly six rows of 124 words, so its row base is a multiple of 124
+       and base plus word stays at or below 743. The wrap branch that carries the mutant is never
+       taken.
+   * - 20: ``row_splitter``, the write term of one macro's chip select stuck at 1
+     - nothing, in all eleven runs
+     - The macro then reads in every idle cycle. A read word is used only in the cycle after a
+       read that the original makes too, and BIST drives the macro through its own port.
+   * - 21: ``clock_control``, ``gate_enable`` stuck at 1
+     - the first output row of a 3840-pixel frame one cycle earlier (cycle 62,953 instead of
+       62,954 in ``+test=workload``), in ``+test=workload``, ``identity``, ``switch`` and
+       ``weights``
+     - Every partition is then clocked in every cycle, which costs power only. The merger gets the
+       last pixel of a partition's row a cycle sooner, and the interface leaves the start of an
+       output row free within the latency of 20 rows.
+
+So four survivors change no output in any run, and as argued above in any input, and the other two
+move a response or a row start by one cycle inside what the interface allows. A check on those
+cycles would test the implementation, not the interface, and would break on any retiming.
+
+The bench still gained checks from this work, although none of them catches a survivor:
+
+- ``+test=shift`` holds ``rst_n`` low over one capture and checks that the top's clk domain resets
+  at that phase0 edge, with the phases unchanged. A copy of ``clock_control`` whose phase counter
+  the staged reset also clears fails it with 1,040 failed checks.
+- ``+test=resets`` applies ``rst_n`` while an output pixel waits for ``m_axis_tready`` and an input
+  row is half taken, and writes CTRL while a weight word from before ``aresetn`` is pending, which
+  must wait for WEIGHT_PENDING to read 0.
+- ``+test=switch`` writes every WEIGHT_DATA register in single byte lanes and reads it back,
+  writes the height of FRAME_SIZE alone, and leaves a write response waiting for BREADY.
+- ``+test=sizes`` sends a frame of width 964, at which the right apron of stripe 1 folds past
+  column 0 and back.
+- ``+test=malformed`` first sends a frame of two rows, whose start must be refused with ERROR bit 3
+  and no output.
+
+The check was run again with this bench at commit 1772e6b and drew the same mutants. The same six
+general survivors and five control survivors remained:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1682 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - All modules
+     - Control logic
+     - Time
+   * - first record, last run
+     - 24 of 30
+     - 15 of 20
+     - 988 s
+   * - commit 162ff6c
+     - 24 of 30
+     - 15 of 20
+     - 1,694 s
+   * - commit 1772e6b, this bench
+     - 24 of 30
+     - 15 of 20
+     - 1,682 s
+
+The times of the last two runs were taken with the machine's load average between 9 and 14.
+
+The general bar of 26 therefore stays out of reach with this draw. It can move only if the check's
+proof of equivalence finishes on this design, which it does not within its time limit for any of
+the six, or if the RTL changes under mutants that cannot show. The wrap branch of the smooth ring's
+write address (mutant 15) is never taken, so it serves no function and could go. The item stays open
+in the pending list.
