@@ -1409,6 +1409,31 @@ module melodica_tb;
     if (response !== OKAY) begin
       fail($sformatf("held write response to NOISE is %0d", response));
     end
+
+    // Leave a read response waiting for rready, which must hold it
+    axil_point();
+    s_axil_araddr <= REG_ID;
+    s_axil_arvalid <= 1'b1;
+    @(posedge aclk);
+    while (!(s_axil_arvalid && s_axil_arready)) begin
+      @(posedge aclk);
+    end
+    axil_point();
+    s_axil_arvalid <= 1'b0;
+    repeat (6) begin
+      @(posedge aclk);
+    end
+    if (!s_axil_rvalid || {s_axil_rresp, s_axil_rdata} !== {OKAY, ID_VALUE}) begin
+      fail("read response of ID not held while s_axil_rready was low");
+    end
+    axil_point();
+    s_axil_rready <= 1'b1;
+    @(posedge aclk);
+    while (!(s_axil_rvalid && s_axil_rready)) begin
+      @(posedge aclk);
+    end
+    axil_point();
+    s_axil_rready <= 1'b0;
   endtask
 
   // run: settings and weights change per frame
@@ -1542,9 +1567,27 @@ module melodica_tb;
     finish_stream();
   endtask
 
-  // run: memory BIST, then a held frame until reload
-  task automatic run_mbist();
+  // Poll STATUS until the BIST ends, and check its result
+  task automatic wait_mbist(input int start_cycle);
     logic [31:0] status;
+    reg_read(REG_STATUS, status);
+    while (!status[STATUS_MBIST_DONE] && cycle - start_cycle < 110000) begin
+      wait_clocks(500);
+      reg_read(REG_STATUS, status);
+    end
+    $display("progress: MBIST done at cycle %0d, %0d cycles after the start", cycle, cycle - start_cycle);
+    if (!status[STATUS_MBIST_DONE]) begin
+      fail("MBIST_DONE not set within 110,000 cycles of the start");
+    end
+    if (status[STATUS_MBIST_FAIL] || status[STATUS_MBIST_BUSY]) begin
+      fail($sformatf("STATUS after MBIST is 0x%08h: MBIST_FAIL or MBIST_BUSY set", status));
+    end
+    reg_check(REG_MBIST_FAIL, 32'hFFFF_FFFF, 0, "MBIST_FAIL register");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL after MBIST");
+  endtask
+
+  // run: memory BIST, a held frame until reload, then a BIST that waits for the frame
+  task automatic run_mbist();
     int start_cycle;
     int bank_before;
     start_up();
@@ -1558,20 +1601,7 @@ module melodica_tb;
     start_cycle = cycle;
     reg_check(REG_STATUS, 1 << STATUS_MBIST_BUSY, 1 << STATUS_MBIST_BUSY, "STATUS.MBIST_BUSY after MBIST_START");
     reg_write_expect(REG_WEIGHT_ADDR, 0, SLVERR);
-    reg_read(REG_STATUS, status);
-    while (!status[STATUS_MBIST_DONE] && cycle - start_cycle < 110000) begin
-      wait_clocks(500);
-      reg_read(REG_STATUS, status);
-    end
-    $display("progress: MBIST done at cycle %0d, %0d cycles after the start", cycle, cycle - start_cycle);
-    if (!status[STATUS_MBIST_DONE]) begin
-      fail("MBIST_DONE not set within 100,000 cycles of the start");
-    end
-    if (status[STATUS_MBIST_FAIL] || status[STATUS_MBIST_BUSY]) begin
-      fail($sformatf("STATUS after MBIST is 0x%08h: MBIST_FAIL or MBIST_BUSY set", status));
-    end
-    reg_check(REG_MBIST_FAIL, 32'hFFFF_FFFF, 0, "MBIST_FAIL register");
-    reg_check(REG_CTRL, 32'hFFFF_FFFF, 1 << CTRL_ENABLE, "CTRL after MBIST");
+    wait_mbist(start_cycle);
 
     // Expect both banks invalid and the frame held
     sync_banks(1'b1);
@@ -1588,6 +1618,21 @@ module melodica_tb;
     // Reload and let the frame run
     prepare_weights(frame_set[0], 1'b0);
     note_frame_start(0);
+
+    // Start the BIST again once the frame is in, which must wait until its last pixel has left
+    while (drive_packet < packets) begin
+      @(negedge clk);
+    end
+    reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_MBIST_START));
+    start_cycle = cycle;
+    $display("progress: MBIST started with the frame in flight at cycle %0d", cycle);
+    reg_check(REG_STATUS, (1 << STATUS_FRAME_BUSY) | (1 << STATUS_MBIST_BUSY) | (1 << STATUS_MBIST_DONE),
+              (1 << STATUS_FRAME_BUSY) | (1 << STATUS_MBIST_BUSY), "STATUS after MBIST_START with a frame in flight");
+    while (out_pointer < output_beats) begin
+      @(negedge clk);
+    end
+    wait_mbist(start_cycle);
+    sync_banks(1'b1);
     finish_stream();
   endtask
 
@@ -1655,6 +1700,12 @@ module melodica_tb;
     axil_point();
     axil_write_drive(REG_WEIGHT_ADDR, 0);
     axil_write_accept();
+
+    // Assert rst_n once the write is seen waiting for the partitions
+    reg_read(REG_STATUS, status);
+    if (!status[STATUS_WEIGHT_PENDING] || s_axil_bvalid) begin
+      fail("the weight write was answered before rst_n; the outstanding write was not tested");
+    end
     rst_n <= 1'b0;
     axil_write_response(response);
     long_stall = 1'b0;
