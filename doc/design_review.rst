@@ -92,8 +92,8 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - serious
      - ``row_splitter`` reflects every column at or beyond W, stripes that start at or beyond W are
        unused, the merger sends exactly W pixels, and the minimum width is 512.
-     - ``+test=sizes`` (W = 512, 1920, and 964, at which the right apron of stripe 1 folds past
-       column 0), ``+test=backpressure`` (W = 1280) and ``+test=identity`` (W = 700), against the
+     - ``+test=sizes`` (W = 512 and 1920, and W = 964, at which the right apron of stripe 1 folds
+       past column 0), ``+test=backpressure`` (W = 1280) and ``+test=identity`` (W = 700), against the
        reference model.
    * - 8
      - In shift the reset-staging flops carry pattern data on a chain and force a partition's gate
