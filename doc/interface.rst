@@ -817,8 +817,7 @@ every flop of both levels except the ten of the clock control (the phase counter
 and the ``scan_en`` retiming), and no chain crosses a phase. Each partition has 20 chains of 455 or
 456 flops and the top 6 chains of 459 or 460, and the order of every chain is written by the
 placement stage with the netlist. Each flop of a chain inverts, so a bit leaves a chain of L flops
-inverted when L is odd. The clock gates that synthesis inferred pass every edge while the retimed
-``scan_en`` is 1. The SRAMs are not selected while ``test_mode`` is 1, BIST included, and keep
+inverted when L is odd. The SRAMs are not selected while ``test_mode`` is 1, BIST included, and keep
 their contents.
 
 clk runs during a session, and the block derives four phases from it, so every flop of the block

@@ -550,13 +550,15 @@ each partition's clock pin. The figures below are budgets at SS; the run records
 trees reach.
 
 Inside the partition, clk drives one tree of BUFx12 and BUFx8 buffers (``flow/cts.tcl``) with no
-gated branches. Synthesis infers clock gates only at the top: in the partition they put about half of
-the registers 100 to 175 ps behind the others after the tree, which neither the tree builder's own
-balancing (which added 200 ps to every register) nor moving the gates up the tree brought under
-the skew limit, so the partition's enables stay as multiplexers, at 9,075 more cells and 4.7% more
-area. Each SRAM keeps the clock gate of its wrapper, which stops the macro's clock in cycles without
-an access. That gate stands beside the macro's clock pin, and ``flow/clock_gates.tcl`` feeds it
-through a buffer beside the register tree's buffer whose arrival brings the macro's clock about 50
+gated branches. Synthesis infers no clock gates at either level: in the partition, 120 inferred
+gates put about half of the registers 100 to 175 ps behind the others after the tree, which neither
+the tree builder's own balancing (which added 200 ps to every register) nor moving the gates up the
+tree brought under the skew limit, and at the top the builder balanced their branches with up to ten
+delay buffers. The enables stay as multiplexers, which costs the partition 9,075 cells and 4.7% of
+its area. Clock gates stand only behind the clock gate wrapper: the four partition gates and the
+top's gate, and one gate for each SRAM, which stops the macro's clock in cycles without an access.
+The SRAM's gate stands beside the macro's clock pin, and ``flow/clock_gates.tcl`` feeds it through a
+buffer beside the register tree's buffer whose arrival brings the macro's clock about 50
 ps ahead of the registers' mean, so that the macro's 50 ps of hold is met without hold buffers on its
 inputs.
 
@@ -734,9 +736,8 @@ Every flop of both levels is on a chain except the ten clock-control flops at th
 phase counter, the four gate enables and the four ``scan_en`` retiming flops), which make the phases
 and sample ``scan_en`` while the chains shift. Resets are synchronous, so the design is fully
 scanned. In the floorplan stage of each level, scan replacement (``flow/scan_replace.tcl``) swaps
-each of the other flops for the scan flop of the same drive and threshold voltage, and it connects
-the clock gates that synthesis inferred to the scan enable on their SE pin, so that their registers
-shift. In the placement stage, stitching (``flow/scan_stitch.tcl``) orders each chain by location.
+each of the other flops for the scan flop of the same drive and threshold voltage. In the
+placement stage, stitching (``flow/scan_stitch.tcl``) orders each chain by location.
 No chain
 crosses a phase. Each partition's chains run from its own scan ports straight to top-level pins,
 and the top's chains hold only top registers. A chain has at most 500 flops, and every chain of both

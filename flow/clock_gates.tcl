@@ -221,3 +221,139 @@ proc report_gates {} {
             [expr {$target - [arrival $macro_pin($gate)]}] [macro_lead_of $gate]]
     }
 }
+
+# Take the partitions' gates off the clock before the tree is built, and list them
+proc hold_partition_gates {} {
+    global block
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "stripe_denoiser"} {
+            continue
+        }
+        set gate [driver_of [[$inst findITerm clk] getNet]]
+        if {$gate eq "" || ![is_gate $gate]} {
+            error "clock_gates: [$inst getName]/clk is not driven by a clock gate"
+        }
+        set pin [$gate findITerm CLK]
+        lappend held [list $gate [pin_name [$inst findITerm clk]]]
+        $pin disconnect
+    }
+    return $held
+}
+
+# Put a chain of buffers in front of some loads of a net, beside a place, and return its output
+proc delay_chain {net loads stages name x y} {
+    global block
+    set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set buffer [odb::dbInst_create $block $master ${name}_$stage]
+        set output [odb::dbNet_create $block ${name}_$stage]
+        $output setSigType CLOCK
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        set net $output
+    }
+    foreach iterm $loads {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Drive the clock port's load from one buffer beside the pin, because the port's driver saw the
+# wire to the tree's root and took 149 ps; then feed each partition's gate through a buffer of its
+# own, buffer the long trunk wires, and delay the top's tree or a partition's trunk by chains of
+# buffers until the top's registers meet the partitions' ones, whose clock comes the partition's
+# own insertion after its pin
+proc build_trunk {held lead stage_ps} {
+    global block registers
+    set db [ord::get_db]
+    set port_net [$block findNet clk]
+    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+    set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    set root_net [delay_chain $port_net [$port_net getITerms] 1 clock_port_buffer $port_x $port_y]
+
+    # Run a trunk of BUFx12 repeaters at most 90 um apart from the port up, then across, to each
+    # partition's gate
+    set rest [$root_net getITerms]
+    set master [$db findMaster BUFx12_ASAP7_75t_L]
+    set dbu [$block getDefUnits]
+    set trunk_inputs {}
+    set index 0
+    foreach item $held {
+        lassign $item gate partition_pin
+        lassign [[$gate findITerm CLK] getAvgXY] found gate_x gate_y
+        set rise [expr {abs($gate_y - $port_y)}]
+        set length [expr {$rise + abs($gate_x - $port_x)}]
+        set repeaters [expr {max(1, int(ceil($length / (90.0 * $dbu))))}]
+        set net $root_net
+        for {set repeater 0} {$repeater < $repeaters} {incr repeater} {
+            set along [expr {$length * $repeater / $repeaters}]
+            if {$along <= $rise} {
+                set x $port_x
+                set y [expr {$port_y + ($gate_y > $port_y ? 1 : -1) * $along}]
+            } else {
+                set x [expr {$port_x + ($gate_x > $port_x ? 1 : -1) * ($along - $rise)}]
+                set y $gate_y
+            }
+            set buffer [odb::dbInst_create $block $master partition_clock_${index}_$repeater]
+            set output [odb::dbNet_create $block partition_clock_${index}_$repeater]
+            $output setSigType CLOCK
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $output
+            $buffer setLocation [expr {round($x)}] [expr {round($y)}]
+            $buffer setPlacementStatus PLACED
+            if {$repeater == 0} {
+                lappend trunk_inputs [$buffer findITerm A]
+            }
+            set net $output
+        }
+        [$gate findITerm CLK] connect $net
+        incr index
+    }
+    detailed_placement
+    estimate_parasitics -placement
+
+    # Measure how far the top's registers and each partition's registers stand apart
+    sort_sinks
+    set top_mean [mean_arrival $registers]
+    set partition_sum 0.0
+    foreach item $held {
+        set partition_sum [expr {$partition_sum + [arrival [lindex $item 1]] + $lead}]
+    }
+    set partition_mean [expr {$partition_sum / [llength $held]}]
+    set stages [expr {max(0, round(($partition_mean - $top_mean) / $stage_ps))}]
+    puts [format "clock_gates: top registers %.1f ps, partition registers %.1f ps, %d delay stages on the top's tree" \
+        $top_mean $partition_mean $stages]
+    delay_chain $root_net $rest $stages clock_delay $port_x $port_y
+    set top_mean [expr {$top_mean + $stages * $stage_ps}]
+
+    # Delay each partition that would lead the top's registers
+    foreach item $held trunk_input $trunk_inputs {
+        set partition [expr {[arrival [lindex $item 1]] + $lead}]
+        set stages [expr {max(0, round(($top_mean - $partition) / $stage_ps))}]
+        if {$stages > 0} {
+            set buffer [$trunk_input getInst]
+            puts "clock_gates: $stages delay stages in front of [$buffer getName]"
+            delay_chain $root_net [list $trunk_input] $stages [$buffer getName]_delay $port_x $port_y
+        }
+    }
+}
+
+# Print each partition's register arrival, its clock pin's plus the partition's insertion
+proc report_partitions {held lead} {
+    global registers
+    sort_sinks
+    set top_mean [mean_arrival $registers]
+    foreach item $held {
+        set pin [lindex $item 1]
+        puts [format "clock_gates: %s at %.1f ps, its registers at about %.1f ps against the top's %.1f ps" \
+            $pin [arrival $pin] [expr {[arrival $pin] + $lead}] $top_mean]
+    }
+}

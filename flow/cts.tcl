@@ -26,24 +26,36 @@ detailed_placement
 
 # In the partition, build the tree without the builder's latency balancing, which delayed every
 # register by 200 ps to meet its estimate of the SRAM gates' branches; those gates are placed in the
-# tree below instead. At the top the balancing evens the inferred gates' branches, and each
-# partition's clock leads the top's registers by the partition's own insertion.
+# tree below instead. At the top the balancing evens the top gate's branch against the clock-control
+# flops that stand before it. The partitions' gates stay off the builder's tree, which balanced the
+# top's registers to the partitions' own insertion and put them at 730 to 810 ps; they get a trunk
+# of their own.
 source flow/clock_gates.tcl
+set partition_gates {}
 if {$level eq "stripe_denoiser"} {
-    set balancing -no_insertion_delay
+    set balancing {-no_insertion_delay -sink_clustering_max_diameter 60}
     set macro_lead {fakeram_256x64 50 fakeram7_64x256 50}
 } else {
-    set balancing {}
+    set balancing {-sink_clustering_max_diameter 40}
     set insertion_file build/stripe_denoiser/6_final_insertion.txt
     set partition_lead [string trim [read [open $insertion_file]]]
-    set macro_lead [list fakeram7_256x256 50 stripe_denoiser $partition_lead]
+    set macro_lead {fakeram7_256x256 50}
+    set partition_gates [hold_partition_gates]
 }
 
 # Build the tree on M5 estimates with BUFx12 near the root
 clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-    -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 60 {*}$balancing
+    -sink_clustering_enable -sink_clustering_size 30 {*}$balancing
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Give the partitions their trunk, and delay the top's tree to meet them
+if {[llength $partition_gates] > 0} {
+    build_trunk $partition_gates $partition_lead 25.0
+    detailed_placement
+    estimate_parasitics -placement
+    report_partitions $partition_gates $partition_lead
+}
 
 # Feed each macro gate where its macro leads the registers by the planned amount
 set wire_ps_per_um 0.15
@@ -54,8 +66,12 @@ puts "clock_gates: removed [remove_idle_buffers] idle tree buffers"
 detailed_placement
 estimate_parasitics -placement
 report_gates
+if {[llength $partition_gates] > 0} {
+    report_partitions $partition_gates $partition_lead
+}
 repair_clock_nets
 detailed_placement
+write_db $out/5_cts_tree.odb
 
 # Count port budgets from the built tree's arrival at the registers
 set ::clock_tree_built 1

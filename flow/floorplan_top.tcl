@@ -107,7 +107,9 @@ foreach inst [$block getInsts] {
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
     -halo_width_x 2 -halo_width_y 2
 
-# Put each partition's clock gate in the spine beside the partition's clock pin
+# Put each partition's clock gate in the spine beside the partition's clock pin, as a low-threshold
+# ICGx4 for the partition's clock pin and the wire to it
+set partition_gate [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
 foreach name $stripes {
     set clock_pin [[$block findInst $name] findITerm clk]
     set gate [lindex [[$clock_pin getNet] getITerms] 0]
@@ -119,6 +121,7 @@ foreach name $stripes {
     if {![string match ICG* [[$gate getMaster] getName]]} {
         error "floorplan: $name/clk is not driven by a clock gate"
     }
+    $gate swapMaster $partition_gate
     lassign [$clock_pin getAvgXY] found x y
     set x [snap [expr {$x / double($dbu)}] $site_width]
     if {$y / double($dbu) > $spine_top - 1} {

@@ -3,9 +3,12 @@
 read_sdc flow/constraints/${level}_func.sdc
 
 # Free test_mode at the top, because OpenSTA passes no edge through a clock gate whose enable the
-# case analysis holds at 1; sign-off times each mode with its own case analysis
+# case analysis holds at 1, and leave its paths untimed, since it is static while the block runs;
+# sign-off times each mode with its own case analysis. Timed, test_mode's paths to the partitions
+# read -567 ps and drew thousands of hold buffers.
 if {$level eq "melodica_nr"} {
     unset_case_analysis [get_ports test_mode]
+    set_false_path -from [get_ports test_mode]
 }
 
 # Hold the top's register clock mux on aclk, through its inverter and the mux cell

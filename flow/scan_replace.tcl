@@ -13,9 +13,7 @@ proc net_driver {net} {
     return ""
 }
 
-# Trace a clock net back to its root: a port or a clock wrapper cell
-# Buffers and the gates that synthesis inferred are passed through, because they only
-# delay or gate the clock that feeds them.
+# Trace a clock net back to its root: a port or a clock wrapper cell, through buffers
 proc clock_root {net} {
     global clock_roots
     if {[info exists clock_roots($net)]} {
@@ -33,8 +31,6 @@ proc clock_root {net} {
         set master [[$inst getMaster] getName]
         if {[string match *.u_cell $name] || [string match *.u_mux $name]} {
             set root [join [lrange [split $name .] 0 end-1] .]
-        } elseif {[string match ICG* $master]} {
-            set root [clock_root [[$inst findITerm CLK] getNet]]
         } elseif {[regexp {^(BUF|HB)} $master]} {
             set root [clock_root [[$inst findITerm A] getNet]]
         } else {
@@ -44,43 +40,6 @@ proc clock_root {net} {
     set clock_roots($net) $root
     return $root
 }
-
-# Remove the inferred gates whose enable synthesis left tied high. Such a gate passes every edge,
-# but OpenSTA times no edge through it, so its registers would be unclocked and their scan inputs
-# unconstrained.
-set removed_gates 0
-foreach inst [$block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]] || [string match *.u_cell [$inst getName]]} {
-        continue
-    }
-    set enable_net [[$inst findITerm ENA] getNet]
-    set enable_driver [net_driver $enable_net]
-    if {$enable_driver eq "" || ![string match TIEHI* [[[$enable_driver getInst] getMaster] getName]]} {
-        continue
-    }
-    set clock_net [[$inst findITerm CLK] getNet]
-    set gated_net [[$inst findITerm GCLK] getNet]
-    set loads {}
-    foreach iterm [$gated_net getITerms] {
-        if {[$iterm getInst] ne $inst} {
-            lappend loads $iterm
-        }
-    }
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $clock_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $gated_net
-
-    # Drop the tie once it drives nothing
-    if {[llength [$enable_net getITerms]] == 1} {
-        odb::dbInst_destroy [$enable_driver getInst]
-        odb::dbNet_destroy $enable_net
-    }
-    incr removed_gates
-}
-puts "scan_replace: inferred gates with a constant enable removed $removed_gates"
 
 # Scan domains of each level: clock root -> domain
 # At the top, the flops on the free clk are the clock control's phase counter, gate enables and
@@ -116,23 +75,9 @@ set tie_net [odb::dbNet_create $block scan_tie_low]
 # Classify every flop by its clock root
 set replaced 0
 set free 0
-set gates 0
 set report [open $out/scan_flops.txt w]
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-
-    # Pass the test enable to the gates that synthesis inferred, so their registers shift
-    if {[string match ICG* $master] && ![string match *.u_cell [$inst getName]]} {
-        set root [clock_root [[$inst findITerm CLK] getNet]]
-        if {![dict exists $domains $root] || [dict get $domains $root] eq "free"} {
-            continue
-        }
-        set se [$inst findITerm SE]
-        $se disconnect
-        $se connect $enable_net
-        incr gates
-        continue
-    }
 
     if {![regexp {^DFF} $master]} {
         continue
@@ -174,4 +119,4 @@ foreach inst [$block getInsts] {
     incr replaced
 }
 close $report
-puts "scan_replace: $level scan flops $replaced, non-scan $free, gates given the test enable $gates"
+puts "scan_replace: $level scan flops $replaced, non-scan $free"

@@ -55,12 +55,10 @@ chformal -remove
 synth -top $level -flatten -noabc
 opt_clean -purge
 
-# Gate enabled registers at the top; the test enable is tied low until scan insertion. The
-# partition keeps its enables as muxes: gates inferred there put half of its registers 100 to 170 ps
-# behind the others after the tree, against a skew limit of 100 ps and 300 ps of insertion.
-if {$level ne "stripe_denoiser"} {
-    clockgate -pos ICGx1_ASAP7_75t_R ENA:CLK:GCLK -tie_lo SE -min_net_size 8
-}
+# Keep enabled registers as multiplexers, without inferred clock gates: in the partition such gates
+# put about half of the registers 100 to 175 ps behind the others after the tree, and at the top the
+# tree builder balanced their branches with up to ten delay buffers, which put the top's registers
+# at 650 to 740 ps. Clock gates stand only behind the clock gate wrapper.
 
 # Name each flop after the signal it drives
 splitnets

@@ -111,7 +111,7 @@ sources.VSS = [
 # Bump sources end
 
 [[inserted]]
-hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0, "ICG*/SE" = 0 }
+hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops, their enable from the retimed phase-0 scan_en and the inferred gates' test enable are added after synthesis; the RTL ties scan_out low"
+reason = "scan flops and their enable from the retimed phase-0 scan_en are added after synthesis; the RTL ties scan_out low"
