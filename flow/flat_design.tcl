@@ -47,7 +47,7 @@ proc estimate_wires {level database} {
     set netlist $timing_dir/estimate/$level.v
     set spef $timing_dir/estimate/$level.spef
     set source $timing_dir/estimate/$level.source
-    if {[file exists $spef] && [file mtime $spef] > [file mtime $database]} {
+    if {[file exists $source] && [file exists $spef] && [file mtime $spef] > [file mtime $database]} {
         set file [open $source]
         set previous [string trim [read $file]]
         close $file
