@@ -74,13 +74,16 @@ The bench still gained checks from this work, although none of them catches a su
   column 0 and back.
 - ``+test=malformed`` first sends a frame of two rows, whose start must be refused with ERROR bit 3
   and no output.
+- ``+test=mbist`` starts a second BIST while its frame is in flight, which must wait until the
+  frame has left, and ``+test=switch`` leaves a read response waiting for RREADY.
 
-The check was run again with this bench at commit 1772e6b and drew the same mutants. The same six
-general survivors and five control survivors remained:
+The check was run again with this bench at commit 1772e6b, and with the last two items at commit
+da53b1c. Both drew the same mutants and left the same six general survivors and five control
+survivors:
 
 .. code-block:: text
 
-   OPEN  mutants      1 of 2 items passed, 1682 s
+   OPEN  mutants      1 of 2 items passed, 1590 s
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
 
 .. list-table::
@@ -98,12 +101,16 @@ general survivors and five control survivors remained:
      - 24 of 30
      - 15 of 20
      - 1,694 s
-   * - commit 1772e6b, this bench
+   * - commit 1772e6b
      - 24 of 30
      - 15 of 20
      - 1,682 s
+   * - commit da53b1c, this bench
+     - 24 of 30
+     - 15 of 20
+     - 1,590 s
 
-The times of the last two runs were taken with the machine's load average between 9 and 14.
+The times of the last three runs were taken with the machine's load average between 9 and 14.
 
 The general bar of 26 therefore stays out of reach with this draw. It can move only if the check's
 proof of equivalence finishes on this design, which it does not within its time limit for any of
