@@ -11,9 +11,10 @@ again at commit 162ff6c, with the same six general survivors:
            fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
 
 Each survivor was then run through all eleven bench runs of that commit in the mutated design that
-the check builds, with every output port folded into a hash at every clk edge. Where a run's hash left that
-of the unmutated design, the ports were printed cycle by cycle around the first difference. The
-table gives what each survivor changes at the ports and why no check of the bench can fail it.
+the check builds, with every output port folded into a hash at every clk edge. Where a run's hash
+left that of the unmutated design, the ports were printed cycle by cycle around the first
+difference. The table gives what each survivor changes at the ports and why no check of the bench
+can fail it.
 
 .. list-table::
    :header-rows: 1
