@@ -94,7 +94,7 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
        unused, the merger sends exactly W pixels, and the minimum width is 512.
      - ``+test=sizes`` (W = 512 and 1920, and W = 964, at which the right apron of stripe 1 folds
        past column 0), ``+test=backpressure`` (W = 1280) and ``+test=identity`` (W = 700), against the
-       reference model.
+       reference model. ``+test=malformed`` sends a frame of width 300, whose start must be refused.
    * - 8
      - In shift the reset-staging flops carry pattern data on a chain and force a partition's gate
        on in every clk cycle. The phase counter cannot be on a chain. One ``scan_en`` pin that feeds

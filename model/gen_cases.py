@@ -84,11 +84,11 @@ CASES = {
         ["m_axis_tready is withdrawn at random"],
     ),
     "malformed": (
-        [frame(600, 2, 40, "w0", check=0),
+        [frame(600, 2, 40, "w0", check=0), frame(300, 16, 40, "w0", check=0),
          frame(960, 16, 40, "w0", outside=5,
                defects=[("tlast_early", 3, 700), ("tlast_late", 5, 7), ("tuser_mid", 8, 100)])],
         ["the defects below are in input.hex as sent; output.hex holds the repaired frame's output",
-         "frame 0 is two rows high, so its start is refused and all its beats are dropped"],
+         "frame 0 is two rows high and frame 1 is 300 pixels wide, so their starts are refused and all their beats are dropped"],
     ),
     "shift": (
         [frame(960, 16, 40, "w0")],
@@ -276,6 +276,10 @@ def print_histograms(gains):
             everything.append(values)
             shares = 100 * histogram(values)
             print(f"  {SET_NAMES[index]:4} {band:8} " + " ".join(f"{share:7.1f}" for share in shares))
+
+        # Skip a set that no frame of the chosen cases uses
+        if not everything:
+            continue
         shares = 100 * histogram(np.concatenate(everything))
         print(f"  {SET_NAMES[index]:4} {'all':8} " + " ".join(f"{share:7.1f}" for share in shares))
 

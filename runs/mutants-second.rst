@@ -78,6 +78,8 @@ The bench still gained checks from this work, although none of them catches a su
 - ``+test=mbist`` starts a second BIST while its frame is in flight, which must wait until the
   frame has left, and ``+test=switch`` leaves a read response waiting for RREADY.
 
+After the last run below, ``+test=malformed`` gained a second refused frame, 300 pixels wide.
+
 The check was run again with this bench at commit 1772e6b, and with the last two items at commit
 da53b1c. Both drew the same mutants and left the same six general survivors and five control
 survivors:

@@ -514,10 +514,11 @@ module melodica_tb;
       end
     end
 
-    // Offer the next packet when it is allowed and due
+    // Offer the next packet when it is allowed and due, and the rows of a refused frame at once
     if (!in_packet && drive_packet < allow_packets && drive_packet < packets) begin
       frame_first = drive_packet > 0 && drive_packet == frame_first_packet[packet_frame[drive_packet]];
-      if (cycle >= next_offer_cycle + (frame_first ? frame_gap : 0)) begin
+      if (cycle >= next_offer_cycle + (frame_first ? frame_gap : 0)
+          || (packet_row[drive_packet] > 0 && frame_refused[packet_frame[drive_packet]])) begin
         in_packet = 1'b1;
       end
     end
@@ -1067,7 +1068,7 @@ module melodica_tb;
         if (word == "outside") begin
           expected_error = expected_error | (1 << ERROR_OUTSIDE);
         end else if (word == "refused" && value0 >= 0 && value0 < frames) begin
-          expected_error = expected_error | (1 << ERROR_FRAME_SIZE) | (1 << ERROR_OUTSIDE);
+          expected_error = expected_error | (1 << ERROR_OUTSIDE);
           frame_refused[value0] = 1'b1;
         end else begin
           if (word == "tlast_early") begin
@@ -1215,8 +1216,9 @@ module melodica_tb;
 
   // Update the model once a frame has started
   task automatic note_frame_start(input int frame_index);
+    logic refused_before;
 
-    // Expect a refused frame to leave its error bit and nothing else
+    // Expect a refused frame to leave its error bits and nothing else, and clear its size error
     if (frame_refused[frame_index]) begin
       while (drive_packet <= frame_last_packet[frame_index]) begin
         @(negedge clk);
@@ -1224,10 +1226,16 @@ module melodica_tb;
       wait_clocks(16);
       $display("progress: refused frame %0d dropped by cycle %0d", frame_index, cycle);
       check_banks($sformatf("after refused frame %0d", frame_index));
-      reg_check(REG_ERROR, 1 << ERROR_FRAME_SIZE, 1 << ERROR_FRAME_SIZE, "ERROR.FRAME_SIZE after a refused frame");
+      reg_check(REG_ERROR, (1 << ERROR_FRAME_SIZE) | (1 << ERROR_OUTSIDE), (1 << ERROR_FRAME_SIZE) | (1 << ERROR_OUTSIDE),
+                $sformatf("ERROR after refused frame %0d", frame_index));
+      reg_write(REG_ERROR, 1 << ERROR_FRAME_SIZE);
 
-      // No frame is in flight before the first, so FRAME_BUSY must still read 0
-      if (frame_index == 0) begin
+      // Expect FRAME_BUSY still 0 while no earlier frame has started
+      refused_before = 1'b1;
+      for (int earlier = 0; earlier < frame_index; earlier++) begin
+        refused_before = refused_before && frame_refused[earlier];
+      end
+      if (refused_before) begin
         reg_check(REG_STATUS, 1 << STATUS_FRAME_BUSY, 0, "STATUS.FRAME_BUSY after a refused frame");
       end
       return;
