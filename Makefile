@@ -24,6 +24,7 @@ SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
 ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
+GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 endif
 PYTHON_EXE ?= python3
 
@@ -35,7 +36,7 @@ shift: $(BUILD)/4_place.odb
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: slvt idle_power shift_ir flat_timing clock_report bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route eco finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -44,6 +45,7 @@ place: $(BUILD)/4_place.odb
 cts: $(BUILD)/5_cts.odb
 grt: $(BUILD)/5_1_grt.odb
 route: $(BUILD)/5_2_route.odb
+eco: $(BUILD)/5_3_eco.odb
 finish: $(BUILD)/6_final.odb
 gds: $(BUILD)/6_final.gds
 abstract: build/stripe_denoiser/stripe_denoiser.lef
@@ -115,8 +117,17 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 	openroad -no_init -exit flow/route.tcl > $(BUILD)/5_route.log 2>&1 || (tail -20 $(BUILD)/5_route.log; false)
 	@grep -E "DRT-0199|ANT-0002|Number of violations" $(BUILD)/5_route.log | tail -3
 
-$(BUILD)/finish.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,$(SCRIPTS) flow/finish.tcl flow/flow_constraints.tcl flow/report.tcl flow/clock_gates.tcl $(SDC) $(BUILD)/5_2_route.odb)
+# Repair what the routed design still misses, routing only the changed nets again
+$(BUILD)/eco.stamp: FORCE $(BUILD)/5_2_route.odb
+	$(call stamp,$@,$(SCRIPTS) flow/eco.tcl flow/flow_constraints.tcl $(SDC) $(BUILD)/5_2_route.odb)
+
+$(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
+	@echo "eco: $(LEVEL)"
+	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
+
+$(BUILD)/finish.stamp: FORCE $(BUILD)/5_3_eco.odb
+	$(call stamp,$@,$(SCRIPTS) flow/finish.tcl flow/flow_constraints.tcl flow/report.tcl flow/clock_gates.tcl $(SDC) $(BUILD)/5_3_eco.odb)
 
 $(BUILD)/6_final.odb: $(BUILD)/finish.stamp
 	@echo "finish: $(LEVEL)"
@@ -128,7 +139,7 @@ $(BUILD)/gds.stamp: FORCE $(BUILD)/6_final.odb
 
 $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	@echo "gds: $(LEVEL)"
-	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def > $(BUILD)/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/6_final_gds.log; false)
+	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(GDS_BLOCKS) > $(BUILD)/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/6_final_gds.log; false)
 
 $(BUILD)/abstract.stamp: FORCE $(BUILD)/6_final.odb
 	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/6_final.odb)
@@ -182,12 +193,55 @@ build/bench/V$(BENCH_TOP): build/bench/bench.stamp
 	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style --top-module $(BENCH_TOP) \
 		-Mdir build/bench/obj -o ../V$(BENCH_TOP) $(addprefix -v ,$(BENCH_CELLS)) $(BENCH_FILES) > build/bench/verilator.log 2>&1 || (tail -20 build/bench/verilator.log; false)
 
-# Run sign-off on every level, partition first
+# Build both levels to GDS, partition first, and run sign-off and the own checks on each
 signoff:
-	$(MAKE) LEVEL=stripe_denoiser place
-	$(MAKE) LEVEL=melodica_nr place
+	$(MAKE) LEVEL=stripe_denoiser gds abstract
+	$(MAKE) LEVEL=melodica_nr gds
 	signoff run -j 4 signoff/stripe_denoiser.toml
 	signoff run -j 4 signoff/melodica_nr.toml
+	$(MAKE) slvt clock_report flat_timing idle_power shift_ir
+
+# Count cells by threshold flavour at both levels and over the whole design
+slvt:
+	python3 flow/slvt_share.py
+
+# Standard-cell power in preview and blanking against full load, from a simulation of both netlists
+idle_power:
+	python3 flow/idle_power.py
+
+# Power and IR drop of the shift session with the same limits, partition first, apart from the
+# functional runs' folders
+shift_ir:
+	signoff run -j 4 signoff/stripe_denoiser_shift.toml --only power,ir --out build/power/signoff/stripe_denoiser_shift
+	signoff run -j 4 signoff/melodica_nr_shift.toml --only power,ir --out build/power/signoff/melodica_nr_shift
+
+# Time both levels flat from their final views, each mode and corner in a session of its own,
+# because a session with several corners mixes their generated clocks' latencies; func goes first,
+# since shift and capture leave the SRAM read paths to it
+FLAT_CORNERS ?= SS FF
+FLAT_MODES ?= func shift capture mbist
+flat_timing:
+	@mkdir -p build/timing/log
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+		for mode in $(FLAT_MODES); do \
+			echo "flat_timing: $$mode $$corner"; \
+			MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads 3 -exit flow/flat_timing.tcl > build/timing/log/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
+			grep -E "^flat_(timing|design): .*(WNS|PASS|FAIL|DEVELOPMENT|endpoints)|^Error" build/timing/log/flat_$${mode}_$$corner.log; \
+		done; \
+	done; \
+	exit $$failed
+
+# Measure clk insertion and skew over every register of both levels, and the shift phases
+clock_report:
+	@mkdir -p build/timing/log
+	@failed=0; \
+	for mode in func shift; do \
+		echo "clock_report: $$mode"; \
+		MODE=$$mode sta -no_init -no_splash -threads 3 -exit flow/clock_report.tcl > build/timing/log/clock_$$mode.log 2>&1 || failed=1; \
+		grep -E "^clock_report: |^flat_design: DEVELOPMENT|^Error" build/timing/log/clock_$$mode.log; \
+	done; \
+	exit $$failed
 
 # Landing checks: the benches beside the flow, two jobs at a time
 ci:

@@ -357,3 +357,37 @@ proc report_partitions {held lead} {
             $pin [arrival $pin] [expr {[arrival $pin] + $lead}] $top_mean]
     }
 }
+
+# List the clock pins of the registers of one clock
+proc clock_registers {clock_name} {
+    global block
+    set pins {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set pin [pin_name [$inst findITerm CLK]]
+        if {[get_full_name [get_property [get_pins $pin] clocks]] eq $clock_name} {
+            lappend pins $pin
+        }
+    }
+    return $pins
+}
+
+# Delay a second clock's tree at its port by a chain until its registers meet clk's, because paths
+# between the two are timed as synchronous and a gap between the trees needs hold buffers on every
+# path from the later clock to the earlier
+proc align_clock {port_name stage_ps} {
+    global block
+    set port_net [$block findNet $port_name]
+    set target [mean_arrival [clock_registers clk]]
+    set mean [mean_arrival [clock_registers $port_name]]
+    set stages [expr {max(0, round(($target - $mean) / $stage_ps))}]
+    set port_box [[lindex [$port_net getBTerms] 0] getBBox]
+    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
+    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    delay_chain $port_net [$port_net getITerms] $stages ${port_name}_delay $x $y
+    puts [format "clock_gates: %s registers at %.1f ps against clk's %.1f ps, %d delay stages" \
+        $port_name $mean $target $stages]
+    return $stages
+}

@@ -49,12 +49,15 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list {BUFx4_ASAP7_75t_L B
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Give the partitions their trunk, and delay the top's tree to meet them
+# Give the partitions their trunk, delay the top's tree to meet them, and aclk's to meet clk's
 if {[llength $partition_gates] > 0} {
     build_trunk $partition_gates $partition_lead 25.0
     detailed_placement
     estimate_parasitics -placement
     report_partitions $partition_gates $partition_lead
+    align_clock aclk 25.0
+    detailed_placement
+    estimate_parasitics -placement
 }
 
 # Feed each macro gate where its macro leads the registers by the planned amount

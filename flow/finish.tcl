@@ -1,7 +1,7 @@
 # Fill, extraction and the final views
 
 source flow/platform.tcl
-read_db $out/5_2_route.odb
+read_db $out/5_3_eco.odb
 apply_kit_rules
 set ::clock_tree_built 1
 source flow/flow_constraints.tcl

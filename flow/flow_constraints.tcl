@@ -9,10 +9,20 @@ read_sdc flow/constraints/${level}_func.sdc
 if {$level eq "melodica_nr"} {
     unset_case_analysis [get_ports test_mode]
     set_false_path -from [get_ports test_mode]
+
+    # Leave untimed the partitions' reset straight from rst_n, which they take only in test mode
+    set_false_path -from [get_ports rst_n] -to [get_pins u_stripe*/rst_n]
 }
 
 # Hold the top's register clock mux on aclk, through its inverter and the mux cell
 set register_clock_select [get_pins -quiet {u_clock_control.u_register_clock_mux.u_select_inverter/A u_clock_control.u_register_clock_mux.u_mux/B2}]
 if {[llength $register_clock_select] > 0} {
     set_case_analysis 0 $register_clock_select
+}
+
+# Free the scan enables, so that repair buffers them: held at 0, the partition's scan_en drove its
+# 9,108 scan flops from the port unbuffered through clock tree and routing
+unset_case_analysis [get_ports scan_en]
+if {$level eq "melodica_nr"} {
+    unset_case_analysis [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
 }

@@ -9,6 +9,10 @@ set_clock_uncertainty -hold 8 [get_clocks clk]
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Hold the retimed scan enables at 1 too, which they are from the first edge of each phase in a
+# shift session, so that the flops' functional inputs are not timed in shift
+set_case_analysis 1 [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
+
 # Follow a clock pin back through buffers and inverters to the clock gate that drives it
 proc driving_gate {pin} {
     while {1} {

@@ -307,8 +307,9 @@ module row_scheduler
     end
   end
 
-  // Clock the stripes for the next group of four edges
-  assign slot_clock = ({STRIPES{slot_running & (slot_cycle != LAST_CYCLE)}} & slot_stripes) | ({STRIPES{next_pending}} & next_stripes);
+  // Clock the stripes for the next group of four edges; a stripe that only flushes stops once its
+  // last row has left it, not at the end of the slot
+  assign slot_clock = ({STRIPES{slot_running & (slot_cycle != LAST_CYCLE)}} & slot_stripes & (slot_row | held)) | ({STRIPES{next_pending}} & next_stripes);
 
   // Check slot alignment and tag reuse
   always_ff @(posedge clk) begin
