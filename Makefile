@@ -28,15 +28,25 @@ GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_den
 endif
 PYTHON_EXE ?= python3
 
-# Shift random data through every chain of the placed netlist; the top takes the partition's too
-shift: $(BUILD)/4_place.odb
+# Shift random data through every chain of the final netlist; the top takes the partition's too
+shift: $(BUILD)/6_final.odb
 	python3 flow/shift_sim.py $(LEVEL)
+
+# Run the memory BIST through the registers on the final netlists of both levels
+mbist_sim:
+	$(MAKE) LEVEL=melodica_nr finish
+	python3 flow/gate_sim.py mbist
+
+# Hold every control output known from reset on, in a four-state simulation of the final netlists
+xsim:
+	$(MAKE) LEVEL=melodica_nr finish
+	python3 flow/gate_sim.py unknown
 
 # Hold the package's chain counts to the flop counts of both levels
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: slvt idle_power shift_ir flat_timing clock_report bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route eco finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: mbist_sim xsim coverage slvt idle_power shift_ir flat_timing clock_report bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route eco finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -142,7 +152,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 	$(PYTHON_EXE) flow/gds.py $(BUILD)/6_final.def $(BUILD)/6_final.gds $(GDS_BLOCKS) > $(BUILD)/6_final_gds.log 2>&1 || (tail -20 $(BUILD)/6_final_gds.log; false)
 
 $(BUILD)/abstract.stamp: FORCE $(BUILD)/6_final.odb
-	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/6_final.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl $(SDC) $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef $(BUILD)/6_final_FF.spef)
 
 build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib: FORCE
 	$(MAKE) LEVEL=stripe_denoiser build/stripe_denoiser/abstract.done
@@ -150,7 +160,7 @@ build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_
 build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 	@echo "abstract: stripe_denoiser"
 	@for corner in SS TT FF; do \
-		CORNER=$$corner openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract_$$corner.log 2>&1 || (tail -20 build/stripe_denoiser/abstract_$$corner.log; exit 1); \
+		env -u CORNERS CORNER=$$corner openroad -no_init -exit flow/abstract.tcl > build/stripe_denoiser/abstract_$$corner.log 2>&1 || (tail -20 build/stripe_denoiser/abstract_$$corner.log; exit 1); \
 	done
 	@touch $@
 
@@ -199,7 +209,13 @@ signoff:
 	$(MAKE) LEVEL=melodica_nr gds
 	signoff run -j 4 signoff/stripe_denoiser.toml
 	signoff run -j 4 signoff/melodica_nr.toml
-	$(MAKE) slvt clock_report flat_timing idle_power shift_ir
+	$(MAKE) LEVEL=stripe_denoiser shift
+	$(MAKE) LEVEL=melodica_nr shift
+	$(MAKE) mbist_sim xsim slvt clock_report flat_timing idle_power shift_ir
+
+# Measure the RTL's line and branch coverage over every bench run, failing below 90%
+coverage:
+	flow/coverage.sh 90
 
 # Count cells by threshold flavour at both levels and over the whole design
 slvt:
@@ -249,7 +265,7 @@ ci:
 
 ci-bench:
 	signoff run -j 4 signoff/stripe_denoiser.toml --only lock,design,bench --out build/signoff/stripe_denoiser.ci
-	signoff run -j 6 signoff/melodica_nr.toml --only lock,design,bench,mutants --out build/signoff/melodica_nr.ci
+	signoff run -j 6 signoff/melodica_nr.toml --only lock,design,bench,mutants,coverage --out build/signoff/melodica_nr.ci
 
 # Run the flow's stages one after another, since each reads the one before
 ci-flow:

@@ -853,7 +853,8 @@ first clk rising edge after ``test_mode`` rises. If you number the clk rising ed
 A chain takes ``scan_in`` at each edge of its phase. Drive it within 1.5 ns after the previous edge
 of that phase and hold it until the next. ``scan_out`` changes after each edge of its phase and is
 valid from 2.27 ns after that edge (the 3.772 ns phase period less the 1.5 ns budget) until the
-next. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
+next. Outside a test session each ``scan_out`` bit carries the last flop of its chain, which may be
+a data flop without a reset, so it is not defined until that flop is written. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The
@@ -871,7 +872,11 @@ A single capture goes as follows, with the last shift of a load in edges 4j + 1 
 3. Each domain captures once: the top and ``u_stripe0`` at edge 4j + 9, ``u_stripe1`` at 4j + 10,
    ``u_stripe2`` at 4j + 11 and ``u_stripe3`` at 4j + 12. Shifting resumes at edge 4j + 13.
 
-Capture therefore runs in phase order, and a path from one domain into the next gets one clk
-period. Hold ``rst_n`` and ``aresetn`` high while you shift. In a session the partitions' resets come
-straight from the ``rst_n`` pin, so a pattern may drive it in capture. After a session, lower
-``test_mode`` and assert both resets before normal operation, because every flop holds pattern data.
+Capture therefore runs in phase order, and a path from one domain into the next gets one clk period.
+Hold ``rst_n`` and ``aresetn`` high while you shift. In a session the partitions' resets come
+straight from the ``rst_n`` pin, so a pattern may drive it in capture. The outputs of the stream and
+register ports come from flops on the chains, so in a session they carry pattern data, apart from
+``s_axis_tready`` and ``m_axis_tvalid``, which a capture with ``rst_n`` low holds low until the next
+``phase0`` edge. A session overwrites every register of the register map, the bank state in STATUS
+included, while the SRAMs keep their contents. After a session, lower ``test_mode`` and assert both
+resets before normal operation, because every flop holds pattern data.

@@ -72,8 +72,8 @@ foreach inst [$block getInsts] {
 puts "eco: $added cells added, $changed nets to route again"
 global_route -end_incremental
 
-# Route the changed nets in detail
+# Route the changed nets in detail, for at most twelve iterations
 set_thread_count 8
-detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 64 -verbose 1
+detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
 check_antennas
 write_db $out/5_3_eco.odb

@@ -7,10 +7,16 @@ set ::clock_tree_built 1
 source flow/flow_constraints.tcl
 set block [ord::get_db_block]
 
-# Fill the rows with decaps first, then plain fillers
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Fill the rows with plain fillers, which carry only the rails: decaps added after routing can
+# break spacing to the wires
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
 global_connect
 check_placement -verbose
+
+# Write the database and the DEF before extraction, which drops the router's patches
+write_db $out/6_final.odb
+write_def $out/6_final.def
+write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 
 # Extract the routed wires; the kit has one rule set, which serves every corner
 define_process_corner -ext_model_index 0 X
@@ -49,6 +55,3 @@ report_checks -path_delay min -format full_clock_expanded -digits 1 > $out/6_fin
 save_image -resolution 0.25 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
     -display_option {Misc/Instances/Names false} $out/6_final.png
 
-write_db $out/6_final.odb
-write_def $out/6_final.def
-write_verilog -remove_cells {DECAP* FILLER* TAPCELL*} $out/6_final.v

@@ -166,7 +166,12 @@ module melodica_nr_gate_tb;
   always @(negedge clk) begin
     if (watching) begin
       watched_cycles++;
-      check_known(0, scan_out, SCAN_CHAINS);
+
+      // Judge scan data only in a test session; outside one it is the last flop of each chain,
+      // which may be a data flop without reset, and it is only listed below
+      if (test_mode === 1'b1) begin
+        check_known(0, scan_out, SCAN_CHAINS);
+      end
       check_known(1, s_axis_tready, 1);
       check_known(3, m_axis_tvalid, 1);
 
