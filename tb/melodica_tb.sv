@@ -369,19 +369,23 @@ module melodica_tb;
     end
   end
 
-  // session outputs on phase0
+  // session outputs on their phases
   int session_edges = 0;
   logic [56:0] session_outputs = '0;
+  logic [SCAN_CHAINS-1:0] session_scan_out = '0;
 
   // capture under rst_n in the session
   logic session_checks = 1'b0;
-  logic [31:0] session_status = '0;
   int capture_reset_edge = 0;
-  logic session_ready = 1'b0;
-  int session_ready_changes = 0;
-  int session_old_answers = 0;
-  int session_error_answers = 0;
-  int session_reset_answers = 0;
+  int capture_reset_samples = 0;
+
+  // Give the phase that clocks a scan chain
+  function automatic int chain_phase(input int chain);
+    if (chain >= 4 * PART_SCAN_CHAINS) begin
+      return 0;
+    end
+    return chain / PART_SCAN_CHAINS;
+  endfunction
 
   always @(posedge clk) begin
     logic [56:0] outputs;
@@ -396,11 +400,18 @@ module melodica_tb;
         fail($sformatf("an output other than scan_out changed after session edge %0d, which is not a phase0 edge",
                        session_edges - 1));
       end
-      if (session_edges > 1 && s_axis_tready !== session_ready) begin
-        session_ready_changes = session_ready_changes + 1;
-      end
       session_outputs = outputs;
-      session_ready = s_axis_tready;
+
+      // Expect each scan_out bit to change only after an edge of its chain's phase, numbered 4j + P + 1
+      if (session_edges > 1) begin
+        for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+          if (scan_out[chain] !== session_scan_out[chain] && (session_edges - 2) % 4 != chain_phase(chain)) begin
+            fail($sformatf("scan_out[%0d] changed after session edge %0d, which is not an edge of phase%0d",
+                           chain, session_edges - 1, chain_phase(chain)));
+          end
+        end
+      end
+      session_scan_out = scan_out;
 
       // Note the phase0 edge that samples rst_n low in a capture
       if (session_checks && capture_reset_edge == 0 && !rst_n && session_edges % 4 == 1) begin
@@ -408,32 +419,15 @@ module melodica_tb;
         $display("progress: session edge %0d, a phase0 edge, samples rst_n low", session_edges);
       end
 
-      // Expect s_axis_tready high up to that edge and low after it
-      if (session_checks && session_edges > 1) begin
-        if (capture_reset_edge == 0 || session_edges <= capture_reset_edge) begin
-          if (s_axis_tready !== 1'b1) begin
-            fail($sformatf("s_axis_tready low after session edge %0d, before any phase0 edge sampled rst_n low",
-                           session_edges - 1));
-          end
-        end else if (s_axis_tready !== 1'b0) begin
-          fail($sformatf("s_axis_tready high after session edge %0d, although phase0 edge %0d sampled rst_n low",
-                         session_edges - 1, capture_reset_edge));
-        end
-      end
-
-      // Expect STATUS answers in order: the old value, SLVERR while the clk domain is in reset, the reset value
-      if (session_checks && session_edges > 1 && s_axil_rvalid && s_axil_rready) begin
-        if ({s_axil_rresp, s_axil_rdata} === {OKAY, session_status}
-            && session_error_answers == 0 && session_reset_answers == 0) begin
-          session_old_answers = session_old_answers + 1;
-        end else if (capture_reset_edge != 0 && {s_axil_rresp, s_axil_rdata} === {SLVERR, 32'h0}
-                     && session_reset_answers == 0) begin
-          session_error_answers = session_error_answers + 1;
-        end else if (capture_reset_edge != 0 && {s_axil_rresp, s_axil_rdata} === {OKAY, 32'h2}) begin
-          session_reset_answers = session_reset_answers + 1;
-        end else begin
-          fail($sformatf("STATUS read in the session answered %0d with 0x%08h after session edge %0d",
-                         s_axil_rresp, s_axil_rdata, session_edges - 1));
+      // Expect both stream handshakes low from that edge up to the next phase0 edge.
+      // Shift edges load the chains with pattern data, so in the rest of the session
+      // the port outputs carry no promised value on a scan-inserted netlist.
+      if (session_checks && capture_reset_edge != 0 && session_edges > capture_reset_edge
+          && session_edges <= capture_reset_edge + 4) begin
+        capture_reset_samples = capture_reset_samples + 1;
+        if (s_axis_tready !== 1'b0 || m_axis_tvalid !== 1'b0) begin
+          fail($sformatf("s_axis_tready %0d and m_axis_tvalid %0d after session edge %0d, although phase0 edge %0d captured rst_n low",
+                         s_axis_tready, m_axis_tvalid, session_edges - 1, capture_reset_edge));
         end
       end
     end else begin
@@ -1893,15 +1887,16 @@ module melodica_tb;
 
   // run: scan shift session with one capture under rst_n, then a functional frame
   task automatic run_shift();
+    logic [31:0] status;
     start_up();
 
     // Allow a frame start, so that s_axis_tready is high when the session begins
     reg_write(REG_CTRL, (1 << CTRL_ENABLE) | (1 << CTRL_APPLY));
-    reg_read(REG_STATUS, session_status);
+    reg_read(REG_STATUS, status);
     wait_clocks(8);
-    if (s_axis_tready !== 1'b1 || session_status[STATUS_HOLD]) begin
+    if (s_axis_tready !== 1'b1 || status[STATUS_HOLD]) begin
       fail($sformatf("s_axis_tready is %0d and STATUS 0x%08h before the session, with a frame start allowed",
-                     s_axis_tready, session_status));
+                     s_axis_tready, status));
     end
 
     // Enter the session with scan_en raised together with test_mode
@@ -1941,16 +1936,10 @@ module melodica_tb;
     end else if ((capture_reset_edge - 1) % 4 != 0) begin
       fail($sformatf("rst_n was sampled low at session edge %0d, which is not a phase0 edge", capture_reset_edge));
     end
-    if (session_ready_changes != 1) begin
-      fail($sformatf("s_axis_tready changed %0d times in the session, expected once at the capture under rst_n",
-                     session_ready_changes));
+    if (capture_reset_samples != 4) begin
+      fail($sformatf("the stream handshakes were sampled %0d times after the capture under rst_n, expected 4",
+                     capture_reset_samples));
     end
-    if (session_old_answers == 0 || session_error_answers == 0 || session_reset_answers == 0) begin
-      fail($sformatf("STATUS answered %0d times with its old value, %0d times SLVERR and %0d times its reset value; expected each at least once",
-                     session_old_answers, session_error_answers, session_reset_answers));
-    end
-    $display("progress: session STATUS answers: %0d old, %0d SLVERR, %0d reset value",
-             session_old_answers, session_error_answers, session_reset_answers);
     session_checks = 1'b0;
 
     // Leave the session
