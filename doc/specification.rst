@@ -589,7 +589,7 @@ earlier than the leaf, so the enable has one period less that delay and the setu
 In 1080p30 preview the row period is at least 1.0604 GHz / (30 x 1080) = 32,700 cycles, so each of
 the two used partitions is clocked for one slot of 3,984 cycles in each row period, about 12% of the
 time, and the two unused partitions are stopped. Standard-cell power in preview is therefore expected
-under the 15% limit. The idle power check on the preview activity is planned.
+under the 15% limit, which ``make idle_power`` checks on the bench's preview activity.
 
 Resets
 ~~~~~~
@@ -830,26 +830,27 @@ eleven runs pass on the RTL.
    * - ``+test=preview``
      - two 1920 x 16 frames with vertical blanking, two stripes unused
    * - ``+test=sizes``
-     - 1280 x 17, 512 x 16, 1920 x 18 and 3840 x 19 with minimum blanking
+     - 512 x 17, 1920 x 18 and 964 x 19, whose stripe 1 apron folds twice, with minimum blanking
    * - ``+test=identity``
      - 3840 x 18 and 700 x 17 with identity weights, output equal to input
    * - ``+test=switch``
      - three frames that change width, noise level and weights
    * - ``+test=resets``
-     - five frames of 960 and 1280 pixels, one cut by ``rst_n`` with a weight write outstanding, one
-       with ``aresetn`` pulsed mid-frame while a weight write waits for a bank in use, accesses in
-       the first cycle after each reset
+     - frames of 960 and 1280 pixels, one cut by ``rst_n`` while an output pixel waits, an input row
+       is half taken and a weight write is outstanding, one with ``aresetn`` pulsed mid-frame while a
+       weight write waits for a bank in use, accesses in the first cycle after each reset
    * - ``+test=weights``
      - a weight load right after reset, a load during a 960-pixel frame, a write refused while APPLY
        is pending, and a load in mid-frame without APPLY
    * - ``+test=mbist``
-     - memory BIST, a frame held until a reload and APPLY, then the frame
+     - memory BIST, a second BIST that waits for a frame in flight, a frame held until a reload and
+       APPLY, then the frame
    * - ``+test=backpressure``
      - two frames with random ``m_axis_tready`` and a stall of six row periods
    * - ``+test=malformed``
-     - early and late TLAST, TUSER inside a frame, and pixels outside a frame
+     - early and late TLAST, TUSER inside a frame, pixels outside a frame, and two refused frame sizes
    * - ``+test=shift``
-     - a shift session in ``test_mode``, a reset, then a frame
+     - a shift session in ``test_mode`` with a capture under ``rst_n`` low, a reset, then a frame
 
 The project's own scripts add the checks below. The findings of the design review and the runs that
 cover them are listed in :doc:`design_review`.
@@ -863,17 +864,21 @@ cover them are listed in :doc:`design_review`.
    * - schedule replay (``model/schedule.py``)
      - passes, with its own pass offsets and with the RTL's
    * - shift simulation through every chain (``make shift``)
-     - passes on the placed netlists, 20 chains of the partition and all 86 of the top; the final
-       netlists are not yet built
+     - passes on the placed and clock-tree netlists, 20 chains of the partition and all 86 of the top;
+       the run records say which final netlists it has run on
    * - chain counts against the package (``make scan_plan``)
      - reports 19 partition chains against the package's 20 (see :ref:`spec-scan`)
    * - placed design against this floorplan and the scan targets (``make check``)
      - runs in CI on the partition
-   * - four-state simulation in which no control output is unknown after reset
-     - planned
-   * - flat timing across the hierarchy, and the skew of every register of both levels
-     - planned, after the clock tree
-   * - idle power on the preview activity
-     - planned
-   * - capture simulation with ``rst_n`` low, and memory BIST on the final netlist
-     - planned
+   * - four-state simulation in which no control output is unknown after reset (``make xsim``)
+     - written (``tb/gate/``); scan_out is judged only in a test session
+   * - flat timing across the hierarchy, every mode at SS and FF (``make flat_timing``), and clk
+       insertion and skew over every register of both levels (``make clock_report``)
+     - written; they need the final netlists and SPEF of both levels
+   * - idle power on the preview and blanking activity (``make idle_power``), SLVT share (``make slvt``)
+     - written; the run records give the figures
+   * - memory BIST of every macro on the netlists (``make mbist_sim``)
+     - passes on the placed and clock-tree netlists of both levels
+   * - line and branch coverage over every bench run (``make coverage``, and sign-off's coverage
+       check in CI)
+     - 98.42% of lines and 98.56% of branches (``flow/coverage.sh``)
