@@ -265,6 +265,18 @@ proc delay_chain {net loads stages name x y} {
     return $net
 }
 
+# Place delay chains at the middle of the die, away from the pin region at the south edge, whose
+# routing a chain of 30 buffers beside the clock port overflowed; return the place and the delay of
+# the wire to it, at the 0.55 ps a micron that the trunk's repeaters showed
+proc chain_place {from_x from_y} {
+    global block
+    set die [$block getDieArea]
+    set x [expr {([$die xMin] + [$die xMax]) / 2}]
+    set y [expr {([$die yMin] + [$die yMax]) / 2}]
+    set distance [expr {(abs($x - $from_x) + abs($y - $from_y)) / double([$block getDefUnits])}]
+    return [list $x $y [expr {0.55 * $distance}]]
+}
+
 # Drive the clock port's load from one buffer beside the pin, because the port's driver saw the
 # wire to the tree's root and took 149 ps; then feed each partition's gate through a buffer of its
 # own, buffer the long trunk wires, and delay the top's tree or a partition's trunk by chains of
@@ -328,11 +340,31 @@ proc build_trunk {held lead stage_ps} {
         set partition_sum [expr {$partition_sum + [arrival [lindex $item 1]] + $lead}]
     }
     set partition_mean [expr {$partition_sum / [llength $held]}]
-    set stages [expr {max(0, round(($partition_mean - $top_mean) / $stage_ps))}]
+    lassign [chain_place $port_x $port_y] chain_x chain_y wire_ps
+    set stages [expr {max(0, round(($partition_mean - $top_mean - $wire_ps) / $stage_ps))}]
     puts [format "clock_gates: top registers %.1f ps, partition registers %.1f ps, %d delay stages on the top's tree" \
         $top_mean $partition_mean $stages]
-    delay_chain $root_net $rest $stages clock_delay $port_x $port_y
-    set top_mean [expr {$top_mean + $stages * $stage_ps}]
+    set net $root_net
+    set loads $rest
+    if {$stages > 0} {
+        set net [delay_chain $root_net $rest $stages clock_delay $chain_x $chain_y]
+        set loads [$net getITerms]
+    }
+
+    # Measure again and lengthen the chain while the top's registers still lead by half a stage
+    for {set round 1} {$round <= 3} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        sort_sinks
+        set top_mean [mean_arrival $registers]
+        set more [expr {round(($partition_mean - $top_mean) / $stage_ps)}]
+        puts [format "clock_gates: round %d, top registers %.1f ps, %d more delay stages" $round $top_mean [expr {max(0, $more)}]]
+        if {$more <= 0} {
+            break
+        }
+        set net [delay_chain $net $loads $more clock_delay_${round} $chain_x $chain_y]
+        set loads [$net getITerms]
+    }
 
     # Delay each partition that would lead the top's registers
     foreach item $held trunk_input $trunk_inputs {
@@ -341,7 +373,8 @@ proc build_trunk {held lead stage_ps} {
         if {$stages > 0} {
             set buffer [$trunk_input getInst]
             puts "clock_gates: $stages delay stages in front of [$buffer getName]"
-            delay_chain $root_net [list $trunk_input] $stages [$buffer getName]_delay $port_x $port_y
+            lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
+            delay_chain $root_net [list $trunk_input] $stages [$buffer getName]_delay $buffer_x [expr {$buffer_y + 20000}]
         }
     }
 }
@@ -382,10 +415,9 @@ proc align_clock {port_name stage_ps} {
     set port_net [$block findNet $port_name]
     set target [mean_arrival [clock_registers clk]]
     set mean [mean_arrival [clock_registers $port_name]]
-    set stages [expr {max(0, round(($target - $mean) / $stage_ps))}]
     set port_box [[lindex [$port_net getBTerms] 0] getBBox]
-    set x [expr {([$port_box xMin] + [$port_box xMax]) / 2}]
-    set y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+    lassign [chain_place [expr {([$port_box xMin] + [$port_box xMax]) / 2}] [expr {([$port_box yMin] + [$port_box yMax]) / 2}]] x y wire_ps
+    set stages [expr {max(0, round(($target - $mean - $wire_ps) / $stage_ps))}]
     delay_chain $port_net [$port_net getITerms] $stages ${port_name}_delay $x $y
     puts [format "clock_gates: %s registers at %.1f ps against clk's %.1f ps, %d delay stages" \
         $port_name $mean $target $stages]

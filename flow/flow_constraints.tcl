@@ -20,9 +20,14 @@ if {[llength $register_clock_select] > 0} {
     set_case_analysis 0 $register_clock_select
 }
 
-# Free the scan enables, so that repair buffers them: held at 0, the partition's scan_en drove its
-# 9,108 scan flops from the port unbuffered through clock tree and routing
+# Free the scan enables, so that repair buffers them and mends their hold: held at 0, the
+# partition's scan_en drove its 9,108 scan flops from the port unbuffered through clock tree and
+# routing. Their setup is left to the shift and capture modes, whose budget is a phase of 3.772 ns;
+# timed against func's 300 ps port budget, the partition read -463.5 ps after the tree.
 unset_case_analysis [get_ports scan_en]
+set_false_path -setup -from [get_ports scan_en]
 if {$level eq "melodica_nr"} {
-    unset_case_analysis [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
+    set retimed_scan_enables [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
+    unset_case_analysis $retimed_scan_enables
+    set_false_path -setup -through $retimed_scan_enables
 }

@@ -2,9 +2,10 @@ Runs
 ====
 
 Every flow run that decided something, in order. Timing is at the SS corner with 5% derates and
-the clock uncertainty, with ideal clocks (no clock tree yet). Overflow and DRC counts come from
-global and detailed routing, which no run has reached yet. Area is the placed design area as
-OpenROAD reports it, with its utilisation of the core.
+the clock uncertainty; placement runs have ideal clocks, and from the clock tree on the clocks are
+propagated, with wires estimated from placement or global routes, and the FF corner is given where
+the run reported it. Overflow comes from global routing and the DRC count from detailed routing.
+Area is the design area as OpenROAD reports it, with its utilisation of the core.
 
 .. list-table::
    :header-rows: 1
@@ -179,6 +180,86 @@ OpenROAD reports it, with its utilisation of the core.
      - not run
      - 159,961, 79%
      - :doc:`top-place-first`
+   * - stripe-place-13
+     - stripe_denoiser
+     - global placement, scan, no inferred clock gates
+     - -23.7
+     - -381.6
+     - -7.0
+     - not run
+     - not run
+     - 20,124, 56%
+     - :doc:`stripe-cts-gating`
+   * - stripe-cts-1
+     - stripe_denoiser
+     - clock tree with repair at SS and FF
+     - -1.1 (SS), +275.9 (FF)
+     - -1.1
+     - +12.8 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-cts-gating`
+   * - stripe-grt-1
+     - stripe_denoiser
+     - global route with repair
+     - -0.8 (SS), +253.9 (FF)
+     - -2.0
+     - +21.1 (SS), +8.9 (FF)
+     - 0 (20.1% of the resources used)
+     - not run
+     - not kept
+     - :doc:`stripe-route-first`
+   * - stripe-route-1
+     - stripe_denoiser
+     - detailed route, stopped at iteration 11
+     - not extracted
+     - not reported
+     - not reported
+     - 0
+     - 8 after iteration 6, still 8 at 11
+     - not kept
+     - :doc:`stripe-route-first`
+   * - stripe-route-2
+     - stripe_denoiser
+     - detailed route, killed for memory in iteration 1
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 11,355 at 50% of iteration 1
+     - not reported
+     - :doc:`stripe-route-first`
+   * - top-place-5
+     - melodica_nr
+     - global placement, scan, on the partition's clock-tree views
+     - -535.9
+     - -24,813.6
+     - +40.2
+     - not run
+     - not run
+     - 160,155, 79%
+     - :doc:`top-cts-trunk`
+   * - top-cts-1
+     - melodica_nr
+     - clock tree with repair at SS and FF
+     - -13,591.8 (SS); -585.6 without paths into the partitions' scan_en
+     - -87,691.9
+     - +26.4 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`top-cts-trunk`
+   * - top-grt-1
+     - melodica_nr
+     - global route, stopped on overflow
+     - not reported
+     - not reported
+     - not reported
+     - 627 (GRT-0116)
+     - not run
+     - not reported
+     - :doc:`top-cts-trunk`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
