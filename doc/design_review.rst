@@ -113,8 +113,11 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - serious
      - The enable registers are clocked at the balanced leaf level, and the gating check keeps about
        520 ps of slack.
-     - Own skew script over every register of both levels, and the gating checks of sign-off
-       timing, both planned.
+     - The partitions' gates hang on a trunk of their own from the clock port, and the top's tree,
+       the enable registers included, is delayed by a chain until its registers meet the
+       partitions' (``flow/clock_gates.tcl``): on top-cts-1 the top's registers stand at 631 to 752
+       ps and the partitions' at about 648 to 745 ps. The skew script over every register
+       (``make clock_report``) and sign-off's gating checks need the final views, and have not run.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -139,9 +142,13 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - Every fakeram input needs 50 ps of hold at every corner, about five buffers an input, which
        adds about 7,240 cells to each partition (28%).
      - minor
-     - The macro clock pins are fed early, by a planned amount, from a branch of their own.
-     - The hold buffer count after the clock tree and the placed cell count, in the run records
-       (planned, because the tree is not yet built).
+     - Each SRAM's gate stands beside the macro's clock pin and is fed through a buffer from the
+       tree buffer that brings the macro's clock about 50 ps ahead of the registers' mean
+       (``flow/clock_gates.tcl``).
+     - On the partition's tree (run stripe-cts-1) the 17 SRAM clocks lead the registers' mean by
+       -1.4 to 54.8 ps, against 59 to 92 ps behind it from the stock tree, and hold repair at SS
+       and FF added 1,178 cells in all, against the 7,240 feared; the top's four row buffers lead by
+       17 to 34 ps (top-cts-1). Sign-off hold at both corners is not run yet.
    * - 13
      - The south edge lies entirely under ``u_stripe2``, ``u_stripe3`` and a plain channel, so a
        south pin cannot be registered next to its pin.
