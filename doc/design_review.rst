@@ -148,7 +148,7 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - On the partition's tree (run stripe-cts-1) the 17 SRAM clocks lead the registers' mean by
        -1.4 to 54.8 ps, against 59 to 92 ps behind it from the stock tree, and hold repair at SS
        and FF added 1,178 cells in all, against the 7,240 feared; the top's four row buffers lead by
-       17 to 34 ps (top-cts-1). Sign-off hold at both corners is not run yet.
+       14 to 34 ps (top-cts-1). Sign-off hold at both corners is not run yet.
    * - 13
      - The south edge lies entirely under ``u_stripe2``, ``u_stripe3`` and a plain channel, so a
        south pin cannot be registered next to its pin.
