@@ -10,10 +10,10 @@ Views
 -----
 
 Every view is built from a clean checkout into ``build/`` and never committed. The Makefile builds
-each level to placement (``make LEVEL=stripe_denoiser place``, then ``make LEVEL=melodica_nr
-place``), and the partition's placement gives the abstract that the top reads. The clock tree,
-routing and the final views are not yet built, so only the views in the first rows below exist
-today.
+each level stage by stage (``make LEVEL=stripe_denoiser gds abstract``, then ``make LEVEL=melodica_nr
+gds``), and the partition's final database gives the abstract that the top reads. The partition's
+detailed routing and final views had not been built when this was written, and the top stops after
+its clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -27,16 +27,17 @@ today.
      - one for each mode (func, mbist, shift, capture), committed with the flow
    * - partition abstract
      - ``build/stripe_denoiser/stripe_denoiser.lef``
-     - pins and obstructions, from the placed partition (``make abstract``)
+     - pins and obstructions, from the partition's final database (``make abstract``)
    * - partition timing model
      - ``build/stripe_denoiser/stripe_denoiser_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - one Liberty file for each corner, from the placed partition without a clock tree
+     - one Liberty file for each corner, from the final database with that corner's SPEF, each in a
+       session of its own and from constraints without a driving cell
    * - placed netlist and DEF
      - ``build/LEVEL/4_place.v``, ``build/LEVEL/4_place.def``
      - with the scan chains stitched, partitions as instances at the top
    * - layout, final netlist, parasitics
-     - GDS, netlist and SPEF of both levels
-     - planned, after the clock tree and routing
+     - ``build/LEVEL/6_final.gds``, ``6_final.v``, ``6_final_SS.spef`` (and TT, FF)
+     - built by ``make LEVEL=... gds``; not yet built for either level
    * - top abstract and timing model
      - LEF and Liberty of ``melodica_nr``
      - planned
@@ -72,12 +73,12 @@ your reset logic already synchronous to their clocks. You may assert either one 
 is given in :ref:`if-clocks`.
 
 The block's clock insertion delay is budgeted at 600 ps at SS from the ``clk`` pin, 300 ps in the
-top and 300 ps in a partition. The tree is not yet built, so the delay is not yet measured. The port
+top and 300 ps in a partition. The flow's trees put the registers at about 630 to 750 ps from the
+pin, on estimated wires; the figure from extracted views is not yet measured. The port
 budgets (400 ps on the pixel input, 470 ps on the pixel output, 1,000 ps on AXI4-Lite, 1.5 ns on
 every port in shift and capture) count from the mean clock arrival at the block's registers, so your
-side must meet them against the same arrival. ``s_axis_tready`` depends on ``s_axis_tuser`` in the
-same cycle (see :ref:`if-frame-start`), so your source must drive TUSER within its 400 ps and take
-TREADY with 400 ps left before the next edge, like every other pixel input port.
+side must meet them against the same arrival. ``s_axis_tready`` comes from a register and
+does not depend on the beat offered in the same cycle (see :ref:`if-frame-start`).
 
 Pins and placement
 ------------------
@@ -165,19 +166,20 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The clock tree, routing and sign-off of both levels are not yet built or run, and neither are the
-  layout, final netlist, parasitics and top views that depend on them.
-- The partition's cells are about 41,000 against the estimate of 26,000, so the block holds about
-  178,000 cells against the 119,000 planned.
+- The partition has a clock tree and a global route; its detailed route and the top's routing,
+  and sign-off of both levels, have not ended or run, and neither are the layout, final netlist,
+  parasitics and top views that depend on them.
+- The partition synthesizes to 48,294 cells against the estimate of 26,000, since no clock gates
+  are inferred, so the block holds about 208,000 cells against the 119,000 planned.
 - The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
   against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.
 - The south pins reach 24 um under each lower partition, because 86 scan chains bring about 280
   south pins. The floorplan check holds them to that reach.
-- The top's timing model of the partition is written before the partition's clock tree, so paths
-  into and out of a partition are not judged at the top yet.
+- The top's tree was built on the partition's clock-tree views, whose ``scan_en`` was still
+  unbuffered, so paths into a partition are not judged at the top yet.
 - The IR split between the levels is re-balanced after the first IR runs at both levels.
-- The capture simulation with ``rst_n`` driven low, the final-netlist shift and MBIST simulations,
-  the four-state simulation, flat timing, the skew check and the idle power check are planned.
+- The final-netlist shift, MBIST and four-state simulations, flat timing, the skew check and the
+  idle power check are written and wait for the final views.
 - The block is signed off when one run gives a pass at every level. Sign-off has so far run its
   lock, design and bench checks at both levels, its mutants check at the top and its early checks on
   the placed partition and the top's netlist. Every check that ran passed except mutants, which
