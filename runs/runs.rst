@@ -230,6 +230,26 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 11,355 at 50% of iteration 1
      - not reported
      - :doc:`stripe-route-first`
+   * - stripe-cts-2
+     - stripe_denoiser
+     - clock tree with repair at SS and FF, scan_en freed for repair
+     - -1.7 (SS), +275.9 (FF)
+     - -1.9
+     - +12.8 (SS), +9.8 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-route-first`
+   * - stripe-grt-2
+     - stripe_denoiser
+     - global route with repair
+     - -0.8 (SS), +276.5 (FF)
+     - -1.6
+     - +24.4 (SS), +10.0 (FF)
+     - 0 (20.1% of the resources used)
+     - not run
+     - not kept
+     - :doc:`stripe-route-first`
    * - top-place-5
      - melodica_nr
      - global placement, scan, on the partition's clock-tree views

@@ -38,3 +38,10 @@ left to the test modes, and ``flow/eco.tcl`` buffers it on a routed database: on
 database of stripe-grt-1 it added 824 buffers and marked 825 nets for routing again. Freed with
 func's 300 ps port budget, the clock tree stage read -463.5 ps, all on ``scan_en``, which is why its
 setup is left to the shift and capture modes and their 3.772 ns phase.
+
+With the scan enable freed for repair and its setup left to the test modes, the clock tree was
+built again (stripe-cts-2): the registers' arrivals were unchanged at 310.8 to 372.4 ps, repair added
+2,002 cells against 1,178, and setup ended at -1.7 ps at SS, hold at +12.8 ps (SS) and +9.8 ps (FF).
+Its global route (stripe-grt-2) again had no overflow (20.1% of the resources), added 264 cells in
+repair, and ended at -0.8 ps setup at SS and +24.4 ps (SS) and +10.0 ps (FF) hold. Its detailed
+route had not ended when this record was written.
