@@ -280,6 +280,16 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - not run
      - not reported
      - :doc:`top-cts-trunk`
+   * - top-grt-2
+     - melodica_nr
+     - global route, delay chains at the die's centre, stopped on overflow
+     - not reported
+     - not reported
+     - not reported
+     - 669 (GRT-0116), at x 230 to 270 um along the south edge
+     - not run
+     - not reported
+     - :doc:`top-cts-trunk`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through

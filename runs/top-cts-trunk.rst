@@ -50,3 +50,15 @@ The partitions' registers therefore stand about 650 to 720 ps after the clock po
 insertion misses the 600 ps limit by that much: the partition's own tree (310.8 to 372.4 ps) and the
 trunk (about 300 ps) each fill their share. The flat clock report on the final views gives the
 figure that counts.
+
+Global route
+------------
+
+The first global route of the top (top-grt-1) overflowed by 627, in gcells beside the clock port
+where the chains of about 30 buffers stood among the south pins. With the chains at the die's
+centre (top-cts-1), the second (top-grt-2) still overflowed, by 669 over 60 extra iterations, all
+along the south edge between x = 230 and 270 um on M2 (361), M3 (176), M6 (87) and M4 (39): the
+scan_in and scan_out pins there, about 280 of them around the channel between ``u_stripe2`` and
+``u_stripe3``, and clk. Overall the top used 8.2% of its routing resources. The pin region, which
+``flow/floorplan_top.tcl`` lets reach 24 um under each lower partition, has to spread further along
+the south edge, or the pins move up to M7, before the top's detailed routing can start.
