@@ -10,7 +10,7 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Placed top level melodica_nr with its four partitions and the row buffers in the spine, run top-place-4](runs/melodica_nr_place.png)
+![Placed top level melodica_nr with its four partitions and the row buffers in the spine, run top-place-5](runs/melodica_nr_place.png)
 
 The design is **not signed off**, and the RTL is not frozen. The partition has a clock tree and is
 globally routed with no overflow; its detailed routing had not ended when these figures were
