@@ -1,6 +1,11 @@
 Top clock tree and the partitions' trunk
 ========================================
 
+The placement under these runs (top-place-5, commit 86bfe08) times the top's own paths, without
+the partitions' pins and test_mode (``flow/top_paths.tcl``), at -48.1 ps and -332.1 ps TNS, on
+``u_row_splitter.lane4`` into ``in_data``; the registered ``s_axis_tready`` no longer waits on
+``s_axis_tvalid``, whose path read -207.7 ps on top-place-4.
+
 These runs built the top's tree on the partition's clock-tree views: its LEF and per-corner Liberty
 written by ``flow/abstract.tcl`` from the partition's tree stage with wires estimated from
 placement, not from the routed partition. Arrivals are at SS with placement parasitics and clock
