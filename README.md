@@ -33,7 +33,7 @@ propagated clocks and the FF corner beside it; no figure below comes from extrac
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
 | Partition setup and hold in the flow | slack at least 0 | after global route -0.8 ps setup (SS), +21.1 ps (SS) and +8.9 ps (FF) hold | stripe-grt-1 | nearly met, not extracted |
-| Top setup at placement, own paths | within about 5% of 0.943 ns (-47 ps) | -48.1 ps, TNS -332.1 ps, on `u_row_splitter.lane4` into a partition input register; the `s_axis_tready` path is gone | top-place-5, `flow/top_paths.tcl` | 1.1 ps over the aim |
+| Top setup at placement, own paths | within about 5% of 0.943 ns (-47 ps) | -48.1 ps, TNS -332.1 ps, on `u_row_splitter.lane4` into `in_data`; the `s_axis_tready` path is gone | top-place-5, `flow/top_paths.tcl` | 1.1 ps over the aim |
 | Top setup and hold in the flow | slack at least 0 | after the tree -585.6 ps setup on paths into the partitions' scan_in, -13,591.8 ps on paths into their unbuffered scan_en; hold +26.4 ps (SS), +10.0 ps (FF) | top-cts-1 | open |
 | Setup and hold, every mode, SS and FF, extracted | slack at least 0 | not run | | open |
 | Partition cells | about 26,000 (estimate) | 48,294 synthesized, no clock gates inferred; 39,219 with them | stripe-place-13 | over the estimate, reported as is |
