@@ -241,13 +241,14 @@ proc hold_partition_gates {} {
     return $held
 }
 
-# Put a chain of buffers in front of some loads of a net, beside a place, and return its output
+# Put a chain of buffers in front of some loads of a net, beside a place, and return its output;
+# nets and cells are named apart, since Verilator refuses a cell named like a net
 proc delay_chain {net loads stages name x y} {
     global block
     set master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     for {set stage 0} {$stage < $stages} {incr stage} {
         set buffer [odb::dbInst_create $block $master ${name}_$stage]
-        set output [odb::dbNet_create $block ${name}_$stage]
+        set output [odb::dbNet_create $block ${name}_${stage}_output]
         $output setSigType CLOCK
         [$buffer findITerm A] connect $net
         [$buffer findITerm Y] connect $output
@@ -315,7 +316,7 @@ proc build_trunk {held lead stage_ps} {
                 set y $gate_y
             }
             set buffer [odb::dbInst_create $block $master partition_clock_${index}_$repeater]
-            set output [odb::dbNet_create $block partition_clock_${index}_$repeater]
+            set output [odb::dbNet_create $block partition_clock_${index}_${repeater}_output]
             $output setSigType CLOCK
             [$buffer findITerm A] connect $net
             [$buffer findITerm Y] connect $output
