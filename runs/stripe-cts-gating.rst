@@ -52,3 +52,15 @@ ps of lead, but the wires to them slowed the registers under those buffers to 40
 SRAM gate through a ``BUFx4`` beside the chosen tree buffer gave leads of -1.4 to 54.8 ps and
 registers at 310.8 to 372.4 ps. That is the form ``flow/cts.tcl`` and ``flow/clock_gates.tcl`` now
 take.
+
+Idle power on the trees
+-----------------------
+
+``flow/idle_power.py`` on both levels' clock-tree netlists (stripe-cts-2 and top-cts-1, written from
+their databases, wires estimated from placement, commit 86bfe08 and later) printed a full load of
+100.880 mW of standard cells (clock network 25.145 mW) with the SRAMs' 34.180 mW apart, preview rows
+at 50.331 mW, and blanking at 6.469 mW. Preview at 1080p30, one 4,000-cycle row in every 32,730, is
+11.73% of full load and blanking 6.41%, within the 15% limit. A development run of the same script
+on an earlier clock tree, before the row scheduler stopped a flushing stripe's clock once its last
+row had left, gave 46.9% and 45.9%, with stripes 0 and 1 clocked 1,995 cycles after the last output
+pixel.

@@ -45,7 +45,7 @@ propagated clocks and the FF corner beside it; no figure below comes from extrac
 | clk insertion | at most 600 ps | partition's own 310.8 to 372.4 ps; top's registers 631 to 752 ps, partitions' about 648 to 745 ps (pin plus the partition's own spread) | stripe-cts-1, top-cts-1 | open |
 | clk skew over every register | at most 100 ps | about 120 ps (631 to 752 ps) from the trees' figures; the flat clock report has not run on final views | top-cts-1 | open |
 | Static IR, both workloads | 3% at 1.25 x power | not run | | open |
-| Idle standard-cell power | at most 15% of full load | 46.9% (preview) and 45.9% (blanking) on clock-tree netlists before the flush-slot fix | `make idle_power`, development run | open |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 11.73%, blanking 6.41% of 100.88 mW, on both levels' clock-tree netlists with wires estimated from placement, after the flush-slot fix (46.9% and 45.9% before it) | `make idle_power` on stripe-cts-2 and top-cts-1 | met before routing |
 | Scan shift through every chain | every chain passes | 20 of 20 and 86 of 86 on the clock-tree and global-route netlists | `make shift` development runs | met before routing |
 | Memory BIST of every macro on the netlist | all 72 pass | 72 of 72 on the clock-tree netlists | `make mbist_sim` development run | met before routing |
 | Coverage | 90% of lines and branches | 99.65% of lines and 99.02% of branches (sign-off's check); 98.42% and 98.56% (`make coverage`) | sign-off coverage check | met |
