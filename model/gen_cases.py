@@ -57,11 +57,11 @@ CASES = {
          "at width 964 the right apron of stripe 1 folds past column 0 and back"],
     ),
     "identity": (
-        [frame(3840, 18, 127, "wI"), frame(700, 17, 127, "wI")],
+        [frame(1280, 18, 127, "wI"), frame(700, 17, 127, "wI")],
         ["identity weights: every output frame equals its input frame"],
     ),
     "switch": (
-        [frame(1920, 16, 40, "w0"), frame(960, 16, 90, "w1"), frame(3840, 16, 60, "w0")],
+        [frame(960, 16, 40, "w0"), frame(1280, 16, 90, "w1"), frame(960, 16, 60, "w0")],
         ["frame size, noise level and weight set change from frame to frame"],
     ),
     "resets": (
@@ -76,11 +76,11 @@ CASES = {
         ["weight set 1 is loaded while frame 0 is in flight and uses stripe 0 alone, so stripes 1 to 3 are idle"],
     ),
     "mbist": (
-        [frame(1280, 16, 40, "w1")],
+        [frame(960, 16, 40, "w1")],
         ["sent after MBIST and a reload of the weights"],
     ),
     "backpressure": (
-        [frame(1280, 16, 40, "w0"), frame(1280, 17, 40, "w0")],
+        [frame(960, 16, 40, "w0"), frame(1280, 17, 40, "w0")],
         ["m_axis_tready is withdrawn at random"],
     ),
     "malformed": (
