@@ -269,8 +269,11 @@ all three await the same review as the plan.
        of 16 rows back to back) and the schedule replay,
        which also shows that frames without the spacing break the hand-over.
    * - 24
-     - The south pins lie in a region that takes the 12 um channel between ``u_stripe2`` and
-       ``u_stripe3`` and 24 um under each of them. The pins under a partition cross it on M7.
+     - Each partition's 40 scan pins stand on the south edge below that partition's scan ports,
+       the other south pins in the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um
+       under each of them, all on M7, which crosses the lower partitions to the spine.
      - The 86 scan chains bring about 280 south pins, more than the channel holds at the pin
        pitch.
-     - Planned. The top's floorplan check still expects every south pin inside the channel.
+     - Fixed in the top's floorplan. With every south pin around the channel, global route
+       overflowed along the south edge (top-grt-1 to top-grt-3), where the west partitions' chains
+       ran 250 um to their scan ports; the floorplan check holds each pin to its region.

@@ -100,8 +100,9 @@ The die is 553.07 x 369.90 um (:ref:`spec-floorplan` derives it).
        ``scan_in``, ``scan_out``
 
 Place the block with demosaic to its west and tone mapping to its east. The south pins, about 280 of
-them, lie in a region that takes the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 24 um
-under each of them, so keep the area south of the block's centre free for their routes. Signals
+them, all on M7, lie in three regions: the 12 um channel between ``u_stripe2`` and ``u_stripe3`` with
+12 um under each of them, and one under the scan ports of each column of partitions, from about
+x = 2 to 122 um and x = 283 to 403 um. Keep the area south of those regions free for their routes. Signals
 inside the block route up to M7. M8 and M9 carry only power.
 
 Power
@@ -173,8 +174,9 @@ Open points
   are inferred, so the block holds about 208,000 cells against the 119,000 planned.
 - The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
   against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.
-- The south pins reach 24 um under each lower partition, because 86 scan chains bring about 280
-  south pins. The floorplan check holds them to that reach.
+- The 160 scan pins of the partitions' chains stand below their partitions' scan ports, not around
+  the channel, because their routes along the south edge overflowed global route. The floorplan
+  check holds every south pin to its region.
 - The top's tree was built on the partition's clock-tree views, whose ``scan_en`` was still
   unbuffered, so paths into a partition are not judged at the top yet.
 - The IR split between the levels is re-balanced after the first IR runs at both levels.

@@ -721,11 +721,16 @@ Channels between partitions, and between a partition and the die edge, are plain
 wide.
 
 Pixels enter west and leave east, in the spine. AXI4-Lite, test, clock and reset pins lie on the
-south edge. The 86 scan chains bring about 280 south pins, more than the 12 um channel between
-``u_stripe2`` and ``u_stripe3`` holds at the pin pitch, so their region takes the channel and 24 um
-under each of those partitions, and the pins under a partition cross it on M7. Their routes come up
-the channel to the spine, where their registers are meant to stand. Placement does not yet hold the
-port registers there. Top signals route up to M7, which also crosses the partitions.
+south edge, all on M7, which crosses the partitions. The 86 scan chains bring about 280 south pins,
+more than the 12 um channel between ``u_stripe2`` and ``u_stripe3`` holds at the pin pitch. Each
+partition's chains run straight to top pins, and its scan ports stand together on its spine edge
+(scan inputs about 0 to 20 um and scan outputs about 117 to 121 um from its west end), so the 80
+scan pins of each column of partitions stand on the south edge below those ports, and their routes
+rise over the lower partition on M7. The other south pins, about 116, lie in the channel and 12 um
+under each lower partition, and come up the channel to the spine, where their registers are meant
+to stand. With every south pin around the channel, the west column's chains ran 250 um along the
+south edge, where a partition leaves only M7, and global route overflowed there (top-grt-1 to
+top-grt-3). Placement does not yet hold the port registers by the channel. Top signals route up to M7, which also crosses the partitions.
 
 .. _spec-scan:
 

@@ -271,22 +271,47 @@ if {$level eq "stripe_denoiser"} {
     }
     judge [expr {$wide == 0}] "$wide channels wider than 12 um"
 
-    # Check pixels enter west, leave east, and the rest come up the centre channel, within the 24 um
-    # that the south pin region reaches under each lower partition
-    set south_reach 24.0
+    # Check pixels enter west, leave east, each partition's scan pins stand south below its scan
+    # ports, and the rest come up the centre channel, within the 12 um that the south pin region
+    # reaches under each lower partition
+    set south_reach 12.0
+    set column_width 24.0
     set stripes [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "stripe_denoiser" ? [$inst getName] : [continue]}}]]
     set lower_left [[$block findInst [lindex $stripes 2]] getBBox]
     set lower_right [[$block findInst [lindex $stripes 3]] getBBox]
+    set scan_range {}
+    set part_chains 0
+    foreach name $stripes {
+        set xs {}
+        set part_chains 0
+        foreach iterm [[$block findInst $name] getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {[string match scan_in* $pin] || [string match scan_out* $pin]} {
+                lassign [$iterm getAvgXY] found x y
+                lappend xs [microns $x]
+                if {[string match scan_in* $pin]} {
+                    incr part_chains
+                }
+            }
+        }
+        set low [tcl::mathfunc::min {*}$xs]
+        lappend scan_range [list $low [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]]
+    }
     set wrong_side {}
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] isSpecial]} continue
         set name [$bterm getName]
         set side [port_side $bterm]
         lassign [port_centre $bterm] x y
+        set chain -1
+        regexp {^scan_(?:in|out)\[([0-9]+)\]$} $name -> chain
         if {[string match s_axis_* $name]} {
             set good [expr {$side eq "left"}]
         } elseif {[string match m_axis_* $name]} {
             set good [expr {$side eq "right"}]
+        } elseif {$chain >= 0 && $chain < 4 * $part_chains} {
+            lassign [lindex $scan_range [expr {$chain / $part_chains}]] low high
+            set good [expr {$side eq "bottom" && $x >= $low - 0.5 && $x <= $high + 0.5}]
         } else {
             set good [expr {$side eq "bottom" && $x > [microns [$lower_left xMax]] - $south_reach && $x < [microns [$lower_right xMin]] + $south_reach}]
         }

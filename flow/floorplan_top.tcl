@@ -149,19 +149,53 @@ foreach port [get_ports m_axis_*] {
 set_io_pin_constraint -pin_names $west_ports -region left:$spine_range
 set_io_pin_constraint -pin_names $east_ports -region right:$spine_range
 
-# Registers, test, clocks and resets come up the channel between u_stripe2 and u_stripe3
+# Each partition's scan ports stand together on its spine edge, and its chains run straight to top
+# pins. Put those pins on the south edge below the scan ports of the partitions in that column, on
+# M7, which crosses the partitions: from the channel, the chains of the west column ran 250 um along
+# the south edge and overflowed it (top-grt-3)
+set scan_columns [dict create]
+foreach name $stripes {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+        if {![string match scan_in* [[$iterm getMTerm] getName]] && ![string match scan_out* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
+            error "floorplan: $name/[[$iterm getMTerm] getName] is not wired straight to a top port"
+        }
+        lassign [$iterm getAvgXY] found x y
+        set column [expr {[[$inst getBBox] xMin] < $middle * $dbu ? "west" : "east"}]
+        dict lappend scan_columns $column [list [[lindex [$net getBTerms] 0] getName] [expr {$x / double($dbu)}]]
+    }
+}
+set column_ports {}
+set column_width 24.0
+dict for {column pins} $scan_columns {
+    set xs [lmap pin $pins {lindex $pin 1}]
+    set low [tcl::mathfunc::min {*}$xs]
+    set high [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]
+    set names [lmap pin $pins {lindex $pin 0}]
+    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $low]-[format %.3f $high]
+    lappend column_ports {*}$names
+    puts "floorplan: [llength $names] scan pins of the $column column between [format %.2f $low] and [format %.2f $high] um"
+}
+
+# Registers, the top's chains, clocks and resets come up the channel between u_stripe2 and u_stripe3
 set south_ports {}
 foreach port [get_ports *] {
     set name [get_name $port]
-    if {$name ni $west_ports && $name ni $east_ports} {
+    if {$name ni $west_ports && $name ni $east_ports && $name ni $column_ports} {
         lappend south_ports $name
     }
 }
-# The 86 scan chains bring about 280 south pins, more than the 12 um channel holds at the pin pitch,
-# so the pin region reaches 24 um under each lower partition and those pins run over it on M7
-set south_reach 24.0
+
+# About 100 pins remain, more than the 12 um channel holds on M7, so their region reaches 12 um under
+# each lower partition. Every south pin stands on M7 alone: on M5 under a partition, whose grid and
+# wires fill M2 to M6, pins ran along the die edge to the channel and overflowed it (top-grt-2).
+set south_reach 12.0
 set channel_range [format %.3f [expr {$core_margin + $partition_width - $south_reach}]]-[format %.3f [expr {$core_margin + $partition_width + $channel + $south_reach}]]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_range
-place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 0.096 -exclude top:*
+place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 0.128 -exclude top:*
 
 write_db $out/2_floorplan.odb

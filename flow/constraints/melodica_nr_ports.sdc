@@ -58,6 +58,11 @@ if {!$test_phases} {
     set_input_delay {*}$clk_outside -min 0 $test_inputs
     set_output_delay {*}$clk_outside -max 472 [get_ports scan_out*]
     set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
+
+    # Leave the scan inputs' setup untimed outside test: scan_en and the retimed scan enables are
+    # held at 0 above, so every scan flop's SE selects D and a scan input reaches no register; the
+    # bench drives random scan data in every functional run. Shift and capture time these paths.
+    set_false_path -setup -from [get_ports scan_in*]
 } else {
     set phase_outside {}
     foreach phase {0 1 2 3} {
