@@ -424,3 +424,111 @@ proc align_clock {port_name stage_ps} {
         $port_name $mean $target $stages]
     return $stages
 }
+
+# Tell whether a clock pin's tree passes a clock gate on its way from the port
+proc behind_gate {iterm} {
+    set net [$iterm getNet]
+    while {$net ne "NULL"} {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+            return 0
+        }
+        if {[is_gate $driver]} {
+            return 1
+        }
+        if {![is_buffer $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+# Tell whether a clock net reaches a clock gate through buffers
+proc feeds_gate {net} {
+    if {$net eq "NULL"} {
+        return 0
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set load [$iterm getInst]
+        if {[is_gate $load]} {
+            return 1
+        }
+        if {[is_buffer $load] && [feeds_gate [[$load findITerm Y] getNet]]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# Take stages out of the chain in front of the registers that no gate stops, the clock-control
+# flops, while they trail the gated registers by over half a stage: the builder balanced them
+# against its own estimate of the gated branch, and they came 120 ps after the registers that they
+# enable (top-grt-4). Stages go from the end of the chain nearest the flops, one a round.
+proc balance_free_registers {stage_ps} {
+    global block
+    set removed 0
+    while {1} {
+        estimate_parasitics -placement
+        set free {}
+        set gated {}
+        foreach pin [clock_registers clk] {
+            lassign [split $pin /] name
+            if {[behind_gate [[$block findInst $name] findITerm CLK]]} {
+                lappend gated $pin
+            } else {
+                lappend free $pin
+            }
+        }
+        if {[llength $free] == 0 || [llength $gated] == 0} {
+            return $removed
+        }
+        set late [expr {[mean_arrival $free] - [mean_arrival $gated]}]
+        puts [format "clock_gates: %d free registers trail %d gated ones by %.1f ps" [llength $free] [llength $gated] $late]
+        if {$late < $stage_ps / 2.0} {
+            return $removed
+        }
+
+        # Find the last buffer of a single-load chain above the free registers, below the point
+        # where the gated branch leaves
+        lassign [split [lindex $free 0] /] name
+        set net [[[$block findInst $name] findITerm CLK] getNet]
+        set chain ""
+        while {$net ne "NULL"} {
+            set driver [driver_of $net]
+            if {$driver eq "" || ![is_buffer $driver] || [feeds_gate $net]} {
+                break
+            }
+            set input [[$driver findITerm A] getNet]
+            if {[llength [$net getITerms]] == 2 && [llength [$input getITerms]] == 2} {
+                set chain $driver
+                break
+            }
+            set net $input
+        }
+        if {$chain eq ""} {
+            puts "clock_gates: no chain stage left in front of the free registers"
+            return $removed
+        }
+
+        # Bypass that stage
+        set input [[$chain findITerm A] getNet]
+        set output [[$chain findITerm Y] getNet]
+        set load ""
+        foreach iterm [$output getITerms] {
+            if {[$iterm getInst] ne $chain} {
+                set load $iterm
+            }
+        }
+        [$chain findITerm A] disconnect
+        [$chain findITerm Y] disconnect
+        $load disconnect
+        $load connect $input
+        odb::dbInst_destroy $chain
+        odb::dbNet_destroy $output
+        incr removed
+    }
+}

@@ -57,6 +57,8 @@ if {[llength $partition_gates] > 0} {
     report_partitions $partition_gates $partition_lead
     align_clock aclk 25.0
     detailed_placement
+    puts "clock_gates: [balance_free_registers 25.0] stages taken from the free registers' chain"
+    detailed_placement
     estimate_parasitics -placement
 }
 

@@ -6,9 +6,6 @@
 source flow/platform.tcl
 read_db $out/5_2_route.odb
 apply_kit_rules
-set ::clock_tree_built 1
-source flow/flow_constraints.tcl
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Record every cell, its master and the nets of its pins
@@ -28,6 +25,9 @@ foreach net [$block getNets] {
 # Repair slew, capacitance and fanout on the routed wires' estimate
 global_route -start_incremental
 estimate_parasitics -placement
+set ::clock_tree_built 1
+source flow/flow_constraints.tcl
+set_propagated_clock [all_clocks]
 repair_design
 
 # Legalise with every earlier cell held where it stands

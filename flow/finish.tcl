@@ -3,8 +3,6 @@
 source flow/platform.tcl
 read_db $out/5_3_eco.odb
 apply_kit_rules
-set ::clock_tree_built 1
-source flow/flow_constraints.tcl
 set block [ord::get_db_block]
 
 # Fill the rows with plain fillers, which carry only the rails: decaps added after routing can
@@ -32,7 +30,9 @@ foreach view_corner $corners {
     }
 }
 
-# Report slack at each corner on the extracted wires
+# Report slack at each corner on the extracted wires, with the port budgets counted from them
+set ::clock_tree_built 1
+source flow/flow_constraints.tcl
 source flow/report.tcl
 report_corners $corners
 report_design_area

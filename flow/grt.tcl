@@ -3,8 +3,6 @@
 source flow/platform.tcl
 read_db $out/5_cts.odb
 apply_kit_rules
-set ::clock_tree_built 1
-source flow/flow_constraints.tcl
 set block [ord::get_db_block]
 
 # Route signals on M2 to M6 in the partition and to M7 at the top; M8 and M9 carry power only
@@ -23,8 +21,14 @@ set_global_routing_layer_adjustment M4-$top_layer 0.15
 # Route globally and stop on overflow
 global_route -congestion_iterations 60 -congestion_report_file $out/5_congestion.rpt -verbose
 
-# Repair on global-route parasitics, then legalise and route the changes again
+# Read the constraints once the wires are estimated, since the port budgets count from the register
+# nearest the mean clock arrival: read before, they counted from a flop whose leaf wire was not yet
+# estimated and which stood 190 ps after the mean (top-grt-4)
 estimate_parasitics -global_routing
+set ::clock_tree_built 1
+source flow/flow_constraints.tcl
+
+# Repair on global-route parasitics, then legalise and route the changes again
 set cells_before [llength [$block getInsts]]
 repair_design
 repair_timing -setup -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
