@@ -854,7 +854,9 @@ A chain takes ``scan_in`` at each edge of its phase. Drive it within 1.5 ns afte
 of that phase and hold it until the next. ``scan_out`` changes after each edge of its phase and is
 valid from 2.27 ns after that edge (the 3.772 ns phase period less the 1.5 ns budget) until the
 next. Outside a test session each ``scan_out`` bit carries the last flop of its chain, which may be
-a data flop without a reset, so it is not defined until that flop is written. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
+a data flop without a reset, so it is not defined until that flop is written. Outside a test session
+no ``scan_out`` bit is to be sampled and every ``scan_in`` bit is ignored, so the functional modes
+leave the setup of both untimed; their hold stays timed. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The

@@ -63,6 +63,11 @@ if {!$test_phases} {
     # held at 0 above, so every scan flop's SE selects D and a scan input reaches no register; the
     # bench drives random scan data in every functional run. Shift and capture time these paths.
     set_false_path -setup -from [get_ports scan_in*]
+
+    # Leave the scan outputs' setup untimed outside test: there each bit carries the last flop of a
+    # chain, which the interface leaves unsampled outside a test session. The upper partitions'
+    # chains reach their pins over a lower partition, where no buffer can stand.
+    set_false_path -setup -to [get_ports scan_out*]
 } else {
     set phase_outside {}
     foreach phase {0 1 2 3} {
