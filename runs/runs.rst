@@ -290,6 +290,96 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - not run
      - not reported
      - :doc:`top-cts-trunk`
+   * - stripe-cts-3
+     - stripe_denoiser
+     - clock tree with repair at SS and FF, scripts of ab9c62c
+     - -1.7 (SS), +275.9 (FF)
+     - -2.3
+     - +12.8 (SS), +9.8 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`stripe-route-spacing`
+   * - stripe-grt-3
+     - stripe_denoiser
+     - global route with repair
+     - +0.1 (SS), +267.6 (FF)
+     - 0.0
+     - +19.8 (SS), +10.0 (FF)
+     - 0 (20.1% of the resources used)
+     - not run
+     - not kept
+     - :doc:`stripe-route-spacing`
+   * - stripe-route-4
+     - stripe_denoiser
+     - detailed route, twelve iterations
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 8 (M4 spacing where the two SRAMs of a column abut)
+     - not kept
+     - :doc:`stripe-route-spacing`
+   * - top-place-6
+     - melodica_nr
+     - placement, south pins on M7 within 40 um of the channel, clock-tree views
+     - -519.8 (ideal clocks, test_mode into u_stripe0/rst_n)
+     - -27,211.0
+     - not reported
+     - not run
+     - not run
+     - 160,142, 79%
+     - :doc:`top-south-pins`
+   * - top-cts-2
+     - melodica_nr
+     - clock tree with repair at SS and FF
+     - -563.7 (SS), -355.0 (FF)
+     - not reported
+     - +23.8 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`top-south-pins`
+   * - top-grt-3
+     - melodica_nr
+     - global route, stopped on overflow
+     - not reported
+     - not reported
+     - not reported
+     - 409 (GRT-0116), at x 239 to 268 um, y 0 to 9 um
+     - not run
+     - not reported
+     - :doc:`top-south-pins`
+   * - top-place-7
+     - melodica_nr
+     - placement, each partition column's scan pins below its scan ports
+     - -509.7 (ideal clocks, test_mode into u_stripe0/rst_n)
+     - -14,553.4
+     - not reported
+     - not run
+     - not run
+     - 160,082, 79%
+     - :doc:`top-south-pins`
+   * - top-cts-3
+     - melodica_nr
+     - clock tree with repair at SS and FF
+     - -263.3 (SS), -60.9 (FF)
+     - -5,140.9
+     - +24.3 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not kept
+     - :doc:`top-south-pins`
+   * - top-grt-4
+     - melodica_nr
+     - global route with repair, stopped on setup
+     - -571.3 (SS), -443.9 (FF)
+     - -25,272.5
+     - +26.5 (SS), +10.1 (FF)
+     - 0 (8.0% of the resources used)
+     - not run
+     - not kept
+     - :doc:`top-south-pins`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
