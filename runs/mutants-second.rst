@@ -108,12 +108,56 @@ survivors:
      - 24 of 30
      - 15 of 20
      - 1,682 s
-   * - commit da53b1c, this bench
+   * - commit da53b1c
      - 24 of 30
      - 15 of 20
      - 1,590 s
+   * - commit e4e15f8, narrowed cases
+     - 24 of 30
+     - 15 of 20
+     - 1,709 s
 
-The times of the last three runs were taken with the machine's load average between 9 and 14.
+The times of the last four runs were taken with the machine's load average between 9 and 14, the
+last one with three cores (``signoff run -j 3 signoff/melodica_nr.toml --only mutants``).
+
+Narrowed cases
+--------------
+
+The last run above followed the narrowing of four bench cases, which the bench run time record
+describes. It drew the same 50 mutants and left the same survivors:
+
+.. code-block:: text
+
+   OPEN  mutants      1 of 2 items passed, 1709 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+
+Mutant 11 (``u_stripe3.u_input.row_bank`` stuck at 0) is now caught by ``+test=workload`` instead of
+``+test=identity``, which no longer uses stripe 3. Every other caught mutant fails a run as before.
+
+The survivors that change something at the ports were then looked at again for a request sequence
+in which the interface gives a different outcome:
+
+- Mutant 8 stores the word one cycle late and a second time two cycles later. Only a change of the
+  held word or its address between the two stores could show. The weight broadcast holds both from
+  the acceptance of the WEIGHT_ADDR write until all four partitions have acknowledged, and the
+  second store falls on the clk edge at which the broadcast answers the register block, before the
+  write response. The register port takes no further write, a WEIGHT_DATA write included, until
+  that response has been taken. Back-to-back WEIGHT_ADDR writes, with or without new WEIGHT_DATA
+  between them, therefore store each word twice with the same data at the same address. ``rst_n``
+  between the two stores ends the write with SLVERR and leaves both banks invalid, and ``aresetn``
+  lets the clk domain finish the write. What remains is the response one aclk cycle later, and the
+  interface gives the response no latency.
+- Mutant 21 clocks every partition in every cycle. Apart from power, which no bench run can see,
+  it moves the start of some output rows by one cycle and can store a weight word in a stopped
+  partition a few cycles sooner. The interface leaves both free, since a row may start anywhere
+  within the latency of 20 rows and the write response has no latency. No register value or
+  response code changes.
+- Mutant 20 lets an input row buffer read in idle cycles. The read word is used only after a read
+  that the unmutated design makes too, and in BIST and test mode the wrapper selects its own port
+  or holds the chip select low, so nothing at the ports changes.
+
+No check was added for them, because each would have to time a response or a row start more
+exactly than the interface specifies.
 
 The general bar of 26 therefore stays out of reach with this draw. It can move only if the check's
 proof of equivalence finishes on this design, which it does not within its time limit for any of
