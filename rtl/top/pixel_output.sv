@@ -31,11 +31,18 @@ module pixel_output
   logic                  load;
   logic                  frame_end;
   logic                  transfer;
+  logic [3:0]            count_kept;
+  logic [3:0]            count_taken;
 
   // Queue behind the output register; a pixel loaded in reset is cleared with the register, so the
   // load leaves out the port enable, which comes straight from the rst_n pin
   assign load = (queue_count != 4'd0) & (~m_axis_tvalid | m_axis_tready);
   assign transfer = m_axis_tvalid & m_axis_tready;
+
+  // Count both outcomes ahead of m_axis_tready, which comes late from the pin, and select at the
+  // register
+  assign count_kept = queue_count + {3'd0, beat_valid};
+  assign count_taken = count_kept - 4'd1;
 
   always_ff @(posedge clk) begin
     if (beat_valid) begin
@@ -55,7 +62,7 @@ module pixel_output
       if (load) begin
         read_pointer <= read_pointer + 3'd1;
       end
-      queue_count <= queue_count + {3'd0, beat_valid} - {3'd0, load};
+      queue_count <= load ? count_taken : count_kept;
     end
   end
 
