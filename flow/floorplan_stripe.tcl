@@ -95,12 +95,14 @@ proc snap_up {value pitch} {
     return [expr {ceil($value / $pitch - 1e-6) * $pitch}]
 }
 
-# Place a column of two from x, and return its right edge
+# Place a column of two from x, and return its right edge. Leave two rows between the two: abutted,
+# the far macro's lowest pin lay within M4 spacing of the near one, and eight such nets kept a
+# spacing violation through twelve router iterations (stripe-route-4)
 proc place_column {names x orientation} {
     global core_top small_width small_height site_width row_height
     set x [snap_up $x $site_width]
     set far_y [expr {floor(($core_top - $small_height) / $row_height) * $row_height}]
-    set near_y [expr {$far_y - $small_height}]
+    set near_y [expr {$far_y - $small_height - 2 * $row_height}]
     foreach name $names y [list $far_y $near_y] {
         place_macro -macro_name $name -location [list $x $y] -orientation $orientation
     }
@@ -127,7 +129,7 @@ foreach pair {0 1} {
 
 # Face the weight macro's pins to a channel of its own, its top level with the near row
 set x [snap_up [expr {$x + $channel}] $site_width]
-set weight_y [expr {floor(($core_top - $small_height) / $row_height) * $row_height - $weight_height}]
+set weight_y [expr {floor(($core_top - $small_height) / $row_height) * $row_height - 2 * $row_height - $weight_height}]
 set weight_y [expr {floor($weight_y / $row_height) * $row_height}]
 place_macro -macro_name [lindex $weight 0] -location [list $x $weight_y] -orientation R0
 set x [expr {$x + $weight_width}]
