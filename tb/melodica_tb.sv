@@ -313,6 +313,17 @@ module melodica_tb;
     end
   end
 
+  // Drive random scan data at every falling clk edge outside test mode: the functional constraints
+  // leave the scan inputs' setup untimed, which holds only if no scan input reaches a register
+  // there, and then every functional run still matches the model
+  always @(negedge clk) begin
+    if (!test_mode) begin
+      for (int chain = 0; chain < SCAN_CHAINS; chain++) begin
+        scan_in[chain] <= 1'($urandom);
+      end
+    end
+  end
+
   // reset edge counts
   always @(posedge clk) begin
     if (!rst_n) begin

@@ -60,8 +60,9 @@ if {!$test_phases} {
     set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
     # Leave the scan inputs' setup untimed outside test: scan_en and the retimed scan enables are
-    # held at 0 above, so every scan flop's SE selects D and a scan input reaches no register; the
-    # bench drives random scan data in every functional run. Shift and capture time these paths.
+    # held at 0 above, so every scan flop's SE selects D and a scan input reaches no register. The
+    # bench drives random scan data at every clk edge outside test mode, so a run of the bench on
+    # the final netlist that matches the model shows it. Shift and capture time these paths.
     set_false_path -setup -from [get_ports scan_in*]
 
     # Leave the scan outputs' setup untimed outside test: there each bit carries the last flop of a
