@@ -129,10 +129,12 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 
 # Repair what the routed design still misses, routing only the changed nets again
 $(BUILD)/eco.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,$(SCRIPTS) flow/eco.tcl flow/flow_constraints.tcl $(SDC) $(BUILD)/5_2_route.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/extract_routed.tcl flow/eco.tcl flow/flow_constraints.tcl $(SDC) $(BUILD)/5_2_route.odb)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "eco: $(LEVEL)"
+	openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract.log 2>&1 || (tail -20 $(BUILD)/5_extract.log; false)
+	@grep "^extract_routed:" $(BUILD)/5_extract.log
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
 

@@ -1,7 +1,9 @@
 # Routed design change: repair on the routed database
 
-# Repairs what the routed design still misses, such as a net that the earlier stages held constant,
-# with only new and resized cells moving and only the changed nets routed again.
+# Repairs what the routed design still misses, on the routed wires' own extraction: slew,
+# capacitance and fanout, then setup and hold, with only new and resized cells moving and only the
+# changed nets routed again. Global route's estimate read the partition 22 ps better in setup and
+# 14 ps better in hold than the extraction of its routed wires (stripe-route-5, finished).
 
 source flow/platform.tcl
 read_db $out/5_2_route.odb
@@ -10,9 +12,11 @@ set block [ord::get_db_block]
 
 # Record every cell, its master and the nets of its pins
 array set master_before {}
+array set place_before {}
 array set nets_before {}
 foreach inst [$block getInsts] {
     set master_before([$inst getName]) [[$inst getMaster] getName]
+    set place_before([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient]]
 }
 foreach net [$block getNets] {
     set pins {}
@@ -22,18 +26,36 @@ foreach net [$block getNets] {
     set nets_before([$net getName]) [lsort $pins]
 }
 
-# Repair slew, capacitance and fanout on the routed wires' estimate
-global_route -start_incremental
-estimate_parasitics -placement
+# Time on the routed wires' extraction with the kit's one rule set, which serves every corner,
+# written by flow/extract_routed.tcl in a session of its own
+foreach view_corner $corners {
+    if {[llength $corners] > 1} {
+        read_spef -corner $view_corner $out/5_2_route.spef
+    } else {
+        read_spef $out/5_2_route.spef
+    }
+}
 set ::clock_tree_built 1
 source flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
-repair_design
+source flow/report.tcl
+puts "eco: before repair"
+report_corners $corners
 
-# Legalise with every earlier cell held where it stands
+# Repair slew, capacitance and fanout, then setup and hold with margins for what the new cells'
+# wires add; hold keeps the margin that flat timing takes from a partition
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 8 -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
+repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+
+# Legalise with every earlier cell that kept its size held where it stands; a resized cell may
+# move, or it overlaps its neighbours
 set held {}
 foreach inst [$block getInsts] {
-    if {[info exists master_before([$inst getName])] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[info exists master_before($name)] && $master_before($name) eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
         lappend held $inst
     }
@@ -43,18 +65,27 @@ foreach inst $held {
     $inst setPlacementStatus PLACED
 }
 
-# Take the wires off every net whose pins changed, so that they are routed again
+# Take the wires off every net whose pins changed, or whose cells were resized or moved, since
+# their pin shapes no longer meet the routed wires; route those nets again
 set changed 0
 foreach net [$block getNets] {
     if {[$net isSpecial]} {
         continue
     }
     set pins {}
+    set shapes_same 1
     foreach iterm [$net getITerms] {
-        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set inst_name [$inst getName]
+        lappend pins $inst_name/[[$iterm getMTerm] getName]
+        if {![info exists master_before($inst_name)]
+            || $master_before($inst_name) ne [[$inst getMaster] getName]
+            || $place_before($inst_name) ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+            set shapes_same 0
+        }
     }
     set name [$net getName]
-    if {[info exists nets_before($name)] && $nets_before($name) eq [lsort $pins]} {
+    if {$shapes_same && [info exists nets_before($name)] && $nets_before($name) eq [lsort $pins]} {
         continue
     }
     set wire [$net getWire]
@@ -69,11 +100,34 @@ foreach inst [$block getInsts] {
         incr added
     }
 }
-puts "eco: $added cells added, $changed nets to route again"
+puts "eco: $added cells added, $changed nets changed"
 global_route -end_incremental
 
-# Route the changed nets in detail, for at most twelve iterations
+# Once anything changed, take the wires off every signal net and route them all again along their
+# global guides: routed in part, the router stopped on a flop's D pin that had lost its access point
+# beside a new hold buffer (DRT-1231, on a net that no repair touched)
+if {$added > 0 || $changed > 0} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr cleared
+        }
+    }
+    puts "eco: wires taken off $cleared nets"
+}
+
+# Route the changed nets in detail, for at most twelve iterations; with nothing changed, keep the
+# routed wires as they stand
 set_thread_count 8
-detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
+if {$added > 0 || $changed > 0} {
+    detailed_route -output_drc $out/5_eco_drc.rpt -droute_end_iter 12 -verbose 1
+} else {
+    puts "eco: nothing changed, no routing"
+}
 check_antennas
 write_db $out/5_3_eco.odb

@@ -6,8 +6,9 @@ apply_kit_rules
 set block [ord::get_db_block]
 
 # Fill the rows with plain fillers, which carry only the rails: decaps added after routing can
-# break spacing to the wires
-filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# break spacing to the wires. The placer fills each threshold implant with its own flavour, and
+# repair brings in LVT cells
+filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 global_connect
 check_placement -verbose
 

@@ -380,6 +380,76 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - not run
      - not kept
      - :doc:`top-south-pins`
+   * - top-cts-4
+     - melodica_nr
+     - clock tree with repair at SS and FF, chain stages taken out before the ungated clock-control flops
+     - -131.7 (SS), +92.9 (FF)
+     - not reported
+     - +16.7 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not kept
+     - top registers 624.4 to 682.5 ps, mean 645.0 ps; 3,561 cells added
+   * - top-grt-5
+     - melodica_nr
+     - global route with repair, stopped on setup
+     - -133.7 (SS), +100.7 (FF), on m_axis_tready into the output queue's count
+     - -2,213.8
+     - +21.5 (SS), +9.4 (FF)
+     - 0 (8.02% of the resources used)
+     - not run
+     - not kept
+     - fixed in the RTL at commit d2c6856
+   * - stripe-place-14
+     - stripe_denoiser
+     - placement, two rows between the SRAMs of each column (commit 4a9709c)
+     - -41.6
+     - -563.2
+     - -7.3
+     - not run
+     - not run
+     - 20,129, 56%
+     - :doc:`stripe-route-spacing`
+   * - stripe-cts-4
+     - stripe_denoiser
+     - clock tree with repair at SS and FF
+     - -1.0 (SS), +264.4 (FF)
+     - -3.9
+     - +12.4 (SS), +9.8 (FF)
+     - not run
+     - not run
+     - 20,458, 57%
+     - registers 300.0 to 343.1 ps, mean 325.1 ps; 1,805 cells added
+   * - stripe-grt-4
+     - stripe_denoiser
+     - global route with repair
+     - -5.9 (SS), +270.6 (FF)
+     - -33.6
+     - +17.2 (SS), +10.0 (FF)
+     - 0 (20.19% of the resources used)
+     - not run
+     - not reported
+     - 194 cells added
+   * - stripe-route-5
+     - stripe_denoiser
+     - detailed route, seven iterations, 21 minutes at eight threads
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 (14,859 at the first iteration)
+     - not reported
+     - :doc:`stripe-route-spacing`
+   * - stripe-finish-1
+     - stripe_denoiser
+     - fill and extraction of stripe-route-5, with an ECO of slew repair only
+     - -27.7 (SS, extracted), +275.2 (FF)
+     - -895.7
+     - +6.0 (SS), -4.1 (FF, scan_in[19] into a weight register)
+     - 0
+     - 0
+     - 20,481, 57%
+     - the ECO stage now repairs setup and hold on the routed wires' extraction
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through

@@ -33,3 +33,8 @@ mend that, and the sign-off routing check allows no marker.
 
 The floorplan now leaves two rows (0.54 um) between the two SRAMs of a column, and the weight macro's
 top stays level with the near row. The partition runs again from the floorplan on the same netlist.
+
+With the gap (stripe-place-14 to stripe-route-5, commit 4a9709c) the placement, tree and global
+route read within a few picoseconds of the earlier runs, and ``detailed_route`` went from 14,859
+violations after iteration 0 to 1,536, 951, 15, 5, 5 and 0 after iteration 6, in 21 minutes at
+eight threads with a peak of 20.5 GB. No marker stands at the macros.
