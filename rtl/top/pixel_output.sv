@@ -23,6 +23,17 @@ module pixel_output
   output logic                  m_axis_tlast
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, reset_n
+  // among them, so at the first edge it may be high over a random state. Synthesis drops the checks,
+  // and this register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int DEPTH = 8;
 
   logic [PIXEL_BITS+2:0] queue [DEPTH];
@@ -97,7 +108,7 @@ module pixel_output
 
   // Check the merger's credit
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!beat_valid || queue_count != 4'(DEPTH) || load)
         else $error("pixel_output: push into a full queue");
     end

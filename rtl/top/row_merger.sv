@@ -41,6 +41,17 @@ module row_merger
   output logic [1:0][255:0]                     buffer_rdata
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, reset_n
+  // among them, so at the first edge it may be high over a random state. Synthesis drops the checks,
+  // and this register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [3:0] QUEUE_DEPTH = 4'd8;
   localparam int         STRIPE_WORDS = STRIPE_CENTRE / 16;
   localparam int         ROW_WORDS = MAX_WIDTH / 16;
@@ -169,7 +180,7 @@ module row_merger
 
     // Store a word before the stripe's next pixel lands in it
     always_ff @(posedge clk) begin
-      if (reset_n) begin
+      if (reset_n && checks_armed) begin
         assert (!(take[stripe] && word_ready[stripe]) || grant[stripe])
           else $error("row_merger: stripe word overrun");
         assert (!(take[stripe] && !out_row_start[stripe]) || position[stripe] < 10'(STRIPE_CENTRE))
@@ -300,7 +311,7 @@ module row_merger
 
   // Start rows only in a half that is not being sent
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (half_starts[0] == '0 || half_state[0] == HALF_FREE || half_state[0] == HALF_FILLING)
         else $error("row_merger: row started in half 0 while it is sent");
       assert (half_starts[1] == '0 || half_state[1] == HALF_FREE || half_state[1] == HALF_FILLING)
@@ -431,7 +442,7 @@ module row_merger
 
   // Check half use and row addresses
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(store_valid && read_valid && store_half == read_half))
         else $error("row_merger: store and send in one half");
       assert (!store_valid || store_address < 8'(ROW_WORDS))

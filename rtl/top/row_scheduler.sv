@@ -51,6 +51,17 @@ module row_scheduler
   output logic [2*STRIPES-1:0]             bank_busy
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, reset_n
+  // among them, so at the first edge it may be high over a random state. Synthesis drops the checks,
+  // and this register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int          TAGS = 1 << TAG_BITS;
   localparam int          ROW_PERIOD = 4000;
   localparam logic [11:0] LAST_CYCLE = 12'(SLOT_CYCLES - 1);
@@ -313,7 +324,7 @@ module row_scheduler
 
   // Check slot alignment and tag reuse
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (slot_start == '0 || beat == 2'd0)
         else $error("row_scheduler: slot start off beat 0");
       assert (!frame_start || !in_flight[next_tag])

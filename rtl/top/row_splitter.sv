@@ -33,6 +33,17 @@ module row_splitter
   output logic [1:0][255:0]                  buffer_rdata
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, reset_n
+  // among them, so at the first edge it may be high over a random state. Synthesis drops the checks,
+  // and this register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Read sample i of stripe s at slot cycle 8 + 4i + s, so that all four land by cycle 16 + 4i
   localparam logic [11:0] READ_FIRST = 12'd8;
   localparam logic [11:0] READ_LAST = 12'd8 + 12'(PIXEL_SPACING * STRIPE_SAMPLES) - 12'd1;
@@ -219,7 +230,7 @@ module row_splitter
 
   // Check half use, row addresses and the folded column
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_armed) begin
       assert (!(write_ce && read_ce && write_half == slot_read_half))
         else $error("row_splitter: write and read in one half");
       assert (!write_ce || write_column[11:4] < 8'(ROW_WORDS))
