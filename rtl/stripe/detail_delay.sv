@@ -55,6 +55,17 @@ module detail_delay (
   output logic [8:0][63:0]      bist_rdata
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // ring sizes
   localparam int ROW_WORDS = 124;
   localparam logic [9:0] DETAIL_WORDS = 10'd768;
@@ -435,7 +446,7 @@ module detail_delay (
 
   // check phases and ranges
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(shrink_read && phase != 2'd1))
         else $error("detail_delay: shrink read outside phase 1");
       assert (!(shrink_write != '0 && phase != 2'd2))

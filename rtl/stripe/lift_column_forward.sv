@@ -53,6 +53,17 @@ module lift_column_forward #(
   output logic signed [HIGH_DETAIL_BITS-1:0] out_high_detail
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal widths
   localparam int WORK_BITS = (LOW_BITS > HIGH_BITS ? LOW_BITS : HIGH_BITS) + 3;
   localparam int TIMER_BITS = $clog2(PERIOD);
@@ -329,7 +340,7 @@ module lift_column_forward #(
 
   // check pass spacing and port use
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pass_start && active))
         else $error("lift_column_forward: pass started while a pass runs");
       assert (!(read_valid && state_we))

@@ -55,6 +55,17 @@ module lift_column_inverse #(
   output logic signed [OUT_HIGH_BITS-1:0]    out_high
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal widths and the kept word of one pair
   localparam int WORK_BITS = (OUT_LOW_BITS > OUT_HIGH_BITS ? OUT_LOW_BITS : OUT_HIGH_BITS) + 3;
   localparam int TIMER_BITS = $clog2(PERIOD);
@@ -359,7 +370,7 @@ module lift_column_inverse #(
 
   // check pass spacing and port use
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(pass_start && active))
         else $error("lift_column_inverse: pass started while a pass runs");
       assert (!(read_valid && write_due))

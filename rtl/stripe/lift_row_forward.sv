@@ -21,6 +21,17 @@ module lift_row_forward #(
   output logic                          out_last
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal widths
   localparam int SAMPLE_BITS = IN_SIGNED ? IN_BITS : IN_BITS + 1;
   localparam int PREDICT_BITS = SAMPLE_BITS + 2;
@@ -191,7 +202,7 @@ module lift_row_forward #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (rst_n && checks_armed && input_valid) begin
       assert (!input_valid_previous)
         else $error("lift_row_forward: samples less than two cycles apart");
       assert (input_first == (sample_count == '0))

@@ -21,6 +21,17 @@ module lift_row_inverse #(
   output logic                          out_last
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // internal widths
   localparam int EVEN_SUM_BITS = (SMOOTH_BITS + 1 > DETAIL_BITS ? SMOOTH_BITS + 2 : DETAIL_BITS + 1) + 1;
   localparam int ODD_SUM_BITS = OUT_BITS + 2;
@@ -223,7 +234,7 @@ module lift_row_inverse #(
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n && input_valid) begin
+    if (rst_n && checks_armed && input_valid) begin
       assert (!input_valid_previous)
         else $error("lift_row_inverse: pairs less than two cycles apart");
       assert (input_first == (pair_count == '0))
@@ -233,7 +244,7 @@ module lift_row_inverse #(
 
   // check sample order
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(emit_before && (emit_even || emit_after)) && !(emit_even && emit_after))
         else $error("lift_row_inverse: two samples due in one cycle");
     end

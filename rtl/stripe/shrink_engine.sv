@@ -26,6 +26,17 @@ module shrink_engine #(
   output logic [TAG_WIDTH-1:0] result_tag
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int ENGINE_LATENCY = 16;
   localparam int INPUTS = 10;
   localparam int GROUPS = (HIDDEN_CHANNELS + 3) / 4;
@@ -167,7 +178,7 @@ module shrink_engine #(
 
   // Check the start spacing
   always_ff @(posedge clk) begin
-    if (rst_n && start) begin
+    if (rst_n && checks_armed && start) begin
       assert (stage_valid[3:1] == 3'b000);
     end
   end

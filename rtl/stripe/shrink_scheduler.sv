@@ -82,6 +82,17 @@ module shrink_scheduler
   input  logic [15:0]         result_tag
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // sizes
   localparam int PAIRS2 = 248;
   localparam int COLUMNS1 = 496;
@@ -1124,7 +1135,7 @@ module shrink_scheduler
 
   // check phases, ranges and the backlog bound
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(start2 && phase != 2'd0))
         else $error("shrink_scheduler: level-2 start outside phase 0");
       assert (!((copy2_read_low || copy2_read_high) && phase != 2'd0))

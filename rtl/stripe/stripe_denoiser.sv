@@ -42,6 +42,17 @@ module stripe_denoiser
   output logic                        mbist_fail
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Chains are inserted after synthesis.
   assign scan_out = '0;
 
@@ -926,7 +937,7 @@ module stripe_denoiser
 
   // check the phase of the first slot cycle and the LL1' rhythm
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(slot_begin && phase != 2'd0))
         else $error("stripe_denoiser: slot_start outside local phase 0");
       assert (!(state1_ce && phase != (state1_we ? 2'd2 : 2'd0)))

@@ -39,6 +39,17 @@ module stripe_input
   output logic [1:0]            phase
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam logic [INDEX_BITS-1:0] LAST_SAMPLE = INDEX_BITS'(SAMPLES - 1);
 
   // port registers
@@ -129,7 +140,7 @@ module stripe_input
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (start_port) begin
         assert (phase == 2'd0)
           else $error("stripe_input: slot_start outside phase 0");

@@ -28,6 +28,17 @@ module stripe_output
   output logic [TAG_BITS-1:0]       out_tag
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   localparam int POINTER_BITS = DEPTH > 1 ? $clog2(DEPTH) : 1;
   localparam int COUNT_BITS = $clog2(DEPTH + 1);
   localparam logic [INDEX_BITS-1:0] FIRST_KEPT = INDEX_BITS'(STRIPE_APRON);
@@ -183,7 +194,7 @@ module stripe_output
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       if (input_valid) begin
         assert (input_first == (input_index == '0))
           else $error("stripe_output: in_first with sample %0d", input_index);

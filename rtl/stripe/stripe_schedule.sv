@@ -76,6 +76,17 @@ module stripe_schedule
   output logic [1:0]          bank_in_use
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // pass start cycles in the slot
   localparam int SLOT_COUNT_BITS = 12;
   localparam int FORWARD1_CYCLE = 31;
@@ -551,7 +562,7 @@ module stripe_schedule
   end
 
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(new_frame && active[!newest] && !(height_known[!newest] && slot[!newest] == ends[!newest].output_last)))
         else $error("stripe_schedule: a third frame started while two are in flight");
       assert (!(plan && (command[0].forward1_produce || command[0].forward1_store_even || command[0].forward1_store_odd)

@@ -35,6 +35,17 @@ module window_rows (
   output logic [2:0][63:0] bist_rdata
 );
 
+  // Check only after a reset has been seen: simulation starts registers at random values, and
+  // rst_n may be high at the first edge over a random state. Synthesis drops the checks, and this
+  // register with them
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   sram_256x64 u_copy (
     .clk(clk),
     .test_mode(test_mode),
@@ -84,7 +95,7 @@ module window_rows (
 
   // check address ranges and the four-cycle schedule
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(copy_ce && copy_address > 8'd247))
         else $error("window_rows: copy address %0d out of range", copy_address);
       assert (!(level2_ce && level2_address > 8'd247))
