@@ -33,7 +33,9 @@ detailed_placement
 source flow/clock_gates.tcl
 set partition_gates {}
 if {$level eq "stripe_denoiser"} {
-    set balancing {-no_insertion_delay -sink_clustering_max_diameter 60}
+    # Leaves of at most 40 um: with 60 um, 8 of the 9,108 clock pins had a slew of 69.3 ps at TT in
+    # sign-off, against 60 ps
+    set balancing {-no_insertion_delay -sink_clustering_max_diameter 40}
     set macro_lead {fakeram_256x64 50 fakeram7_64x256 50}
 } else {
     set balancing {-sink_clustering_max_diameter 40}

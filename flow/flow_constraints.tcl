@@ -2,14 +2,14 @@
 
 read_sdc flow/constraints/${level}_func.sdc
 
-# Free test_mode at the top, because OpenSTA passes no edge through a clock gate whose enable the
-# case analysis holds at 1, and leave its paths untimed, since it is static while the block runs;
-# sign-off times each mode with its own case analysis. Timed, test_mode's paths to the partitions
-# read -567 ps and drew thousands of hold buffers.
+# Free test_mode, because OpenSTA passes no edge through a clock gate whose enable the case analysis
+# holds at 1, and repair leaves a held net as it stands (in the partition an INVx1 drove test_mode
+# 115 um to seven pins at a slew of 1.0 ns in sign-off); leave its paths untimed, since it is static
+# while the block runs, and sign-off times each mode with its own case analysis. Timed, test_mode's
+# paths to the partitions read -567 ps and drew thousands of hold buffers.
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 if {$level eq "melodica_nr"} {
-    unset_case_analysis [get_ports test_mode]
-    set_false_path -from [get_ports test_mode]
-
     # Leave untimed the partitions' reset straight from rst_n, which they take only in test mode
     set_false_path -from [get_ports rst_n] -to [get_pins u_stripe*/rst_n]
 }
@@ -18,6 +18,16 @@ if {$level eq "melodica_nr"} {
 set register_clock_select [get_pins -quiet {u_clock_control.u_register_clock_mux.u_select_inverter/A u_clock_control.u_register_clock_mux.u_mux/B2}]
 if {[llength $register_clock_select] > 0} {
     set_case_analysis 0 $register_clock_select
+}
+
+# Time the partition's ports with the margin that shift and capture leave them: the same 643 ps
+# inside, less 100 ps of uncertainty there against 30 ps in func (the specification's partition port
+# budgets); timed in func alone, rst_n missed by 46.9 ps in shift at SS in sign-off
+if {$level eq "stripe_denoiser"} {
+    set input_budget 370
+    set output_budget 370
+    set scan_budget 370
+    source flow/constraints/stripe_denoiser_ports.sdc
 }
 
 # Free the scan enables, so that repair buffers them and mends their hold: held at 0, the

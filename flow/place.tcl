@@ -5,12 +5,13 @@ read_db $out/3_pdn.odb
 apply_kit_rules
 read_sdc flow/constraints/${level}_func.sdc
 
-# Free test_mode at the top, because OpenSTA passes no edge through a clock gate whose enable the
-# case analysis holds at 1, and the top's own gate is enabled by test_mode low; sign-off times each
+# Free test_mode, because OpenSTA passes no edge through a clock gate whose enable the case analysis
+# holds at 1, the top's own gate is enabled by test_mode low, and repair leaves a held net as it
+# stands: held in the partition, an INVx1 drove test_mode 115 um to seven pins at a slew of 1.0 ns
+# in sign-off. Its paths stay untimed, since it is static while the block runs; sign-off times each
 # mode with its own case analysis. scan_en stays held, since it is static outside test.
-if {$level eq "melodica_nr"} {
-    unset_case_analysis [get_ports test_mode]
-}
+unset_case_analysis [get_ports test_mode]
+set_false_path -from [get_ports test_mode]
 
 # Hold the top's register clock mux on aclk, which the freed test_mode would leave open to phase 0;
 # the select reaches the mux cell directly and through its inverter, so both pins are held
@@ -33,6 +34,12 @@ global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 
 # Stitch the chains by location, ahead of repair so that it buffers them
 source flow/scan_stitch.tcl
+
+# Give the partition's scan_en a buffer tree, which repair would build as a chain
+if {$level eq "stripe_denoiser"} {
+    source flow/fanout_tree.tcl
+    build_fanout_tree scan_en BUFx4f_ASAP7_75t_R 16 scan_en_tree
+}
 
 # Fail on an endpoint or port that the constraints leave out, once the chains reach their ports
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
