@@ -9,8 +9,9 @@ or meetings.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in :ref:`spec-verification`.
 All eleven pass on the RTL. The schedule replay (``model/schedule.py``) passes with its own pass
-offsets and with those of the RTL. A check marked planned has no run yet. The clock tree and routing
-of both levels are not yet built, so sign-off timing, power and IR have not yet run.
+offsets and with those of the RTL. A check marked planned has no run yet. Both levels have been
+routed and run through sign-off once (stripe-signoff-1 and top-signoff-1 in the run records); the
+figures below name those runs.
 
 .. list-table::
    :header-rows: 1
@@ -105,8 +106,10 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
        retimed for each partition in its phase, and :ref:`if-test` gives the tester protocol.
      - ``+test=shift``, and the shift simulation through every chain (``flow/shift_sim.py`` with
        ``tb/shift/``), which passed on the placed netlists for the partition's 20 chains and for
-       all 86 chains of the top. The same simulation on the final netlists, and sign-off timing of
-       ``scan_en`` in shift and capture at both levels, are planned.
+       all 86 chains of the top, and on the partition's final netlist (20 of 20). Sign-off timing in
+       capture missed at both levels: the partition's scan_en had been buffered as a chain (-2,277.4
+       ps at SS, stripe-signoff-1), which the flow now builds as a tree (stripe-finish-3, not yet
+       signed off), and the top read -2,698.8 ps into the partition's scan_en on that view.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -116,8 +119,9 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - The partitions' gates hang on a trunk of their own from the clock port, and the top's tree,
        the enable registers included, is delayed by a chain until its registers meet the
        partitions' (``flow/clock_gates.tcl``): on top-cts-1 the top's registers stand at 631 to 752
-       ps and the partitions' at about 648 to 745 ps. The skew script over every register
-       (``make clock_report``) and sign-off's gating checks need the final views, and have not run.
+       ps and the partitions' at about 648 to 745 ps. On the final views ``make clock_report`` reads
+       502.4 to 626.3 ps over every register at SS, 123.9 ps of skew against 100 ps, with the
+       partition clock pins 68 ps apart between the two partition rows (open).
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -126,8 +130,9 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - serious
      - Both grids are sized for Liberty power plus the required figure, and the wrappers stop a
        macro's clock in every cycle without an access.
-     - Sign-off power and static IR at both levels, on the activity of ``+test=workload`` and of
-       the shift workload (planned).
+     - Sign-off power and static IR on the activity of ``+test=workload``: the partition draws
+       51.90 mW, 31.30 mW of it in the macros, with 0.73% of drop against its 0.8% (stripe-signoff-1);
+       the top read 8.26% against 1.6% (top-signoff-1, open). The shift workload has not run.
    * - 11
      - Macro columns two high take 84 um of the 127 um height, so the 46.8 um weight macro cannot
        stand over the engine, and a direct path from the macro through a multiplier takes about
@@ -148,7 +153,8 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - On the partition's tree (run stripe-cts-1) the 17 SRAM clocks lead the registers' mean by
        -1.4 to 54.8 ps, against 59 to 92 ps behind it from the stock tree, and hold repair at SS
        and FF added 1,178 cells in all, against the 7,240 feared; the top's four row buffers lead by
-       14 to 34 ps (top-cts-1). Sign-off hold at both corners is not run yet.
+       14 to 34 ps (top-cts-1). Sign-off hold in func at the partition is +15.6 ps at SS and +0.007 ps
+       at FF with 380 hold buffers from the routed ECO (stripe-signoff-1).
    * - 13
      - The south edge lies entirely under ``u_stripe2``, ``u_stripe3`` and a plain channel, so a
        south pin cannot be registered next to its pin.
@@ -168,8 +174,9 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - minor
      - Port paths in capture are budgeted for that, and the capture order is stated in
        :ref:`if-test` for pattern generation.
-     - Sign-off timing in capture at both levels, and own flat timing across the hierarchy, both
-       planned.
+     - Sign-off timing in capture at both levels and ``make flat_timing`` ran on the final views
+       (stripe-signoff-1, top-signoff-1): capture misses at both levels on scan_en, and the top's
+       test-mode hold misses by up to 579.3 ps; all open.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
@@ -178,8 +185,9 @@ of both levels are not yet built, so sign-off timing, power and IR have not yet 
      - minor
      - The split stays at 1.6% and 0.8% until the first IR runs at both levels. It is then
        re-balanced if one level has room, with the sum fixed at 2.4% at the workload's power.
-     - Sign-off static IR at both levels on both workloads, with each drop map kept in the run
-       records (planned).
+     - Sign-off static IR on the workload: partition 0.73% (stripe-signoff-1), top 8.26% on VDD
+       and 6.32% on VSS (top-signoff-1), so the split cannot be re-balanced until the top's drop is
+       understood. The shift workload has not run.
 
 Second review
 -------------

@@ -450,8 +450,172 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0
      - 20,481, 57%
      - the ECO stage now repairs setup and hold on the routed wires' extraction
+   * - stripe-eco-1
+     - stripe_denoiser
+     - ECO on the extraction of stripe-route-5: 26 slew buffers, 16 cells resized, 380 hold buffers, every net routed again along its guides (seven iterations, 0 markers)
+     - -27.4 before, +8.6 after repair (SS, on the extraction)
+     - -889.9 before
+     - -4.0 (FF) before, +12.0 after repair
+     - 0
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-first`
+   * - stripe-finish-2
+     - stripe_denoiser
+     - fill, extraction, GDS and views of stripe-eco-1 (commit 427135a)
+     - +1.4 (SS), +269.7 (FF)
+     - 0.0
+     - +15.9 (SS), +0.5 (FF)
+     - 0
+     - 0
+     - 20,511, 57%
+     - :doc:`stripe-signoff-first`
+   * - stripe-signoff-1
+     - stripe_denoiser
+     - ``signoff run`` on stripe-finish-2, every check: SIGNOFF FAIL
+     - func +1.4 (SS); shift -46.9 (SS, rst_n); capture -2,277.4 (SS, scan_en)
+     - not reported
+     - +0.007 (FF), +15.6 (SS)
+     - 0
+     - 0 (router), 0 (DRC deck)
+     - cells 7,586.7 and macros 12,791.9 in a 35,724.6 core, 57.4%
+     - :doc:`stripe-signoff-first`
+   * - top-place-8
+     - melodica_nr
+     - placement on the views of stripe-finish-2 (commit 427135a)
+     - -467.8 (ideal clocks, test_mode into u_stripe0/rst_n against the view's internal clock delay)
+     - -36,090.0
+     - +40.3
+     - not run
+     - not run
+     - 160,074, 79%
+     - :doc:`top-signoff-first`
+   * - top-cts-5
+     - melodica_nr
+     - clock tree with repair at SS and FF
+     - -19.3 (SS), +150.5 (FF)
+     - -22.2
+     - +17.2 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not reported
+     - top registers 602.4 to 658.9 ps, mean 640.0 ps; 3,177 cells added
+   * - top-grt-6
+     - melodica_nr
+     - global route with repair
+     - -9.1 (SS), +157.5 (FF)
+     - -93.3
+     - +15.2 (SS), +9.9 (FF)
+     - 0 (8.13% of the resources used)
+     - not run
+     - not reported
+     - 358 cells added
+   * - top-route-1
+     - melodica_nr
+     - detailed route, five iterations
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 (6,383 at the first iteration)
+     - not reported
+     - :doc:`top-signoff-first`
+   * - top-eco-1
+     - melodica_nr
+     - ECO on the extraction of top-route-1: 21 slew buffers, 26 cells resized, 326 hold buffers, every net routed again
+     - -27.4 (SS) before repair
+     - -345.5 before
+     - -9.7 (FF) before
+     - 0
+     - 1 after twelve iterations (M6 spacing, scan_out[50] beside u_stripe2)
+     - not reported
+     - :doc:`top-signoff-first`
+   * - top-finish-1
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-1
+     - -10.6 (SS), +169.3 (FF)
+     - -13.3
+     - +9.4 (SS), 0.0 (FF)
+     - 0
+     - 1
+     - 160,442, 79%
+     - :doc:`top-signoff-first`
+   * - top-signoff-1
+     - melodica_nr
+     - ``signoff run`` on top-finish-1 with the views of stripe-finish-2, every check: SIGNOFF FAIL
+     - func -10.6 (SS); shift -1,698.7 (SS); capture -2,698.8 (SS)
+     - not reported
+     - shift and capture -579.3 (SS)
+     - 0
+     - 1 (router)
+     - not reported
+     - :doc:`top-signoff-first`
+   * - stripe-place-15
+     - stripe_denoiser
+     - placement with the scan_en tree (1,092 buffers in three levels) and test_mode free, flow of commit 6197795
+     - -41.7
+     - -2,082.0
+     - -7.3
+     - not run
+     - not run
+     - 20,255, 57%
+     - :doc:`stripe-signoff-first`
+   * - stripe-cts-5
+     - stripe_denoiser
+     - clock tree, leaves within 40 um, ports timed with the test modes' margin
+     - -0.3 (SS), +218.3 (FF); scan_en into SE in capture +228.5 (SS, development check on placement wires)
+     - -0.3
+     - +13.0 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not reported
+     - registers 297.3 to 353.8 ps, mean 326.0 ps; 1,109 cells added
+   * - stripe-grt-5
+     - stripe_denoiser
+     - global route with repair
+     - -3.1 (SS), +228.4 (FF)
+     - -13.5
+     - +14.4 (SS), +10.0 (FF)
+     - 0 (20.45% of the resources used)
+     - not run
+     - not reported
+     - 249 cells added
+   * - stripe-route-6
+     - stripe_denoiser
+     - detailed route, seven iterations
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0 (13,745 at the first iteration)
+     - not reported
+     - :doc:`stripe-signoff-first`
+   * - stripe-eco-2
+     - stripe_denoiser
+     - ECO on the extraction of stripe-route-6: 23 slew buffers, 17 cells resized, 391 hold buffers, every net routed again
+     - -0.9 (SS) before repair
+     - -0.9 before
+     - -14.2 (SS), -5.0 (FF) before
+     - 0
+     - 0 (13,597 at the first iteration)
+     - not reported
+     - :doc:`stripe-signoff-first`
+   * - stripe-finish-3
+     - stripe_denoiser
+     - fill, extraction, GDS and views of stripe-eco-2; port paths timed with 70 ps more than func's budget
+     - -4.7 (SS), +236.7 (FF)
+     - -4.7
+     - +29.0 (SS), +7.0 (FF)
+     - 0
+     - 0
+     - 20,480, 57%
+     - :doc:`stripe-signoff-first`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
 ``make ci``, with equal results. The top's
-utilisation counts the four partitions as macros.
+utilisation counts the four partitions as macros. stripe-place-14 to stripe-signoff-1 and
+top-place-8 to top-signoff-1 ran at commit 427135a (the top on the views of stripe-finish-2).
+stripe-place-15 to stripe-finish-3 ran in a second working tree with the flow of commit 6197795 and
+the partition RTL of commit 6e90d5d; commit f8c2041 after it changes only assertions, which
+synthesis drops. The top has not yet run on the views of stripe-finish-3.

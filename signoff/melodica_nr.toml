@@ -1,6 +1,9 @@
 # Melodica-NR top level sign-off
 include = "signoff/melodica_nr.limits.toml"
 design = "designs/melodica_nr.json"
+# aclk is divided from clk outside the block and edge-aligned with it, so every aclk edge is a clk
+# edge and paths between the two are synchronous (the specification's clocking)
+related_clocks = [["clk", "aclk"]]
 
 [files]
 synth = "build/melodica_nr/1_synth.v"
@@ -115,3 +118,15 @@ hold = { scan_en = 0, test_mode = 0, "SDFH*/SE" = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and their enable from the retimed phase-0 scan_en are added after synthesis; the RTL ties scan_out low"
+
+# Register port bits that the interface fixes: registers sit on word boundaries and bits 1:0 of an
+# address are ignored, and every response is OKAY (0b00) or SLVERR (0b10), so bit 0 is always 0
+[[allow]]
+what = "unread_input"
+names = ["s_axil_araddr[0]", "s_axil_araddr[1]", "s_axil_awaddr[0]", "s_axil_awaddr[1]"]
+reason = "the interface ignores bits 1:0 of a register address, as every register sits on a word boundary"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the interface answers every access with OKAY (0b00) or SLVERR (0b10), so bit 0 of a response is always 0"

@@ -10,12 +10,17 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Placed top level melodica_nr with its four partitions and the row buffers in the spine, run top-place-5](runs/melodica_nr_place.png)
+![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-1](runs/melodica_nr_final.png)
 
-The design is **not signed off**, and the RTL is not frozen. The partition has a clock tree and is
-globally routed with no overflow; its detailed routing had not ended when these figures were
-written, so no GDS and no full `signoff` run of either level exist yet. The top has a clock tree on
-the partition's clock-tree views, and its first global route overflowed beside the clock port. The
+The design is **not signed off**, and the RTL is not frozen. Both levels have been built from
+synthesis to GDS and run through every `signoff` check in every mode and corner: the partition
+`stripe_denoiser` at commit 427135a (run stripe-signoff-1) and the top `melodica_nr` on that
+partition's views (run top-signoff-1). Both runs ended in SIGNOFF FAIL; the misses, their causes
+and the fixes found so far are in [runs/stripe-signoff-first.rst](runs/stripe-signoff-first.rst) and
+[runs/top-signoff-first.rst](runs/top-signoff-first.rst), and every open item stands in
+`signoff/pending` with its figure. The partition's flow has since been changed for its misses
+(scan_en buffer tree, test_mode repair, port margins for the test modes, clock leaves); that flow
+has been run through routing and the routed ECO, but not yet signed off. The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -23,35 +28,39 @@ and the [integration notes](doc/integration.rst) are in `doc/`. The runs are rec
 
 ## Targets and results
 
-The [run table](runs/runs.rst) names the run and commit behind each figure. Flow timing is at the
-SS corner (0.63 V, 100 C) with 5% derates and uncertainty, and from the clock tree on with
-propagated clocks and the FF corner beside it; no figure below comes from extracted parasitics.
+The [run table](runs/runs.rst) names the run and commit behind each figure. Sign-off figures are
+from `signoff run` on the extracted layouts; the SS corner is 0.63 V and 100 C, with 5% derates and
+the clock uncertainty.
 
 | Target | Required | Measured | Run | State |
 |---|---|---|---|---|
 | Input throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
-| Partition setup and hold in the flow | slack at least 0 | after global route -0.8 ps setup (SS), +21.1 ps (SS) and +8.9 ps (FF) hold | stripe-grt-1 | nearly met, not extracted |
-| Top setup at placement, own paths | within about 5% of 0.943 ns (-47 ps) | -48.1 ps, TNS -332.1 ps, on `u_row_splitter.lane4` into `in_data`; the `s_axis_tready` path is gone | top-place-5, `flow/top_paths.tcl` | 1.1 ps over the aim |
-| Top setup and hold in the flow | slack at least 0 | after the tree -585.6 ps setup on paths into the partitions' scan_in, -13,591.8 ps on paths into their unbuffered scan_en; hold +26.4 ps (SS), +10.0 ps (FF) | top-cts-1 | open |
-| Setup and hold, every mode, SS and FF, extracted | slack at least 0 | not run | | open |
-| Partition cells | about 26,000 (estimate) | 48,294 synthesized, no clock gates inferred; 39,219 with them | stripe-place-13 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,422 synthesized | top-place-5 | |
+| Partition setup, func and mbist | slack at least 0 | +1.4 ps (SS), +197.1 ps (TT), +269.2 ps (FF) | stripe-signoff-1 | met |
+| Partition hold, every mode | slack at least 0 | +15.6 ps (SS), +8.2 ps (TT), +0.007 ps (FF) | stripe-signoff-1 | met, no margin at FF |
+| Partition setup, shift and capture | slack at least 0 | shift -46.9 ps (SS, rst_n); capture -2,277.4 ps (SS, scan_en through a chain of repair buffers) | stripe-signoff-1 | open; flow changed, not signed off |
+| Top setup and hold, func | slack at least 0 | setup -10.6 ps (SS, reset_n into u_stripe1/rst_n, 2 endpoints) | top-signoff-1 | open |
+| Top setup and hold, shift and capture | slack at least 0 | shift setup -1,698.7 ps (rst_n into u_stripe1/rst_n), hold -579.3 ps (scan_in[81] into a top scan flop); capture setup -2,698.8 ps (into u_stripe0/scan_en) | top-signoff-1 | open |
+| Flat timing, both netlists and SPEF | slack at least 0 | func SS setup -70.4 ps, hold -3.5 ps; func FF setup +212.2 ps, hold -7.9 ps; shift and capture as above | `make flat_timing` on stripe-signoff-1 and top-signoff-1 | open |
+| Partition cells | about 26,000 (estimate) | 48,277 synthesized, 51,159 placed with the tree, repair and hold buffers | stripe-signoff-1 | over the estimate, reported as is |
+| Top cells | about 15,000 (estimate) | 20,242 placed, without the partitions | `make slvt` on the final netlists | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 224,878 (four partitions and the top) | `make slvt` | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
-| Partition utilization | 54% | 56% placed | stripe-place-13 | within the floorplan check's 4 points |
-| Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | stripe-place-13, top-place-5 | met |
-| SLVT share | at most 28% of cells | 0% | `make slvt` on the placed netlists | met |
-| clk insertion | at most 600 ps | partition's own 310.8 to 372.4 ps; top's registers 631 to 752 ps, partitions' about 648 to 745 ps (pin plus the partition's own spread) | stripe-cts-1, top-cts-1 | open |
-| clk skew over every register | at most 100 ps | about 120 ps (631 to 752 ps) from the trees' figures; the flat clock report has not run on final views | top-cts-1 | open |
-| Static IR, both workloads | 3% at 1.25 x power | not run | | open |
-| Idle standard-cell power | at most 15% of full load | preview at 1080p30 11.73%, blanking 6.41% of 100.88 mW, on both levels' clock-tree netlists with wires estimated from placement, after the flush-slot fix (46.9% and 45.9% before it) | `make idle_power` on stripe-cts-2 and top-cts-1 | met before routing |
-| Scan shift through every chain | every chain passes | 20 of 20 and 86 of 86 on the clock-tree and global-route netlists | `make shift` development runs | met before routing |
-| Memory BIST of every macro on the netlist | all 72 pass | 72 of 72 on the clock-tree netlists | `make mbist_sim` development run | met before routing |
-| Coverage | 90% of lines and branches | 99.65% of lines and 99.02% of branches (sign-off's check); 98.42% and 98.56% (`make coverage`) | sign-off coverage check | met |
-| Mutants | 26 of 30, and 14 of 20 in control | 24 of 30, 15 of 20 | sign-off mutants check | open |
-| Bench run time | all runs under 40 s | 46.4 s | sign-off bench check | open |
-| Sign-off | SIGNOFF PASS at both levels | not run at either level | | open |
+| Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-1 | within the floorplan check's 4 points |
+| Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist | `make LEVEL=stripe_denoiser shift` | met at the partition; the top's final netlist not run |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on the final netlists | met |
+| clk insertion | at most 600 ps | 626.3 ps (max over 38,799 registers), mean 564.3 ps; partition clock pins at 289.2 to 357.3 ps | `make clock_report` on the final views | open |
+| clk skew over every register | at most 100 ps | 123.9 ps (502.4 to 626.3 ps) | `make clock_report` | open |
+| Shift phase spacing | one clk period | 894.0 to 1,010.3 ps between phase means | `make clock_report` (shift) | met |
+| Partition static IR | 0.8% | 0.73% (5.09 mV) at 51.90 mW | stripe-signoff-1 | met |
+| Top static IR | 1.6% | VDD 8.26% (57.9 mV at u_stripe3), VSS 6.32% | top-signoff-1 | open |
+| Idle standard-cell power | at most 15% of full load | preview 11.73%, blanking 6.41% of 100.88 mW on the clock-tree netlists; not run on the final netlists | `make idle_power` on stripe-cts-2 and top-cts-1 | open on the final netlists |
+| Coverage | 90% of lines and branches | 99.88% of lines, 99.59% of branches | stripe-signoff-1 | met |
+| Mutants | 85%, and the control share | partition run 25 of 30 (83.3%); top run 24 of 30 and 15 of 20 at commit 4a9709c | stripe-signoff-1, `make ci` | open |
+| Bench run time | all runs under 40 s | 41 s and 47 s in the two bench checks of `make ci` | `make ci` at commit 4a9709c | open |
+| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | stripe-signoff-1, top-signoff-1 | open |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
