@@ -619,3 +619,11 @@ top-place-8 to top-signoff-1 ran at commit 427135a (the top on the views of stri
 stripe-place-15 to stripe-finish-3 ran in a second working tree with the flow of commit 6197795 and
 the partition RTL of commit 6e90d5d; commit f8c2041 after it changes only assertions, which
 synthesis drops. The top has not yet run on the views of stripe-finish-3.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit f8c2041. The last functional change was commit d2c6856 (the output
+queue's count, from top-grt-5); commits 6e90d5d and f8c2041 arm the assertions after a reset, from
+the gate-level runs of stripe-signoff-1 and top-signoff-1, and synthesis drops them. A later RTL
+change needs a reason from a report, a review finding or a failing test.

@@ -60,3 +60,20 @@ What failed, and why:
   every case with no mismatch on both netlists. The top units' assertions are now armed only once a
   reset has been seen (commit 6e90d5d).
 * **mutants**: 25 of 30 caught (83.3%, at least 85% needed).
+
+After the fixes
+---------------
+
+The flow of commit 6197795 (scan_en tree, test_mode free, the test modes' port margin, clock leaves
+within 40 um) ran the partition again from placement to its views (stripe-place-15 to
+stripe-finish-3), and ``signoff run --only slack,clocks,electrical`` ran on it with an output folder
+of its own. This is not a sign-off run.
+
+* slack: shift and capture now pass at every corner. func and mbist miss by 4.67 ps at SS on one
+  endpoint of 19,681, ``u_engine.hidden_weight[1][62]`` into a multiply-accumulate term register;
+  the flow read -4.7 ps at SS with its port budgets 70 ps larger.
+* electrical: every slew item passes. ``port_buffers`` fails: 99 ports meet logic with no buffer
+  between, ``rst_n`` and the ``wgt_data`` bits among them. stripe-signoff-1 had the same item failing
+  with 81 ports, listed there among its electrical items and missed in the first reading of the run.
+  The flow buffers no partition port yet.
+* clocks: passes, the clock slew at TT included. Hold reads +7.26 ps at its worst.

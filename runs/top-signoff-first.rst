@@ -59,3 +59,4 @@ Own checks on the final views:
 * ``make flat_timing``: func at SS setup -70.4 ps and hold -3.5 ps; func at FF setup +212.2 ps and
   hold -7.9 ps; shift and capture at SS -1,696.0 ps and -2,860.6 ps setup, -627.8 ps hold.
 * ``make slvt``: 0% SLVT at both levels; 51,159 partition cells, 20,242 top cells, 224,878 in all.
+* ``flow/shift_sim.py melodica_nr``: 86 of 86 chains pass on the final netlists of both levels.

@@ -12,7 +12,7 @@ buffers at the top.
 
 ![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-1](runs/melodica_nr_final.png)
 
-The design is **not signed off**, and the RTL is not frozen. Both levels have been built from
+The design is **not signed off**. The RTL is frozen at commit f8c2041 (see below). Both levels have been built from
 synthesis to GDS and run through every `signoff` check in every mode and corner: the partition
 `stripe_denoiser` at commit 427135a (run stripe-signoff-1) and the top `melodica_nr` on that
 partition's views (run top-signoff-1). Both runs ended in SIGNOFF FAIL; the misses, their causes
@@ -20,7 +20,9 @@ and the fixes found so far are in [runs/stripe-signoff-first.rst](runs/stripe-si
 [runs/top-signoff-first.rst](runs/top-signoff-first.rst), and every open item stands in
 `signoff/pending` with its figure. The partition's flow has since been changed for its misses
 (scan_en buffer tree, test_mode repair, port margins for the test modes, clock leaves); that flow
-has been run through routing and the routed ECO, but not yet signed off. The
+has built the partition to its views (stripe-finish-3), where sign-off's slack and electrical checks
+read shift and capture closed and every slew within its limit, but it has not had a full sign-off
+run, and the top has not been built on its views. The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -39,7 +41,7 @@ the clock uncertainty.
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
 | Partition setup, func and mbist | slack at least 0 | +1.4 ps (SS), +197.1 ps (TT), +269.2 ps (FF) | stripe-signoff-1 | met |
 | Partition hold, every mode | slack at least 0 | +15.6 ps (SS), +8.2 ps (TT), +0.007 ps (FF) | stripe-signoff-1 | met, no margin at FF |
-| Partition setup, shift and capture | slack at least 0 | shift -46.9 ps (SS, rst_n); capture -2,277.4 ps (SS, scan_en through a chain of repair buffers) | stripe-signoff-1 | open; flow changed, not signed off |
+| Partition setup, shift and capture | slack at least 0 | shift -46.9 ps (SS, rst_n); capture -2,277.4 ps (SS, scan_en through a chain of repair buffers); with the changed flow both pass, and func then misses by 4.67 ps at SS on one endpoint | stripe-signoff-1; stripe-finish-3 (`--only slack,clocks,electrical`) | open, not signed off |
 | Top setup and hold, func | slack at least 0 | setup -10.6 ps (SS, reset_n into u_stripe1/rst_n, 2 endpoints) | top-signoff-1 | open |
 | Top setup and hold, shift and capture | slack at least 0 | shift setup -1,698.7 ps (rst_n into u_stripe1/rst_n), hold -579.3 ps (scan_in[81] into a top scan flop); capture setup -2,698.8 ps (into u_stripe0/scan_en) | top-signoff-1 | open |
 | Flat timing, both netlists and SPEF | slack at least 0 | func SS setup -70.4 ps, hold -3.5 ps; func FF setup +212.2 ps, hold -7.9 ps; shift and capture as above | `make flat_timing` on stripe-signoff-1 and top-signoff-1 | open |
@@ -49,7 +51,7 @@ the clock uncertainty.
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-1 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist | `make LEVEL=stripe_denoiser shift` | met at the partition; the top's final netlist not run |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's final netlist with the partitions' | `flow/shift_sim.py` on stripe-finish-2 and top-finish-1 | met |
 | SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on the final netlists | met |
 | clk insertion | at most 600 ps | 626.3 ps (max over 38,799 registers), mean 564.3 ps; partition clock pins at 289.2 to 357.3 ps | `make clock_report` on the final views | open |
 | clk skew over every register | at most 100 ps | 123.9 ps (502.4 to 626.3 ps) | `make clock_report` | open |
@@ -66,6 +68,12 @@ Open items stand in `signoff/pending` with their figures. The storage of the par
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
 the row scheduler inserts them, which costs up to three row times at a frame change for heights that
 are not a multiple of four (the partition's storage and schedule document derives it).
+
+**RTL freeze.** The RTL is frozen at commit f8c2041. The last changes that runs called for were
+the output queue's count ahead of `m_axis_tready` (commit d2c6856, from a -133.7 ps path at the
+top's global route) and the assertions armed after a reset (commits 6e90d5d and f8c2041, from the
+sign-off gate-level runs), which synthesis drops. From here an RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
 
 Synthesis infers no clock gates: at either level the inferred gates' branches could not be brought
 within the skew limit (runs/stripe-cts-gating.rst), so enables stay as multiplexers, and clock gates
@@ -105,6 +113,5 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `make ci` took about 19 minutes on 15 cores at commit 1d01d42 (from a fresh
-clone, with an empty HOME); the mutants check (26 to 28 minutes alone on the current bench) and the
-coverage check now make it longer.
+`build/` is scratch. `make ci`, mutants and coverage included, took 12 minutes 4 seconds on 15
+cores at commit 4a9709c, from a fresh clone with an empty HOME.
