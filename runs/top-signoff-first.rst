@@ -60,3 +60,11 @@ Own checks on the final views:
   hold -7.9 ps; shift and capture at SS -1,696.0 ps and -2,860.6 ps setup, -627.8 ps hold.
 * ``make slvt``: 0% SLVT at both levels; 51,159 partition cells, 20,242 top cells, 224,878 in all.
 * ``flow/shift_sim.py melodica_nr``: 86 of 86 chains pass on the final netlists of both levels.
+* ``make shift_ir``: the partition's shift power run stopped, since its workload (``+test=shift`` on
+  the partition's final netlist with the top's RTL) ended on ``row_merger``'s half assertion while
+  the partitions' netlists shifted random data; that assertion is not held off in test mode. The
+  top's shift power run did not start.
+* ``signoff`` mutants at the top: 24 of 30 caught (80%, at least 85%).
+* ``flow/gate_sim.py mbist`` and ``flow/gate_sim.py unknown`` on the final netlists of both levels:
+  all 72 macros written and read in every word with MBIST_FAIL reading 0, and no control output
+  unknown after reset in the four-state run; both pass.

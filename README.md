@@ -52,15 +52,18 @@ the clock uncertainty.
 | Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-1 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
 | Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's final netlist with the partitions' | `flow/shift_sim.py` on stripe-finish-2 and top-finish-1 | met |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-2 and top-finish-1 | met |
+| Control outputs known after reset, four-state | none unknown | pass | `flow/gate_sim.py unknown` on the same netlists | met |
 | SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on the final netlists | met |
 | clk insertion | at most 600 ps | 626.3 ps (max over 38,799 registers), mean 564.3 ps; partition clock pins at 289.2 to 357.3 ps | `make clock_report` on the final views | open |
 | clk skew over every register | at most 100 ps | 123.9 ps (502.4 to 626.3 ps) | `make clock_report` | open |
 | Shift phase spacing | one clk period | 894.0 to 1,010.3 ps between phase means | `make clock_report` (shift) | met |
 | Partition static IR | 0.8% | 0.73% (5.09 mV) at 51.90 mW | stripe-signoff-1 | met |
 | Top static IR | 1.6% | VDD 8.26% (57.9 mV at u_stripe3), VSS 6.32% | top-signoff-1 | open |
+| Static IR on the shift workload | the same limits | not measured: the partition's shift power run stopped on an assertion of the top's RTL that is not held off in test mode | `make shift_ir` | open |
 | Idle standard-cell power | at most 15% of full load | preview 11.73%, blanking 6.41% of 100.88 mW on the clock-tree netlists; not run on the final netlists | `make idle_power` on stripe-cts-2 and top-cts-1 | open on the final netlists |
 | Coverage | 90% of lines and branches | 99.88% of lines, 99.59% of branches | stripe-signoff-1 | met |
-| Mutants | 85%, and the control share | partition run 25 of 30 (83.3%); top run 24 of 30 and 15 of 20 at commit 4a9709c | stripe-signoff-1, `make ci` | open |
+| Mutants | 85%, and the control share | partition run 25 of 30 (83.3%); top run 24 of 30 (80%); control mutants 15 of 20 at commit 4a9709c | stripe-signoff-1, top-signoff-1, `make ci` | open |
 | Bench run time | all runs under 40 s | 41 s and 47 s in the two bench checks of `make ci` | `make ci` at commit 4a9709c | open |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | stripe-signoff-1, top-signoff-1 | open |
 
