@@ -1,4 +1,20 @@
 name,figure,value
+melodica_nr,bench_input_pixels_per_cycle,1
+melodica_nr,bench_latency_rows,14.98
+melodica_nr,bench_output_pixels_per_cycle,1
+melodica_nr,cell_area_um2,2665.62
+melodica_nr,core_area_um2,202591
+melodica_nr,die_area_um2,204580
+melodica_nr,excepted_endpoints,352
+melodica_nr,exceptions,14
+melodica_nr,hold_slack_ns,-0.579274
+melodica_nr,multicycles,7
+melodica_nr,period_ns,0.943
+melodica_nr,power_mw,235.171
+melodica_nr,setup_slack_ns,-2.69883
+melodica_nr,synth_cells,15450
+melodica_nr,timed_endpoints,32200
+melodica_nr,wire_length_um,349837
 stripe_denoiser,bench_input_pixels_per_cycle,1
 stripe_denoiser,bench_latency_rows,14.98
 stripe_denoiser,bench_output_pixels_per_cycle,1

@@ -21,8 +21,12 @@ Sign-off
 --------
 
 ``SIGNOFF FAIL``. The checks whose only failure was a pending row with nothing under it are equiv,
-antenna, placement, lvs, rtl, grid, power, parasitics, corners and macros; their rows are gone from
-``signoff/pending``. What failed:
+antenna, placement, lvs, rtl, grid, power, parasitics, corners, macros and drc; their rows are gone
+from ``signoff/pending``. Figures: die 553.07 x 369.90 um, 79.2% used with the partitions counted as
+macros, 20,242 placed top cells (15,450 synthesized); func setup -10.6 ps (SS), +138.3 ps (TT) and
++193.1 ps (FF), hold +9.4 ps (SS), +3.0 ps (TT) and +0.09 ps (FF); 235.17 mW on the workload; 0 DRC
+markers in the 415 windows of 2,072 that the deck ran on (223,549 markers of 17 rules that stock
+blocks break too are not judged). What failed:
 
 * **slack**: func -10.6 ps at SS from ``reset_n`` into ``u_stripe1/rst_n`` (2 endpoints). Shift
   -1,698.7 ps at SS from the ``rst_n`` pin into ``u_stripe1/rst_n``, the partitions' reset in test
@@ -33,10 +37,13 @@ antenna, placement, lvs, rtl, grid, power, parasitics, corners and macros; their
   ``u_stripe0/scan_en``, the partition view's scan_en chain of stripe-signoff-1.
 * **ir**: 8.26% on VDD (57.9 mV, at ``u_stripe3``) and 6.32% on VSS against 1.6%, with each
   partition drawing the 51.9 mW of its own run. Not yet analysed.
-* **electrical**: 68 pins over the 320 ps slew limit at SS, worst 514 ps.
+* **electrical**: 68 pins over the 320 ps slew limit at SS, worst 514 ps, and 109 ports that meet
+  logic with no buffer (``port_buffers``; the partition has the same item failing).
 * **clocks**: 18 of 2,766 top clock pins at up to 66.3 ps of slew at TT against 60 ps, and the port
   skew in shift above.
 * **routing**: the one M6 spacing marker above.
+* **mutants**: 24 of 30 caught (80%, at least 85%).
+* **levels**: the partition's own sign-off run failed, and its RTL changed since (assertions).
 * **structure**: ``s_axil_bresp[0]`` and ``s_axil_rresp[0]`` are constant and ``s_axil_araddr[1:0]``
   and ``s_axil_awaddr[1:0]`` unread, as the interface specifies; they are now listed under
   ``[[allow]]`` in the sign-off configuration, not yet run again.
@@ -64,7 +71,6 @@ Own checks on the final views:
   the partition's final netlist with the top's RTL) ended on ``row_merger``'s half assertion while
   the partitions' netlists shifted random data; that assertion is not held off in test mode. The
   top's shift power run did not start.
-* ``signoff`` mutants at the top: 24 of 30 caught (80%, at least 85%).
 * ``flow/gate_sim.py mbist`` and ``flow/gate_sim.py unknown`` on the final netlists of both levels:
   all 72 macros written and read in every word with MBIST_FAIL reading 0, and no control output
   unknown after reset in the four-state run; both pass.

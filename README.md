@@ -42,7 +42,8 @@ the clock uncertainty.
 | Partition setup, func and mbist | slack at least 0 | +1.4 ps (SS), +197.1 ps (TT), +269.2 ps (FF) | stripe-signoff-1 | met |
 | Partition hold, every mode | slack at least 0 | +15.6 ps (SS), +8.2 ps (TT), +0.007 ps (FF) | stripe-signoff-1 | met, no margin at FF |
 | Partition setup, shift and capture | slack at least 0 | shift -46.9 ps (SS, rst_n); capture -2,277.4 ps (SS, scan_en through a chain of repair buffers); with the changed flow both pass, and func then misses by 4.67 ps at SS on one endpoint | stripe-signoff-1; stripe-finish-3 (`--only slack,clocks,electrical`) | open, not signed off |
-| Top setup and hold, func | slack at least 0 | setup -10.6 ps (SS, reset_n into u_stripe1/rst_n, 2 endpoints) | top-signoff-1 | open |
+| Top setup and hold, func and mbist | slack at least 0 | setup -10.6 ps (SS, reset_n into u_stripe1/rst_n, 2 endpoints), +138.3 ps (TT), +193.1 ps (FF); hold +9.4 ps (SS), +3.0 ps (TT), +0.09 ps (FF) | top-signoff-1 | open |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79.2% used with the partitions as macros; 235.17 mW on the workload | top-signoff-1 | |
 | Top setup and hold, shift and capture | slack at least 0 | shift setup -1,698.7 ps (rst_n into u_stripe1/rst_n), hold -579.3 ps (scan_in[81] into a top scan flop); capture setup -2,698.8 ps (into u_stripe0/scan_en) | top-signoff-1 | open |
 | Flat timing, both netlists and SPEF | slack at least 0 | func SS setup -70.4 ps, hold -3.5 ps; func FF setup +212.2 ps, hold -7.9 ps; shift and capture as above | `make flat_timing` on stripe-signoff-1 and top-signoff-1 | open |
 | Partition cells | about 26,000 (estimate) | 48,277 synthesized, 51,159 placed with the tree, repair and hold buffers | stripe-signoff-1 | over the estimate, reported as is |
@@ -53,7 +54,7 @@ the clock uncertainty.
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
 | Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's final netlist with the partitions' | `flow/shift_sim.py` on stripe-finish-2 and top-finish-1 | met |
 | Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-2 and top-finish-1 | met |
-| Control outputs known after reset, four-state | none unknown | pass | `flow/gate_sim.py unknown` on the same netlists | met |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on the same netlists | met |
 | SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on the final netlists | met |
 | clk insertion | at most 600 ps | 626.3 ps (max over 38,799 registers), mean 564.3 ps; partition clock pins at 289.2 to 357.3 ps | `make clock_report` on the final views | open |
 | clk skew over every register | at most 100 ps | 123.9 ps (502.4 to 626.3 ps) | `make clock_report` | open |
