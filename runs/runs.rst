@@ -620,6 +620,9 @@ stripe-place-15 to stripe-finish-3 ran in a second working tree with the flow of
 the partition RTL of commit 6e90d5d; commit f8c2041 after it changes only assertions, which
 synthesis drops. The top has not yet run on the views of stripe-finish-3.
 
+``runs/signoff.csv`` is generated: ``signoff run --record`` wrote the figures of stripe-signoff-1 and
+top-signoff-1 into it.
+
 RTL freeze
 ----------
 

@@ -65,7 +65,7 @@ the clock uncertainty.
 | Idle standard-cell power | at most 15% of full load | preview 11.73%, blanking 6.41% of 100.88 mW on the clock-tree netlists; not run on the final netlists | `make idle_power` on stripe-cts-2 and top-cts-1 | open on the final netlists |
 | Coverage | 90% of lines and branches | 99.88% of lines, 99.59% of branches | stripe-signoff-1 | met |
 | Mutants | 85%, and the control share | partition run 25 of 30 (83.3%); top run 24 of 30 (80%); control mutants 15 of 20 at commit 4a9709c | stripe-signoff-1, top-signoff-1, `make ci` | open |
-| Bench run time | all runs under 40 s | 41 s and 47 s in the two bench checks of `make ci` | `make ci` at commit 4a9709c | open |
+| Bench run time | all runs under 40 s | 41 s and 47 s in the two bench checks of `make ci` at commit 4a9709c; 46 s and 58 s at commit cfed5b2 beside a sign-off run | `make ci` | open |
 | Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels | stripe-signoff-1, top-signoff-1 | open |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
@@ -118,4 +118,5 @@ is the project's sign-off tool.
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
 `build/` is scratch. `make ci`, mutants and coverage included, took 12 minutes 4 seconds on 15
-cores at commit 4a9709c, from a fresh clone with an empty HOME.
+cores at commit 4a9709c and 16 minutes 6 seconds at commit cfed5b2 beside a sign-off run, each from
+a fresh clone with an empty HOME, and passed both times.
