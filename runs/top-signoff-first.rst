@@ -54,7 +54,12 @@ blocks break too are not judged). What failed:
   a phase whose mean arrival differs from the one that sign-off reads, and fall outside [0, 1.5] ns.
 * **gatesim**: every case with seeds 2, 3 and all-ones stopped at the first edge on an assertion in
   the partition's RTL (``stripe_input``), whose registers start random; the partition units'
-  assertions are armed after a reset since commit f8c2041, not yet run again on the top.
+  assertions are armed after a reset since commit f8c2041, not yet run again on the top. With seed
+  1 every functional case passed on both the synthesized and the final top netlist, with the bench
+  driving random scan data outside test mode, so no scan input reached a register there; the shift
+  case with seed 1 on the final netlist stopped on ``stripe_denoiser``'s slot-phase assertion while
+  the top's netlist shifted random data into the partitions' RTL, as the partition's shift power
+  run below did the other way round: those assertions are not held off in test mode.
 
 Own checks on the final views:
 
