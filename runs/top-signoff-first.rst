@@ -79,3 +79,6 @@ Own checks on the final views:
 * ``flow/gate_sim.py mbist`` and ``flow/gate_sim.py unknown`` on the final netlists of both levels:
   all 72 macros written and read in every word with MBIST_FAIL reading 0, and no control output
   unknown after reset in the four-state run; both pass.
+* ``flow/idle_power.py`` on the final netlists of both levels with the TT extraction: full load
+  100.63 mW of standard cells (SRAMs 34.18 mW apart), preview at 1080p30 12.19 mW (12.11%) and
+  blanking 6.87 mW (6.83%), both within 15%.

@@ -62,7 +62,7 @@ the clock uncertainty.
 | Partition static IR | 0.8% | 0.73% (5.09 mV) at 51.90 mW | stripe-signoff-1 | met |
 | Top static IR | 1.6% | VDD 8.26% (57.9 mV at u_stripe3), VSS 6.32% | top-signoff-1 | open |
 | Static IR on the shift workload | the same limits | not measured: the partition's shift power run stopped on an assertion of the top's RTL that is not held off in test mode | `make shift_ir` | open |
-| Idle standard-cell power | at most 15% of full load | preview 11.73%, blanking 6.41% of 100.88 mW on the clock-tree netlists; not run on the final netlists | `make idle_power` on stripe-cts-2 and top-cts-1 | open on the final netlists |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.11%, blanking 6.83% of the 100.63 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-1 and top-signoff-1 | met |
 | Coverage | 90% of lines and branches | 99.88% of lines, 99.59% of branches | stripe-signoff-1 | met |
 | Mutants | 85%, and the control share | partition run 25 of 30 (83.3%); top run 24 of 30 (80%); control mutants 15 of 20 at commit 4a9709c | stripe-signoff-1, top-signoff-1, `make ci` | open |
 | Bench run time | all runs under 40 s | 41 s and 47 s in the two bench checks of `make ci` at commit 4a9709c; 46 s and 58 s at commit cfed5b2 beside a sign-off run | `make ci` | open |
