@@ -278,7 +278,10 @@ Neither one clears an SRAM or the test phase counter.
 No port accepts a transfer while the logic behind it is in reset. The clk domain takes ``rst_n``
 through three stages. ``s_axis_tready`` and ``m_axis_tvalid`` are low from the first clk edge that
 samples ``rst_n`` low until the fourth clk edge that samples it high again, at which they can rise.
-``m_axis_tvalid`` falls at that first edge even when its pixel has not been taken.
+``m_axis_tvalid`` falls at that first edge even when its pixel has not been taken. At power-up
+these ports, and the register interface under ``aresetn``, are defined one edge later, from the
+second clk edge and the second aclk edge that sample the reset low, because the first edge can still
+shift scan data into the registers while the scan enables' retiming registers hold no known value.
 
 An access to CTRL, STATUS, MBIST_FAIL or WEIGHT_ADDR is answered with SLVERR when it is accepted at
 an aclk edge from one clk period before the first clk edge that samples ``rst_n`` low up to the
