@@ -16,7 +16,7 @@ json = $(shell python3 -c 'import json, sys; d = json.load(open("designs/$(1).js
 RTL := $(call json,$(LEVEL),d["files"])
 BENCH_FILES := $(wildcard tb/models/*.sv) $(call json,melodica_nr,d["files"] + d["bench"]["files"])
 BENCH_TOP := $(call json,melodica_nr,[d["bench"]["top"]])
-BENCH_RUNS := $(call json,melodica_nr,[p.replace(" ", ",") for p in d["bench"]["plusargs"]])
+BENCH_RUNS := $(call json,melodica_nr,[p.replace(" ", "@") for p in d["bench"]["plusargs"]])
 PERIOD_NS := $(call json,melodica_nr,[str(d["clocks"][0]["period_ns"])])
 
 SCRIPTS := flow/platform.tcl
@@ -93,7 +93,7 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	@grep "PSM-0040" $(BUILD)/3_pdn.log
 
 $(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb
-	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/fanout_tree.tcl flow/port_buffers.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
 
 # Fail on a constraint that matches nothing, which OpenSTA only warns about
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
@@ -104,7 +104,7 @@ $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 
 # Clock tree, routing and finishing repair and report at the slow and fast corners
 $(BUILD)/cts.stamp: FORCE $(BUILD)/4_place.odb
-	$(call stamp,$@,$(SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/flow_constraints.tcl flow/report.tcl $(SDC) $(BUILD)/4_place.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/4_place.odb)
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	@echo "cts: $(LEVEL)"
@@ -112,7 +112,7 @@ $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	@grep -E "^(clock_gates: [0-9]|cts:|corner|tns)" $(BUILD)/5_cts.log
 
 $(BUILD)/grt.stamp: FORCE $(BUILD)/5_cts.odb
-	$(call stamp,$@,$(SCRIPTS) flow/grt.tcl flow/flow_constraints.tcl flow/report.tcl $(SDC) $(BUILD)/5_cts.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/grt.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/5_cts.odb)
 
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
 	@echo "grt: $(LEVEL)"
@@ -129,7 +129,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 
 # Repair what the routed design still misses, routing only the changed nets again
 $(BUILD)/eco.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,$(SCRIPTS) flow/extract_routed.tcl flow/eco.tcl flow/eco_markers.tcl flow/flow_constraints.tcl $(SDC) $(BUILD)/5_2_route.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/extract_routed.tcl flow/eco.tcl flow/eco_markers.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/5_2_route.odb)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "eco: $(LEVEL)"
@@ -188,12 +188,15 @@ check: $(BUILD)/4_place.odb
 
 # Build the top bench with Verilator and run each of its runs
 bench: build/bench/V$(BENCH_TOP)
-	@for run in $(BENCH_RUNS); do \
+	@index=0; \
+	for run in $(BENCH_RUNS); do \
+		index=$$((index + 1)); \
+		log=build/bench/run$$index.log; \
 		echo "bench: $$run"; \
-		build/bench/V$(BENCH_TOP) $$(echo $$run | tr ',' ' ') +period_ns=$(PERIOD_NS) > build/bench/$$run.log 2>&1; \
-		grep -E "^BENCH (PASS|FAIL)" build/bench/$$run.log | tail -1; \
-		grep -q "^BENCH PASS" build/bench/$$run.log || exit 1; \
-		! grep -qE "^BENCH FAIL|%Error|Assertion failed" build/bench/$$run.log || exit 1; \
+		build/bench/V$(BENCH_TOP) $$(echo $$run | tr "@" " ") +period_ns=$(PERIOD_NS) > $$log 2>&1; \
+		grep -E "^BENCH (PASS|FAIL)" $$log | tail -1; \
+		grep -q "^BENCH PASS" $$log || exit 1; \
+		! grep -qE "^BENCH FAIL|%Error|Assertion failed" $$log || exit 1; \
 	done
 
 build/bench/bench.stamp: FORCE

@@ -428,6 +428,13 @@ edges are 943 ps apart. The budget counts from the partition's own edge, so the 
 top-level pins, where the tester has 1.5 ns, and the route across the top takes 300 ps, so
 ``scan_in`` and ``scan_out`` get 1,500 + 300 = 1,800 ps in shift and capture.
 
+``scan_en`` is timed in capture alone, since shift holds it high. The top retimes it with a clk
+register that samples the pin on the same clk edge that clocks the partition, so it changes just
+after the partition's own edge and has the whole phase of 3,772 ps before the next one. It takes the
+scan ports' 1,800 ps, far more than the top's register and route need, and the partition's scan
+enable tree keeps 1,972 ps less its uncertainty. With the 3,129 ps of the other ports, the tree to
+9,108 scan flops missed capture by 69.6 ps (stripe-signoff-3).
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -438,6 +445,9 @@ top-level pins, where the tester has 1.5 ns, and the route across the top takes 
    * - ``scan_in``, ``scan_out``
      - 300 ps
      - 1,800 ps
+   * - ``scan_en``
+     - 300 ps
+     - 1,800 ps in capture
    * - every other port
      - 300 ps
      - 3,129 ps

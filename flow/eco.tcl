@@ -92,10 +92,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 unset_dont_touch $port_nets
-repair_design
+
+# Repair slew to 10% inside the limit, because the reroute lengthened two BIST data nets of the
+# partition to 327.9 ps against 320 (stripe-signoff-3)
+repair_design -slew_margin 10
 set_dont_touch $port_nets
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
-repair_timing -hold -hold_margin 12 -max_buffer_percent 10
+
+# Repair hold with 20 ps at the top, where 12 ps left -8.5 ps at SS and -3.5 ps at FF after the
+# reroute (top-signoff-2)
+if {$level eq "melodica_nr"} {
+    set hold_margin 20
+} else {
+    set hold_margin 12
+}
+repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
 # Repair must leave a buffer at every signal port (flow/port_buffers.tcl)
 check_ports_buffered

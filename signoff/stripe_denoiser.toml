@@ -23,7 +23,8 @@ sdc = ["flow/constraints/stripe_denoiser_capture.sdc"]
 name = "mbist"
 sdc = ["flow/constraints/stripe_denoiser_mbist.sdc"]
 
-# scan data: 1.5 ns at the top pin and 0.3 ns across the top
+# scan data: 1.5 ns at the top pin and 0.3 ns across the top; scan_en, retimed at the top on the
+# partition's own edge, takes the same
 [[timing.port]]
 name = "scan_*"
 modes = ["shift", "capture"]

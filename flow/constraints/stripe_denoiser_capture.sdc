@@ -14,4 +14,8 @@ set output_budget 3129
 
 # Budget scan data with 1500 ps at the top pin and 300 ps across the top
 set scan_budget 1800
+
+# Budget scan_en as the scan ports: the top retimes it on the clk edge that clocks this partition,
+# so it changes just after the partition's own edge and has the whole phase to the next one
+set scan_enable_budget 1800
 source flow/constraints/stripe_denoiser_ports.sdc

@@ -36,6 +36,14 @@ foreach port [all_outputs] {
     }
 }
 
+# Give scan_en a budget of its own where the mode sets one
+if {[info exists scan_enable_budget]} {
+    set scan_enable [get_ports scan_en]
+    set inputs [lmap port $inputs {expr {[get_name $port] eq "scan_en" ? [continue] : $port}}]
+    set_input_delay {*}$outside -max $scan_enable_budget $scan_enable
+    set_input_delay {*}$outside -min 0 $scan_enable
+}
+
 # Inputs
 set_input_delay {*}$outside -max $input_budget $inputs
 set_input_delay {*}$outside -min 0 $inputs
