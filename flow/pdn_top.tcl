@@ -67,6 +67,75 @@ add_pdn_connect -grid sram -layers {M5 M6}
 
 pdngen
 
+# Move each south pin that stands under an M7 strap, or within two tracks of one, to the nearest
+# free track: the router could not rise from such a pin on M7 and jogged on M6 inside u_stripe2,
+# into its supply pins (two shorts in top-signoff-2)
+set m7 [[ord::get_db_tech] findLayer M7]
+set pitch [$m7 getPitchX]
+set straps {}
+foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m7} {
+                lappend straps [list [expr {[$wire xMin] - 2 * $pitch}] [expr {[$wire xMax] + 2 * $pitch}]]
+            }
+        }
+    }
+}
+proc under_strap {x} {
+    foreach range $::straps {
+        if {$x >= [lindex $range 0] && $x <= [lindex $range 1]} {
+            return 1
+        }
+    }
+    return 0
+}
+set south_pins {}
+set taken {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $m7 && [$box yMin] == 0} {
+                set x [expr {([$box xMin] + [$box xMax]) / 2}]
+                lappend south_pins [list [$bterm getName] $x [$box getDX] [$box getDY]]
+                lappend taken $x
+            }
+        }
+    }
+}
+set tracks [lsort -integer [[$block findTrackGrid $m7] getGridX]]
+set moved 0
+foreach pin $south_pins {
+    lassign $pin name x width height
+    if {![under_strap $x]} {
+        continue
+    }
+    set best ""
+    foreach track $tracks {
+        if {abs($track - $x) > 400 * $pitch || [under_strap $track]} {
+            continue
+        }
+        set clear 1
+        foreach other $taken {
+            if {abs($other - $track) < 2 * $pitch} {
+                set clear 0
+                break
+            }
+        }
+        if {$clear && ($best eq "" || abs($track - $x) < abs($best - $x))} {
+            set best $track
+        }
+    }
+    if {$best eq ""} {
+        error "pdn: no free M7 track for $name"
+    }
+    place_pin -pin_name $name -layer M7 -location [list [ord::dbu_to_microns $best] [ord::dbu_to_microns [expr {$height / 2}]]] \
+        -pin_size [list [ord::dbu_to_microns $width] [ord::dbu_to_microns $height]] -force_to_die_boundary
+    set taken [lmap other $taken {expr {$other == $x ? $best : $other}}]
+    incr moved
+}
+puts "pdn: [llength $south_pins] south pins, $moved moved off the M7 straps"
+
 # Check that every supply pin reaches the grid
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning

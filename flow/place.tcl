@@ -52,6 +52,47 @@ if {$level eq "melodica_nr"} {
     repair_tie_fanout -separation 1 TIEHIx1_ASAP7_75t_R/H
 }
 
+# Move the buffer of each scan pin under a lower partition into the spine straight above the pin,
+# so that its port net rises on M7 over the partition. Left at the pin, where no cell can stand,
+# legalising put these buffers in the centre channel and at the die edge, and their port nets ran
+# up to 750 um along the south edge on M2 to M4, at up to 1.8 ns (top-signoff-2)
+if {$level eq "melodica_nr"} {
+    set block [ord::get_db_block]
+    set lower {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend lower [list [[$inst getBBox] yMin] $inst]
+        }
+    }
+    set lowest [lindex [lsort -integer -index 0 $lower] 0 0]
+    set lower [lmap entry $lower {expr {[lindex $entry 0] == $lowest ? [lindex $entry 1] : [continue]}}]
+    set moved 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_* [$bterm getName]]} {
+            continue
+        }
+        set pin_box [$bterm getBBox]
+        set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+        if {[$pin_box yMin] > 0} {
+            continue
+        }
+        foreach partition $lower {
+            set box [$partition getBBox]
+            if {$pin_x <= [$box xMin] || $pin_x >= [$box xMax]} {
+                continue
+            }
+            foreach iterm [[$bterm getNet] getITerms] {
+                set buffer [$iterm getInst]
+                set width [[$buffer getMaster] getWidth]
+                $buffer setLocation [expr {$pin_x - $width / 2}] [expr {[$box yMax] + 1000}]
+                $buffer setPlacementStatus PLACED
+                incr moved
+            }
+        }
+    }
+    puts "place: $moved scan pin buffers moved into the spine above their pins"
+}
+
 # Fail on an endpoint or port that the constraints leave out, once the chains reach their ports
 if {![check_setup -verbose -unconstrained_endpoints -no_clock -no_input_delay -generated_clocks]} {
     error "place: the constraints leave endpoints, ports or clocks unconstrained"

@@ -501,3 +501,12 @@ reason = "the interface ignores bits 1:0 of a register address, as every registe
 what = "constant_output"
 names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
 reason = "the interface answers every access with OKAY (0b00) or SLVERR (0b10), so bit 0 of a response is always 0"
+
+# Scan inputs outside test: every scan enable is held low in func and mbist, so the partitions'
+# chains and the top's scan flops take their functional data and no scan input reaches a register
+# that a functional path reads
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+modes = ["func", "mbist"]
+reason = "scan data is shifted only in test mode; in func and mbist the scan enables are held low, so the chains ignore it"

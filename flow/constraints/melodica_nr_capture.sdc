@@ -59,3 +59,11 @@ source flow/constraints/melodica_nr_ports.sdc
 # clk is held low for 2.3 ns and each flop samples it once in four edges
 set_multicycle_path -setup 4 -from [get_ports scan_en]
 set_multicycle_path -hold 3 -from [get_ports scan_en]
+
+# Give each retimed scan enable four clk periods into its domain: stripe_scan_en[s] loads only in
+# the cycle whose edge the gate passes to its domain, so it changes just after that domain's edge
+# and is used at the domain's next edge, one phase period later (the interface's test section;
+# bench +test=shift captures each domain once, at its own edge, in phase order)
+set retimed_scan_enables [get_pins -of_objects [get_nets {stripe_scan_en[*]}] -filter "direction == output"]
+set_multicycle_path -setup -start 4 -through $retimed_scan_enables
+set_multicycle_path -hold -start 3 -through $retimed_scan_enables

@@ -53,17 +53,36 @@ if {!$test_phases} {
     set_input_delay {*}$aclk_outside -min 0 [get_ports aresetn]
 
     # Test pins, half a clk period
-    set test_inputs [get_ports {test_mode scan_en scan_in*}]
+    set test_inputs [get_ports {test_mode scan_en}]
     set_input_delay {*}$clk_outside -max 472 $test_inputs
     set_input_delay {*}$clk_outside -min 0 $test_inputs
     set_output_delay {*}$clk_outside -max 472 [get_ports scan_out*]
     set_output_delay {*}$clk_outside -min 0 [get_ports scan_out*]
 
-    # Leave the scan inputs' setup untimed outside test: scan_en and the retimed scan enables are
-    # held at 0 above, so every scan flop's SE selects D and a scan input reaches no register. The
-    # bench drives random scan data at every clk edge outside test mode, so a run of the bench on
-    # the final netlist that matches the model shows it. Shift and capture time these paths.
-    set_false_path -setup -from [get_ports scan_in*]
+    # Scan inputs, half a clk period
+    set scan_inputs [get_ports scan_in*]
+    set_input_delay {*}$clk_outside -max 472 $scan_inputs
+    set_input_delay {*}$clk_outside -min 0 $scan_inputs
+
+    # Hold each partition's scan inputs from its clock pin as well. In shift and capture a
+    # partition's chains share their phase with no top register, so the phase's input delay counts
+    # from its gate, about 280 ps ahead of the top's registers at SS, and the flow, which repairs
+    # hold in func alone, missed shift hold there by up to 95.9 ps (top-signoff-2)
+    set part_chains [expr {([llength $scan_inputs] - 6) / 4}]
+    foreach port $scan_inputs {
+        regexp {\[([0-9]+)\]} [get_name $port] -> bit
+        set stripe [expr {$bit / $part_chains}]
+        if {$stripe < 4} {
+            set_input_delay -clock clk -reference_pin [get_pins u_stripe$stripe/clk] -min 0 -add_delay $port
+        }
+    }
+
+    # Bound the scan inputs' setup outside test by one phase of 3,772 ps, the period at which they
+    # shift: scan_en and the retimed scan enables are held at 0 above, so every scan flop's SE
+    # selects D and a scan input reaches no register that a functional path reads. The bench drives
+    # random scan data at every clk edge outside test mode, so a run of the bench on the final
+    # netlist that matches the model shows it. Shift and capture time these paths in full.
+    set_max_delay -ignore_clock_latency 3772 -from $scan_inputs
 
     # Leave the scan outputs' setup untimed outside test: there each bit carries the last flop of a
     # chain, which the interface leaves unsampled outside a test session. The upper partitions'
@@ -110,18 +129,23 @@ if {!$test_phases} {
     # Time rst_n into each domain from that domain's own phase only. The tester holds a test reset
     # over whole phase periods, so each domain's 1.5 ns budget counts from its own edge; a budget
     # taken from one phase and sampled by the next phase one clk period later is no sequence that
-    # a tester makes, and it missed by up to 1.7 ns (top-signoff-1)
+    # a tester makes, and it missed by up to 1.7 ns (top-signoff-1). The paths are named through the
+    # loads of the pin's net, since sign-off's exception check matched no path through the port itself
+    # (top-signoff-2)
+    set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
     foreach launch {0 1 2 3} {
         foreach capture {0 1 2 3} {
             if {$launch != $capture} {
                 # rst_n budgeted on one phase, sampled by another phase's registers
-                set_false_path -from [get_clocks phase$launch] -through [get_ports rst_n] -to [get_clocks phase$capture]
+                set_false_path -from [get_clocks phase$launch] -through $reset_loads -to [get_clocks phase$capture]
             }
         }
     }
 
-    # Scan enable changes only while clk is held low after a phase3 edge
-    set outside [lindex $phase_outside 3]
+    # Budget scan_en on clk, whose retiming flops sample it; the tester changes it only while clk is
+    # held low after a phase3 edge. Budgeted on phase3, which has no top register, it moved phase3's
+    # mean arrival in sign-off's port check by 0.27 ns (top-signoff-2)
+    set outside [at_mean_arrival clk]
     set_input_delay {*}$outside -max 1500 [get_ports scan_en]
     set_input_delay {*}$outside -min 0 [get_ports scan_en]
 }
