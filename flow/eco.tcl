@@ -82,11 +82,17 @@ foreach tie_port {TIELOx1_ASAP7_75t_R/L TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_
 
 # Let repair_design buffer the port nets too, which placement kept from repair: scan_en reached
 # the partition's four tree roots at up to 343 ps and missed capture by 106 ps (stripe-signoff-2).
-# It only adds buffers, so each port still meets one; the nets are kept again before timing repair
+# It only adds buffers, so each port still meets one; the nets are kept again before timing repair.
+# The top's scan port nets stay kept: they rise on M7 over a lower partition, where no cell can
+# stand, and the buffers that repair put on them went to the centre channel and the die edge,
+# whose routes ran inside the partitions into 88 shorts (top-eco-3)
 source flow/port_buffers.tcl
 set port_nets {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
+    if {$level eq "melodica_nr" && [string match scan_* [$bterm getName]]} {
+        continue
+    }
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$bterm getName] ni [port_clock_names]} {
         lappend port_nets [get_nets [$net getName]]
     }
