@@ -132,8 +132,8 @@ figures below name those runs.
        macro's clock in every cycle without an access.
      - Sign-off power and static IR on the activity of ``+test=workload``: the partition draws
        52.42 mW, 31.29 mW of it in the macros, with 0.69% of drop against its 0.8%
-       (stripe-signoff-3); the top reads 0.56% on VDD and 0.68% on VSS against 1.6% on a new grid
-       (top-signoff-2). On the shift workload the partition reads 0.19% and the top 0.67%
+       (stripe-signoff-5); the top reads 0.61% at 237.73 mW against 1.6% (top-signoff-3). On the
+       shift workload the partition read 0.19% and the top 0.67% on the build before
        (``make shift_ir``).
    * - 11
      - Macro columns two high take 84 um of the 127 um height, so the 46.8 um weight macro cannot
@@ -162,8 +162,10 @@ figures below name those runs.
        south pin cannot be registered next to its pin.
      - minor
      - South pins come up the centre channel and are registered where it meets the spine.
-     - Pin sides in the floorplan check, which CI runs on the partition. The top's check and a
-       check of the port register placement are planned.
+     - Pin sides in the floorplan check, which CI runs on the partition; the top's check passed on
+       top-place-10 (0 ports off their side). The scan pins stand below their partitions' scan
+       ports, and their buffers in the spine straight above them (top-place-11). A check of the
+       port register placement is planned.
    * - 14
      - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
        warning.
@@ -176,9 +178,10 @@ figures below name those runs.
      - minor
      - Port paths in capture are budgeted for that, and the capture order is stated in
        :ref:`if-test` for pattern generation.
-     - Sign-off timing in capture at both levels and ``make flat_timing`` ran on the final views
-       (stripe-signoff-3, top-signoff-2): capture misses by 69.6 ps in the partition and by 602.5 ps
-       at the top, and the top's shift hold by up to 95.9 ps; all open.
+     - Sign-off timing in capture at both levels: the partition meets it with +20.4 ps at SS
+       (stripe-signoff-5), and the top meets capture and shift setup with +82.8 ps at SS but misses
+       their hold by 57.6 ps on chain paths into the register interface's flops (top-signoff-3).
+       ``make flat_timing`` did not run on these views (see the pending list).
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
@@ -187,10 +190,10 @@ figures below name those runs.
      - minor
      - The split stays at 1.6% and 0.8% until the first IR runs at both levels. It is then
        re-balanced if one level has room, with the sum fixed at 2.4% at the workload's power.
-     - Sign-off static IR on the workload: partition 0.69% (stripe-signoff-3), top 0.56% on VDD
-       and 0.68% on VSS (top-signoff-2) with dense M8 and M9 meshes and bump sources along every
-       strap under a pad (run record "Top power grid for static drop"); the shift workload reads
-       0.19% and 0.67%. The split was not re-balanced; both levels now have room.
+     - Sign-off static IR on the workload: partition 0.69% (stripe-signoff-5), top 0.61%
+       (top-signoff-3) with dense M8 and M9 meshes and bump sources along every strap under a pad
+       (run record "Top power grid for static drop"); the shift workload read 0.19% and 0.67% on
+       the build before. The split was not re-balanced; both levels now have room.
 
 Second review
 -------------

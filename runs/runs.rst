@@ -780,6 +780,166 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 4 router markers, 2 shorts
      - 79.2%
      - :doc:`top-signoff-second`
+   * - stripe-eco-5
+     - stripe_denoiser
+     - ECO on the extraction of stripe-route-7 with slew repaired 10% inside the limit: 306 leaves sized up, 17 tie cells, 9 slew buffers, 49 setup endpoints, 523 hold buffers, every net routed again; one M3 spacing marker at the weight macro stayed after the markers' net was routed again
+     - -2.8 (SS) before repair
+     - -2.8 before
+     - +10.7 (SS), -1.4 (FF) before
+     - 0
+     - 1 (router); 0 in sign-off's routing check
+     - not reported
+     - :doc:`stripe-signoff-third`
+   * - stripe-finish-6
+     - stripe_denoiser
+     - fill, net renaming, extraction, GDS and views of stripe-eco-5, each view in a session of its own
+     - +8.5 (SS), +224.4 (FF)
+     - 0.0
+     - +14.6 (SS), +5.8 (FF)
+     - 0
+     - 0
+     - 20,514, 57%
+     - :doc:`stripe-signoff-third`
+   * - stripe-signoff-4
+     - stripe_denoiser
+     - signoff run with a trial RTL (checks armed behind ifdef SYNTHESIS), stopped before the mutants: design failed on the tool switches, sdc on scan_en's 943 ps capture budget
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-third`
+   * - stripe-signoff-5
+     - stripe_denoiser
+     - signoff run, every check, on stripe-finish-6: SIGNOFF PASS, 27 passed
+     - +8.5 (SS func), +20.4 (SS shift and capture)
+     - not reported
+     - +14.6 (SS), +5.8 (FF)
+     - 0
+     - 0
+     - 57.4% routed
+     - :doc:`stripe-signoff-third`
+   * - top-place-10
+     - melodica_nr
+     - trial placement on the views of stripe-finish-5: south pins moved off the M7 straps (39 of 276), scan pin buffers moved into the spine above their pins (169), scan inputs' hold 600 ps ahead of the mean
+     - -398.3 (ideal clocks)
+     - -2,421.1
+     - -467.9
+     - not run
+     - not run
+     - 160,086, 79%
+     - :doc:`top-signoff-third`
+   * - top-cts-7
+     - melodica_nr
+     - trial tree and repair: the 600 ps hold requirement drew chains of up to 40 BUFx2 on the scan inputs
+     - -726.2 (SS), +132.3 (FF)
+     - -8,716.9
+     - +27.7 (SS), -278.3 (FF)
+     - not run
+     - not run
+     - 160,656, 79%
+     - :doc:`top-signoff-third`
+   * - top-grt-8
+     - melodica_nr
+     - trial global route with repair
+     - -25.1 (SS), +155.9 (FF)
+     - -91.1
+     - +26.5 (SS), -259.3 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-third`
+   * - top-place-11
+     - melodica_nr
+     - placement on the views of stripe-finish-6, as top-place-10 with each partition's scan inputs held from its clock pin
+     - -399.3 (ideal clocks)
+     - -1,512.5
+     - +40.2
+     - not run
+     - not run
+     - 160,087, 79%
+     - :doc:`top-signoff-third`
+   * - top-cts-8
+     - melodica_nr
+     - tree and repair
+     - -34.9 (SS), +145.7 (FF)
+     - -331.1
+     - +11.0 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,441, 79%
+     - :doc:`top-signoff-third`
+   * - top-grt-9
+     - melodica_nr
+     - global route with repair
+     - +4.6 (SS), +166.7 (FF)
+     - 0.0
+     - +18.3 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-third`
+   * - top-route-3
+     - melodica_nr
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 15 after the last iteration
+     - not reported
+     - :doc:`top-signoff-third`
+   * - top-eco-3
+     - melodica_nr
+     - ECO on the extraction of top-route-3 with the port nets open to repair: 142 leaves sized up, 11 tie cells, 87 slew buffers (some on the scan port nets), 2,198 hold buffers at a 20 ps margin, every net routed again, then the markers' nets
+     - -27.9 (SS), +202.9 (FF) before repair
+     - -111.4 before
+     - -6.8 (SS), -13.6 (FF) before
+     - not reported
+     - 60, 50 of them shorts of eight scan inputs inside the lower partitions; 104 after the markers' nets were routed again
+     - not reported
+     - :doc:`top-signoff-third`
+   * - top-finish-3
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-3; not signed off
+     - -2.2 (SS), +188.7 (FF)
+     - -2.2
+     - +7.5 (SS), -12.0 (FF)
+     - not reported
+     - 104
+     - 160,630, 79%
+     - :doc:`top-signoff-third`
+   * - top-eco-4
+     - melodica_nr
+     - ECO on the extraction of top-route-3 with the scan port nets kept from repair: 142 leaves sized up, 11 tie cells, 13 slew buffers, 80 setup endpoints, 1,731 hold buffers at a 20 ps margin, every net routed again
+     - -27.9 (SS), +202.9 (FF) before repair
+     - -111.4 before
+     - -6.8 (SS), -13.6 (FF) before
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-third`
+   * - top-finish-4
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-4 with the views and GDS of stripe-finish-6
+     - -7.9 (SS), +196.8 (FF)
+     - -8.1
+     - +18.7 (SS), +1.6 (FF)
+     - not reported
+     - 0
+     - 160,590, 79%
+     - :doc:`top-signoff-third`
+   * - top-signoff-3
+     - melodica_nr
+     - signoff run, every check, on top-finish-4: SIGNOFF FAIL, 23 passed, DRC and exceptions failed
+     - -7.9 (SS func), +82.8 (SS shift and capture)
+     - not reported
+     - +18.7 (SS), +1.6 (FF) in func; -57.6 (SS) in shift and capture
+     - 0
+     - 0 router markers; 12 DRC markers (M6.W.3, clock trunk)
+     - 79.3%
+     - :doc:`top-signoff-third`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
@@ -802,6 +962,15 @@ database that the rest of that ECO had written, which is what a run of the whole
 ``runs/signoff.csv`` is generated: ``signoff run --record`` wrote the figures of stripe-signoff-3 (in
 a second working tree at commit f678fe2, whose rows for stripe_denoiser were copied over) and of
 top-signoff-2 into it.
+
+stripe-eco-5 to stripe-signoff-5 ran with the flow and constraints of commit cc92d0b. Their earlier
+stages were not run again: the changes before them touch the partition only in files that its stages
+do not read (the capture constraints, which sign-off alone reads, and a branch of the port
+constraints that only capture enters), in branches that run at the top, or in the Makefile's lists
+of what each stamp hashes, so the stamps were brought up to date with ``make -t``. The same was done
+after the ECO script gained its top-only branches. top-place-11 to top-route-3 ran with the flow of
+commit 9541bac before its multicycle paths of the capture constraints, which the flow does not read,
+and top-eco-4 to top-signoff-3 with the ECO script of the commit after it.
 
 RTL freeze
 ----------

@@ -10,22 +10,23 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-2](runs/melodica_nr_final.png)
+![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-4](runs/melodica_nr_final.png)
 
-The design is **not signed off**. Both levels were built again from synthesis to GDS and run
-through every `signoff` check in every mode and corner. The partition `stripe_denoiser`
-(stripe-signoff-3, commit f678fe2 on the build of stripe-finish-5) ended in SIGNOFF FAIL with 25
-checks passed, DRC, LVS, equivalence, IR, clocks, gate-level runs and mutants among them; capture
-misses by 69.6 ps from scan_en and two pins exceed the slew limit by 7.9 ps. The top `melodica_nr`
-(top-signoff-2, commit 85e348c on top-finish-2) ended in SIGNOFF FAIL with 15 checks passed: its
-static drop now meets the limit on both rails, and it misses in test-mode timing, two routing shorts
-of scan inputs, slew on repair's port wires, hold by up to 8.5 ps, gate-level runs from a random
-start, mutants and the partition's own verdict. The records are
-[runs/stripe-signoff-second.rst](runs/stripe-signoff-second.rst),
-[runs/top-signoff-second.rst](runs/top-signoff-second.rst) and
-[runs/top-power-grid.rst](runs/top-power-grid.rst); every open item stands in `signoff/pending`
-with its figure. The RTL is frozen at commit f8c2041; commit f9ba952 after it holds the assertions
-off in test mode, which synthesis drops. The
+The partition `stripe_denoiser` is **signed off**: stripe-signoff-5, `signoff run` with every
+check on the build of stripe-finish-6 with the files of commit cc92d0b, ended in SIGNOFF PASS with
+27 checks passed. The top `melodica_nr` is **not signed off**: top-signoff-3 on top-finish-4 (commit
+1ea1486) ended in SIGNOFF FAIL with 23 checks passed. Its layout now routes with no router marker
+and passes LVS, every test-mode setup path and every mode's port budget meet their limits, its
+static drop is 0.61%, and the partition's own run counts for it. It misses in DRC (12 width markers
+on the clock trunk's double-width M6), in shift and capture hold on chain paths into the register
+interface's flops (-57.6 ps at SS), in func setup on two endpoints (-7.9 ps at SS), in slew at the
+spine end of the scan port nets, which rise about 140 um on M7 over a lower partition, in its rst_n
+exceptions, in gate-level runs from one random start, in mutants, and in the own clock and flat
+timing checks, which did not run on its constraints. The records are
+[runs/stripe-signoff-third.rst](runs/stripe-signoff-third.rst) and
+[runs/top-signoff-third.rst](runs/top-signoff-third.rst); every open item stands in
+`signoff/pending` with its figure. The RTL is frozen at commit f8c2041; commit f9ba952 after it holds
+the assertions off in test mode, which synthesis drops. The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -42,38 +43,38 @@ the clock uncertainty.
 | Input throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
-| Partition setup, func and mbist | slack at least 0 | +6.7 ps (SS), +222.1 ps (TT), +293.7 ps (FF) | stripe-signoff-3 | met |
-| Partition hold, every mode | slack at least 0 | +15.9 ps (SS), +10.8 ps (TT), +5.7 ps (FF) | stripe-signoff-3 | met |
-| Partition setup, shift and capture | slack at least 0 | shift +20.5 ps (SS); capture -69.6 ps (SS, scan_en through its tree to 9,108 SE pins) | stripe-signoff-3 | open |
-| Partition slew | 320 ps | 2 pins at 327.9 ps (BIST write data) | stripe-signoff-3 | open |
-| Partition clock | slew 60 ps at TT, insertion 300 ps | 44.2 ps; 285.7 ps mean arrival at SS, skew 38.3 ps | stripe-signoff-3 | met |
-| Top setup and hold, func and mbist | slack at least 0 | setup +15.2 ps (SS), +131.6 ps (TT), +195.8 ps (FF); hold -8.5 ps (SS), +1.6 ps (TT), -3.5 ps (FF) | top-signoff-2 | open |
-| Top setup and hold, shift and capture | slack at least 0 | shift setup -597.0 ps (u_stripe3 into scan_out[66]), hold -95.9 ps (scan_in[76] into u_stripe3); capture setup -602.5 ps | top-signoff-2 | open |
-| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79.2% used with the partitions as macros | top-signoff-2 | |
-| Flat timing, both netlists and SPEF | slack at least 0 | func SS setup -53.7 ps, hold -18.9 ps; func FF setup +201.4 ps, hold -3.5 ps; shift SS setup -346.5 ps; capture SS setup -642.7 ps | `make flat_timing` on stripe-signoff-3 and top-signoff-2 | open |
-| Partition cells | about 26,000 (estimate) | 48,242 synthesized, 51,734 placed with the tree, repair and hold buffers | stripe-signoff-3 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,450 synthesized, 20,560 placed, without the partitions | top-signoff-2 | over the estimate, reported as is |
-| Whole design | about 119,000 placed cells | 227,496 (four partitions and the top) | `make slvt` | over the estimate, reported as is |
+| Partition setup, func and mbist | slack at least 0 | +8.5 ps (SS), +222.7 ps (TT), +294.4 ps (FF) | stripe-signoff-5 | met |
+| Partition hold, every mode | slack at least 0 | +14.6 ps (SS), +9.5 ps (TT), +5.8 ps (FF) | stripe-signoff-5 | met |
+| Partition setup, shift and capture | slack at least 0 | +20.4 ps (SS) in both | stripe-signoff-5 | met |
+| Partition slew | 320 ps | no pin over | stripe-signoff-5 | met |
+| Partition clock | slew 60 ps at TT, insertion 300 ps | 43.6 ps; 284.3 ps mean arrival at SS, skew 35.6 ps | stripe-signoff-5 | met |
+| Top setup and hold, func and mbist | slack at least 0 | setup -7.9 ps (SS, 2 endpoints), +149.6 ps (TT), +209.4 ps (FF); hold +18.7 ps (SS), +16.9 ps (TT), +1.6 ps (FF) | top-signoff-3 | open (setup at SS) |
+| Top setup and hold, shift and capture | slack at least 0 | setup +82.8 ps (SS), +233.6 ps (TT), +314.3 ps (FF); hold -57.6 ps (SS), -47.7 ps (TT), -41.6 ps (FF) on 78 chain paths into the register interface's flops | top-signoff-3 | open (hold) |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-4 | |
+| Flat timing, both netlists and SPEF | slack at least 0 | did not run on this build: the func constraints hold the scan inputs from the partitions' clock pins, module pins in the flat netlist, which the script refuses; on the views before, func SS setup -53.7 ps and hold -18.9 ps | `make flat_timing` on stripe-signoff-5 and top-signoff-3 (the figures before on stripe-signoff-3 and top-signoff-2) | open |
+| Partition cells | about 26,000 (estimate) | 48,242 synthesized, 51,735 placed with the tree, repair and hold buffers | stripe-signoff-5 | over the estimate, reported as is |
+| Top cells | about 15,000 (estimate) | 15,450 synthesized, 22,060 placed, without the partitions | top-signoff-3 | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 229,000 (four partitions and the top) | `make slvt` on stripe-finish-6 and top-finish-4 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
-| Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-3 | within the floorplan check's 4 points |
+| Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-5 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-5 and top-finish-2 | met |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-5 and top-finish-2 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-6 and top-finish-4 | met |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on the same netlists | met |
-| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on the final netlists | met |
-| clk insertion | at most 600 ps | 613.5 ps (max over 38,799 registers), mean 562.2 ps; partition clock pins at 306.5 to 348.9 ps | `make clock_report` on stripe-signoff-3 and top-signoff-2 | open |
-| clk skew over every register | at most 100 ps | 92.8 ps (520.7 to 613.5 ps) | `make clock_report` | met |
-| Shift phase spacing | one clk period | 900.4 to 963.9 ps between phase means | `make clock_report` (shift) | met |
-| Partition static IR | 0.8% | 0.69% (4.80 mV) at 52.42 mW | stripe-signoff-3 | met |
-| Top static IR | 1.6% | VDD 0.56% (3.94 mV), VSS 0.68% (4.75 mV) | top-signoff-2 | met |
-| Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` | met |
-| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.40%, blanking 7.12% of the 103.46 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-3 and top-signoff-2 | met |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.74% of branches | stripe-signoff-3 | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20 | stripe-signoff-3, top-signoff-2 | open at the top |
-| Bench run time | all runs under 40 s | 25.5 s for the twelve runs | stripe-signoff-3 | met |
-| DRC, LVS | no marker, no short | partition 0 and pass; top 0 DRC markers, 2 shorts (scan_in[40], scan_in[46] on M6) | stripe-signoff-3, top-signoff-2 | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | SIGNOFF FAIL at both levels: partition 25 checks passed, slack and electrical failed; top 15 passed | stripe-signoff-3, top-signoff-2 | open |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-6 and top-finish-4 | met |
+| clk insertion | at most 600 ps | not measured on this build: the func run of the script stopped in a segmentation fault of OpenSTA on the same constraints; 613.5 ps on the build before | `make clock_report` on stripe-signoff-5 and top-signoff-3 (the figure before on stripe-signoff-3 and top-signoff-2) | open |
+| clk skew over every register | at most 100 ps | not measured on this build, as above; 92.8 ps on the build before | `make clock_report` | open |
+| Shift phase spacing | one clk period, at least 843 ps edge to edge | 839.6 ps from the latest phase3 edge to the earliest phase0 edge (875.2 ps between means); the other three spacings 922.3 to 940.2 ps | `make clock_report` (shift) on stripe-signoff-5 and top-signoff-3 | open |
+| Partition static IR | 0.8% | 0.69% (4.81 mV) at 52.42 mW | stripe-signoff-5 | met |
+| Top static IR | 1.6% | 0.61% (4.24 mV) at 237.73 mW | top-signoff-3 | met |
+| Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.40%, blanking 7.12% of the 103.46 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-3 and top-signoff-2, not run again on this build | met on the build before |
+| Coverage | 90% of lines and branches | 100.0% of lines, 99.74% of branches | stripe-signoff-5 | met |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), the same six survivors | stripe-signoff-5, top-signoff-3 | open at the top |
+| Bench run time | all runs under 40 s | 31.0 s for the twelve runs, with the top's ECO running beside them | stripe-signoff-5 | met |
+| DRC, LVS | no marker, no short | partition 0 and pass; top 12 M6.W.3 markers on the clock trunk, no router marker, LVS pass | stripe-signoff-5, top-signoff-3 | open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF FAIL, 23 passed, DRC and exceptions failed, slack, electrical, gate-level runs and mutants open | stripe-signoff-5, top-signoff-3 | met at the partition, open at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
@@ -124,6 +125,7 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `make ci`, mutants and coverage included, took 15 minutes 50 seconds on 15
-cores at commit 85e348c, from a fresh clone with an empty HOME beside other runs, and passed; the
-top's mutants check stays open there at 24 of 30, which the pending list holds.
+`build/` is scratch. `make ci`, mutants and coverage included, took 18 minutes 33 seconds on 15
+cores at commit 9541bac, from a fresh clone with an empty HOME beside other runs, and passed; the
+top's mutants check stays open there at 24 of 30, which the pending list holds. The commits after it
+change the ECO script, which CI does not run, and the records.
