@@ -50,6 +50,7 @@ the clock uncertainty.
 | Partition clock | slew 60 ps at TT, insertion 300 ps | 43.6 ps; 284.3 ps mean arrival at SS, skew 35.6 ps | stripe-signoff-5 | met |
 | Top setup and hold, func and mbist | slack at least 0 | setup -7.9 ps (SS, 2 endpoints), +149.6 ps (TT), +209.4 ps (FF); hold +18.7 ps (SS), +16.9 ps (TT), +1.6 ps (FF) | top-signoff-3 | open (setup at SS) |
 | Top setup and hold, shift and capture | slack at least 0 | setup +82.8 ps (SS), +233.6 ps (TT), +314.3 ps (FF); hold -57.6 ps (SS), -47.7 ps (TT), -41.6 ps (FF) on 78 chain paths into the register interface's flops | top-signoff-3 | open (hold) |
+| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 101 pins over at SS, worst 483 ps at the spine end of the scan port nets; clock pins 39.0 ps, skew 86.4 ps | top-signoff-3 | open (slew) |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-4 | |
 | Flat timing, both netlists and SPEF | slack at least 0 | did not run on this build: the func constraints hold the scan inputs from the partitions' clock pins, module pins in the flat netlist, which the script refuses; on the views before, func SS setup -53.7 ps and hold -18.9 ps | `make flat_timing` on stripe-signoff-5 and top-signoff-3 (the figures before on stripe-signoff-3 and top-signoff-2) | open |
 | Partition cells | about 26,000 (estimate) | 48,242 synthesized, 51,735 placed with the tree, repair and hold buffers | stripe-signoff-5 | over the estimate, reported as is |
@@ -71,7 +72,7 @@ the clock uncertainty.
 | Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.40%, blanking 7.12% of the 103.46 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-3 and top-signoff-2, not run again on this build | met on the build before |
 | Coverage | 90% of lines and branches | 100.0% of lines, 99.74% of branches | stripe-signoff-5 | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), the same six survivors | stripe-signoff-5, top-signoff-3 | open at the top |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-5, top-signoff-3 | open at the top |
 | Bench run time | all runs under 40 s | 31.0 s for the twelve runs, with the top's ECO running beside them | stripe-signoff-5 | met |
 | DRC, LVS | no marker, no short | partition 0 and pass; top 12 M6.W.3 markers on the clock trunk, no router marker, LVS pass | stripe-signoff-5, top-signoff-3 | open at the top |
 | Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF FAIL, 23 passed, DRC and exceptions failed, slack, electrical, gate-level runs and mutants open | stripe-signoff-5, top-signoff-3 | met at the partition, open at the top |
