@@ -149,3 +149,10 @@ What this run shows
 - The own clock and flat timing scripts did not run on the func constraints, which reference the
   partitions' clock pins, module pins in the flat netlist (see the pending list). The shift run of
   ``make clock_report`` found phase3 to phase0 edges 839.6 ps apart, under the 843.0 ps it allows.
+
+Own checks on these views: ``flow/shift_sim.py`` passed 20 of 20 chains of the partition and 86
+of 86 of the top, ``flow/gate_sim.py mbist`` wrote and read every word of all 72 macros with
+MBIST_FAIL 0, ``flow/gate_sim.py unknown`` left no control output unknown after reset, and
+``make slvt`` counted 0% SLVT over 229,000 cells. ``make clock_report`` in func and
+``make flat_timing`` did not run (see above). ``make shift_ir`` and ``flow/idle_power.py`` were not
+run again on this build.

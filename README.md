@@ -60,9 +60,9 @@ the clock uncertainty.
 | Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-5 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
 | Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-6 and top-finish-4 | met |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-6 and top-finish-4 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-6 and top-finish-4 | met |
 | SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-6 and top-finish-4 | met |
 | clk insertion | at most 600 ps | not measured on this build: the func run of the script stopped in a segmentation fault of OpenSTA on the same constraints; 613.5 ps on the build before | `make clock_report` on stripe-signoff-5 and top-signoff-3 (the figure before on stripe-signoff-3 and top-signoff-2) | open |
 | clk skew over every register | at most 100 ps | not measured on this build, as above; 92.8 ps on the build before | `make clock_report` | open |
