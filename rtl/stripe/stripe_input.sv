@@ -41,16 +41,28 @@ module stripe_input
 );
 
   // Check only after a reset taken outside test mode: simulation starts registers at random values,
-  // rst_n may be high at the first edge over a random state, and a scan session leaves state and
-  // inputs arbitrary until the next functional reset. Synthesis drops the checks, and this
-  // register with them
-  logic checks_armed = 1'b0;
+  // and at power-up the top's reset stages can pass the partition a reset of one to three edges over a
+  // random state before the pin's reset arrives, while the logic that drives its inputs may still be
+  // out of reset. The interface's reset is at least eight edges long, so the checks arm at the fifth
+  // edge in a row that samples the reset. A scan session leaves state and inputs arbitrary until the
+  // next functional reset. Synthesis drops the checks, and these registers with them
+  localparam logic [2:0] ARM_EDGES = 3'd4;
+
+  logic       checks_armed = 1'b0;
+  logic [2:0] reset_edges = 3'd0;
 
   always_ff @(posedge clk) begin
     if (test_mode) begin
       checks_armed <= 1'b0;
+      reset_edges <= 3'd0;
     end else if (!rst_n) begin
-      checks_armed <= 1'b1;
+      if (reset_edges == ARM_EDGES) begin
+        checks_armed <= 1'b1;
+      end else begin
+        reset_edges <= reset_edges + 3'd1;
+      end
+    end else begin
+      reset_edges <= 3'd0;
     end
   end
 
