@@ -24,6 +24,7 @@ SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
 ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
+ECO_SCRIPTS := flow/eco_shift.tcl
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 endif
 PYTHON_EXE ?= python3
@@ -129,12 +130,19 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 
 # Repair what the routed design still misses, routing only the changed nets again
 $(BUILD)/eco.stamp: FORCE $(BUILD)/5_2_route.odb
-	$(call stamp,$@,$(SCRIPTS) flow/extract_routed.tcl flow/eco.tcl flow/eco_markers.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/5_2_route.odb)
+	$(call stamp,$@,$(SCRIPTS) flow/extract_routed.tcl flow/eco.tcl flow/eco_markers.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(ECO_SCRIPTS) $(SDC) $(BUILD)/5_2_route.odb)
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "eco: $(LEVEL)"
 	openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract.log 2>&1 || (tail -20 $(BUILD)/5_extract.log; false)
 	@grep "^extract_routed:" $(BUILD)/5_extract.log
+ifeq ($(LEVEL),melodica_nr)
+	for corner in SS FF; do \
+		if [ $$corner = SS ]; then from=5_2_route.odb; to=5_2_shift_SS.odb; else from=5_2_shift_SS.odb; to=5_2_shift.odb; fi; \
+		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_$$corner.log; exit 1); \
+		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_$$corner.log; \
+	done
+endif
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
 

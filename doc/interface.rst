@@ -861,6 +861,13 @@ a data flop without a reset, so it is not defined until that flop is written. Ou
 no ``scan_out`` bit is to be sampled and every ``scan_in`` bit is ignored, so the functional modes
 leave the setup of both untimed; their hold stays timed. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
+The scan pins stand on the south edge under a lower partition, where the block places no cell, so
+each net runs about 140 um on M7 between its pin and a buffer in the spine. A ``scan_in`` net
+loads its pin with about 35 fF: drive each ``scan_in`` bit from a cell at least as strong as
+BUFx12_ASAP7_75t_R beside the pin, which the constraints assume, so that the slew stays within
+320 ps. A weaker driver, such as the BUFx2 that the other inputs assume, gives up to 483 ps at the
+spine at SS. Each ``scan_out`` bit is driven by a BUFx12f in the spine over the same distance.
+
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The
 top's flops use the value retimed for ``u_stripe0``. Change ``scan_en`` only while clk is held low

@@ -6,7 +6,12 @@
 # 14 ps better in hold than the extraction of its routed wires (stripe-route-5, finished).
 
 source flow/platform.tcl
-read_db $out/5_2_route.odb
+# The top starts from the routed database with shift's hold buffers on its chains (flow/eco_shift.tcl)
+if {$level eq "melodica_nr"} {
+    read_db $out/5_2_shift.odb
+} else {
+    read_db $out/5_2_route.odb
+}
 apply_kit_rules
 set block [ord::get_db_block]
 
@@ -60,16 +65,20 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $upsized clock leaf buffers sized up"
 
-# Route the clock trunk at double width on M6 and M7 only: at double width on M4 and M5 its bends
-# broke the rectangle-only rule, 18 markers that stood through twelve iterations (top-route-2)
+# Route the clock trunk at double width on M7 only: at double width on M4 and M5 its bends broke the
+# rectangle-only rule, 18 markers that stood through twelve iterations (top-route-2), and on M6,
+# which runs vertically, a width of twice the minimum broke M6.W.3 in 12 places (top-signoff-3). M6
+# keeps the double spacing
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule ne "NULL"} {
-    foreach layer_name {M4 M5} {
+    foreach layer_name {M4 M5 M6} {
         set layer [[ord::get_db_tech] findLayer $layer_name]
         set layer_rule [$trunk_rule getLayerRule $layer]
         if {$layer_rule ne "NULL"} {
             $layer_rule setWidth [$layer getWidth]
-            $layer_rule setSpacing [$layer getSpacing]
+            if {$layer_name ne "M6"} {
+                $layer_rule setSpacing [$layer getSpacing]
+            }
         }
     }
 }
@@ -78,6 +87,24 @@ if {$trunk_rule ne "NULL"} {
 # clock gates at a slew of 444 ps, which repair leaves alone (stripe-signoff-2)
 foreach tie_port {TIELOx1_ASAP7_75t_R/L TIELOx1_ASAP7_75t_L/L TIEHIx1_ASAP7_75t_R/H TIEHIx1_ASAP7_75t_L/H} {
     repair_tie_fanout -separation 1 $tie_port
+}
+
+# Size the top's scan output buffers up to BUFx12f: each drives its scan_out pin from the spine over
+# about 140 um of M7 above a lower partition, up to 123 fF, and as BUFx4f stood at up to 454 ps
+# against the slew limit of 320 ps (top-signoff-3). Their nets stay kept from repair (below)
+if {$level eq "melodica_nr"} {
+    set strong_output [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+    set sized 0
+    foreach bterm [$block getBTerms] {
+        if {[string match scan_out* [$bterm getName]]} {
+            set driver [[$bterm getNet] getFirstOutput]
+            if {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] ne [$strong_output getName]} {
+                [$driver getInst] swapMaster $strong_output
+                incr sized
+            }
+        }
+    }
+    puts "eco: $sized scan output buffers sized up"
 }
 
 # Let repair_design buffer the port nets too, which placement kept from repair: scan_en reached
@@ -113,6 +140,26 @@ if {$level eq "melodica_nr"} {
     set hold_margin 12
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+
+# At the top, repair a second time on global route's estimate of every wire. The first round reads
+# the routed extraction, which has no wire for a net that repair makes or splits, so new buffers
+# were sized for pins alone: after the reroute, 22 drivers of long nets to the partitions stood at
+# up to 426 ps against the slew limit of 320 (wire10647, a BUFx2 on 65 fF), and setup ended at
+# -7.9 ps (top-signoff-3)
+if {$level eq "melodica_nr"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    puts "eco: after the first round, on global route's estimate"
+    report_corners $corners
+    global_route -start_incremental
+    unset_dont_touch $port_nets
+    repair_design -slew_margin 10
+    set_dont_touch $port_nets
+    repair_timing -setup -setup_margin 20 -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
+    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
+    puts "eco: after the second round"
+    report_corners $corners
+}
 
 # Repair must leave a buffer at every signal port (flow/port_buffers.tcl)
 check_ports_buffered

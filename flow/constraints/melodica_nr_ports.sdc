@@ -11,6 +11,12 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Drive every input from a buffer
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
+# Drive the scan inputs from a BUFx12 at the pin, as the interface asks: the test pins stand on the
+# south edge, under a lower partition where the block can place no cell (the design review record,
+# finding 13), so each scan_in net rises about 140 um on M7 to its buffer in the spine, about 35 fF,
+# which a BUFx2 at SS drove at up to 483 ps against the slew limit of 320 ps (top-signoff-3)
+set_driving_cell -lib_cell BUFx12_ASAP7_75t_R -pin Y [get_ports scan_in*]
+
 # Loads: tone mapping lies farther off than demosaic
 set_load 5 [all_outputs]
 set_load 10 [get_ports m_axis_*]
@@ -68,12 +74,17 @@ if {!$test_phases} {
     # partition's chains share their phase with no top register, so the phase's input delay counts
     # from its gate, about 280 ps ahead of the top's registers at SS, and the flow, which repairs
     # hold in func alone, missed shift hold there by up to 95.9 ps (top-signoff-2)
+    # The reference is the leaf pin that drives each partition's clock pin, which the flat netlist of
+    # both levels also has: the clock pin itself is a module pin there, which OpenSTA could not use
+    # (the flat timing and clock scripts refused or crashed on it, top-signoff-3)
     set part_chains [expr {([llength $scan_inputs] - 6) / 4}]
     foreach port $scan_inputs {
         regexp {\[([0-9]+)\]} [get_name $port] -> bit
         set stripe [expr {$bit / $part_chains}]
         if {$stripe < 4} {
-            set_input_delay -clock clk -reference_pin [get_pins u_stripe$stripe/clk] -min 0 -add_delay $port
+            set clock_net [get_nets -of_objects [get_pins u_stripe$stripe/clk]]
+            set clock_driver [get_pins -of_objects $clock_net -filter "direction == output"]
+            set_input_delay -clock clk -reference_pin $clock_driver -min 0 -add_delay $port
         }
     }
 
@@ -129,15 +140,22 @@ if {!$test_phases} {
     # Time rst_n into each domain from that domain's own phase only. The tester holds a test reset
     # over whole phase periods, so each domain's 1.5 ns budget counts from its own edge; a budget
     # taken from one phase and sampled by the next phase one clk period later is no sequence that
-    # a tester makes, and it missed by up to 1.7 ns (top-signoff-1). The paths are named through the
-    # loads of the pin's net, since sign-off's exception check matched no path through the port itself
-    # (top-signoff-2)
-    set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
+    # a tester makes, and it missed by up to 1.7 ns (top-signoff-1). In test, rst_n reaches each
+    # partition's rst_n pin through the reset bypass alone, and the top's own endpoints all sample on
+    # phase0, so each phase's endpoints are named one by one. Named through the pin's loads or the
+    # port, sign-off's exception check found no path for a launch clock given with a through point
+    # (top-signoff-2, top-signoff-3)
+    set reset_ends {}
+    foreach end [get_fanout -from [get_ports rst_n] -endpoints_only -flat -trace_arcs enabled] {
+        set stripe 0
+        regexp {^u_stripe([0-9])/} [get_full_name $end] -> stripe
+        dict lappend reset_ends $stripe $end
+    }
     foreach launch {0 1 2 3} {
         foreach capture {0 1 2 3} {
             if {$launch != $capture} {
-                # rst_n budgeted on one phase, sampled by another phase's registers
-                set_false_path -from [get_clocks phase$launch] -through $reset_loads -to [get_clocks phase$capture]
+                # rst_n budgeted on one phase, sampled at another phase's endpoints
+                set_false_path -from [get_clocks phase$launch] -to [dict get $reset_ends $capture]
             }
         }
     }
