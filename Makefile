@@ -142,8 +142,13 @@ ifeq ($(LEVEL),melodica_nr)
 		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_$$corner.log; exit 1); \
 		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_$$corner.log; \
 	done
-endif
+	ECO_ROUND=1 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_1.log 2>&1 || (tail -20 $(BUILD)/5_eco_1.log; false)
+	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_1.log | tail -2
+	EXTRACT_FROM=5_3_eco_1 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_1.log 2>&1 || (tail -20 $(BUILD)/5_extract_1.log; false)
+	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+endif
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
 
 $(BUILD)/finish.stamp: FORCE $(BUILD)/5_3_eco.odb

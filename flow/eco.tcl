@@ -6,12 +6,30 @@
 # 14 ps better in hold than the extraction of its routed wires (stripe-route-5, finished).
 
 source flow/platform.tcl
-# The top starts from the routed database with shift's hold buffers on its chains (flow/eco_shift.tcl)
-if {$level eq "melodica_nr"} {
-    read_db $out/5_2_shift.odb
-} else {
-    read_db $out/5_2_route.odb
+
+# The top runs two rounds. The first starts from the routed database with shift's hold buffers on
+# its chains (flow/eco_shift.tcl). Its repair reads the extraction of the routed wires, which has no
+# wire for a net that repair makes or splits, so new buffers were sized for pins alone: after the
+# reroute, 22 drivers of long nets to the partitions stood at up to 426 ps against the slew limit of
+# 320 ps (wire10647, a BUFx2 on 65 fF) and setup ended at -7.9 ps (top-signoff-3). The second round
+# repairs again on the extraction of the first one's routing. Estimating every wire from global route
+# instead read hold at -140 ps after the first round, and placement estimates cannot join an
+# extraction in one session (EST-0104).
+set eco_round 1
+if {[info exists ::env(ECO_ROUND)]} {
+    set eco_round $::env(ECO_ROUND)
 }
+if {$level ne "melodica_nr"} {
+    set eco_from 5_2_route
+    set eco_to 5_3_eco
+} elseif {$eco_round == 1} {
+    set eco_from 5_2_shift
+    set eco_to 5_3_eco_1
+} else {
+    set eco_from 5_3_eco_1
+    set eco_to 5_3_eco
+}
+read_db $out/$eco_from.odb
 apply_kit_rules
 set block [ord::get_db_block]
 
@@ -33,18 +51,19 @@ foreach net [$block getNets] {
 
 # Time on the routed wires' extraction with the kit's one rule set, which serves every corner,
 # written by flow/extract_routed.tcl in a session of its own
+set spef_from [expr {$eco_from eq "5_2_shift" ? "5_2_route" : $eco_from}]
 foreach view_corner $corners {
     if {[llength $corners] > 1} {
-        read_spef -corner $view_corner $out/5_2_route.spef
+        read_spef -corner $view_corner $out/$spef_from.spef
     } else {
-        read_spef $out/5_2_route.spef
+        read_spef $out/$spef_from.spef
     }
 }
 set ::clock_tree_built 1
 source flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
 source flow/report.tcl
-puts "eco: before repair"
+puts "eco: round $eco_round, before repair"
 report_corners $corners
 
 # Repair slew, capacitance and fanout, then setup and hold with margins for what the new cells'
@@ -141,26 +160,6 @@ if {$level eq "melodica_nr"} {
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
-# At the top, repair a second time on global route's estimate of every wire. The first round reads
-# the routed extraction, which has no wire for a net that repair makes or splits, so new buffers
-# were sized for pins alone: after the reroute, 22 drivers of long nets to the partitions stood at
-# up to 426 ps against the slew limit of 320 (wire10647, a BUFx2 on 65 fF), and setup ended at
-# -7.9 ps (top-signoff-3)
-if {$level eq "melodica_nr"} {
-    global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    puts "eco: after the first round, on global route's estimate"
-    report_corners $corners
-    global_route -start_incremental
-    unset_dont_touch $port_nets
-    repair_design -slew_margin 10
-    set_dont_touch $port_nets
-    repair_timing -setup -setup_margin 20 -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
-    repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
-    puts "eco: after the second round"
-    report_corners $corners
-}
-
 # Repair must leave a buffer at every signal port (flow/port_buffers.tcl)
 check_ports_buffered
 
@@ -249,4 +248,4 @@ if {$added > 0 || $changed > 0} {
     puts "eco: nothing changed, no routing"
 }
 check_antennas
-write_db $out/5_3_eco.odb
+write_db $out/$eco_to.odb

@@ -3,9 +3,13 @@
 # router finds breaks on the nets that it has to keep
 
 source flow/platform.tcl
-read_db $out/5_2_route.odb
+set extract_from 5_2_route
+if {[info exists ::env(EXTRACT_FROM)]} {
+    set extract_from $::env(EXTRACT_FROM)
+}
+read_db $out/$extract_from.odb
 apply_kit_rules
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit/rcx_patterns.rules
-write_spef $out/5_2_route.spef
-puts "extract_routed: [llength [[ord::get_db_block] getNets]] nets written to $out/5_2_route.spef"
+write_spef $out/$extract_from.spef
+puts "extract_routed: [llength [[ord::get_db_block] getNets]] nets written to $out/$extract_from.spef"
