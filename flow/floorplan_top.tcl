@@ -202,4 +202,20 @@ set channel_range [format %.3f [expr {$core_margin + $partition_width - $south_r
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_range
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 0.128 -exclude top:*
 
+# Route the scan data nets on M7 at 0.16 um, the kit's next width after the minimum of 0.032 um. Each
+# runs about 140 um on M7 between its south pin and the spine, over a partition where no cell can
+# stand, and at the minimum width that wire alone took about 4.3 kohm, so the far end of a scan
+# input stood at up to 341 ps against the slew limit of 320 ps even from a BUFx12 (top-eco-4 on the
+# ECO's repair, before its reroute), and the scan outputs' drivers at up to 454 ps (top-signoff-3)
+create_ndr -name scan_port -width {M7 0.16} -spacing {M7 0.032}
+set scan_rule [$block findNonDefaultRule scan_port]
+set scan_nets 0
+foreach bterm [$block getBTerms] {
+    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
+        [$bterm getNet] setNonDefaultRule $scan_rule
+        incr scan_nets
+    }
+}
+puts "floorplan: $scan_nets scan data nets on the wide M7 rule"
+
 write_db $out/2_floorplan.odb
