@@ -179,10 +179,21 @@ dict for {column pins} $scan_columns {
     # the partition's obstruction, one spacing marker that twelve routing iterations kept (top-eco-1)
     set low [expr {max([tcl::mathfunc::min {*}$xs], [dict get $column_edges $column] + 3.0)}]
     set high [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]
+    # Spread the pins evenly over the range, in the order of their partition ports. Left to the pin
+    # placer, they stood as close as 0.128 um where the ports stand, 41 within 10 um, and global
+    # route could not fit their wide M7 wires there (below); each buffer stands in the spine straight
+    # above its pin (flow/place.tcl) and takes the net on to its port along the spine
+    set pins [lsort -real -index 1 $pins]
     set names [lmap pin $pins {lindex $pin 0}]
-    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $low]-[format %.3f $high]
+    set step [expr {($high - $low) / max(1, [llength $pins] - 1)}]
+    set index 0
+    foreach name $names {
+        set x [expr {$low + $index * $step}]
+        place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] 0.0] -pin_size {0.032 0.069} -force_to_die_boundary
+        incr index
+    }
     lappend column_ports {*}$names
-    puts "floorplan: [llength $names] scan pins of the $column column between [format %.2f $low] and [format %.2f $high] um"
+    puts "floorplan: [llength $names] scan pins of the $column column [format %.2f $step] um apart between [format %.2f $low] and [format %.2f $high] um"
 }
 
 # Registers, the top's chains, clocks and resets come up the channel between u_stripe2 and u_stripe3
