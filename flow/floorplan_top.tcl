@@ -179,21 +179,10 @@ dict for {column pins} $scan_columns {
     # the partition's obstruction, one spacing marker that twelve routing iterations kept (top-eco-1)
     set low [expr {max([tcl::mathfunc::min {*}$xs], [dict get $column_edges $column] + 3.0)}]
     set high [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]
-    # Spread the pins evenly over the range, in the order of their partition ports. Left to the pin
-    # placer, they stood as close as 0.128 um where the ports stand, 41 within 10 um, and global
-    # route could not fit their wide M7 wires there (below); each buffer stands in the spine straight
-    # above its pin (flow/place.tcl) and takes the net on to its port along the spine
-    set pins [lsort -real -index 1 $pins]
     set names [lmap pin $pins {lindex $pin 0}]
-    set step [expr {($high - $low) / max(1, [llength $pins] - 1)}]
-    set index 0
-    foreach name $names {
-        set x [expr {$low + $index * $step}]
-        place_pin -pin_name $name -layer M7 -location [list [format %.3f $x] 0.0] -pin_size {0.032 0.069} -force_to_die_boundary
-        incr index
-    }
+    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $low]-[format %.3f $high]
     lappend column_ports {*}$names
-    puts "floorplan: [llength $names] scan pins of the $column column [format %.2f $step] um apart between [format %.2f $low] and [format %.2f $high] um"
+    puts "floorplan: [llength $names] scan pins of the $column column between [format %.2f $low] and [format %.2f $high] um"
 }
 
 # Registers, the top's chains, clocks and resets come up the channel between u_stripe2 and u_stripe3
@@ -212,21 +201,5 @@ set south_reach 12.0
 set channel_range [format %.3f [expr {$core_margin + $partition_width - $south_reach}]]-[format %.3f [expr {$core_margin + $partition_width + $channel + $south_reach}]]
 set_io_pin_constraint -pin_names $south_ports -region bottom:$channel_range
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -min_distance 0.128 -exclude top:*
-
-# Route the scan data nets on M7 at 0.16 um, the kit's next width after the minimum of 0.032 um. Each
-# runs about 140 um on M7 between its south pin and the spine, over a partition where no cell can
-# stand, and at the minimum width that wire alone took about 4.3 kohm, so the far end of a scan
-# input stood at up to 341 ps against the slew limit of 320 ps even from a BUFx12 (top-eco-4 on the
-# ECO's repair, before its reroute), and the scan outputs' drivers at up to 454 ps (top-signoff-3)
-create_ndr -name scan_port -width {M7 0.16} -spacing {M7 0.032}
-set scan_rule [$block findNonDefaultRule scan_port]
-set scan_nets 0
-foreach bterm [$block getBTerms] {
-    if {[string match scan_in* [$bterm getName]] || [string match scan_out* [$bterm getName]]} {
-        [$bterm getNet] setNonDefaultRule $scan_rule
-        incr scan_nets
-    }
-}
-puts "floorplan: $scan_nets scan data nets on the wide M7 rule"
 
 write_db $out/2_floorplan.odb
