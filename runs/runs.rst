@@ -979,3 +979,11 @@ The RTL is frozen at commit f8c2041. The last functional change was commit d2c68
 queue's count, from top-grt-5); commits 6e90d5d and f8c2041 arm the assertions after a reset, from
 the gate-level runs of stripe-signoff-1 and top-signoff-1, and synthesis drops them. A later RTL
 change needs a reason from a report, a review finding or a failing test.
+
+After the freeze, commit 0570c5b arms those checks at the fifth reset edge in a row instead of the
+first, in every module that has them. Its reason is the failing gate-level run of top-signoff-3: at
+power-up the top's reset stages handed a partition a reset of one edge over a random state, which
+armed stripe_input's slot check while the logic driving its inputs was still out of reset, and the
+run from seed 1 on the top's final netlist stopped at the second edge. Synthesis drops the checks
+and their registers, so the logic is unchanged, but the netlist's generated names are not, so both
+levels were built again from synthesis (stripe-place-17 on).

@@ -19,15 +19,15 @@ melodica_nr,wire_length_um,356329
 stripe_denoiser,bench_input_pixels_per_cycle,1
 stripe_denoiser,bench_latency_rows,14.98
 stripe_denoiser,bench_output_pixels_per_cycle,1
-stripe_denoiser,cell_area_um2,7590.04
+stripe_denoiser,cell_area_um2,7571.51
 stripe_denoiser,core_area_um2,35724.6
 stripe_denoiser,die_area_um2,36595.4
 stripe_denoiser,excepted_endpoints,0
 stripe_denoiser,exceptions,7
-stripe_denoiser,hold_slack_ns,0.005789
+stripe_denoiser,hold_slack_ns,0.003408
 stripe_denoiser,period_ns,0.943
-stripe_denoiser,power_mw,52.4169
-stripe_denoiser,setup_slack_ns,0.008516
-stripe_denoiser,synth_cells,48242
+stripe_denoiser,power_mw,52.4493
+stripe_denoiser,setup_slack_ns,0.001962
+stripe_denoiser,synth_cells,48139
 stripe_denoiser,timed_endpoints,84584
-stripe_denoiser,wire_length_um,379258
+stripe_denoiser,wire_length_um,382502

@@ -86,7 +86,9 @@ are not a multiple of four (the partition's storage and schedule document derive
 the output queue's count ahead of `m_axis_tready` (commit d2c6856, from a -133.7 ps path at the
 top's global route) and the assertions armed after a reset (commits 6e90d5d and f8c2041, from the
 sign-off gate-level runs), which synthesis drops. From here an RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+report, a review finding or a failing test, named in its commit. The one since, commit 0570c5b,
+arms those checks at the fifth reset edge in a row, because the gate-level run of top-signoff-3 from
+one random start stopped on a check armed by a one-edge reset at power-up; synthesis drops it too.
 
 Synthesis infers no clock gates: at either level the inferred gates' branches could not be brought
 within the skew limit (runs/stripe-cts-gating.rst), so enables stay as multiplexers, and clock gates
