@@ -862,11 +862,10 @@ no ``scan_out`` bit is to be sampled and every ``scan_in`` bit is ignored, so th
 leave the setup of both untimed; their hold stays timed. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
 The scan pins stand on the south edge under a lower partition, where the block places no cell, so
-each net runs about 140 um on M7 between its pin and a buffer in the spine. A ``scan_in`` net
-loads its pin with about 35 fF: drive each ``scan_in`` bit from a cell at least as strong as
-BUFx12_ASAP7_75t_R beside the pin, which the constraints assume, so that the slew stays within
-320 ps. A weaker driver, such as the BUFx2 that the other inputs assume, gives up to 483 ps at the
-spine at SS. Each ``scan_out`` bit is driven by a BUFx12f in the spine over the same distance.
+each net runs about 140 um on M7 between its pin and a buffer in the spine, about 35 fF and 4.3 kohm
+for a ``scan_in`` bit. From the BUFx2_ASAP7_75t_R that the constraints assume at every input, such a
+net reaches the spine with a slew above the 320 ps limit at SS, which the block leaves open. Each
+``scan_out`` bit is driven by a BUFx12f in the spine over the same distance.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The

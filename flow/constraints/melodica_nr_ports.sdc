@@ -11,12 +11,6 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeram*]
 # Drive every input from a buffer
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 
-# Drive the scan inputs from a BUFx12 at the pin, as the interface asks: the test pins stand on the
-# south edge, under a lower partition where the block can place no cell (the design review record,
-# finding 13), so each scan_in net rises about 140 um on M7 to its buffer in the spine, about 35 fF,
-# which a BUFx2 at SS drove at up to 483 ps against the slew limit of 320 ps (top-signoff-3)
-set_driving_cell -lib_cell BUFx12_ASAP7_75t_R -pin Y [get_ports scan_in*]
-
 # Loads: tone mapping lies farther off than demosaic
 set_load 5 [all_outputs]
 set_load 10 [get_ports m_axis_*]
