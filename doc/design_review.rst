@@ -107,9 +107,10 @@ figures below name those runs.
      - ``+test=shift``, and the shift simulation through every chain (``flow/shift_sim.py`` with
        ``tb/shift/``), which passed on the placed netlists for the partition's 20 chains and for
        all 86 chains of the top, and on the final netlists (20 of 20 and 86 of 86, stripe-finish-5
-       and top-finish-2). Sign-off shift timing passes in the partition (+20.5 ps at SS); capture
-       misses by 69.6 ps from scan_en through its tree (stripe-signoff-3), and the top misses shift
-       and capture by about 600 ps at the fourth partition column's scan ports (top-signoff-2), open.
+       and top-finish-2; 20 of 20 and 86 of 86 again on stripe-finish-6 and top-finish-4). Sign-off
+       shift and capture setup pass at both levels (+20.2 ps at SS in the partition, stripe-signoff-6;
+       +25.6 ps at the top, top-signoff-4); the top's shift and capture hold misses by 6.4 ps at SS on
+       one port path into the register interface (top-signoff-4), open.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -131,8 +132,8 @@ figures below name those runs.
      - Both grids are sized for Liberty power plus the required figure, and the wrappers stop a
        macro's clock in every cycle without an access.
      - Sign-off power and static IR on the activity of ``+test=workload``: the partition draws
-       52.42 mW, 31.29 mW of it in the macros, with 0.69% of drop against its 0.8%
-       (stripe-signoff-5); the top reads 0.61% at 237.73 mW against 1.6% (top-signoff-3). On the
+       52.45 mW with 0.62% of drop against its 0.8% (stripe-signoff-6); the top reads 0.62% at
+       237.99 mW against 1.6% (top-signoff-4). On the
        shift workload the partition read 0.19% and the top 0.67% on the build before
        (``make shift_ir``).
    * - 11
@@ -164,8 +165,11 @@ figures below name those runs.
      - South pins come up the centre channel and are registered where it meets the spine.
      - Pin sides in the floorplan check, which CI runs on the partition; the top's check passed on
        top-place-10 (0 ports off their side). The scan pins stand below their partitions' scan
-       ports, and their buffers in the spine straight above them (top-place-11). A check of the
-       port register placement is planned.
+       ports, and their buffers in the spine straight above them (top-place-11, top-place-14). The
+       scan input nets then cross a lower partition on about 140 um of M7 (about 4.3 kohm), and their
+       far ends miss the 320 ps slew limit (48 pins, worst 388 ps at SS with a BUFx12 driver,
+       top-signoff-4); a 0.16 um M7 rule on them overflowed global route (top-grt-10, top-grt-11).
+       Open. A check of the port register placement is planned.
    * - 14
      - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
        warning.
@@ -178,10 +182,12 @@ figures below name those runs.
      - minor
      - Port paths in capture are budgeted for that, and the capture order is stated in
        :ref:`if-test` for pattern generation.
-     - Sign-off timing in capture at both levels: the partition meets it with +20.4 ps at SS
-       (stripe-signoff-5), and the top meets capture and shift setup with +82.8 ps at SS but misses
-       their hold by 57.6 ps on chain paths into the register interface's flops (top-signoff-3).
-       ``make flat_timing`` did not run on these views (see the pending list).
+     - Sign-off timing in capture at both levels: the partition meets it with +20.2 ps at SS
+       (stripe-signoff-6), and the top meets capture and shift setup with +25.6 ps at SS; the chain
+       paths into the register interface's flops, which missed hold by 57.6 ps (top-signoff-3), now
+       get hold buffers from a shift session of the ECO (``flow/eco_shift.tcl``), and one port path
+       still misses by 6.4 ps (top-signoff-4). ``make flat_timing`` has not run on these views (see
+       the pending list).
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps

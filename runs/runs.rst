@@ -940,6 +940,216 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0 router markers; 12 DRC markers (M6.W.3, clock trunk)
      - 79.3%
      - :doc:`top-signoff-third`
+   * - stripe-place-17
+     - stripe_denoiser
+     - synthesis, scan and placement of the RTL of commit 0570c5b (checks armed at the fifth reset edge): 48,139 cells synthesized
+     - +1.7 (ideal clocks)
+     - 0.0
+     - +17.0
+     - not run
+     - not run
+     - 20,281, 57%
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-cts-7
+     - stripe_denoiser
+     - tree and repair, 776 cells added
+     - +0.1 (SS), +208.5 (FF)
+     - 0.0
+     - +14.3 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 20,418, 57%
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-grt-7
+     - stripe_denoiser
+     - global route with repair, 291 cells added
+     - +6.0 (SS), +226.7 (FF)
+     - 0.0
+     - +24.9 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-route-8
+     - stripe_denoiser
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-eco-6
+     - stripe_denoiser
+     - ECO on the extraction of stripe-route-8: 306 leaves sized up, 8 slew buffers, 23 setup endpoints, 446 hold buffers, every net routed again
+     - -7.0 (SS) before repair
+     - -17.6 before
+     - +2.2 (SS), -1.6 (FF) before
+     - not reported
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-finish-7
+     - stripe_denoiser
+     - fill, extraction, GDS and the views for the top
+     - +2.0 (SS), +239.4 (FF)
+     - 0.0
+     - +28.3 (SS), +3.4 (FF)
+     - not reported
+     - 0
+     - 20,496, 57%
+     - :doc:`stripe-signoff-fourth`
+   * - stripe-signoff-6
+     - stripe_denoiser
+     - signoff run, every check, on stripe-finish-7: SIGNOFF PASS, 27 checks passed
+     - +2.0 (SS func), +20.2 (SS shift and capture)
+     - not reported
+     - +28.3 (SS), +3.4 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 57.4%
+     - :doc:`stripe-signoff-fourth`
+   * - top-place-12
+     - melodica_nr
+     - placement on the views of stripe-finish-7, with the scan data nets on a 0.16 um M7 rule (commit 260b27d)
+     - -380.3 (ideal clocks)
+     - -1,443.8
+     - +40.3
+     - not run
+     - not run
+     - 160,079, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-cts-9
+     - melodica_nr
+     - tree and repair, 3,253 cells added
+     - -18.3 (SS), +137.0 (FF)
+     - -220.8
+     - +11.9 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,403, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-grt-10
+     - melodica_nr
+     - global route: overflow; the router dropped the wide rule from 77 nets in three rounds of 60 iterations; stopped
+     - not reported
+     - not reported
+     - not reported
+     - not reported, above 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-fourth`
+   * - top-place-13
+     - melodica_nr
+     - as top-place-12 with each column's scan pins placed 1.49 um apart (commit 47a62ff)
+     - -378.8 (ideal clocks)
+     - -1,506.0
+     - +40.2
+     - not run
+     - not run
+     - 160,092, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-cts-10
+     - melodica_nr
+     - tree and repair, 3,112 cells added
+     - -16.7 (SS), +135.1 (FF)
+     - -315.2
+     - +12.9 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,407, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-grt-11
+     - melodica_nr
+     - global route: overflow again, 15 nets lost the wide rule in each round of 60 iterations; stopped
+     - not reported
+     - not reported
+     - not reported
+     - not reported, above 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-fourth`
+   * - top-place-14
+     - melodica_nr
+     - placement on the views of stripe-finish-7 without the wide rule (the floorplan of commit 7b4a3e4, in a second working tree)
+     - -380.3 (ideal clocks)
+     - -1,443.8
+     - +40.3
+     - not run
+     - not run
+     - 160,079, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-cts-11
+     - melodica_nr
+     - tree and repair, 3,253 cells added
+     - -18.3 (SS), +137.0 (FF)
+     - -220.8
+     - +11.9 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,403, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-grt-12
+     - melodica_nr
+     - global route with repair, 90 cells added
+     - +5.3 (SS), +159.5 (FF)
+     - 0.0
+     - +10.1 (SS), +9.4 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-fourth`
+   * - top-route-4
+     - melodica_nr
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 9 after the last iteration
+     - not reported
+     - :doc:`top-signoff-fourth`
+   * - top-eco-5
+     - melodica_nr
+     - ECO: shift hold at SS then FF (160 and 170 buffers, shift hold -31.0 to +20.1 ps at SS, -30.2 to +10.0 ps at FF), then round 1 (142 leaves and 86 scan output buffers sized up, 12 slew buffers, 36 setup endpoints, 1,700 hold buffers, every net routed again, 0 violations) and round 2 on round 1's extraction (7 slew buffers, 32 setup endpoints, 168 hold buffers, every net routed again, 0 markers)
+     - -9.2 (SS) before round 1, -9.0 (SS) before round 2
+     - -10.8 and -29.1 before
+     - +6.0 (SS), -5.0 (FF) before round 1; +19.7 (SS), +1.8 (FF) before round 2
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-fourth`
+   * - top-finish-5
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-5 with the views and GDS of stripe-finish-7
+     - +12.7 (SS), +189.3 (FF)
+     - 0.0
+     - +24.8 (SS), +18.6 (FF)
+     - not reported
+     - 0
+     - 160,600, 79%
+     - :doc:`top-signoff-fourth`
+   * - top-signoff-4
+     - melodica_nr
+     - signoff run, every check, on top-finish-5: SIGNOFF FAIL, 22 passed; DRC, exceptions and gate-level runs pass but fail on their stale pending rows, and sdc fails the BUFx12 scan input driver since taken out
+     - +12.7 (SS func), +25.6 (SS shift and capture)
+     - not reported
+     - +13.9 (FF) in func; -6.4 (SS) in shift and capture on one port path
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 79.3%
+     - :doc:`top-signoff-fourth`
+   * - top-signoff-4b
+     - melodica_nr
+     - signoff run --only electrical,sdc on top-finish-5 with the constraints of commit c4ddae0 (BUFx2 at the scan inputs): sdc passes, electrical open with 93 pins over the slew limit at SS, worst 533 ps
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - 79.3%
+     - :doc:`top-signoff-fourth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
@@ -971,6 +1181,15 @@ of what each stamp hashes, so the stamps were brought up to date with ``make -t`
 after the ECO script gained its top-only branches. top-place-11 to top-route-3 ran with the flow of
 commit 9541bac before its multicycle paths of the capture constraints, which the flow does not read,
 and top-eco-4 to top-signoff-3 with the ECO script of the commit after it.
+
+stripe-place-17 to stripe-signoff-6 ran with ``make LEVEL=stripe_denoiser gds abstract`` at the
+files of commit 7b4a3e4 (the partition's stages read none of the top-only branches changed after
+it). top-place-14 to top-finish-5 ran with ``make LEVEL=melodica_nr gds`` in a second working tree
+with the files of commit 7b4a3e4, whose floorplan and ECO files equal those of commit 60b6cf6, and its build was
+copied into the main one for top-signoff-4. Those stages read constraints that drove the scan inputs
+from a BUFx12; commit c4ddae0 returns them to the specification's BUFx2, which the scan port nets,
+kept from repair, do not see in the flow, but the ECO's and finishing stamps hash the constraints,
+so ``make`` would build the top again from the ECO on. top-signoff-4 read the BUFx12 constraints too.
 
 RTL freeze
 ----------

@@ -10,23 +10,25 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-4](runs/melodica_nr_final.png)
+![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-5](runs/melodica_nr_final.png)
 
-The partition `stripe_denoiser` is **signed off**: stripe-signoff-5, `signoff run` with every
-check on the build of stripe-finish-6 with the files of commit cc92d0b, ended in SIGNOFF PASS with
-27 checks passed. The top `melodica_nr` is **not signed off**: top-signoff-3 on top-finish-4 (commit
-1ea1486) ended in SIGNOFF FAIL with 23 checks passed. Its layout now routes with no router marker
-and passes LVS, every test-mode setup path and every mode's port budget meet their limits, its
-static drop is 0.61%, and the partition's own run counts for it. It misses in DRC (12 width markers
-on the clock trunk's double-width M6), in shift and capture hold on chain paths into the register
-interface's flops (-57.6 ps at SS), in func setup on two endpoints (-7.9 ps at SS), in slew at the
-spine end of the scan port nets, which rise about 140 um on M7 over a lower partition, in its rst_n
-exceptions, in gate-level runs from one random start, in mutants, and in the own clock and flat
-timing checks, which did not run on its constraints. The records are
-[runs/stripe-signoff-third.rst](runs/stripe-signoff-third.rst) and
-[runs/top-signoff-third.rst](runs/top-signoff-third.rst); every open item stands in
-`signoff/pending` with its figure. The RTL is frozen at commit f8c2041; commit f9ba952 after it holds
-the assertions off in test mode, which synthesis drops. The
+The partition `stripe_denoiser` is **signed off**: stripe-signoff-6, `signoff run` with every
+check on stripe-finish-7, rebuilt from synthesis for the RTL of commit 0570c5b, ended in SIGNOFF
+PASS with 27 checks passed. The top `melodica_nr` is **not signed off**: top-signoff-4 on
+top-finish-5 ended in SIGNOFF FAIL with 22 checks passed. Its gate-level runs, DRC (0 markers) and
+exceptions now pass, and failed only on their stale pending rows, since removed; func timing meets
+setup (+12.7 ps at SS) and hold in every corner, and its static drop is 0.62%. It misses in slew at
+the far ends of the scan input nets, which rise about 140 um on M7 over a lower partition (48 pins,
+worst 388 ps, judged with a BUFx12 driving the scan inputs; with the specification's BUFx2, which
+the constraints assume again from commit c4ddae0, 93 pins and 533 ps in top-signoff-4b, which ran
+the slew and constraint checks alone and passed the constraint check), in shift and capture hold on
+one port path (-6.4 ps at SS), and in mutants (24 of 30). The own clock script reads 629.6 ps of
+insertion and 138.1 ps of skew, from a trunk that brings the partitions' clocks 88 ps apart, and
+flat timing misses func setup by 2.6 ps and shift hold by 52.8 ps at SS. The records are
+[runs/stripe-signoff-fourth.rst](runs/stripe-signoff-fourth.rst) and
+[runs/top-signoff-fourth.rst](runs/top-signoff-fourth.rst); every open item stands in
+`signoff/pending` with its figure. The RTL is frozen at commit f8c2041, with one change since
+(below). The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -43,39 +45,39 @@ the clock uncertainty.
 | Input throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
-| Partition setup, func and mbist | slack at least 0 | +8.5 ps (SS), +222.7 ps (TT), +294.4 ps (FF) | stripe-signoff-5 | met |
-| Partition hold, every mode | slack at least 0 | +14.6 ps (SS), +9.5 ps (TT), +5.8 ps (FF) | stripe-signoff-5 | met |
-| Partition setup, shift and capture | slack at least 0 | +20.4 ps (SS) in both | stripe-signoff-5 | met |
-| Partition slew | 320 ps | no pin over | stripe-signoff-5 | met |
-| Partition clock | slew 60 ps at TT, insertion 300 ps | 43.6 ps; 284.3 ps mean arrival at SS, skew 35.6 ps | stripe-signoff-5 | met |
-| Top setup and hold, func and mbist | slack at least 0 | setup -7.9 ps (SS, 2 endpoints), +149.6 ps (TT), +209.4 ps (FF); hold +18.7 ps (SS), +16.9 ps (TT), +1.6 ps (FF) | top-signoff-3 | open (setup at SS) |
-| Top setup and hold, shift and capture | slack at least 0 | setup +82.8 ps (SS), +233.6 ps (TT), +314.3 ps (FF); hold -57.6 ps (SS), -47.7 ps (TT), -41.6 ps (FF) on 78 chain paths into the register interface's flops | top-signoff-3 | open (hold) |
-| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 101 pins over at SS, worst 483 ps at the spine end of the scan port nets; clock pins 39.0 ps, skew 86.4 ps | top-signoff-3 | open (slew) |
-| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-4 | |
-| Flat timing, both netlists and SPEF | slack at least 0 | did not run on this build: the func constraints hold the scan inputs from the partitions' clock pins, module pins in the flat netlist, which the script refuses; on the views before, func SS setup -53.7 ps and hold -18.9 ps | `make flat_timing` on stripe-signoff-5 and top-signoff-3 (the figures before on stripe-signoff-3 and top-signoff-2) | open |
-| Partition cells | about 26,000 (estimate) | 48,242 synthesized, 51,735 placed with the tree, repair and hold buffers | stripe-signoff-5 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,450 synthesized, 22,060 placed, without the partitions | top-signoff-3 | over the estimate, reported as is |
-| Whole design | about 119,000 placed cells | 229,000 (four partitions and the top) | `make slvt` on stripe-finish-6 and top-finish-4 | over the estimate, reported as is |
+| Partition setup, func and mbist | slack at least 0 | +2.0 ps (SS), +230.3 ps (TT), +309.2 ps (FF) | stripe-signoff-6 | met |
+| Partition hold, every mode | slack at least 0 | +28.3 ps (SS), +11.9 ps (TT), +3.4 ps (FF) | stripe-signoff-6 | met |
+| Partition setup, shift and capture | slack at least 0 | +20.2 ps (SS) in both | stripe-signoff-6 | met |
+| Partition slew | 320 ps | no pin over | stripe-signoff-6 | met |
+| Partition clock | slew 60 ps at TT, insertion 300 ps | 51.5 ps; 286.9 ps mean arrival at SS, skew 49.7 ps | stripe-signoff-6 | met |
+| Top setup and hold, func and mbist | slack at least 0 | setup +12.7 ps (SS), +145.9 ps (TT), +209.2 ps (FF); hold +24.8 ps (SS), +25.1 ps (TT), +13.9 ps (FF) | top-signoff-4 | met |
+| Top setup and hold, shift and capture | slack at least 0 | setup +25.6 ps (SS), +263.0 ps (TT), +352.5 ps (FF); hold -6.4 ps (SS), -3.3 ps (TT), -2.1 ps (FF) on one port path, s_axil_wdata[22] into the register interface | top-signoff-4 | open (hold) |
+| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 93 pins over at SS, worst 533 ps at the scan inputs and the spine ends of their nets, with the specification's BUFx2 at the pins (48 pins and 388 ps with a BUFx12, top-signoff-4); clock pins 30.8 ps, skew 69.9 ps | top-signoff-4b, top-signoff-4 | open (slew) |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-5 | |
+| Flat timing, both netlists and SPEF | slack at least 0 | func at SS: setup -2.6 ps, hold +28.3 ps; shift at SS: setup +14.5 ps, hold -52.8 ps; FF, capture and mbist not finished | `make flat_timing` on stripe-finish-7 and top-finish-5 | open |
+| Partition cells | about 26,000 (estimate) | 48,139 synthesized, 51,545 placed with the tree, repair and hold buffers | stripe-signoff-6 | over the estimate, reported as is |
+| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,152 placed, without the partitions | top-signoff-4 | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 229,000 (four partitions and the top) | `make slvt` on stripe-finish-6 and top-finish-4 | over the estimate, reported as is on the build before; not run again on stripe-finish-7 and top-finish-5 |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
-| Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-5 | within the floorplan check's 4 points |
+| Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-6 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-6 and top-finish-4 | met |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-6 and top-finish-4 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-6 and top-finish-4 | met |
-| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-6 and top-finish-4 | met |
-| clk insertion | at most 600 ps | not measured on this build: the func run of the script stopped in a segmentation fault of OpenSTA on the same constraints; 613.5 ps on the build before | `make clock_report` on stripe-signoff-5 and top-signoff-3 (the figure before on stripe-signoff-3 and top-signoff-2) | open |
-| clk skew over every register | at most 100 ps | not measured on this build, as above; 92.8 ps on the build before | `make clock_report` | open |
-| Shift phase spacing | one clk period, at least 843 ps edge to edge | 839.6 ps from the latest phase3 edge to the earliest phase0 edge (875.2 ps between means); the other three spacings 922.3 to 940.2 ps | `make clock_report` (shift) on stripe-signoff-5 and top-signoff-3 | open |
-| Partition static IR | 0.8% | 0.69% (4.81 mV) at 52.42 mW | stripe-signoff-5 | met |
-| Top static IR | 1.6% | 0.61% (4.24 mV) at 237.73 mW | top-signoff-3 | met |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| clk insertion | at most 600 ps | 629.6 ps; the trunk brings the partitions' clock pins at 284.1 to 372.3 ps | `make clock_report` on stripe-finish-7 and top-finish-5 | open |
+| clk skew over every register | at most 100 ps | 138.1 ps (491.5 to 629.6 ps) | `make clock_report` | open |
+| Shift phase spacing | one clk period, at least 843 ps edge to edge | 804.9 ps from the latest phase3 edge to the earliest phase0 edge; the other three 903.8 to 947.4 ps | `make clock_report` (shift) on stripe-finish-7 and top-finish-5 | open |
+| Partition static IR | 0.8% | 0.62% (4.33 mV) at 52.45 mW | stripe-signoff-6 | met |
+| Top static IR | 1.6% | 0.62% (4.33 mV) at 237.99 mW | top-signoff-4 | met |
 | Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.40%, blanking 7.12% of the 103.46 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-3 and top-signoff-2, not run again on this build | met on the build before |
-| Coverage | 90% of lines and branches | 100.0% of lines, 99.74% of branches | stripe-signoff-5 | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-5, top-signoff-3 | open at the top |
-| Bench run time | all runs under 40 s | 31.0 s for the twelve runs, with the top's ECO running beside them | stripe-signoff-5 | met |
-| DRC, LVS | no marker, no short | partition 0 and pass; top 12 M6.W.3 markers on the clock trunk, no router marker, LVS pass | stripe-signoff-5, top-signoff-3 | open at the top |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF FAIL, 23 passed, DRC and exceptions failed, slack, electrical, gate-level runs and mutants open | stripe-signoff-5, top-signoff-3 | met at the partition, open at the top |
+| Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-6, top-signoff-4 | met |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-6, top-signoff-4 | open at the top |
+| Bench run time | all runs under 40 s | 26.1 s of RTL simulation for the twelve runs, as sign-off reports it | stripe-signoff-6 | met |
+| DRC, LVS | no marker, no short | 0 markers and LVS pass at both levels | stripe-signoff-6, top-signoff-4 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF FAIL, 22 passed: gate-level runs, DRC and exceptions passed but failed on stale pending rows (removed), the constraint check failed a BUFx12 scan input driver (removed), slack, electrical and mutants open | stripe-signoff-6, top-signoff-4 | met at the partition, open at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
