@@ -81,8 +81,8 @@ skew 138.1 ps against 100, over 38,799 registers at SS. Each partition is within
 and 372.3 ps (u_stripe3), over its 300 ps share and 88 ps apart, while the top's registers stand at
 546.1 to 610.6 ps. In shift the phase3 to phase0 edges are 804.9 ps apart, under 843 ps.
 ``make flat_timing FLAT_MODES="func shift"`` read func at SS setup -2.6 ps (TNS -5.1 ps) and hold
-+28.3 ps, and shift at SS setup +14.5 ps and hold -52.8 ps (TNS -419.5 ps); the FF runs had not
-ended when this record was written, and capture and mbist were not run. The trunk's spread accounts
++28.3 ps, func at FF passing, and shift at SS setup +14.5 ps and hold -52.8 ps (TNS -419.5 ps),
+at FF hold -24.5 ps (TNS -127.2 ps); capture and mbist were not run. The trunk's spread accounts
 for the skew; the paths of the flat shift hold miss were not read in this session.
 
 .. list-table::

@@ -54,7 +54,7 @@ the clock uncertainty.
 | Top setup and hold, shift and capture | slack at least 0 | setup +25.6 ps (SS), +263.0 ps (TT), +352.5 ps (FF); hold -6.4 ps (SS), -3.3 ps (TT), -2.1 ps (FF) on one port path, s_axil_wdata[22] into the register interface | top-signoff-4 | open (hold) |
 | Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 93 pins over at SS, worst 533 ps at the scan inputs and the spine ends of their nets, with the specification's BUFx2 at the pins (48 pins and 388 ps with a BUFx12, top-signoff-4); clock pins 30.8 ps, skew 69.9 ps | top-signoff-4b, top-signoff-4 | open (slew) |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-5 | |
-| Flat timing, both netlists and SPEF | slack at least 0 | func at SS: setup -2.6 ps, hold +28.3 ps; shift at SS: setup +14.5 ps, hold -52.8 ps; FF, capture and mbist not finished | `make flat_timing` on stripe-finish-7 and top-finish-5 | open |
+| Flat timing, both netlists and SPEF | slack at least 0 | func: setup -2.6 ps at SS, hold +28.3 ps at SS, FF passes; shift: hold -52.8 ps at SS and -24.5 ps at FF; capture and mbist not run | `make flat_timing` on stripe-finish-7 and top-finish-5 | open |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 51,545 placed with the tree, repair and hold buffers | stripe-signoff-6 | over the estimate, reported as is |
 | Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,152 placed, without the partitions | top-signoff-4 | over the estimate, reported as is |
 | Whole design | about 119,000 placed cells | 229,000 (four partitions and the top) | `make slvt` on stripe-finish-6 and top-finish-4 | over the estimate, reported as is on the build before; not run again on stripe-finish-7 and top-finish-5 |
@@ -130,7 +130,7 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `make ci`, mutants and coverage included, took 18 minutes 33 seconds on 15
-cores at commit 9541bac, from a fresh clone with an empty HOME beside other runs, and passed; the
+`build/` is scratch. `make ci`, mutants and coverage included, took 14 minutes 2 seconds on 15
+cores at commit c4ddae0, from a fresh clone with an empty HOME beside other runs, and passed; the
 top's mutants check stays open there at 24 of 30, which the pending list holds. The commits after it
-change the ECO script, which CI does not run, and the records.
+change only the records.
