@@ -24,7 +24,8 @@ SDC := $(wildcard flow/constraints/$(LEVEL)_*.sdc)
 ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
-ECO_SCRIPTS := flow/eco_shift.tcl
+PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 endif
 PYTHON_EXE ?= python3
@@ -104,8 +105,8 @@ $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	@grep -E "^(worst slack|tns|Design area|place:)" $(BUILD)/4_place.log
 
 # Clock tree, routing and finishing repair and report at the slow and fast corners
-$(BUILD)/cts.stamp: FORCE $(BUILD)/4_place.odb
-	$(call stamp,$@,$(SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/4_place.odb)
+$(BUILD)/cts.stamp: FORCE $(BUILD)/4_place.odb $(PARTITION_LEAD)
+	$(call stamp,$@,$(SCRIPTS) flow/cts.tcl flow/clock_gates.tcl flow/flow_constraints.tcl flow/port_buffers.tcl flow/report.tcl $(SDC) $(BUILD)/4_place.odb $(PARTITION_LEAD))
 
 $(BUILD)/5_cts.odb: $(BUILD)/cts.stamp
 	@echo "cts: $(LEVEL)"
@@ -137,14 +138,22 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract.log 2>&1 || (tail -20 $(BUILD)/5_extract.log; false)
 	@grep "^extract_routed:" $(BUILD)/5_extract.log
 ifeq ($(LEVEL),melodica_nr)
+	env -u CORNERS CORNER=SS openroad -no_init -exit flow/eco_clock.tcl > $(BUILD)/5_eco_clock.log 2>&1 || (tail -20 $(BUILD)/5_eco_clock.log; false)
+	@grep "^eco_clock:" $(BUILD)/5_eco_clock.log
 	for corner in SS FF; do \
-		if [ $$corner = SS ]; then from=5_2_route.odb; to=5_2_shift_SS.odb; else from=5_2_shift_SS.odb; to=5_2_shift.odb; fi; \
-		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_$$corner.log; exit 1); \
+		if [ $$corner = SS ]; then from=5_2_clock.odb; to=5_2_shift_SS.odb; else from=5_2_shift_SS.odb; to=5_2_shift.odb; fi; \
+		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_2_route.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_$$corner.log; exit 1); \
 		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_$$corner.log; \
 	done
 	ECO_ROUND=1 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_1.log 2>&1 || (tail -20 $(BUILD)/5_eco_1.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_1.log | tail -2
 	EXTRACT_FROM=5_3_eco_1 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_1.log 2>&1 || (tail -20 $(BUILD)/5_extract_1.log; false)
+	cp $(BUILD)/5_3_eco_1.odb $(BUILD)/5_3_eco_1_routed.odb
+	for corner in SS FF; do \
+		if [ $$corner = SS ]; then from=5_3_eco_1_routed.odb; to=5_3_eco_1_shift_SS.odb; else from=5_3_eco_1_shift_SS.odb; to=5_3_eco_1.odb; fi; \
+		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_3_eco_1.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_2_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_2_$$corner.log; exit 1); \
+		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_2_$$corner.log; \
+	done
 	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
@@ -169,7 +178,7 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 $(BUILD)/abstract.stamp: FORCE $(BUILD)/6_final.odb
 	$(call stamp,$@,$(SCRIPTS) flow/abstract.tcl flow/split_supply_pins.py $(SDC) $(BUILD)/6_final.odb $(BUILD)/6_final_SS.spef $(BUILD)/6_final_TT.spef $(BUILD)/6_final_FF.spef)
 
-build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib: FORCE
+build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib build/stripe_denoiser/stripe_denoiser_insertion.txt: FORCE
 	$(MAKE) LEVEL=stripe_denoiser build/stripe_denoiser/abstract.done
 
 build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp

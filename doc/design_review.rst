@@ -289,11 +289,15 @@ all three await the same review as the plan.
        of 16 rows back to back) and the schedule replay,
        which also shows that frames without the spacing break the hand-over.
    * - 24
-     - Each partition's 40 scan pins stand on the south edge below that partition's scan ports,
-       the other south pins in the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um
-       under each of them, all on M7, which crosses the lower partitions to the spine.
-     - The 86 scan chains bring about 280 south pins, more than the channel holds at the pin
-       pitch.
+     - The scan pins of the partitions' chains stand on the spine's west edge for ``u_stripe0`` and
+       ``u_stripe2`` and on its east edge for ``u_stripe1`` and ``u_stripe3``. The other pins stand
+       on the south edge in the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um under
+       each of them, on M7.
+     - The 86 scan chains bring about 280 pins, more than the channel holds at the pin pitch.
+       Below the partitions, where no cell can stand, the scan nets rose about 140 um on M7 without
+       a buffer and reached the spine at up to 533 ps against the slew limit of 320 ps
+       (top-signoff-4b).
      - Fixed in the top's floorplan. With every south pin around the channel, global route
-       overflowed along the south edge (top-grt-1 to top-grt-3), where the west partitions' chains
-       ran 250 um to their scan ports; the floorplan check holds each pin to its region.
+       overflowed along the south edge (top-grt-1 to top-grt-3). With the scan pins on the spine's
+       edges, each has a buffer beside it and global route has no overflow (top-grt-13). The
+       floorplan check holds each pin to its side.

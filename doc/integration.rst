@@ -92,18 +92,17 @@ The die is 553.07 x 369.90 um (:ref:`spec-floorplan` derives it).
    * - Side
      - Ports
    * - west
-     - pixel input, ``s_axis_*``, in the spine
+     - pixel input, ``s_axis_*``, and the scan pins of ``u_stripe0`` and ``u_stripe2``, in the spine
    * - east
-     - pixel output, ``m_axis_*``, in the spine
+     - pixel output, ``m_axis_*``, and the scan pins of ``u_stripe1`` and ``u_stripe3``, in the spine
    * - south, centre
      - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, AXI4-Lite ``s_axil_*``, ``test_mode``, ``scan_en``,
-       ``scan_in``, ``scan_out``
+       and the scan pins of the top's six chains
 
-Place the block with demosaic to its west and tone mapping to its east. The south pins, about 280 of
-them, all on M7, lie in three regions: the 12 um channel between ``u_stripe2`` and ``u_stripe3`` with
-12 um under each of them, and one under the scan ports of each column of partitions, from about
-x = 2 to 122 um and x = 283 to 403 um. Keep the area south of those regions free for their routes. Signals
-inside the block route up to M7. M8 and M9 carry only power.
+Place the block with demosaic to its west and tone mapping to its east. Each of those edges holds 96
+pins in the spine, 16 for the pixel stream and 80 for scan. The 116 south pins, all on M7, stand in
+the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um under each of them. Keep the area
+south of that region free for their routes. Signals inside the block route up to M7. M8 and M9 carry only power.
 
 Power
 -----

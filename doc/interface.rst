@@ -68,13 +68,13 @@ a register.
      - input
      - N
      - phase of the chain
-     - south
+     - west, east, south
      - 1.5 ns
    * - ``scan_out[N-1:0]``
      - output
      - N
      - phase of the chain
-     - south
+     - west, east, south
      - 1.5 ns
    * - ``s_axis_tdata[11:0]``
      - input
@@ -861,11 +861,10 @@ a data flop without a reset, so it is not defined until that flop is written. Ou
 no ``scan_out`` bit is to be sampled and every ``scan_in`` bit is ignored, so the functional modes
 leave the setup of both untimed; their hold stays timed. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
-The scan pins stand on the south edge under a lower partition, where the block places no cell, so
-each net runs about 140 um on M7 between its pin and a buffer in the spine, about 35 fF and 4.3 kohm
-for a ``scan_in`` bit. From the BUFx2_ASAP7_75t_R that the constraints assume at every input, such a
-net reaches the spine with a slew above the 320 ps limit at SS, which the block leaves open. Each
-``scan_out`` bit is driven by a BUFx12f in the spine over the same distance.
+The scan pins of ``u_stripe0`` and ``u_stripe2`` (bits 0 to 19 and 40 to 59) stand on the west edge
+of the spine, those of ``u_stripe1`` and ``u_stripe3`` (bits 20 to 39 and 60 to 79) on its east
+edge, and those of the top's chains on the south edge in the centre. Each partition chain's pin has
+a buffer beside it in the spine.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The

@@ -79,3 +79,22 @@ if {$corner eq "FF"} {
         error "abstract: the fast view's clock-to-output is not below three quarters of the slow view's"
     }
 }
+
+# Write the registers' mean clock arrival after the clk pin at SS, which the top's trunk leads by.
+# The flow's constraints drive clk from a BUFx2, which put that mean at 306.9 ps (stripe-finish-7),
+# while flat timing read 229.9 to 230.3 ps after each partition's pin (top-finish-5); the views'
+# constraints drive it ideally, nearer the top's clock gate
+if {$corner eq "SS"} {
+    source flow/clock_gates.tcl
+    set block [ord::get_db_block]
+    set macro_lead {}
+    sort_sinks
+    set lead [mean_arrival $registers]
+    if {$lead < 100.0 || $lead > 300.0} {
+        error "abstract: mean clock insertion $lead ps lies outside 100 to 300 ps"
+    }
+    puts [format "abstract: mean clock insertion %.1f ps after the clk pin over %d registers" $lead [llength $registers]]
+    set handle [open $out/stripe_denoiser_insertion.txt w]
+    puts $handle [format %.1f $lead]
+    close $handle
+}

@@ -271,31 +271,26 @@ if {$level eq "stripe_denoiser"} {
     }
     judge [expr {$wide == 0}] "$wide channels wider than 12 um"
 
-    # Check pixels enter west, leave east, each partition's scan pins stand south below its scan
-    # ports, and the rest come up the centre channel, within the 12 um that the south pin region
-    # reaches under each lower partition
+    # Check pixels enter west and leave east, each partition's scan pins stand on the spine's edge
+    # on its column's side, and the rest come up the centre channel, within the 12 um that the south
+    # pin region reaches under each lower partition
     set south_reach 12.0
-    set column_width 24.0
     set stripes [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "stripe_denoiser" ? [$inst getName] : [continue]}}]]
     set lower_left [[$block findInst [lindex $stripes 2]] getBBox]
     set lower_right [[$block findInst [lindex $stripes 3]] getBBox]
-    set scan_range {}
+    set spine_low [microns [$lower_left yMax]]
+    set spine_high [microns [[[$block findInst [lindex $stripes 0]] getBBox] yMin]]
+    set die_middle [expr {[microns [[$block getDieArea] xMax]] / 2.0}]
+    set scan_side {}
     set part_chains 0
     foreach name $stripes {
-        set xs {}
         set part_chains 0
         foreach iterm [[$block findInst $name] getITerms] {
-            set pin [[$iterm getMTerm] getName]
-            if {[string match scan_in* $pin] || [string match scan_out* $pin]} {
-                lassign [$iterm getAvgXY] found x y
-                lappend xs [microns $x]
-                if {[string match scan_in* $pin]} {
-                    incr part_chains
-                }
+            if {[string match scan_in* [[$iterm getMTerm] getName]]} {
+                incr part_chains
             }
         }
-        set low [tcl::mathfunc::min {*}$xs]
-        lappend scan_range [list $low [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]]
+        lappend scan_side [expr {[microns [[[$block findInst $name] getBBox] xMin]] < $die_middle ? "left" : "right"}]
     }
     set wrong_side {}
     foreach bterm [$block getBTerms] {
@@ -310,8 +305,8 @@ if {$level eq "stripe_denoiser"} {
         } elseif {[string match m_axis_* $name]} {
             set good [expr {$side eq "right"}]
         } elseif {$chain >= 0 && $chain < 4 * $part_chains} {
-            lassign [lindex $scan_range [expr {$chain / $part_chains}]] low high
-            set good [expr {$side eq "bottom" && $x >= $low - 0.5 && $x <= $high + 0.5}]
+            set wanted [lindex $scan_side [expr {$chain / $part_chains}]]
+            set good [expr {$side eq $wanted && $y >= $spine_low && $y <= $spine_high}]
         } else {
             set good [expr {$side eq "bottom" && $x > [microns [$lower_left xMax]] - $south_reach && $x < [microns [$lower_right xMin]] + $south_reach}]
         }

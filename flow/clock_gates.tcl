@@ -280,9 +280,8 @@ proc chain_place {from_x from_y} {
 
 # Drive the clock port's load from one buffer beside the pin, because the port's driver saw the
 # wire to the tree's root and took 149 ps; then feed each partition's gate through a buffer of its
-# own, buffer the long trunk wires, and delay the top's tree or a partition's trunk by chains of
-# buffers until the top's registers meet the partitions' ones, whose clock comes the partition's
-# own insertion after its pin
+# own, buffer the long trunk wires, and delay the top's tree by a chain of buffers until the top's
+# registers meet the partitions' ones, whose clock comes the partition's own insertion after its pin
 proc build_trunk {held lead stage_ps} {
     global block registers
     set db [ord::get_db]
@@ -297,7 +296,6 @@ proc build_trunk {held lead stage_ps} {
     set rest [$root_net getITerms]
     set master [$db findMaster BUFx12_ASAP7_75t_L]
     set dbu [$block getDefUnits]
-    set trunk_inputs {}
     set index 0
     foreach item $held {
         lassign $item gate partition_pin
@@ -322,9 +320,6 @@ proc build_trunk {held lead stage_ps} {
             [$buffer findITerm Y] connect $output
             $buffer setLocation [expr {round($x)}] [expr {round($y)}]
             $buffer setPlacementStatus PLACED
-            if {$repeater == 0} {
-                lappend trunk_inputs [$buffer findITerm A]
-            }
             set net $output
         }
         [$gate findITerm CLK] connect $net
@@ -380,17 +375,10 @@ proc build_trunk {held lead stage_ps} {
         set loads [$net getITerms]
     }
 
-    # Delay each partition that would lead the top's registers
-    foreach item $held trunk_input $trunk_inputs {
-        set partition [expr {[arrival [lindex $item 1]] + $lead}]
-        set stages [expr {max(0, round(($top_mean - $partition) / $stage_ps))}]
-        if {$stages > 0} {
-            set buffer [$trunk_input getInst]
-            puts "clock_gates: $stages delay stages in front of [$buffer getName]"
-            lassign [[$buffer findITerm A] getAvgXY] found buffer_x buffer_y
-            delay_chain $root_net [list $trunk_input] $stages [$buffer getName]_delay $buffer_x [expr {$buffer_y + 20000}]
-        }
-    }
+    # Leave the partitions' trunks without delay stages here: placement estimates read the long
+    # trunks up to 50 ps slow and the delay chains up to 18 ps fast, so that the two partitions that
+    # were delayed here ended 88 ps after the others (top-signoff-4). The routed design's first ECO
+    # step evens the partitions and the top's registers on extracted wires (flow/eco_clock.tcl)
 }
 
 # Print each partition's register arrival, its clock pin's plus the partition's insertion

@@ -41,8 +41,7 @@ if {$level eq "stripe_denoiser"} {
     # Leaves of at most 20 sinks within 30 um: at 30 within 40, 18 of the top's 2,766 clock pins
     # had a slew of up to 66.3 ps at TT in sign-off (top-signoff-1)
     set balancing {-sink_clustering_size 20 -sink_clustering_max_diameter 30}
-    set insertion_file build/stripe_denoiser/6_final_insertion.txt
-    set partition_lead [string trim [read [open $insertion_file]]]
+    set partition_lead [string trim [read [open build/stripe_denoiser/stripe_denoiser_insertion.txt]]]
     set macro_lead {fakeram7_256x256 50}
     set partition_gates [hold_partition_gates]
 }

@@ -8,6 +8,10 @@
 # buffers go in front of the missing scan inputs, which only shift uses. flow/eco.tcl then starts
 # from this database and routes every net again.
 #
+# make runs it before each of the functional ECO's two rounds. After the first round alone, its
+# setup repair and clock leaf sizing left one port path of the register interface at -6.4 ps of
+# shift hold at SS (s_axil_wdata[22] into u_csr.write_data[22], top-signoff-4).
+#
 # The phases are generated clocks, whose latency mixes the corners in a session that loads several
 # (slow data against a fast strobe), so make runs this script once for each corner, SS and then FF,
 # each reading the database that the one before wrote (ECO_SHIFT_FROM and ECO_SHIFT_TO).
@@ -17,12 +21,13 @@ read_db $out/$::env(ECO_SHIFT_FROM)
 apply_kit_rules
 set block [ord::get_db_block]
 
-# Time on the routed wires' extraction, written by flow/extract_routed.tcl
+# Time on the routed wires' extraction, written by flow/extract_routed.tcl (ECO_SHIFT_SPEF)
+set spef_from $out/$::env(ECO_SHIFT_SPEF)
 foreach view_corner $corners {
     if {[llength $corners] > 1} {
-        read_spef -corner $view_corner $out/5_2_route.spef
+        read_spef -corner $view_corner $spef_from
     } else {
-        read_spef $out/5_2_route.spef
+        read_spef $spef_from
     }
 }
 set ::clock_tree_built 1

@@ -149,14 +149,16 @@ foreach port [get_ports m_axis_*] {
 set_io_pin_constraint -pin_names $west_ports -region left:$spine_range
 set_io_pin_constraint -pin_names $east_ports -region right:$spine_range
 
-# Each partition's scan ports stand together on its spine edge, and its chains run straight to top
-# pins. Put those pins on the south edge below the scan ports of the partitions in that column, on
-# M7, which crosses the partitions: from the channel, the chains of the west column ran 250 um along
-# the south edge and overflowed it (top-grt-3)
-set scan_columns [dict create]
-set column_edges [dict create]
+# Each partition's scan ports stand together on its spine edge. Put the pins of the west column's
+# chains on the west edge of the spine and the east column's on the east edge, where their port
+# buffers and repeaters can stand. From pins on the south edge the nets rose about 140 um on M7 over a
+# lower partition without a cell, and their far ends stood at up to 533 ps against the slew limit of
+# 320 ps (top-signoff-4b)
+set column_ports {}
 foreach name $stripes {
     set inst [$block findInst $name]
+    set column [expr {[[$inst getBBox] xMin] < $middle * $dbu ? "left" : "right"}]
+    set names {}
     foreach iterm [$inst getITerms] {
         if {![string match scan_in* [[$iterm getMTerm] getName]] && ![string match scan_out* [[$iterm getMTerm] getName]]} {
             continue
@@ -165,24 +167,11 @@ foreach name $stripes {
         if {$net eq "NULL" || [llength [$net getBTerms]] != 1} {
             error "floorplan: $name/[[$iterm getMTerm] getName] is not wired straight to a top port"
         }
-        lassign [$iterm getAvgXY] found x y
-        set column [expr {[[$inst getBBox] xMin] < $middle * $dbu ? "west" : "east"}]
-        dict set column_edges $column [expr {[[$inst getBBox] xMin] / double($dbu)}]
-        dict lappend scan_columns $column [list [[lindex [$net getBTerms] 0] getName] [expr {$x / double($dbu)}]]
+        lappend names [[lindex [$net getBTerms] 0] getName]
     }
-}
-set column_ports {}
-set column_width 24.0
-dict for {column pins} $scan_columns {
-    set xs [lmap pin $pins {lindex $pin 1}]
-    # Start 3 um inside the column's partitions: a pin at their west edge left its M6 wire too close to
-    # the partition's obstruction, one spacing marker that twelve routing iterations kept (top-eco-1)
-    set low [expr {max([tcl::mathfunc::min {*}$xs], [dict get $column_edges $column] + 3.0)}]
-    set high [expr {max([tcl::mathfunc::max {*}$xs], $low + $column_width)}]
-    set names [lmap pin $pins {lindex $pin 0}]
-    set_io_pin_constraint -pin_names $names -region bottom:[format %.3f $low]-[format %.3f $high]
+    set_io_pin_constraint -pin_names $names -region $column:$spine_range
     lappend column_ports {*}$names
-    puts "floorplan: [llength $names] scan pins of the $column column between [format %.2f $low] and [format %.2f $high] um"
+    puts "floorplan: [llength $names] scan pins of $name on the $column edge of the spine"
 }
 
 # Registers, the top's chains, clocks and resets come up the channel between u_stripe2 and u_stripe3
