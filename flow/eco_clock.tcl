@@ -70,7 +70,7 @@ proc chain_tail {} {
             continue
         }
         set output [[$inst findITerm Y] getNet]
-        set next [lmap iterm [$output getITerms] {[$iterm getInst] getName}]
+        set next [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
         if {[llength [lsearch -all [lsearch -all -inline -not $next clock_trim_top*] clock_delay*]] == 0
             && [llength [lsearch -all $next clock_trim_top*]] == 0} {
             return $output

@@ -1150,6 +1150,36 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - not run
      - 79.3%
      - :doc:`top-signoff-fourth`
+   * - top-place-15
+     - melodica_nr
+     - placement with the partitions' scan pins on the spine's west and east edges (commit c1287ec), on the views of stripe-finish-7
+     - -383.6 (ideal clocks)
+     - -84,908.1
+     - +40.4
+     - not run
+     - not run
+     - 160,063, 79%
+     - :doc:`top-signoff-fifth`
+   * - top-cts-12
+     - melodica_nr
+     - tree on the partition's insertion from its views (249.6 ps), no delay stages on the partitions' trunks, and repair, 2,844 cells added
+     - -7.5 (SS), +148.6 (FF)
+     - -24.4
+     - +13.7 (SS), +9.9 (FF)
+     - not run
+     - not run
+     - not reported
+     - :doc:`top-signoff-fifth`
+   * - top-grt-13
+     - melodica_nr
+     - global route with repair, 48 cells added
+     - +8.8 (SS), +165.1 (FF)
+     - 0.0
+     - -30.7 (SS), -17.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-fifth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
@@ -1190,6 +1220,11 @@ copied into the main one for top-signoff-4. Those stages read constraints that d
 from a BUFx12; commit c4ddae0 returns them to the specification's BUFx2, which the scan port nets,
 kept from repair, do not see in the flow, but the ECO's and finishing stamps hash the constraints,
 so ``make`` would build the top again from the ECO on. top-signoff-4 read the BUFx12 constraints too.
+
+Commit c1287ec changes the clock-tree script and the clock-gate procedures only in branches that run
+at the top, so the partition's tree and finishing stamps were brought up to date without a rebuild.
+Its abstract stage ran again for the new insertion file and wrote the same LEF and Liberty views,
+byte for byte. top-place-15 on ran with ``make LEVEL=melodica_nr gds`` at that commit.
 
 RTL freeze
 ----------
