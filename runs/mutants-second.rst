@@ -164,3 +164,31 @@ proof of equivalence finishes on this design, which it does not within its time 
 the six, or if the RTL changes under mutants that cannot show. The wrap branch of the smooth ring's
 write address (mutant 15) is never taken, so it serves no function and could go. The item stays open
 in the pending list.
+
+Third look, at commit c1287ec
+-----------------------------
+
+Mutants 8 and 21 were applied by hand to a scratch copy of the RTL, in all four partitions, and the
+bench was built against that copy and against the check's own mutated design
+(``+signoff_mutant=N``). Every run of the bench passes on both. A scratch copy of the bench logged
+every store into a weight macro and the time of every WEIGHT_ADDR response:
+
+- With mutant 8, each partition's sequence of weight stores, repeats merged, equals the unmutated
+  one in the weights, resets, switch and workload runs, and in a scratch sequence of 72 WEIGHT_ADDR
+  writes to scattered addresses, each offered right after the previous response, with WEIGHT_DATA
+  changed between rounds. The unmutated design answers the first WEIGHT_ADDR write of the workload
+  run after 16 clk cycles and the other 23 after 18; the mutant answers all 24 after 18.
+- With mutant 21 (the check's own mutant, one partition), output row 0 of the workload run starts at
+  cycle 66,792 instead of 66,793. Applied to all four gates, weight responses take 16 cycles
+  instead of 18 and the first frame starts 46 cycles sooner. Every change comes earlier, so no
+  latency bound that the unmutated design meets can fail it. In preview, the SRAM models of the
+  unused stripes 2 and 3 see the same number of clock edges as in the unmutated design.
+
+The specification does require that each gate stops its partition between row slots and while its
+stripe is unused. The bench cannot check it, because it may not reach inside ``dut``, and the
+mutants check builds the bench against a flattened netlist whose internal names differ.
+``make idle_power`` measures it on the final netlists, and the mutants check does not run it.
+Control survivor 101 (the BIST write enable stuck at 1) could be caught only by another injected
+SRAM fault in the bench's fixed list of runs.
+
+No check was added in this look either, and the bench's twelve runs still take 34.0 s together.
