@@ -166,22 +166,16 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition has a clock tree and a global route; its detailed route and the top's routing,
-  and sign-off of both levels, have not ended or run, and neither are the layout, final netlist,
-  parasitics and top views that depend on them.
-- The partition synthesizes to 48,294 cells against the estimate of 26,000, since no clock gates
-  are inferred, so the block holds about 208,000 cells against the 119,000 planned.
-- The chain count check derives 19 partition chains from the 9,108 flops of the last placement,
-  against the package's 20, which were fixed at 9,352 flops. Both counts meet the chain targets.
-- The 160 scan pins of the partitions' chains stand below their partitions' scan ports, not around
-  the channel, because their routes along the south edge overflowed global route. The floorplan
-  check holds every south pin to its region.
-- The top's tree was built on the partition's clock-tree views, whose ``scan_en`` was still
-  unbuffered, so paths into a partition are not judged at the top yet.
-- The IR split between the levels is re-balanced after the first IR runs at both levels.
-- The final-netlist shift, MBIST and four-state simulations, flat timing, the skew check and the
-  idle power check are written and wait for the final views.
-- The block is signed off when one run gives a pass at every level. Sign-off has so far run its
-  lock, design and bench checks at both levels, its mutants check at the top and its early checks on
-  the placed partition and the top's netlist. Every check that ran passed except mutants, which
-  catch 24 of 30 mutants against 26 needed. The open items are listed in ``signoff/pending``.
+- The partition is signed off (stripe-signoff-6). The top is not: its last run, top-signoff-5,
+  leaves func and mbist setup at -7.9 ps at SS on one aclk to clk path into the weight broadcast,
+  18 pins over the slew limit at SS, and the mutants bar (24 of 30) open.
+- The worst slew miss (420 ps) is at the buffer of a top chain's scan pin, which stands on the south
+  edge under ``u_stripe2`` with its buffer 140 um away in the spine, and the next (342 ps) at the
+  driver of one weight data net to ``u_stripe0`` and ``u_stripe2``. The other 16 pins were not
+  traced.
+- The clk insertion over both levels is 616.8 ps against 600 ps, and the skew 115.1 ps against
+  100 ps, because the partitions' clock pins stand 56 ps apart.
+- The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
+  gates are inferred, so the block holds 194,346 cells over all levels as top-signoff-5 counts them,
+  against the 119,000 planned.
+- The open items are listed in ``signoff/pending`` with their figures.

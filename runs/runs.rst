@@ -1180,6 +1180,46 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - not run
      - not reported
      - :doc:`top-signoff-fifth`
+   * - top-route-5
+     - melodica_nr
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 9 after the last iteration
+     - not reported
+     - :doc:`top-signoff-fifth`
+   * - top-eco-6
+     - melodica_nr
+     - ECO: clock trim on the extraction at SS (9 buffers, partition pins 239.6-301.1 ps to 289.3-310.7 ps before wires, top registers 530.6 to 547.7 ps), shift hold at SS then FF (287 and 143 buffers), round 1 (142 leaves and 86 scan output buffers sized up, 1,958 hold buffers, every net routed again, 0 violations), shift hold again on round 1's extraction (8 and 50 buffers, SS hold -2.1 to +27.6 ps, FF -37.2 to +10.4 ps), round 2 (675 hold buffers, every net routed again, 0 violations)
+     - -20.4 (SS) before round 1, -36.8 (SS) before round 2
+     - not reported
+     - -32.3 (SS), -21.4 (FF) before round 1; -3.2 (SS), -4.9 (FF) before round 2
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-fifth`
+   * - top-finish-6
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-6 with the views and GDS of stripe-finish-7
+     - -7.9 (SS), +202.7 (FF)
+     - -30.2
+     - +21.0 (SS), +17.5 (FF)
+     - not reported
+     - 0
+     - 160,619, 79%
+     - :doc:`top-signoff-fifth`
+   * - top-signoff-5
+     - melodica_nr
+     - signoff run, every check, on top-finish-6: SIGNOFF OPEN, 26 passed; open slack (func and mbist setup at SS), electrical (18 pins) and mutants (24 of 30), all on the pending list
+     - -7.9 (SS func and mbist), +60.9 (SS shift and capture)
+     - -30.2
+     - +13.6 (SS shift), +10.0 (FF shift)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 79.3%
+     - :doc:`top-signoff-fifth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through

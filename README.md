@@ -10,25 +10,23 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Routed top level melodica_nr with its four partitions as blocks and the row buffers in the spine, run top-finish-5](runs/melodica_nr_final.png)
+![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-6](runs/melodica_nr_final.png)
 
 The partition `stripe_denoiser` is **signed off**: stripe-signoff-6, `signoff run` with every
 check on stripe-finish-7, rebuilt from synthesis for the RTL of commit 0570c5b, ended in SIGNOFF
-PASS with 27 checks passed. The top `melodica_nr` is **not signed off**: top-signoff-4 on
-top-finish-5 ended in SIGNOFF FAIL with 22 checks passed. Its gate-level runs, DRC (0 markers) and
-exceptions now pass, and failed only on their stale pending rows, since removed; func timing meets
-setup (+12.7 ps at SS) and hold in every corner, and its static drop is 0.62%. It misses in slew at
-the far ends of the scan input nets, which rise about 140 um on M7 over a lower partition (48 pins,
-worst 388 ps, judged with a BUFx12 driving the scan inputs; with the specification's BUFx2, which
-the constraints assume again from commit c4ddae0, 93 pins and 533 ps in top-signoff-4b, which ran
-the slew and constraint checks alone and passed the constraint check), in shift and capture hold on
-one port path (-6.4 ps at SS), and in mutants (24 of 30). The own clock script reads 629.6 ps of
-insertion and 138.1 ps of skew, from a trunk that brings the partitions' clocks 88 ps apart, and
-flat timing misses func setup by 2.6 ps and shift hold by 52.8 ps at SS. The records are
+PASS with 27 checks passed. The top `melodica_nr` is **not signed off**: top-signoff-5 on
+top-finish-6 (flow of commit c1287ec) ended in SIGNOFF OPEN with 26 checks passed, and every open
+item stands in `signoff/pending` with its figure. Shift and capture now meet setup and hold at
+every corner, and DRC, LVS, exceptions, constraints, clocks, gate-level runs and IR (0.70%) pass.
+It misses func and mbist setup by 7.9 ps at SS on one aclk to clk path through ten hold buffers (9
+endpoints), slew at 18 pins (worst 420 ps, at the buffer of a top chain's scan pin under a lower
+partition; the partitions' scan pins, now on the spine's west and east edges, no longer miss), and
+mutants (24 of 30). The own clock script reads 616.8 ps of insertion and 115.1 ps of skew, because
+the partitions' clock pins still stand 56 ps apart after the ECO's clock trim; the shift phases
+pass. Flat timing misses func setup by the same 7.9 ps at SS and passes shift. The records are
 [runs/stripe-signoff-fourth.rst](runs/stripe-signoff-fourth.rst) and
-[runs/top-signoff-fourth.rst](runs/top-signoff-fourth.rst); every open item stands in
-`signoff/pending` with its figure. The RTL is frozen at commit f8c2041, with one change since
-(below). The
+[runs/top-signoff-fifth.rst](runs/top-signoff-fifth.rst). The RTL is frozen at commit f8c2041, with
+one change since (below). The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -50,34 +48,34 @@ the clock uncertainty.
 | Partition setup, shift and capture | slack at least 0 | +20.2 ps (SS) in both | stripe-signoff-6 | met |
 | Partition slew | 320 ps | no pin over | stripe-signoff-6 | met |
 | Partition clock | slew 60 ps at TT, insertion 300 ps | 51.5 ps; 286.9 ps mean arrival at SS, skew 49.7 ps | stripe-signoff-6 | met |
-| Top setup and hold, func and mbist | slack at least 0 | setup +12.7 ps (SS), +145.9 ps (TT), +209.2 ps (FF); hold +24.8 ps (SS), +25.1 ps (TT), +13.9 ps (FF) | top-signoff-4 | met |
-| Top setup and hold, shift and capture | slack at least 0 | setup +25.6 ps (SS), +263.0 ps (TT), +352.5 ps (FF); hold -6.4 ps (SS), -3.3 ps (TT), -2.1 ps (FF) on one port path, s_axil_wdata[22] into the register interface | top-signoff-4 | open (hold) |
-| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 93 pins over at SS, worst 533 ps at the scan inputs and the spine ends of their nets, with the specification's BUFx2 at the pins (48 pins and 388 ps with a BUFx12, top-signoff-4); clock pins 30.8 ps, skew 69.9 ps | top-signoff-4b, top-signoff-4 | open (slew) |
-| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-5 | |
-| Flat timing, both netlists and SPEF | slack at least 0 | func: setup -2.6 ps at SS, hold +28.3 ps at SS, FF passes; shift: hold -52.8 ps at SS and -24.5 ps at FF; capture and mbist not run | `make flat_timing` on stripe-finish-7 and top-finish-5 | open |
+| Top setup and hold, func and mbist | slack at least 0 | setup -7.9 ps (SS) on 9 endpoints, +155.4 ps (TT), +217.5 ps (FF); hold +21.0 ps (SS), +22.6 ps (TT), +17.5 ps (FF) | top-signoff-5 | open (setup at SS) |
+| Top setup and hold, shift and capture | slack at least 0 | setup +60.9 ps (SS), +288.6 ps (TT), +358.0 ps (FF); hold +13.6 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | top-signoff-5 | met |
+| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 18 pins over at SS and 1 at TT, worst 420 ps at the buffer of the top chain's scan_in[81], whose pin stands under `u_stripe2` (93 pins and 533 ps in top-signoff-4b, before the partitions' scan pins moved to the spine's edges); clock pins 32.4 ps, skew 69.1 ps | top-signoff-5 | open (slew) |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-6 | |
+| Flat timing, both netlists and SPEF | slack at least 0 | func: setup -7.9 ps at SS (the aclk to clk path that sign-off reports), hold +28.3 ps at SS, FF passes (setup +183.9 ps, hold +3.4 ps); shift passes at SS (setup +51.8 ps, hold +28.3 ps) and FF (hold +3.4 ps) | `make flat_timing` on stripe-finish-7 and top-finish-6 | open (func setup at SS) |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 51,545 placed with the tree, repair and hold buffers | stripe-signoff-6 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,152 placed, without the partitions | top-signoff-4 | over the estimate, reported as is |
-| Whole design | about 119,000 placed cells | 229,000 (four partitions and the top) | `make slvt` on stripe-finish-6 and top-finish-4 | over the estimate, reported as is on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,548 placed, without the partitions | top-signoff-5 | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 228,728 cells counted by `make slvt` (four partitions and the top, physical cells included); 194,346 as sign-off counts all levels | `make slvt` on stripe-finish-7 and top-finish-6, top-signoff-5 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-6 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-6); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on top-finish-6 with stripe-finish-7; the partition's own run on stripe-finish-6 | met |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-7 and top-finish-6 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
 | Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
-| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
-| clk insertion | at most 600 ps | 629.6 ps; the trunk brings the partitions' clock pins at 284.1 to 372.3 ps | `make clock_report` on stripe-finish-7 and top-finish-5 | open |
-| clk skew over every register | at most 100 ps | 138.1 ps (491.5 to 629.6 ps) | `make clock_report` | open |
-| Shift phase spacing | one clk period, at least 843 ps edge to edge | 804.9 ps from the latest phase3 edge to the earliest phase0 edge; the other three 903.8 to 947.4 ps | `make clock_report` (shift) on stripe-finish-7 and top-finish-5 | open |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-7 and top-finish-6 | met |
+| clk insertion | at most 600 ps | 616.8 ps; the partitions' clock pins stand at 303.9 to 359.7 ps after the ECO's clock trim | `make clock_report` on stripe-finish-7 and top-finish-6 | open |
+| clk skew over every register | at most 100 ps | 115.1 ps (501.7 to 616.8 ps) | `make clock_report` on stripe-finish-7 and top-finish-6 | open |
+| Shift phase spacing | one clk period, at least 843 ps edge to edge | 845.8 to 948.9 ps edge to edge | `make clock_report` (shift) on stripe-finish-7 and top-finish-6 | met |
 | Partition static IR | 0.8% | 0.62% (4.33 mV) at 52.45 mW | stripe-signoff-6 | met |
-| Top static IR | 1.6% | 0.62% (4.33 mV) at 237.99 mW | top-signoff-4 | met |
+| Top static IR | 1.6% | 0.70% (4.89 mV) at 238.23 mW | top-signoff-5 | met |
 | Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.40%, blanking 7.12% of the 103.46 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-3 and top-signoff-2, not run again on this build | met on the build before |
-| Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-6, top-signoff-4 | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-6, top-signoff-4 | open at the top |
-| Bench run time | all runs under 40 s | 26.1 s of RTL simulation for the twelve runs, as sign-off reports it | stripe-signoff-6 | met |
-| DRC, LVS | no marker, no short | 0 markers and LVS pass at both levels | stripe-signoff-6, top-signoff-4 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF FAIL, 22 passed: gate-level runs, DRC and exceptions passed but failed on stale pending rows (removed), the constraint check failed a BUFx12 scan input driver (removed), slack, electrical and mutants open | stripe-signoff-6, top-signoff-4 | met at the partition, open at the top |
+| Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-6, top-signoff-5 | met |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-6, top-signoff-5 | open at the top |
+| Bench run time | all runs under 40 s | 29.3 s of RTL simulation for the twelve runs, as sign-off reports it | top-signoff-5 | met |
+| DRC, LVS | no marker, no short | 0 markers and LVS pass at both levels | stripe-signoff-6, top-signoff-5 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF OPEN, 26 passed, with slack (func and mbist setup -7.9 ps at SS), electrical (18 pins) and mutants (24 of 30) open on the pending list | stripe-signoff-6, top-signoff-5 | met at the partition, open at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
