@@ -127,6 +127,11 @@ new stages with their wires, and was not run.
    flat_timing: func FF setup WNS 183.9 ps TNS 0.0 ps, hold WNS 3.4 ps TNS 0.0 ps
 
 Flat shift hold at SS went from -52.8 to +28.3 ps with the partitions' clocks closer together.
-Capture and mbist were not run in flat timing in this session. The shift simulation, MBIST and
-four-state runs on the final netlists, the SLVT count, idle power and the shift session's IR were
-not run again on top-finish-6.
+``make flat_timing FLAT_MODES="capture mbist"`` gave capture the figures of shift, and mbist those
+of func (setup -7.9 ps at SS, the same path).
+
+On the final netlists of stripe-finish-7 and top-finish-6, the shift simulation passed 86 of 86
+chains at the top and 20 of 20 in the partition, the MBIST run wrote and read all 72 macros
+(MBIST_FAIL 0, done 5,596 cycles after the start), the four-state run left no control output
+unknown, and ``make slvt`` counted no SLVT cell in 228,728. Idle power and the shift session's IR
+were not run again on top-finish-6.

@@ -52,17 +52,17 @@ the clock uncertainty.
 | Top setup and hold, shift and capture | slack at least 0 | setup +60.9 ps (SS), +288.6 ps (TT), +358.0 ps (FF); hold +13.6 ps (SS), +16.5 ps (TT), +10.0 ps (FF) | top-signoff-5 | met |
 | Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | 18 pins over at SS and 1 at TT, worst 420 ps at the buffer of the top chain's scan_in[81], whose pin stands under `u_stripe2` (93 pins and 533 ps in top-signoff-4b, before the partitions' scan pins moved to the spine's edges); clock pins 32.4 ps, skew 69.1 ps | top-signoff-5 | open (slew) |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros | top-finish-6 | |
-| Flat timing, both netlists and SPEF | slack at least 0 | func: setup -7.9 ps at SS (the aclk to clk path that sign-off reports), hold +28.3 ps at SS, FF passes (setup +183.9 ps, hold +3.4 ps); shift passes at SS (setup +51.8 ps, hold +28.3 ps) and FF (hold +3.4 ps) | `make flat_timing` on stripe-finish-7 and top-finish-6 | open (func setup at SS) |
+| Flat timing, both netlists and SPEF | slack at least 0 | func and mbist: setup -7.9 ps at SS (the aclk to clk path that sign-off reports), hold +28.3 ps at SS, FF passes (setup +183.9 ps, hold +3.4 ps); shift and capture pass at SS (setup +51.8 ps, hold +28.3 ps) and FF (setup +426.9 ps, hold +3.4 ps) | `make flat_timing` on stripe-finish-7 and top-finish-6 | open (setup at SS) |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 51,545 placed with the tree, repair and hold buffers | stripe-signoff-6 | over the estimate, reported as is |
 | Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,548 placed, without the partitions | top-signoff-5 | over the estimate, reported as is |
 | Whole design | about 119,000 placed cells | 228,728 cells counted by `make slvt` (four partitions and the top, physical cells included); 194,346 as sign-off counts all levels | `make slvt` on stripe-finish-7 and top-finish-6, top-signoff-5 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 57.4% routed (die 269.46 x 135.81 um) | stripe-signoff-6 | within the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-6); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on top-finish-6 with stripe-finish-7; the partition's own run on stripe-finish-6 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-7 and top-finish-6 | met |
 | Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0, done 5,596 cycles after the start | `flow/gate_sim.py mbist` on stripe-finish-7 and top-finish-6 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-6 and top-finish-4 | met on the build before; not run again on stripe-finish-7 and top-finish-5 |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-7 and top-finish-6 | met |
 | SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-7 and top-finish-6 | met |
 | clk insertion | at most 600 ps | 616.8 ps; the partitions' clock pins stand at 303.9 to 359.7 ps after the ECO's clock trim | `make clock_report` on stripe-finish-7 and top-finish-6 | open |
 | clk skew over every register | at most 100 ps | 115.1 ps (501.7 to 616.8 ps) | `make clock_report` on stripe-finish-7 and top-finish-6 | open |
