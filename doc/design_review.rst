@@ -107,10 +107,10 @@ figures below name those runs.
      - ``+test=shift``, and the shift simulation through every chain (``flow/shift_sim.py`` with
        ``tb/shift/``), which passed on the placed netlists for the partition's 20 chains and for
        all 86 chains of the top, and on the final netlists (20 of 20 and 86 of 86, stripe-finish-5
-       and top-finish-2; 20 of 20 and 86 of 86 again on stripe-finish-6 and top-finish-4). Sign-off
+       and top-finish-2; 20 of 20 and 86 of 86 again on stripe-finish-7 and top-finish-6). Sign-off
        shift and capture setup pass at both levels (+20.2 ps at SS in the partition, stripe-signoff-6;
-       +25.6 ps at the top, top-signoff-4); the top's shift and capture hold misses by 6.4 ps at SS on
-       one port path into the register interface (top-signoff-4), open.
+       +60.9 ps at the top, top-signoff-5), and so does the top's hold (+13.6 ps at SS, +10.0 ps at
+       FF, top-signoff-5).
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -122,7 +122,9 @@ figures below name those runs.
        partitions' (``flow/clock_gates.tcl``): on top-cts-1 the top's registers stand at 631 to 752
        ps and the partitions' at about 648 to 745 ps. On the final views of stripe-signoff-3 and
        top-signoff-2 ``make clock_report`` reads 520.7 to 613.5 ps over every register at SS, 92.8 ps
-       of skew within 100 ps, and insertion 13.5 ps over its 600 ps (open).
+       of skew within 100 ps, and insertion 13.5 ps over its 600 ps. On stripe-finish-7 and
+       top-finish-6, after the ECO's clock trim (``flow/eco_clock.tcl``), it reads 501.7 to 616.8 ps,
+       115.1 ps of skew, since the partitions' clock pins stand 56 ps apart (open).
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -132,8 +134,8 @@ figures below name those runs.
      - Both grids are sized for Liberty power plus the required figure, and the wrappers stop a
        macro's clock in every cycle without an access.
      - Sign-off power and static IR on the activity of ``+test=workload``: the partition draws
-       52.45 mW with 0.62% of drop against its 0.8% (stripe-signoff-6); the top reads 0.62% at
-       237.99 mW against 1.6% (top-signoff-4). On the
+       52.45 mW with 0.62% of drop against its 0.8% (stripe-signoff-6); the top reads 0.70% at
+       238.23 mW against 1.6% (top-signoff-5). On the
        shift workload the partition read 0.19% and the top 0.67% on the build before
        (``make shift_ir``).
    * - 11
@@ -164,12 +166,11 @@ figures below name those runs.
      - minor
      - South pins come up the centre channel and are registered where it meets the spine.
      - Pin sides in the floorplan check, which CI runs on the partition; the top's check passed on
-       top-place-10 (0 ports off their side). The scan pins stand below their partitions' scan
-       ports, and their buffers in the spine straight above them (top-place-11, top-place-14). The
-       scan input nets then cross a lower partition on about 140 um of M7 (about 4.3 kohm), and their
-       far ends miss the 320 ps slew limit (48 pins, worst 388 ps at SS with a BUFx12 driver,
-       top-signoff-4); a 0.16 um M7 rule on them overflowed global route (top-grt-10, top-grt-11).
-       Open. A check of the port register placement is planned.
+       top-place-15 (0 ports off their side). The partitions' scan pins stand on the spine's west
+       and east edges with a buffer beside each (finding 24). The top chains' pins that stand under
+       a lower partition still have their buffers 140 um away in the spine, and the worst of them
+       misses the 320 ps slew limit (420 ps at SS, top-signoff-5). Open. A check of the port register
+       placement is planned.
    * - 14
      - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
        warning.
@@ -183,11 +184,11 @@ figures below name those runs.
      - Port paths in capture are budgeted for that, and the capture order is stated in
        :ref:`if-test` for pattern generation.
      - Sign-off timing in capture at both levels: the partition meets it with +20.2 ps at SS
-       (stripe-signoff-6), and the top meets capture and shift setup with +25.6 ps at SS; the chain
+       (stripe-signoff-6), and the top meets capture and shift setup with +60.9 ps at SS (top-signoff-5); the chain
        paths into the register interface's flops, which missed hold by 57.6 ps (top-signoff-3), now
-       get hold buffers from a shift session of the ECO (``flow/eco_shift.tcl``), and one port path
-       still misses by 6.4 ps (top-signoff-4). ``make flat_timing`` has not run on these views (see
-       the pending list).
+       get hold buffers from a shift session of the ECO (``flow/eco_shift.tcl``), which runs again
+       before the second round; the top meets shift and capture hold (+13.6 ps at SS, top-signoff-5),
+       and flat timing passes capture at SS and FF on stripe-finish-7 and top-finish-6.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
