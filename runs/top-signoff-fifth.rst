@@ -133,5 +133,7 @@ of func (setup -7.9 ps at SS, the same path).
 On the final netlists of stripe-finish-7 and top-finish-6, the shift simulation passed 86 of 86
 chains at the top and 20 of 20 in the partition, the MBIST run wrote and read all 72 macros
 (MBIST_FAIL 0, done 5,596 cycles after the start), the four-state run left no control output
-unknown, and ``make slvt`` counted no SLVT cell in 228,728. Idle power and the shift session's IR
-were not run again on top-finish-6.
+unknown, and ``make slvt`` counted no SLVT cell in 228,728. ``make idle_power`` on the netlists and
+TT extraction of stripe-signoff-6 and top-signoff-5 read preview at 1080p30 at 12.64% and blanking
+at 7.36% of the 103.62 mW full load, within 15%. The shift session's IR was not run again on
+top-finish-6.
