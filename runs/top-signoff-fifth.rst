@@ -135,5 +135,5 @@ chains at the top and 20 of 20 in the partition, the MBIST run wrote and read al
 (MBIST_FAIL 0, done 5,596 cycles after the start), the four-state run left no control output
 unknown, and ``make slvt`` counted no SLVT cell in 228,728. ``make idle_power`` on the netlists and
 TT extraction of stripe-signoff-6 and top-signoff-5 read preview at 1080p30 at 12.64% and blanking
-at 7.36% of the 103.62 mW full load, within 15%. The shift session's IR was not run again on
-top-finish-6.
+at 7.36% of the 103.62 mW full load, within 15%. ``make shift_ir`` read 0.17% of drop at 40.15 mW
+in the partition (limit 0.8%) and 0.62% at 232.3 mW at the top (limit 1.6%).

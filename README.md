@@ -69,7 +69,7 @@ the clock uncertainty.
 | Shift phase spacing | one clk period, at least 843 ps edge to edge | 845.8 to 948.9 ps edge to edge | `make clock_report` (shift) on stripe-finish-7 and top-finish-6 | met |
 | Partition static IR | 0.8% | 0.62% (4.33 mV) at 52.45 mW | stripe-signoff-6 | met |
 | Top static IR | 1.6% | 0.70% (4.89 mV) at 238.23 mW | top-signoff-5 | met |
-| Static IR on the shift workload | the same limits | partition 0.19% (1.34 mV) at 40.21 mW; top 0.67% (4.69 mV) at 232.06 mW | `make shift_ir` on stripe-finish-5 and top-finish-2, not run again on this build | met on the build before |
+| Static IR on the shift workload | the same limits | partition 0.17% (1.22 mV) at 40.15 mW; top 0.62% (4.34 mV) at 232.3 mW | `make shift_ir` on stripe-finish-7 and top-finish-6 | met |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.64%, blanking 7.36% of the 103.62 mW full load, on the final netlists with TT extraction | `flow/idle_power.py` on stripe-signoff-6 and top-signoff-5 | met |
 | Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-6, top-signoff-5 | met |
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-6, top-signoff-5 | open at the top |
