@@ -149,12 +149,17 @@ ifeq ($(LEVEL),melodica_nr)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_1.log | tail -2
 	EXTRACT_FROM=5_3_eco_1 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_1.log 2>&1 || (tail -20 $(BUILD)/5_extract_1.log; false)
 	cp $(BUILD)/5_3_eco_1.odb $(BUILD)/5_3_eco_1_routed.odb
+	env -u CORNERS CORNER=SS ECO_CLOCK_PASS=2 openroad -no_init -exit flow/eco_clock.tcl > $(BUILD)/5_eco_clock_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_clock_2.log; false)
+	@grep "^eco_clock:" $(BUILD)/5_eco_clock_2.log
 	for corner in SS FF; do \
-		if [ $$corner = SS ]; then from=5_3_eco_1_routed.odb; to=5_3_eco_1_shift_SS.odb; else from=5_3_eco_1_shift_SS.odb; to=5_3_eco_1.odb; fi; \
+		if [ $$corner = SS ]; then from=5_3_eco_1_clock.odb; to=5_3_eco_1_shift_SS.odb; else from=5_3_eco_1_shift_SS.odb; to=5_3_eco_1.odb; fi; \
 		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_3_eco_1.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_2_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_2_$$corner.log; exit 1); \
 		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_2_$$corner.log; \
 	done
-	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_2.log; false)
+	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_2.log | tail -2
+	EXTRACT_FROM=5_3_eco_2 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_2.log 2>&1 || (tail -20 $(BUILD)/5_extract_2.log; false)
+	ECO_ROUND=3 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 endif

@@ -272,7 +272,8 @@ if {$level eq "stripe_denoiser"} {
     judge [expr {$wide == 0}] "$wide channels wider than 12 um"
 
     # Check pixels enter west and leave east, each partition's scan pins stand on the spine's edge
-    # on its column's side, and the rest come up the centre channel, within the 12 um that the south
+    # on its column's side, the top's own chains on the spine's edges, the first half west, and the
+    # rest come up the centre channel, within the 12 um that the south
     # pin region reaches under each lower partition
     set south_reach 12.0
     set stripes [lsort [lmap inst $macros {expr {[[$inst getMaster] getName] eq "stripe_denoiser" ? [$inst getName] : [continue]}}]]
@@ -292,6 +293,7 @@ if {$level eq "stripe_denoiser"} {
         }
         lappend scan_side [expr {[microns [[[$block findInst $name] getBBox] xMin]] < $die_middle ? "left" : "right"}]
     }
+    set own_chains [expr {[llength [lsearch -all [lmap bterm [$block getBTerms] {$bterm getName}] scan_in*]] - 4 * $part_chains}]
     set wrong_side {}
     foreach bterm [$block getBTerms] {
         if {[[$bterm getNet] isSpecial]} continue
@@ -306,6 +308,9 @@ if {$level eq "stripe_denoiser"} {
             set good [expr {$side eq "right"}]
         } elseif {$chain >= 0 && $chain < 4 * $part_chains} {
             set wanted [lindex $scan_side [expr {$chain / $part_chains}]]
+            set good [expr {$side eq $wanted && $y >= $spine_low && $y <= $spine_high}]
+        } elseif {$chain >= 4 * $part_chains} {
+            set wanted [expr {$chain - 4 * $part_chains < ($own_chains + 1) / 2 ? "left" : "right"}]
             set good [expr {$side eq $wanted && $y >= $spine_low && $y <= $spine_high}]
         } else {
             set good [expr {$side eq "bottom" && $x > [microns [$lower_left xMax]] - $south_reach && $x < [microns [$lower_right xMin]] + $south_reach}]

@@ -7,14 +7,16 @@
 
 source flow/platform.tcl
 
-# The top runs two rounds. The first starts from the routed database with shift's hold buffers on
+# The top runs three rounds. The first starts from the routed database with shift's hold buffers on
 # its chains (flow/eco_shift.tcl). Its repair reads the extraction of the routed wires, which has no
 # wire for a net that repair makes or splits, so new buffers were sized for pins alone: after the
 # reroute, 22 drivers of long nets to the partitions stood at up to 426 ps against the slew limit of
 # 320 ps (wire10647, a BUFx2 on 65 fF) and setup ended at -7.9 ps (top-signoff-3). The second round
 # repairs again on the extraction of the first one's routing. Estimating every wire from global route
 # instead read hold at -140 ps after the first round, and placement estimates cannot join an
-# extraction in one session (EST-0104).
+# extraction in one session (EST-0104). After the second round, an aclk to clk path through ten
+# hold buffers stood at -7.9 ps at SS (top-signoff-5), where it had read -36.8 ps before that
+# round's repair: a third round repairs on the extraction of the second one's routing.
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
     set eco_round $::env(ECO_ROUND)
@@ -25,8 +27,11 @@ if {$level ne "melodica_nr"} {
 } elseif {$eco_round == 1} {
     set eco_from 5_2_shift
     set eco_to 5_3_eco_1
-} else {
+} elseif {$eco_round == 2} {
     set eco_from 5_3_eco_1
+    set eco_to 5_3_eco_2
+} else {
+    set eco_from 5_3_eco_2
     set eco_to 5_3_eco
 }
 read_db $out/$eco_from.odb
@@ -83,6 +88,54 @@ foreach inst [$block getInsts] {
     }
 }
 puts "eco: $upsized clock leaf buffers sized up"
+
+# Split each of the partition's clock leaves whose sinks reach far from it: a second leaf buffer,
+# fed from the same branch and placed among the far sinks, takes every sink more than 15 um from the
+# leaf. One leaf of 30 sinks, 8 of them 25 um away, stood at 61.7 ps of clock slew at TT against 60
+# ps after the reroute, where the next worst leaf had 49.9 ps (clkbuf_leaf_114_clk, stripe-signoff-7)
+if {$level eq "stripe_denoiser"} {
+    set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    set dbu [$block getDefUnits]
+    set split 0
+    foreach inst [$block getInsts] {
+        if {![string match clkbuf_leaf_* [$inst getName]]} {
+            continue
+        }
+        set output [$inst findITerm Y]
+        lassign [$output getAvgXY] found driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {abs($x - $driver_x) + abs($y - $driver_y) > 15 * $dbu} {
+                lappend far $iterm
+                incr sum_x $x
+                incr sum_y $y
+            }
+        }
+        if {[llength $far] < 3} {
+            continue
+        }
+        set name [$inst getName]_far
+        set clone [odb::dbInst_create $block $leaf_master $name]
+        set clone_net [odb::dbNet_create $block ${name}_net]
+        $clone_net setSigType CLOCK
+        [$clone findITerm A] connect [[$inst findITerm A] getNet]
+        [$clone findITerm Y] connect $clone_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $clone_net
+        }
+        $clone setLocation [expr {$sum_x / [llength $far]}] [expr {$sum_y / [llength $far]}]
+        $clone setPlacementStatus PLACED
+        incr split
+    }
+    puts "eco: $split clock leaves split"
+}
 
 # Route the clock trunk at double width on M7 only: at double width on M4 and M5 its bends broke the
 # rectangle-only rule, 18 markers that stood through twelve iterations (top-route-2), and on M6,

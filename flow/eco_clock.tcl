@@ -7,17 +7,42 @@
 # corner, and adds delay stages in front of each early partition's clock gate and at the head of the
 # top's tree, until the partitions' pins meet and the top's registers stand the partition's mean
 # insertion after them. New buffers are legalised and given global routes; flow/eco.tcl routes them.
+#
+# The first pass estimates its new stages without wires: it aimed the partitions' pins at 289.3 to
+# 310.7 ps, and once routed they stood at 303.9 to 359.7 ps, since a stage took 27 to 40 ps with
+# its wires (top-signoff-5). The second pass (ECO_CLOCK_PASS=2) runs on the extraction of the ECO's
+# first round, where the first pass's stages have their wires: it measures each chain's stages, and
+# takes stages out of a chain that came late as well as adding them where a pin is early, in one
+# round, since its later measurements would again lack the wires of what it changed.
 
 source flow/platform.tcl
 if {[llength $corners] > 1} {
     error "eco_clock: trim the clock with one corner loaded"
 }
-read_db $out/5_2_route.odb
+set pass 1
+if {[info exists ::env(ECO_CLOCK_PASS)]} {
+    set pass $::env(ECO_CLOCK_PASS)
+}
+if {$pass == 1} {
+    set clock_from 5_2_route
+    set spef_from 5_2_route
+    set clock_to 5_2_clock
+    set first_round 1
+    set rounds 3
+} else {
+    set clock_from 5_3_eco_1_routed
+    set spef_from 5_3_eco_1
+    set clock_to 5_3_eco_1_clock
+    set first_round 4
+    set rounds 1
+}
+puts "eco_clock: pass $pass, from $clock_from.odb on $spef_from.spef"
+read_db $out/$clock_from.odb
 apply_kit_rules
 set block [ord::get_db_block]
 
 # Time on the routed wires' extraction, written by flow/extract_routed.tcl
-read_spef $out/5_2_route.spef
+read_spef $out/$spef_from.spef
 set ::clock_tree_built 1
 source flow/flow_constraints.tcl
 set_propagated_clock [all_clocks]
@@ -46,22 +71,6 @@ dict for {pin at} $pins {
 }
 puts [format "eco_clock: top registers at %.1f ps mean, the partitions' at their pin plus %.1f ps" $top_mean $lead]
 
-# Aim every partition pin at the latest one, or later where the top's registers trail it by more
-# than the partition's insertion. A BUFx12 stage with a short wire takes 23.4 to 25.2 ps at SS
-# (clock_delay_1_* in top-signoff-4)
-set stage_ps 24.0
-set target [tcl::mathfunc::max {*}[dict values $pins] [expr {$top_mean - $lead}]]
-puts [format "eco_clock: partition pins aimed at %.1f ps, the top's registers at %.1f ps" $target [expr {$target + $lead}]]
-
-# Record every cell that stands now, so that only the new buffers move in legalisation
-set held {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        lappend held $inst
-    }
-}
-global_route -start_incremental
-
 # Find the net after the last stage of the top's delay chain, which feeds the top's tree
 proc chain_tail {} {
     global block
@@ -79,44 +88,146 @@ proc chain_tail {} {
     error "eco_clock: the top's tree has no delay chain to lengthen"
 }
 
+# List the trim stages that drive a net, from the last one back towards the trunk
+proc stages_back {net pattern} {
+    set stages {}
+    while {1} {
+        set driver [driver_of $net]
+        if {$driver eq "" || ![string match $pattern [$driver getName]]} {
+            break
+        }
+        lappend stages $driver
+        set net [[$driver findITerm A] getNet]
+    }
+    return $stages
+}
+
+# Measure a chain's delay a stage on the extracted wires, or take the planned one for no chain. A
+# BUFx12 stage with a short wire takes 23.4 to 25.2 ps at SS (clock_delay_1_* in top-signoff-4)
+set stage_ps 24.0
+proc stage_delay {stages} {
+    global stage_ps
+    if {[llength $stages] == 0} {
+        return $stage_ps
+    }
+    set last [lindex $stages 0]
+    set first [lindex $stages end]
+    set delay [expr {([arrival [$last getName]/Y] - [arrival [$first getName]/A]) / [llength $stages]}]
+    return [expr {max($delay, 10.0)}]
+}
+
+# Take a stage out of its chain, handing its loads to its input net
+proc remove_stage {buffer} {
+    set input [[$buffer findITerm A] getNet]
+    set output [[$buffer findITerm Y] getNet]
+    set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : $iterm}}]
+    odb::dbInst_destroy $buffer
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbNet_destroy $output
+    set wire [$input getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+
+# Each partition's gate and the trim stages in front of it
+proc partition_chain {pin} {
+    global block
+    set partition [lindex [split $pin /] 0]
+    set gate [driver_of [[[$block findInst $partition] findITerm clk] getNet]]
+    return [list $partition $gate [stages_back [[$gate findITerm CLK] getNet] clock_trim_*_${partition}_*]]
+}
+
+# Aim every partition pin at the latest one, or later where the top's registers trail it by more
+# than the partition's insertion; a chain that the first pass made may come earlier by the stages
+# that it holds
+set earliest [list [expr {$top_mean - $lead}]]
+if {$pass > 1} {
+    set top_stages [stages_back [chain_tail] clock_trim_top_*]
+    set earliest [list [expr {$top_mean - $lead - [llength $top_stages] * [stage_delay $top_stages]}]]
+}
+dict for {pin at} $pins {
+    lassign [partition_chain $pin] partition gate stages
+    lappend earliest [expr {$at - [llength $stages] * [stage_delay $stages]}]
+    if {[llength $stages] > 0} {
+        puts [format "eco_clock: %d trim stages in front of %s, %.1f ps a stage" [llength $stages] [$gate getName] [stage_delay $stages]]
+    }
+}
+set target [tcl::mathfunc::max {*}$earliest]
+puts [format "eco_clock: partition pins aimed at %.1f ps, the top's registers at %.1f ps" $target [expr {$target + $lead}]]
+
+# Record every cell that stands now, so that only the new buffers move in legalisation
+set names_before {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set names_before [$inst getName] 1
+    }
+}
+global_route -start_incremental
+
 # Delay each early partition in front of its clock gate, beside the gate, and the top's tree after
 # its delay chain; measure again, since a stage in front of a gate also sharpens the gate's clock
-# slew, and add stages while a pin still trails its aim by more than half a stage
+# slew, and add stages while a pin still trails its aim by more than half a stage; take stages out
+# of a trim chain while its pin comes more than half a stage late
 set added 0
+set removed 0
 lassign [chain_place 0 0] chain_x chain_y
-for {set round 1} {$round <= 3} {incr round} {
+for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
     set more 0
     dict for {pin at} $pins {
-        set stages [expr {round(($target - $at) / $stage_ps)}]
-        if {$stages <= 0} {
-            continue
+        lassign [partition_chain $pin] partition gate trims
+        set stages [expr {round(($target - $at) / [stage_delay $trims])}]
+        if {$stages > 0} {
+            set gate_clock [$gate findITerm CLK]
+            lassign [$gate_clock getAvgXY] found gate_x gate_y
+            delay_chain [$gate_clock getNet] [list $gate_clock] $stages clock_trim_${round}_${partition} $gate_x $gate_y
+            incr added $stages
+            incr more $stages
+            puts "eco_clock: round $round, $stages stages in front of [$gate getName]"
+        } elseif {$stages < 0 && [llength $trims] > 0} {
+            set cut [expr {min(-$stages, [llength $trims])}]
+            foreach buffer [lrange $trims 0 [expr {$cut - 1}]] {
+                remove_stage $buffer
+            }
+            incr removed $cut
+            incr more $cut
+            puts "eco_clock: round $round, $cut stages taken from in front of [$gate getName]"
         }
-        set partition [lindex [split $pin /] 0]
-        set gate [driver_of [[[$block findInst $partition] findITerm clk] getNet]]
-        set gate_clock [$gate findITerm CLK]
-        lassign [$gate_clock getAvgXY] found gate_x gate_y
-        delay_chain [$gate_clock getNet] [list $gate_clock] $stages clock_trim_${round}_${partition} $gate_x $gate_y
-        incr more $stages
-        puts "eco_clock: round $round, $stages stages in front of [$gate getName]"
     }
-    set stages [expr {round(($target + $lead - $top_mean) / $stage_ps)}]
+    set top_stages [stages_back [chain_tail] clock_trim_top_*]
+    set stages [expr {round(($target + $lead - $top_mean) / [stage_delay $top_stages])}]
     if {$stages > 0} {
         set tail [chain_tail]
         set loads [expr {[llength [$tail getITerms]] - 1}]
         delay_chain $tail [$tail getITerms] $stages clock_trim_top_${round} $chain_x $chain_y
+        incr added $stages
         incr more $stages
         puts "eco_clock: round $round, $stages stages after the top's delay chain, in front of $loads loads"
+    } elseif {$stages < 0 && [llength $top_stages] > 0} {
+        set cut [expr {min(-$stages, [llength $top_stages])}]
+        foreach buffer [lrange $top_stages 0 [expr {$cut - 1}]] {
+            remove_stage $buffer
+        }
+        incr removed $cut
+        incr more $cut
+        puts "eco_clock: round $round, $cut stages taken from the top's tree"
     }
     if {$more == 0} {
         break
     }
-    incr added $more
     lassign [trim_figures] pins top_mean
 }
 
 # Legalise the new buffers with every other cell held
-foreach inst $held {
-    $inst setPlacementStatus LOCKED
+set held {}
+foreach inst [$block getInsts] {
+    if {[dict exists $names_before [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
 }
 detailed_placement
 foreach inst $held {
@@ -129,5 +240,5 @@ lassign [trim_figures] pins top_mean
 dict for {pin at} $pins {
     puts [format "eco_clock: %s at %.1f ps after the trim" $pin $at]
 }
-puts [format "eco_clock: %d buffers added, top registers at %.1f ps mean after the trim" $added $top_mean]
-write_db $out/5_2_clock.odb
+puts [format "eco_clock: %d buffers added, %d taken out, top registers at %.1f ps mean after the trim" $added $removed $top_mean]
+write_db $out/$clock_to.odb

@@ -8,9 +8,9 @@
 # buffers go in front of the missing scan inputs, which only shift uses. flow/eco.tcl then starts
 # from this database and routes every net again.
 #
-# make runs it before each of the functional ECO's two rounds. After the first round alone, its
-# setup repair and clock leaf sizing left one port path of the register interface at -6.4 ps of
-# shift hold at SS (s_axil_wdata[22] into u_csr.write_data[22], top-signoff-4).
+# make runs it before the first two of the functional ECO's three rounds. After the first round
+# alone, its setup repair and clock leaf sizing left one port path of the register interface at
+# -6.4 ps of shift hold at SS (s_axil_wdata[22] into u_csr.write_data[22], top-signoff-4).
 #
 # The phases are generated clocks, whose latency mixes the corners in a session that loads several
 # (slow data against a fast strobe), so make runs this script once for each corner, SS and then FF,

@@ -174,7 +174,32 @@ foreach name $stripes {
     puts "floorplan: [llength $names] scan pins of $name on the $column edge of the spine"
 }
 
-# Registers, the top's chains, clocks and resets come up the channel between u_stripe2 and u_stripe3
+# The top's own chains start and end on the spine's edges too, the first half of them on the west
+# edge and the rest on the east, since stitching gives the chains to strips of flops from west to
+# east in the order of their scan_in pins' x. On the south edge, scan_in[81] stood 12 um under
+# u_stripe2, and its net rose 140 um on M7 to its buffer in the spine at 420 ps against the slew
+# limit of 320 ps (top-signoff-5)
+set own_chains {}
+foreach port [get_ports scan_in*] {
+    set name [get_name $port]
+    if {$name ni $column_ports && [regexp {^scan_in\[([0-9]+)\]$} $name -> bit]} {
+        lappend own_chains $bit
+    }
+}
+set own_chains [lsort -integer $own_chains]
+set half [expr {([llength $own_chains] + 1) / 2}]
+foreach bit $own_chains index [lsearch -all $own_chains *] {
+    set side [expr {$index < $half ? "left" : "right"}]
+    set names [list scan_in\[$bit\] scan_out\[$bit\]]
+    if {[$block findBTerm [lindex $names 1]] eq "NULL"} {
+        error "floorplan: chain $bit has no scan_out port"
+    }
+    set_io_pin_constraint -pin_names $names -region $side:$spine_range
+    lappend column_ports {*}$names
+}
+puts "floorplan: [llength $own_chains] chains of the top's own on the spine's edges, $half on the west"
+
+# Registers, clocks and resets come up the channel between u_stripe2 and u_stripe3
 set south_ports {}
 foreach port [get_ports *] {
     set name [get_name $port]
