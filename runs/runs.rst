@@ -1220,6 +1220,126 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0 router markers, 0 DRC markers
      - 79.3%
      - :doc:`top-signoff-fifth`
+   * - stripe-place-18
+     - stripe_denoiser
+     - synthesis, scan and placement on a new build machine, RTL of commit 0570c5b: 48,139 cells synthesized, as stripe-place-17
+     - +1.7 (ideal clocks)
+     - 0.0
+     - +17.0
+     - not run
+     - not run
+     - 20,281, 57%
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-cts-8
+     - stripe_denoiser
+     - tree and repair, 797 cells added
+     - +0.1 (SS), +208.5 (FF)
+     - 0.0
+     - +14.3 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 20,419, 57%
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-grt-8
+     - stripe_denoiser
+     - global route with repair, 307 cells added
+     - +6.0 (SS), +223.4 (FF)
+     - 0.0
+     - +24.1 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-route-9
+     - stripe_denoiser
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-eco-7
+     - stripe_denoiser
+     - ECO on the extraction of stripe-route-9: 306 leaves sized up, 9 slew buffers, 13 cells sized up, 459 hold buffers, every net routed again
+     - -4.8 (SS) before repair
+     - -10.9 before
+     - -10.3 (SS), -5.8 (FF) before
+     - not reported
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-finish-8
+     - stripe_denoiser
+     - fill, extraction, GDS and the views
+     - +10.1 (SS), +229.0 (FF)
+     - 0.0
+     - +26.3 (SS), +5.1 (FF)
+     - not reported
+     - 0
+     - 20,500, 57%
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-signoff-7
+     - stripe_denoiser
+     - signoff run, every check, on stripe-finish-8: SIGNOFF FAIL, 26 checks passed; clocks failed, 7 clock pins at 61.66 ps against 60 at TT on one leaf
+     - +10.1 (SS func), +15.3 (SS shift and capture)
+     - not reported
+     - +26.3 (SS), +5.1 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-eco-8
+     - stripe_denoiser
+     - the ECO again on stripe-route-9 with the leaf split: 17 leaves split, 575 cells added, every net routed again
+     - -4.8 (SS) before repair
+     - -10.9 before
+     - -10.3 (SS), -5.8 (FF) before
+     - not reported
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-finish-9
+     - stripe_denoiser
+     - fill and extraction of stripe-eco-8
+     - +7.0 (SS), +229.8 (FF)
+     - 0.0
+     - +27.2 (SS), -0.5 (FF)
+     - not reported
+     - 0
+     - 20,509, 57%
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-eco-9
+     - stripe_denoiser
+     - the ECO with a hold margin of 20 ps: stopped at RSZ-0060 after 5,571 hold buffers, 6,786 endpoints within the margin
+     - -4.8 (SS) before repair
+     - -10.9 before
+     - -10.2 when it stopped
+     - not run
+     - not run
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-eco-10
+     - stripe_denoiser
+     - the ECO with the leaf split and a hold margin of 16 ps: 17 leaves split, 9 slew buffers, 14 cells sized up, 2,445 hold buffers, every net routed again
+     - -4.8 (SS) before repair
+     - -10.9 before
+     - -10.3 (SS), -5.8 (FF) before
+     - not reported
+     - 0
+     - not reported
+     - :doc:`stripe-signoff-fifth`
+   * - stripe-finish-10
+     - stripe_denoiser
+     - fill, extraction, GDS and the views of stripe-eco-10
+     - +9.0 (SS), +226.5 (FF)
+     - 0.0
+     - +31.4 (SS), +3.5 (FF)
+     - not reported
+     - 0
+     - 20,649, 58%
+     - :doc:`stripe-signoff-fifth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
