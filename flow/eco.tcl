@@ -205,11 +205,14 @@ set_dont_touch $port_nets
 repair_timing -setup -setup_margin 20 -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
 
 # Repair hold with 20 ps at the top, where 12 ps left -8.5 ps at SS and -3.5 ps at FF after the
-# reroute (top-signoff-2)
+# reroute (top-signoff-2), and with 16 ps in the partition. There 12 ps left a scan path at -0.5 ps
+# at FF after the reroute (stripe-finish-9), and 20 ps ran out of buffers (RSZ-0060 at 5,571),
+# since most scan connections stand 15 to 25 ps from the hold limit: stripe-finish-9 had 528
+# endpoints within 14 ps at FF, 1,960 within 16 ps and 6,286 within 20 ps
 if {$level eq "melodica_nr"} {
     set hold_margin 20
 } else {
-    set hold_margin 12
+    set hold_margin 16
 }
 repair_timing -hold -hold_margin $hold_margin -max_buffer_percent 10
 
