@@ -16,7 +16,8 @@ source flow/platform.tcl
 # instead read hold at -140 ps after the first round, and placement estimates cannot join an
 # extraction in one session (EST-0104). After the second round, an aclk to clk path through ten
 # hold buffers stood at -7.9 ps at SS (top-signoff-5), where it had read -36.8 ps before that
-# round's repair: a third round repairs on the extraction of the second one's routing.
+# round's repair: a third round repairs on the extraction of the second one's routing, where that
+# still misses.
 set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
     set eco_round $::env(ECO_ROUND)
@@ -70,6 +71,25 @@ set_propagated_clock [all_clocks]
 source flow/report.tcl
 puts "eco: round $eco_round, before repair"
 report_corners $corners
+
+# The top's third round repairs only what the second one's routing still misses: where setup and
+# hold already meet at every corner on its extraction, it keeps the routed database as it stands,
+# since a hold repair to its margin reroutes every net again
+if {$level eq "melodica_nr" && $eco_round == 3} {
+    set clean 1
+    foreach view_corner $corners {
+        foreach kind {max min} {
+            if {[sta::worst_slack_scene [sta::find_scene $view_corner] $kind] < 0} {
+                set clean 0
+            }
+        }
+    }
+    if {$clean} {
+        puts "eco: round 3, setup and hold met at every corner, nothing repaired"
+        write_db $out/$eco_to.odb
+        exit
+    }
+}
 
 # Repair slew, capacitance and fanout, then setup and hold with margins for what the new cells'
 # wires and the full reroute add; hold keeps the margin that flat timing takes from a partition.
