@@ -1340,6 +1340,76 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0
      - 20,649, 58%
      - :doc:`stripe-signoff-fifth`
+   * - top-place-16
+     - melodica_nr
+     - placement on the views of stripe-finish-8, with the top's own chains' pins on the spine's edges (commit fe98f1b)
+     - -390.7 (ideal clocks)
+     - -65,312.3
+     - +40.2
+     - not run
+     - not run
+     - 160,065, 79%
+     - :doc:`top-signoff-sixth`
+   * - top-cts-13
+     - melodica_nr
+     - tree and repair, 3,256 cells added
+     - -22.9 (SS), +144.2 (FF)
+     - -162.0
+     - +10.0 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,387, 79%
+     - :doc:`top-signoff-sixth`
+   * - top-grt-14
+     - melodica_nr
+     - global route with repair, 101 cells added
+     - -1.7 (SS), +159.6 (FF)
+     - -1.7
+     - +3.0 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-sixth`
+   * - top-route-6
+     - melodica_nr
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 9 after the last iteration
+     - not reported
+     - :doc:`top-signoff-sixth`
+   * - top-eco-7
+     - melodica_nr
+     - ECO: clock trim pass 1 (8 stages), shift hold at SS then FF (273 and 102 buffers), round 1 routed and then stopped at its end by an edit of its script, without a database
+     - +15.2 (SS) before round 1
+     - 0.0 before
+     - -20.8 (SS), -8.9 (FF) before round 1
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-sixth`
+   * - top-eco-8
+     - melodica_nr
+     - ECO from round 1 by hand: round 1 (1,900 hold buffers), clock trim pass 2 on its extraction (3 stages taken out), shift hold again (19 and 8 buffers), round 2 (258 hold buffers), round 3 found setup and hold met and kept the database
+     - +5.7 (SS) before round 2, +10.2 (SS) on round 2's extraction
+     - 0.0
+     - -10.8 (SS), -5.4 (FF) before round 2; +27.0 (SS), +16.0 (FF) on round 2's extraction
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-sixth`
+   * - top-finish-7
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-8; the GDS with that of stripe-finish-10
+     - +10.2 (SS), +199.3 (FF)
+     - 0.0
+     - +27.0 (SS), +16.0 (FF)
+     - not reported
+     - 0
+     - 160,612, 79%
+     - :doc:`top-signoff-sixth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through

@@ -1,0 +1,107 @@
+Top: sixth sign-off, top-place-16 to top-signoff-6
+==================================================
+
+What changed after top-signoff-5
+--------------------------------
+
+The build folder of top-signoff-5 was not kept, so the top was built again from synthesis on the
+views of the rebuilt partition (stripe-finish-8, :doc:`stripe-signoff-fifth`), with these changes
+(commit fe98f1b):
+
+- Top chains' pins: the six chains of the top's own flops start and end on the spine's edges, the
+  first three on the west edge and the rest on the east, as the partitions' chains do since
+  top-signoff-5. On the south edge, scan_in[81] stood 12 um under ``u_stripe2``, and its net rose
+  140 um on M7 to its buffer in the spine at 420 ps against the slew limit of 320 ps. The floorplan
+  check now holds those pins to the spine's edges; with scan_in[81] moved back to the south edge of
+  the placed design by a scratch script, it failed (``check: FAIL: 1 ports off their side``), and on
+  the placed design it passes.
+- Second clock trim: the ECO's clock trim ran only on the routed design's extraction, where its own
+  new stages had no wires, and the partitions' pins of top-signoff-5 ended 56 ps apart. A second pass
+  (``ECO_CLOCK_PASS=2``) now runs on the extraction of the ECO's first round, measures each trim chain
+  a stage, and takes stages out of a chain that came late as well as adding them where a pin is early.
+- Third ECO round: round 2 writes ``5_3_eco_2``, which is extracted, and round 3 repairs on that
+  extraction and routes again, for the -7.9 ps aclk to clk path that round 2's reroute left in
+  top-signoff-5.
+
+Stages
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - What the log reports
+   * - top-place-16
+     - scan chains of 459 and 460 flops at the top; -390.7 ps with ideal clocks (TNS -65,312.3 ps),
+       design area 160,065 um2 (79%)
+   * - top-cts-13
+     - 3,256 cells added by repair; SS setup -22.9 ps, hold +10.0 ps; FF +144.2 and +10.0 ps
+   * - top-grt-14
+     - no overflow, M7 at 0.13%; 101 cells added by repair; SS setup -1.7 ps, hold +3.0 ps; FF
+       +159.6 and +10.0 ps
+   * - top-route-6
+     - 9 violations after the last iteration, which the ECO's reroute clears
+   * - top-eco-7
+     - clock trim pass 1 on the extraction at SS (pins 238.4 to 296.3 ps, aimed at 296.3 ps; 8
+       stages, pins 289.3 to 304.2 ps without wires on the new nets), shift hold at SS then FF (273
+       and 102 buffers), round 1 repaired and routed, then stopped with an error at its end, before
+       writing its database: ``flow/eco.tcl`` had been edited during the round (the partition's leaf
+       split), and OpenROAD reads a script as it runs it
+   * - top-eco-8
+     - the ECO's commands by hand from round 1 on, on top-eco-7's clock trim and shift hold: round 1
+       (SS setup +15.2 ps, hold -20.8 ps, FF hold -8.9 ps before repair; 142 leaves and 86 scan
+       output buffers sized up, 18 slew buffers, 1,900 hold buffers, every net routed again, 0
+       violations); clock trim pass 2 on round 1's extraction (below); shift hold again at SS and FF
+       (19 and 8 buffers); round 2 (SS setup +5.7 ps, hold -10.8 ps, FF hold -5.4 ps before repair; 7
+       slew buffers, 9 cells sized up, 258 hold buffers, every net routed again, 0 violations); round
+       3 on round 2's extraction read SS setup +10.2 ps, hold +27.0 ps, FF setup +199.3 ps, hold
+       +16.0 ps and kept the database
+   * - top-finish-7
+     - fill, extraction and GDS of top-eco-8: SS setup +10.2 ps, hold +27.0 ps; FF setup +199.3 ps,
+       hold +16.0 ps; design area 160,612 um2 (79%). The GDS was written by hand with the GDS of
+       stripe-finish-10 (below)
+
+Clock trim, second pass
+-----------------------
+
+On the extraction of round 1, where the first pass's stages have their wires:
+
+.. code-block:: text
+
+   eco_clock: u_stripe0/clk at 336.6 ps before the trim
+   eco_clock: u_stripe1/clk at 313.0 ps before the trim
+   eco_clock: u_stripe2/clk at 349.5 ps before the trim
+   eco_clock: u_stripe3/clk at 328.9 ps before the trim
+   eco_clock: top registers at 560.2 ps mean, the partitions' at their pin plus 252.9 ps
+   eco_clock: 2 trim stages in front of u_clock_control.u_gate_stripe0.u_cell, 28.1 ps a stage
+   eco_clock: 3 trim stages in front of u_clock_control.u_gate_stripe2.u_cell, 29.2 ps a stage
+   eco_clock: 2 trim stages in front of u_clock_control.u_gate_stripe3.u_cell, 29.7 ps a stage
+   eco_clock: partition pins aimed at 313.0 ps, the top's registers at 565.9 ps
+   eco_clock: round 4, 1 stages taken from in front of u_clock_control.u_gate_stripe0.u_cell
+   eco_clock: round 4, 1 stages taken from in front of u_clock_control.u_gate_stripe2.u_cell
+   eco_clock: round 4, 1 stages taken from in front of u_clock_control.u_gate_stripe3.u_cell
+
+A stage took 28 to 30 ps with its wires, against the 24 ps that the first pass planned, and the
+untrimmed ``u_stripe1`` came 16.7 ps later after round 1 than on the routed design (296.3 to 313.0
+ps), since round 1 routes every net again. The first pass's estimate left the pins 36.5 ps apart;
+after the second pass its own estimate reads 305.2 to 325.7 ps.
+
+Before the run, the second pass was tried in a scratch folder on top-eco-7's trimmed database with
+the routed extraction: it found the chains, measured them and changed nothing; with its aim lowered
+by 50 ps in a scratch copy, it took seven stages out and the pins returned to their untrimmed
+arrivals, which exercised the removal.
+
+How these stages ran
+--------------------
+
+top-place-16 to top-route-6 and top-eco-7's clock trim and shift hold ran with
+``make LEVEL=melodica_nr gds`` at the files of commit fe98f1b less its leaf split, on the views of
+stripe-finish-8. top-eco-7 stopped at the end of round 1 because ``flow/eco.tcl`` was edited while
+the round ran. top-eco-8 ran the ECO stage's commands from round 1 on by hand, rounds 1 and 2 with
+the ECO script of commit fe98f1b (the leaf split runs in the partition only), and round 3 with that
+of commit 0d42621, which adds round 3's check; then the finishing stage's command. The top's stages
+all read the views of stripe-finish-8. The partition's views were then written again from
+stripe-finish-10 (mean insertion 253.7 ps against 252.9 ps; the LEF is the same byte for byte, the
+Liberty views differ), and the top's GDS was written with stripe-finish-10's GDS by the GDS stage's
+command. top-signoff-6 reads stripe-finish-10's views and GDS. The top's floorplan stamp hashes
+the views, so ``make`` builds the top again from its floorplan on them.
