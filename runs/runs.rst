@@ -1410,6 +1410,26 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0
      - 160,612, 79%
      - :doc:`top-signoff-sixth`
+   * - stripe-signoff-8
+     - stripe_denoiser
+     - signoff run, every check, on stripe-finish-10: SIGNOFF PASS, 27 checks passed
+     - +9.0 (SS func), +14.3 (SS shift and capture)
+     - not reported
+     - +31.4 (SS), +3.5 (FF)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 58%
+     - :doc:`stripe-signoff-fifth`
+   * - top-signoff-6
+     - melodica_nr
+     - signoff run, every check, on top-finish-7 with stripe-finish-10's views and GDS: SIGNOFF FAIL, 25 passed; levels failed because the partition's run was still going (passed alone afterwards); open slack (capture hold at SS), electrical (10 pins) and mutants (24 of 30), all on the pending list
+     - +10.2 (SS func and mbist), +80.4 (SS shift and capture)
+     - 0.0
+     - -6.0 (SS capture), +16.4 (FF func)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 79.3%
+     - :doc:`top-signoff-sixth`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
@@ -1455,6 +1475,10 @@ Commit c1287ec changes the clock-tree script and the clock-gate procedures only 
 at the top, so the partition's tree and finishing stamps were brought up to date without a rebuild.
 Its abstract stage ran again for the new insertion file and wrote the same LEF and Liberty views,
 byte for byte. top-place-15 on ran with ``make LEVEL=melodica_nr gds`` at that commit.
+
+stripe-place-18 to stripe-signoff-8 and top-place-16 to top-signoff-6 ran on a new build machine,
+where the build folder of the runs before was not kept; :doc:`stripe-signoff-fifth` and
+:doc:`top-signoff-sixth` say which stages ran by hand and with which files.
 
 RTL freeze
 ----------

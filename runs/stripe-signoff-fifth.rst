@@ -112,3 +112,42 @@ The copy of stripe-eco-10 became ``flow/eco.tcl`` once the top's ECO had ended, 
 and the partition's ECO stamp was written for it; its log of stripe-eco-8 was overwritten by
 stripe-eco-9 and 10, and its figures above were read before that. stripe-finish-9 and
 stripe-finish-10 ran with ``make LEVEL=stripe_denoiser gds``.
+
+stripe-signoff-8
+----------------
+
+``signoff run -j 4 --record signoff/stripe_denoiser.toml`` on stripe-finish-10:
+
+.. code-block:: text
+
+   SIGNOFF PASS stripe_denoiser: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - stripe-signoff-6
+     - stripe-signoff-8
+   * - setup func SS, TT, FF (ps)
+     - +2.0, +230.3, +309.2
+     - +9.0, +221.6, +296.3
+   * - hold, every mode, SS, TT, FF (ps)
+     - +28.3, +11.9, +3.4
+     - +31.4, +14.6, +3.5
+   * - setup shift and capture SS (ps)
+     - +20.2
+     - +14.3
+   * - clock pin slew at TT (ps)
+     - 51.5
+     - 36.8
+   * - static drop at the workload's power
+     - 0.62% (4.33 mV), 52.45 mW
+     - 0.57% (3.98 mV), 52.63 mW
+   * - mutants, control mutants
+     - 28 of 30, 16 of 20
+     - 28 of 30 (93.3%), 16 of 20 (80%)
+   * - coverage, lines and branches
+     - 100.0%, 99.74%
+     - 100.0%, 99.74%
+
+The partition's own scan shift simulation passed 20 of 20 chains on stripe-finish-10's netlist.

@@ -105,3 +105,82 @@ stripe-finish-10 (mean insertion 253.7 ps against 252.9 ps; the LEF is the same 
 Liberty views differ), and the top's GDS was written with stripe-finish-10's GDS by the GDS stage's
 command. top-signoff-6 reads stripe-finish-10's views and GDS. The top's floorplan stamp hashes
 the views, so ``make`` builds the top again from its floorplan on them.
+
+Sign-off
+--------
+
+``signoff run -j 8 --record signoff/melodica_nr.toml`` on top-finish-7, started while stripe-signoff-8
+was still running:
+
+.. code-block:: text
+
+   OPEN  electrical   21 of 25 items passed, 1714 s
+           fail slew/func/SS: 10 pins over; worst place5164/Y 0.3525 ns (at most 0.32), place4893/Y 0.3303 ns (at most 0.32)
+   OPEN  slack        65 of 66 items passed, 1716 s
+           fail hold/capture/SS: -0.006031 ns (at least 0), stripe_scan_en[0]$_SDFFE_PN0P_/QN to u_csr.weight_data[97]$_SDFFCE_PN0P_/SE; 2 of 9535 endpoints miss, by 0.01198 ns in all
+   OPEN  mutants      1 of 2 items passed, 2508 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   PASS  drc          3 of 3 items passed, 3538 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail stripe_denoiser: no run of its own has judged this GDS; see 'signoff help levels'
+   SIGNOFF FAIL melodica_nr (not signed off): 25 passed; failed: levels; open: mutants, slack, electrical
+
+The check ``levels`` reads the partition's own run under ``build/signoff``, which a run empties
+when it starts, and stripe-signoff-8 ended 44 minutes after this run began. Once it had ended,
+``signoff run --only levels --out build/signoff/melodica_nr.levels`` passed (1 of 1 items), on the
+same GDS. The next full run of the top starts after the partition's.
+
+Func and mbist now meet setup at SS (+10.2 ps, setting_height[6] into the weight broadcast, where
+top-signoff-5 read -7.9 ps on the same kind of aclk to clk path) and hold at every corner (+16.4 ps
+at FF). Shift meets setup and hold at every corner (+80.4 ps and +21.6 ps at SS). Capture misses
+hold at SS by 6.0 ps on 2 endpoints: the retimed scan enable of ``u_stripe0`` into the SE pins of the
+register block's flops, which the flow's ECO does not time (it repairs hold in func and in shift).
+It passes at TT (+0.9 ps) and FF (+7.6 ps). Slew misses at 10 driver outputs, worst 352.5 ps: nine
+are BUFx3 placement buffers of weight data or address bits that each drive two partitions' pins,
+and one a BUFx2 of a pixel bit into ``u_stripe0``. The top chains' scan pins no longer miss. DRC
+(0 markers), LVS, clocks (clock pins 36.6 ps at TT), gate-level runs, exceptions and IR (0.58% on
+VDD, 0.50% on VSS) pass; this version of the command states the workload's power at the top as
+28.47 mW at TT.
+
+Own checks
+----------
+
+``make clock_report`` on stripe-finish-10 and top-finish-7 with their sign-off parasitics:
+
+.. code-block:: text
+
+   clock_report: insertion max 575.6 ps, mean 535.6 ps, limit 600 ps
+   clock_report: skew 89.3 ps (486.3 to 575.6 ps), limit 100 ps
+   clock_report: u_stripe0 clock pin at 302.8 ps; inside max 259.2 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: u_stripe1 clock pin at 301.9 ps; inside max 259.4 ps, mean 232.4 ps, within its share of 300 ps
+   clock_report: u_stripe2 clock pin at 316.4 ps; inside max 259.2 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: u_stripe3 clock pin at 294.8 ps; inside max 259.2 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: top trunk to the partition clock pins 316.4 ps, over its share of 300 ps
+   clock_report: top registers 486.3 to 554.3 ps, mean 524.3 ps
+   clock_report: PASS func
+   clock_report: phase2 to phase3 spacing 921.4 ps between means, 869.2 ps from the latest to the earliest edge
+   clock_report: PASS shift
+
+Insertion fell from 616.8 to 575.6 ps and skew from 115.1 to 89.3 ps, within their limits. The
+partitions' pins stand 21.6 ps apart (56 ps in top-signoff-5). The trunk to the partitions' pins,
+which the script measures behind the partitions' clock gates, takes 316.4 ps against its share of
+300 ps; the script does not judge that share.
+
+``make flat_timing`` on both final netlists with their sign-off parasitics:
+
+.. code-block:: text
+
+   flat_timing: func SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 31.5 ps TNS 0.0 ps
+   flat_timing: shift SS setup WNS 75.1 ps TNS 0.0 ps, hold WNS 21.6 ps TNS 0.0 ps
+   flat_timing: capture SS setup WNS 75.1 ps TNS 0.0 ps, hold WNS -6.0 ps TNS -12.0 ps
+   flat_timing: mbist SS setup WNS 7.7 ps TNS 0.0 ps, hold WNS 31.5 ps TNS 0.0 ps
+   flat_timing: func FF setup WNS 198.2 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+   flat_timing: shift FF setup WNS 428.6 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+   flat_timing: capture FF setup WNS 428.6 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+   flat_timing: mbist FF setup WNS 198.2 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+
+On the final netlists of stripe-finish-10 and top-finish-7, the shift simulation passed 86 of 86
+chains at the top and 20 of 20 in the partition, the MBIST run wrote and read all 72 macros
+(MBIST_FAIL 0, done 5,596 cycles after the start), the four-state run left no control output
+unknown, and ``make slvt`` counted no SLVT cell in 236,841. Idle power and the shift session's IR
+were not run on this build; their figures in the README are from the build before.
