@@ -166,16 +166,16 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off (stripe-signoff-6). The top is not: its last run, top-signoff-5,
-  leaves func and mbist setup at -7.9 ps at SS on one aclk to clk path into the weight broadcast,
-  18 pins over the slew limit at SS, and the mutants bar (24 of 30) open.
-- The worst slew miss (420 ps) is at the buffer of a top chain's scan pin, which stands on the south
-  edge under ``u_stripe2`` with its buffer 140 um away in the spine, and the next (342 ps) at the
-  driver of one weight data net to ``u_stripe0`` and ``u_stripe2``. The other 16 pins were not
-  traced.
-- The clk insertion over both levels is 616.8 ps against 600 ps, and the skew 115.1 ps against
-  100 ps, because the partitions' clock pins stand 56 ps apart.
+- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-6,
+  leaves capture hold at -6.0 ps at SS on 2 endpoints (the retimed scan enable of ``u_stripe0``
+  into the register block's SE pins), 10 pins over the slew limit at SS and the mutants bar (24 of
+  30) open; func, mbist and shift meet setup and hold at every corner.
+- The slew misses (worst 352.5 ps) are at the drivers of weight data and address nets that each
+  feed two partitions' pins, and of one pixel bit into ``u_stripe0``.
+- The clk insertion over both levels is 575.6 ps and the skew 89.3 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes 316.4 ps against its
+  share of 300 ps.
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
-  gates are inferred, so the block holds 194,346 cells over all levels as top-signoff-5 counts them,
-  against the 119,000 planned.
+  gates are inferred, so the block holds 236,841 cells over both levels as ``make slvt`` counts
+  them on the final databases (physical cells included), against the 119,000 planned.
 - The open items are listed in ``signoff/pending`` with their figures.
