@@ -110,7 +110,9 @@ figures below name those runs.
        and top-finish-2; 20 of 20 and 86 of 86 again on stripe-finish-7 and top-finish-6). Sign-off
        shift and capture setup pass at both levels (+20.2 ps at SS in the partition, stripe-signoff-6;
        +60.9 ps at the top, top-signoff-5), and so does the top's hold (+13.6 ps at SS, +10.0 ps at
-       FF, top-signoff-5).
+       FF, top-signoff-5). On the rebuilt stripe-finish-10 and top-finish-7 the simulation passed 20
+       of 20 and 86 of 86 chains, shift setup is +14.3 ps (stripe-signoff-8) and +80.4 ps
+       (top-signoff-6) at SS, and the top's shift hold +21.6 ps at SS.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -124,7 +126,9 @@ figures below name those runs.
        top-signoff-2 ``make clock_report`` reads 520.7 to 613.5 ps over every register at SS, 92.8 ps
        of skew within 100 ps, and insertion 13.5 ps over its 600 ps. On stripe-finish-7 and
        top-finish-6, after the ECO's clock trim (``flow/eco_clock.tcl``), it reads 501.7 to 616.8 ps,
-       115.1 ps of skew, since the partitions' clock pins stand 56 ps apart (open).
+       115.1 ps of skew, since the partitions' clock pins stand 56 ps apart. With the trim's second
+       pass on the extraction of the ECO's first round, on stripe-finish-10 and top-finish-7, it
+       reads 486.3 to 575.6 ps, 89.3 ps of skew, within both limits.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -167,10 +171,10 @@ figures below name those runs.
      - South pins come up the centre channel and are registered where it meets the spine.
      - Pin sides in the floorplan check, which CI runs on the partition; the top's check passed on
        top-place-15 (0 ports off their side). The partitions' scan pins stand on the spine's west
-       and east edges with a buffer beside each (finding 24). The top chains' pins that stand under
-       a lower partition still have their buffers 140 um away in the spine, and the worst of them
-       misses the 320 ps slew limit (420 ps at SS, top-signoff-5). Open. A check of the port register
-       placement is planned.
+       and east edges with a buffer beside each (finding 24). The top chains' pins, which stood under
+       a lower partition and missed the 320 ps slew limit (420 ps at SS, top-signoff-5), now stand on
+       the spine's edges too (top-place-16, held there by the floorplan check), and none misses in
+       top-signoff-6. A check of the port register placement is planned.
    * - 14
      - Memory BIST leaves March data in the weight arrays, and the next frame runs on it without
        warning.
@@ -188,7 +192,10 @@ figures below name those runs.
        paths into the register interface's flops, which missed hold by 57.6 ps (top-signoff-3), now
        get hold buffers from a shift session of the ECO (``flow/eco_shift.tcl``), which runs again
        before the second round; the top meets shift and capture hold (+13.6 ps at SS, top-signoff-5),
-       and flat timing passes capture at SS and FF on stripe-finish-7 and top-finish-6.
+       and flat timing passes capture at SS and FF on stripe-finish-7 and top-finish-6. In
+       top-signoff-6, after the ECO's second clock trim, capture hold misses by 6.0 ps at SS on 2
+       endpoints (the retimed scan enable of ``u_stripe0`` into the register block's SE pins), which
+       the flow's ECO does not time, and flat timing reads the same. Open.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
