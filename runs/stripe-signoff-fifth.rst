@@ -108,8 +108,10 @@ stripe-eco-8 to stripe-eco-10 ran the ECO stage's command by hand, with a copy o
 outside the checkout, because the top's ECO stage was running on ``flow/eco.tcl`` at the time and
 OpenROAD reads a script as it runs it: an edit of that file during the top's first round had
 stopped that round at its end with an error, and the round was run again (:doc:`top-signoff-sixth`).
-The copy of stripe-eco-10 became ``flow/eco.tcl`` once the top's ECO had ended, byte for byte,
-and the partition's ECO stamp was written for it; its log of stripe-eco-8 was overwritten by
+The copy of stripe-eco-10 is the ECO script of commit 10f468d byte for byte. Commit 0d42621 then
+added a branch that runs only in the top's third round, and the partition's ECO stamp was written
+by hand for that file, dated before the ECO's database, so that ``make`` does not
+run the partition's ECO again; its log of stripe-eco-8 was overwritten by
 stripe-eco-9 and 10, and its figures above were read before that. stripe-finish-9 and
 stripe-finish-10 ran with ``make LEVEL=stripe_denoiser gds``.
 
