@@ -185,4 +185,8 @@ chains at the top and 20 of 20 in the partition, the MBIST run wrote and read al
 unknown, and ``make slvt`` counted no SLVT cell in 236,841. ``make shift_ir`` on stripe-finish-10 and top-finish-7 read 0.16% of drop (1.13 mV, VSS) at 40.38 mW
 in the partition (limit 0.8%) and 0.63% (4.40 mV, VDD) at 233.1 mW at the top (limit 1.6%).
 
+``flow/idle_power.py`` on the netlists and TT extraction of stripe-signoff-8 and top-signoff-6 read
+preview at 1080p30 at 12.63% and blanking at 7.36% of the 104.49 mW full load of standard cells,
+within 15%.
+
 ``.ci/run`` passed from a fresh clone of commit e68bb95 with an empty HOME in 1,076 s.
