@@ -25,7 +25,7 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl $(PARTITION_LEAD)
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 endif
 PYTHON_EXE ?= python3
@@ -141,10 +141,12 @@ ifeq ($(LEVEL),melodica_nr)
 	env -u CORNERS CORNER=SS openroad -no_init -exit flow/eco_clock.tcl > $(BUILD)/5_eco_clock.log 2>&1 || (tail -20 $(BUILD)/5_eco_clock.log; false)
 	@grep "^eco_clock:" $(BUILD)/5_eco_clock.log
 	for corner in SS FF; do \
-		if [ $$corner = SS ]; then from=5_2_clock.odb; to=5_2_shift_SS.odb; else from=5_2_shift_SS.odb; to=5_2_shift.odb; fi; \
+		if [ $$corner = SS ]; then from=5_2_clock.odb; to=5_2_shift_SS.odb; else from=5_2_shift_SS.odb; to=5_2_shift_FF.odb; fi; \
 		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_2_route.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_$$corner.log; exit 1); \
 		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_$$corner.log; \
 	done
+	env -u CORNERS CORNER=SS ECO_CAPTURE_FROM=5_2_shift_FF.odb ECO_CAPTURE_TO=5_2_shift.odb ECO_CAPTURE_SPEF=5_2_route.spef openroad -no_init -exit flow/eco_capture.tcl > $(BUILD)/5_eco_capture.log 2>&1 || (tail -20 $(BUILD)/5_eco_capture.log; false)
+	@grep "^eco_capture:" $(BUILD)/5_eco_capture.log
 	ECO_ROUND=1 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_1.log 2>&1 || (tail -20 $(BUILD)/5_eco_1.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_1.log | tail -2
 	EXTRACT_FROM=5_3_eco_1 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_1.log 2>&1 || (tail -20 $(BUILD)/5_extract_1.log; false)
@@ -152,10 +154,12 @@ ifeq ($(LEVEL),melodica_nr)
 	env -u CORNERS CORNER=SS ECO_CLOCK_PASS=2 openroad -no_init -exit flow/eco_clock.tcl > $(BUILD)/5_eco_clock_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_clock_2.log; false)
 	@grep "^eco_clock:" $(BUILD)/5_eco_clock_2.log
 	for corner in SS FF; do \
-		if [ $$corner = SS ]; then from=5_3_eco_1_clock.odb; to=5_3_eco_1_shift_SS.odb; else from=5_3_eco_1_shift_SS.odb; to=5_3_eco_1.odb; fi; \
+		if [ $$corner = SS ]; then from=5_3_eco_1_clock.odb; to=5_3_eco_1_shift_SS.odb; else from=5_3_eco_1_shift_SS.odb; to=5_3_eco_1_shift_FF.odb; fi; \
 		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_3_eco_1.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_2_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_2_$$corner.log; exit 1); \
 		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_2_$$corner.log; \
 	done
+	env -u CORNERS CORNER=SS ECO_CAPTURE_FROM=5_3_eco_1_shift_FF.odb ECO_CAPTURE_TO=5_3_eco_1.odb ECO_CAPTURE_SPEF=5_3_eco_1.spef openroad -no_init -exit flow/eco_capture.tcl > $(BUILD)/5_eco_capture_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_capture_2.log; false)
+	@grep "^eco_capture:" $(BUILD)/5_eco_capture_2.log
 	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_2.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_2.log | tail -2
 	EXTRACT_FROM=5_3_eco_2 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_2.log 2>&1 || (tail -20 $(BUILD)/5_extract_2.log; false)
