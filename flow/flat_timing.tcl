@@ -96,9 +96,54 @@ report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_c
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 >> $report
 puts "flat_timing: worst paths in $report"
 
-# Judge the slack, and never pass on estimated wires
+# Count the pins over their slew limit in func at SS, where sign-off judges slew. Read flat, a
+# partition's input pin is the input of the cell behind it, with the cell's own Liberty limit, where
+# the top alone reads the partition's view, which gives its input pins no limit. Each violator line
+# of the report names a pin and three figures; a line of another form stops the run
+set slew_failed 0
+if {$mode eq "func" && $corner eq "SS"} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -digits 1
+    set text [sta::redirect_string_end]
+    set slow_pins {}
+    foreach line [split $text "\n"] {
+        set line [string trim $line]
+        if {$line eq "" || [string match "max slew*" $line] || [string match "Pin *Limit*" $line]
+            || [regexp {^-+$} $line]} {
+            continue
+        }
+        if {![regexp {^(\S+)\s+([0-9.]+)\s+([0-9.]+)\s+(-[0-9.]+) \(VIOLATED\)$} $line -> pin limit slew slack]} {
+            error "flat_timing: unparsed slew report line: $line"
+        }
+        lappend slow_pins [list $pin $slew $limit]
+    }
+    set slow_pins [lsort -real -decreasing -index 1 $slow_pins]
+    if {[llength $slow_pins] > 0} {
+        lassign [lindex $slow_pins 0] pin slew limit
+        set partition_pins 0
+        foreach entry $slow_pins {
+            foreach instance $partitions {
+                if {[string match $instance/* [lindex $entry 0]]} {
+                    incr partition_pins
+                    break
+                }
+            }
+        }
+        puts [format "flat_timing: func SS slew, %d pins over their limit, %d of them inside a partition, worst %.1f ps at %s (limit %.1f ps)" \
+            [llength $slow_pins] $partition_pins $slew $pin $limit]
+        set slew_failed 1
+    } else {
+        puts "flat_timing: func SS slew, no pin over its limit"
+    }
+}
+
+# Judge the slack and the slew, and never pass on estimated wires
 if {$setup_worst < 0 || $hold_worst < 0} {
     puts "flat_timing: FAIL, negative slack in $mode at $corner"
+    exit 1
+}
+if {$slew_failed} {
+    puts "flat_timing: FAIL, slew over the limit in $mode at $corner"
     exit 1
 }
 if {$estimate} {
