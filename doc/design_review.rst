@@ -112,7 +112,9 @@ figures below name those runs.
        +60.9 ps at the top, top-signoff-5), and so does the top's hold (+13.6 ps at SS, +10.0 ps at
        FF, top-signoff-5). On the rebuilt stripe-finish-10 and top-finish-7 the simulation passed 20
        of 20 and 86 of 86 chains, shift setup is +14.3 ps (stripe-signoff-8) and +80.4 ps
-       (top-signoff-6) at SS, and the top's shift hold +21.6 ps at SS.
+       (top-signoff-6) at SS, and the top's shift hold +21.6 ps at SS. On top-finish-8 the
+       simulation passed 86 of 86 chains, and top-signoff-7 reads shift setup +76.8 ps and hold
+       +18.8 ps at SS.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -128,7 +130,8 @@ figures below name those runs.
        top-finish-6, after the ECO's clock trim (``flow/eco_clock.tcl``), it reads 501.7 to 616.8 ps,
        115.1 ps of skew, since the partitions' clock pins stand 56 ps apart. With the trim's second
        pass on the extraction of the ECO's first round, on stripe-finish-10 and top-finish-7, it
-       reads 486.3 to 575.6 ps, 89.3 ps of skew, within both limits.
+       reads 486.3 to 575.6 ps, 89.3 ps of skew, within both limits, and on top-finish-8 487.1 to
+       574.2 ps, 87.1 ps of skew.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -193,9 +196,12 @@ figures below name those runs.
        get hold buffers from a shift session of the ECO (``flow/eco_shift.tcl``), which runs again
        before the second round; the top meets shift and capture hold (+13.6 ps at SS, top-signoff-5),
        and flat timing passes capture at SS and FF on stripe-finish-7 and top-finish-6. In
-       top-signoff-6, after the ECO's second clock trim, capture hold misses by 6.0 ps at SS on 2
+       top-signoff-6, after the ECO's second clock trim, capture hold missed by 6.0 ps at SS on 2
        endpoints (the retimed scan enable of ``u_stripe0`` into the register block's SE pins), which
-       the flow's ECO does not time, and flat timing reads the same. Open.
+       the flow's ECO did not time. The ECO now repairs hold at the SE pins in capture at SS before
+       its first two rounds (``flow/eco_capture.tcl``), and top-signoff-7 meets capture hold (+18.8
+       ps at SS, +9.9 ps at FF), as flat timing does at SS and FF on stripe-finish-10 and
+       top-finish-8.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
@@ -305,7 +311,13 @@ all three await the same review as the plan.
        Below the partitions, where no cell can stand, the scan nets rose about 140 um on M7 without
        a buffer and reached the spine at up to 533 ps against the slew limit of 320 ps
        (top-signoff-4b).
-     - Fixed in the top's floorplan. With every south pin around the channel, global route
-       overflowed along the south edge (top-grt-1 to top-grt-3). With the scan pins on the spine's
-       edges, each has a buffer beside it and global route has no overflow (top-grt-13). The
-       floorplan check holds each pin to its side.
+     - Fixed in the top's floorplan for the drivers. With every south pin around the channel, global
+       route overflowed along the south edge (top-grt-1 to top-grt-3). With the scan pins on the
+       spine's edges, each has a buffer beside it and global route has no overflow (top-grt-13). The
+       floorplan check holds each pin to its side. Open at the far end: the east column's scan nets
+       run about 265 um along the spine from the buffer at the die's edge to the pins of
+       ``u_stripe3`` and ``u_stripe1`` beside the centre channel, and flat timing on
+       stripe-finish-10 and top-finish-8 reads their slew at the partition's first cell at up to
+       1,400.5 ps against 320 ps (561 pins over in all, most of them weight data pins). The
+       partition's views give their input pins no slew limit, so neither the flow nor sign-off at
+       the top sees it; the views now carry one, not yet run to routing.

@@ -166,16 +166,19 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-6,
-  leaves capture hold at -6.0 ps at SS on 2 endpoints (the retimed scan enable of ``u_stripe0``
-  into the register block's SE pins), 10 pins over the slew limit at SS and the mutants bar (24 of
-  30) open; func, mbist and shift meet setup and hold at every corner.
-- The slew misses (worst 352.5 ps) are at the drivers of weight data and address nets that each
-  feed two partitions' pins, and of one pixel bit into ``u_stripe0``.
-- The clk insertion over both levels is 575.6 ps and the skew 89.3 ps, within 600 and 100 ps; the
-  trunk to the partitions' clock pins, measured behind their gates, takes 316.4 ps against its
+- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-7,
+  meets setup and hold in every mode at every corner and the slew limit at every driver, and leaves
+  the mutants bar (24 of 30) open.
+- Sign-off does not judge the slew at the partitions' input pins, since the partition's views give
+  them no limit: flat timing reads 561 pins over 320 ps at the cells behind them, up to 1,400.5 ps
+  (``u_stripe3/input7164/A``), on the weight data nets into two partitions and the east column's
+  scan nets, which run about 265 um along the spine. The partition was signed off with a BUFx2
+  driving each input. The views now give each input pin a limit of 320 ps; the top has not yet
+  been built on them to routing.
+- The clk insertion over both levels is 574.2 ps and the skew 87.1 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes 315.0 ps against its
   share of 300 ps.
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
-  gates are inferred, so the block holds 236,841 cells over both levels as ``make slvt`` counts
+  gates are inferred, so the block holds 236,902 cells over both levels as ``make slvt`` counts
   them on the final databases (physical cells included), against the 119,000 planned.
 - The open items are listed in ``signoff/pending`` with their figures.

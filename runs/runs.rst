@@ -1430,6 +1430,66 @@ Area is the design area as OpenROAD reports it, with its utilisation of the core
      - 0 router markers, 0 DRC markers
      - 79.3%
      - :doc:`top-signoff-sixth`
+   * - top-cts-14
+     - melodica_nr
+     - tree and repair on the views of stripe-finish-10 (placement top-place-16 kept), 3,246 cells added
+     - -22.9 (SS), +144.2 (FF)
+     - -163.4
+     - +10.4 (SS), +10.0 (FF)
+     - not run
+     - not run
+     - 160,386, 79%
+     - :doc:`top-signoff-seventh`
+   * - top-grt-15
+     - melodica_nr
+     - global route with repair, 97 cells added
+     - -2.4 (SS), +159.6 (FF)
+     - -2.4
+     - +3.0 (SS), +10.0 (FF)
+     - 0
+     - not run
+     - not reported
+     - :doc:`top-signoff-seventh`
+   * - top-route-7
+     - melodica_nr
+     - detailed route
+     - not reported
+     - not reported
+     - not reported
+     - 0
+     - 9 after the last iteration
+     - not reported
+     - :doc:`top-signoff-seventh`
+   * - top-eco-9
+     - melodica_nr
+     - ECO with slew sizing and capture hold at the SE pins before rounds 1 and 2 (commit 384a4af): clock trim pass 1 (8 stages), shift hold (276 and 111 buffers), 243 cells sized up and 4 SE hold buffers, round 1 (1,919 hold buffers), clock trim pass 2 (3 stages out), shift hold (14 and 12), 51 cells sized up, round 2 (265 hold buffers), round 3 (43 hold buffers); every round routed to 0 violations
+     - +14.6 (SS) before round 1, -14.1 before round 2, +16.2 before round 3
+     - 0.0 before round 3
+     - -21.5 (SS), -6.9 (FF) before round 1; +10.8 (SS), -1.0 (FF) before round 3
+     - not reported
+     - 0
+     - not reported
+     - :doc:`top-signoff-seventh`
+   * - top-finish-8
+     - melodica_nr
+     - fill, extraction and GDS of top-eco-9
+     - +20.8 (SS), +187.0 (FF)
+     - 0.0
+     - +18.9 (SS), +18.4 (FF)
+     - not reported
+     - 0
+     - 160,620, 79%
+     - :doc:`top-signoff-seventh`
+   * - top-signoff-7
+     - melodica_nr
+     - signoff run, every check, on top-finish-8 with stripe-signoff-8 in place: SIGNOFF FAIL, 26 passed; slack and electrical failed only on their stale pending rows, and passed once those were removed (``--only slack,electrical``); open: mutants (24 of 30)
+     - +20.8 (SS func and mbist), +76.8 (SS shift and capture)
+     - 0.0
+     - +18.8 (SS capture), +9.9 (FF shift)
+     - 0
+     - 0 router markers, 0 DRC markers
+     - 79%
+     - :doc:`top-signoff-seventh`
 
 Runs stripe-place-2 to stripe-place-8 are one series of RTL fixes on the same flow. stripe-place-12
 is the partition at commit 532ac50, placed twice, in the working tree and in a fresh clone through
@@ -1475,6 +1535,10 @@ Commit c1287ec changes the clock-tree script and the clock-gate procedures only 
 at the top, so the partition's tree and finishing stamps were brought up to date without a rebuild.
 Its abstract stage ran again for the new insertion file and wrote the same LEF and Liberty views,
 byte for byte. top-place-15 on ran with ``make LEVEL=melodica_nr gds`` at that commit.
+
+top-cts-14 to top-finish-8 ran with ``make LEVEL=melodica_nr gds`` at commit 384a4af, and
+top-signoff-7 at commit d595f1a, whose flow files are those of 384a4af; :doc:`top-signoff-seventh`
+says which stages the stamps kept.
 
 stripe-place-18 to stripe-signoff-8 and top-place-16 to top-signoff-6 ran on a new build machine,
 where the build folder of the runs before was not kept; :doc:`stripe-signoff-fifth` and
