@@ -94,8 +94,9 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 	openroad -no_init -exit flow/pdn_$(SHORT).tcl > $(BUILD)/3_pdn.log 2>&1 || (tail -20 $(BUILD)/3_pdn.log; false)
 	@grep "PSM-0040" $(BUILD)/3_pdn.log
 
-$(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb
-	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/fanout_tree.tcl flow/port_buffers.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb)
+# Placement times and repairs with the partition's slow view, so the top's placement stamp hashes it
+$(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb $(ABSTRACT)
+	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/fanout_tree.tcl flow/port_buffers.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb $(ABSTRACT))
 
 # Fail on a constraint that matches nothing, which OpenSTA only warns about
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp

@@ -32,6 +32,23 @@ if {$corner eq "SS"} {
 }
 write_timing_model -library_name stripe_denoiser_$role -cell_name stripe_denoiser $out/stripe_denoiser_$role.lib
 
+# Give every input pin the slew limit of the cell behind it, the kit's default of 320 ps at every
+# corner, which the timing model leaves out: without it, the top times the pins with no limit, and
+# its long nets reached the partitions' pins at up to 1,345.5 ps at SS while each driver's own pin
+# met the limit (557 pins over 320 ps on the second ECO round's extraction of top-eco-9)
+set input_slew_limit 320
+set handle [open $out/stripe_denoiser_$role.lib]
+set text [read $handle]
+close $handle
+set limited [regsub -all {(\n(\s*)direction : input;)} $text "\\1\n\\2max_transition : $input_slew_limit;" text]
+if {$limited == 0} {
+    error "abstract: no input pin in the $role view"
+}
+set handle [open $out/stripe_denoiser_$role.lib w]
+puts -nonewline $handle $text
+close $handle
+puts "abstract: $role view: $limited input pins limited to a slew of $input_slew_limit ps"
+
 # Read back a view's clock pin load and its slowest clock-to-output at the smallest load
 proc view_figures {path} {
     set clock_load ""
