@@ -95,7 +95,12 @@ each of their 323 input pins (``flow/abstract.tcl``) and ran the top from its fl
 route: the tree stage then found 464 slew misses (19 without the limit) and repaired them, the
 top's registers came 45 ps later (587.7 to 671.1 ps after the tree, against 543.5 to 610.4 ps), and
 global route read SS setup -38.3 ps (-2.4 ps without). That run was stopped at global route, as
-setup is not near enough to route; its placement added 1,559 buffers against 1,525.
+setup is not near enough to route; its placement added 1,559 buffers against 1,525. Its placement
+log shows a difference to look at first: the detailed placement's improvement step raised the
+wire length from 289,509 to 323,836 um (+11.9%, +20.9% in x), where in top-place-16 the same step
+lowered it from 288,481 to 280,498 um (-2.8%). The views' limit was then committed (commit
+c64173a) with the top's placement stamp hashing the views, so that ``make`` builds the top again on
+them; that build has not been run.
 
 Sign-off
 --------
