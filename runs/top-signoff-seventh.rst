@@ -188,3 +188,7 @@ word (MBIST_FAIL 0, done 5,596 cycles after the start), the four-state run left 
 output unknown (``gate: unknown PASS``), and ``make slvt`` counted no SLVT cell. ``make shift_ir``
 read 0.16% of drop (1.13 mV, VSS) at 40.38 mW in the partition, as before, and 0.63% (4.41 mV, VDD)
 at 233.1 mW at the top.
+
+``make idle_power`` on the netlists and TT extraction of stripe-signoff-8 and top-signoff-7 read
+preview at 1080p30 at 12.63% and blanking at 7.36% of the 104.50 mW full load of standard cells,
+within 15%.
