@@ -28,8 +28,8 @@ timing's new slew count; the partition's views give their input pins no limit). 
 a slew limit on the views' input pins, is committed after top-signoff-7 and not yet run to routing
 (a trial reached global route at -38.3 ps of setup at SS), so `make` at the last commit builds both
 views and the top again and its results are not those of the tables here. The own clock script
-passes (574.2 ps of insertion, 87.1 ps of skew); the top's trunk takes 315.0 ps of the
-specification's 300 ps share. Flat timing meets setup and hold in every mode at SS and FF and fails
+passes (574.2 ps of insertion, 87.1 ps of skew); the top's trunk takes 315.0 ps against the
+specification's share of 300 ps. Flat timing meets setup and hold in every mode at SS and FF and fails
 on that slew. The records are
 [runs/stripe-signoff-fifth.rst](runs/stripe-signoff-fifth.rst) and
 [runs/top-signoff-seventh.rst](runs/top-signoff-seventh.rst). The RTL is frozen at commit f8c2041, with
