@@ -102,6 +102,14 @@ lowered it from 288,481 to 280,498 um (-2.8%). The views' limit was then committ
 c64173a) with the top's placement stamp hashing the views, so that ``make`` builds the top again on
 them; that build has not been run.
 
+A second trial in the same working tree, on the same limited views, ran the top's placement without
+``improve_placement`` (the stage commands by hand, with a copy of ``flow/place.tcl`` that leaves that
+step out), then the tree and global route: the tree added 3,392 cells (SS setup -1.3 ps, hold +12.7
+ps; the top's registers at 584.2 to 643.3 ps, mean 604.4 ps), and global route read SS setup +10.3
+ps, hold +20.4 ps, FF setup +163.9 ps, hold +10.1 ps, with no overflow (M7 at 0.02%). The placement
+improvement step on the top is therefore the next change to make; ``flow/place.tcl`` serves the
+partition too, whose stages would then run again, so the change has not been committed.
+
 Sign-off
 --------
 

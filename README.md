@@ -26,7 +26,8 @@ gate-level runs and IR pass. A probe found a miss that sign-off does not judge: 
 partitions' input pins see slews over the 320 ps limit, up to 1,400.5 ps, from long top nets (flat
 timing's new slew count; the partition's views give their input pins no limit). The flow's fix,
 a slew limit on the views' input pins, is committed after top-signoff-7 and not yet run to routing
-(a trial reached global route at -38.3 ps of setup at SS), so `make` at the last commit builds both
+(a trial reached global route at -38.3 ps of setup at SS, and +10.3 ps with the top's placement
+improvement step left out, which is not yet committed), so `make` at the last commit builds both
 views and the top again and its results are not those of the tables here. The own clock script
 passes (574.2 ps of insertion, 87.1 ps of skew); the top's trunk takes 315.0 ps against the
 specification's share of 300 ps. Flat timing meets setup and hold in every mode at SS and FF and fails
