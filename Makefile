@@ -27,6 +27,9 @@ ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
 ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
+PLACE_SCRIPT := flow/place_top.tcl
+else
+PLACE_SCRIPT := flow/place.tcl
 endif
 PYTHON_EXE ?= python3
 
@@ -96,12 +99,12 @@ $(BUILD)/3_pdn.odb: $(BUILD)/pdn.stamp
 
 # Placement times and repairs with the partition's slow view, so the top's placement stamp hashes it
 $(BUILD)/place.stamp: FORCE $(BUILD)/3_pdn.odb $(ABSTRACT)
-	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/fanout_tree.tcl flow/port_buffers.tcl flow/place.tcl $(SDC) $(BUILD)/3_pdn.odb $(ABSTRACT))
+	$(call stamp,$@,$(SCRIPTS) flow/scan_stitch.tcl flow/fanout_tree.tcl flow/port_buffers.tcl flow/place.tcl $(filter-out flow/place.tcl,$(PLACE_SCRIPT)) $(SDC) $(BUILD)/3_pdn.odb $(ABSTRACT))
 
 # Fail on a constraint that matches nothing, which OpenSTA only warns about
 $(BUILD)/4_place.odb: $(BUILD)/place.stamp
 	@echo "place: $(LEVEL)"
-	QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/place.tcl > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
+	QT_QPA_PLATFORM=offscreen openroad -no_init -exit $(PLACE_SCRIPT) > $(BUILD)/4_place.log 2>&1 || (tail -20 $(BUILD)/4_place.log; false)
 	@! grep -E "STA-0(349|351|354|361|363|366)" $(BUILD)/4_place.log
 	@grep -E "^(worst slack|tns|Design area|place:)" $(BUILD)/4_place.log
 
