@@ -120,10 +120,12 @@ for {set step 0} {$step < 6} {incr step} {
         if {[get_property [get_pins $pin_name] direction] ne "output"} {
             continue
         }
-        set inst [$block findInst [file dirname $pin_name]]
-        if {$inst eq "NULL"} {
+        # Find the cell through the timer, since the database keeps a bus bit's brackets escaped
+        set cells [get_cells -quiet -of_objects [get_pins $pin_name]]
+        if {[llength $cells] != 1} {
             error "eco_capture: no cell for the slow driver $pin_name"
         }
+        set inst [sta::sta_to_db_inst [lindex $cells 0]]
         if {[step_up $inst]} {
             incr grown
             dict set resized [$inst getName] [[$inst getMaster] getName]
