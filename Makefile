@@ -25,7 +25,7 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl $(PARTITION_LEAD)
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl flow/eco_route.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 PLACE_SCRIPT := flow/place_top.tcl
 else
@@ -168,10 +168,24 @@ ifeq ($(LEVEL),melodica_nr)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_2.log | tail -2
 	EXTRACT_FROM=5_3_eco_2 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_2.log 2>&1 || (tail -20 $(BUILD)/5_extract_2.log; false)
 	ECO_ROUND=3 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
+	cp $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_3.odb
+	EXTRACT_FROM=5_3_eco_3 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_3.log 2>&1 || (tail -20 $(BUILD)/5_extract_3.log; false)
+	for corner in SS FF; do \
+		if [ $$corner = SS ]; then from=5_3_eco_3.odb; to=5_3_eco_3_shift_SS.odb; else from=5_3_eco_3_shift_SS.odb; to=5_3_eco_3_shift_FF.odb; fi; \
+		env -u CORNERS CORNER=$$corner ECO_SHIFT_FROM=$$from ECO_SHIFT_TO=$$to ECO_SHIFT_SPEF=5_3_eco_3.spef openroad -no_init -exit flow/eco_shift.tcl > $(BUILD)/5_eco_shift_3_$$corner.log 2>&1 || (tail -20 $(BUILD)/5_eco_shift_3_$$corner.log; exit 1); \
+		grep -E "^(eco_shift:|corner)" $(BUILD)/5_eco_shift_3_$$corner.log; \
+	done
+	@if grep -q "^eco_shift: .*, 0 hold buffers added" $(BUILD)/5_eco_shift_3_SS.log && grep -q "^eco_shift: .*, 0 hold buffers added" $(BUILD)/5_eco_shift_3_FF.log; then \
+		echo "eco: the last shift pass added nothing, the third round's database stands"; \
+	else \
+		ECO_ROUTE_FROM=5_3_eco_3_shift_FF.odb ECO_ROUTE_TO=5_3_eco.odb openroad -no_init -exit flow/eco_route.tcl > $(BUILD)/5_eco_route.log 2>&1 || (tail -20 $(BUILD)/5_eco_route.log; exit 1); \
+		grep -E "^eco_route:|Number of violations" $(BUILD)/5_eco_route.log | tail -2; \
+	fi
 else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
-endif
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
+endif
 
 $(BUILD)/finish.stamp: FORCE $(BUILD)/5_3_eco.odb
 	$(call stamp,$@,$(SCRIPTS) flow/finish.tcl flow/flow_constraints.tcl flow/report.tcl flow/clock_gates.tcl $(SDC) $(BUILD)/5_3_eco.odb)
