@@ -318,6 +318,6 @@ all three await the same review as the plan.
        run about 265 um along the spine from the buffer at the die's edge to the pins of
        ``u_stripe3`` and ``u_stripe1`` beside the centre channel, and flat timing on
        stripe-finish-10 and top-finish-8 reads their slew at the partition's first cell at up to
-       1,400.5 ps against 320 ps (561 pins over in all, most of them weight data pins). The
-       partition's views give their input pins no slew limit, so neither the flow nor sign-off at
-       the top sees it; the views now carry one, not yet run to routing.
+       1,400.5 ps against 320 ps (561 pins over in all, most of them weight data pins), since the
+       partition's views gave their input pins no slew limit. The views now give each input pin
+       320 ps, and on stripe-finish-10 and top-finish-10 flat timing finds no pin over its limit.

@@ -166,17 +166,16 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-7,
-  meets setup and hold in every mode at every corner and the slew limit at every driver, and leaves
-  the mutants bar (24 of 30) open.
-- Sign-off does not judge the slew at the partitions' input pins, since the partition's views give
-  them no limit: flat timing reads 561 pins over 320 ps at the cells behind them, up to 1,400.5 ps
-  (``u_stripe3/input7164/A``), on the weight data nets into two partitions and the east column's
-  scan nets, which run about 265 um along the spine. The partition was signed off with a BUFx2
-  driving each input. The views now give each input pin a limit of 320 ps; the top has not yet
-  been built on them to routing.
-- The clk insertion over both levels is 574.2 ps and the skew 87.1 ps, within 600 and 100 ps; the
-  trunk to the partitions' clock pins, measured behind their gates, takes 315.0 ps against its
+- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-9,
+  meets setup and hold in every mode at every corner and the slew limit at every pin, fails routing
+  and DRC on one M4 spacing fault beside the VDD rail (net ``_09622_`` at 398.42, 215.17 um) that
+  the ECO's last reroute left, and leaves the mutants bar (24 of 30) open.
+- The partition's views give each input pin a slew limit of 320 ps, so the top's flow and sign-off
+  judge the far ends of its long nets into the partitions; flat timing on stripe-finish-10 and
+  top-finish-10 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
+  input.
+- The clk insertion over both levels is 570.7 ps and the skew 71.0 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes 311.5 ps against its
   share of 300 ps.
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
   gates are inferred, so the block holds 236,902 cells over both levels as ``make slvt`` counts
