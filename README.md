@@ -129,7 +129,6 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 17 minutes 15 seconds
-on 15 cores at commit c64173a, from a fresh clone with an empty HOME, and passed (at commit 29e6823,
-beside the top's build, 20 minutes 5 seconds); the top's mutants check stays open there at 24 of
-30, which the pending list holds. The commits after it change only the records and documents.
+`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 12 minutes 50 seconds
+on 15 cores at commit 3329ac6, from a fresh clone with an empty HOME, and passed; the top's mutants
+check stays open there at 24 of 30, which the pending list holds. The commits after it change only the records and documents.
