@@ -25,7 +25,7 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl flow/eco_route.tcl $(PARTITION_LEAD)
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl flow/eco_route.tcl flow/route_check.tcl flow/eco_drc.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 PLACE_SCRIPT := flow/place_top.tcl
 else
@@ -182,6 +182,14 @@ ifeq ($(LEVEL),melodica_nr)
 		ECO_ROUTE_FROM=5_3_eco_3_shift_FF.odb ECO_ROUTE_TO=5_3_eco.odb openroad -no_init -exit flow/eco_route.tcl > $(BUILD)/5_eco_route.log 2>&1 || (tail -20 $(BUILD)/5_eco_route.log; exit 1); \
 		grep -E "^eco_route:|Number of violations" $(BUILD)/5_eco_route.log | tail -2; \
 	fi
+	cp $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_4.odb
+	ROUTE_CHECK_FROM=5_3_eco_4.odb ROUTE_CHECK_REPORT=5_3_eco_check.rpt openroad -no_init -exit flow/route_check.tcl > $(BUILD)/5_route_check.log 2>&1 || (tail -20 $(BUILD)/5_route_check.log; false)
+	@grep "^route_check:" $(BUILD)/5_route_check.log
+	ECO_DRC_FROM=5_3_eco_4.odb ECO_DRC_REPORT=5_3_eco_check.rpt ECO_DRC_TO=5_3_eco.odb openroad -no_init -exit flow/eco_drc.tcl > $(BUILD)/5_eco_drc.log 2>&1 || (tail -20 $(BUILD)/5_eco_drc.log; false)
+	@grep -E "^eco_drc:|Number of violations" $(BUILD)/5_eco_drc.log | tail -12
+	ROUTE_CHECK_FROM=5_3_eco.odb ROUTE_CHECK_REPORT=5_3_eco_check_2.rpt openroad -no_init -exit flow/route_check.tcl > $(BUILD)/5_route_check_2.log 2>&1 || (tail -20 $(BUILD)/5_route_check_2.log; false)
+	@grep "^route_check:" $(BUILD)/5_route_check_2.log
+	@grep -A2 "violation type" $(BUILD)/5_3_eco_check_2.rpt | grep -B1 -A1 "srcs: net:[^ ]* [a-z]*:" || echo "route_check: no marker between two sources left"
 else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
