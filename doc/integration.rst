@@ -166,18 +166,18 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-9,
-  meets setup and hold in every mode at every corner and the slew limit at every pin, fails routing
-  and DRC on one M4 spacing fault beside the VDD rail (net ``_09622_`` at 398.42, 215.17 um) that
-  the ECO's last reroute left, and leaves the mutants bar (24 of 30) open.
+- The partition is signed off (stripe-signoff-8). The top is not: its last run, top-signoff-10,
+  passes every check but one, with setup and hold met in every mode at every corner, the slew limit
+  met at every pin, and routing and DRC clean; the mutants bar (24 of 30 against 26) stays open.
 - The partition's views give each input pin a slew limit of 320 ps, so the top's flow and sign-off
   judge the far ends of its long nets into the partitions; flat timing on stripe-finish-10 and
-  top-finish-10 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
+  top-finish-11 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
   input.
-- The clk insertion over both levels is 570.7 ps and the skew 71.0 ps, within 600 and 100 ps; the
-  trunk to the partitions' clock pins, measured behind their gates, takes 311.5 ps against its
-  share of 300 ps.
+- The clk insertion over both levels is 569.2 ps and the skew 69.1 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes 309.9 ps against its
+  share of 300 ps (top-finish-11).
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
-  gates are inferred, so the block holds 236,902 cells over both levels as ``make slvt`` counts
-  them on the final databases (physical cells included), against the 119,000 planned.
+  gates are inferred, so the block holds 237,385 cells over both levels as ``make slvt`` counts
+  them on the final netlists of stripe-finish-10 and top-finish-11 (physical cells included),
+  against the 119,000 planned.
 - The open items are listed in ``signoff/pending`` with their figures.
