@@ -141,6 +141,27 @@ On top-signoff-10's parasitics and final netlist, with stripe-finish-10's:
    gate: unknown PASS
    slvt: PASS, at most 0.00% SLVT against 28%   (237,385 cells)
 
+``make shift_ir`` on the same final databases (sign-off's power and IR drop on the shift session, in
+folders of their own):
+
+.. code-block:: text
+
+   stripe_denoiser_shift  power total | 40.38 mW on the run test=shift, mode shift, corner TT
+   stripe_denoiser_shift  ir drop/VSS | 0.16143 % (at most 0.8), 1.13 mV at macro_clock_buffer_10 (180.009, 68.04)
+   melodica_nr_shift      power total | 233.1 mW on the run test=shift, mode shift, corner TT
+   melodica_nr_shift      ir drop/VDD | 0.62886 % (at most 1.6), 4.4 mV at clock_port_buffer_0 (273.132, 1.35)
+
+``make idle_power`` on top-signoff-10's and stripe-signoff-8's netlists with their TT extraction:
+
+.. code-block:: text
+
+   idle: full_load     104.484 mW standard cells (clock network 28.278, sequential 55.450, combinational 20.757), SRAMs 34.180 mW apart; activity on 100.0% of 845752 pins
+   idle: blanking        7.646 mW standard cells (clock network 2.862, sequential 3.590, combinational 1.194), SRAMs 9.281 mW apart; activity on 100.0% of 845752 pins
+   idle: preview at 1080p30 is one row of 4000 cycles in every 32730: 13.155 mW
+   idle: preview is 12.59% of full load, within the limit of 15%
+   idle: blanking is 7.32% of full load, within the limit of 15%
+   idle: PASS
+
 Every flat timing run passes, at SS and FF in every mode, with no pin over its slew limit. The
 partitions' clock pins stand at 293.5 to 309.9 ps, so the top's trunk stays 9.9 ps over the
 specification's share of 300 ps while insertion and skew meet their limits; that row stays on the

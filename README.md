@@ -71,7 +71,7 @@ the clock uncertainty.
 | Partition static IR | 0.8% | 0.57% (3.98 mV, VSS) at 52.63 mW | stripe-signoff-8 | met |
 | Top static IR | 1.6% | 0.62% (4.32 mV); sign-off 1.6d states 239 mW for the workload at TT, each partition counted at the 52.63 mW of its own run | top-signoff-10 | met |
 | Static IR on the shift workload | the same limits | partition 0.16% (1.13 mV) at 40.38 mW; top 0.63% (4.40 mV) at 233.1 mW | `make shift_ir` on stripe-finish-10 and top-finish-11 | met |
-| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.63%, blanking 7.36% of the 104.50 mW full load, on the final netlists with TT extraction; not run again on top-finish-10 | `make idle_power` on stripe-signoff-8 and top-signoff-7 | met on top-signoff-7's netlists |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.59%, blanking 7.32% of the 104.48 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-8 and top-signoff-10 | met |
 | Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-8, top-signoff-7 | met |
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-8, top-signoff-10 | open at the top |
 | Bench run time | all runs under 40 s | 29.3 s of RTL simulation for the twelve runs, as sign-off reports it | top-signoff-5 | met |
