@@ -194,6 +194,30 @@ module melodica_tb;
   int in_row_cycle [0:MAX_ROWS-1];
   real input_rate_min = 1.0e9;
 
+  // partition clock edges, counted at each partition's clock pin
+  int stripe0_edges = 0;
+  int stripe1_edges = 0;
+  int stripe2_edges = 0;
+  int stripe3_edges = 0;
+  int row_partition_edges [0:MAX_ROWS-1][0:3];
+  int last_weight_write_cycle = 0;
+
+  always @(posedge dut.u_stripe0.clk) begin
+    stripe0_edges <= stripe0_edges + 1;
+  end
+
+  always @(posedge dut.u_stripe1.clk) begin
+    stripe1_edges <= stripe1_edges + 1;
+  end
+
+  always @(posedge dut.u_stripe2.clk) begin
+    stripe2_edges <= stripe2_edges + 1;
+  end
+
+  always @(posedge dut.u_stripe3.clk) begin
+    stripe3_edges <= stripe3_edges + 1;
+  end
+
   // output progress
   logic m_fire = 1'b0;
   int out_frame = -1;
@@ -475,6 +499,7 @@ module melodica_tb;
         if (packet_row[drive_packet] >= 0) begin
           global_row = frame_row_base[frame_index] + packet_row[drive_packet];
           in_row_cycle[global_row] = cycle;
+          row_partition_edges[global_row] = '{stripe0_edges, stripe1_edges, stripe2_edges, stripe3_edges};
           if (packet_row[drive_packet] == 0) begin
             frame_start_cycle[frame_index] = cycle;
           end
@@ -1160,6 +1185,7 @@ module melodica_tb;
       reg_write(REG_WEIGHT_DATA + 8'(4 * part), weight_mem[set * SET_LINES + word * 8 + part]);
     end
     reg_write(REG_WEIGHT_ADDR, 32'(word));
+    last_weight_write_cycle = cycle;
     bank_valid[1 - active_bank] = 1'b0;
     if (check_weight_pending) begin
       reg_read(REG_STATUS, status);
@@ -1372,6 +1398,80 @@ module melodica_tb;
     start_up();
     run_frames(0, frames - 1);
     finish_stream();
+  endtask
+
+  // Hold the partition clock gates to the idle rule of the Melodica-NR specification (Clocks and
+  // resets, Row slots). In a run from reset, a stripe that no frame uses must take no clock edge
+  // while no weight word, BIST or reset is pending. A used stripe gets one slot of 3,984 cycles in
+  // each 4,000-cycle row period of the first frame, and the first slot starts only once row 0 is
+  // complete, W cycles after its first pixel. The gate moves on groups of four, so with one group of
+  // slack at each end of a slot the partition is stopped for at least W - 4 cycles before that slot
+  // and 8 cycles of each 16-cycle slot change.
+  task automatic check_preview_clocks();
+    int partition_edges [0:3];
+    int widest;
+    int first_row;
+    int last_row;
+    int edges;
+    int periods;
+    int span;
+    int limit;
+
+    // Find the stripes that no frame uses
+    widest = 0;
+    for (int frame_index = 0; frame_index < frames; frame_index++) begin
+      if (frame_width[frame_index] > widest) begin
+        widest = frame_width[frame_index];
+      end
+    end
+    first_row = frame_row_base[0];
+    if (last_weight_write_cycle >= in_row_cycle[first_row]) begin
+      fail($sformatf("the preview case writes weights at cycle %0d, after its first frame began at cycle %0d",
+                     last_weight_write_cycle, in_row_cycle[first_row]));
+    end
+
+    // Count edges from the first input beat to the end of the stream
+    partition_edges = '{stripe0_edges, stripe1_edges, stripe2_edges, stripe3_edges};
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      partition_edges[stripe] = partition_edges[stripe] - row_partition_edges[first_row][stripe];
+    end
+    $display("progress: clock edges at u_stripe0 to u_stripe3 from cycle %0d to %0d: %0d %0d %0d %0d",
+             in_row_cycle[first_row], cycle, partition_edges[0], partition_edges[1], partition_edges[2],
+             partition_edges[3]);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      if (960 * stripe >= widest && partition_edges[stripe] != 0) begin
+        fail($sformatf("u_stripe%0d, which no frame uses, took %0d clock edges from cycle %0d to %0d",
+                       stripe, partition_edges[stripe], in_row_cycle[first_row], cycle));
+      end
+    end
+
+    // Bound the used stripes over the row periods of the first frame
+    last_row = first_row + frame_height[0] - 1;
+    periods = frame_height[0] - 1;
+    span = in_row_cycle[last_row] - in_row_cycle[first_row];
+    if (span != periods * ROW_PERIOD) begin
+      fail($sformatf("rows 0 to %0d of frame 0 took %0d cycles, expected %0d", periods, span, periods * ROW_PERIOD));
+    end
+    limit = span - (frame_width[0] - 4) - 8 * (periods - 1);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      if (960 * stripe < frame_width[0]) begin
+        edges = row_partition_edges[last_row][stripe] - row_partition_edges[first_row][stripe];
+        $display("progress: u_stripe%0d took %0d clock edges in %0d row periods of frame 0, limit %0d",
+                 stripe, edges, periods, limit);
+        if (edges > limit) begin
+          fail($sformatf("u_stripe%0d took %0d clock edges in %0d row periods of frame 0, limit %0d",
+                         stripe, edges, periods, limit));
+        end
+      end
+    end
+  endtask
+
+  // run: preview frames that leave the upper stripes unused
+  task automatic run_preview();
+    start_up();
+    run_frames(0, frames - 1);
+    finish_stream();
+    check_preview_clocks();
   endtask
 
   // Check reserved addresses, read-only registers and write strobes
@@ -2098,8 +2198,9 @@ module melodica_tb;
 
     if (test_name == "workload") begin
       run_workload();
-    end else if (test_name == "preview" || test_name == "sizes" || test_name == "identity"
-                 || test_name == "malformed") begin
+    end else if (test_name == "preview") begin
+      run_preview();
+    end else if (test_name == "sizes" || test_name == "identity" || test_name == "malformed") begin
       run_plain();
     end else if (test_name == "switch") begin
       run_switch();
