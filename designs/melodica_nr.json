@@ -61,6 +61,7 @@
   "bench": {
     "top": "melodica_tb",
     "files": [
+      "tb/partition_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

@@ -49,6 +49,7 @@
       "rtl/top/row_splitter.sv",
       "rtl/top/weight_broadcast.sv",
       "rtl/top/melodica_nr.sv",
+      "tb/partition_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

@@ -194,7 +194,8 @@ module melodica_tb;
   int in_row_cycle [0:MAX_ROWS-1];
   real input_rate_min = 1.0e9;
 
-  // partition clock edges, counted at each partition's clock pin
+  // partition clock edges, counted at each partition's clock pin by a probe bound into every
+  // stripe_denoiser instance
   int stripe0_edges = 0;
   int stripe1_edges = 0;
   int stripe2_edges = 0;
@@ -202,21 +203,17 @@ module melodica_tb;
   int row_partition_edges [0:MAX_ROWS-1][0:3];
   int last_weight_write_cycle = 0;
 
-  always @(posedge dut.u_stripe0.clk) begin
-    stripe0_edges <= stripe0_edges + 1;
-  end
+  bind stripe_denoiser partition_clock_probe u_clock_probe (.clk(clk));
 
-  always @(posedge dut.u_stripe1.clk) begin
-    stripe1_edges <= stripe1_edges + 1;
-  end
-
-  always @(posedge dut.u_stripe2.clk) begin
-    stripe2_edges <= stripe2_edges + 1;
-  end
-
-  always @(posedge dut.u_stripe3.clk) begin
-    stripe3_edges <= stripe3_edges + 1;
-  end
+  function automatic void count_partition_edge(input int stripe);
+    case (stripe)
+      0: stripe0_edges = stripe0_edges + 1;
+      1: stripe1_edges = stripe1_edges + 1;
+      2: stripe2_edges = stripe2_edges + 1;
+      3: stripe3_edges = stripe3_edges + 1;
+      default: ;
+    endcase
+  endfunction
 
   // output progress
   logic m_fire = 1'b0;
