@@ -194,25 +194,70 @@ module melodica_tb;
   int in_row_cycle [0:MAX_ROWS-1];
   real input_rate_min = 1.0e9;
 
-  // partition clock edges, counted at each partition's clock pin by a probe bound into every
-  // stripe_denoiser instance
+  // partition clock edges, counted at each partition's clock pin, or at the output of its clock
+  // gate in a build that keeps no partition instance (see partition_clock_probe); a gate-level
+  // netlist may hold any size and threshold of the kit's clock gate, and a build that leaves a
+  // master out binds nothing to it
   int stripe0_edges = 0;
   int stripe1_edges = 0;
   int stripe2_edges = 0;
   int stripe3_edges = 0;
+  int pin_probes [0:3] = '{0, 0, 0, 0};
+  int gate_probes [0:3] = '{0, 0, 0, 0};
   int row_partition_edges [0:MAX_ROWS-1][0:3];
   int last_weight_write_cycle = 0;
 
-  bind stripe_denoiser partition_clock_probe u_clock_probe (.clk(clk));
+  bind stripe_denoiser partition_clock_probe #(.AT_PIN(1'b1)) u_partition_probe (.clk(clk));
+  bind ICGx1_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx1_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx1_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2p67DC_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2p67DC_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx2p67DC_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx3_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx3_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx3_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4DC_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4DC_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx4DC_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5p33DC_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5p33DC_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx5p33DC_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx6p67DC_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx6p67DC_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx6p67DC_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx8DC_ASAP7_75t_R partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx8DC_ASAP7_75t_L partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
+  bind ICGx8DC_ASAP7_75t_SL partition_clock_probe #(.AT_PIN(1'b0)) u_clock_probe (.clk(GCLK));
 
-  function automatic void count_partition_edge(input int stripe);
-    case (stripe)
-      0: stripe0_edges = stripe0_edges + 1;
-      1: stripe1_edges = stripe1_edges + 1;
-      2: stripe2_edges = stripe2_edges + 1;
-      3: stripe3_edges = stripe3_edges + 1;
-      default: ;
-    endcase
+  function automatic void register_partition_probe(input int stripe, input bit at_pin);
+    if (at_pin) begin
+      pin_probes[stripe] = pin_probes[stripe] + 1;
+    end else begin
+      gate_probes[stripe] = gate_probes[stripe] + 1;
+    end
+  endfunction
+
+  // Count at the pin where the build keeps the partition, else at the gate
+  function automatic void count_partition_edge(input int stripe, input bit at_pin);
+    if (at_pin || pin_probes[stripe] == 0) begin
+      case (stripe)
+        0: stripe0_edges = stripe0_edges + 1;
+        1: stripe1_edges = stripe1_edges + 1;
+        2: stripe2_edges = stripe2_edges + 1;
+        3: stripe3_edges = stripe3_edges + 1;
+        default: ;
+      endcase
+    end
   endfunction
 
   // output progress
@@ -1413,6 +1458,16 @@ module melodica_tb;
     int periods;
     int span;
     int limit;
+
+    // Refuse a build in which no probe, or more than one of a kind, sees a partition's clock
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      $display("progress: u_stripe%0d clock probes: %0d at its pin, %0d at its gate", stripe, pin_probes[stripe],
+               gate_probes[stripe]);
+      if (pin_probes[stripe] + gate_probes[stripe] == 0 || pin_probes[stripe] > 1 || gate_probes[stripe] > 1) begin
+        fail($sformatf("u_stripe%0d has %0d clock probes at its pin and %0d at its gate, expected one of either",
+                       stripe, pin_probes[stripe], gate_probes[stripe]));
+      end
+    end
 
     // Find the stripes that no frame uses
     widest = 0;
