@@ -62,6 +62,7 @@
     "top": "melodica_tb",
     "files": [
       "tb/partition_clock_probe.sv",
+      "tb/sram_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

@@ -50,6 +50,7 @@
       "rtl/top/weight_broadcast.sv",
       "rtl/top/melodica_nr.sv",
       "tb/partition_clock_probe.sv",
+      "tb/sram_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

@@ -247,6 +247,30 @@ module melodica_tb;
     end
   endfunction
 
+  // row buffer clock edges, counted at each of the top's four row buffer macros (see
+  // sram_clock_probe): input buffers 0 and 1, then output buffers 0 and 1
+  int buffer0_edges = 0;
+  int buffer1_edges = 0;
+  int buffer2_edges = 0;
+  int buffer3_edges = 0;
+  int buffer_probes [0:3] = '{0, 0, 0, 0};
+
+  bind fakeram7_256x256 sram_clock_probe u_sram_probe (.clk(clk));
+
+  function automatic void register_buffer_probe(input int buffer);
+    buffer_probes[buffer] = buffer_probes[buffer] + 1;
+  endfunction
+
+  function automatic void count_buffer_edge(input int buffer);
+    case (buffer)
+      0: buffer0_edges = buffer0_edges + 1;
+      1: buffer1_edges = buffer1_edges + 1;
+      2: buffer2_edges = buffer2_edges + 1;
+      3: buffer3_edges = buffer3_edges + 1;
+      default: ;
+    endcase
+  endfunction
+
   // Count at the pin where the build keeps the partition, else at the gate
   function automatic void count_partition_edge(input int stripe, input bit at_pin);
     if (at_pin || pin_probes[stripe] == 0) begin
@@ -1518,12 +1542,57 @@ module melodica_tb;
     end
   endtask
 
+  // Hold the clock gates to the idle rule of the Melodica-NR specification (Clocks and resets) once
+  // the stream has ended: with no frame in flight, no weight word, BIST or reset pending, no
+  // partition has a row slot or a frame to drain, and no row buffer is read or written, so every
+  // partition gate and every row buffer macro's gate, which stops the macro's clock in cycles
+  // without an access, must pass no edge over a quarter row period
+  task automatic check_idle_clocks();
+    int partition_before [0:3];
+    int buffer_before [0:3];
+    int partition_after [0:3];
+    int buffer_after [0:3];
+    string names [0:3];
+
+    names = '{"input buffer 0", "input buffer 1", "output buffer 0", "output buffer 1"};
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      $display("progress: %s clock probes: %0d", names[buffer], buffer_probes[buffer]);
+      if (buffer_probes[buffer] != 1) begin
+        fail($sformatf("%s has %0d clock probes, expected 1", names[buffer], buffer_probes[buffer]));
+      end
+    end
+    partition_before = '{stripe0_edges, stripe1_edges, stripe2_edges, stripe3_edges};
+    buffer_before = '{buffer0_edges, buffer1_edges, buffer2_edges, buffer3_edges};
+    wait_clocks(ROW_PERIOD / 4);
+    partition_after = '{stripe0_edges, stripe1_edges, stripe2_edges, stripe3_edges};
+    buffer_after = '{buffer0_edges, buffer1_edges, buffer2_edges, buffer3_edges};
+    $display("progress: idle clock edges from cycle %0d to %0d, partitions %0d %0d %0d %0d, row buffers %0d %0d %0d %0d",
+             cycle - ROW_PERIOD / 4, cycle, partition_after[0] - partition_before[0],
+             partition_after[1] - partition_before[1], partition_after[2] - partition_before[2],
+             partition_after[3] - partition_before[3], buffer_after[0] - buffer_before[0],
+             buffer_after[1] - buffer_before[1], buffer_after[2] - buffer_before[2],
+             buffer_after[3] - buffer_before[3]);
+    for (int stripe = 0; stripe < 4; stripe++) begin
+      if (partition_after[stripe] != partition_before[stripe]) begin
+        fail($sformatf("u_stripe%0d took %0d clock edges with no frame in flight", stripe,
+                       partition_after[stripe] - partition_before[stripe]));
+      end
+    end
+    for (int buffer = 0; buffer < 4; buffer++) begin
+      if (buffer_after[buffer] != buffer_before[buffer]) begin
+        fail($sformatf("%s took %0d clock edges with no frame in flight", names[buffer],
+                       buffer_after[buffer] - buffer_before[buffer]));
+      end
+    end
+  endtask
+
   // run: preview frames that leave the upper stripes unused
   task automatic run_preview();
     start_up();
     run_frames(0, frames - 1);
     finish_stream();
     check_preview_clocks();
+    check_idle_clocks();
   endtask
 
   // Check reserved addresses, read-only registers and write strobes
