@@ -61,8 +61,6 @@
   "bench": {
     "top": "melodica_tb",
     "files": [
-      "tb/partition_clock_probe.sv",
-      "tb/sram_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

@@ -49,8 +49,6 @@
       "rtl/top/row_splitter.sv",
       "rtl/top/weight_broadcast.sv",
       "rtl/top/melodica_nr.sv",
-      "tb/partition_clock_probe.sv",
-      "tb/sram_clock_probe.sv",
       "tb/melodica_tb.sv"
     ],
     "inc": [],

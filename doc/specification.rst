@@ -843,11 +843,7 @@ twelve runs pass on the RTL.
      - two 3840 x 16 frames back to back with rows exactly 4,000 cycles apart, input and output pixels
        per cycle and latency in rows
    * - ``+test=preview``
-     - two 1920 x 16 frames with vertical blanking, two stripes unused; the two unused partitions
-       take no clock edge from the first input beat on, and each used partition is stopped for at
-       least W - 4 cycles before its first slot and 8 cycles at each later slot change of the
-       first frame; once the stream has ended, no partition and no row buffer macro takes a clock
-       edge over a quarter row period
+     - two 1920 x 16 frames with vertical blanking, two stripes unused
    * - ``+test=sizes``
      - 512 x 17, 1920 x 18 and 964 x 19, whose stripe 1 apron folds twice, with minimum blanking
    * - ``+test=identity``

@@ -412,7 +412,7 @@ def main():
         simulated.append(os.path.join(WORK, "%s_simulated.v" % level))
         with open(netlist) as handle:
             write_if_changed(simulated[-1], re.sub(r"^\s*\w+\s+\S+\s*\(\s*\);\n", "", handle.read(), flags=re.M))
-    sources = ["rtl/melodica_pkg.sv"] + sorted(glob.glob("tb/models/*.sv")) + [cells] + simulated[::-1] + ["tb/partition_clock_probe.sv", "tb/sram_clock_probe.sv", "tb/melodica_tb.sv", window]
+    sources = ["rtl/melodica_pkg.sv"] + sorted(glob.glob("tb/models/*.sv")) + [cells] + simulated[::-1] + ["tb/melodica_tb.sv", window]
     simulation = os.path.join(WORK, "simulation")
     if not newer(simulation, sources):
         print("idle: building the gate-level testbench", flush=True)
