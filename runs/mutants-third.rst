@@ -1,5 +1,11 @@
-Mutants check: third runs, the clock gate checks
-================================================
+Mutants check: third runs, the clock gate checks (withdrawn)
+============================================================
+
+The checks below caught survivors 20 and 21 and brought the top's mutants check to 26 of 30, but
+sign-off's design check fails a bench that reaches inside the design, which these checks do by
+binding probes into the design's modules. They were withdrawn at commit 91ea86b, and the top's
+mutants check stands at 24 of 30 again, on the pending list. This record keeps what was tried and
+measured.
 
 After top-signoff-10 the top's mutants check was the one open item: 24 of 30 general mutants caught
 (80%, at least 85), control 15 of 20, with the six survivors that :doc:`mutants-second` traces
@@ -13,7 +19,8 @@ did not check:
   that macro in every cycle, while the same section has each SRAM's gate stop the macro's clock in
   cycles without an access.
 
-The draw and the design are unchanged. The bench gained two checks, both in ``+test=preview``.
+The draw and the design are unchanged. The bench gained two checks, both in ``+test=preview``, for
+as long as they stood.
 
 Partition clocks in preview
 ---------------------------
@@ -89,7 +96,7 @@ A copy of ``row_splitter`` with the write term of both chip selects held at 1 fa
 Results
 -------
 
-``make bench`` passes all twelve runs. ``signoff run -j 8 signoff/melodica_nr.toml --only
+``make bench`` passed all twelve runs. ``signoff run -j 8 signoff/melodica_nr.toml --only
 bench,gatesim,coverage,mutants`` into a folder of its own, at commit 25fd6a5:
 
 .. code-block:: text
@@ -103,10 +110,25 @@ bench,gatesim,coverage,mutants`` into a folder of its own, at commit 25fd6a5:
    all      86.667 % (at least 85), 26 of 30 caught (0 others proved equivalent)
    control  75 % (at least 70), 15 of 20 caught (0 others proved equivalent)
 
-Survivors 20 and 21 are caught, by ``+test=preview``. The pending row was then taken off. At commit
-dc12ee0, with the partition clock check alone, the same command caught 25 of 30 (83.333%).
+At commit dc12ee0, with the partition clock check alone, the same command caught 25 of 30
+(83.333%). That command leaves out sign-off's design check. The full partition run at commit
+25fd6a5 (stripe-signoff-9) then failed it, as did the landing checks of ``.ci/run`` from a fresh
+clone of commit 6a31d2a:
 
-The four general survivors left, 3, 8, 13 and 15, are those that :doc:`mutants-second` traces: three
-change no output in any run and, by the reasons given there, in any input, and survivor 8 moves the
-write response to a WEIGHT_ADDR write by one aclk cycle, which the interface leaves free. The five
-control survivors (93, 95, 100, 101, 103) are unchanged.
+.. code-block:: text
+
+   FAIL  design       13 of 14 items passed, 61 s
+           fail bench/inside: 32 places where the bench reaches inside the design: tb/melodica_tb.sv:210 bind stripe_denoiser, tb/melodica_tb.sv:211 bind ICGx1_ASAP7_75t_R, tb/melodica_tb.sv:212 bind ICGx1_ASAP7_75t_L, tb/melodica_tb.sv:213 bind ICGx1_ASAP7_75t_SL, tb/melodica_tb.sv:214 bind ICGx2_ASAP7_75t_R and 27 more
+   SIGNOFF FAIL stripe_denoiser (not signed off): 26 passed; failed: design
+
+Both mutants change only which clock edges reach a partition or a row buffer, which no port shows,
+so a bench that keeps to the ports cannot catch them. Their effect is on power: the own idle power
+script measures the unmutated design's preview and blanking power (``make idle_power``), which
+would rise with either mutant, but it is not part of the mutants check and was not run on them.
+
+Commit 91ea86b restores the bench, the design files, the idle power script's sources and the
+specification's bench table of commit f6a4664, on which stripe-signoff-8 and top-signoff-10 ran, and
+puts the top's mutants row back on the pending list. The six general survivors are those that
+:doc:`mutants-second` traces: four change no output in any run, and two (8 and 21) move a write
+response or a row start by one cycle inside what the interface allows, 20 and 21 also changing the
+power as above.
