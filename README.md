@@ -12,13 +12,15 @@ buffers at the top.
 
 ![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-11](runs/melodica_nr_final.png)
 
-The partition `stripe_denoiser` is **signed off**: stripe-signoff-8, `signoff run` with every
-check on stripe-finish-10 (rebuilt from synthesis on a new build machine, with the ECO's clock leaf
+The partition `stripe_denoiser` is **signed off**: stripe-signoff-8, and again stripe-signoff-10
+at commit 91ea86b, `signoff run` with every check on stripe-finish-10 (rebuilt from synthesis on a new build machine, with the ECO's clock leaf
 split and a hold margin of 16 ps), ended in SIGNOFF PASS with 27 checks passed. The top
 `melodica_nr` is **not signed off**: top-signoff-10 on top-finish-11 (flow of commit e1a4f86, as
 [runs/top-signoff-ninth.rst](runs/top-signoff-ninth.rst) tells) ended in SIGNOFF OPEN with 28
 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
-(control 15 of 20). Every other check passes, routing and DRC included, now that a scripted step at
+(control 15 of 20). Two bench checks on the partitions' and row buffers' clock gates caught two more
+survivors (26 of 30), but they bind probes inside the design, which sign-off's design check fails,
+so they were withdrawn ([runs/mutants-third.rst](runs/mutants-third.rst)). Every other check passes, routing and DRC included, now that a scripted step at
 the end of the top's ECO checks the routed design again and routes the nets of a fault between two
 wires once more; it cleared the M4 fault beside the VDD rail that failed top-signoff-9. Slack passes
 in every mode at every corner (func setup +23.1 ps and hold +27.0 ps at SS; shift and capture hold
@@ -129,6 +131,7 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 12 minutes 50 seconds
-on 15 cores at commit 3329ac6, from a fresh clone with an empty HOME, and passed; the top's mutants
-check stays open there at 24 of 30, which the pending list holds. The commits after it change only the records and documents.
+`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 19 minutes 32 seconds
+on 15 cores at commit 91ea86b, from a fresh clone with an empty HOME, beside a partition sign-off run
+on 12 threads, and passed; the top's mutants check stays open there at 24 of 30, which the pending
+list holds. The commits after it change only the records and documents.
