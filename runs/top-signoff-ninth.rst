@@ -166,3 +166,22 @@ Every flat timing run passes, at SS and FF in every mode, with no pin over its s
 partitions' clock pins stand at 293.5 to 309.9 ps, so the top's trunk stays 9.9 ps over the
 specification's share of 300 ps while insertion and skew meet their limits; that row stays on the
 pending list.
+
+Run again, top-signoff-11
+-------------------------
+
+After the bench's clock gate checks were tried and withdrawn (:doc:`mutants-third`), the partition
+was signed off again at commit 91ea86b (stripe-signoff-10, SIGNOFF PASS, 27 passed, the same
+figures as stripe-signoff-8), and ``signoff run -j 12 --record signoff/melodica_nr.toml`` ran on
+top-finish-11 at commit fb3f187 with it in place:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 1440 s
+   PASS  drc          3 of 3 items passed, 1441 s
+   PASS  levels       1 of 1 items passed, 0 s
+   OPEN  mutants      1 of 2 items passed, 1016 s
+           fail all: 80 % (at least 85), 24 of 30 caught (0 others proved equivalent)
+   SIGNOFF OPEN melodica_nr (not signed off): 28 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal top-signoff-10's (setup slack 0.023144 ns, hold slack 0.009854 ns, 238.98 mW).

@@ -16,7 +16,8 @@ The partition `stripe_denoiser` is **signed off**: stripe-signoff-8, and again s
 at commit 91ea86b, `signoff run` with every check on stripe-finish-10 (rebuilt from synthesis on a new build machine, with the ECO's clock leaf
 split and a hold margin of 16 ps), ended in SIGNOFF PASS with 27 checks passed. The top
 `melodica_nr` is **not signed off**: top-signoff-10 on top-finish-11 (flow of commit e1a4f86, as
-[runs/top-signoff-ninth.rst](runs/top-signoff-ninth.rst) tells) ended in SIGNOFF OPEN with 28
+[runs/top-signoff-ninth.rst](runs/top-signoff-ninth.rst) tells), and top-signoff-11 on the same
+layout at commit fb3f187 with stripe-signoff-10 in place, ended in SIGNOFF OPEN with 28
 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
 (control 15 of 20). Two bench checks on the partitions' and row buffers' clock gates caught two more
 survivors (26 of 30), but they bind probes inside the design, which sign-off's design check fails,
