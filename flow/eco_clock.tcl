@@ -14,6 +14,14 @@
 # first round, where the first pass's stages have their wires: it measures each chain's stages, and
 # takes stages out of a chain that came late as well as adding them where a pin is early, in one
 # round, since its later measurements would again lack the wires of what it changed.
+#
+# The trunk of each partition began with a repeater beside the clock port's buffer, one BUFx12 stage
+# of about 30 ps that carried no wire; the slowest trunk, with no trim in front of its gate, reached
+# its partition's clock pin at 301.9 ps at SS, and the top's delay chain was built to meet it, so
+# that the trunk missed its share of 300 ps (309.9 ps in top-finish-11). The first pass takes those
+# repeaters out, gives the port's buffer the four trunks' first wires as a BUFx24, and lets the
+# stages of the top's delay chain go as well as its trims, so that the top's registers follow the
+# partitions' pins down.
 
 source flow/platform.tcl
 if {[llength $corners] > 1} {
@@ -88,12 +96,13 @@ proc chain_tail {} {
     error "eco_clock: the top's tree has no delay chain to lengthen"
 }
 
-# List the trim stages that drive a net, from the last one back towards the trunk
+# List the stages whose names match a pattern that drive a net, from the last one back towards the
+# trunk
 proc stages_back {net pattern} {
     set stages {}
     while {1} {
         set driver [driver_of $net]
-        if {$driver eq "" || ![string match $pattern [$driver getName]]} {
+        if {$driver eq "" || ![regexp $pattern [$driver getName]]} {
             break
         }
         lappend stages $driver
@@ -138,17 +147,64 @@ proc partition_chain {pin} {
     global block
     set partition [lindex [split $pin /] 0]
     set gate [driver_of [[[$block findInst $partition] findITerm clk] getNet]]
-    return [list $partition $gate [stages_back [[$gate findITerm CLK] getNet] clock_trim_*_${partition}_*]]
+    return [list $partition $gate [stages_back [[$gate findITerm CLK] getNet] "^clock_trim_\\d+_${partition}_\\d+\$"]]
+}
+
+global_route -start_incremental
+
+# Take out each trunk's first repeater, which stands beside the port's buffer and is fed by it, and
+# drive the trunks' first wires from the port's buffer, made a BUFx24; the nets' global routes are
+# made again below, and flow/eco.tcl routes them
+set port_buffer_name clock_port_buffer_0
+if {$pass == 1} {
+    set port_buffer [$block findInst $port_buffer_name]
+    if {$port_buffer eq "NULL"} {
+        error "eco_clock: no clock port buffer $port_buffer_name"
+    }
+    set root_net [[$port_buffer findITerm Y] getNet]
+    lassign [[$port_buffer findITerm Y] getAvgXY] found port_x port_y
+    set taken {}
+    foreach iterm [$root_net getITerms] {
+        set load [$iterm getInst]
+        if {$load eq $port_buffer || ![regexp {^partition_clock_\d+_0$} [$load getName]]} {
+            continue
+        }
+        lassign [[$load findITerm A] getAvgXY] found x y
+        set distance [expr {(abs($x - $port_x) + abs($y - $port_y)) / 1000.0}]
+        if {$distance > 10.0} {
+            error "eco_clock: [$load getName] stands $distance um from the port's buffer"
+        }
+        lappend taken $load
+    }
+    if {[llength $taken] != 4} {
+        error "eco_clock: [llength $taken] trunk repeaters beside the port's buffer, not 4"
+    }
+    foreach load $taken {
+        puts "eco_clock: trunk repeater [$load getName] taken out beside the port's buffer"
+        remove_stage $load
+    }
+    $port_buffer swapMaster [[ord::get_db] findMaster BUFx24_ASAP7_75t_L]
+    puts "eco_clock: $port_buffer_name made a BUFx24, [expr {[llength [$root_net getITerms]] - 1}] loads"
+
+    lassign [trim_figures] pins top_mean
+    dict for {pin at} $pins {
+        puts [format "eco_clock: %s at %.1f ps with the trunk shortened, its new wires not yet routed" $pin $at]
+    }
+}
+
+# The top's delay chain and its trims, of which every stage but the first may go
+set top_pattern {^clock_(delay|trim_top)_}
+proc top_chain {} {
+    global top_pattern
+    return [stages_back [chain_tail] $top_pattern]
 }
 
 # Aim every partition pin at the latest one, or later where the top's registers trail it by more
-# than the partition's insertion; a chain that the first pass made may come earlier by the stages
-# that it holds
-set earliest [list [expr {$top_mean - $lead}]]
-if {$pass > 1} {
-    set top_stages [stages_back [chain_tail] clock_trim_top_*]
-    set earliest [list [expr {$top_mean - $lead - [llength $top_stages] * [stage_delay $top_stages]}]]
-}
+# than the partition's insertion; a trim chain may come earlier by the stages that it holds, and the
+# top's delay chain by all its stages but one
+set top_stages [top_chain]
+set earliest [list [expr {$top_mean - $lead - ([llength $top_stages] - 1) * [stage_delay $top_stages]}]]
+puts [format "eco_clock: %d stages in the top's delay chain, %.1f ps a stage" [llength $top_stages] [stage_delay $top_stages]]
 dict for {pin at} $pins {
     lassign [partition_chain $pin] partition gate stages
     lappend earliest [expr {$at - [llength $stages] * [stage_delay $stages]}]
@@ -159,14 +215,14 @@ dict for {pin at} $pins {
 set target [tcl::mathfunc::max {*}$earliest]
 puts [format "eco_clock: partition pins aimed at %.1f ps, the top's registers at %.1f ps" $target [expr {$target + $lead}]]
 
-# Record every cell that stands now, so that only the new buffers move in legalisation
+# Record every cell that stands now, so that only the new buffers and the resized port buffer move
+# in legalisation
 set names_before {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
+    if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ne $port_buffer_name} {
         dict set names_before [$inst getName] 1
     }
 }
-global_route -start_incremental
 
 # Delay each early partition in front of its clock gate, beside the gate, and the top's tree after
 # its delay chain; measure again, since a stage in front of a gate also sharpens the gate's clock
@@ -197,7 +253,7 @@ for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
             puts "eco_clock: round $round, $cut stages taken from in front of [$gate getName]"
         }
     }
-    set top_stages [stages_back [chain_tail] clock_trim_top_*]
+    set top_stages [top_chain]
     set stages [expr {round(($target + $lead - $top_mean) / [stage_delay $top_stages])}]
     if {$stages > 0} {
         set tail [chain_tail]
@@ -206,8 +262,8 @@ for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
         incr added $stages
         incr more $stages
         puts "eco_clock: round $round, $stages stages after the top's delay chain, in front of $loads loads"
-    } elseif {$stages < 0 && [llength $top_stages] > 0} {
-        set cut [expr {min(-$stages, [llength $top_stages])}]
+    } elseif {$stages < 0 && [llength $top_stages] > 1} {
+        set cut [expr {min(-$stages, [llength $top_stages] - 1)}]
         foreach buffer [lrange $top_stages 0 [expr {$cut - 1}]] {
             remove_stage $buffer
         }
