@@ -189,7 +189,17 @@ ifeq ($(LEVEL),melodica_nr)
 	@grep -E "^eco_drc:|Number of violations" $(BUILD)/5_eco_drc.log | tail -12
 	ROUTE_CHECK_FROM=5_3_eco.odb ROUTE_CHECK_REPORT=5_3_eco_check_2.rpt openroad -no_init -exit flow/route_check.tcl > $(BUILD)/5_route_check_2.log 2>&1 || (tail -20 $(BUILD)/5_route_check_2.log; false)
 	@grep "^route_check:" $(BUILD)/5_route_check_2.log
-	@grep -A2 "violation type" $(BUILD)/5_3_eco_check_2.rpt | grep -B1 -A1 "srcs: net:[^ ]* [a-z]*:" || echo "route_check: no marker between two sources left"
+	@if grep -A1 "violation type" $(BUILD)/5_3_eco_check_2.rpt | grep -q "srcs: net:[^ ]* [a-z]*:"; then \
+		cp $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_5.odb; \
+		ECO_DRC_FROM=5_3_eco_5.odb ECO_DRC_REPORT=5_3_eco_check_2.rpt ECO_DRC_PREVIOUS=5_3_eco_check.rpt ECO_DRC_TO=5_3_eco.odb openroad -no_init -exit flow/eco_drc.tcl > $(BUILD)/5_eco_drc_2.log 2>&1 || (tail -20 $(BUILD)/5_eco_drc_2.log; exit 1); \
+		grep -E "^eco_drc:|Number of violations" $(BUILD)/5_eco_drc_2.log | tail -12; \
+		ROUTE_CHECK_FROM=5_3_eco.odb ROUTE_CHECK_REPORT=5_3_eco_check_3.rpt openroad -no_init -exit flow/route_check.tcl > $(BUILD)/5_route_check_3.log 2>&1 || (tail -20 $(BUILD)/5_route_check_3.log; exit 1); \
+		grep "^route_check:" $(BUILD)/5_route_check_3.log; \
+		report=5_3_eco_check_3.rpt; \
+	else \
+		report=5_3_eco_check_2.rpt; \
+	fi; \
+	grep -A2 "violation type" $(BUILD)/$$report | grep -B1 -A1 "srcs: net:[^ ]* [a-z]*:" || echo "route_check: no marker between two sources left"
 else
 	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2

@@ -133,7 +133,7 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 19 minutes 32 seconds
-on 15 cores at commit 91ea86b, from a fresh clone with an empty HOME, beside a partition sign-off run
-on 12 threads, and passed; the top's mutants check stays open there at 24 of 30, which the pending
-list holds. The commits after it change only the records and documents.
+`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 24 minutes 48 seconds
+on 15 cores at commit b494bd9, from a fresh clone with an empty HOME, beside a detailed routing run
+on eight threads, and passed; the top's mutants check stays open there at 24 of 30, which the pending
+list holds.
