@@ -131,8 +131,8 @@ figures below name those runs.
        115.1 ps of skew, since the partitions' clock pins stand 56 ps apart. With the trim's second
        pass on the extraction of the ECO's first round, on stripe-finish-10 and top-finish-7, it
        reads 486.3 to 575.6 ps, 89.3 ps of skew, within both limits, and on top-finish-8 487.1 to
-       574.2 ps, 87.1 ps of skew. On top-finish-12, with each trunk's first repeater taken out, it
-       reads 485.0 to 558.6 ps, 73.6 ps of skew, and the partitions' pins stand at 278.1 to 299.3 ps.
+       574.2 ps, 87.1 ps of skew. On top-finish-13, with each trunk's first repeater taken out, it
+       reads 482.9 to 556.4 ps, 73.6 ps of skew, and the partitions' pins stand at 275.9 to 297.2 ps.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw

@@ -167,19 +167,19 @@ Open points
 -----------
 
 - The partition is signed off (stripe-signoff-8, and stripe-signoff-10). The top is not: its last
-  run, top-signoff-12, passes every check but one, with setup and hold met in every mode at every
+  run, top-signoff-13, passes every check but one, with setup and hold met in every mode at every
   corner, the slew limit met at every pin, and routing and DRC clean (DRC on a draw of 415 of
   2,072 windows); the mutants bar (24 of 30 against 26) stays open. The top's own routing check
-  leaves one M3 corner marker between two hold buffer nets (19.7 nm against 20 nm).
+  finds no marker on top-finish-13.
 - The partition's views give each input pin a slew limit of 320 ps, so the top's flow and sign-off
   judge the far ends of its long nets into the partitions; flat timing on stripe-finish-10 and
   top-finish-11 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
   input.
-- The clk insertion over both levels is 558.6 ps and the skew 73.6 ps, within 600 and 100 ps; the
-  trunk to the partitions' clock pins, measured behind their gates, takes 278.1 to 299.3 ps against
-  its share of 300 ps (top-finish-12), so it meets the share by 0.7 ps.
+- The clk insertion over both levels is 556.4 ps and the skew 73.6 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes 275.9 to 297.2 ps against
+  its share of 300 ps (top-finish-13), so it meets the share by 2.8 ps.
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
   gates are inferred, so the block holds 237,336 cells over both levels as ``make slvt`` counts
-  them on the final netlists of stripe-finish-10 and top-finish-12 (physical cells included),
+  them on the final netlists of stripe-finish-10 and top-finish-13 (physical cells included),
   against the 119,000 planned.
 - The open items are listed in ``signoff/pending`` with their figures.

@@ -1,4 +1,4 @@
-Top: tenth sign-off, the shortened trunk, top-eco-13 to top-signoff-12
+Top: tenth sign-off, the shortened trunk, top-eco-13 to top-signoff-13
 =====================================================================
 
 What changed after top-signoff-11
@@ -121,8 +121,8 @@ place, in 31 minutes:
    SIGNOFF OPEN melodica_nr (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
 
 The DRC check ran its deck on a draw of 415 windows, and this run does not say whether the window
-with the M3 corner marker was among them; the marker is therefore not shown clean, and it stands on
-the pending list under ``route_check``. Routing reads 0 violations, 0 shorts and 0 opens of 24,273
+with the M3 corner marker was among them; the marker was therefore not shown clean, and it stood on
+the pending list under ``route_check`` until top-eco-14 below. Routing reads 0 violations, 0 shorts and 0 opens of 24,273
 signal nets.
 
 Figures from ``report.json``:
@@ -212,14 +212,116 @@ Every own check passes on top-finish-12: flat timing at SS and FF in every mode 
 its slew limit, the clock report in func and shift, 86 of 86 chains, the BIST of all 72 macros,
 the four-state run, the SLVT share, shift IR and idle power.
 
+The corner marker: top-eco-14 to top-signoff-13
+-----------------------------------------------
+
+Commit 6f12a86 gives ``flow/eco_drc.tcl`` a second use and the top's ECO rule a third check. With
+``ECO_DRC_PREVIOUS`` naming the check before the last reroute, a marker between two nets that both
+checks hold moves the cell whose pin on one of those nets stands nearest the marker: it is set 4
+sites to the right (then 4 to the left, 8, -8) until the legaliser, with every other cell held,
+leaves it away from its old place, and all the nets of its pins are routed again with the marker's
+nets. The rule runs it only when the second
+check still names a marker between two sources, and then checks the result a third time. It is
+top-only, like the rest of the rule's last steps.
+
+It ran by hand with the rule's commands on top-eco-13's database (top-eco-14; the database was
+written under a scratch name and then put in place of ``5_3_eco.odb``, whose earlier content is
+``5_3_eco_5.odb``, as the rule's copy step leaves it), in 36 minutes beside a CI run:
+
+.. code-block:: text
+
+   eco_drc: Corner Spacing between net13219 and net13401: routing net13219 and net13401 again
+   eco_drc: 1 markers, 0 naming one net, 2 nets to route again
+   eco_drc: Corner Spacing between net13219 and net13401 left by the last reroute
+   eco_drc: hold13420 moved from (415.962, 230.580) to (416.178, 230.580) um, its pin 0.207 um from the marker
+   [INFO DRT-0199]   Number of violations = 47.     (0th iteration)
+   [INFO DRT-0199]   Number of violations = 0.      (3rd, guides tiles)
+   route_check: 24268 routed nets, 0 markers on a grid of 10 um, report build/melodica_nr/5_3_eco_check_3.rpt
+
+The ECO stamp was then written for the new rule's inputs and its database marked current (``make
+-t``), since the rule's earlier steps repeat top-eco-13 unchanged, and ``make LEVEL=melodica_nr
+gds`` finished it (top-finish-13):
+
+.. code-block:: text
+
+   corner SS: setup 11.8 ps, hold 36.2 ps
+   corner FF: setup 208.3 ps, hold 8.9 ps
+   tns max 0.0
+   Design area 160656 um^2 79% utilization.
+
+``signoff run -j 10 signoff/melodica_nr.toml`` on top-finish-13, with stripe-signoff-10's run in
+place (top-signoff-13), in 31 minutes beside the own checks below:
+
+.. code-block:: text
+
+   PASS  ir           2 of 2 items passed, 1205 s
+   OPEN  mutants      1 of 2 items passed, 1315 s
+   PASS  routing      6 of 6 items passed, 1542 s
+   PASS  drc          3 of 3 items passed, 1825 s
+           note: the deck ran on 415 of the die's 2072 windows; --seed draws others
+   SIGNOFF OPEN melodica_nr (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+Figures from ``report.json``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func and mbist
+     - +11.8 / +150.7 / +217.8
+     - +36.2 / +20.0 / +8.9
+   * - shift and capture
+     - +74.3 / +301.3 / +411.6
+     - +20.2 / +13.4 / +10.6
+
+IR 0.60% on VDD (4.18 mV) and 0.54% on VSS (3.77 mV) at 238.9 mW; clock pin slew 29.5 ps at TT;
+22,940 cells placed; utilisation 79.3%; routing 0 violations, 0 shorts, 0 opens of 24,273 signal
+nets; the bench's RTL simulation took 28.1 s.
+
+Own checks on top-finish-13, on top-signoff-13's parasitics and final netlist with
+stripe-finish-10's:
+
+.. code-block:: text
+
+   clock_report: insertion max 556.4 ps, mean 514.7 ps, limit 600 ps
+   clock_report: skew 73.6 ps (482.9 to 556.4 ps), limit 100 ps
+   clock_report: u_stripe0 clock pin at 275.9 ps; inside max 259.2 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: u_stripe1 clock pin at 276.6 ps; inside max 259.3 ps, mean 232.4 ps, within its share of 300 ps
+   clock_report: u_stripe2 clock pin at 297.2 ps; inside max 259.3 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: u_stripe3 clock pin at 282.1 ps; inside max 259.2 ps, mean 232.3 ps, within its share of 300 ps
+   clock_report: top trunk to the partition clock pins 297.2 ps, within its share of 300 ps
+   clock_report: PASS func
+   clock_report: phase2 to phase3 spacing 927.9 ps between means, 875.7 ps from the latest to the earliest edge
+   clock_report: PASS shift
+   flat_timing: func SS setup WNS 6.9 ps TNS 0.0 ps, hold WNS 31.5 ps TNS 0.0 ps
+   flat_timing: shift SS setup WNS 63.6 ps TNS 0.0 ps, hold WNS 19.4 ps TNS 0.0 ps
+   flat_timing: capture SS setup WNS 63.6 ps TNS 0.0 ps, hold WNS 19.4 ps TNS 0.0 ps
+   flat_timing: mbist SS setup WNS 6.9 ps TNS 0.0 ps, hold WNS 31.5 ps TNS 0.0 ps
+   flat_timing: func FF setup WNS 199.4 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+   flat_timing: shift FF setup WNS 427.0 ps TNS 0.0 ps, hold WNS 3.5 ps TNS 0.0 ps
+   shift: 86 passed, 0 failed
+   gate: mbist PASS          (MBIST_FAIL reads 0x00000000)
+   gate: unknown PASS
+   slvt: PASS, at most 0.00% SLVT against 28%   (237,336 cells)
+   melodica_nr_shift      ir drop/VDD | 0.44229 % (at most 1.6), 3.1 mV at clock_port_buffer_0 (273.51, 1.35)
+   stripe_denoiser_shift  ir drop/VSS | 0.16143 % (at most 0.8), 1.13 mV at macro_clock_buffer_10 (180.009, 68.04)
+   idle: preview is 12.55% of full load, within the limit of 15%
+   idle: blanking is 7.28% of full load, within the limit of 15%
+   idle: PASS
+
+Every own check passes, and the routing check finds no marker. The partitions' clock pins stand
+2.1 to 2.2 ps earlier than on top-finish-12 on this extraction; the reroute of the moved cell's nets
+ran the detailed router over the whole design, which may also move other wires, and this record does
+not trace which.
+
 What is left
 ------------
 
 - Mutants stay open at 24 of 30 (control 15 of 20), the same survivors as before
   (:doc:`mutants-second`, :doc:`mutants-third`).
-- The routing check's M3 corner marker between ``net13219`` and ``net13401`` stays, since the
-  ECO's reroute put the same wires back; moving ``hold13420`` by a few sites before routing both
-  nets again is the next step for it. It is on the pending list.
-- The trunk meets its share by 0.7 ps. Rounding the second clock pass's cut up where a chain's
-  pin stays more than a third of a stage late would have taken a third trim stage from in front
-  of ``u_stripe2``'s gate.
+- The trunk meets its share by 2.8 ps on top-finish-13, so a small change to the top's clock can
+  undo it.
+  Rounding the second clock pass's cut up where a chain's pin stays more than a third of a stage
+  late would have taken a third trim stage from in front of ``u_stripe2``'s gate.
