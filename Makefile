@@ -51,7 +51,7 @@ xsim:
 scan_plan:
 	python3 flow/scan_plan.py
 
-.PHONY: mbist_sim xsim coverage slvt idle_power shift_ir flat_timing clock_report bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route eco finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
+.PHONY: views mbist_sim xsim coverage slvt idle_power shift_ir flat_timing clock_report bump_sources top_paths picture shift scan_plan synth floorplan pdn place cts grt route eco finish gds abstract bench signoff ci ci-bench ci-flow check clean FORCE
 
 synth: $(BUILD)/1_synth.v
 floorplan: $(BUILD)/2_floorplan.odb
@@ -234,6 +234,21 @@ build/stripe_denoiser/abstract.done: build/stripe_denoiser/abstract.stamp
 	python3 flow/split_supply_pins.py build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser.lef M6 5.4
 	@touch $@
 
+# Write the top's abstract and a timing model for each corner, each corner in a session of its own
+views:
+	$(MAKE) LEVEL=melodica_nr build/melodica_nr/views.done
+
+build/melodica_nr/views.stamp: FORCE $(BUILD)/6_final.odb
+	$(call stamp,$@,$(SCRIPTS) flow/abstract_top.tcl flow/constraints/melodica_nr_func.sdc flow/constraints/melodica_nr_ports.sdc $(ABSTRACT) build/stripe_denoiser/stripe_denoiser_typical.lib build/stripe_denoiser/stripe_denoiser_fast.lib build/melodica_nr/6_final.odb build/melodica_nr/6_final_SS.spef build/melodica_nr/6_final_TT.spef build/melodica_nr/6_final_FF.spef)
+
+build/melodica_nr/views.done: build/melodica_nr/views.stamp
+	@echo "views: melodica_nr"
+	@for corner in SS TT FF; do \
+		env -u CORNERS LEVEL=melodica_nr CORNER=$$corner openroad -no_init -exit flow/abstract_top.tcl > build/melodica_nr/views_$$corner.log 2>&1 || (tail -20 build/melodica_nr/views_$$corner.log; exit 1); \
+		grep "^abstract_top:" build/melodica_nr/views_$$corner.log; \
+	done
+	@touch $@
+
 # Write the top's bump sources into its sign-off configuration from its power grid
 bump_sources: build/melodica_nr/3_pdn.odb
 	LEVEL=melodica_nr openroad -no_init -exit flow/bump_sources.tcl > build/melodica_nr/bump_sources.log 2>&1 || (tail -20 build/melodica_nr/bump_sources.log; false)
@@ -280,6 +295,7 @@ build/bench/V$(BENCH_TOP): build/bench/bench.stamp
 signoff:
 	$(MAKE) LEVEL=stripe_denoiser gds abstract
 	$(MAKE) LEVEL=melodica_nr gds
+	$(MAKE) views
 	signoff run -j 4 signoff/stripe_denoiser.toml
 	signoff run -j 4 signoff/melodica_nr.toml
 	$(MAKE) LEVEL=stripe_denoiser shift

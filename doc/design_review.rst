@@ -321,4 +321,4 @@ all three await the same review as the plan.
        stripe-finish-10 and top-finish-8 reads their slew at the partition's first cell at up to
        1,400.5 ps against 320 ps (561 pins over in all, most of them weight data pins), since the
        partition's views gave their input pins no slew limit. The views now give each input pin
-       320 ps, and on stripe-finish-10 and top-finish-11 flat timing finds no pin over its limit.
+       320 ps, and on stripe-finish-10 and top-finish-13 flat timing finds no pin over its limit.

@@ -11,9 +11,9 @@ Views
 
 Every view is built from a clean checkout into ``build/`` and never committed. The Makefile builds
 each level stage by stage (``make LEVEL=stripe_denoiser gds abstract``, then ``make LEVEL=melodica_nr
-gds``), and the partition's final database gives the abstract that the top reads. The partition's
-detailed routing and final views had not been built when this was written, and the top stops after
-its clock tree.
+gds``), and the partition's final database gives the abstract that the top reads. ``make views``
+then writes the top's own abstract and timing models from its final database for your floorplan and
+timing.
 
 .. list-table::
    :header-rows: 1
@@ -37,15 +37,25 @@ its clock tree.
      - with the scan chains stitched, partitions as instances at the top
    * - layout, final netlist, parasitics
      - ``build/LEVEL/6_final.gds``, ``6_final.v``, ``6_final_SS.spef`` (and TT, FF)
-     - built by ``make LEVEL=... gds``; not yet built for either level
-   * - top abstract and timing model
-     - LEF and Liberty of ``melodica_nr``
-     - planned
+     - built by ``make LEVEL=... gds``
+   * - top abstract
+     - ``build/melodica_nr/melodica_nr.lef``
+     - pins, obstructions and the M9 supply straps, from the top's final database (``make views``)
+   * - top timing model
+     - ``build/melodica_nr/melodica_nr_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the func mode, one Liberty file for each corner, each in a session of its own and from
+       constraints without a driving cell (``make views``)
 
 The corners are those of the kit: SS at 0.63 V and 100 C, TT at 0.7 V and 25 C, and FF at 0.77 V
-and 0 C. Setup is to be signed off at SS with OCV, and hold at SS and FF, in every mode. The kit has
-one set of RC rules, so one SPEF will serve every corner. The IR drop maps, the sign-off reports and
-the final-netlist MBIST and shift simulations will be kept as run records with the table of runs.
+and 0 C. Setup is signed off at SS with OCV, and hold at SS and FF, in every mode. The kit has one
+set of RC rules, so one SPEF serves every corner. The sign-off reports, the IR drop figures and the
+final-netlist MBIST and shift simulations are kept as run records with the table of runs.
+
+The top's timing models hold the func mode with ``test_mode`` and the retimed scan enables free, so
+every input except ``test_mode``, which is static, has setup and hold arcs to ``clk`` or ``aclk``.
+On top-finish-13 the slowest clock-to-output is 999.0 ps at SS and 623.3 ps at FF (``scan_out[28]``),
+and ``m_axis_tdata`` leaves at up to 881.9 ps after ``clk`` at SS. These times count from the
+``clk`` pin and include the block's clock insertion.
 
 Clocks and resets
 -----------------
@@ -73,8 +83,8 @@ your reset logic already synchronous to their clocks. You may assert either one 
 is given in :ref:`if-clocks`.
 
 The block's clock insertion delay is budgeted at 600 ps at SS from the ``clk`` pin, 300 ps in the
-top and 300 ps in a partition. The flow's trees put the registers at about 630 to 750 ps from the
-pin, on estimated wires; the figure from extracted views is not yet measured. The port
+top and 300 ps in a partition. On the extracted final views of top-finish-13 and stripe-finish-10
+the registers of both levels lie at most 556.4 ps from the pin, with 73.6 ps of skew. The port
 budgets (400 ps on the pixel input, 470 ps on the pixel output, 1,000 ps on AXI4-Lite, 1.5 ns on
 every port in shift and capture) count from the mean clock arrival at the block's registers, so your
 side must meet them against the same arrival. ``s_axis_tready`` comes from a register and
@@ -112,8 +122,10 @@ area, with VDD and VSS bumps alternating, and its grid is designed for bumps on 
 bump on the M9 straps under its pad. Align the block to your bump array so that the bumps fall on
 those straps. The static IR limit is 3% per rail at 1.25 times the power of the sustained 4K stream,
 shared as 1.6% in the top and 0.8% in each partition at the workload's power, and the same limit
-holds on the shift workload with random scan data. Sign-off is to measure the power on the activity
-of the workload run. Power and IR have not yet been run, because they need the routed levels.
+holds on the shift workload with random scan data. Sign-off measures the power on the activity of
+the workload run: 238.9 mW at TT with 0.60% (4.18 mV) of static drop (top-signoff-13), and 233.1 mW
+with 0.44% on the shift workload (``make shift_ir``). A partition alone draws 52.63 mW and drops
+0.57% (stripe-signoff-8).
 
 Test
 ----
@@ -155,10 +167,10 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
      - 553.07 x 369.90 um
    * - partition cells
      - 26,000
-     - about 41,000 placed
+     - 48,139 synthesized, 53,599 on the final database
    * - top cells, without the partitions
      - 15,000
-     - about 14,200 synthesized
+     - 22,940 placed on the final database
    * - scan chains N
      - 46
      - 86
@@ -173,7 +185,7 @@ Open points
   finds no marker on top-finish-13.
 - The partition's views give each input pin a slew limit of 320 ps, so the top's flow and sign-off
   judge the far ends of its long nets into the partitions; flat timing on stripe-finish-10 and
-  top-finish-11 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
+  top-finish-13 finds no pin over its limit. The partition was signed off with a BUFx2 driving each
   input.
 - The clk insertion over both levels is 556.4 ps and the skew 73.6 ps, within 600 and 100 ps; the
   trunk to the partitions' clock pins, measured behind their gates, takes 275.9 to 297.2 ps against

@@ -117,6 +117,7 @@ is the project's sign-off tool.
 | `make LEVEL=... cts grt route eco finish gds` | clock tree, global route, detailed route, the routed-design change, fill and extraction, and GDS of a level, one stage a target |
 | `make LEVEL=stripe_denoiser abstract` | the partition's LEF and a Liberty view for each corner from its final database, for the top |
 | `make LEVEL=melodica_nr place` | the top through placement, on the partition's views |
+| `make views` | the top's LEF and a func-mode Liberty view for each corner from its final database, for chip integration |
 | `make LEVEL=... check` | the floorplan and scan check of a placed level |
 | `make LEVEL=... shift` | the scan shift simulation through every chain of a level's final netlist |
 | `make mbist_sim`, `make xsim` | memory BIST of all 72 macros, and the four-state run after reset, on the final netlists |
