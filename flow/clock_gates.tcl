@@ -116,6 +116,13 @@ proc nearest_tap {taps wanted x y} {
     return $best
 }
 
+# List the macro gates by instance name, because the array's own order follows the handles'
+# addresses, which change from run to run, and numbered the new buffers differently in each
+proc gates_by_name {} {
+    global macro_pin
+    return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [array names macro_pin]]
+}
+
 # Feed each macro gate from the tap that gives its macro the planned lead, through a buffer beside
 # the tap, so that the wire to the gate loads the buffer and not the tree; a gate hung on the tap
 # directly slowed the registers under it by up to 40 ps
@@ -126,7 +133,7 @@ proc balance_gates {} {
     set taps [tree_taps]
     set master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
     set moved 0
-    foreach gate [array names macro_pin] {
+    foreach gate [gates_by_name] {
         set clock [arrival [$gate getName]/CLK]
         set branch [expr {[arrival $macro_pin($gate)] - $clock}]
         set lead [macro_lead_of $gate]
@@ -216,7 +223,7 @@ proc report_gates {} {
     set target [mean_arrival $registers]
     puts [format "clock_gates: %d registers from %.1f to %.1f ps, mean %.1f ps" \
         [llength $times] [lindex $times 0] [lindex $times end] $target]
-    foreach gate [lsort [array names macro_pin]] {
+    foreach gate [gates_by_name] {
         puts [format "clock_gates: %s leads by %.1f ps, planned %.1f" $macro_pin($gate) \
             [expr {$target - [arrival $macro_pin($gate)]}] [macro_lead_of $gate]]
     }
