@@ -201,7 +201,10 @@ ifeq ($(LEVEL),melodica_nr)
 	fi; \
 	grep -A2 "violation type" $(BUILD)/$$report | grep -B1 -A1 "srcs: net:[^ ]* [a-z]*:" || echo "route_check: no marker between two sources left"
 else
-	CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
+	ECO_ROUND=1 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco_1.log 2>&1 || (tail -20 $(BUILD)/5_eco_1.log; false)
+	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco_1.log | tail -2
+	EXTRACT_FROM=5_3_eco_1 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_1.log 2>&1 || (tail -20 $(BUILD)/5_extract_1.log; false)
+	ECO_ROUND=2 CORNERS="SS FF" openroad -no_init -exit flow/eco.tcl > $(BUILD)/5_eco.log 2>&1 || (tail -20 $(BUILD)/5_eco.log; false)
 	@grep -E "^eco:|Number of violations" $(BUILD)/5_eco.log | tail -2
 endif
 

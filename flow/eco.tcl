@@ -7,6 +7,9 @@
 
 source flow/platform.tcl
 
+# The partition runs two rounds. In its first, setup repair left +20.0 ps at SS, and after 2,477
+# hold buffers and the reroute the finished database read -4.4 ps (stripe-finish-11), so a second
+# round repairs on the extraction of the first one's routing where that still misses.
 # The top runs three rounds. The first starts from the routed database with shift's hold buffers on
 # its chains (flow/eco_shift.tcl). Its repair reads the extraction of the routed wires, which has no
 # wire for a net that repair makes or splits, so new buffers were sized for pins alone: after the
@@ -22,8 +25,11 @@ set eco_round 1
 if {[info exists ::env(ECO_ROUND)]} {
     set eco_round $::env(ECO_ROUND)
 }
-if {$level ne "melodica_nr"} {
+if {$level ne "melodica_nr" && $eco_round == 1} {
     set eco_from 5_2_route
+    set eco_to 5_3_eco_1
+} elseif {$level ne "melodica_nr"} {
+    set eco_from 5_3_eco_1
     set eco_to 5_3_eco
 } elseif {$eco_round == 1} {
     set eco_from 5_2_shift
@@ -72,10 +78,11 @@ source flow/report.tcl
 puts "eco: round $eco_round, before repair"
 report_corners $corners
 
-# The top's third round repairs only what the second one's routing still misses: where setup and
-# hold already meet at every corner on its extraction, it keeps the routed database as it stands,
-# since a hold repair to its margin reroutes every net again
-if {$level eq "melodica_nr" && $eco_round == 3} {
+# The last round, the top's third and the partition's second, repairs only what the routing before
+# it still misses: where setup and hold already meet at every corner on its extraction, it keeps the
+# routed database as it stands, since a hold repair to its margin reroutes every net again
+set last_round [expr {$level eq "melodica_nr" ? 3 : 2}]
+if {$eco_round == $last_round} {
     set clean 1
     foreach view_corner $corners {
         foreach kind {max min} {
@@ -85,7 +92,7 @@ if {$level eq "melodica_nr" && $eco_round == 3} {
         }
     }
     if {$clean} {
-        puts "eco: round 3, setup and hold met at every corner, nothing repaired"
+        puts "eco: round $eco_round, setup and hold met at every corner, nothing repaired"
         write_db $out/$eco_to.odb
         exit
     }
@@ -113,7 +120,7 @@ puts "eco: $upsized clock leaf buffers sized up"
 # fed from the same branch and placed among the far sinks, takes every sink more than 15 um from the
 # leaf. One leaf of 30 sinks, 8 of them 25 um away, stood at 61.7 ps of clock slew at TT against 60
 # ps after the reroute, where the next worst leaf had 49.9 ps (clkbuf_leaf_114_clk, stripe-signoff-7)
-if {$level eq "stripe_denoiser"} {
+if {$level eq "stripe_denoiser" && $eco_round == 1} {
     set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
     set dbu [$block getDefUnits]
     set split 0
