@@ -36,6 +36,37 @@ the stage's input databases, were compared:
    * - detailed route (``5_2_route.odb``)
      - identical
 
+The two builds went on through the ECO, fill, GDS and views, and gave the same ECO and final
+databases, the same views and the same SPEF but for its date line. The two GDS files differ in 140
+records, every one of them the date of a library or structure header.
+
 The databases that sign-off passed, stripe-finish-10 and top-finish-13, were built before the fix,
-so ``make`` at commit e8a1534 or later gives other databases. Those are built under the names
-stripe-finish-11 and top-finish-14 and are signed off again in their own runs.
+so ``make`` at commit e8a1534 or later gives other databases, which have to be signed off in runs
+of their own.
+
+A different realisation
+-----------------------
+
+The repeatable build (stripe-finish-11) did not close as stripe-finish-10 had. Its ECO's setup
+repair left +20.0 ps at SS, then 2,477 hold buffers went in and every net was routed again, and the
+finished database read -4.4 ps at SS and +1.0 ps of hold at FF, where stripe-finish-10 read +9.0
+and +3.5 ps. The worst path runs from ``u_detail_delay.write_pending`` through the ring's write
+data multiplexer to ``wd_in[30]`` of ``g_ring[1].g_macro[1]``, whose clock the tree brings about
+70 ps ahead of the registers, against the planned 50 ps.
+
+The ECO of a single round left too little margin for the spread between realisations, so commit
+659d3e5 gives the partition a second round, as the top has had. It repairs on the extraction of
+the first round's routing and keeps the database as it stands where setup and hold already meet.
+
+.. code-block:: text
+
+   eco: round 2, before repair
+   corner SS: setup -4.4 ps, hold 30.4 ps
+   corner FF: setup 234.0 ps, hold 1.0 ps
+   Resized 49 instances; Inserted 291 hold buffers.
+   eco: 310 cells added, 728 nets changed
+   Number of violations = 0.
+
+   stripe-finish-12, finish: corner SS: setup 12.9 ps, hold 37.0 ps
+                             corner FF: setup 237.2 ps, hold 12.8 ps
+                             Design area 20672 um^2 58% utilization.
