@@ -70,3 +70,8 @@ the first round's routing and keeps the database as it stands where setup and ho
    stripe-finish-12, finish: corner SS: setup 12.9 ps, hold 37.0 ps
                              corner FF: setup 237.2 ps, hold 12.8 ps
                              Design area 20672 um^2 58% utilization.
+
+A clean clone of commit 659d3e5 then ran the partition's ECO rule through ``make`` from the
+clock tree on, in a build folder of its own, in 88 minutes. Its first and second ECO databases, final
+database and views equal those of stripe-finish-12, which had run the second round by hand, bit for
+bit, and its SPEF equals stripe-finish-12's but for the date line.
