@@ -12,13 +12,21 @@ buffers at the top.
 
 ![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-13](runs/melodica_nr_final.png)
 
-The partition `stripe_denoiser` is **signed off**: stripe-signoff-8, and again stripe-signoff-10
-at commit 91ea86b, `signoff run` with every check on stripe-finish-10 (rebuilt from synthesis on a new build machine, with the ECO's clock leaf
-split and a hold margin of 16 ps), ended in SIGNOFF PASS with 27 checks passed. The top
-`melodica_nr` is **not signed off**: top-signoff-13 on top-finish-13 (the top's ECO with the
+The partition `stripe_denoiser` is **signed off** on the flow as it now stands: stripe-signoff-11 at
+commit 30f9ad1, `signoff run` with every check on stripe-finish-12, ended in SIGNOFF PASS with 28
+checks passed (setup +12.9 ps and hold +37.0 ps at SS, hold +12.8 ps at FF). A clean build had shown
+that the clock tree stage did not repeat itself, because it fed the macro gates in an order that
+followed object addresses. With that fixed, two builds of the partition are bit-identical through
+the views, and its ECO now runs a second round, since the repeatable build missed setup by 4.4 ps
+after one ([runs/flow-repeat.rst](runs/flow-repeat.rst),
+[runs/stripe-signoff-sixth.rst](runs/stripe-signoff-sixth.rst)). The earlier stripe-finish-10 passed
+as stripe-signoff-8 and stripe-signoff-10 but can no longer be rebuilt exactly. The top
+`melodica_nr` is **not signed off**. Its rebuild on stripe-finish-12's views (top-place-18 on) had
+not finished when this was written. Its last sign-off, top-signoff-13 on top-finish-13 (the top's ECO with the
 shortened clock trunk and the routing check's cell move, as
 [runs/top-signoff-tenth.rst](runs/top-signoff-tenth.rst) tells), with stripe-signoff-10 in place, ended in SIGNOFF OPEN with 29 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
-(control 15 of 20). Two bench checks on the partitions' and row buffers' clock gates caught two more
+(control 15 of 20). The figures below for the top are those of top-finish-13 with stripe-finish-10,
+the last pair signed off together. Two bench checks on the partitions' and row buffers' clock gates caught two more
 survivors (26 of 30), but they bind probes inside the design, which sign-off's design check fails,
 so they were withdrawn ([runs/mutants-third.rst](runs/mutants-third.rst)). Every other check passes, routing and DRC included (DRC on sign-off's draw of 415 of 2,072
 windows). Slack passes in every mode at every corner (func setup +11.8 ps and hold +36.2 ps at SS,
@@ -47,21 +55,21 @@ the clock uncertainty.
 | Input throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Output throughput | 1 pixel a cycle | 1.0 | bench `+test=workload` | met |
 | Latency | at most 20 input-row times | 14.98 | bench `+test=workload` | met |
-| Partition setup, func and mbist | slack at least 0 | +9.0 ps (SS), +221.6 ps (TT), +296.3 ps (FF) | stripe-signoff-8 | met |
-| Partition hold, every mode | slack at least 0 | +31.4 ps (SS), +14.6 ps (TT), +3.5 ps (FF) | stripe-signoff-8 | met |
-| Partition setup, shift and capture | slack at least 0 | +14.3 ps (SS) in both | stripe-signoff-8 | met |
-| Partition slew | 320 ps | no pin over | stripe-signoff-8 | met |
-| Partition clock | slew 60 ps at TT, insertion 300 ps | 36.8 ps (61.66 ps on 7 pins in stripe-signoff-7, before the leaf split); port registers at 296.4 ps mean at SS, port skew 24.7 ps | stripe-signoff-8 | met |
+| Partition setup, func and mbist | slack at least 0 | +12.9 ps (SS), +233.6 ps (TT), +306.7 ps (FF); +9.0 ps (SS) on stripe-finish-10 in stripe-signoff-8 | stripe-signoff-11 | met |
+| Partition hold, every mode | slack at least 0 | +37.0 ps (SS), +22.1 ps (TT), +12.8 ps (FF); +3.5 ps (FF) in stripe-signoff-8 | stripe-signoff-11 | met |
+| Partition setup, shift and capture | slack at least 0 | +25.2 ps (SS) in both; +14.3 ps in stripe-signoff-8 | stripe-signoff-11 | met |
+| Partition slew | 320 ps | no pin over | stripe-signoff-11 | met |
+| Partition clock | slew 60 ps at TT, insertion 300 ps | 39.9 ps; port registers at 299.6 ps mean at SS (296.4 ps in stripe-signoff-8), port skew 25.6 ps | stripe-signoff-11 | met, the insertion by 0.4 ps |
 | Top setup and hold, func and mbist | slack at least 0 | setup +11.8 ps (SS), +150.7 ps (TT), +217.8 ps (FF); hold +36.2 ps (SS), +20.0 ps (TT), +8.9 ps (FF) | top-signoff-13 | met |
 | Top setup and hold, shift and capture | slack at least 0 | setup +74.3 ps (SS), +301.3 ps (TT), +411.6 ps (FF); hold +20.2 ps (SS), +13.4 ps (TT), +10.6 ps (FF) in both (hold -16.8 ps at SS on one port path in top-signoff-8, before the ECO's last shift pass) | top-signoff-13 | met |
 | Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 29.5 ps; no pin over its limit at the partitions' inputs either, which the views now limit (561 over, up to 1,400.5 ps, on top-signoff-7's views) | top-signoff-13, `make flat_timing` | met |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,656 um2) | top-finish-13 | |
 | Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +6.9 ps, hold +31.5 ps at SS; shift and capture setup +63.6 ps, hold +19.4 ps at SS; hold +3.5 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-10 and top-finish-13 | met |
-| Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,599 counted on the final database with the tree, repair and hold buffers | stripe-signoff-8, `make slvt` | over the estimate, reported as is |
+| Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,908 placed as sign-off counts them on stripe-finish-12 (53,599 counted by `make slvt` on stripe-finish-10) | stripe-signoff-11 | over the estimate, reported as is |
 | Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,940 placed, without the partitions | top-signoff-13 | over the estimate, reported as is |
 | Whole design | about 119,000 placed cells | 237,336 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-10 and top-finish-13 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
-| Partition utilization | 54% | 58% of the core as the finishing stage reports it (design area 20,649 um2, die 269.46 x 135.81 um) | stripe-finish-10 | at the floorplan check's 4 points |
+| Partition utilization | 54% | 58% of the core as the finishing stage reports it (design area 20,672 um2, die 269.46 x 135.81 um) | stripe-finish-12 | at the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
 | Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-10 and top-finish-13 | met |
 | Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-10 and top-finish-13 | met |
@@ -71,7 +79,7 @@ the clock uncertainty.
 | clk insertion | at most 600 ps | 556.4 ps; the partitions' clock pins stand at 275.9 to 297.2 ps after the ECO's two clock trims; the trunk to the partitions' pins (behind their gates) takes 297.2 ps against the specification's 300 ps share (309.9 ps on top-finish-11) | `make clock_report` on stripe-finish-10 and top-finish-13 | met, the trunk by 2.8 ps |
 | clk skew over every register | at most 100 ps | 73.6 ps (482.9 to 556.4 ps) | `make clock_report` on stripe-finish-10 and top-finish-13 | met |
 | Shift phase spacing | one clk period, at least 843 ps edge to edge | 875.7 to 911.2 ps edge to edge | `make clock_report` (shift) on stripe-finish-10 and top-finish-13 | met |
-| Partition static IR | 0.8% | 0.57% (3.98 mV, VSS) at 52.63 mW | stripe-signoff-8 | met |
+| Partition static IR | 0.8% | 0.55% (3.83 mV) at 52.62 mW; 0.57% in stripe-signoff-8 | stripe-signoff-11 | met |
 | Top static IR | 1.6% | 0.60% (4.18 mV); sign-off 1.6d states 238.9 mW for the workload at TT, each partition counted at the 52.63 mW of its own run | top-signoff-13 | met |
 | Static IR on the shift workload | the same limits | partition 0.16% (1.13 mV) at 40.38 mW; top 0.44% (3.1 mV) at 233.1 mW | `make shift_ir` on stripe-finish-10 and top-finish-13 | met |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.55%, blanking 7.28% of the 104.45 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-10 and top-signoff-13 | met |
@@ -79,7 +87,7 @@ the clock uncertainty.
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-8, top-signoff-13 | open at the top |
 | Bench run time | all runs under 40 s | 29.3 s of RTL simulation for the twelve runs, as sign-off reports it | top-signoff-5 | met |
 | DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows, and the ECO's own routing check finds no marker | stripe-signoff-8, top-signoff-13 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 27 checks passed; top SIGNOFF OPEN, 29 passed, mutants (24 of 30) open | stripe-signoff-10, top-signoff-13 | met at the partition, open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed; top SIGNOFF OPEN, 29 passed, mutants (24 of 30) open, on top-finish-13 with stripe-finish-10; the top on stripe-finish-12 not yet run | stripe-signoff-11, top-signoff-13 | met at the partition, open at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
@@ -133,7 +141,9 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 24 minutes 48 seconds
-on 15 cores at commit b494bd9, from a fresh clone with an empty HOME, beside a detailed routing run
-on eight threads, and passed; the top's mutants check stays open there at 24 of 30, which the pending
-list holds. The commits after it change the top's ECO rule, which CI does not run, and the records.
+`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 17 minutes 31 seconds
+on 15 cores at commit 546b284, from a fresh clone with an empty HOME, beside a partition build on four
+threads, and passed; the top's mutants check stays open there at 24 of 30, which the pending list
+holds. The commits after it change the clock tree and ECO stages, which CI does not run, and the
+records. Two builds of the partition from one commit are bit-identical up to the dates inside the
+GDS and SPEF ([runs/flow-repeat.rst](runs/flow-repeat.rst)); the top has not yet been built twice.
