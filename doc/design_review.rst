@@ -155,7 +155,8 @@ figures below name those runs.
        and again at the multiply-accumulates, and the partition may grow to about 135 um.
      - Placed timing at SS, which the placement stage reports, and the floorplan check
        (``flow/check_floorplan.tcl``), which CI runs on the partition's placement. Sign-off setup
-       at SS is met by +9.0 ps in func on the routed partition (stripe-signoff-8).
+       at SS is met by +9.0 ps in func on the routed partition (stripe-signoff-8), and by +12.9 ps
+       on the partition that the flow now builds (stripe-signoff-11).
    * - 12
      - Every fakeram input needs 50 ps of hold at every corner, about five buffers an input, which
        adds about 7,240 cells to each partition (28%).

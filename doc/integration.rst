@@ -178,8 +178,12 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off (stripe-signoff-8, and stripe-signoff-10). The top is not: its last
-  run, top-signoff-13, passes every check but one, with setup and hold met in every mode at every
+- The partition is signed off as the flow now builds it (stripe-finish-12, stripe-signoff-11),
+  and its registers' mean clock arrival at SS is 299.6 ps against the 300 ps share. The top is not
+  signed off, and its rebuild on those views had not finished when this was written. The figures
+  in this guide for the top come from top-finish-13 on the earlier partition, stripe-finish-10
+  (stripe-signoff-10), which the flow can no longer rebuild exactly. That top's last run,
+  top-signoff-13, passes every check but one, with setup and hold met in every mode at every
   corner, the slew limit met at every pin, and routing and DRC clean (DRC on a draw of 415 of
   2,072 windows); the mutants bar (24 of 30 against 26) stays open. The top's own routing check
   finds no marker on top-finish-13.
