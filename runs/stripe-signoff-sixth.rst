@@ -49,3 +49,13 @@ The run was not made with ``--record``, so ``runs/signoff.csv`` still holds the 
 stripe-signoff-10 and top-signoff-13, the last pair signed off together. The top has not yet run on
 stripe-finish-12's views to the end: its rebuild (top-place-18 on) was still routing when this was
 written, and its own sign-off and own checks have not run.
+
+Own checks of the partition alone
+---------------------------------
+
+On stripe-finish-12, ``make LEVEL=stripe_denoiser shift`` shifted random data through all 20 chains
+of the final netlist (``shift: 20 passed, 0 failed``), and the partition's half of ``make shift_ir``
+(``signoff run -j 3 signoff/stripe_denoiser_shift.toml --only power,ir``) read 40.40 mW and
+0.16% (1.09 mV) of static drop on the shift workload, against 40.38 mW and 0.16% on
+stripe-finish-10. The checks that need the top's final netlist (flat timing, the clock report,
+MBIST, the four-state run, the SLVT count and idle power) wait for the top's rebuild.

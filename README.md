@@ -71,7 +71,7 @@ the clock uncertainty.
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 58% of the core as the finishing stage reports it (design area 20,672 um2, die 269.46 x 135.81 um) | stripe-finish-12 | at the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-10 and top-finish-13 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-12 and stripe-finish-10); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-12, and on stripe-finish-10 and top-finish-13 | met |
 | Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-10 and top-finish-13 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
 | Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-10 and top-finish-13 | met |
@@ -81,7 +81,7 @@ the clock uncertainty.
 | Shift phase spacing | one clk period, at least 843 ps edge to edge | 875.7 to 911.2 ps edge to edge | `make clock_report` (shift) on stripe-finish-10 and top-finish-13 | met |
 | Partition static IR | 0.8% | 0.55% (3.83 mV) at 52.62 mW; 0.57% in stripe-signoff-8 | stripe-signoff-11 | met |
 | Top static IR | 1.6% | 0.60% (4.18 mV); sign-off 1.6d states 238.9 mW for the workload at TT, each partition counted at the 52.63 mW of its own run | top-signoff-13 | met |
-| Static IR on the shift workload | the same limits | partition 0.16% (1.13 mV) at 40.38 mW; top 0.44% (3.1 mV) at 233.1 mW | `make shift_ir` on stripe-finish-10 and top-finish-13 | met |
+| Static IR on the shift workload | the same limits | partition 0.16% (1.09 mV) at 40.40 mW on stripe-finish-12 (0.16% at 40.38 mW on stripe-finish-10); top 0.44% (3.1 mV) at 233.1 mW | `make shift_ir` on stripe-finish-12, and on stripe-finish-10 and top-finish-13 | met |
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.55%, blanking 7.28% of the 104.45 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-10 and top-signoff-13 | met |
 | Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-8, top-signoff-7 | met |
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-8, top-signoff-13 | open at the top |
