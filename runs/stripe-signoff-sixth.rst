@@ -59,3 +59,5 @@ of the final netlist (``shift: 20 passed, 0 failed``), and the partition's half 
 0.16% (1.09 mV) of static drop on the shift workload, against 40.38 mW and 0.16% on
 stripe-finish-10. The checks that need the top's final netlist (flat timing, the clock report,
 MBIST, the four-state run, the SLVT count and idle power) wait for the top's rebuild.
+
+The layout picture ``runs/stripe_denoiser_final.png`` is that of stripe-finish-12.
