@@ -46,7 +46,7 @@ at commit 30f9ad1:
      - 28 of 30 (93.3%), 16 of 20 (80%)
 
 The run was not made with ``--record``, so ``runs/signoff.csv`` still holds the figures of
-stripe-signoff-10 and top-signoff-13, the last pair signed off together. The top has not yet run on
+stripe-signoff-10 and top-signoff-13, the last pair run through sign-off together. The top has not yet run on
 stripe-finish-12's views to the end: its rebuild (top-place-18 on) was still routing when this was
 written, and its own sign-off and own checks have not run.
 

@@ -26,7 +26,7 @@ not finished when this was written. Its last sign-off, top-signoff-13 on top-fin
 shortened clock trunk and the routing check's cell move, as
 [runs/top-signoff-tenth.rst](runs/top-signoff-tenth.rst) tells), with stripe-signoff-10 in place, ended in SIGNOFF OPEN with 29 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
 (control 15 of 20). The figures below for the top are those of top-finish-13 with stripe-finish-10,
-the last pair signed off together. Two bench checks on the partitions' and row buffers' clock gates caught two more
+the last pair run through sign-off together. Two bench checks on the partitions' and row buffers' clock gates caught two more
 survivors (26 of 30), but they bind probes inside the design, which sign-off's design check fails,
 so they were withdrawn ([runs/mutants-third.rst](runs/mutants-third.rst)). Every other check passes, routing and DRC included (DRC on sign-off's draw of 415 of 2,072
 windows). Slack passes in every mode at every corner (func setup +11.8 ps and hold +36.2 ps at SS,
