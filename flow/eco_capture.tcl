@@ -116,6 +116,19 @@ for {set step 0} {$step < 6} {incr step} {
     set fixed_size 0
     foreach entry [slow_drivers] {
         lassign $entry pin_name slew
+        # A top-level port can stand in the report too: an input port is driven from outside the
+        # block and cannot be sized here, and an output port is a load
+        set port [get_ports -quiet $pin_name]
+        if {[llength $port] == 1} {
+            if {[get_property $port direction] eq "input"} {
+                incr fixed_size
+                if {$step == 0} {
+                    puts [format "eco_capture: input port %s at %.1f ps, driven from outside, left as it is" \
+                        $pin_name $slew]
+                }
+            }
+            continue
+        }
         # The report lists load pins too, whose driver has a line of its own
         if {[get_property [get_pins $pin_name] direction] ne "output"} {
             continue
