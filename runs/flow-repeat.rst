@@ -75,3 +75,16 @@ A clean clone of commit 659d3e5 then ran the partition's ECO rule through ``make
 clock tree on, in a build folder of its own, in 88 minutes. Its first and second ECO databases, final
 database and views equal those of stripe-finish-12, which had run the second round by hand, bit for
 bit, and its SPEF equals stripe-finish-12's but for the date line.
+
+The top
+-------
+
+The top was rebuilt with ``make LEVEL=melodica_nr gds`` on stripe-finish-12's views (top-place-18
+on), and at the same time a clean clone, whose partition views equalled stripe-finish-12's, built
+the top from synthesis in a build folder of its own. The two builds gave the same SHA-256 for
+``1_synth.v``, ``2_floorplan.odb``, ``3_pdn.odb``, ``4_place.odb``, ``5_cts.odb``, ``5_1_grt.odb``
+and ``5_2_route.odb``, and, once the clone had run the ECO rule at commit f64ed12, for every database of the ECO up to the
+last shift pass: ``5_2_shift.odb``, ``5_3_eco_1.odb``, ``5_3_eco_1_shift_FF.odb``, ``5_3_eco_2.odb``,
+``5_3_eco_3.odb`` and ``5_3_eco_3_shift_FF.odb``. The clone was stopped in the reroute that follows
+that pass, to free its eight threads for sign-off, so the top's last reroute, routing checks,
+finishing and GDS were built once only.

@@ -21,8 +21,7 @@ the views, and its ECO now runs a second round, since the repeatable build misse
 after one ([runs/flow-repeat.rst](runs/flow-repeat.rst),
 [runs/stripe-signoff-sixth.rst](runs/stripe-signoff-sixth.rst)). The earlier stripe-finish-10 passed
 as stripe-signoff-8 and stripe-signoff-10 but can no longer be rebuilt exactly. The top
-`melodica_nr` is **not signed off**. Its rebuild on stripe-finish-12's views (top-place-18 on) had
-not finished when this was written. Its last sign-off, top-signoff-13 on top-finish-13 (the top's ECO with the
+`melodica_nr` is **not signed off**. Its rebuild on stripe-finish-12's views (top-finish-14) ran through sign-off as top-signoff-14 and ended in SIGNOFF FAIL: one port path of the register interface missed shift and capture hold at SS by 0.8 ps (`s_axil_wdata[10]` into `u_csr.write_data[10]`), after the ECO's last reroute had shortened a net on it, and mutants stayed open; every other check passed ([runs/top-signoff-eleventh.rst](runs/top-signoff-eleventh.rst)). Its last sign-off, top-signoff-13 on top-finish-13 (the top's ECO with the
 shortened clock trunk and the routing check's cell move, as
 [runs/top-signoff-tenth.rst](runs/top-signoff-tenth.rst) tells), with stripe-signoff-10 in place, ended in SIGNOFF OPEN with 29 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
 (control 15 of 20). The figures below for the top are those of top-finish-13 with stripe-finish-10,
