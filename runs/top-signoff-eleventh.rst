@@ -1,4 +1,4 @@
-Top: eleventh sign-off, the rebuild on the repeatable partition, top-route-9 to top-signoff-14
+Top: eleventh sign-off, the rebuild on the repeatable partition, top-route-9 to top-signoff-15
 =============================================================================================
 
 What was built
@@ -145,4 +145,96 @@ On top-signoff-14's parasitics and final netlist with stripe-finish-12's:
    flat_timing: shift FF setup WNS 437.4 ps TNS 0.0 ps, hold WNS 8.8 ps TNS 0.0 ps
    flat_timing: capture FF setup WNS 437.4 ps TNS 0.0 ps, hold WNS 8.8 ps TNS 0.0 ps
 
-``make mbist_sim`` passed (all 72 macros). Every flat timing session passed, mbist as func.
+``make mbist_sim`` wrote and read all 72 macros in every word with MBIST_FAIL at 0, and every flat
+timing session passed, mbist as func. ``make idle_power`` (after ``make bench``, whose model it
+needs: its first attempt in an empty build folder stopped on the missing bench) and ``make
+shift_ir``:
+
+.. code-block:: text
+
+   idle: full_load     104.499 mW standard cells (clock network 28.264, sequential 55.443, combinational 20.793), SRAMs 34.180 mW apart; activity on 100.0% of 847798 pins
+   idle: blanking        7.667 mW standard cells (clock network 2.877, sequential 3.590, combinational 1.200), SRAMs 9.281 mW apart; activity on 100.0% of 847798 pins
+   idle: preview at 1080p30 is one row of 4000 cycles in every 32730: 13.175 mW
+   idle: preview is 12.61% of full load, within the limit of 15%
+   idle: blanking is 7.34% of full load, within the limit of 15%
+   idle: PASS
+   shift IR, stripe_denoiser_shift: 40.40 mW, 0.156% (1.09 mV)
+   shift IR, melodica_nr_shift:    232.98 mW, 0.449% (3.14 mV), PASS  ir  2 of 2 items passed
+
+The last hold step: top-eco-16 to top-signoff-15
+------------------------------------------------
+
+Commit ea5ac92 ends the top's ECO rule with ``flow/eco_hold_last.tcl``. The rule extracts its final
+routing (``5_3_eco_6``), and the step times shift at SS on that extraction, repairs hold where it
+misses 10 ps, and takes the wires off the new buffers' nets alone, so that every other net keeps the
+wire that was timed; where a buffer went in, the rule checks the routing again. It ran by hand with
+the rule's commands on top-eco-15's database, the ECO stamp was then written and its database marked
+current (``make -t``), and ``make LEVEL=melodica_nr gds`` and ``make views`` finished it (top-eco-16,
+top-finish-15):
+
+.. code-block:: text
+
+   eco_hold_last: on the final routing, shift at SS: setup 59.4 ps, hold -0.8 ps
+   eco_hold_last: 1 hold buffers added: hold13497
+   eco_hold_last: wires taken off 2 nets: net6947 net13486
+   eco_hold_last: after repair, on the extraction and no wire for the new nets, shift at SS: setup 59.4 ps, hold 25.4 ps
+   [INFO DRT-0199]   Number of violations = 118.   (first iteration)
+   [INFO DRT-0199]   Number of violations = 0.
+   route_check: 24103 routed nets, 9 markers on a grid of 10 um, report build/melodica_nr/5_3_eco_check_4.rpt
+   route_check: no marker between two sources left
+   corner SS: setup 10.1 ps, hold 39.6 ps
+   corner FF: setup 179.9 ps, hold 16.3 ps
+   Design area 160648 um^2 79% utilization.
+   abstract_top: slow view: slowest clock-to-output 1017.8 ps at scan_out[68]; fast over slow 0.61
+
+The detailed route took 19 minutes, most of it in its first iteration over the whole die. The nine
+markers of the check are those of top-eco-15. ``signoff run -j 12 signoff/melodica_nr.toml`` on
+top-finish-15, with stripe-signoff-11's run in place (top-signoff-15), in 28 minutes beside the own
+checks:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed, 1095 s
+   OPEN  mutants      1 of 2 items passed, 1066 s
+   PASS  routing      6 of 6 items passed, 1627 s
+   PASS  drc          3 of 3 items passed, 1690 s
+   SIGNOFF OPEN melodica_nr (not signed off): 29 passed; open: mutants; not applicable: frozen, antenna, rebuilt, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Setup SS / TT / FF (ps)
+     - Hold SS / TT / FF (ps)
+   * - func and mbist
+     - +10.1 / +138.6 / +203.4
+     - +39.6 / +25.5 / +16.3
+   * - shift and capture
+     - +58.9 / +281.4 / +395.7
+     - +24.9 / +14.3 / +8.5
+
+The worst shift hold at SS is now a chain path (``u_weight_broadcast.wgt_data[40]`` into the scan
+input of ``setting_height[9]``). IR 0.66% on VDD (4.60 mV) and 0.58% on VSS (4.06 mV) at 239.0 mW;
+clock pin slew 32.4 ps at TT; port skew at most 43.2 ps; 22,779 cells placed; utilisation 79.3%;
+routing 0 violations, 0 shorts, 0 opens of 24,108 signal nets; mutants 24 of 30 (80%), control 15
+of 20, the same six general survivors; the bench's RTL simulation took 32.9 s.
+
+Own checks on top-finish-15, on top-signoff-15's netlist and parasitics with stripe-finish-12's:
+
+.. code-block:: text
+
+   shift: 86 passed, 0 failed
+   gate: 72 macros, 72 written and read in every word
+   gate: mbist PASS
+   gate: unknown PASS
+   slvt: melodica_nr        22779 cells: SLVT 0, LVT 3643, RVT 19136, SRAM 0; SLVT 0.00% (physical 0, macros 4, partitions 4 apart)
+   slvt: whole design      238411 cells: SLVT 0, LVT 51619, RVT 186792, SRAM 0; SLVT 0.00% (physical 0, macros 72, partitions 0 apart)
+   clock_report: insertion max 552.0 ps, mean 519.8 ps, limit 600 ps
+   clock_report: skew 61.6 ps (490.4 to 552.0 ps), limit 100 ps
+   clock_report: top trunk to the partition clock pins 293.7 ps, within its share of 300 ps
+   clock_report: PASS func
+   clock_report: phase0 to phase1 spacing 932.3 ps between means, 881.4 ps from the latest to the earliest edge
+   clock_report: PASS shift
+
+``make shift_ir`` was not run again on top-finish-15; its figures above are those of top-finish-14,
+which has one hold buffer less.

@@ -72,3 +72,16 @@ should:
 
 With ``CORNERS="SS FF"`` the script stopped at its first line. The models were not read back into a
 timing run of a larger design, because there is none here.
+
+On top-finish-15
+----------------
+
+``make views`` wrote the models again on top-finish-15 (the top rebuilt on stripe-finish-12's
+views, :doc:`top-signoff-eleventh`), each corner in a session of its own:
+
+.. code-block:: text
+
+   abstract_top: slow view: 461 arcs, clk pin 3.61 fF, slowest clock-to-output 1017.8 ps at scan_out[68]
+   abstract_top: typical view: 461 arcs, clk pin 3.79 fF, slowest clock-to-output 766.6 ps at scan_out[68]
+   abstract_top: fast view: 461 arcs, clk pin 4.07 fF, slowest clock-to-output 621.3 ps at scan_out[68]
+   abstract_top: slow view: slowest clock-to-output 1017.8 ps at scan_out[68]; fast over slow 0.61

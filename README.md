@@ -10,7 +10,7 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-13](runs/melodica_nr_final.png)
+![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-15](runs/melodica_nr_final.png)
 
 The partition `stripe_denoiser` is **signed off** on the flow as it now stands: stripe-signoff-11 at
 commit 30f9ad1, `signoff run` with every check on stripe-finish-12, ended in SIGNOFF PASS with 28
@@ -21,22 +21,23 @@ the views, and its ECO now runs a second round, since the repeatable build misse
 after one ([runs/flow-repeat.rst](runs/flow-repeat.rst),
 [runs/stripe-signoff-sixth.rst](runs/stripe-signoff-sixth.rst)). The earlier stripe-finish-10 passed
 as stripe-signoff-8 and stripe-signoff-10 but can no longer be rebuilt exactly. The top
-`melodica_nr` is **not signed off**. Its rebuild on stripe-finish-12's views (top-finish-14) ran through sign-off as top-signoff-14 and ended in SIGNOFF FAIL: one port path of the register interface missed shift and capture hold at SS by 0.8 ps (`s_axil_wdata[10]` into `u_csr.write_data[10]`), after the ECO's last reroute had shortened a net on it, and mutants stayed open; every other check passed ([runs/top-signoff-eleventh.rst](runs/top-signoff-eleventh.rst)). Its last sign-off, top-signoff-13 on top-finish-13 (the top's ECO with the
-shortened clock trunk and the routing check's cell move, as
-[runs/top-signoff-tenth.rst](runs/top-signoff-tenth.rst) tells), with stripe-signoff-10 in place, ended in SIGNOFF OPEN with 29 checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
-(control 15 of 20). The figures below for the top are those of top-finish-13 with stripe-finish-10,
-the last pair run through sign-off together. Two bench checks on the partitions' and row buffers' clock gates caught two more
-survivors (26 of 30), but they bind probes inside the design, which sign-off's design check fails,
-so they were withdrawn ([runs/mutants-third.rst](runs/mutants-third.rst)). Every other check passes, routing and DRC included (DRC on sign-off's draw of 415 of 2,072
-windows). Slack passes in every mode at every corner (func setup +11.8 ps and hold +36.2 ps at SS,
-hold +8.9 ps at FF; shift and capture hold +20.2 ps at SS and +10.6 ps at FF). Flat timing on both
-final netlists passes every mode at SS and FF with no pin over its slew limit. The own clock script
-passes (556.4 ps of insertion, 73.6 ps of skew), and the top's trunk now takes 297.2 ps against the
-specification's share of 300 ps, since the ECO takes out each trunk's first repeater, which stood
-beside the port's buffer and carried no wire (309.9 ps on top-finish-11). The ECO's own routing
-check finds no marker, after a new step moved a hold buffer whose pin held an M3 corner marker that
-a plain reroute put back. The records are [runs/stripe-signoff-fifth.rst](runs/stripe-signoff-fifth.rst) and
-[runs/top-signoff-tenth.rst](runs/top-signoff-tenth.rst). The RTL is frozen at commit f8c2041, with
+`melodica_nr` is **not signed off**, with one item open. Rebuilt on stripe-finish-12's views, its
+final database top-finish-15 ran through sign-off as top-signoff-15 and ended in SIGNOFF OPEN with 29
+checks passed and one open: mutants, at 24 of 30 general mutants against the 26 that 85% needs
+(control 15 of 20), the same six survivors as before ([runs/mutants-second.rst](runs/mutants-second.rst)).
+Two bench checks on the partitions' and row buffers' clock gates caught two more survivors (26 of
+30), but they bind probes inside the design, which sign-off's design check fails, so they were
+withdrawn ([runs/mutants-third.rst](runs/mutants-third.rst)). Every other check passes, routing and
+DRC included (DRC on sign-off's draw of 415 of 2,072 windows). Slack passes in every mode at every
+corner (func setup +10.1 ps and hold +39.6 ps at SS, hold +16.3 ps at FF; shift and capture hold
++24.9 ps at SS and +8.5 ps at FF). The run before, top-signoff-14 on top-finish-14, failed shift and
+capture hold at SS by 0.8 ps on one port path of the register interface, which the ECO's reroute of
+every net after its last shift pass had shortened; the ECO rule now ends with a hold step on the
+final routing that routes only its new buffers' nets ([runs/top-signoff-eleventh.rst](runs/top-signoff-eleventh.rst)).
+The top's build repeats itself: a clean clone gave the same databases through detailed routing and
+the ECO's last shift pass ([runs/flow-repeat.rst](runs/flow-repeat.rst)). The own clock script
+passes on top-finish-15 (552.0 ps of insertion, 61.6 ps of skew, the trunk to the partitions' clock
+pins 293.7 ps against the specification's share of 300 ps). The RTL is frozen at commit f8c2041, with
 one change since (below). The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
@@ -59,34 +60,34 @@ the clock uncertainty.
 | Partition setup, shift and capture | slack at least 0 | +25.2 ps (SS) in both; +14.3 ps in stripe-signoff-8 | stripe-signoff-11 | met |
 | Partition slew | 320 ps | no pin over | stripe-signoff-11 | met |
 | Partition clock | slew 60 ps at TT, insertion 300 ps | 39.9 ps; port registers at 299.6 ps mean at SS (296.4 ps in stripe-signoff-8), port skew 25.6 ps | stripe-signoff-11 | met, the insertion by 0.4 ps |
-| Top setup and hold, func and mbist | slack at least 0 | setup +11.8 ps (SS), +150.7 ps (TT), +217.8 ps (FF); hold +36.2 ps (SS), +20.0 ps (TT), +8.9 ps (FF) | top-signoff-13 | met |
-| Top setup and hold, shift and capture | slack at least 0 | setup +74.3 ps (SS), +301.3 ps (TT), +411.6 ps (FF); hold +20.2 ps (SS), +13.4 ps (TT), +10.6 ps (FF) in both (hold -16.8 ps at SS on one port path in top-signoff-8, before the ECO's last shift pass) | top-signoff-13 | met |
-| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 29.5 ps; no pin over its limit at the partitions' inputs either, which the views now limit (561 over, up to 1,400.5 ps, on top-signoff-7's views) | top-signoff-13, `make flat_timing` | met |
-| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,656 um2) | top-finish-13 | |
+| Top setup and hold, func and mbist | slack at least 0 | setup +10.1 ps (SS), +138.6 ps (TT), +203.4 ps (FF); hold +39.6 ps (SS), +25.5 ps (TT), +16.3 ps (FF) | top-signoff-15 | met |
+| Top setup and hold, shift and capture | slack at least 0 | setup +58.9 ps (SS), +281.4 ps (TT), +395.7 ps (FF); hold +24.9 ps (SS), +14.3 ps (TT), +8.5 ps (FF) in both (hold -0.8 ps at SS on one port path in top-signoff-14, before the ECO's last hold step) | top-signoff-15 | met |
+| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 32.4 ps; port skew at most 43.2 ps | top-signoff-15 | met |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,648 um2) | top-finish-15 | |
 | Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +6.9 ps, hold +31.5 ps at SS; shift and capture setup +63.6 ps, hold +19.4 ps at SS; hold +3.5 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-10 and top-finish-13 | met |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,908 placed as sign-off counts them on stripe-finish-12 (53,599 counted by `make slvt` on stripe-finish-10) | stripe-signoff-11 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,940 placed, without the partitions | top-signoff-13 | over the estimate, reported as is |
-| Whole design | about 119,000 placed cells | 237,336 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-10 and top-finish-13 | over the estimate, reported as is |
+| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,779 placed, without the partitions | top-signoff-15 | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 238,411 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-12 and top-finish-15 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 58% of the core as the finishing stage reports it (design area 20,672 um2, die 269.46 x 135.81 um) | stripe-finish-12 | at the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-12 and stripe-finish-10); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-12, and on stripe-finish-10 and top-finish-13 | met |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-10 and top-finish-13 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-12); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-12 and top-finish-15 | met |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-12 and top-finish-15 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-10 and top-finish-13 | met |
-| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-10 and top-finish-13 | met |
-| clk insertion | at most 600 ps | 556.4 ps; the partitions' clock pins stand at 275.9 to 297.2 ps after the ECO's two clock trims; the trunk to the partitions' pins (behind their gates) takes 297.2 ps against the specification's 300 ps share (309.9 ps on top-finish-11) | `make clock_report` on stripe-finish-10 and top-finish-13 | met, the trunk by 2.8 ps |
-| clk skew over every register | at most 100 ps | 73.6 ps (482.9 to 556.4 ps) | `make clock_report` on stripe-finish-10 and top-finish-13 | met |
-| Shift phase spacing | one clk period, at least 843 ps edge to edge | 875.7 to 911.2 ps edge to edge | `make clock_report` (shift) on stripe-finish-10 and top-finish-13 | met |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-12 and top-finish-15 | met |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-12 and top-finish-15 | met |
+| clk insertion | at most 600 ps | 552.0 ps; the partitions' clock pins stand at 283 to 294 ps after the ECO's two clock trims; the trunk to the partitions' pins (behind their gates) takes 293.7 ps against the specification's 300 ps share | `make clock_report` on stripe-finish-12 and top-finish-15 | met, the trunk by 6.3 ps |
+| clk skew over every register | at most 100 ps | 61.6 ps (490.4 to 552.0 ps) | `make clock_report` on stripe-finish-12 and top-finish-15 | met |
+| Shift phase spacing | one clk period, at least 843 ps edge to edge | 881.4 to 901.6 ps edge to edge | `make clock_report` (shift) on stripe-finish-12 and top-finish-15 | met |
 | Partition static IR | 0.8% | 0.55% (3.83 mV) at 52.62 mW; 0.57% in stripe-signoff-8 | stripe-signoff-11 | met |
-| Top static IR | 1.6% | 0.60% (4.18 mV); sign-off 1.6d states 238.9 mW for the workload at TT, each partition counted at the 52.63 mW of its own run | top-signoff-13 | met |
-| Static IR on the shift workload | the same limits | partition 0.16% (1.09 mV) at 40.40 mW on stripe-finish-12 (0.16% at 40.38 mW on stripe-finish-10); top 0.44% (3.1 mV) at 233.1 mW | `make shift_ir` on stripe-finish-12, and on stripe-finish-10 and top-finish-13 | met |
-| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.55%, blanking 7.28% of the 104.45 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-10 and top-signoff-13 | met |
+| Top static IR | 1.6% | 0.66% (4.60 mV); sign-off 1.6d states 239.0 mW for the workload at TT, each partition counted at the 52.62 mW of its own run | top-signoff-15 | met |
+| Static IR on the shift workload | the same limits | partition 0.16% (1.09 mV) at 40.40 mW; top 0.45% (3.14 mV) at 232.98 mW | `make shift_ir` on stripe-finish-12 and top-finish-14 | met |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.61%, blanking 7.34% of the 104.50 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-11 and top-signoff-14 | met |
 | Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.82% and 99.25% | stripe-signoff-8, top-signoff-7 | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-8, top-signoff-13 | open at the top |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors (3, 8, 13, 15, 20, 21) | stripe-signoff-11, top-signoff-15 | open at the top |
 | Bench run time | all runs under 40 s | 29.3 s of RTL simulation for the twelve runs, as sign-off reports it | top-signoff-5 | met |
-| DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows, and the ECO's own routing check finds no marker | stripe-signoff-8, top-signoff-13 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed; top SIGNOFF OPEN, 29 passed, mutants (24 of 30) open, on top-finish-13 with stripe-finish-10; the top on stripe-finish-12 not yet run | stripe-signoff-11, top-signoff-13 | met at the partition, open at the top |
+| DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows; the ECO's own routing check finds no marker between two sources (9 naming one net, at the edge of one of its windows) | stripe-signoff-11, top-signoff-15 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed; top SIGNOFF OPEN, 29 passed, mutants (24 of 30) open, on top-finish-15 with stripe-finish-12 | stripe-signoff-11, top-signoff-15 | met at the partition, open at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
