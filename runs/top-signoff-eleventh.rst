@@ -236,5 +236,15 @@ Own checks on top-finish-15, on top-signoff-15's netlist and parasitics with str
    clock_report: phase0 to phase1 spacing 932.3 ps between means, 881.4 ps from the latest to the earliest edge
    clock_report: PASS shift
 
+   flat_timing: func SS setup WNS 10.1 ps TNS 0.0 ps, hold WNS 37.0 ps TNS 0.0 ps
+   flat_timing: func SS slew, no pin over its limit
+   flat_timing: shift SS setup WNS 57.3 ps TNS 0.0 ps, hold WNS 24.9 ps TNS 0.0 ps
+   flat_timing: capture SS setup WNS 57.3 ps TNS 0.0 ps, hold WNS 24.9 ps TNS 0.0 ps
+   flat_timing: func FF setup WNS 185.4 ps TNS 0.0 ps, hold WNS 5.2 ps TNS 0.0 ps
+   flat_timing: shift FF setup WNS 438.0 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+   flat_timing: capture FF setup WNS 438.0 ps TNS 0.0 ps, hold WNS 8.5 ps TNS 0.0 ps
+
+Every flat timing session passed, mbist as func. ``make idle_power`` was started on top-finish-15
+and stopped unfinished to land these records; its figures above are those of top-finish-14.
 ``make shift_ir`` was not run again on top-finish-15; its figures above are those of top-finish-14,
 which has one hold buffer less.

@@ -64,7 +64,7 @@ the clock uncertainty.
 | Top setup and hold, shift and capture | slack at least 0 | setup +58.9 ps (SS), +281.4 ps (TT), +395.7 ps (FF); hold +24.9 ps (SS), +14.3 ps (TT), +8.5 ps (FF) in both (hold -0.8 ps at SS on one port path in top-signoff-14, before the ECO's last hold step) | top-signoff-15 | met |
 | Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 32.4 ps; port skew at most 43.2 ps | top-signoff-15 | met |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,648 um2) | top-finish-15 | |
-| Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +6.9 ps, hold +31.5 ps at SS; shift and capture setup +63.6 ps, hold +19.4 ps at SS; hold +3.5 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-10 and top-finish-13 | met |
+| Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +10.1 ps, hold +37.0 ps at SS; shift and capture setup +57.3 ps, hold +24.9 ps at SS; hold +5.2 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-12 and top-finish-15 | met |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,908 placed as sign-off counts them on stripe-finish-12 (53,599 counted by `make slvt` on stripe-finish-10) | stripe-signoff-11 | over the estimate, reported as is |
 | Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,779 placed, without the partitions | top-signoff-15 | over the estimate, reported as is |
 | Whole design | about 119,000 placed cells | 238,411 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-12 and top-finish-15 | over the estimate, reported as is |
