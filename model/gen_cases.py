@@ -80,8 +80,9 @@ CASES = {
         ["sent after MBIST and a reload of the weights"],
     ),
     "backpressure": (
-        [frame(960, 16, 40, "w0"), frame(1280, 17, 40, "w0")],
-        ["m_axis_tready is withdrawn at random"],
+        [frame(960, 16, 40, "w0"), frame(1280, 17, 40, "w0"), frame(512, 16, 50, "w0"), frame(512, 16, 50, "w0")],
+        ["m_axis_tready is withdrawn at random in frames 0 and 1",
+         "frames 2 and 3 are each sent alone after a reset, with rows 4000 cycles apart and nothing after them, and m_axis_tready low over the end of the frame"],
     ),
     "malformed": (
         [frame(600, 2, 40, "w0", check=0), frame(300, 16, 40, "w0", check=0),

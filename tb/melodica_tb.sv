@@ -53,6 +53,10 @@ module melodica_tb;
   localparam int SET_LINES = 192;
   localparam int ROW_PERIOD = 4000;
   localparam int STALL_LIMIT = 150000;
+  localparam int LATENCY_ROWS = 20;
+  localparam int DRAIN_LIMIT = 100000;
+  localparam int RESET_SPAN_LOW = 10;
+  localparam int RESPONSE_LIMIT = 2000;
 
   // ports
   logic clk = 1'b0;
@@ -172,6 +176,7 @@ module melodica_tb;
   int frame_last_packet [0:MAX_FRAMES-1];
   int frame_row_base [0:MAX_FRAMES-1];
   int frame_output_end [0:MAX_FRAMES-1];
+  logic frame_latency_checked [0:MAX_FRAMES-1];
   int packets = 0;
   int packet_first [0:MAX_PACKETS-1];
   int packet_last [0:MAX_PACKETS-1];
@@ -192,6 +197,9 @@ module melodica_tb;
   int frame_start_cycle [0:MAX_FRAMES-1];
   int frame_wait_cycles [0:MAX_FRAMES-1];
   int in_row_cycle [0:MAX_ROWS-1];
+  int in_row_ready_low [0:MAX_ROWS-1];
+  int in_row_end_cycle = 0;
+  int pause_check_first = 0;
   real input_rate_min = 1.0e9;
 
   // output progress
@@ -262,6 +270,11 @@ module melodica_tb;
   logic long_stall = 1'b0;
   int stall_beats = 0;
   logic stall_input_left = 1'b0;
+
+  // output stall at fixed clk edges, and the edges with m_axis_tready low
+  int stall_first_edge = -1;
+  int stall_last_edge = -1;
+  int ready_low_cycles = 0;
 
   // Record a failed check
   task automatic fail(input string message);
@@ -475,6 +488,7 @@ module melodica_tb;
         if (packet_row[drive_packet] >= 0) begin
           global_row = frame_row_base[frame_index] + packet_row[drive_packet];
           in_row_cycle[global_row] = cycle;
+          in_row_ready_low[global_row] = ready_low_cycles;
           if (packet_row[drive_packet] == 0) begin
             frame_start_cycle[frame_index] = cycle;
           end
@@ -491,6 +505,7 @@ module melodica_tb;
       // Note the end of a row
       if (drive_beat == packet_last[drive_packet] && packet_row[drive_packet] >= 0) begin
         frame_rows_accepted[frame_index] = frame_rows_accepted[frame_index] + 1;
+        in_row_end_cycle = cycle;
         if (real'(packet_last[drive_packet] - packet_first[drive_packet] + 1) / real'(cycle - packet_start_cycle + 1)
             < input_rate_min) begin
           input_rate_min = real'(packet_last[drive_packet] - packet_first[drive_packet] + 1)
@@ -548,7 +563,7 @@ module melodica_tb;
 
   // output sink readiness
   always @(negedge clk) begin
-    if (long_stall || test_mode) begin
+    if (long_stall || test_mode || (cycle >= stall_first_edge && cycle <= stall_last_edge)) begin
       m_axis_tready <= 1'b0;
     end else if (random_backpressure) begin
       m_axis_tready <= ($urandom % 100) >= 35;
@@ -561,6 +576,7 @@ module melodica_tb;
   task automatic take_output_beat();
     logic [13:0] beat;
     int global_row;
+    int ready_cycles;
     beat = {m_axis_tuser, m_axis_tlast, m_axis_tdata};
     last_progress = cycle;
     out_beats = out_beats + 1;
@@ -594,6 +610,15 @@ module melodica_tb;
       global_row = frame_row_base[out_frame] + out_row;
       if (out_row < frame_height[out_frame] && cycle - in_row_cycle[global_row] > latency_max) begin
         latency_max = cycle - in_row_cycle[global_row];
+      end
+
+      // Bound the latency over the cycles with m_axis_tready high
+      if (frame_latency_checked[out_frame] && out_row < frame_height[out_frame]) begin
+        ready_cycles = cycle - in_row_cycle[global_row] - (ready_low_cycles - in_row_ready_low[global_row]);
+        if (ready_cycles > LATENCY_ROWS * ROW_PERIOD) begin
+          fail($sformatf("output frame %0d row %0d began %0d cycles with m_axis_tready high after its input row, the limit is %0d",
+                         out_frame, out_row, ready_cycles, LATENCY_ROWS * ROW_PERIOD));
+        end
       end
     end
 
@@ -650,6 +675,9 @@ module melodica_tb;
         fail("s_axis_tready high during rst_n");
       end
     end else begin
+      if (!m_axis_tready) begin
+        ready_low_cycles = ready_low_cycles + 1;
+      end
 
       // Hold beats stable while the sink is not ready
       if (out_hold_pending) begin
@@ -964,6 +992,7 @@ module melodica_tb;
       frame_rows_accepted[frames] = 0;
       frame_wait_cycles[frames] = 0;
       frame_refused[frames] = 1'b0;
+      frame_latency_checked[frames] = 1'b0;
       total_rows = total_rows + height;
       if (set + 1 > sets) begin
         sets = set + 1;
@@ -1332,7 +1361,7 @@ module melodica_tb;
 
     // Bound the input pauses inside frames sent at the row period
     if (row_period == ROW_PERIOD && !random_backpressure && expected_error == 0) begin
-      for (int frame_index = 0; frame_index < frames; frame_index++) begin
+      for (int frame_index = pause_check_first; frame_index < frames; frame_index++) begin
         if (frame_wait_cycles[frame_index] >= 15936) begin
           fail($sformatf("s_axis_tready was low for %0d cycles inside frame %0d, the limit is 15,936",
                          frame_wait_cycles[frame_index], frame_index));
@@ -1720,18 +1749,93 @@ module melodica_tb;
     sync_banks(1'b1);
   endtask
 
-  // run: random and long output backpressure
+  // Send one frame alone from reset, hold m_axis_tready low over its end, and expect it to drain
+  task automatic run_drain(input int frame_index, input int stall_offset, input int stall_cycles);
+    logic [31:0] status;
+    int first_cycle;
+    int rows_out;
+    int deadline;
+    logic drained;
+
+    // Reset, then load and apply the frame's weights
+    start_up();
+    size_known = 1'b0;
+    noise_known = 1'b0;
+    out_frame_base = frame_index;
+    out_pointer = frame_output_end[frame_index - 1];
+    frame_latency_checked[frame_index] = 1'b1;
+    configure_frame(frame_index);
+
+    // Place the stall from the frame's first input beat
+    frame_start_cycle[frame_index] = -1;
+    allow_frame(frame_index);
+    while (frame_start_cycle[frame_index] < 0) begin
+      @(negedge clk);
+    end
+    first_cycle = frame_start_cycle[frame_index];
+    stall_first_edge = first_cycle + stall_offset;
+    stall_last_edge = stall_first_edge + stall_cycles - 1;
+    $display("progress: drain frame %0d first beat at cycle %0d, m_axis_tready low from cycle %0d to %0d (first beat + %0d to + %0d)",
+             frame_index, first_cycle, stall_first_edge, stall_last_edge, stall_offset, stall_offset + stall_cycles - 1);
+    note_frame_start(frame_index);
+
+    // Expect the stall to cover the last input pixel
+    while (drive_packet <= frame_last_packet[frame_index]) begin
+      @(negedge clk);
+    end
+    $display("progress: drain frame %0d last input pixel at cycle %0d (first beat + %0d)", frame_index, in_row_end_cycle,
+             in_row_end_cycle - first_cycle);
+    if (in_row_end_cycle < stall_first_edge || in_row_end_cycle > stall_last_edge) begin
+      fail($sformatf("the last input pixel of drain frame %0d came at cycle %0d, outside the stall; the case did not run as intended",
+                     frame_index, in_row_end_cycle));
+    end
+
+    // Wait a bounded time after m_axis_tready rises for every row and then for FRAME_BUSY to clear
+    while (cycle <= stall_last_edge) begin
+      @(negedge clk);
+    end
+    deadline = cycle + DRAIN_LIMIT;
+    while (out_pointer < frame_output_end[frame_index] && cycle < deadline) begin
+      @(negedge clk);
+    end
+    drained = out_pointer >= frame_output_end[frame_index];
+    if (drained) begin
+      $display("progress: drain frame %0d left completely %0d cycles after m_axis_tready rose", frame_index,
+               cycle - stall_last_edge - 1);
+      wait_clocks(8);
+    end else begin
+      rows_out = (out_pointer - frame_output_end[frame_index - 1]) / frame_width[frame_index];
+      fail($sformatf("drain frame %0d: %0d of %0d output rows left within %0d cycles after m_axis_tready rose at cycle %0d, m_axis_tvalid is %0d",
+                     frame_index, rows_out, frame_height[frame_index], DRAIN_LIMIT, stall_last_edge + 1, m_axis_tvalid));
+    end
+    reg_read(REG_STATUS, status);
+    if (status[STATUS_FRAME_BUSY]) begin
+      fail($sformatf("drain frame %0d: STATUS reads 0x%08h with FRAME_BUSY set at cycle %0d, %0d cycles after m_axis_tready rose",
+                     frame_index, status, cycle, cycle - stall_last_edge - 1));
+    end
+    stall_first_edge = -1;
+    stall_last_edge = -1;
+
+    // Clear what is left of a frame that did not drain, so later checks start clean
+    if (!drained) begin
+      out_pointer = frame_output_end[frame_index];
+      reset_all(16);
+    end
+  endtask
+
+  // run: random and long output backpressure, then output stalls over the end of a frame
   task automatic run_backpressure();
     random_backpressure = 1'b1;
     row_period = 0;
+    pause_check_first = 2;
     start_up();
-    run_frames(0, frames - 1);
+    run_frames(0, 1);
 
     // Hold the output for six row periods once it flows
     while (out_beats < 3 * frame_width[0]) begin
       @(negedge clk);
     end
-    stall_input_left = drive_packet < packets;
+    stall_input_left = drive_packet <= frame_last_packet[1];
     long_stall = 1'b1;
     wait_clocks(3 * ROW_PERIOD);
     stall_beats = 0;
@@ -1742,7 +1846,126 @@ module melodica_tb;
     end else if (stall_beats != 0) begin
       fail($sformatf("%0d input beats taken in the last three row periods of a six-row output stall", stall_beats));
     end
+
+    // Let frames 0 and 1 leave
+    while (drive_packet <= frame_last_packet[1] || out_pointer < frame_output_end[1]) begin
+      @(negedge clk);
+    end
+    wait_clocks(8);
+    reg_check(REG_STATUS, 1 << STATUS_FRAME_BUSY, 0, "STATUS.FRAME_BUSY after frames 0 and 1");
+
+    // Stall from 4,000 cycles before the last input pixel to 4,000 after it, then for 30,000 cycles
+    random_backpressure = 1'b0;
+    row_period = ROW_PERIOD;
+    run_drain(2, (frame_height[2] - 1) * ROW_PERIOD + frame_width[2] - 1 - ROW_PERIOD, 2 * ROW_PERIOD);
+    run_drain(3, (frame_height[3] - 1) * ROW_PERIOD + frame_width[3] - 1 - ROW_PERIOD, 30000);
     finish_stream();
+  endtask
+
+  // Offer a write at a drive point, so that the port takes it at the third clk edge after, and pulse
+  // rst_n so that the first edge sampling it low comes offset edges after the one that takes the write
+  task automatic reset_span_write(input logic [7:0] address, input logic [31:0] data, input logic pulse,
+                                  input int offset, output int accept_edge, output int rise_edge,
+                                  output logic [1:0] response);
+    int low_edge;
+    int deadline;
+    axil_point();
+    low_edge = cycle + 3 + offset;
+    deadline = cycle + RESPONSE_LIMIT;
+    s_axil_awaddr <= address;
+    s_axil_awvalid <= 1'b1;
+    s_axil_wdata <= data;
+    s_axil_wstrb <= 4'hF;
+    s_axil_wvalid <= 1'b1;
+    s_axil_bready <= 1'b1;
+    accept_edge = -1;
+    rise_edge = -1;
+    response = 2'bxx;
+
+    // Sample between edges, where a value seen at a falling edge is the one that the next rising edge takes
+    while ((rise_edge < 0 || cycle <= rise_edge + 3 || (pulse && cycle <= low_edge + RESET_SPAN_LOW + 32))
+           && cycle < deadline) begin
+      @(negedge clk);
+      if (pulse && cycle == low_edge) begin
+        rst_n <= 1'b0;
+      end
+      if (pulse && cycle == low_edge + RESET_SPAN_LOW) begin
+        rst_n <= 1'b1;
+      end
+      if (accept_edge >= 0 && cycle == accept_edge + 1) begin
+        s_axil_awvalid <= 1'b0;
+        s_axil_wvalid <= 1'b0;
+      end
+      if (accept_edge < 0 && !aclk && s_axil_awvalid && s_axil_awready && s_axil_wvalid && s_axil_wready) begin
+        accept_edge = cycle;
+      end
+      if (rise_edge < 0 && s_axil_bvalid) begin
+        rise_edge = cycle - 1;
+        response = s_axil_bresp;
+      end
+      if (rise_edge >= 0 && cycle == rise_edge + 3) begin
+        s_axil_bready <= 1'b0;
+      end
+    end
+    s_axil_awvalid <= 1'b0;
+    s_axil_wvalid <= 1'b0;
+    s_axil_bready <= 1'b0;
+    if (accept_edge != low_edge - offset) begin
+      fail($sformatf("write to 0x%02h taken at edge %0d, expected %0d; the rst_n offset of %0d was not applied",
+                     address, accept_edge, low_edge - offset, offset));
+    end
+    if (rise_edge < 0) begin
+      fail($sformatf("write to 0x%02h with rst_n first sampled low %0d edges after its acceptance got no response within %0d cycles",
+                     address, offset, RESPONSE_LIMIT));
+    end
+    wait_clocks(16);
+  endtask
+
+  // Sweep the rst_n fall over the response of a CTRL or WEIGHT_ADDR write
+  task automatic sweep_reset_span(input string name, input logic [7:0] address, input logic [31:0] data);
+    int accept_edge;
+    int rise_edge;
+    int latency;
+    int last_offset;
+    logic [1:0] response;
+    string code;
+
+    // Measure the response time without a reset
+    reset_span_write(address, data, 1'b0, 0, accept_edge, rise_edge, response);
+    latency = rise_edge - accept_edge;
+    $display("progress: %s write without rst_n: BVALID rises %0d clk edges after the edge that takes it, response %0d",
+             name, latency, response);
+    if (response !== OKAY) begin
+      fail($sformatf("%s write of 0x%08h without rst_n answered %0d", name, data, response));
+    end
+    last_offset = (latency + 4 > 16) ? latency + 4 : 16;
+    if (last_offset > 64) begin
+      last_offset = 64;
+    end
+
+    // Expect SLVERR from every response that rises once the span has begun
+    for (int offset = -2; offset <= last_offset; offset++) begin
+      reset_span_write(address, data, 1'b1, offset, accept_edge, rise_edge, response);
+      if (rise_edge < 0) begin
+        continue;
+      end
+      code = $sformatf("code %0d", response);
+      if (response === SLVERR) begin
+        code = "SLVERR";
+      end else if (response === OKAY) begin
+        code = "OKAY";
+      end
+      $display("progress: %s write taken at edge A, rst_n first sampled low at A%0s%0d, BVALID rises at A+%0d with %0s",
+               name, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset, rise_edge - accept_edge, code);
+      if (rise_edge >= accept_edge + offset && response !== SLVERR) begin
+        fail($sformatf("%s write taken at edge A: BVALID rose at A+%0d with response %0d, at or after rst_n was first sampled low at A%0s%0d; expected SLVERR",
+                       name, rise_edge - accept_edge, response, (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset));
+      end
+      if (rise_edge < accept_edge + offset - 1 && response !== OKAY) begin
+        fail($sformatf("%s write taken at edge A: BVALID rose at A+%0d with response %0d, before the rst_n span began at A+%0d; expected OKAY",
+                       name, rise_edge - accept_edge, response, offset - 1));
+      end
+    end
   endtask
 
   // run: each reset alone in mid-traffic
@@ -1941,6 +2164,12 @@ module melodica_tb;
     allow_frame(4);
     note_frame_start(4);
     finish_stream();
+
+    // Let rst_n fall around the response of a register write in the clk domain
+    sweep_reset_span("CTRL", REG_CTRL, 1 << CTRL_ENABLE);
+    sweep_reset_span("WEIGHT_ADDR", REG_WEIGHT_ADDR, 0);
+    reg_check(REG_STATUS, 32'h3FF, 32'h2, "STATUS after the rst_n sweep");
+    reg_check(REG_CTRL, 32'hFFFF_FFFF, 0, "CTRL after the rst_n sweep");
   endtask
 
   // Change scan_en now, at a falling edge after a phase3 edge, and hold clk low
