@@ -43,6 +43,7 @@ module csr
   input  logic         weight_ack,
 
   // clk domain state
+  input  logic         rst_n,
   input  logic         reset_active,
   input  logic         enable,
   input  logic         frame_busy,
@@ -88,6 +89,7 @@ module csr
   logic [1:0]   write_response;
   logic         write_accept;
   logic         clk_target;
+  logic         command_target;
   logic         command_ack;
 
   logic         read_pending;
@@ -110,6 +112,7 @@ module csr
   // Decode targets in the clk domain
   assign clk_target = (write_address == ADDRESS_CTRL) | (write_address == ADDRESS_STATUS) | (write_address == ADDRESS_MBIST_FAIL) | (write_address == ADDRESS_WEIGHT_ADDR);
   assign read_clk_target = (read_address == ADDRESS_CTRL) | (read_address == ADDRESS_STATUS) | (read_address == ADDRESS_MBIST_FAIL) | (read_address == ADDRESS_WEIGHT_ADDR);
+  assign command_target = (write_address == ADDRESS_CTRL) | (write_address == ADDRESS_WEIGHT_ADDR);
   assign command_ack = write_is_weight ? weight_ack : control_ack;
 
   // Write channel
@@ -188,10 +191,12 @@ module csr
           end
         end
 
+        // Answer a command that meets rst_n with SLVERR, at the pin's first low sample too, since
+        // reset_active follows the pin one clk edge late
         WRITE_RESPOND: begin
           if (!s_axil_bvalid) begin
             s_axil_bvalid <= 1'b1;
-            s_axil_bresp <= write_response;
+            s_axil_bresp <= (command_target && (reset_active || !rst_n)) ? SLVERR : write_response;
           end else if (s_axil_bready) begin
             s_axil_bvalid <= 1'b0;
             write_state <= WRITE_IDLE;

@@ -232,6 +232,7 @@ module melodica_nr
     .weight_word(weight_word),
     .weight_data(weight_data),
     .weight_ack(weight_ack),
+    .rst_n(rst_n),
     .reset_active(reset_active),
     .enable(enable),
     .frame_busy(frame_busy),

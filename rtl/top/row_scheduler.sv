@@ -213,8 +213,9 @@ module row_scheduler
         flush_count <= flush_count - 12'd1;
       end
 
-      // Stop flushing when a row arrives or nothing is left
-      if (begin_slot && next_is_row) begin
+      // Stop flushing when a newer frame's first row begins or nothing is left. The draining
+      // frame's own last rows can begin after the count, behind a full output half
+      if (begin_slot && next_is_row && half_first[read_half]) begin
         flush_mode <= 1'b0;
       end else if (held == '0 && !next_pending && !slot_running) begin
         flush_mode <= 1'b0;
