@@ -346,7 +346,7 @@ flat_timing:
 		for mode in $(FLAT_MODES); do \
 			echo "flat_timing: $$mode $$corner"; \
 			MODE=$$mode CORNER=$$corner sta -no_init -no_splash -threads 3 -exit flow/flat_timing.tcl > build/timing/log/flat_$${mode}_$$corner.log 2>&1 || failed=1; \
-			grep -E "^flat_(timing|design): .*(WNS|PASS|FAIL|DEVELOPMENT|endpoints|slew)|^Error" build/timing/log/flat_$${mode}_$$corner.log; \
+			grep -E "^flat_(timing|design): .*(WNS|PASS|FAIL|DEVELOPMENT|endpoints|slew|times phase0)|^Error" build/timing/log/flat_$${mode}_$$corner.log; \
 		done; \
 	done; \
 	exit $$failed

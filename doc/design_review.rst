@@ -306,14 +306,16 @@ all three await the same review as the plan.
        which also shows that frames without the spacing break the hand-over.
    * - 24
      - The scan pins of the partitions' chains stand on the spine's west edge for ``u_stripe0`` and
-       ``u_stripe2`` and on its east edge for ``u_stripe1`` and ``u_stripe3``. The other pins stand
+       ``u_stripe2`` and on its east edge for ``u_stripe1`` and ``u_stripe3``, and those of the top's
+       chains 80 to 82 on the west edge and 83 to 85 on the east. The other pins stand
        on the south edge in the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um under
        each of them, on M7.
      - The 86 scan chains bring about 280 pins, more than the channel holds at the pin pitch.
        Below the partitions, where no cell can stand, the scan nets rose about 140 um on M7 without
        a buffer and reached the spine at up to 533 ps against the slew limit of 320 ps
        (top-signoff-4b).
-     - Fixed in the top's floorplan for the drivers. With every south pin around the channel, global
+     - Fixed in the top's floorplan for the drivers, which misses the plan's south edge for the
+       test pins, an open item of the top. With every south pin around the channel, global
        route overflowed along the south edge (top-grt-1 to top-grt-3). With the scan pins on the
        spine's edges, each has a buffer beside it and global route has no overflow (top-grt-13). The
        floorplan check holds each pin to its side. Open at the far end: the east column's scan nets

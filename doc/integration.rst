@@ -68,8 +68,9 @@ Clocks and resets
    * - ``clk``
      - 0.943 ns (1.0604 GHz), running whenever either reset is asserted and during a test session
    * - ``aclk``
-     - clk divided by two, each rising edge on a rising edge of clk, from the same source. It is
-       not used in shift and capture.
+     - clk divided by two, each rising edge on a rising edge of clk, from the same source. At the
+       block's pins each aclk edge must lie within 40 ps of its clk edge, early or late, so your
+       tree must make up the divider's clock-to-output. It is not used in shift and capture.
    * - ``rst_n``
      - synchronous to clk, active low, at least 8 clk cycles
    * - ``aresetn``
@@ -101,15 +102,16 @@ The die is 553.07 x 369.90 um (:ref:`spec-floorplan` derives it).
    * - Side
      - Ports
    * - west
-     - pixel input, ``s_axis_*``, and the scan pins of ``u_stripe0`` and ``u_stripe2``, in the spine
+     - pixel input, ``s_axis_*``, and the scan pins of ``u_stripe0``, ``u_stripe2`` and the top's
+       chains 80 to 82, in the spine
    * - east
-     - pixel output, ``m_axis_*``, and the scan pins of ``u_stripe1`` and ``u_stripe3``, in the spine
+     - pixel output, ``m_axis_*``, and the scan pins of ``u_stripe1``, ``u_stripe3`` and the top's
+       chains 83 to 85, in the spine
    * - south, centre
-     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, AXI4-Lite ``s_axil_*``, ``test_mode``, ``scan_en``,
-       and the scan pins of the top's six chains
+     - ``clk``, ``aclk``, ``rst_n``, ``aresetn``, AXI4-Lite ``s_axil_*``, ``test_mode``, ``scan_en``
 
-Place the block with demosaic to its west and tone mapping to its east. Each of those edges holds 96
-pins in the spine, 16 for the pixel stream and 80 for scan. The 116 south pins, all on M7, stand in
+Place the block with demosaic to its west and tone mapping to its east. Each of those edges holds 102
+pins in the spine, 16 for the pixel stream and 86 for scan. The 104 south pins, all on M7, stand in
 the 12 um channel between ``u_stripe2`` and ``u_stripe3`` and 12 um under each of them. Keep the area
 south of that region free for their routes. Signals inside the block route up to M7. M8 and M9 carry only power.
 

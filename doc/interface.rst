@@ -39,7 +39,7 @@ a register.
      - 1
      -
      - south, centre
-     - period 1.886 ns, every rising edge on a rising edge of clk
+     - period 1.886 ns, every rising edge within 40 ps of a rising edge of clk
    * - ``rst_n``
      - input
      - 1
@@ -68,13 +68,13 @@ a register.
      - input
      - N
      - phase of the chain
-     - west, east, south
+     - west, east
      - 1.5 ns
    * - ``scan_out[N-1:0]``
      - output
      - N
      - phase of the chain
-     - west, east, south
+     - west, east
      - 1.5 ns
    * - ``s_axis_tdata[11:0]``
      - input
@@ -250,7 +250,8 @@ Clocks and resets
 
 clk runs at 0.943 ns (1.0604 GHz). aclk is clk divided by two outside the block, and each of its
 rising edges falls on a rising edge of clk, so the two are synchronous and nothing in the block is
-asynchronous. Both clocks must run while either reset is asserted. In shift and capture aclk is not
+asynchronous. The paths between the two domains are timed for aclk edges up to 40 ps before or
+after their clk edges at the pins. Both clocks must run while either reset is asserted. In shift and capture aclk is not
 used.
 
 Both resets are synchronous and active low. You may assert them in any order, together or alone.
@@ -305,8 +306,10 @@ A reset of one domain alone has these effects.
      - After it ends
    * - ``rst_n`` alone
      - Every frame in flight is discarded, and a weight write that is waiting for its response ends
-       with SLVERR. The stream ports and the clk-domain registers behave as given above. The other
-       registers answer normally and keep their values.
+       with SLVERR. Each partition then holds either the old or the new word at that address, so you
+       must write the word again before you apply its bank. An error event that has not reached
+       ERROR when the reset begins is lost. The stream ports and the clk-domain
+       registers behave as given above. The other registers answer normally and keep their values.
      - The clk-domain registers hold their reset values, so ENABLE is 0 and both weight banks are
        invalid. Frames start again once you have loaded a bank, set APPLY and set ENABLE. Pixels of
        a frame that the reset cut off arrive with no frame open and are dropped (ERROR bit 4). The
@@ -336,12 +339,12 @@ The block takes one pixel per clk cycle. When the first beats of consecutive row
 clk cycles apart and ``m_axis_tready`` is high, ``s_axis_tready`` stays high for every pixel except a
 held frame start and the case below. A frame whose height is a multiple of four (1,080 or 2,160, for
 example) may be followed by the next frame one row period after its last row, with no vertical
-blanking. After a frame of any other height H, allow (4 - H mod 4) mod 4 row periods of blanking,
-because the next frame's first row slot must come a multiple of four slots after the previous frame's
-(see :ref:`spec-slots`). The block starts to empty its pipeline when no frame has started within
-4,000 clk cycles after the last pixel of a frame has left the input register. With less blanking
-than above, or when a frame starts after the block has begun to empty its pipeline,
-``s_axis_tready`` goes low at a row start early in the new frame for less than four slot lengths
+blanking. The block starts to empty its pipeline when no frame has started within 4,000 clk cycles
+after the last pixel of a frame has left the input register. A frame that follows a frame of any
+other height, whatever the blanking between them, or that starts after the block has begun to empty
+its pipeline, waits unless the pipeline is empty by then, because its first row slot must come a
+multiple of four slots after the previous frame's (see :ref:`spec-slots`). While it waits,
+``s_axis_tready`` can go low at a row start early in the frame for less than four slot lengths
 (15,936 cycles) in all, and no pixel is lost. The next frame may have a different size, noise level
 and bank.
 
@@ -357,10 +360,14 @@ may therefore drop for a cycle now and then. It is low in exactly these cases:
 
 - The clk domain is in reset (see :ref:`if-clocks`).
 - The input register is full, which happens while a short row is completed with copies of its last
-  pixel and while a first pixel that has been taken waits for its frame start.
+  pixel and while a first pixel that has been taken waits for its frame start. After a short row,
+  and after the beats that follow a missing TLAST have been dropped, the block can take the first
+  two beats of the next row although the input half that the row enters is not free. They wait in
+  the full register until it is.
 - The next beat would begin a row, or the beats in the input register complete the current one, and
   the input half that the next row enters is not free. This holds whether or not a frame is open,
-  and not while the beats after a missing TLAST are dropped.
+  but not while the beats after a missing TLAST are dropped, nor for the two beats of the case
+  above.
 - The beat carries TUSER, no frame will be open in the next cycle and no beats after a missing TLAST
   are being dropped, and a frame start was not allowed in the previous clk cycle (see
   :ref:`if-frame-start`).
@@ -436,7 +443,8 @@ of a repaired frame is that of the repaired input.
      - 0
    * - no TLAST on pixel W-1
      - The row ends at W pixels. Every following pixel up to and including the next one with TLAST
-       is dropped, whatever its TUSER.
+       is dropped, whatever its TUSER. The dropped pixels set no ERROR bit of their own, also after
+       a frame's last row.
      - 1
    * - TUSER on a pixel of an open frame
      - TUSER is ignored and the pixel is used.
@@ -457,19 +465,21 @@ The registers are 32 bits wide at byte addresses on a word boundary. Bits 1:0 of
 ignored. The port serves one write and one read at a time. At the aclk edge that samples AWVALID and
 WVALID both high, it raises AWREADY and WREADY together for one cycle, so it takes the write at the
 next edge, and it accepts no further write until the response has been taken. ARREADY is high while
-no read is in progress, so reads are served while a write waits for its response. A response is
-OKAY (0b00) or SLVERR (0b10). A write answered with SLVERR changes nothing, and a read answered with
-SLVERR returns 0. While BVALID is low, BRESP keeps the code of the last write response, and while
-RVALID is low, RRESP and RDATA keep those of the last read response. From aresetn until the first
-response they are OKAY and 0. Bytes whose WSTRB bit is 0 are not written, and a command bit in such
-a byte has no effect. Reserved bits and addresses that are not listed read 0 and ignore writes, with OKAY.
-Writes to read-only registers are ignored, with OKAY.
+no read is in progress, so reads are served while a write waits for its response. A response is OKAY
+(0b00) or SLVERR (0b10). A write answered with SLVERR changes nothing, except a weight write that
+``rst_n`` ends, which some partitions may already have stored (see :ref:`if-clocks`). A read
+answered with SLVERR returns 0. While BVALID is low, BRESP keeps the code of the last write
+response, and while RVALID is low, RRESP and RDATA keep those of the last read response. From
+aresetn until the first response they are OKAY and 0. Bytes whose WSTRB bit is 0 are not written,
+and a command bit in such a byte has no effect. Reserved bits and addresses that are not listed read
+0 and ignore writes, with OKAY. Writes to read-only registers are ignored, with OKAY.
 
-A read returns the register as it stands at the aclk edge after the one that accepts the read, and
-RVALID rises at that edge. A change in the clk domain is therefore seen by every read accepted at or
-after the clk edge of the change. A write to an aclk register takes effect at the aclk edge after
-the one that accepts it, and BVALID rises one aclk cycle later. A write to CTRL or WEIGHT_ADDR takes
-effect in the clk domain before its response.
+A read returns the value that the register holds just before the aclk edge after the one that
+accepts the read, so an update made at that edge is not seen. RVALID rises at that edge. A change in
+the clk domain is therefore seen by every read accepted at or after the clk edge of the change. A
+write to an aclk register takes effect at the aclk edge after the one that accepts it, and BVALID
+rises one aclk cycle later. A write to CTRL or WEIGHT_ADDR takes effect in the clk domain before its
+response.
 
 .. list-table::
    :header-rows: 1
@@ -616,7 +626,8 @@ effect in the clk domain before its response.
      - WEIGHT_PENDING
      - 0
      - A write to WEIGHT_ADDR has been accepted and its word is not yet stored by all four
-       partitions, or the clk domain has not yet finished answering it.
+       partitions. A read accepted two aclk cycles or less before the write's BVALID rises already
+       returns 0.
    * - FRAME_SIZE
      - 11:0
      - WIDTH
@@ -674,7 +685,8 @@ effect in the clk domain before its response.
      - WORD
      -
      - A write sends WEIGHT_DATA0 to WEIGHT_DATA7 as one 256-bit word to this word of the load bank
-       in all four partitions. Its response is sent once all four have stored it.
+       in all four partitions. Its response is sent once all four have stored it. A write whose
+       WSTRB bit 0 is 0 sends no word.
    * - WEIGHT_DATAk
      - 31:0
      - DATA
@@ -776,8 +788,12 @@ Requests that meet
    * - A read accepted after the response of a write to the same register, or a read of an aclk
        register accepted in any aclk cycle after the one that accepted a write to it
      - The read returns the register as that write left it.
-   * - An error event in the cycle of a write of 1 to its ERROR bit
-     - The bit stays set.
+   * - An error event against a write of 1 to its ERROR bit
+     - An event reaches ERROR at the first aclk edge that comes two or more clk edges after the edge
+       that takes its pixel, or later while the pixel waits in the input register. An event in the
+       clk cycle after one that reaches ERROR for the same bit is merged into that one. The write
+       clears the bit at the aclk edge after the one that accepts it, and an event that reaches
+       ERROR at that same edge keeps the bit set.
    * - A write to FRAME_SIZE, NOISE or CTRL against a frame start
      - A write whose response was sent before the frame's first pixel is taken applies to that
        frame. A write accepted after the frame has started applies to the next frame. Between the
@@ -861,10 +877,10 @@ a data flop without a reset, so it is not defined until that flop is written. Ou
 no ``scan_out`` bit is to be sampled and every ``scan_in`` bit is ignored, so the functional modes
 leave the setup of both untimed; their hold stays timed. The top's registers take ``phase0``, so every other output changes only after a ``phase0`` edge.
 
-The scan pins of ``u_stripe0`` and ``u_stripe2`` (bits 0 to 19 and 40 to 59) stand on the west edge
-of the spine, those of ``u_stripe1`` and ``u_stripe3`` (bits 20 to 39 and 60 to 79) on its east
-edge, and those of the top's chains on the south edge in the centre. Each partition chain's pin has
-a buffer beside it in the spine.
+The scan pins of ``u_stripe0`` and ``u_stripe2`` (bits 0 to 19 and 40 to 59) and of the top's chains
+80 to 82 stand on the west edge of the spine, and those of ``u_stripe1`` and ``u_stripe3`` (bits 20
+to 39 and 60 to 79) and of the top's chains 83 to 85 on its east edge. Each partition chain's pin
+has a buffer beside it in the spine.
 
 Each scan domain takes ``scan_en`` through a retiming flop that samples the pin at the domain's own
 edges, and the domain's flops use the sampled value at their next edge, one phase period later. The
@@ -884,9 +900,11 @@ A single capture goes as follows, with the last shift of a load in edges 4j + 1 
 
 Capture therefore runs in phase order, and a path from one domain into the next gets one clk period.
 Hold ``rst_n`` and ``aresetn`` high while you shift. In a session the partitions' resets come
-straight from the ``rst_n`` pin, so a pattern may drive it in capture. The outputs of the stream and
-register ports come from flops on the chains, so in a session they carry pattern data, apart from
-``s_axis_tready`` and ``m_axis_tvalid``, which a capture with ``rst_n`` low holds low until the next
-``phase0`` edge. A session overwrites every register of the register map, the bank state in STATUS
-included, while the SRAMs keep their contents. After a session, lower ``test_mode`` and assert both
-resets before normal operation, because every flop holds pattern data.
+straight from the ``rst_n`` pin, so a pattern may drive it in capture. Every domain samples
+``rst_n`` at its own edges. Change it, like ``scan_en``, only while clk is held low after an
+edge 4j + 4 (a ``phase3`` edge), so that every domain takes one value at its capture. The outputs of
+the stream and register ports come from flops on the chains, so in a session they carry pattern
+data, apart from ``s_axis_tready`` and ``m_axis_tvalid``, which a capture with ``rst_n`` low holds
+low until the next ``phase0`` edge. A session overwrites every register of the register map, the
+bank state in STATUS included, while the SRAMs keep their contents. After a session, lower
+``test_mode`` and assert both resets before normal operation, because every flop holds pattern data.

@@ -553,7 +553,10 @@ Clocks and resets
 
 Hold uncertainty is 8 ps for every clock. The period of 0.943 ns is 1.0604 GHz, so it is never
 slower than 1.06 GHz. aclk is divided from clk outside the block and edge-aligned with it, and paths
-between the two are timed as synchronous.
+between the two are timed as synchronous, with 40 ps more uncertainty for setup and hold in both
+directions (95 and 70 ps of setup, 48 ps of hold). The integration notes give the chip those 40 ps
+between the two pins, because the divider's clock-to-output and the chip's trees set aclk's edges
+apart from clk's.
 
 clk enters at the south centre and runs as a trunk along the spine to four clock gates, one beside
 each partition's clock pin. The figures below are budgets at SS; the run records give what the
@@ -730,17 +733,20 @@ channel, and each partition's clock gate stands in the spine beside the partitio
 Channels between partitions, and between a partition and the die edge, are plain and at most 12 um
 wide.
 
-Pixels enter west and leave east, in the spine. AXI4-Lite, test, clock and reset pins lie on the
-south edge, all on M7, which crosses the partitions. The 86 scan chains bring about 280 south pins,
-more than the 12 um channel between ``u_stripe2`` and ``u_stripe3`` holds at the pin pitch. Each
-partition's chains run straight to top pins, and its scan ports stand together on its spine edge
-(scan inputs about 0 to 20 um and scan outputs about 117 to 121 um from its west end), so the 80
-scan pins of each column of partitions stand on the south edge below those ports, and their routes
-rise over the lower partition on M7. The other south pins, about 116, lie in the channel and 12 um
-under each lower partition, and come up the channel to the spine, where their registers are meant
-to stand. With every south pin around the channel, the west column's chains ran 250 um along the
-south edge, where a partition leaves only M7, and global route overflowed there (top-grt-1 to
-top-grt-3). Placement does not yet hold the port registers by the channel. Top signals route up to M7, which also crosses the partitions.
+Pixels enter west and leave east, in the spine. Each partition's chains run straight to top pins,
+and its scan ports stand together on its spine edge (scan inputs about 0 to 20 um and scan outputs
+about 117 to 121 um from its west end). The scan pins of the west column of partitions stand on the
+spine's west edge and those of the east column on its east edge, so that their buffers stand in the
+spine. The top's chains 80 to 82 start and end on the west edge and 83 to 85 on the east edge. Each
+of those edges holds 102 pins, 16 for the pixel stream and 86 for scan. This misses the plan's
+south edge for the test pins, because from south pins the scan nets rose about 140 um on M7 over a
+lower partition, where no buffer can stand, and reached the spine at up to 533 ps against the 320 ps
+slew limit (:doc:`design_review`, entry 24). The 104 AXI4-Lite, test,
+clock and reset pins lie on the south edge, all on M7, which crosses the partitions. They are more
+than the 12 um channel between ``u_stripe2`` and ``u_stripe3`` holds, so they lie in the channel and
+12 um under each lower partition, and come up the channel to the spine, where their registers are
+meant to stand. Placement does not yet hold the port registers by the channel. Top signals route up
+to M7, which also crosses the partitions.
 
 .. _spec-scan:
 
@@ -853,7 +859,10 @@ twelve runs pass on the RTL.
    * - ``+test=resets``
      - frames of 960 and 1280 pixels, one cut by ``rst_n`` while an output pixel waits, an input row
        is half taken and a weight write is outstanding, one with ``aresetn`` pulsed mid-frame while a
-       weight write waits for a bank in use, accesses in the first cycle after each reset
+       weight write waits for a bank in use, accesses in the first cycle after each reset, and then
+       ``rst_n`` falls at each clk edge from two before the acceptance of a CTRL or WEIGHT_ADDR write
+       to 16 after it, or to four after its response time without a reset if that is later. Every
+       response that rises in the reset span must be SLVERR, and every earlier one OKAY
    * - ``+test=weights``
      - a weight load right after reset, a load during a 960-pixel frame, a write refused while APPLY
        is pending, and a load in mid-frame without APPLY
@@ -868,7 +877,11 @@ twelve runs pass on the RTL.
        row buffer); MBIST_FAIL must read 0x76, so the clean macros of ``u_stripe3`` and the other row
        buffers must pass
    * - ``+test=backpressure``
-     - two frames with random ``m_axis_tready`` and a stall of six row periods
+     - two frames with random ``m_axis_tready`` and a stall of six row periods, then two 512 x 16
+       frames, each sent alone after a reset with rows 4,000 cycles apart, with ``m_axis_tready`` low
+       from 4,000 cycles before the last input pixel for 8,000 and for 30,000 cycles. Each must leave
+       completely within 100,000 cycles after ``m_axis_tready`` rises, with the latency limit counted
+       over the cycles in which it is high, and FRAME_BUSY must then read 0
    * - ``+test=malformed``
      - early and late TLAST, TUSER inside a frame, pixels outside a frame, and two refused frame sizes
    * - ``+test=shift``

@@ -80,6 +80,24 @@ if {[llength $failed_endpoints] > 0} {
     error "flat_timing: [llength $failed_endpoints] endpoints unconstrained in $mode, such as [lrange $failed_endpoints 0 4]"
 }
 
+# Fail in capture where a partition flop that takes rst_n and a top register loses the top's launch,
+# because the rst_n cross-phase cuts must leave every path that does not start at the pin
+if {$mode eq "capture"} {
+    foreach stripe {1 2 3} {
+        set ends [get_fanout -from [get_pins u_stripe$stripe/mbist_start] -endpoints_only -flat]
+        if {[llength $ends] == 0} {
+            error "flat_timing: no register behind u_stripe$stripe/mbist_start"
+        }
+        set paths [find_timing_paths -from [get_clocks phase0] -to $ends -path_delay max]
+        if {[llength $paths] == 0} {
+            error "flat_timing: capture leaves the phase0 paths into u_stripe$stripe's mbist_start register untimed"
+        }
+        set path [lindex $paths 0]
+        puts [format "flat_timing: capture times phase0 into %s, slack %.1f ps" \
+            [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [get_property $path slack]]]
+    }
+}
+
 # Collect worst and total slack for setup and hold
 set figures {}
 foreach side {max min} {

@@ -11,6 +11,13 @@ create_clock -name aclk -period 1886 -waveform {0 943} [get_ports aclk]
 set_clock_uncertainty -setup 55 [get_clocks aclk]
 set_clock_uncertainty -hold 8 [get_clocks aclk]
 
+# Allow the clk and aclk pins 40 ps apart either way, the skew that the integration notes give the
+# divider and tree outside, on every path between the two domains
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -setup 95
+set_clock_uncertainty -from [get_clocks clk] -to [get_clocks aclk] -hold 48
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -setup 70
+set_clock_uncertainty -from [get_clocks aclk] -to [get_clocks clk] -hold 48
+
 # Hold the block out of test, because mbist runs with test_mode and scan_en low
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]

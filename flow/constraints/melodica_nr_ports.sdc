@@ -131,28 +131,63 @@ if {!$test_phases} {
         set_input_delay {*}$outside -min 0 -add_delay [get_ports rst_n]
     }
 
-    # Time rst_n into each domain from that domain's own phase only. The tester holds a test reset
-    # over whole phase periods, so each domain's 1.5 ns budget counts from its own edge; a budget
-    # taken from one phase and sampled by the next phase one clk period later is no sequence that
-    # a tester makes, and it missed by up to 1.7 ns (top-signoff-1). In test, rst_n reaches each
-    # partition's rst_n pin through the reset bypass alone, and the top's own endpoints all sample on
-    # phase0, so each phase's endpoints are named one by one. Named through the pin's loads or the
-    # port, sign-off's exception check found no path for a launch clock given with a through point
-    # (top-signoff-2, top-signoff-3)
-    set reset_ends {}
+    # Time rst_n into each domain from that domain's own phase only. The tester changes rst_n only
+    # while clk is held low after a phase3 edge, so each domain's 1.5 ns budget counts from its own
+    # edge; a budget taken from one phase and sampled at another phase's edge one clk period later
+    # is no sequence that a tester makes, and it missed by up to 1.7 ns (top-signoff-1)
+    set reset_loads [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"]
+    set reset_pure {}
+    set reset_mixed {}
     foreach end [get_fanout -from [get_ports rst_n] -endpoints_only -flat -trace_arcs enabled] {
-        set stripe 0
-        regexp {^u_stripe([0-9])/} [get_full_name $end] -> stripe
-        dict lappend reset_ends $stripe $end
-    }
-    foreach launch {0 1 2 3} {
-        foreach capture {0 1 2 3} {
-            if {$launch != $capture} {
-                # rst_n budgeted on one phase, sampled at another phase's endpoints
-                set_false_path -from [get_clocks phase$launch] -to [dict get $reset_ends $capture]
+        set name [get_full_name $end]
+        set capture 0
+        regexp {^u_stripe([0-9])/} $name -> capture
+
+        # Find the phases that launch into the endpoint from elsewhere than rst_n. A partition's
+        # rst_n pin takes the pin alone in test, through the reset bypass
+        set others {}
+        if {[regexp {^u_stripe[0-9]/[^/]+$} $name]} {
+        } elseif {[regexp {^u_stripe[0-9]/} $name]} {
+            set others {0 1 2 3}
+        } else {
+            foreach start [get_fanin -to $end -startpoints_only -flat -trace_arcs enabled] {
+                set start_name [get_full_name $start]
+                set phase 0
+                if {$start_name eq "rst_n"} {
+                    continue
+                } elseif {[regexp {^u_stripe([0-9])/} $start_name -> phase]} {
+                } elseif {[regexp {^scan_in\[([0-9]+)\]$} $start_name -> bit]} {
+                    set phase [expr {min($bit / $part_chains, 4) % 4}]
+                }
+                lappend others $phase
+            }
+        }
+
+        foreach launch {0 1 2 3} {
+            if {$launch == $capture} {
+                continue
+            }
+            if {$launch in $others} {
+                dict lappend reset_mixed "$launch $capture" $end
+            } else {
+                dict lappend reset_pure "$launch $capture" $end
             }
         }
     }
+
+    # Name an endpoint alone where nothing else of the launch phase reaches it, because sign-off's
+    # exception check matches no launch clock given with a through point (top-signoff-3). Cut the
+    # others, such as a partition flop of the flat netlist whose D also takes a top register,
+    # through the pin's loads, so that only paths from rst_n leave timing
+    dict for {pair ends} $reset_pure {
+        lassign $pair launch capture
+        set_false_path -from [get_clocks phase$launch] -to $ends
+    }
+    dict for {pair ends} $reset_mixed {
+        lassign $pair launch capture
+        set_false_path -from [get_clocks phase$launch] -through $reset_loads -to $ends
+    }
+    puts "melodica_nr_ports: rst_n cross-phase cuts, [dict size $reset_pure] by endpoint, [dict size $reset_mixed] through the pin"
 
     # Budget scan_en on clk, whose retiming flops sample it; the tester changes it only while clk is
     # held low after a phase3 edge. Budgeted on phase3, which has no top register, it moved phase3's

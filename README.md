@@ -64,6 +64,7 @@ the clock uncertainty.
 | Top setup and hold, shift and capture | slack at least 0 | setup +58.9 ps (SS), +281.4 ps (TT), +395.7 ps (FF); hold +24.9 ps (SS), +14.3 ps (TT), +8.5 ps (FF) in both (hold -0.8 ps at SS on one port path in top-signoff-14, before the ECO's last hold step) | top-signoff-15 | met |
 | Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 32.4 ps; port skew at most 43.2 ps | top-signoff-15 | met |
 | Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,648 um2) | top-finish-15 | |
+| Pin sides | pixels enter west and leave east; AXI4-Lite and test pins south | pixels west and east; AXI4-Lite, clocks, resets, `test_mode` and `scan_en` south; the 172 scan pins (86 chains) on the spine's west and east edges, because on the south edge their nets rose about 140 um on M7 over a lower partition, where no buffer can stand, and reached the spine at up to 533 ps against the 320 ps slew limit (the design review, entry 24) | `make LEVEL=melodica_nr check` | missed for the scan pins, listed in `signoff/pending` |
 | Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +10.1 ps, hold +37.0 ps at SS; shift and capture setup +57.3 ps, hold +24.9 ps at SS; hold +5.2 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-12 and top-finish-15 | met |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,908 placed as sign-off counts them on stripe-finish-12 (53,599 counted by `make slvt` on stripe-finish-10) | stripe-signoff-11 | over the estimate, reported as is |
 | Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,779 placed, without the partitions | top-signoff-15 | over the estimate, reported as is |
@@ -101,6 +102,11 @@ sign-off gate-level runs), which synthesis drops. From here an RTL change needs 
 report, a review finding or a failing test, named in its commit. The one since, commit 0570c5b,
 arms those checks at the fifth reset edge in a row, because the gate-level run of top-signoff-3 from
 one random start stopped on a check armed by a one-edge reset at power-up; synthesis drops it too.
+Commit 7e391db mends two faults that two bench runs of commit 4da5e47 show: the row scheduler now
+ends a drain only at a newer frame's first row slot, so a frame whose last rows wait behind an
+output stall past the 4,000-cycle count still leaves whole (`+test=backpressure`), and the register
+block answers SLVERR to a CTRL or WEIGHT_ADDR write whose response rises at or after the first clk
+edge that samples `rst_n` low (`+test=resets`).
 
 Synthesis infers no clock gates: at either level the inferred gates' branches could not be brought
 within the skew limit (runs/stripe-cts-gating.rst), so enables stay as multiplexers, and clock gates
