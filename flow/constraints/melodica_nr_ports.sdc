@@ -135,7 +135,7 @@ if {!$test_phases} {
     # while clk is held low after a phase3 edge, so each domain's 1.5 ns budget counts from its own
     # edge; a budget taken from one phase and sampled at another phase's edge one clk period later
     # is no sequence that a tester makes, and it missed by up to 1.7 ns (top-signoff-1)
-    set reset_loads [get_pins -of_objects [get_nets -of_objects [get_ports rst_n]] -filter "direction == input"]
+    set reset_loads [get_pins -of_objects [get_nets rst_n] -filter "direction == input"]
     set reset_pure {}
     set reset_mixed {}
     foreach end [get_fanout -from [get_ports rst_n] -endpoints_only -flat -trace_arcs enabled] {
