@@ -430,6 +430,25 @@ proc align_clock {port_name stage_ps} {
     delay_chain $port_net [$port_net getITerms] $stages ${port_name}_delay $x $y
     puts [format "clock_gates: %s registers at %.1f ps against clk's %.1f ps, %d delay stages" \
         $port_name $mean $target $stages]
+
+    # Measure again with the chain placed and add stages at its head while the registers still lead
+    # by over half a stage. The wire estimate took 7 stages for a gap of 278 ps, and aclk's
+    # registers then stood about 110 ps ahead of clk's, which an inter-clock hold margin turned into
+    # hold buffers on every aclk to clk path (top-cts-17)
+    for {set round 1} {$round <= 3} {incr round} {
+        detailed_placement
+        estimate_parasitics -placement
+        set target [mean_arrival [clock_registers clk]]
+        set mean [mean_arrival [clock_registers $port_name]]
+        set more [expr {round(($target - $mean) / $stage_ps)}]
+        puts [format "clock_gates: %s registers at %.1f ps against clk's %.1f ps after %d stages" \
+            $port_name $mean $target $stages]
+        if {$more <= 0} {
+            break
+        }
+        delay_chain $port_net [$port_net getITerms] $more ${port_name}_delay_${round} $x $y
+        incr stages $more
+    }
     return $stages
 }
 

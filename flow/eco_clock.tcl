@@ -277,6 +277,48 @@ for {set round $first_round} {$round < $first_round + $rounds} {incr round} {
     lassign [trim_figures] pins top_mean
 }
 
+# Bring aclk's registers back to clk's, since the trim moves the top's tree and not aclk's, and the
+# functional constraints leave the two pins only 40 ps apart, so a gap between the trees needs hold
+# buffers on every path from the later clock to the earlier; stages go in or out at the end of
+# aclk's chain, in front of the register clock mux
+proc aclk_tail {} {
+    global block
+    foreach inst [$block getInsts] {
+        if {![regexp {^aclk_(delay|trim)_} [$inst getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        set next [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
+        if {[llength [lsearch -all -regexp $next {^aclk_(delay|trim)_}]] == 0} {
+            return $output
+        }
+    }
+    error "eco_clock: aclk's tree has no delay chain"
+}
+for {set round 1} {$round <= 3} {incr round} {
+    set clk_mean [mean_arrival [clock_registers clk]]
+    set aclk_mean [mean_arrival [clock_registers aclk]]
+    set aclk_stages [stages_back [aclk_tail] {^aclk_(delay|trim)_}]
+    set stages [expr {round(($clk_mean - $aclk_mean) / [stage_delay $aclk_stages])}]
+    puts [format "eco_clock: aclk registers at %.1f ps against clk's %.1f ps, %d stages in its chain" \
+        $aclk_mean $clk_mean [llength $aclk_stages]]
+    if {$stages > 0} {
+        set tail [aclk_tail]
+        delay_chain $tail [$tail getITerms] $stages aclk_trim_${pass}_${round} $chain_x $chain_y
+        incr added $stages
+        puts "eco_clock: aclk round $round, $stages stages added"
+    } elseif {$stages < 0 && [llength $aclk_stages] > 1} {
+        set cut [expr {min(-$stages, [llength $aclk_stages] - 1)}]
+        foreach buffer [lrange $aclk_stages 0 [expr {$cut - 1}]] {
+            remove_stage $buffer
+        }
+        incr removed $cut
+        puts "eco_clock: aclk round $round, $cut stages taken out"
+    } else {
+        break
+    }
+}
+
 # Legalise the new buffers with every other cell held
 set held {}
 foreach inst [$block getInsts] {
@@ -297,4 +339,6 @@ dict for {pin at} $pins {
     puts [format "eco_clock: %s at %.1f ps after the trim" $pin $at]
 }
 puts [format "eco_clock: %d buffers added, %d taken out, top registers at %.1f ps mean after the trim" $added $removed $top_mean]
+puts [format "eco_clock: aclk registers at %.1f ps mean after the trim, clk's at %.1f ps" \
+    [mean_arrival [clock_registers aclk]] [mean_arrival [clock_registers clk]]]
 write_db $out/$clock_to.odb
