@@ -114,6 +114,35 @@ report_clock_latency -digits 1
 # Repair slew and capacitance, then setup, then hold at both corners
 set cells_before [llength [$block getInsts]]
 repair_design
+
+# Bring aclk's registers to clk's again once repair has buffered the long wire from the aclk pin,
+# which the chain's measurement took unbuffered: aclk's registers came about 130 ps ahead of
+# clk's, and every aclk to clk path took hold buffers against the inter-clock margin (top-cts-18).
+# Stages go in at the end of the chain, in front of the register clock mux
+if {$level eq "melodica_nr"} {
+    lassign [chain_place 0 0] chain_x chain_y
+    for {set round 1} {$round <= 3} {incr round} {
+        estimate_parasitics -placement
+        set clk_mean [mean_arrival [clock_registers clk]]
+        set aclk_mean [mean_arrival [clock_registers aclk]]
+        set stages [expr {round(($clk_mean - $aclk_mean) / 25.0)}]
+        puts [format "clock_gates: aclk registers at %.1f ps against clk's %.1f ps after repair" $aclk_mean $clk_mean]
+        if {$stages <= 0} {
+            break
+        }
+        foreach inst [$block getInsts] {
+            if {[string match aclk_delay* [$inst getName]]} {
+                set output [[$inst findITerm Y] getNet]
+                set loads [lmap iterm [$output getITerms] {expr {[$iterm isOutputSignal] ? [continue] : [[$iterm getInst] getName]}}]
+                if {[llength [lsearch -all $loads aclk_delay*]] == 0} {
+                    set tail $output
+                }
+            }
+        }
+        delay_chain $tail [$tail getITerms] $stages aclk_delay_repair_$round $chain_x $chain_y
+        detailed_placement
+    }
+}
 repair_timing -setup -skip_gate_cloning -sequence "unbuffer,sizeup,swap,buffer"
 repair_timing -hold -hold_margin 10 -max_buffer_percent 30
 
