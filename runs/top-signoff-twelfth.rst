@@ -1,0 +1,115 @@
+Drain, write responses at rst_n and the clk-to-aclk margin
+===========================================================
+
+These runs rebuild both levels from synthesis in an empty build folder, after two RTL fixes, a
+clk-to-aclk skew margin in the functional constraints and a narrower rst_n exception in the test
+modes.
+
+Bench cases and RTL
+-------------------
+
+Two bench cases were written first, from the interface, and failed on the RTL of commit 4da5e47:
+
+.. code-block:: text
+
+   +test=backpressure  drain frame 2: 2 of 16 output rows left within 100000 cycles after
+                       m_axis_tready rose at cycle 275868, m_axis_tvalid is 0
+                       drain frame 2: STATUS reads 0x00000141 with FRAME_BUSY set at cycle 375875
+   +test=resets        CTRL: BVALID rose at A+8 with response 0, at or after rst_n was first
+                       sampled low at A+6; expected SLVERR (also at A+7 and A+8); WEIGHT_ADDR:
+                       OKAY at A+14 and A+18 (first low sample at A+12, A+14 and A+17)
+
+In the row scheduler a row slot of the frame being drained ended flush mode after the 4,000-cycle
+count had been spent, so the frame's last rows stayed in the partitions until another frame came.
+Flush mode now ends only at a newer frame's first row slot or when no stripe holds a row. In the
+register block the response state raised BVALID with the code stored one aclk edge before, so a
+command write whose response rose at the first clk edge that samples ``rst_n`` low, or up to two
+edges after it, was answered OKAY; the response is now SLVERR while ``reset_active`` is set or the
+pin is low. With commit 7e391db all twelve bench runs pass. The sign-off checks that CI runs gave,
+on that RTL:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed       rtl_simulation_s = 36.0
+   PASS  coverage     lines 99.93%, branches 99.34%
+   OPEN  mutants      24 of 30 caught (80%, at least 85), control 15 of 20 (75%)
+
+The survivors are the six of earlier runs (3, 8, 13, 15, 20 and 21) and, among the control mutants,
+93, 95, 100, 101 and 103. The RTL simulation took 36.0 s of the 40 s that the bench may take, against
+29.3 s in top-signoff-5, on a machine that was also running the partition's ECO.
+
+Constraints
+-----------
+
+Func and mbist give every path between clk and aclk 40 ps more uncertainty in each direction (95 ps
+setup from clk to aclk, 70 ps from aclk to clk, 48 ps hold both ways). The test modes' rst_n
+exceptions now name an endpoint alone only where no other startpoint of the launch phase reaches it,
+and cut every other endpoint through the loads of the pin's net. Read in capture on the top's power
+grid database, the twelve exceptions all name their endpoint alone, as before: the partitions'
+``rst_n`` pins and four top registers (``u_reset_control.first_stage``, ``s_axis_tready``,
+``m_axis_tvalid`` and ``s_axil_bresp[1]``, whose fan-in holds 1 to 110 startpoints and none in a
+partition). The through form applies only to the flat netlist of both levels, where the endpoints are
+partition flops; flat timing in capture now fails unless it times a ``phase0`` path into the register
+behind each upper partition's ``mbist_start`` pin. That check has not yet run on a finished layout.
+
+The partition
+-------------
+
+The partition's files did not change, and its rebuild (stripe-finish-13) repeated stripe-finish-12's
+figures at every stage: 790 cells of clock tree repair (+0.1 ps setup at SS), route with no
+violation, an ECO of two rounds (310 cells added and 728 nets changed in the second, as in
+stripe-finish-12), and at finishing:
+
+.. code-block:: text
+
+   corner SS: setup 12.9 ps, hold 37.0 ps
+   corner FF: setup 237.2 ps, hold 12.8 ps
+   Design area 20672 um^2 58% utilization.
+   finish: mean clock insertion 320.3 ps over 9108 registers
+
+stripe-signoff-12, every check of ``signoff run`` on stripe-finish-13, ended in SIGNOFF PASS with 28
+checks passed and the figures of stripe-signoff-11: setup +12.9 ps at SS in func and mbist and
++25.2 ps in shift and capture, hold +37.0 ps at SS and +12.8 ps at FF, 0.55% of static drop at
+52.62 mW, mutants 28 of 30 and 16 of 20. Its bench check noted that the twelve runs took 44.4 s,
+over the 40 s that the bench should keep to, while the top's detailed route ran beside it on eight
+threads; sign-off's bench check at commit 5d8752b, beside the partition's ECO, had taken 36.0 s.
+
+The top's tree change below touches ``flow/clock_gates.tcl`` and ``flow/cts.tcl``, which are inputs
+of the partition's clock tree and finishing stages, though the changed code runs at the top alone. A
+top build started after the first change ran the partition's finishing stage again and was stopped,
+which removed ``6_final.odb``; the finishing stage was then run to its end again with the same
+figures, and the partition's stamps were written for the new scripts and its databases marked
+current (``make -t``). A clean build runs those stages again.
+
+The top's clock tree
+--------------------
+
+Placement (top-place-19) read -304.1 ps with ideal clocks, against -375.2 ps in top-place-18. The
+first tree (top-cts-17) read -77.6 ps at SS, on ``rst_n`` into ``u_csr``'s BRESP register, and
+-33.8 ps on ``setting_width[9]`` into ``bank_valid[0]``, an aclk to clk path with ten hold buffers;
+repair added 4,189 cells against 3,247 in top-cts-16. The path reports showed aclk's registers at
+about 450 ps against about 585 ps for clk's:
+
+.. code-block:: text
+
+   clock_gates: aclk registers at 306.4 ps against clk's 583.9 ps, 7 delay stages
+   aclk to u_csr registers, SS:  411.8 ps (early) to 477.8 ps (late)
+   clk to the top's registers:   593.9 ps (late)
+
+The chain's stages had been set from a wire estimate. Measuring again with the chain placed
+(top-cts-18) met clk's mean before repair (585.1 ps against 585.2 ps after 8 stages), but repair then
+buffered the long wire from the aclk pin, which the measurement had taken unbuffered, and the same
+two paths read -56.9 and -45.1 ps. The tree now measures aclk again after ``repair_design`` and adds
+stages at the end of its chain (top-cts-19):
+
+.. code-block:: text
+
+   clock_gates: aclk registers at 499.1 ps against clk's 583.3 ps after repair
+   clock_gates: aclk registers at 569.9 ps against clk's 583.5 ps after repair
+   clock_gates: aclk registers at 593.7 ps against clk's 583.6 ps after repair
+   cts: 2699 cells added by repair
+   corner SS: setup 1.2 ps, hold 25.8 ps
+   corner FF: setup 126.4 ps, hold 9.8 ps
+
+The ECO's clock trim moves the top's tree to the partitions' pins on the routed extraction, so it now
+brings aclk's registers back to clk's as well.
