@@ -25,7 +25,7 @@ ifeq ($(LEVEL),melodica_nr)
 ABSTRACT := build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/stripe_denoiser_slow.lib
 ABSTRACT_GDS := build/stripe_denoiser/6_final.gds
 PARTITION_LEAD := build/stripe_denoiser/stripe_denoiser_insertion.txt
-ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl flow/eco_route.tcl flow/route_check.tcl flow/eco_drc.tcl flow/eco_hold_last.tcl $(PARTITION_LEAD)
+ECO_SCRIPTS := flow/eco_clock.tcl flow/eco_shift.tcl flow/eco_capture.tcl flow/eco_route.tcl flow/route_check.tcl flow/eco_drc.tcl flow/eco_reset_tap.tcl flow/eco_hold_last.tcl $(PARTITION_LEAD)
 GDS_BLOCKS := --block build/stripe_denoiser/stripe_denoiser.lef build/stripe_denoiser/6_final.gds
 PLACE_SCRIPT := flow/place_top.tcl
 else
@@ -202,9 +202,12 @@ ifeq ($(LEVEL),melodica_nr)
 	grep -A2 "violation type" $(BUILD)/$$report | grep -B1 -A1 "srcs: net:[^ ]* [a-z]*:" || echo "route_check: no marker between two sources left"
 	cp $(BUILD)/5_3_eco.odb $(BUILD)/5_3_eco_6.odb
 	EXTRACT_FROM=5_3_eco_6 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_6.log 2>&1 || (tail -20 $(BUILD)/5_extract_6.log; false)
-	env -u CORNERS CORNER=SS ECO_HOLD_FROM=5_3_eco_6.odb ECO_HOLD_SPEF=5_3_eco_6.spef ECO_HOLD_TO=5_3_eco.odb openroad -no_init -exit flow/eco_hold_last.tcl > $(BUILD)/5_eco_hold.log 2>&1 || (tail -20 $(BUILD)/5_eco_hold.log; false)
+	env -u CORNERS CORNER=SS ECO_RESET_FROM=5_3_eco_6.odb ECO_RESET_SPEF=5_3_eco_6.spef ECO_RESET_TO=5_3_eco_7.odb openroad -no_init -exit flow/eco_reset_tap.tcl > $(BUILD)/5_eco_reset.log 2>&1 || (tail -20 $(BUILD)/5_eco_reset.log; false)
+	@grep -E "^eco_reset_tap:|Number of violations" $(BUILD)/5_eco_reset.log | tail -8
+	EXTRACT_FROM=5_3_eco_7 openroad -no_init -exit flow/extract_routed.tcl > $(BUILD)/5_extract_7.log 2>&1 || (tail -20 $(BUILD)/5_extract_7.log; false)
+	env -u CORNERS CORNER=SS ECO_HOLD_FROM=5_3_eco_7.odb ECO_HOLD_SPEF=5_3_eco_7.spef ECO_HOLD_TO=5_3_eco.odb openroad -no_init -exit flow/eco_hold_last.tcl > $(BUILD)/5_eco_hold.log 2>&1 || (tail -20 $(BUILD)/5_eco_hold.log; false)
 	@grep -E "^eco_hold_last:|Number of violations" $(BUILD)/5_eco_hold.log | tail -8
-	@if grep -q "^eco_hold_last: .*nothing repaired" $(BUILD)/5_eco_hold.log; then \
+	@if grep -q "^eco_hold_last: .*nothing repaired" $(BUILD)/5_eco_hold.log && grep -q "^eco_reset_tap: .*nothing moved" $(BUILD)/5_eco_reset.log; then \
 		echo "eco_hold_last: the routing check's database stands"; \
 	else \
 		ROUTE_CHECK_FROM=5_3_eco.odb ROUTE_CHECK_REPORT=5_3_eco_check_4.rpt openroad -no_init -exit flow/route_check.tcl > $(BUILD)/5_route_check_4.log 2>&1 || (tail -20 $(BUILD)/5_route_check_4.log; exit 1); \

@@ -113,3 +113,52 @@ stages at the end of its chain (top-cts-19):
 
 The ECO's clock trim moves the top's tree to the partitions' pins on the routed extraction, so it now
 brings aclk's registers back to clk's as well.
+
+The top's ECO
+-------------
+
+Detailed routing of top-grt-18 (top-route-10) ended with 15 violations, which the ECO's reroute
+clears, and no antenna violation. The ECO's first clock trim moved the top's registers from about
+585 ps to 500.5 ps on the routed extraction and brought aclk's with them:
+
+.. code-block:: text
+
+   eco_clock: aclk registers at 564.5 ps against clk's 500.5 ps, 12 stages in its chain
+   eco_clock: aclk round 1, 3 stages taken out
+   eco_clock: aclk round 2, 1 stages added
+   eco_clock: aclk registers at 504.5 ps mean after the trim, clk's at 500.5 ps
+   eco: round 1, before repair       corner SS: setup -28.0 ps, hold -10.8 ps
+                                     corner FF: setup 199.5 ps, hold -7.9 ps
+   eco_clock (second pass): aclk registers at 547.4 ps mean after the trim, clk's at 537.5 ps
+   eco: round 2, before repair       corner SS: setup -212.4 ps, hold 11.1 ps
+                                     corner FF: setup 23.5 ps, hold -1.0 ps
+
+Round 2's worst path runs from ``rst_n`` into ``u_csr``'s BRESP register on aclk, through the gate
+that forms ``port_enable`` (``_25317_``), which the new SLVERR condition shares. Timed on the first
+round's extraction, the gate's ``rst_n`` input stands behind five hold buffers and a placement buffer on the pin's
+trunk (``hold12269``, ``hold11483``, ``hold12270``, ``place6859``, ``hold11484``, ``hold12271``,
+266 ps at SS on the early side), which the functional path does not need: its hold slack there is
++303.6 ps, and the register block's other ``rst_n`` endpoints read +310.8 to +396.0 ps. The same
+chain goes on (``hold13724``) towards the partitions' ``rst_n`` pins, which in shift and capture take
+the pin through the reset bypass and sample it behind each partition's own tree; the shift pass of
+the ECO repairs hold in shift alone and sees no setup limit on the trunk. Round 2's repair took the
+path to -72.7 ps by resizing, as no buffer could be placed (RSZ-0075).
+
+The ECO rule now runs ``flow/eco_reset_tap.tcl`` on the final routing ahead of its last hold step.
+It times func at SS on the extraction and moves each gate input in ``rst_n``'s buffer tree whose
+setup misses 20 ps up the tree one buffer at a time, until it meets the margin, so that the input
+keeps as much of the chain's delay as it can for hold; only the nets that lose or gain a pin are
+routed again, and the last hold step then repairs shift hold at SS where a moved input needs it. A
+trial on the first round's database and extraction, without its routing step, moved two inputs:
+
+.. code-block:: text
+
+   eco_reset_tap: _25317_/A moved 6 buffers up from net12260 to net1199, setup -212.3 ps before,
+                  88.3 ps after, hold 39.2 ps
+   eco_reset_tap: u_reset_control.first_stage$_DFF_P_/D moved 5 buffers up from net11474 to
+                  net6858, setup -86.2 ps before, 44.8 ps after, hold 181.0 ps
+   eco_reset_tap: after the move, with global routes on the touched nets, func at SS: setup 38.7 ps
+
+Those figures are on the first round's extraction with estimated wires for the two moved pins, and
+hold there is func alone; shift and capture hold of the moved inputs and FF hold are judged by the
+last hold step and by sign-off.
