@@ -142,7 +142,10 @@ trunk (``hold12269``, ``hold11483``, ``hold12270``, ``place6859``, ``hold11484``
 chain goes on (``hold13724``) towards the partitions' ``rst_n`` pins, which in shift and capture take
 the pin through the reset bypass and sample it behind each partition's own tree; the shift pass of
 the ECO repairs hold in shift alone and sees no setup limit on the trunk. Round 2's repair took the
-path to -72.7 ps by resizing, as no buffer could be placed (RSZ-0075).
+path to -72.7 ps by resizing, as no buffer could be placed (RSZ-0075). Round 3 read -61.5 ps
+before its repair and -55.9 ps after it, with three endpoints below zero, the BRESP register the
+worst; its shift pass then read +21.7 ps of shift hold at SS and +7.1 ps at FF (one buffer, +11.6 ps
+after it).
 
 The ECO rule now runs ``flow/eco_reset_tap.tcl`` on the final routing ahead of its last hold step.
 It times func at SS on the extraction and moves each gate input in ``rst_n``'s buffer tree whose
