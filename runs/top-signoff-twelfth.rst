@@ -165,3 +165,32 @@ trial on the first round's database and extraction, without its routing step, mo
 Those figures are on the first round's extraction with estimated wires for the two moved pins, and
 hold there is func alone; shift and capture hold of the moved inputs and FF hold are judged by the
 last hold step and by sign-off.
+
+The ECO rule of the running build dated from before ``flow/eco_reset_tap.tcl``. Its routing checks
+found no marker, and its last hold step repaired nothing (shift hold +21.4 ps at SS on the final
+routing). The build was stopped in the finishing stage, and the new rule's last steps ran by hand
+with its commands on the database that the rule had copied as ``5_3_eco_6.odb`` (top-eco-18); the
+ECO stamp was then written for the new rule's inputs and its database marked current (``make -t``),
+and top-finish-16 ran with ``make LEVEL=melodica_nr gds``:
+
+.. code-block:: text
+
+   eco_reset_tap: on the final routing, func at SS: setup -59.6 ps
+   eco_reset_tap: _25317_/A moved 4 buffers up from net12260 to net11472, setup -59.6 ps before,
+                  27.4 ps after, hold 85.4 ps
+   eco_reset_tap: after the move, with global routes on the touched nets, func at SS: setup 73.3 ps
+   Number of violations = 0.
+   eco_hold_last: on the final routing, shift at SS: setup 60.5 ps, hold 21.3 ps
+   eco_hold_last: every shift hold path within the margin of 10 ps, nothing repaired
+   route_check: 24021 routed nets, 0 markers on a grid of 10 um
+
+   top-finish-16:  corner SS: setup 0.2 ps, hold 34.8 ps
+                   corner FF: setup 111.2 ps, hold 18.7 ps
+                   Design area 160651 um^2 79% utilization.
+
+The moved input's path, ``rst_n`` into the BRESP register, is still the worst at +0.2 ps: the step
+stopped at 27.4 ps on estimated wires for the moved pin, and the routed wire took the rest. Its
+margin of 20 ps was too small for that; one more buffer up the chain, where the trial read +85.4 ps
+of func hold, is the next change. Not yet run on top-finish-16: its views, sign-off, flat timing
+(with the new capture check), the clock report, the shift and MBIST simulations, the four-state
+run, the idle power and the shift drop.

@@ -26,12 +26,13 @@ commit 5d8752b gives the paths between clk and aclk a 40 ps skew margin at the p
 paths from the `rst_n` pin in the test modes. The top is being rebuilt on stripe-finish-13's views
 with these changes: its clock tree, which now aligns aclk's registers with clk's after repair, met
 setup (+1.2 ps at SS, top-cts-19), global route had no overflow and read -33.5 ps at SS
-(top-grt-18), and the routed top is in its ECO. Its second and third rounds read -212.4 and
+(top-grt-18), and its ECO ended with no routing marker. Its second and third rounds read -212.4 and
 -61.5 ps at SS on the path from `rst_n` into the register block's BRESP register, whose gate takes
 the pin behind the hold buffers that the ECO's shift passes put on the pin's trunk for the
-partitions' reset pins; the ECO rule now ends by moving such inputs up the chain
-(`flow/eco_reset_tap.tcl`), a step that has run only as a trial on the first round's database. The
-top's layout figures in the table below are
+partitions' reset pins. The ECO rule now ends by moving such inputs up the chain
+(`flow/eco_reset_tap.tcl`), and the finished top (top-finish-16) reads setup +0.2 ps at SS on that
+path, hold +34.8 ps at SS and +18.7 ps at FF, in the finishing stage's own report. top-finish-16 has
+not yet been through sign-off or the own checks. The top's layout figures in the table below are
 therefore those of top-finish-15 and top-signoff-15, built from the RTL and constraints before
 commit 7e391db: SIGNOFF OPEN with 29 checks passed and mutants open. On the new RTL, sign-off's bench,
 coverage and mutant checks give 16 of 16 bench items, 99.93% of lines and 99.34% of branches, and
