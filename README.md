@@ -10,7 +10,7 @@ level, eight ReLU hidden channels, one gain), and rebuilds its stripe. Registers
 AXI4-Lite on a half-rate clock. There are 72 SRAM macros: 17 in each partition and four row
 buffers at the top.
 
-![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-15](runs/melodica_nr_final.png)
+![Routed top level melodica_nr with its four partitions as blocks, the row buffers in the spine and the partitions' scan pins on the spine's edges, run top-finish-16](runs/melodica_nr_final.png)
 
 The partition `stripe_denoiser` is **signed off** on the flow as it now stands: stripe-signoff-12,
 `signoff run` with every check on stripe-finish-13, a rebuild of the partition from synthesis in an
