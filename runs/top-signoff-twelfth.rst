@@ -191,6 +191,29 @@ and top-finish-16 ran with ``make LEVEL=melodica_nr gds``:
 The moved input's path, ``rst_n`` into the BRESP register, is still the worst at +0.2 ps: the step
 stopped at 27.4 ps on estimated wires for the moved pin, and the routed wire took the rest. Its
 margin of 20 ps was too small for that; one more buffer up the chain, where the trial read +85.4 ps
-of func hold, is the next change. Not yet run on top-finish-16: its views, sign-off, flat timing
-(with the new capture check), the clock report, the shift and MBIST simulations, the four-state
-run, the idle power and the shift drop.
+of func hold, is the next change.
+
+top-signoff-16
+--------------
+
+``signoff run`` with every check on top-finish-16, with stripe-signoff-12 in place, ended in SIGNOFF
+FAIL with 28 checks passed, mutants open (24 of 30, control 15 of 20) and ``record`` failed:
+
+.. code-block:: text
+
+   PASS  slack        66 of 66 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  routing      6 of 6 items passed
+   PASS  exceptions   3 of 3 items passed
+   FAIL  record       18 of 19 items passed
+           fail excepted_endpoints: 5926, recorded as 5920 (within 0.02)
+   setup_slack_func_SS_ns=0.018275  hold_slack_func_FF_ns=0.01866
+   setup_slack_shift_SS_ns=0.060463 hold_slack_shift_SS_ns=0.021254 hold_slack_shift_FF_ns=0.016134
+   ir_drop_pct=0.735 at power_mw=238.92   placed_cells=22690   utilisation_pct=79.3
+
+Sign-off reads func setup at +18.3 ps at SS where the finishing stage's report read +0.2 ps. The
+exceptions now cover six endpoints more than ``runs/signoff.csv`` holds, which is what ``record``
+guards; the table was written by top-signoff-13, and the new register-block endpoint of ``rst_n``
+is one cause, but the six endpoints have not been listed one by one. Not yet run on top-finish-16:
+its views, flat timing (with the new capture check), the clock report, the shift and MBIST
+simulations, the four-state run, the idle power and the shift drop.

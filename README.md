@@ -31,8 +31,11 @@ setup (+1.2 ps at SS, top-cts-19), global route had no overflow and read -33.5 p
 the pin behind the hold buffers that the ECO's shift passes put on the pin's trunk for the
 partitions' reset pins. The ECO rule now ends by moving such inputs up the chain
 (`flow/eco_reset_tap.tcl`), and the finished top (top-finish-16) reads setup +0.2 ps at SS on that
-path, hold +34.8 ps at SS and +18.7 ps at FF, in the finishing stage's own report. top-finish-16 has
-not yet been through sign-off or the own checks. The top's layout figures in the table below are
+path, hold +34.8 ps at SS and +18.7 ps at FF, in the finishing stage's own report. Sign-off on it
+(top-signoff-16) ended in SIGNOFF FAIL with 28 checks passed: slack, DRC, routing and every other
+layout check pass (func setup +18.3 ps at SS, hold +16.1 ps at FF), mutants stay open, and the
+record check fails because the exceptions now cover 5,926 endpoints against the 5,920 that
+`runs/signoff.csv` holds. The own checks have not yet run on top-finish-16. The top's layout figures in the table below are
 therefore those of top-finish-15 and top-signoff-15, built from the RTL and constraints before
 commit 7e391db: SIGNOFF OPEN with 29 checks passed and mutants open. On the new RTL, sign-off's bench,
 coverage and mutant checks give 16 of 16 bench items, 99.93% of lines and 99.34% of branches, and
