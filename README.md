@@ -98,7 +98,7 @@ the clock uncertainty.
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20 on the RTL of commit 7e391db, the same survivors as before (3, 8, 13, 15, 20, 21) | stripe-signoff-12; sign-off's mutants check at commit 5d8752b | open at the top |
 | Bench run time | all runs under 40 s | 36.0 s of RTL simulation for the twelve runs in sign-off's bench check at commit 5d8752b; 44.4 s in stripe-signoff-12, with the top's detailed route running beside it | sign-off's bench check at commit 5d8752b, stripe-signoff-12 | met on a quiet machine, over under load |
 | DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows; the ECO's own routing check finds no marker between two sources (9 naming one net, at the edge of one of its windows) | stripe-signoff-11, top-signoff-15 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF OPEN, 29 passed, mutants (24 of 30) open, on top-finish-15, before commit 7e391db; the top of this commit is not yet built through sign-off | stripe-signoff-12, top-signoff-15 | met at the partition, open at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF FAIL on top-finish-16 (this commit's RTL and constraints), 28 passed, record failed (5,926 excepted endpoints against 5,920 recorded), mutants (24 of 30) open | stripe-signoff-12, top-signoff-16 | met at the partition, not met at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
