@@ -9,11 +9,12 @@ if {[info exists ::env(MODE)]} {
 if {$mode ni {func shift capture mbist}} {
     error "flat_timing: MODE is func, shift, capture or mbist, not $mode"
 }
-set name ${mode}_$corner
+# Name the run's files in a variable of its own, because the test constraints set name in their loops
+set run_name ${mode}_$corner
 if {$estimate} {
-    set name ${name}_estimate
+    set run_name ${run_name}_estimate
 }
-file delete $timing_dir/flat_$name.unconstrained
+file delete $timing_dir/flat_$run_name.unconstrained
 puts "flat_timing: mode $mode, corner $corner"
 
 # Read the top's constraints with the tree built, so that clocks propagate through both levels
@@ -24,8 +25,8 @@ if {!$tree_built} {
 read_sdc flow/constraints/melodica_nr_$mode.sdc
 
 # Refuse a constraint on a module pin, which a sign-off that reads the levels flat never sees
-write_sdc -no_timestamp $timing_dir/flat_$name.sdc
-set file [open $timing_dir/flat_$name.sdc]
+write_sdc -no_timestamp $timing_dir/flat_$run_name.sdc
+set file [open $timing_dir/flat_$run_name.sdc]
 set written [read $file]
 close $file
 set module_pins {}
@@ -50,7 +51,7 @@ set unconstrained {}
 foreach finding [sta::check_timing_cmd 0 0 0 0 1 0 0] {
     lappend unconstrained {*}[lrange $finding 1 end]
 }
-set file [open $timing_dir/flat_$name.unconstrained w]
+set file [open $timing_dir/flat_$run_name.unconstrained w]
 puts $file [join $unconstrained "\n"]
 close $file
 
@@ -59,7 +60,7 @@ close $file
 # unconstrained too fail
 set failed_endpoints $unconstrained
 if {$mode in {shift capture}} {
-    set func_list $timing_dir/flat_[regsub ^$mode $name func].unconstrained
+    set func_list $timing_dir/flat_[regsub ^$mode $run_name func].unconstrained
     foreach {key path} [concat {*}[dict values $views]] {
         if {![file exists $func_list] || [file mtime $func_list] < [file mtime $path]} {
             error "flat_timing: time func at $corner on these views first, since $mode leaves some endpoints to it"
@@ -93,8 +94,9 @@ if {$mode eq "capture"} {
             error "flat_timing: capture leaves the phase0 paths into u_stripe$stripe's mbist_start register untimed"
         }
         set path [lindex $paths 0]
-        puts [format "flat_timing: capture times phase0 into %s, slack %.1f ps" \
-            [get_full_name [get_property $path endpoint]] [sta::time_sta_ui [get_property $path slack]]]
+        puts [format "flat_timing: capture times phase0 from %s into %s, slack %.1f ps" \
+            [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]] \
+            [get_property $path slack]]
     }
 }
 
@@ -109,7 +111,7 @@ puts [format "flat_timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps
     $mode $corner $setup_worst $setup_total $hold_worst $hold_total]
 
 # Write the worst paths of each group
-set report $timing_dir/flat_$name.rpt
+set report $timing_dir/flat_$run_name.rpt
 report_checks -path_delay max -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 > $report
 report_checks -path_delay min -group_path_count 10 -sort_by_slack -format full_clock_expanded -digits 1 >> $report
 puts "flat_timing: worst paths in $report"
