@@ -53,8 +53,8 @@ final-netlist MBIST and shift simulations are kept as run records with the table
 
 The top's timing models hold the func mode with ``test_mode`` and the retimed scan enables free, so
 every input except ``test_mode``, which is static, has setup and hold arcs to ``clk`` or ``aclk``.
-On top-finish-15 the slowest clock-to-output is 1,017.8 ps at SS and 621.3 ps at FF (``scan_out[68]``). These times count from the
-``clk`` pin and include the block's clock insertion.
+On top-finish-16 the slowest clock-to-output is 993.7 ps at SS (``scan_out[32]``) and 620.1 ps at FF
+(``scan_out[69]``). These times count from the ``clk`` pin and include the block's clock insertion.
 
 Clocks and resets
 -----------------
@@ -83,8 +83,8 @@ your reset logic already synchronous to their clocks. You may assert either one 
 is given in :ref:`if-clocks`.
 
 The block's clock insertion delay is budgeted at 600 ps at SS from the ``clk`` pin, 300 ps in the
-top and 300 ps in a partition. On the extracted final views of top-finish-15 and stripe-finish-12
-the registers of both levels lie at most 552.0 ps from the pin, with 61.6 ps of skew. The port
+top and 300 ps in a partition. On the extracted final views of top-finish-16 and stripe-finish-13
+the registers of both levels lie at most 544.8 ps from the pin, with 88.9 ps of skew. The port
 budgets (400 ps on the pixel input, 470 ps on the pixel output, 1,000 ps on AXI4-Lite, 1.5 ns on
 every port in shift and capture) count from the mean clock arrival at the block's registers, so your
 side must meet them against the same arrival. ``s_axis_tready`` comes from a register and
@@ -124,9 +124,9 @@ bump on the M9 straps under its pad. Align the block to your bump array so that 
 those straps. The static IR limit is 3% per rail at 1.25 times the power of the sustained 4K stream,
 shared as 1.6% in the top and 0.8% in each partition at the workload's power, and the same limit
 holds on the shift workload with random scan data. Sign-off measures the power on the activity of
-the workload run: 238.9 mW at TT with 0.60% (4.18 mV) of static drop (top-signoff-13), and 233.1 mW
-with 0.44% on the shift workload (``make shift_ir``). A partition alone draws 52.63 mW and drops
-0.57% (stripe-signoff-8).
+the workload run: 238.9 mW at TT with 0.74% (5.15 mV) of static drop (top-signoff-17), and 233.1 mW
+with 0.44% on the shift workload (``make shift_ir`` on top-finish-16). A partition alone draws 52.62 mW and drops
+0.55% (stripe-signoff-12).
 
 Test
 ----
@@ -179,21 +179,20 @@ fixed by it, as :ref:`spec-floorplan` and :ref:`spec-scan` derive them.
 Open points
 -----------
 
-- The partition is signed off as the flow now builds it (stripe-finish-12, stripe-signoff-11),
+- The partition is signed off as the flow now builds it (stripe-finish-13, stripe-signoff-12),
   and its registers' mean clock arrival at SS is 299.6 ps against the 300 ps share. The top,
-  top-finish-15 on those views, is not signed off: top-signoff-15 passes every check but one, with
+  top-finish-16 on those views, is not signed off: top-signoff-17 passes every check but one, with
   setup and hold met in every mode at every corner, the slew limit met at every pin, and routing and
   DRC clean (DRC on a draw of 415 of 2,072 windows); the mutants bar (24 of 30 against 26) stays
-  open. The top's own routing check finds no marker between two sources on top-finish-15, and nine
-  that each name one net, where sign-off's routing and DRC checks find none.
+  open.
 - The partition's views give each input pin a slew limit of 320 ps, so the top's flow and sign-off
   judge the far ends of its long nets into the partitions. The partition was signed off with a
   BUFx2 driving each input.
-- The clk insertion over both levels is 552.0 ps and the skew 61.6 ps, within 600 and 100 ps; the
-  trunk to the partitions' clock pins, measured behind their gates, takes up to 293.7 ps against
-  its share of 300 ps (top-finish-15).
+- The clk insertion over both levels is 544.8 ps and the skew 88.9 ps, within 600 and 100 ps; the
+  trunk to the partitions' clock pins, measured behind their gates, takes up to 286.6 ps against
+  its share of 300 ps (top-finish-16).
 - The partition synthesizes to about 48,000 cells against the estimate of 26,000, since no clock
-  gates are inferred, so the block holds 238,411 cells over both levels as ``make slvt`` counts
-  them on the final netlists of stripe-finish-12 and top-finish-15 (physical cells included),
+  gates are inferred, so the block holds 238,322 cells over both levels as ``make slvt`` counts
+  them on the final netlists of stripe-finish-13 and top-finish-16 (physical cells included),
   against the 119,000 planned.
 - The open items are listed in ``signoff/pending`` with their figures.

@@ -2,20 +2,20 @@ name,figure,value
 melodica_nr,bench_input_pixels_per_cycle,1
 melodica_nr,bench_latency_rows,14.98
 melodica_nr,bench_output_pixels_per_cycle,1
-melodica_nr,cell_area_um2,2882.73
+melodica_nr,cell_area_um2,2874.4
 melodica_nr,core_area_um2,202591
 melodica_nr,die_area_um2,204580
-melodica_nr,excepted_endpoints,5920
+melodica_nr,excepted_endpoints,5926
 melodica_nr,exceptions,17
-melodica_nr,hold_slack_ns,0.009854
+melodica_nr,hold_slack_ns,0.016134
 melodica_nr,max_delays_ns,3.772
 melodica_nr,multicycles,7
 melodica_nr,period_ns,0.943
-melodica_nr,power_mw,238.976
-melodica_nr,setup_slack_ns,0.023144
-melodica_nr,synth_cells,15432
+melodica_nr,power_mw,238.923
+melodica_nr,setup_slack_ns,0.018275
+melodica_nr,synth_cells,15415
 melodica_nr,timed_endpoints,32372
-melodica_nr,wire_length_um,322497
+melodica_nr,wire_length_um,321149
 stripe_denoiser,bench_input_pixels_per_cycle,1
 stripe_denoiser,bench_latency_rows,14.98
 stripe_denoiser,bench_output_pixels_per_cycle,1

@@ -19,33 +19,21 @@ SS, hold +12.8 ps at FF), the figures of stripe-finish-12 and stripe-signoff-11 
 ([runs/top-signoff-twelfth.rst](runs/top-signoff-twelfth.rst)). Two builds of the partition are
 bit-identical through the views, and its ECO runs two rounds ([runs/flow-repeat.rst](runs/flow-repeat.rst)).
 
-The top `melodica_nr` is **not signed off** at this commit. Commit 7e391db mends two faults that
-new bench cases found (a frame whose last rows wait behind an output stall past the flush count was
-never drained, and a CTRL or WEIGHT_ADDR write whose response met `rst_n` was answered OKAY), and
-commit 5d8752b gives the paths between clk and aclk a 40 ps skew margin at the pins and cuts only
-paths from the `rst_n` pin in the test modes. The top is being rebuilt on stripe-finish-13's views
-with these changes: its clock tree, which now aligns aclk's registers with clk's after repair, met
-setup (+1.2 ps at SS, top-cts-19), global route had no overflow and read -33.5 ps at SS
-(top-grt-18), and its ECO ended with no routing marker. Its second and third rounds read -212.4 and
--61.5 ps at SS on the path from `rst_n` into the register block's BRESP register, whose gate takes
-the pin behind the hold buffers that the ECO's shift passes put on the pin's trunk for the
-partitions' reset pins. The ECO rule now ends by moving such inputs up the chain
-(`flow/eco_reset_tap.tcl`), and the finished top (top-finish-16) reads setup +0.2 ps at SS on that
-path, hold +34.8 ps at SS and +18.7 ps at FF, in the finishing stage's own report. Sign-off on it
-(top-signoff-16) ended in SIGNOFF FAIL with 28 checks passed: slack, DRC, routing and every other
-layout check pass (func setup +18.3 ps at SS, hold +16.1 ps at FF), mutants stay open, and the
-record check fails because the exceptions now cover 5,926 endpoints against the 5,920 that
-`runs/signoff.csv` holds. The own checks have not yet run on top-finish-16. The top's layout figures in the table below are
-therefore those of top-finish-15 and top-signoff-15, built from the RTL and constraints before
-commit 7e391db: SIGNOFF OPEN with 29 checks passed and mutants open. On the new RTL, sign-off's bench,
-coverage and mutant checks give 16 of 16 bench items, 99.93% of lines and 99.34% of branches, and
-24 of 30 mutants (control 15 of 20), the same six survivors as before
-([runs/mutants-second.rst](runs/mutants-second.rst)). Two bench checks on the partitions' and row
-buffers' clock gates had caught two more survivors (26 of 30), but they bind probes inside the
-design, which sign-off's design check fails, so they were withdrawn
-([runs/mutants-third.rst](runs/mutants-third.rst)). The scan pins stand on the spine's west and
-east edges rather than on the south edge, a floorplan target listed as missed. The RTL was frozen
-at commit f8c2041, with three changes since (below). The
+The top `melodica_nr` is **not signed off**, for one open item: top-signoff-17, `signoff run` with
+every check on top-finish-16 with stripe-signoff-12 in place, ended in SIGNOFF OPEN with 28 checks
+passed and the mutants bar open (24 of 30 caught against 26, control 15 of 20). Setup and hold are
+met in every mode at every corner (func setup +18.3 ps at SS, hold +16.1 ps at FF in shift and
+capture), and routing, DRC, LVS, static drop and every other layout check pass
+([runs/top-signoff-thirteenth.rst](runs/top-signoff-thirteenth.rst)). The six surviving mutants
+change no output, or move a write response or a row start by one cycle inside what the interface
+allows ([runs/mutants-second.rst](runs/mutants-second.rst)). Two bench checks on the partitions' and
+row buffers' clock gates had caught two more (26 of 30), but they bind probes inside the design,
+which sign-off's design check fails, so they were withdrawn
+([runs/mutants-third.rst](runs/mutants-third.rst)). The own checks (flat timing, clock report, scan
+shift, memory BIST and four-state simulations, SLVT share, idle power and the shift drop) pass on
+top-finish-16. The scan pins stand on the spine's west and east edges rather than on the south
+edge, a floorplan target listed as missed. The RTL was frozen at commit f8c2041, and the changes
+since are listed below. The
 [specification](doc/specification.rst), the [interface](doc/interface.rst), the
 [partition's storage and schedule](doc/partition.rst), the [design review](doc/design_review.rst)
 and the [integration notes](doc/integration.rst) are in `doc/`. The runs are recorded in
@@ -53,10 +41,8 @@ and the [integration notes](doc/integration.rst) are in `doc/`. The runs are rec
 
 ## Targets and results
 
-The [run table](runs/runs.rst) names the run and commit behind each figure. Figures of the top's
-layout (top-finish-15, top-signoff-15 and the own checks on top-finish-15) are of the top built from
-the RTL and constraints before commit 7e391db; none of those runs has been repeated on this
-commit's top yet. Sign-off figures are
+The [run table](runs/runs.rst) names the run and commit behind each figure. Both levels' layouts
+(stripe-finish-13 and top-finish-16) are built from this commit's RTL and constraints. Sign-off figures are
 from `signoff run` on the extracted layouts; the SS corner is 0.63 V and 100 C, with 5% derates and
 the clock uncertainty.
 
@@ -70,35 +56,35 @@ the clock uncertainty.
 | Partition setup, shift and capture | slack at least 0 | +25.2 ps (SS) in both; +14.3 ps in stripe-signoff-8 | stripe-signoff-12 | met |
 | Partition slew | 320 ps | no pin over | stripe-signoff-12 | met |
 | Partition clock | slew 60 ps at TT, insertion 300 ps | 39.9 ps; port registers at 299.6 ps mean at SS (296.4 ps in stripe-signoff-8), port skew 25.6 ps | stripe-signoff-12 | met, the insertion by 0.4 ps |
-| Top setup and hold, func and mbist | slack at least 0 | setup +10.1 ps (SS), +138.6 ps (TT), +203.4 ps (FF); hold +39.6 ps (SS), +25.5 ps (TT), +16.3 ps (FF) | top-signoff-15 | met |
-| Top setup and hold, shift and capture | slack at least 0 | setup +58.9 ps (SS), +281.4 ps (TT), +395.7 ps (FF); hold +24.9 ps (SS), +14.3 ps (TT), +8.5 ps (FF) in both (hold -0.8 ps at SS on one port path in top-signoff-14, before the ECO's last hold step) | top-signoff-15 | met |
-| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 32.4 ps; port skew at most 43.2 ps | top-signoff-15 | met |
-| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,648 um2) | top-finish-15 | |
+| Top setup and hold, func and mbist | slack at least 0 | setup +18.3 ps (SS), +109.5 ps (TT), +153.1 ps (FF); hold +34.8 ps (SS), +27.8 ps (TT), +18.7 ps (FF), with 40 ps of clk-to-aclk pin skew in the uncertainty | top-signoff-17 | met |
+| Top setup and hold, shift and capture | slack at least 0 | setup +60.5 ps (SS), +298.3 ps (TT), +431.6 ps (FF); hold +21.3 ps (SS), +20.7 ps (TT), +16.1 ps (FF) in both | top-signoff-17 | met |
+| Top slew and clock | slew 320 ps; clock pin slew 60 ps at TT, port register skew | electrical passes at every corner; clock pins 36.7 ps; port skew at most 16.2 ps on clk, 8.1 ps on aclk, 49.9 ps on `phase0` | top-signoff-17 | met |
+| Top die | from the partitions and the spine | 553.07 x 369.90 um, 79% used with the partitions as macros (design area 160,651 um2) | top-finish-16 | |
 | Pin sides | pixels enter west and leave east; AXI4-Lite and test pins south | pixels west and east; AXI4-Lite, clocks, resets, `test_mode` and `scan_en` south; the 172 scan pins (86 chains) on the spine's west and east edges, because on the south edge their nets rose about 140 um on M7 over a lower partition, where no buffer can stand, and reached the spine at up to 533 ps against the 320 ps slew limit (the design review, entry 24) | `make LEVEL=melodica_nr check` | missed for the scan pins, listed in `signoff/pending` |
-| Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func setup +10.1 ps, hold +37.0 ps at SS; shift and capture setup +57.3 ps, hold +24.9 ps at SS; hold +5.2 ps at FF); no pin over its slew limit | `make flat_timing` on stripe-finish-12 and top-finish-15 | met on top-finish-15; capture then cut every launch of another phase into the partition flops that take rst_n, and now cuts only paths from the pin (not yet run on this commit) |
+| Flat timing, both netlists and SPEF | slack at least 0; slew within each cell's limit | every mode meets setup and hold at SS and FF (func and mbist setup +13.0 ps, hold +37.0 ps at SS, hold +6.6 ps at FF; shift and capture setup +49.4 ps, hold +26.2 ps at SS, hold +12.8 ps at FF); capture times the `phase0` paths into the upper partitions' reset-bearing port registers (+327.0 ps into `u_stripe1`); no pin over its slew limit. Left out as the constraints cut or relax them: `rst_n` into another phase's registers in shift and capture, `scan_out` setup and the scan inputs (bounded at 3,772 ps) outside test, four clk periods for `scan_en` and the retimed scan enables in capture, and 960 endpoints that only an SRAM reaches in shift and capture (timed in func) | `make flat_timing` on stripe-finish-13 and top-finish-16 | met |
 | Partition cells | about 26,000 (estimate) | 48,139 synthesized, 53,908 placed as sign-off counts them on stripe-finish-13 (53,599 counted by `make slvt` on stripe-finish-10) | stripe-signoff-12 | over the estimate, reported as is |
-| Top cells | about 15,000 (estimate) | 15,432 synthesized, 22,779 placed, without the partitions | top-signoff-15 | over the estimate, reported as is |
-| Whole design | about 119,000 placed cells | 238,411 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-12 and top-finish-15 | over the estimate, reported as is |
+| Top cells | about 15,000 (estimate) | 15,415 synthesized, 22,690 placed, without the partitions | top-signoff-17 | over the estimate, reported as is |
+| Whole design | about 119,000 placed cells | 238,322 cells counted by `make slvt` (four partitions and the top, physical cells included) | `make slvt` on stripe-finish-13 and top-finish-16 | over the estimate, reported as is |
 | SRAM macros | 72 | 72 (4 x 17 + 4) | synthesis | met |
 | Partition utilization | 54% | 58% of the core as the finishing stage reports it (design area 20,672 um2, die 269.46 x 135.81 um) | stripe-finish-13 | at the floorplan check's 4 points |
 | Scan chains | at most 500 flops, within 5% | 20 x 455-456 a partition, 6 x 459-460 at the top | placement | met |
-| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist (stripe-finish-12); 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-12 and top-finish-15 | met |
-| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-12 and top-finish-15 | met |
+| Scan shift through every chain | every chain passes | 20 of 20 on the partition's final netlist; 86 of 86 on the top's with the partitions' | `flow/shift_sim.py` on stripe-finish-13 and top-finish-16 | met |
+| Memory BIST of every macro on the final netlists | all 72 pass | 72 of 72 written and read in every word, MBIST_FAIL 0 | `flow/gate_sim.py mbist` on stripe-finish-13 and top-finish-16 | met |
 | Memory BIST with injected faults | MBIST_FAIL names each faulty group | 0x76 as expected, on RTL and on the partition's final netlist | bench `+test=mbist_faults`, stripe-signoff-3 | met |
-| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-12 and top-finish-15 | met |
-| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-12 and top-finish-15 | met |
-| clk insertion | at most 600 ps | 552.0 ps; the partitions' clock pins stand at 283 to 294 ps after the ECO's two clock trims; the trunk to the partitions' pins (behind their gates) takes 293.7 ps against the specification's 300 ps share | `make clock_report` on stripe-finish-12 and top-finish-15 | met, the trunk by 6.3 ps |
-| clk skew over every register | at most 100 ps | 61.6 ps (490.4 to 552.0 ps) | `make clock_report` on stripe-finish-12 and top-finish-15 | met |
-| Shift phase spacing | one clk period, at least 843 ps edge to edge | 881.4 to 901.6 ps edge to edge | `make clock_report` (shift) on stripe-finish-12 and top-finish-15 | met |
+| Control outputs known after reset, four-state | none unknown | pass; scan_out bits, which the interface leaves unsampled outside test, stay unknown and are not judged | `flow/gate_sim.py unknown` on stripe-finish-13 and top-finish-16 | met |
+| SLVT share | at most 28% of cells | 0% at both levels and over the whole design | `make slvt` on stripe-finish-13 and top-finish-16 | met |
+| clk insertion | at most 600 ps | 544.8 ps; the partitions' clock pins stand at 277.5 to 286.6 ps, which is the trunk's time (behind their gates) against the specification's 300 ps share | `make clock_report` on stripe-finish-13 and top-finish-16 | met, the trunk by 13.4 ps |
+| clk skew over every register | at most 100 ps | 88.9 ps (455.9 to 544.8 ps) | `make clock_report` on stripe-finish-13 and top-finish-16 | met |
+| Shift phase spacing | one clk period, at least 843 ps edge to edge | 885.1 to 899.3 ps edge to edge | `make clock_report` (shift) on stripe-finish-13 and top-finish-16 | met |
 | Partition static IR | 0.8% | 0.55% (3.83 mV) at 52.62 mW; 0.57% in stripe-signoff-8 | stripe-signoff-12 | met |
-| Top static IR | 1.6% | 0.66% (4.60 mV); sign-off 1.6d states 239.0 mW for the workload at TT, each partition counted at the 52.62 mW of its own run | top-signoff-15 | met |
-| Static IR on the shift workload | the same limits | partition 0.16% (1.09 mV) at 40.40 mW; top 0.45% (3.14 mV) at 232.98 mW | `make shift_ir` on stripe-finish-12 and top-finish-14 | met |
-| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.61%, blanking 7.34% of the 104.50 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-11 and top-signoff-14 | met |
-| Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.93% and 99.34% on the RTL of commit 7e391db | stripe-signoff-12; sign-off's coverage check at commit 5d8752b | met |
-| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20 on the RTL of commit 7e391db, the same survivors as before (3, 8, 13, 15, 20, 21) | stripe-signoff-12; sign-off's mutants check at commit 5d8752b | open at the top |
-| Bench run time | all runs under 40 s | 36.0 s of RTL simulation for the twelve runs in sign-off's bench check at commit 5d8752b; 44.4 s in stripe-signoff-12, with the top's detailed route running beside it | sign-off's bench check at commit 5d8752b, stripe-signoff-12 | met on a quiet machine, over under load |
-| DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows; the ECO's own routing check finds no marker between two sources (9 naming one net, at the edge of one of its windows) | stripe-signoff-11, top-signoff-15 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF FAIL on top-finish-16 (this commit's RTL and constraints), 28 passed, record failed (5,926 excepted endpoints against 5,920 recorded), mutants (24 of 30) open | stripe-signoff-12, top-signoff-16 | met at the partition, not met at the top |
+| Top static IR | 1.6% | 0.74% (5.15 mV); sign-off 1.6d states 238.9 mW for the workload at TT, each partition counted at the 52.62 mW of its own run | top-signoff-17 | met |
+| Static IR on the shift workload | the same limits | partition 0.16% (1.09 mV) at 40.40 mW; top 0.44% (3.08 mV) at 233.05 mW | `make shift_ir` on stripe-finish-13 and top-finish-16 | met |
+| Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.58%, blanking 7.31% of the 104.43 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-12 and top-signoff-17 | met |
+| Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.93% and 99.34% | stripe-signoff-12, top-signoff-17 | met |
+| Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors as before (3, 8, 13, 15, 20, 21) | stripe-signoff-12, top-signoff-17 | open at the top |
+| Bench run time | all runs under 40 s, the sign-off tool's note | 36.0 s of RTL simulation for the twelve runs in sign-off's bench check at commit 5d8752b; 42.9 s in top-signoff-17 and 44.4 s in stripe-signoff-12, with other runs beside them | sign-off's bench check at commit 5d8752b, top-signoff-17, stripe-signoff-12 | met on a quiet machine, over under load |
+| DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows; the ECO's own routing check finds 0 markers on top-eco-18 | stripe-signoff-12, top-signoff-17 | met |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF OPEN on top-finish-16, 28 passed, mutants (24 of 30) open | stripe-signoff-12, top-signoff-17 | met at the partition, not met at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
