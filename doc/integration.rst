@@ -24,7 +24,10 @@ timing.
      - State
    * - constraints
      - ``flow/constraints/melodica_nr_MODE.sdc``, ``flow/constraints/stripe_denoiser_MODE.sdc``
-     - one for each mode (func, mbist, shift, capture), committed with the flow
+     - one for each mode (func, mbist, shift, capture), committed with the flow; they find ports,
+       pins and nets by query in Tcl loops whose variables (``name``, ``end``, ``start``, ``phase``,
+       ``pin``, ``port`` and others) stay set at global scope, so read them where your own scripts
+       keep nothing under those names
    * - partition abstract
      - ``build/stripe_denoiser/stripe_denoiser.lef``
      - pins and obstructions, from the partition's final database (``make abstract``)

@@ -74,6 +74,22 @@ at 238.9 mW. DRC ran on 415 of the die's 2,072 windows. The bench took 42.9 s of
 against 36.0 s at commit 5d8752b, while the shift simulation and a flat timing run shared the
 machine. Sign-off's note says that runs over 40 s slow the gate-level and mutant checks.
 
+top-signoff-18
+--------------
+
+``signoff run`` with every check, without ``--record``, on the same layout at commit 29632c3 ended in
+SIGNOFF OPEN with 29 checks passed, ``record`` among them, and the mutants open with the same
+figures:
+
+.. code-block:: text
+
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF OPEN melodica_nr (not signed off): 29 passed; open: mutants; not applicable: frozen,
+   antenna, rebuilt, faults
+
+Every figure of top-signoff-17 came out the same, except the bench's 42.0 s of RTL simulation, with
+sign-off's other checks running beside it.
+
 The top's views
 ---------------
 

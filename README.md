@@ -19,8 +19,8 @@ SS, hold +12.8 ps at FF), the figures of stripe-finish-12 and stripe-signoff-11 
 ([runs/top-signoff-twelfth.rst](runs/top-signoff-twelfth.rst)). Two builds of the partition are
 bit-identical through the views, and its ECO runs two rounds ([runs/flow-repeat.rst](runs/flow-repeat.rst)).
 
-The top `melodica_nr` is **not signed off**, for one open item: top-signoff-17, `signoff run` with
-every check on top-finish-16 with stripe-signoff-12 in place, ended in SIGNOFF OPEN with 28 checks
+The top `melodica_nr` is **not signed off**, for one open item: top-signoff-18, `signoff run` with
+every check on top-finish-16 with stripe-signoff-12 in place, ended in SIGNOFF OPEN with 29 checks
 passed and the mutants bar open (24 of 30 caught against 26, control 15 of 20). Setup and hold are
 met in every mode at every corner (func setup +18.3 ps at SS, hold +16.1 ps at FF in shift and
 capture), and routing, DRC, LVS, static drop and every other layout check pass
@@ -82,9 +82,9 @@ the clock uncertainty.
 | Idle standard-cell power | at most 15% of full load | preview at 1080p30 12.58%, blanking 7.31% of the 104.43 mW full load, on the final netlists with TT extraction | `make idle_power` on stripe-signoff-12 and top-signoff-17 | met |
 | Coverage | 90% of lines and branches | partition 100.0% of lines, 99.74% of branches; top bench 99.93% and 99.34% | stripe-signoff-12, top-signoff-17 | met |
 | Mutants | 85%, and the control share | partition 28 of 30 (93.3%), control 16 of 20; top 24 of 30 (80%), control 15 of 20, the same survivors as before (3, 8, 13, 15, 20, 21) | stripe-signoff-12, top-signoff-17 | open at the top |
-| Bench run time | all runs under 40 s, the sign-off tool's note | 36.0 s of RTL simulation for the twelve runs in sign-off's bench check at commit 5d8752b; 42.9 s in top-signoff-17 and 44.4 s in stripe-signoff-12, with other runs beside them | sign-off's bench check at commit 5d8752b, top-signoff-17, stripe-signoff-12 | met on a quiet machine, over under load |
+| Bench run time | all runs under 40 s, the sign-off tool's note | 36.0 s of RTL simulation for the twelve runs in sign-off's bench check at commit 5d8752b; 42.0 s in top-signoff-18 beside sign-off's other checks, 42.9 s in top-signoff-17 and 44.4 s in stripe-signoff-12 with other runs beside them | sign-off's bench check at commit 5d8752b, top-signoff-17 and -18, stripe-signoff-12 | met on a quiet machine, over under load |
 | DRC, LVS | no marker, no short | 0 markers in sign-off's DRC and LVS pass at both levels; the top's DRC ran on 415 of 2072 windows; the ECO's own routing check finds 0 markers on top-eco-18 | stripe-signoff-12, top-signoff-17 | met |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF OPEN on top-finish-16, 28 passed, mutants (24 of 30) open | stripe-signoff-12, top-signoff-17 | met at the partition, not met at the top |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS, 28 checks passed, on stripe-finish-13; top SIGNOFF OPEN on top-finish-16, 29 passed, mutants (24 of 30) open | stripe-signoff-12, top-signoff-18 | met at the partition, not met at the top |
 
 Open items stand in `signoff/pending` with their figures. The storage of the partition closes with
 its sixteen 256x64 macros only if a frame of height H is followed by (4 - H mod 4) mod 4 flush slots;
