@@ -8,10 +8,10 @@ fix column says, and :doc:`specification` is the plan in its fixed form. The tab
 or meetings.
 
 Bench runs are named by their plusargs (``+test=NAME``) and are described in :ref:`spec-verification`.
-All eleven pass on the RTL. The schedule replay (``model/schedule.py``) passes with its own pass
-offsets and with those of the RTL. A check marked planned has no run yet. Both levels have been
-routed and run through sign-off once (stripe-signoff-1 and top-signoff-1 in the run records); the
-figures below name those runs.
+All twelve pass on the RTL. The schedule replay (``model/schedule.py``) passes with its own pass
+offsets and with those of the RTL. A check marked planned has no run yet. Each figure below names
+the run that gave it. The layouts as they now stand are stripe-finish-13 and top-finish-16, signed
+off in stripe-signoff-12 (SIGNOFF PASS) and top-signoff-18 (SIGNOFF OPEN, mutants open).
 
 .. list-table::
    :header-rows: 1
@@ -114,7 +114,9 @@ figures below name those runs.
        of 20 and 86 of 86 chains, shift setup is +14.3 ps (stripe-signoff-8) and +80.4 ps
        (top-signoff-6) at SS, and the top's shift hold +21.6 ps at SS. On top-finish-8 the
        simulation passed 86 of 86 chains, and top-signoff-7 reads shift setup +76.8 ps and hold
-       +18.8 ps at SS.
+       +18.8 ps at SS. On stripe-finish-13 and top-finish-16 the simulation passes 20 of 20 and 86
+       of 86 chains, and top-signoff-18 reads shift setup +60.5 ps and hold +21.3 ps at SS and
+       +16.1 ps at FF.
    * - 9
      - Gate enable registers beside the gates on the trunk are clocked at about 250 ps while
        partition flops are clocked at about 490 ps, a skew of 240 ps against 100.
@@ -133,6 +135,8 @@ figures below name those runs.
        reads 486.3 to 575.6 ps, 89.3 ps of skew, within both limits, and on top-finish-8 487.1 to
        574.2 ps, 87.1 ps of skew. On top-finish-13, with each trunk's first repeater taken out, it
        reads 482.9 to 556.4 ps, 73.6 ps of skew, and the partitions' pins stand at 275.9 to 297.2 ps.
+       On stripe-finish-13 and top-finish-16 it reads 455.9 to 544.8 ps, 88.9 ps of skew, with the
+       partitions' pins at 277.5 to 286.6 ps.
    * - 10
      - The kit's SRAM Liberty charges 1.345 pJ a clock edge (about 2.9 mW for a macro clocked every
        cycle), and sign-off adds the required macro power to it. The partition's SRAMs then draw
@@ -203,7 +207,10 @@ figures below name those runs.
        the flow's ECO did not time. The ECO now repairs hold at the SE pins in capture at SS before
        its first two rounds (``flow/eco_capture.tcl``), and top-signoff-7 meets capture hold (+18.8
        ps at SS, +9.9 ps at FF), as flat timing does at SS and FF on stripe-finish-10 and
-       top-finish-8.
+       top-finish-8. On top-finish-16, top-signoff-18 meets capture setup (+60.5 ps at SS) and hold
+       (+21.3 ps at SS, +16.1 ps at FF), and flat timing on stripe-finish-13 and top-finish-16
+       passes capture at SS and FF with the ``phase0`` paths into the upper partitions'
+       reset-bearing port registers timed.
    * - 16
      - With VDD and VSS bumps alternating at 50 um, same-rail bumps are 100 um apart along a row,
        so the top's drop may be about twice that of a grid with 50 um between same-rail bumps
@@ -215,7 +222,9 @@ figures below name those runs.
      - Sign-off static IR on the workload: partition 0.69% (stripe-signoff-5), top 0.61%
        (top-signoff-3) with dense M8 and M9 meshes and bump sources along every strap under a pad
        (run record "Top power grid for static drop"); the shift workload read 0.19% and 0.67% on
-       the build before. The split was not re-balanced; both levels now have room.
+       the build before. The split was not re-balanced; both levels now have room. On the
+       layouts as they now stand the drop is 0.55% in the partition (stripe-signoff-12) and 0.74%
+       at the top (top-signoff-18), and 0.16% and 0.44% on the shift workload.
 
 Second review
 -------------

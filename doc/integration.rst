@@ -184,7 +184,7 @@ Open points
 
 - The partition is signed off as the flow now builds it (stripe-finish-13, stripe-signoff-12),
   and its registers' mean clock arrival at SS is 299.6 ps against the 300 ps share. The top,
-  top-finish-16 on those views, is not signed off: top-signoff-17 passes every check but one, with
+  top-finish-16 on those views, is not signed off: top-signoff-18 passes every check but one, with
   setup and hold met in every mode at every corner, the slew limit met at every pin, and routing and
   DRC clean (DRC on a draw of 415 of 2,072 windows); the mutants bar (24 of 30 against 26) stays
   open.
