@@ -143,8 +143,8 @@ is the project's sign-off tool.
 
 Every result is rebuilt from committed files. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
-`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) took 22 minutes 10 seconds
-on 15 cores at commit 0993a4c, from a fresh clone with an empty HOME, beside the top's ECO on eight
-threads, and passed (17 minutes 31 seconds at commit 546b284 beside a partition build on four); the
-top's mutants check stays open there at 24 of 30, which the pending list holds. Two builds of the partition from one commit are bit-identical up to the dates inside the
+`build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) passed in 19 minutes on
+15 cores at commit 40f7fad, from a fresh clone with an empty HOME and nothing else running, and in
+22 minutes 10 seconds at commit 0993a4c beside the top's ECO on eight threads; the top's mutants
+check stays open there at 24 of 30, which the pending list holds. Two builds of the partition from one commit are bit-identical up to the dates inside the
 GDS and SPEF ([runs/flow-repeat.rst](runs/flow-repeat.rst)); the top has not yet been built twice.
