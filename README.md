@@ -141,7 +141,9 @@ is the project's sign-off tool.
 | `python3 model/schedule.py` | the slot-by-slot schedule replay of the partition |
 | `python3 model/gen_cases.py` | regenerates the bench cases in `tests/cases/` |
 
-Every result is rebuilt from committed files. A stage is redone when the content of its inputs
+Every result is rebuilt from committed files. Every change made on a routed database (the clock
+trim, the repair rounds, hold repair in shift and capture, the reset taps, the routing and DRC checks) is a step of
+the `eco` stage, and no ECO script or patch stands outside the build. A stage is redone when the content of its inputs
 changes, and the top's stages rebuild the partition's first, since the top reads its views.
 `build/` is scratch. `.ci/run` (`make ci`, mutants and coverage included) passed in 19 minutes on
 15 cores at commit 40f7fad, from a fresh clone with an empty HOME and nothing else running, and in
